@@ -1,0 +1,122 @@
+{
+  "top": "dcc",
+  "files": [
+    "rtl/dcc_pkg.sv",
+    "rtl/dcc.sv",
+    "rtl/dcc_access.sv",
+    "rtl/dcc_access_table.sv",
+    "rtl/dcc_async_fifo.sv",
+    "rtl/dcc_bank.sv",
+    "rtl/dcc_clock_combine.sv",
+    "rtl/dcc_clock_gate.sv",
+    "rtl/dcc_clock_mux.sv",
+    "rtl/dcc_clocks.sv",
+    "rtl/dcc_cmd.sv",
+    "rtl/dcc_crossing_reset.sv",
+    "rtl/dcc_intake.sv",
+    "rtl/dcc_priority_encoder.sv",
+    "rtl/dcc_rdata.sv",
+    "rtl/dcc_reset_sync.sv",
+    "rtl/dcc_resp.sv",
+    "rtl/dcc_ring.sv",
+    "rtl/dcc_round_robin.sv",
+    "rtl/dcc_sched.sv",
+    "rtl/dcc_sram_2clk.sv",
+    "rtl/dcc_sync.sv",
+    "rtl/dcc_tag.sv",
+    "rtl/dcc_wait_timer.sv",
+    "rtl/dcc_wdata.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "ck_ctl_hi",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "ck_ctl_lo",
+      "period_ns": 2.352,
+      "target_ns": 2.352
+    },
+    {
+      "port": "ck_fab",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ck_ring",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "ck_scan",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_ctl_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fab_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dcc_tb",
+    "files": [
+      "tb/dcc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=mixed",
+      "+test=mixed_lo",
+      "+test=reset_fab",
+      "+test=reset_ctl",
+      "+test=reset_ring",
+      "+test=rate_switch",
+      "+test=ring",
+      "+test=write_starve",
+      "+test=bank_stream",
+      "+test=rdlat",
+      "+test=collide"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/dcc_ref_model.sv",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/dcc_func_hi.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hits_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Addendum to \"Efficiently Enabling Conventional Block Sizes for Very Large Die-stacked DRAM Caches\", Table 1"
+    ]
+  }
+}

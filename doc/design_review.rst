@@ -1,0 +1,179 @@
+Amami-DCC design review
+=======================
+
+The plan was reviewed twice by reviewers who had no part in it and were given
+only the requirements and the plan. They worked concrete cases through it and
+reported the faults they could show. Rows DR1 to DR15 come from the review of
+the architecture, rows R2-1 to R2-6 from the review of the refined plan. Every
+fix below is part of the specification, and every serious finding is covered
+by a testbench run, an assertion or a flow check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - The last tag beat is on the pins in cycle n and the data read in cycle
+       n + 4, so the assumed spare cycle did not exist. A write or tag
+       write-back issued just before pushed the data read to 5 cycles or more.
+     - serious
+     - Latency fixed at 4 at the pins. The data slot is booked when the last
+       tag read issues, and a write issues only if its write-to-read window
+       ends before the next booked read.
+     - tag-to-data assertion in every run, ``workload`` figure, ``mixed`` and
+       ``mixed_lo``
+   * - DR2
+     - Read hits over banks need every column slot. An all-bank refresh idled
+       the bus for T_RFC, 3 to 4% of the slots, and the rate fell near 240 per
+       1000 cycles.
+     - serious
+     - Refresh per bank, while the other banks keep the bus busy.
+     - ``workload`` at the default refresh interval, refresh deadline check
+       of the DRAM model
+   * - DR3
+     - DRAM powers up random. A random dirty entry of age 31 wrapped and was
+       evicted as garbage, or a random tag hit. A controller reset between a
+       fill's data write and its tag write left tags naming the old line.
+     - serious
+     - Tag clear over a programmable row range after every controller reset,
+       with requests held off until it ends. Ages saturate at 28. Dirty lines
+       are lost on a controller reset.
+     - random power-up of the DRAM model, ``reset_ctl`` with reads checked
+       against the reference model, ``mixed``
+   * - DR4
+     - A controller reset at 425 MHz moved the clock back to 850 MHz while the
+       DRAM was active, and dropped ``dfi_init_start`` in the middle of a
+       switch.
+     - serious
+     - A controller reset always reinitialises the channel at 850 MHz through
+       the DFI handshake. A handshake in progress restarts.
+     - ``reset_ctl`` at 425 MHz and during a switch, DRAM model check of
+       clock changes
+   * - DR5
+     - A controller reset cleared the fabric port framing, so the second beat
+       of a WRITE became a new request and a HIT lost its second beat. A
+       synchronously reset ready still completed a handshake in reset.
+     - serious
+     - Only the fabric reset clears the framing. On a controller reset the
+       fabric side finishes started transfers. Handshake outputs fall as soon
+       as their reset asserts.
+     - ``reset_fab`` and ``reset_ctl`` between beats, framing and in-reset
+       assertions of the L3 agent
+   * - DR6
+     - In SHIFT only ck_scan was defined, so the mux's synchronisers and
+       clock gate latches on the PHY clocks were unclocked.
+     - serious
+     - SHIFT also defines ck_ctl_hi and ck_ctl_lo for the mux's own flops,
+       with the bounded crossings of the functional modes.
+     - CI flow check for unconstrained endpoints, early sign-off in SHIFT
+   * - DR7
+     - A clock gate, an OR2 and a test mux in RVT cost about 130 ps at the
+       slow corner, and ck_ctl insertion came to about 460 ps against 350 ps.
+     - serious
+     - ck_scan joins through an AND into one OR3. Mux, trunk and tree cells
+       are SLVT, with 100 ps for pin and mux and 250 ps for the tree.
+     - own insertion script per domain and mode
+   * - DR8
+     - Clocking the macros 30 to 50 ps early for hold, on a hand-built trunk
+       with unbalanced gated branches, gave about 134 ps of skew against
+       80 ps.
+     - serious
+     - No early macro clock. The tree builder balances every branch and the
+       macro clock pins. Macro hold is met by delay cells or a retiming
+       register.
+     - own skew script with macro clock pins, hold at the fast corner in
+       sign-off
+   * - DR9
+     - With an odd read latency in DRAM clocks, a burst arrived split over two
+       controller cycles and every entry landed in the wrong lanes.
+     - minor
+     - Column commands on phase 0, and the PHY returns each burst whole in
+       one controller cycle.
+     - DRAM model returns whole bursts and checks command phases in every run
+   * - DR10
+     - A refresh count set for 850 MHz doubled the interval at 425 MHz.
+     - minor
+     - The refresh timer counts two per cycle at 425 MHz.
+     - refresh deadline check in ``mixed_lo``
+   * - DR11
+     - After a ring reset the register file read defaults while the
+       controller used programmed values, and a reset during a handshake
+       could tear a shadow.
+     - minor
+     - The file reloads from the shadows, and the controller ignores updates
+       while the ring is in reset.
+     - ``reset_ring``
+   * - DR12
+     - If the PHY stopped the old clock before the mux's old enable fell, the
+       new input never enabled and ck_ctl stayed dead.
+     - minor
+     - Both PHY clocks run through a switch, and the bank engine waits for the
+       mux status before SRX.
+     - ``rate_switch``, own rate-switch test of every ck_ctl pulse
+   * - DR13
+     - ck_fab was placed on the west edge in one table and at the north
+       centre in another, and from the southwest it added about 100 ps of
+       insertion.
+     - minor
+     - ck_fab at the centre of the north edge.
+     - floorplan check of pin sides
+   * - DR14
+     - M6 and M8 both run horizontally, so an M6 stripe with no M8 strap above
+       it dropped about 18 mV (2.6%) near a macro.
+     - minor
+     - Narrow M7 straps join M6 to M8.
+     - IR drop in sign-off on each rail
+   * - DR15
+     - A recount gave about 12,000 flops and 7,000 um2 of cells, so the
+       outline was too small.
+     - minor
+     - Estimates raised, and the outline is taken from the first synthesis.
+     - cell count at the first synthesis, utilisation in the floorplan check
+   * - R2-1
+     - A fabric reset freed write-buffer lines that queued WRITEs still
+       needed, so a WRITE could land another request's data.
+     - serious
+     - The drain ends only when every queued request has finished in DRAM.
+       Lines and their release state are reset only then.
+     - ``reset_fab``
+   * - R2-2
+     - A fabric reset discarded EVICT responses, the only copy of their dirty
+       lines.
+     - serious
+     - EVICTs are kept through the drain and sent again from their first
+       beat.
+     - ``reset_fab``
+   * - R2-3
+     - A steady stream of read hits never left room for a write's
+       write-to-read window between booked reads, so the write and its bank's
+       refresh waited for ever.
+     - serious
+     - After a write has waited 64 cycles, no new tag reads start until the
+       booked reads have drained and the waiting writes have issued.
+     - ``write_starve``
+   * - R2-4
+     - The fixed tag-read pattern filled every column slot only when T_RDLAT
+       was 1 modulo 4.
+     - serious
+     - Tag-read offsets follow from T_RDLAT. A multiple of 4 cannot reach the
+       full rate, and the specification states its lower rate.
+     - ``rdlat``
+   * - R2-5
+     - A bank kept busy by a stream was never refreshed, because refresh
+       waited for a bank with no reservation.
+     - serious
+     - A due bank gets no new access until its REF has issued.
+     - ``bank_stream``
+   * - R2-6
+     - An asynchronously asserted reset reached registers with synchronous
+       reset as untimed data.
+     - serious
+     - Reset synchronisers synchronise assertion and release. The raw reset
+       only forces the handshake outputs off.
+     - crossing check of the reset scheme in sign-off, ``reset_fab``,
+       ``reset_ctl``

@@ -1,0 +1,1211 @@
+Amami-DCC interface
+===================
+
+Amami-DCC is the compound-access controller for one 128-bit channel of a
+stacked-DRAM cache. It takes READ, WRITE and FILL requests for 64-byte lines
+from the L3, keeps the 29 tags of each set in the same 2 KB DRAM row as the
+set's data, and answers with the line, a miss, a completion or a dirty victim.
+It drives the channel's PHY over a DFI at a 1:2 clock ratio and is programmed
+over an 8-bit register ring.
+
+This document specifies everything you can see at the ports and registers of
+the block ``dcc``. Cycle counts are ck_ctl cycles unless another clock is
+named.
+
+Ports
+-----
+
+Every input is captured in a register next to its pin and every output leaves
+a register, apart from the reset paths described under `Resets`_. The side is
+the edge of the block where the pin stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 6 9 14 43
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Side
+     - Meaning
+   * - ``ck_ctl_hi``
+     - in
+     - 1
+     -
+     - southwest corner
+     - PHY clock at 850 MHz, input A of the ck_ctl mux
+   * - ``ck_ctl_lo``
+     - in
+     - 1
+     -
+     - southwest corner
+     - PHY clock at 425 MHz, input B of the ck_ctl mux
+   * - ``ck_fab``
+     - in
+     - 1
+     -
+     - north, centre
+     - fabric clock, 1.0 GHz
+   * - ``ck_ring``
+     - in
+     - 1
+     -
+     - west
+     - ring clock, 100 MHz
+   * - ``ck_scan``
+     - in
+     - 1
+     -
+     - west
+     - scan clock, 100 MHz, used only while ``test_mode`` is 1
+   * - ``rst_fab_n``
+     - in
+     - 1
+     - async
+     - west
+     - fabric reset, active low
+   * - ``rst_ctl_n``
+     - in
+     - 1
+     - async
+     - west
+     - controller reset, active low
+   * - ``rst_ring_n``
+     - in
+     - 1
+     - async
+     - west
+     - ring reset, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - west
+     - 1 for scan test, when every clock of the block comes from ``ck_scan``
+   * - ``scan_en``
+     - in
+     - 1
+     - ck_scan
+     - west
+     - 1 to shift the scan chains
+   * - ``scan_in``
+     - in
+     - 8
+     - ck_scan
+     - west
+     - scan chain inputs, bit c feeds chain c
+   * - ``scan_out``
+     - out
+     - 8
+     - ck_scan
+     - west
+     - scan chain outputs
+   * - ``l3_req_valid``
+     - in
+     - 1
+     - ck_fab
+     - north, west half
+     - a request beat is offered
+   * - ``l3_req_ready``
+     - out
+     - 1
+     - ck_fab
+     - north, west half
+     - the block takes the offered beat
+   * - ``l3_req_op``
+     - in
+     - 2
+     - ck_fab
+     - north, west half
+     - request type, beat 0 only
+   * - ``l3_req_id``
+     - in
+     - 8
+     - ck_fab
+     - north, west half
+     - request identifier, beat 0 only
+   * - ``l3_req_addr``
+     - in
+     - 42
+     - ck_fab
+     - north, west half
+     - line address, beat 0 only
+   * - ``l3_req_data``
+     - in
+     - 256
+     - ck_fab
+     - north, west half
+     - half a line, byte i at bits 8i+7 to 8i
+   * - ``l3_req_last``
+     - in
+     - 1
+     - ck_fab
+     - north, west half
+     - last beat of the request
+   * - ``l3_rsp_valid``
+     - out
+     - 1
+     - ck_fab
+     - north, east half
+     - a response beat is offered
+   * - ``l3_rsp_ready``
+     - in
+     - 1
+     - ck_fab
+     - north, east half
+     - the L3 takes the offered beat
+   * - ``l3_rsp_type``
+     - out
+     - 2
+     - ck_fab
+     - north, east half
+     - response type
+   * - ``l3_rsp_id``
+     - out
+     - 8
+     - ck_fab
+     - north, east half
+     - identifier of the request answered
+   * - ``l3_rsp_addr``
+     - out
+     - 42
+     - ck_fab
+     - north, east half
+     - line address (the victim's for EVICT)
+   * - ``l3_rsp_data``
+     - out
+     - 256
+     - ck_fab
+     - north, east half
+     - half a line, byte i at bits 8i+7 to 8i
+   * - ``l3_rsp_last``
+     - out
+     - 1
+     - ck_fab
+     - north, east half
+     - last beat of the response
+   * - ``dfi_address_p0``
+     - out
+     - 14
+     - ck_ctl
+     - south
+     - address of the phase 0 (column) command
+   * - ``dfi_address_p1``
+     - out
+     - 14
+     - ck_ctl
+     - south
+     - address of the phase 1 (row) command
+   * - ``dfi_bank_p0``
+     - out
+     - 4
+     - ck_ctl
+     - south
+     - bank of the phase 0 command
+   * - ``dfi_bank_p1``
+     - out
+     - 4
+     - ck_ctl
+     - south
+     - bank of the phase 1 command
+   * - ``dfi_cs_n_p0``
+     - out
+     - 1
+     - ck_ctl
+     - south
+     - chip select, phase 0
+   * - ``dfi_cs_n_p1``
+     - out
+     - 1
+     - ck_ctl
+     - south
+     - chip select, phase 1
+   * - ``dfi_ras_n_p0``
+     - out
+     - 1
+     - ck_ctl
+     - south
+     - row strobe, phase 0
+   * - ``dfi_ras_n_p1``
+     - out
+     - 1
+     - ck_ctl
+     - south
+     - row strobe, phase 1
+   * - ``dfi_cas_n_p0``
+     - out
+     - 1
+     - ck_ctl
+     - south
+     - column strobe, phase 0
+   * - ``dfi_cas_n_p1``
+     - out
+     - 1
+     - ck_ctl
+     - south
+     - column strobe, phase 1
+   * - ``dfi_we_n_p0``
+     - out
+     - 1
+     - ck_ctl
+     - south
+     - write enable, phase 0
+   * - ``dfi_we_n_p1``
+     - out
+     - 1
+     - ck_ctl
+     - south
+     - write enable, phase 1
+   * - ``dfi_cke_p0``
+     - out
+     - 1
+     - ck_ctl
+     - south
+     - clock enable, phase 0, always equal to ``dfi_cke_p1``
+   * - ``dfi_cke_p1``
+     - out
+     - 1
+     - ck_ctl
+     - south
+     - clock enable, phase 1
+   * - ``dfi_wrdata``
+     - out
+     - 512
+     - ck_ctl
+     - south
+     - one whole write burst, byte i at bits 8i+7 to 8i
+   * - ``dfi_wrdata_mask``
+     - out
+     - 64
+     - ck_ctl
+     - south
+     - bit i is 1 when burst byte i is not written
+   * - ``dfi_wrdata_en_p0``
+     - out
+     - 1
+     - ck_ctl
+     - south
+     - write data valid, phase 0
+   * - ``dfi_wrdata_en_p1``
+     - out
+     - 1
+     - ck_ctl
+     - south
+     - write data valid, phase 1
+   * - ``dfi_rddata_en_p0``
+     - out
+     - 1
+     - ck_ctl
+     - south
+     - read data expected, phase 0
+   * - ``dfi_rddata_en_p1``
+     - out
+     - 1
+     - ck_ctl
+     - south
+     - read data expected, phase 1
+   * - ``dfi_rddata``
+     - in
+     - 512
+     - ck_ctl
+     - south
+     - one whole read burst, byte i at bits 8i+7 to 8i
+   * - ``dfi_rddata_valid``
+     - in
+     - 2
+     - ck_ctl
+     - south
+     - read data valid, one bit per phase
+   * - ``dfi_init_start``
+     - out
+     - 1
+     - ck_ctl
+     - south
+     - request to the PHY to initialise at ``dfi_frequency``
+   * - ``dfi_init_complete``
+     - in
+     - 1
+     - ck_ctl
+     - south
+     - the PHY has finished initialising
+   * - ``dfi_frequency``
+     - out
+     - 1
+     - ck_ctl
+     - south
+     - rate for the next initialisation, 0 for 850 MHz, 1 for 425 MHz
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ck_ring
+     - west
+     - ring byte from the previous node
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ck_ring
+     - west
+     - ``ring_in_data`` holds a packet byte
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ck_ring
+     - west
+     - ring byte to the next node
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ck_ring
+     - west
+     - ``ring_out_data`` holds a packet byte
+   * - ``ring_node_id``
+     - in
+     - 4
+     - static
+     - west
+     - this node's number on the ring, tied at the top level
+
+The DFI ports are timed on ck_ctl, which is ck_ctl_hi at 850 MHz (1.176 ns)
+after every controller reset and ck_ctl_lo at 425 MHz after a switch to the low
+rate. ck_fab, ck_ring and ck_ctl are asynchronous to one another.
+
+Lines, sets and rows
+--------------------
+
+A line is 64 bytes and ``l3_req_addr`` is its line address. The address splits
+as follows, so that consecutive lines fall into consecutive banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Use
+   * - 3:0
+     - bank
+     - one of 16 DRAM banks
+   * - 17:4
+     - row
+     - one of 16,384 rows of the bank
+   * - 41:18
+     - tag
+     - stored in the tag entry
+
+A set is one (bank, row) pair and holds 29 ways. The row has 32 columns, each
+one 64-byte burst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Column
+     - Contents
+   * - 0
+     - tag burst 0, ways 0 to 9
+   * - 1
+     - tag burst 1, ways 10 to 19
+   * - 2
+     - tag burst 2, ways 20 to 28
+   * - 3 + w
+     - the line held in way w, for w from 0 to 28
+
+The entry of way w is entry k = w mod 10 of tag burst w / 10 (integer
+division). It occupies bytes 6k to 6k+5 of the burst, which are burst bits
+48k+47 to 48k.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Entry bits
+     - Field
+     - Meaning
+   * - 23:0
+     - tag
+     - address bits 41:18 of the line in the way
+   * - 24
+     - valid
+     - the way holds a line
+   * - 25
+     - dirty
+     - the line is newer than the copy in main memory
+   * - 30:26
+     - age
+     - allocations in the set since this way was filled, saturating at 28
+   * - 47:31
+     - zero
+     - always written as 0
+
+Bytes 60 to 63 of bursts 0 and 1 and bytes 54 to 63 of burst 2 hold no entry.
+The block never writes them. Byte i of a line is byte i of its data burst.
+
+Requests
+--------
+
+A request beat is transferred at a rising edge of ck_fab at which
+``l3_req_valid`` and ``l3_req_ready`` are both 1. Once you raise
+``l3_req_valid``, keep it and the beat unchanged until the beat is taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 10 64
+
+   * - ``op``
+     - Request
+     - Beats
+     - Contents
+   * - 0
+     - READ
+     - 1
+     - op, id and address, ``l3_req_last`` 1, data ignored
+   * - 1
+     - WRITE
+     - 2
+     - beat 0 carries op, id, address and line bytes 0 to 31, beat 1 carries
+       bytes 32 to 63 with ``l3_req_last`` 1
+   * - 2
+     - FILL
+     - 2
+     - as WRITE
+   * - 3
+     - reserved
+     - 1
+     - handled as READ
+
+The block ignores op, id and address on beat 1. A request whose
+``l3_req_last`` is 1 on beat 0 of a WRITE or FILL, or 0 on a READ, is a protocol
+error of the L3, and the block's behaviour after it is undefined. You may leave
+idle cycles between the two beats of a request.
+
+``l3_req_ready`` is 0 in each of these cases:
+
+- while ``rst_fab_n`` is 0, falling as soon as the reset asserts
+- while the controller is not accepting requests, which is during a controller
+  reset, the DFI initialisation, the tag clear and the drain that follows a
+  fabric reset
+- for the first beat of a WRITE or FILL while no write-buffer line is free
+- while the header FIFO into the controller is full
+
+Whether a READ is taken while no write-buffer line is free is not specified.
+Once the first beat of a WRITE or FILL has been taken, ``l3_req_ready`` stays 1
+until the second beat is taken, unless ``rst_fab_n`` asserts. The order of
+requests is the order in which their first beats are taken. This is their
+arrival order.
+
+Responses
+---------
+
+A response beat is transferred at a rising edge of ck_fab at which
+``l3_rsp_valid`` and ``l3_rsp_ready`` are both 1. The block keeps
+``l3_rsp_valid`` and the beat unchanged until the beat is taken, except as
+described under `Resets`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 10 66
+
+   * - ``type``
+     - Response
+     - Beats
+     - Contents
+   * - 0
+     - HIT
+     - 2
+     - the line, bytes 0 to 31 on beat 0 and 32 to 63 on beat 1
+   * - 1
+     - MISS
+     - 1
+     - no data
+   * - 2
+     - DONE
+     - 1
+     - no data
+   * - 3
+     - EVICT
+     - 2
+     - the victim line, bytes 0 to 31 on beat 0 and 32 to 63 on beat 1
+
+``l3_rsp_id`` is the identifier of the request answered. ``l3_rsp_addr`` is
+the request's address, except for EVICT, where it is the victim's line address
+(victim tag in bits 41:18, the request's row and bank below). Type, id and
+address are the same on both beats of a two-beat response, and
+``l3_rsp_last`` marks the last beat. ``l3_rsp_data`` is not specified on a
+one-beat response.
+
+Every request gets exactly one response. Do not reuse an identifier while its
+request has no response. Accept responses without waiting for the block to
+take a request, because the block stops taking requests when its response
+buffer is full.
+
+Outcomes
+--------
+
+A hit needs a valid entry of the set whose tag equals the request's tag. The
+block answers as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Request
+     - Hit
+     - Miss
+   * - READ
+     - HIT with the line, tags unchanged
+     - MISS, tags unchanged, nothing allocated
+   * - WRITE
+     - the line is written to its way, the way becomes dirty, DONE
+     - allocated dirty with the new line, EVICT if the victim was valid and
+       dirty, else DONE
+   * - FILL
+     - nothing is written, because the cached copy can be newer, DONE
+     - allocated clean with the new line, EVICT if the victim was valid and
+       dirty, else DONE
+
+The victim of a set is its lowest-numbered invalid way. If every way is valid,
+it is the way with the highest age, and the lowest-numbered of those on a tie.
+
+An allocation writes the new way's entry as the request's tag, valid 1, dirty 1
+for WRITE or 0 for FILL, and age 0. Every other valid way's age becomes the
+smaller of its age plus 1 and 28. Invalid ways keep their entries. A WRITE hit
+sets the hit way's dirty bit and leaves every age unchanged. A READ hit and a
+FILL hit change no entry.
+
+Rows that the tag clear has not covered hold whatever the DRAM powered up with.
+The block applies the same rules to them. Ages above 28 from such a row take
+part in the victim choice as they are and become 28 when aged. Which way hits
+when several valid entries of such a row match is not specified.
+
+Access sequences
+----------------
+
+Each access opens its row, issues its column commands and closes the row with
+an explicit PRE, so every access is close-page. The three tag reads come first
+and the rest depends on the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - Commands after ACT and the tag reads RD c0, RD c1 and RD c2
+   * - READ hit
+     - RD c(3+w) in the booked slot, PRE
+   * - READ miss
+     - PRE
+   * - WRITE hit
+     - WR c(3+w) with the line and every mask bit 0, WR of the hit way's tag
+       burst with only that entry's six bytes enabled, PRE
+   * - WRITE or FILL miss
+     - RD c(3+v) of a valid dirty victim v in the booked slot, then WR c(3+v)
+       with the new line and every mask bit 0, WR c0, c1 and c2 with the new
+       entries, PRE
+   * - FILL hit
+     - PRE
+   * - CLEAR
+     - internal, see `Initialisation and tag clear`_, WR c0, c1 and c2, PRE
+
+The order of the writes of one access is not specified. The tag writes of an
+allocation may enable any bytes of an entry as long as every entry ends equal
+to its new value. They enable at least the new way's six bytes and byte 3
+(bits 31:24) of every aged entry. Bytes that hold no entry are always masked.
+
+DFI commands
+------------
+
+Column commands (RD, WR) go on phase 0 and row commands (ACT, PRE, REF, SRE,
+SRX) on phase 1. At most one column command and one row command are issued in
+a cycle. A phase without a command carries a deselect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 22 18 12 24
+
+   * - Command
+     - Phase
+     - cs_n ras_n cas_n we_n
+     - cke
+     - bank
+     - address
+   * - ACT
+     - 1
+     - 0 0 1 1
+     - 1
+     - bank
+     - row
+   * - PRE
+     - 1
+     - 0 0 1 0
+     - 1
+     - bank
+     - 0
+   * - REF
+     - 1
+     - 0 0 0 1
+     - 1
+     - bank
+     - 0
+   * - SRE
+     - 1
+     - 0 0 0 1
+     - 0 from this cycle
+     - 0
+     - 0
+   * - SRX
+     - 1
+     - 1 1 1 1
+     - 1 from this cycle
+     - 0
+     - 0
+   * - RD
+     - 0
+     - 0 1 0 1
+     - 1
+     - bank
+     - column in bits 4:0, 0 above
+   * - WR
+     - 0
+     - 0 1 0 0
+     - 1
+     - bank
+     - column in bits 4:0, 0 above
+   * - deselect
+     - either
+     - 1 1 1 1
+     - unchanged
+     - 0
+     - 0
+
+REF refreshes the one bank named. ``dfi_cke_p0`` always equals
+``dfi_cke_p1``. Apart from a controller reset, cke falls only with SRE, and it
+rises only with SRX or at the end of initialisation, each time with a
+deselect on phase 0.
+
+Read and write data
+-------------------
+
+Each burst crosses the DFI whole, in one controller cycle. Byte i of the burst
+is bits 8i+7 to 8i of ``dfi_rddata`` or ``dfi_wrdata`` and bit i of
+``dfi_wrdata_mask``.
+
+For a RD on the pins in cycle n, ``dfi_rddata_en_p0`` and ``dfi_rddata_en_p1``
+are both 1 in cycle n. The PHY returns the burst on ``dfi_rddata`` with
+``dfi_rddata_valid`` equal to 2'b11 in cycle n + T_RDLAT, in command order, and
+keeps ``dfi_rddata_valid`` at 2'b00 in every other cycle.
+
+For a WR on the pins in cycle n, the block drives the burst on ``dfi_wrdata``,
+its mask on ``dfi_wrdata_mask`` and 1 on ``dfi_wrdata_en_p0`` and
+``dfi_wrdata_en_p1`` in cycle n + T_WRLAT. A mask bit of 1 means that the byte
+is not written. In cycles without write data both enables are 0 and the data
+and mask are not specified.
+
+Tag-to-data latency
+-------------------
+
+The data column read of an access, for a hit or for a dirty victim, is on the
+DFI pins exactly 4 cycles after the cycle in which the access's last tag burst
+is on ``dfi_rddata``. This holds at both rates and under any mix of traffic. The
+block books that column slot when it issues the last tag read, and no other
+command takes a booked slot.
+
+Throughput
+----------
+
+With READ requests that hit and are spread over the banks, a queue kept
+supplied and responses taken without delay, the block completes at least 250
+read hits per 1000 cycles while refresh runs at its default interval. That is
+one hit every four cycles, 13.6 GB/s of line data at 850 MHz and 6.8 GB/s at
+425 MHz.
+
+Each hit uses four column slots, so the column bus must be full. The three
+tag reads of an access issue within four consecutive cycles, at offsets from
+the first tag read that depend on T_RDLAT, so that the four column reads of the
+access fall on the four different values of the cycle number modulo 4.
+Successive accesses can then start every four cycles. The data read follows
+the last tag read by T_RDLAT + 4 cycles, which fixes the offsets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - T_RDLAT mod 4
+     - Tag read offsets
+     - Data read offset
+   * - 1 (default 9)
+     - 0, 1, 2
+     - T_RDLAT + 6 (15 by default)
+   * - 2
+     - 0, 2, 3
+     - T_RDLAT + 7
+   * - 3
+     - 0, 1, 3
+     - T_RDLAT + 7
+   * - 0
+     - no offsets fill every slot
+     -
+
+When T_RDLAT is a multiple of 4, the data read lands on the same value modulo
+4 as the last tag read, whatever the offsets. Successive accesses can then not
+start every four cycles, and a steady stream reaches at most one hit every five
+cycles, 200 per 1000 cycles (10.9 GB/s at 850 MHz). Program T_RDLAT to a
+multiple of 4 only if the PHY leaves no choice.
+
+Writes share the column bus with the booked reads. A write, of data or of a
+tag burst, issues only if its write-to-read window of T_WRLAT + 1 + T_WTR
+cycles ends before the next booked read, and only T_RTW or more cycles after
+the previous read. Once a write has waited 64 cycles, the block starts no new
+tag reads until the booked reads have issued and the waiting writes have
+issued. A stream of read hits can therefore not hold a write, or the refresh of
+the write's bank, back for ever.
+
+DRAM timing rules
+-----------------
+
+The block obeys the rules below. Each minimum is the number of cycles between
+the cycles in which the two commands are on the pins, and each term is the
+register of that name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 44
+
+   * - From, to
+     - Minimum
+   * - ACT to RD or WR, same bank
+     - T_RCD
+   * - ACT to ACT, same bank
+     - T_RC
+   * - ACT or REF to ACT or REF, any two banks
+     - T_RRD
+   * - ACT to PRE, same bank
+     - T_RAS
+   * - PRE to ACT or REF, same bank
+     - T_RP
+   * - PRE of the last open bank to SRE
+     - T_RP
+   * - RD to PRE, same bank
+     - T_RTP
+   * - WR to PRE, same bank
+     - T_WRLAT + 1 + T_WR
+   * - WR to RD, any banks
+     - T_WRLAT + 1 + T_WTR
+   * - RD to WR, any banks
+     - T_RTW
+   * - REF to ACT, same bank
+     - T_RFC
+   * - SRX to any command
+     - T_XS
+
+Every RD and WR goes to a bank whose row is open. SRE is issued only while
+every bank is precharged. While cke is 0 the only command is SRX. The block
+applies no four-activate window, because the stacked DRAM has none.
+
+Refresh
+-------
+
+Refresh is per bank. Every T_REFI 850 MHz cycles one more bank becomes due,
+in round-robin order over the 16 banks, so each bank is due once in every
+16 x T_REFI of those cycles. The count advances by 1 in each ck_ctl cycle at
+850 MHz and by 2 at 425 MHz, so the interval keeps its length in time at both
+rates. A due bank
+starts no new access. Its REF is issued as soon as its current access has ended
+and T_RP has passed since its PRE.
+
+While cke is 1 and CONTROL.REFRESH_EN is 1, every bank is refreshed at least
+once in any window of 2 x 16 x T_REFI x 1.176 ns. The window starts again at
+each SRX and at the end of initialisation, and self-refresh counts as a
+refresh of every bank. With REFRESH_EN at 0 the block issues no REF, and the
+DRAM keeps its contents only as long as its retention allows.
+
+Initialisation and tag clear
+----------------------------
+
+After every controller reset the block brings the channel up at 850 MHz.
+
+1. While ``rst_ctl_n`` is 0 and afterwards, cke is 0 and every phase carries a
+   deselect. The ck_ctl mux returns to ck_ctl_hi.
+2. The block loads its register shadows from the ring's register file and
+   waits until the mux reports ck_ctl_hi.
+3. It sets ``dfi_frequency`` to 0 and runs the DFI initialisation handshake,
+   during which the PHY initialises the DRAM.
+4. It raises cke with a deselect and waits T_XS cycles.
+5. It runs the tag clear and then accepts requests.
+
+STATUS.INIT_DONE rises when the DFI initialisation has ended and
+STATUS.CLEAR_DONE when the tag clear has ended.
+
+The DFI initialisation handshake has four phases. The block sets
+``dfi_frequency`` no later than the cycle in which it raises
+``dfi_init_start`` and holds it until the next handshake. The PHY raises
+``dfi_init_complete`` when it is done. The block then lowers
+``dfi_init_start``, and the PHY lowers ``dfi_init_complete``. While
+``rst_ctl_n`` is 0 the block ignores ``dfi_init_complete``.
+
+The tag clear issues one CLEAR access to every bank for each row from
+CLEAR_FIRST to CLEAR_FIRST + CLEAR_ROWS - 1, counted modulo 16,384. A CLEAR
+access opens the row, writes the three tag bursts and closes the row. It
+writes byte 3 of every entry with zero, which leaves the entry invalid, clean
+and of age 0, and writes the entry's other bytes with zero or leaves them as
+they were. CLEAR_ROWS of 0
+skips the clear. With the default full range the clear writes 786,432 tag
+bursts, which takes at least that many cycles, 0.92 ms at 850 MHz. A CLEAR
+access gives no response.
+
+Self-refresh and rate switch
+----------------------------
+
+Writing CONTROL.RATE_LO with a value other than the rate in use starts a rate
+switch, once the controller accepts requests. The switch runs as follows.
+
+1. The block starts no new access and waits until every access has ended,
+   every bank is precharged and T_RP has passed.
+2. It issues SRE, and STATUS.SELF_REFRESH becomes 1.
+3. It moves the ck_ctl mux to the other PHY clock and waits until the mux
+   reports the new input. No ck_ctl pulse is then shorter than half the
+   850 MHz period.
+4. It sets ``dfi_frequency`` to the new rate and runs the DFI initialisation
+   handshake. The DRAM stays in self-refresh.
+5. It issues SRX, waits T_XS cycles and resumes. STATUS.SELF_REFRESH returns to
+   0 and STATUS.RATE_LO shows the new rate.
+
+The ck_ctl period changes only while cke is 0, which is in self-refresh or from
+a controller reset to the end of its initialisation. The L3 ports keep working
+during a switch. Requests are taken and queued, and responses already posted
+are sent. After a controller reset the block runs at 850 MHz, and if
+CONTROL.RATE_LO is 1 it switches to 425 MHz when the tag clear has ended.
+
+The timing registers count ck_ctl cycles (T_REFI aside), so at 425 MHz their
+values give twice the time. The defaults are therefore safe at both rates.
+
+Register ring
+-------------
+
+The ring carries packets of 4 bytes on consecutive ck_ring cycles, with
+``ring_in_valid`` 1 on each byte and 0 for at least one cycle between packets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Byte
+     - Contents
+   * - b0
+     - bits 7:6 op, bits 5:2 node, bits 1:0 zero
+   * - b1
+     - register address
+   * - b2
+     - data bits 7:0
+   * - b3
+     - data bits 15:8
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - op
+     - Packet
+     - Data bytes
+   * - 01
+     - write request
+     - the value to write
+   * - 10
+     - read request
+     - any value
+   * - 11
+     - read response
+     - the register's value
+   * - 00
+     - write acknowledge
+     - as in the request
+
+Every byte leaves on ``ring_out_data`` exactly one ck_ring cycle after it
+arrived, with ``ring_out_valid`` equal to the ``ring_in_valid`` it arrived
+with. A request whose node field equals ``ring_node_id`` is answered in place.
+A write request updates the register when b3 arrives and leaves as a write
+acknowledge, with op 00 and the other bytes unchanged. A read request leaves as
+a read response, with op 11 and b2 and b3 replaced by the register's value.
+Every other packet, including responses and acknowledges for this node,
+passes unchanged.
+
+Writes reach the controller through a handshake and take effect there a few
+cycles later. Program the timing registers while no request is outstanding,
+for example before releasing ``rst_ctl_n``. A change under traffic has no
+defined effect on accesses already started. CONTROL may be written at any
+time.
+
+Registers
+---------
+
+Registers are 16 bits wide. A field narrower than 16 bits keeps the low bits
+of a write, and a read returns the stored bits with zeros above. Unmapped
+addresses read as 0 and ignore writes. Writes to NODE_INFO and STATUS are
+ignored. Every write addressed to the node is acknowledged, whatever its
+address. Timing values are ck_ctl cycles unless the table says otherwise.
+
+The defaults of the DRAM timing registers come from Table 1 ("Timing
+parameters used for the simulations presented in this addendum"), die-stacked
+column, of the Addendum to "Efficiently Enabling Conventional Block Sizes for
+Very Large Die-stacked DRAM Caches", converted at 1.176 ns per cycle and
+rounded up. Registers marked *not in Table 1* carry the specification's own
+assumption, and you program the DRAM's and PHY's own values in their place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 7 10 59
+
+   * - Addr
+     - Name
+     - Bits
+     - Default
+     - Meaning and source of the default
+   * - 0x00
+     - NODE_INFO
+     - 16
+     - 0xDC00 + id
+     - read only, 0xDC00 with ``ring_node_id`` in bits 3:0
+   * - 0x01
+     - T_RCD
+     - 6
+     - 7
+     - ACT to column command, tRCD 8 ns in Table 1
+   * - 0x02
+     - T_RP
+     - 6
+     - 13
+     - precharge time, tRP 15 ns in Table 1
+   * - 0x03
+     - T_RAS
+     - 7
+     - 23
+     - ACT to PRE, tRAS 26 ns in Table 1
+   * - 0x04
+     - T_RC
+     - 7
+     - 35
+     - ACT to ACT of a bank, tRC 40 ns in Table 1
+   * - 0x05
+     - T_WR
+     - 6
+     - 11
+     - write recovery, tWR 12 ns in Table 1
+   * - 0x06
+     - T_WTR
+     - 5
+     - 2
+     - write to read turnaround, tWTR 2 ns in Table 1
+   * - 0x07
+     - T_RRD
+     - 4
+     - 3
+     - ACT to ACT of two banks, tRRD 3 ns in Table 1
+   * - 0x08
+     - T_RTP
+     - 4
+     - 2
+     - read to precharge, *not in Table 1*
+   * - 0x09
+     - T_RTW
+     - 5
+     - 4
+     - read to write bus turnaround, *not in Table 1*
+   * - 0x0a
+     - T_RDLAT
+     - 5
+     - 9
+     - RD to read data at the DFI, tCAS 8 ns in Table 1 (7 cycles) plus 2
+       cycles of PHY latency, which are *not in Table 1*
+   * - 0x0b
+     - T_WRLAT
+     - 5
+     - 5
+     - WR to write data at the DFI, *not in Table 1*
+   * - 0x0c
+     - T_RFC
+     - 8
+     - 77
+     - per-bank refresh cycle of 90 ns, *not in Table 1*
+   * - 0x0d
+     - T_REFI
+     - 12
+     - 414
+     - refresh interval per bank in 850 MHz cycles, *not in Table 1*, the
+       usual 7.8 us interval divided by the 16 banks and rounded down
+   * - 0x0e
+     - T_XS
+     - 8
+     - 145
+     - self-refresh exit to the next command, 170 ns, *not in Table 1*
+   * - 0x0f
+     - CLEAR_FIRST
+     - 14
+     - 0
+     - first row of the tag clear
+   * - 0x10
+     - CLEAR_ROWS
+     - 15
+     - 16384
+     - number of rows of the tag clear in every bank, 0 for none
+   * - 0x11
+     - CONTROL
+     - 2
+     - 0x0002
+     - bit 0 RATE_LO (0 for 850 MHz, 1 for 425 MHz), bit 1 REFRESH_EN
+   * - 0x12
+     - STATUS
+     - 4
+     - 0x0000
+     - read only, bit 0 INIT_DONE, bit 1 CLEAR_DONE, bit 2 RATE_LO in use,
+       bit 3 SELF_REFRESH
+
+STATUS is sampled from the controller and can lag it by a few ck_ring cycles.
+
+Contention
+----------
+
+The table gives the outcome wherever requests can meet on one address or one
+resource. Where it says that the order is free, any order is correct and a
+check must accept each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Outcome
+   * - Requests to one set
+     - They run one at a time in arrival order and their responses leave in
+       that order. Each sees the tags and data that the earlier ones left.
+   * - Requests to one line
+     - As for one set. A READ after a WRITE returns the written line. Of two
+       WRITEs the later one's line stays. A READ that arrives before the
+       FILL that brings its line misses.
+   * - A FILL that hits
+     - Nothing is written and the answer is DONE. The cached line, which may
+       be dirty, is kept.
+   * - An allocation that evicts a line that a later request names
+     - The later request misses. Its MISS or its own outcome leaves after the
+       EVICT, because both are in one set.
+   * - Requests to different sets of one bank
+     - One access per bank is in flight at a time. Their order is free.
+   * - Requests to different banks
+     - They overlap. Their order and the order of their responses are free.
+   * - Write buffer full
+     - ``l3_req_ready`` stays 0 for the first beat of a WRITE or FILL until a
+       line is free. A line is freed once its data has been read for the DRAM
+       write, or once its access has ended without using it.
+   * - Response buffer full
+     - An access starts only with a free response line, held from its start
+       until the L3 has taken the last beat of its response. Without one,
+       requests wait in the queue. When the queue and the header FIFO are
+       full, ``l3_req_ready`` falls. No request is lost.
+   * - Response back-pressure
+     - While ``l3_rsp_ready`` is 0, the offered beat waits and the buffers fill
+       as above. Responses never wait for requests.
+   * - Read and write on the column bus
+     - Booked data reads keep their slots. Writes wait for a window, and a
+       write that has waited 64 cycles stops new tag reads until it issues.
+   * - Refresh and traffic
+     - A due bank takes no new access until its REF has issued. Requests for
+       it wait in the queue. Requests for other banks go on.
+   * - Self-refresh and rate switch
+     - Requests are taken and queue up. Accesses already started finish
+       before SRE. No access starts until T_XS after SRX.
+   * - Register write and traffic
+     - CONTROL takes effect without disturbing accesses. Other registers are
+       written while idle, as `Register ring`_ says.
+   * - Tag clear and requests
+     - No request is taken until the clear has ended.
+
+Resets
+------
+
+Each clock domain has its own reset port, asserted asynchronously at any time.
+Inside the block each reset is synchronised to its clock, for assertion and
+release alike. Hold each reset port at 0 for at least 50 ns with every clock
+running. While a reset port is 0 its outputs below are forced at once,
+without waiting for a clock edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset port at 0
+     - Outputs forced
+   * - ``rst_fab_n``
+     - ``l3_req_ready`` 0, ``l3_rsp_valid`` 0
+   * - ``rst_ctl_n``
+     - ``dfi_wrdata_en_p0/p1`` 0, ``dfi_rddata_en_p0/p1`` 0,
+       ``dfi_init_start`` 0, ``dfi_cke_p0/p1`` 0, ``dfi_cs_n_p0/p1`` 1
+   * - ``rst_ring_n``
+     - ``ring_out_valid`` 0
+
+No port takes a transfer while the logic behind it is in reset. The table
+gives what each reset does when it is asserted alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Effect
+   * - ``rst_fab_n``
+     - The request and response ports lose their framing. Requests whose
+       last beat has not been taken, and requests whose headers have not yet
+       reached the controller's queue, are dropped without a response. Requests
+       already in the queue finish in DRAM, so a queued WRITE writes its own
+       data. Their responses are discarded, except EVICT responses, which hold
+       the only copy of a dirty line and are kept. The block then drains. It
+       takes no request until every queued request has finished in DRAM. Only
+       then are the header FIFO, the response descriptor FIFO and the line
+       state reset, with every write-buffer line free. Every EVICT response
+       that the L3 had not completely taken when the reset asserted is then
+       sent whole, from its first beat, before any response to a later
+       request. Every other response that the L3 had not completely taken is
+       discarded. ``l3_req_ready`` rises at the end of the drain. The cache
+       contents and the registers are kept.
+   * - ``rst_ctl_n``
+     - The controller restarts. Requests without a response are dropped, and
+       their write-buffer and response lines are freed. The ck_fab side
+       finishes a request whose first beat has been taken, by taking and
+       discarding its second beat, and finishes a response whose first beat
+       has been taken. A response whose first beat has not been taken may
+       still be sent whole or be withdrawn. ``l3_req_ready`` and ``l3_rsp_valid`` then stay
+       0 until the tag clear has ended. The shadows reload from the ring's
+       register file, and the block runs the sequence of
+       `Initialisation and tag clear`_ at 850 MHz. Lines in the cleared rows
+       are lost, dirty ones included. Rows outside the cleared range keep
+       their entries, which a reset in the middle of an access may have left
+       inconsistent with their data.
+   * - ``rst_ring_n``
+     - The ring node resets. Packets that pass it while it is in reset, or
+       that the reset cuts, are lost. The register file reloads from the
+       controller's shadows, so reads afterwards return the values in use.
+       The controller ignores register updates while the ring is in reset, so
+       a write acknowledged just before the reset may not take effect, and a
+       read afterwards shows whether it did. Traffic on the L3 ports and the
+       DFI continues.
+
+When ``rst_ctl_n`` and ``rst_ring_n`` are both asserted, every register returns
+to its default. When ``rst_fab_n`` and ``rst_ctl_n`` are both asserted, every
+request and response is dropped, EVICTs included.
+
+After ``rst_ctl_n`` a request gets either its complete response before
+``l3_req_ready`` rises again or none. After ``rst_fab_n`` the L3 receives the
+kept EVICT responses, whose identifiers belong to requests made before the
+reset, and must accept them and write their lines back.
+
+You may present a request in the first ck_fab cycle after a reset port is
+released. It is taken once ``l3_req_ready`` is 1. A ring packet whose first
+byte arrives four or more ck_ring cycles after ``rst_ring_n`` is released is
+handled normally.
+
+Timing the testbench may rely on
+--------------------------------
+
+When the queue has a free entry, a request's header reaches the queue within
+16 cycles after its last beat is taken. A WRITE taken that long before
+``rst_fab_n`` asserts, with a free queue entry, is therefore written to the
+DRAM, and one taken later may or may not be. Beyond this bound and the exact latencies stated above, the
+cycle at which a request is served is not specified.

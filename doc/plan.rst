@@ -1,0 +1,642 @@
+Amami-DCC plan
+==============
+
+Amami-DCC is built as one flat block in ASAP7, clocked at 850 MHz at the slow
+corner, with about 50,000 placed instances and eight two-clock
+``fakeregfile_64x64`` macros. This plan describes how the block is built to
+meet ``doc/interface.rst`` and derives its main sizes and margins. Figures
+marked *estimate* are replaced by measured ones as the flow
+produces them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``dcc_intake``
+     - ck_fab
+     - L3 request port registers, write-buffer line allocation, the 8-deep
+       Gray-pointer header FIFO into ck_ctl, the fabric-reset drain
+   * - ``dcc_sched``
+     - ck_ctl
+     - request queue with age order, set match, per-bank reservation, grant,
+       CLEAR accesses of the tag clear
+   * - ``dcc_bank``
+     - ck_ctl
+     - 16 bank state machines with their timing counters, refresh,
+       initialisation, self-refresh and the rate switch
+   * - ``dcc_access``
+     - ck_ctl
+     - the access path, made of the four units below
+   * - ``dcc_cmd``
+     - ck_ctl
+     - one column command on phase 0 and one row command on phase 1 per
+       cycle, booked read slots, write windows, the in-order read-return
+       tracker
+   * - ``dcc_tag``
+     - ck_ctl
+     - compare of each tag burst as it lands, hit or victim way, tag merge
+       and write-back data and mask, its own copy of each access's context
+   * - ``dcc_rdata``
+     - ck_ctl
+     - DFI read-data capture, tag bursts to ``dcc_tag``, data bursts to the
+       response buffer
+   * - ``dcc_wdata``
+     - ck_ctl
+     - write-buffer read into a 512-bit staging register, DFI write data and
+       mask at the write latency
+   * - ``dcc_resp``
+     - ck_ctl, ck_fab
+     - response lines and descriptors in ck_ctl, the descriptor FIFO, the L3
+       response port in ck_fab
+   * - ``dcc_ring``
+     - ck_ring, ck_ctl
+     - ring node and register file, shadows in ck_ctl loaded by handshake,
+       status samples
+   * - ``dcc_clocks``
+     - all
+     - glitch-free ck_ctl mux and the scan clock muxes, from library cells
+
+Library cells appear only in the wrappers: ``dcc_sram_2clk`` (one macro),
+``dcc_clock_gate`` (clock gate), ``dcc_sync`` (two-flop synchroniser),
+``dcc_reset_sync`` and ``dcc_clock_mux``. The Gray-pointer FIFO is
+``dcc_async_fifo``.
+
+The write buffer and the response buffer each hold 32 lines in four macros,
+which are also the data crossings between ck_fab and ck_ctl. Macro m holds bits
+64m+63 to 64m of each 256-bit beat, and a line is two words. A line is written
+completely before its descriptor crosses through a synchronised Gray pointer,
+so the reader is always at least two of its own cycles behind the last write.
+Lines go back to their owner through one toggle synchroniser per line.
+
+Read-hit pipeline
+-----------------
+
+The scheduler grants the oldest request whose set and bank are free and sends
+its context south through one register stage. The bank engine opens the row,
+and after T_RCD the three tag reads issue at the offsets of the throughput
+rule. ``dcc_tag`` compares each tag burst as it lands, ten 24-bit comparators
+per burst. After the last burst the path is fixed at four registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Edge
+     - Register loaded
+   * - T
+     - DFI input register, with the last tag burst
+   * - T+1
+     - hit vector of that burst, merged with the earlier bursts' results
+   * - T+2
+     - way number, the hit way or the victim
+   * - T+3
+     - DFI phase 0 command register, RD of column 3 + way
+
+The burst captured at edge T was on the pins in cycle n, and the command
+loaded at T+3 is on the pins in cycle n + 4. The latency is therefore exactly
+the specification's 4 cycles at either rate, and compare, way select and
+command build get one cycle each. The data slot is booked when the last tag
+read issues, so it cannot slip.
+
+One burst of 64 bytes on the 128-bit channel is four transfers, 1.176 ns at
+3.4 Gb/s, so one column command per controller cycle fills the data bus. A hit
+takes four column slots, which gives the specification's one hit every four
+cycles. At the defaults a bank is held by one read hit for 37 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Event
+     - Cycle
+     - Rule
+   * - ACT
+     - 0
+     -
+   * - tag reads
+     - 7, 8, 9
+     - T_RCD
+   * - last tag burst at the DFI
+     - 18
+     - T_RDLAT
+   * - data read
+     - 22
+     - 4 cycles
+   * - PRE
+     - 24
+     - T_RTP, and T_RAS is 23
+   * - next ACT to the bank
+     - 37
+     - T_RP, and T_RC is 35
+
+At one hit in four cycles, 37 / 4 rounds up to 10 accesses in flight on 10
+banks. Each access also needs two row commands (ACT and PRE) in its four
+cycles, which the one row command per cycle allows, and ACTs four cycles apart
+meet T_RRD. Refresh takes one bank for about T_RFC every T_REFI cycles, on
+average 77 / 414 of a bank, which the six spare banks absorb.
+
+Timing budgets
+--------------
+
+Timing is closed at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, and hold
+also at the fast corner, in every mode. A flop costs about 100 ps of
+clock-to-output and setup at the slow corner (*estimate* from the library's
+RVT flop). The skew term is the full 80 ps allowed within a domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 15 12 12 26
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Skew
+     - Flop
+     - Logic and wire after 5% OCV
+   * - ck_ctl, FUNC_HI
+     - 1,176 ps
+     - 35 ps
+     - 80 ps
+     - 100 ps
+     - 915 ps
+   * - ck_ctl, FUNC_LO
+     - 2,352 ps
+     - 70 ps
+     - 80 ps
+     - 100 ps
+     - 2,002 ps
+   * - ck_fab
+     - 1,000 ps
+     - 30 ps
+     - 80 ps
+     - 100 ps
+     - 752 ps
+
+The 915 ps of a ck_ctl stage hold about 20 simple gates with their wires, the
+depth that every pipeline stage keeps. FUNC_LO leaves setup easy. Its concern
+is hold, which does not depend on the period, so one clock tree behind the mux
+must close setup at 850 MHz and hold at 425 MHz and in SHIFT. Hold uses an
+uncertainty of 8 ps.
+
+Port budgets
+~~~~~~~~~~~~
+
+The outside delay of each port is counted from the clock edge at the block's
+pin, so the block's clock insertion is spent inside its own share. An output
+path must fit insertion, clock-to-output and the wire to the pin into that
+share. An input path gains the capture clock's insertion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 14 14 22
+
+   * - Ports
+     - Period
+     - Outside delay
+     - Inside share
+     - Less uncertainty
+     - Left for an output after 350 ps of insertion
+   * - DFI, FUNC_HI
+     - 1,176 ps
+     - 420 ps
+     - 756 ps
+     - 721 ps
+     - 371 ps
+   * - DFI, FUNC_LO
+     - 2,352 ps
+     - 840 ps
+     - 1,512 ps
+     - 1,442 ps
+     - 1,092 ps
+   * - L3
+     - 1,000 ps
+     - 520 ps
+     - 480 ps
+     - 450 ps
+     - 100 ps
+   * - ring
+     - 10 ns
+     - 4.0 ns
+     - 6.0 ns
+     - 5.93 ns
+     - 5.58 ns
+
+The L3 outputs are the tightest paths of the block. With ck_fab at its full
+350 ps of insertion only 100 ps remain for the output flop's clock-to-output
+(about 80 ps) and its wire, so every L3 output register stands at its pin and
+the ck_fab tree is built to about 250 ps, which leaves 200 ps.
+
+Input hold is the other cost of the port budgets. With a minimum delay of 0 an
+input can change at the clock edge, while the capture flop's clock arrives one
+insertion later. At the fast corner that is roughly half the slow figure, so
+each of the 826 inputs on ck_ctl and ck_fab needs about 150 ps to 200 ps of
+added delay, an *estimate* of 2,000 to 4,000 delay cells, which are counted in
+the 50,000 instances.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+ck_ctl has 350 ps of insertion from the PHY clock pin through the mux to every
+sink, at the slow corner with the late derate. At most 100 ps go to the pin
+and the mux, and 250 ps to the trunk, the tree and the clock gates. ck_fab has
+the same 350 ps limit, through its ``dcc_clock_mux``. Skew within each domain
+is at most 80 ps, with the macro clock pins counted as sinks.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline follows from a starting utilisation of 54%, counted as the
+synthesised cell area with scan flops plus the macro area, over the core less
+the keep-out. The keep-out takes 20% x 35% = 7% of the core. The first
+*estimate* is 12,000 flops and 37,000 synthesised cells in 7,000 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - cell area (*estimate*)
+     - 7,000 um2
+   * - macro area, 8 x 8.36 um x 28.0 um
+     - 1,873 um2
+   * - core less keep-out, 8,873 um2 / 0.54
+     - 16,431 um2
+   * - core, 16,431 um2 / 0.93
+     - 17,668 um2
+   * - width and height at 1.7 to 1
+     - 173.3 um x 101.9 um
+   * - keep-out, 34.7 um x 35.7 um
+     - x from 34.7 to 69.3 um, y from 33.1 to 68.8 um
+
+The outline is recomputed from the cell area of the first synthesis and fixed
+at RTL freeze. Until then every size here is an estimate.
+
+Bands
+~~~~~
+
+The long edges face north and south. The block is laid out in three bands
+along the data flow.
+
+- The south band, below the keep-out, holds the DFI. Its pins stand in
+  byte-lane order, lane b carrying ``dfi_rddata[8b+7:8b]``,
+  ``dfi_wrdata[8b+7:8b]`` and ``dfi_wrdata_mask[b]``. ``dcc_rdata``,
+  ``dcc_tag`` and ``dcc_wdata`` lie over the lanes they serve, so each
+  comparator is local to the six bytes of its entry. ``dcc_cmd``, the way
+  select and ``dcc_bank`` sit at the centre of the edge between lanes 31 and
+  32, with the command pins. The ck_ctl mux stands within 5 um of the PHY
+  clock pins in the southwest corner.
+- The middle band holds the keep-out, a hard placement blockage with no
+  pins. West of it are ``dcc_ring``, the register shadows and the reset
+  synchronisers. East of it the eight macros stand in one row.
+- The north band holds ``dcc_intake`` and the request pins over the west
+  half, ``dcc_resp`` and the response pins over the east half, and
+  ``dcc_sched`` with its queue in the centre.
+
+The grant crosses from north to south beside the keep-out through its one
+register stage, about 70 um, which is why ``dcc_tag`` keeps its own copy of
+each access's context. The set index of an incoming request fans out to every
+queue entry for the set match, through one buffered stage.
+
+Macro row
+~~~~~~~~~
+
+Each macro is 8.36 um wide and 28.0 um tall, with every signal pin on its west
+edge on M4 and obstructions on M1 to M4. The macros stand as four facing
+pairs. In each pair the west macro is mirrored so that both pin edges face a
+shared pin channel, and neighbouring pairs stand back to back. The two
+write-buffer pairs are to the west, next to the request side, and the two
+response-buffer pairs to the east. Routing crosses the macros on M5 to M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Width
+   * - eight macros
+     - 66.9 um
+   * - four pin channels of 6 um
+     - 24.0 um
+   * - three 2 um gaps between pairs
+     - 6.0 um
+   * - 2 um halos at both ends
+     - 4.0 um
+   * - row
+     - 100.9 um
+   * - east of the keep-out
+     - 104.0 um
+
+The row leaves 3.1 um, so the pin channels are 6 um wide. Channels of 8 um
+would need 108.9 um. If the measured outline is narrower than 168 um, the end
+halos go first, since the keep-out and the core edge hold no cells. The row
+then fits down to a width of 161.5 um, which is a cell area of about
+5,800 um2. Vertically the macros with their halos take 32.0 um of the 35.7 um
+band.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 20 52
+
+   * - Edge
+     - Pins
+     - Layers
+     - Spacing
+   * - south
+     - 1,143
+     - M5, M7
+     - 0.30 um per pin on each layer, 6.3 M5 tracks or 4.7 M7 tracks
+   * - north
+     - 623
+     - M5, M7
+     - 0.56 um per pin on each layer
+   * - west
+     - 45
+     - M4, M6
+     - sparse
+   * - southwest corner
+     - 2
+     - M5
+     - within 5 um of the corner
+
+Power grid and IR drop
+----------------------
+
+The grid is made of M1 and M2 rails along the cell rows, M5 and M6 stripes at
+a pitch of 5.4 um (20 rows), narrow M7 straps that join M6 to M8, and M8 and
+M9 straps, with the block's supply pins on M9. M8 and M9 carry only power and
+signals use M1 to M7. M6 and M8 both run horizontally, so without the M7
+straps an M6 stripe far from an M8 strap would feed a macro through a long
+path. The M5 stripes pass over the macros and reach their M4 supply pins,
+which repeat every 1.536 um.
+
+The static drop limit is 2% of the supply on each rail, 14 mV at the typical
+0.7 V. It is the block's own share of the processor's budget, since the drops
+of the block, the top-level grid and the package add. The IR analysis takes
+3 mW for each macro in FUNC_HI, 24 mW for the row, and the logic's power from
+the activity of the sustained workload run.
+
+Clocks
+------
+
+ck_ctl comes from a glitch-free mux of ck_ctl_hi (input A) and ck_ctl_lo
+(input B). Each input has its own clock gate, enabled through two
+negative-edge synchroniser flops on that input's clock and held off until the
+other input's enable has fallen. ck_scan joins through an AND with
+``test_mode``, and one OR3 combines the three, so ck_ctl passes one mux level.
+In ``test_mode`` both PHY enables are 0. The mux reports which input is enabled
+through ``mux_hi_active`` and ``mux_lo_active``, synchronised to ck_ctl, and
+the bank engine waits for that report before leaving self-refresh. The mux
+cells, the trunk and the tree buffers are SLVT, which keeps the pin and mux
+within their 100 ps.
+
+A ``dcc_clock_mux`` at the root of ck_fab and of ck_ring selects ck_scan when
+``test_mode`` is 1. ck_ctl runs from the mux to the centre of its sinks, and the
+tree builder balances every gated and ungated branch below that point,
+macro clock pins included. No macro is clocked early.
+
+Clock gates (``dcc_clock_gate``) cover every register group with a common load
+enable: queue payloads, tag bursts, staging registers and response headers.
+Their test enable is tied to ``scan_en`` or ``test_mode``.
+
+The macros need 50 ps of hold on their inputs, 55 ps after the 10% derate for
+their typical-only timing model. Each macro has 78 live inputs: ``wen_in``,
+six address bits and 64 data bits on the write side, and ``ren_in`` and six
+address bits on the read side. Their hold is met either by delay cells in the
+pin channel or by a negative-edge retiming register, chosen from the first
+hold report.
+
+Test
+----
+
+Eight scan chains of about 1,500 flops each (12,000 / 8, *estimate*) are
+stitched after placement in placement order. A lockup latch stands wherever a
+chain passes from one clock domain to another. Synchroniser flops and reset
+synchronisers stay out of the chains. A shift of one chain takes 1,500 cycles
+of ck_scan, 15 us at 100 MHz.
+
+Modes and timing exceptions
+---------------------------
+
+The block is signed off in FUNC_HI, FUNC_LO and SHIFT on one layout. The case
+analysis of each mode disables only the unused mux inputs and leaves the live
+gate's enable free, because a clock does not pass a gate whose enable is held
+at 1 in timing. SHIFT also times ck_ctl_hi and ck_ctl_lo at the mux's own
+flops. The mode table is in ``doc/integration.rst``.
+
+Every path between asynchronous clocks is a named crossing. Each one gets a
+``set_max_delay -ignore_clock_latency`` that bounds its data path and a
+``set_false_path -hold``, with a written reason, and there is no blanket
+exception and no clock group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 14 30
+
+   * - Crossing
+     - Clocks
+     - Bound
+     - Reason
+   * - header and descriptor FIFO pointers
+     - ck_fab and ck_ctl, both ways
+     - 1.0 ns
+     - a Gray pointer must settle within one period of the faster clock to
+       stay one code behind at most
+   * - FIFO storage read
+     - ck_fab and ck_ctl, both ways
+     - 1.0 ns
+     - read only after its pointer has crossed, two reader cycles later
+   * - line release toggles, drain and accept flags
+     - ck_fab and ck_ctl, both ways
+     - 1.0 ns
+     - single bits through ``dcc_sync``
+   * - register handshake, shadow data and status
+     - ck_ring and ck_ctl, both ways
+     - 1.176 ns
+     - data held stable by the handshake until the other side has taken it
+   * - mux enables and status
+     - ck_ctl_hi, ck_ctl_lo and ck_ctl
+     - 1.176 ns
+     - single bits through synchronisers
+   * - reset ports to their forced outputs
+     - none to the output's clock
+     - one period of the output's clock
+     - asynchronous assertion must reach the handshake outputs within a
+       cycle
+   * - reset ports to their synchronisers
+     - none to the domain clock
+     - one period of the domain clock
+     - synchronised for assertion and release
+
+The macros need no exception. Each port is timed on its own clock, and no
+timing arc joins the write port to the read port.
+
+Resets
+------
+
+Each domain has its own reset port, synchronised by a ``dcc_reset_sync`` of
+two flops for assertion and release alike. Every functional flop has a
+synchronous reset, because no ASAP7 scan flop has an asynchronous one. The
+raw reset port only forces the handshake outputs off at once. Wide data
+registers go without reset where their valid bit has one. The behaviour of each
+reset is specified in ``doc/interface.rst``.
+
+Queue depth
+-----------
+
+The queue is planned at 32 entries and accepted from 24 to 40. Each entry
+holds a 57-bit header, a few state bits and one row each of the age matrix
+and the set-match dependency matrix, about 63 + 2Q flops for a depth of Q.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Depth
+     - Queue flops (*estimate*)
+     - Change from 32 entries
+   * - 24
+     - 2,664
+     - -1,400 flops
+   * - 32
+     - 4,064
+     -
+   * - 40
+     - 5,720
+     - +1,656 flops
+
+At about four placed instances per flop, each step of 8 entries moves the block
+by about 6,000 instances. The depth is set at the first synthesis to the value
+whose placed instance count comes nearest 50,000. Every depth in the range
+keeps the 10 accesses in flight that the read-hit rate needs.
+
+Verification
+------------
+
+The specification and a transaction-level SystemVerilog reference model come
+before the RTL. The self-checking testbench is written from the specification
+by an engineer other than the RTL's author. It drives the L3 ports and the
+ring, and holds a DFI model of the PHY and DRAM that powers up with random
+contents, returns whole bursts at T_RDLAT, and checks every timing rule, every
+column command against an open row, the command phases, every bank's refresh
+deadline and that the clock changes only with cke at 0. Every check is active
+in every run: the tag-to-data assertion, DRAM timing, the framing of both L3
+ports and that no port takes a transfer while in reset. Runs are chosen with
+``+test=NAME``. The twelve runs take under 40 s together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - sustained read hits over banks with refresh running, printing
+       ``FIGURE hits_per_kcycle`` and ``FIGURE tag_to_data_cycles``, and the
+       activity for power
+   * - ``mixed``
+     - random READ, WRITE and FILL at 850 MHz with same-set and same-line
+       collisions, dirty victims, full write and response buffers and
+       back-pressure
+   * - ``mixed_lo``
+     - the same traffic after a switch to 425 MHz, with the latency assertion
+   * - ``reset_fab``
+     - ``rst_fab_n`` in mid-traffic and between the beats of a request and of
+       a response, queued writes keeping their own data, EVICTs sent again
+   * - ``reset_ctl``
+     - ``rst_ctl_n`` in mid-traffic at both rates, during a rate switch and
+       between beats, and a request in the first cycle after
+   * - ``reset_ring``
+     - ``rst_ring_n`` in mid-traffic, register reads afterwards returning the
+       values in use
+   * - ``rate_switch``
+     - several switches each way through self-refresh with traffic between
+       them, mux status and the DFI handshake
+   * - ``ring``
+     - register writes and reads, defaults, packets for other nodes and
+       responses passing unchanged
+   * - ``write_starve``
+     - a write hit in bank 0 while read hits stream over banks 1 to 15, with
+       the write and bank 0's refresh finishing
+   * - ``bank_stream``
+     - a stride-16 stream that keeps bank 0 busy, with bank 0's refresh
+       deadline holding
+   * - ``rdlat``
+     - T_RDLAT of 15 and of 10, with the read-hit rate still at 250 or more
+       per 1000 cycles
+   * - ``collide``
+     - directed same-set and same-line cases, including the counterexamples
+       of the protocol models
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models check the ordering and ownership rules before the scheduler's
+RTL is written, at the smallest size at which requests collide, which is about two sets in
+one bank with two requests each and two lines in each buffer.
+The message model covers request order per set, write-buffer and response-line
+ownership and the three resets. The cycle model steps the scheduler, the bank
+reservation, the tag contexts, the booked slots and the response lines cycle
+by cycle, with only the stalls and bypasses of this plan. Both check
+ownership, data, order and deadlock. ``make model`` runs them outside CI. A
+model that runs longer than five minutes is cut down, and this section then
+says what it leaves out. Each counterexample becomes a case of ``collide``.
+
+Own checks
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Passes when
+   * - scan shift simulation
+     - a pattern shifted through every chain of the netlist comes out intact
+   * - four-state simulation
+     - no control output is unknown after reset, in Icarus
+   * - insertion and skew
+     - each domain meets 350 ps of insertion and 80 ps of skew in every mode,
+       at the slow corner with the late derate, macro clock pins included
+   * - SLVT share
+     - SLVT cells are at most 35% of all cells
+   * - floorplan
+     - utilisation, keep-out, pin sides, macro orientation, chains and
+       routing layers match this plan, in CI on the placed design
+   * - rate switch
+     - with the mux built from library cells, 50 switches each way show no
+       ck_ctl pulse shorter than 588 ps, and traffic after each matches the
+       reference model
+   * - latency at both rates
+     - ``FIGURE tag_to_data_cycles`` is at most 4 in ``workload`` and the
+       assertion holds in ``mixed_lo``
+
+Sign-off runs ``signoff`` on the block. CI runs the lock, design and bench
+groups and the early checks on the placed design, and ``make signoff``
+rebuilds the block from a clean checkout and runs every check. The block is one
+flat level, so no timing across a hierarchy is needed.
+
+Estimates
+---------
+
+These figures are estimates until the flow measures them:
+
+- the flop and cell counts, the cell area, the outline and the keep-out
+  coordinates, until the first synthesis fixes them at RTL freeze
+- the queue depth, set at the first synthesis
+- the hold delay cells on the inputs and at the macros
+- every figure that rests on the macro's typical-only timing model, which are
+  its setup, hold and clock-to-output in every timing report, and its 3 mW in
+  the IR analysis
