@@ -75,11 +75,16 @@
   "bench": {
     "top": "dcc_tb",
     "files": [
+      "tb/dcc_tb_pkg.sv",
+      "tb/dcc_ref_model.sv",
+      "tb/dcc_scoreboard.sv",
+      "tb/dcc_dram_model.sv",
+      "tb/dcc_l3_req_agent.sv",
+      "tb/dcc_l3_rsp_agent.sv",
+      "tb/dcc_ring_agent.sv",
       "tb/dcc_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
@@ -95,7 +100,8 @@
       "+test=bank_stream",
       "+test=rdlat",
       "+test=collide"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/dcc_ref_model.sv",

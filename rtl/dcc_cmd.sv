@@ -93,7 +93,7 @@ module dcc_cmd
   // The map reaches the data slot of the largest read latency (3 + 31 + 5) plus one.
   localparam int MAP_DEPTH = 48;
   localparam int MAP_W = $clog2(MAP_DEPTH);
-  localparam int TRACKER_DEPTH = 16;
+  localparam int TRACKER_DEPTH = 32;
   localparam int TRACKER_W = $clog2(TRACKER_DEPTH);
   localparam int STARVE_LIMIT = 64;
 
@@ -143,7 +143,7 @@ module dcc_cmd
         window_mask_q[i] <= (7'(i) <= 7'(t_wrlat) + 7'(t_wtr) + 7'd1);
       end
       t_rtw_q <= t_rtw;
-      long_latency_q <= t_rdlat > 5'd14;
+      long_latency_q <= t_rdlat > 5'd30;
     end
   end
 

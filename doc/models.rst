@@ -1,0 +1,227 @@
+Protocol models
+===============
+
+Two Murphi models check the request protocol of Amami-DCC before and beside the RTL. The message model follows
+requests, write-buffer lines, response lines and the three resets at the level of whole messages. The pipeline
+model steps the scheduler and the access path cycle by cycle, with the column-slot booking map that holds the
+tag-to-data latency at 4 cycles. Both are small, at the smallest size at which requests collide, so every
+reachable state is explored.
+
+You run both with ``make model``, which calls ``model/run.sh``. It needs Debian's ``rumur`` package and gcc. The
+script translates each model with rumur, compiles the verifier with ``gcc -O2 -mcx16``, and runs it on 4 threads
+with a limit of 300 s. It fails on a missing tool, a model that does not compile, a violated invariant or
+assertion, a deadlock, a liveness failure, a run that reaches the limit, and a log without a verdict. Logs and
+counterexample traces are written to ``build/model/``. The runs are not part of CI.
+
+.. table:: Results of ``make model``
+
+   ===================================  =========  ======  =========
+   run                                  states     time    verdict
+   ===================================  =========  ======  =========
+   messages                             1,509,801  48 s    no error
+   pipeline, T_RDLAT 1                  37,703     36 s    no error
+   pipeline, T_RDLAT 2                  39,142     40 s    no error
+   ===================================  =========  ======  =========
+
+Message model
+-------------
+
+``model/dcc_messages.m`` has an L3 agent, the intake with its write buffer, the header FIFO, the scheduler queue
+with its dependency bits, the cache, the response-line pool with its header store, the descriptor FIFO, the L3
+response port, the line releases that cross back, and both resets. The cache stands in for the DRAM. An access
+(write-buffer read, cache update, response post and done) is one step at this level.
+
+.. table:: Size of the message model
+
+   ===========================  ==========================================
+   item                         size
+   ===========================  ==========================================
+   request ids                  2
+   sets                         2, in two banks, one way each
+   tags and data values         2 each
+   write-buffer lines           1
+   response lines               1
+   queue entries                2
+   header and descriptor FIFOs  2 entries each
+   resets in one trace          up to 2, of either kind, at any step
+   ===========================  ==========================================
+
+It checks the following.
+
+* No write-buffer or response line has two owners, and outside a reset every line has exactly one (free, held by
+  the intake, a header, a queue entry, a posted response, or a release in flight). A free write-buffer line holds
+  no data, and reading a released line is an error because its content is undefined.
+* Each request's expected response is computed against a reference cache when its header enters the queue, which
+  is its arrival order. HIT data must be the line's last WRITE or FILL data, and an EVICT must carry the victim's
+  address and last data. A FILL hit leaves the line unchanged.
+* Same-set accesses execute, and their responses leave, in arrival order.
+* Every request is answered exactly once. A response for a request that is not outstanding, or of the wrong type,
+  is an error. A request may go unanswered only where a reset drops it. A drain may discard a response only if it
+  is not an EVICT.
+* Nothing deadlocks, and from every state all requests can still be answered or dropped (a liveness property).
+
+The writer had to decide the following.
+
+* Grants pick any eligible entry, not the oldest, so that same-set order rests on the dependency bits alone.
+* Releases cross as messages that may be delayed without bound. The L3 is reset with ``rst_fab_n`` and is told
+  of requests dropped by ``rst_ctl_n`` when the ck_fab side sees that reset.
+* After ``rst_ctl_n`` the line of a response that the port is still sending stays the port's until its last beat.
+* An EVICT that has been posted but not released when ``rst_fab_n`` asserts is kept, whether it is in the
+  descriptor FIFO, on the port or posted during the drain. Dropping it would lose a dirty line.
+* When both resets overlap, the reset handshake of the controller reset also ends a fabric drain.
+
+Findings
+^^^^^^^^
+
+The model found four faults in the reset rules as first written. Each rule below is the one that the model now
+checks and that the specification states. Each trace is the one that the checker printed, and the name is its
+case in the testbench's ``collide`` run.
+
+.. table:: Faults found by the message model
+
+   ==============================  =========================================================================
+   case                            trace and rule broken
+   ==============================  =========================================================================
+   ``ctl_reset_stale_header``      A FILL completes both beats and its header waits in the header FIFO.
+                                   ``rst_ctl_n`` pulses, and the ck_fab side sees it and drops the request.
+                                   Initialisation and the tag clear end before the ck_fab side has reset its
+                                   halves, and the scheduler pops the stale header. The ck_fab side then
+                                   frees every write-buffer line, including the one that the queued FILL
+                                   still needs. A line has two owners. In the block the ck_fab side is held
+                                   up this long when the L3 keeps ``l3_rsp_ready`` low on beat 1 of a HIT,
+                                   and the tag clear is short (CLEAR_ROWS 0).
+   ``fab_reset_evict_id``          Two WRITEs to one set with different tags. The second evicts the first's
+                                   dirty line and posts an EVICT. ``rst_fab_n`` asserts before the L3 takes
+                                   it. After the drain the EVICT is sent again with the old id, which the
+                                   reset L3 no longer has outstanding and may already have reused.
+   ``fab_reset_evict_twice``       As above, but the L3 takes both beats of the EVICT just before
+                                   ``rst_fab_n`` asserts, while the line's release is still crossing. The
+                                   reset loses the release, the EVICT still counts as kept, and it is sent a
+                                   second time.
+   ``fab_reset_drain_deadlock``    Three READs to one set, with two response lines. Two MISSes wait in the
+                                   descriptor FIFO holding both lines, and the third READ waits in the queue
+                                   for a line. ``rst_fab_n`` asserts. The drain waits for the queue to empty,
+                                   but the lines are freed only when the drain ends, so it never ends. The
+                                   same happens when kept EVICTs hold every line.
+   ==============================  =========================================================================
+
+The fixes are the following.
+
+* ``ctl_reset_stale_header``. After ``rst_ctl_n`` the header FIFO, the descriptor FIFO and the line-release state
+  are reset on both sides by a handshake, as at the end of a fabric drain. The ck_fab side first finishes the
+  request and the response whose first beats were taken, then resets its halves, frees every write-buffer line
+  and acknowledges. The controller takes no header and no line release, and ``ctl_accepting`` stays low, until
+  the acknowledgement arrives. The intake raises ``l3_req_ready`` only when the response port has finished too.
+* ``fab_reset_evict_id``. The block sends the kept EVICTs before ``l3_req_ready`` rises, and the L3 takes every
+  response that arrives between its reset and the rise of ``l3_req_ready`` as the write-back of a victim,
+  whatever its id. Only EVICTs arrive in that time.
+* ``fab_reset_evict_twice``. ``rst_fab_n`` does not reset the ck_fab side's line-release toggles. The controller
+  keeps taking releases during the drain and resets the release state only after the ck_fab side's
+  acknowledgement, whose round trip through the synchronisers is longer than the crossing of a release that
+  started before the reset. An EVICT is sent again only if its line has not been released.
+* ``fab_reset_drain_deadlock``. The drain is split. As soon as the ck_fab side leaves reset, the descriptor FIFO
+  and the response-line release state are reset on both sides, the lines of every posted response other than
+  an EVICT are freed, and the kept EVICTs are sent. Later EVICTs of the drain are sent as they are posted.
+  When the queue is empty, the header FIFO and the write-buffer lines are reset, and ``l3_req_ready`` rises
+  once every EVICT has been sent.
+
+Sizes and what the model leaves out
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Larger sizes were run and found too slow for the 300 s limit. Three request ids with one reset took 274 s and
+6.2 million states. Two ids with two write-buffer lines took 177 s and 5.0 million states. Two ids with two
+response lines passed 36 million states without finishing in 300 s. The model therefore never holds two
+responses in the descriptor FIFO at once.
+
+The model leaves out ``rst_ring_n``, which has no effect on traffic, and the register ring. A set has one way, so
+victim choice and ages are left to the reference model and the testbench. A line is one data value, so beats are
+never torn. Initialisation, the tag clear, refresh and rate switches appear only as delays. Crossings are
+unordered delays with no cycle counts, so the crossing bound of 16 ck_ctl cycles is not used. The L3 reuses an id
+only after its response.
+
+Pipeline model
+--------------
+
+``model/dcc_pipeline.m`` advances the whole unit by one ck_ctl cycle per step. Each step takes a nondeterministic
+arrival (nothing, a READ or a WRITE to any bank), the tag compare's outcome, and whether the L3 frees a response
+line. It holds the scheduler's queue with its age matrix and dependency bits, the per-bank reservation, the grant
+register, one access context per bank, the column-slot booking map, the bus turnaround counters, the tag contexts
+and the response-line pool.
+
+An access runs ACT, three tag reads, the data read in its booked slot when it is needed (READ hit or dirty
+victim), the writes of a WRITE, PRE and done. The last tag burst returns T_RDLAT cycles after the last tag read,
+and the data read issues exactly 4 cycles later.
+
+.. table:: Size and timing of the pipeline model
+
+   ===============================  ==============================================================
+   item                             value
+   ===============================  ==============================================================
+   banks                            3, one row each
+   queue entries                    3
+   response lines                   3
+   tag contexts                     2
+   T_RDLAT                          1 (tag reads at 0, 1, 2 and data at 7) and 2 (0, 2, 3 and 9)
+   T_WRLAT + 1 + T_WTR              8
+   T_RTW                            4
+   T_RCD                            1
+   writes of a WRITE                2
+   anti-starvation threshold        4
+   ===============================  ==============================================================
+
+A T_RDLAT of 1 keeps the default's residue (9 mod 4), and 2 keeps that of 10, so the slot patterns are those of
+the design. T_WRLAT + 1 + T_WTR and T_RTW keep their default values. The anti-starvation threshold is scaled from
+64 to 4.
+
+It checks the following.
+
+* Every booked slot belongs to exactly one access's pattern, and every read of a pattern still to come is booked.
+  A second booking of a slot, or a tag read or write on a booked slot, is an error.
+* The data read issues in its booked slot, 4 cycles after the last tag burst. Booked data slots are at least two
+  cycles apart, so the response buffer can take each burst in two writes.
+* Every read is at least T_WRLAT + 1 + T_WTR after the last write, and every write at least T_RTW after the last
+  read.
+* At most one access per bank is in flight, grants follow arrival order within a set, and response lines are
+  conserved and never taken when none is free.
+* A waiting write issues within the threshold plus the data slot's offset plus T_RTW (15 cycles here), however
+  the reads arrive.
+* Nothing deadlocks, and from every state the queue can drain.
+
+The writer had to decide the following.
+
+* An access books all four column slots (three tag reads and the data read) when it issues its first tag read.
+  It starts only when all four are free, T_WRLAT + 1 + T_WTR has passed since the last write, a tag context is
+  free and no write has reached the threshold. Booking the data slot only at the last tag read would let an
+  earlier access's booking take a later tag read's fixed offset.
+* When the compare finds the data read unneeded (READ miss, or no dirty victim), its slot is freed one cycle
+  after the last tag burst.
+* A write issues only when no read is booked in the next T_WRLAT + 1 + T_WTR slots and T_RTW has passed since the
+  last read. When a write and a new tag-read pattern could both go, the write goes.
+* Writes, pattern starts, row commands and done each go oldest first, one per cycle.
+* A tag context is held from the first tag read until the data slot of a READ, or until the last write of a WRITE.
+* A set is a whole bank, so the dependency bits coincide with the bank reservation, and per-set order follows
+  from grants in age order.
+* The model has 3 banks and 3 response lines. With 2 of either, the waiting write's own access takes one, and no
+  read stream can keep the map full past it.
+
+Findings
+^^^^^^^^
+
+The pipeline model found no fault in the booking, window and anti-starvation rules. The longest write wait that
+it reaches is 15 cycles with the threshold at 4, and 18 with the threshold at 8. With the rule disabled (a
+threshold above the bound), the bound fails after 40 cycles while two banks stream reads. At the default
+registers the same reasoning gives about 64 + 15 + 4 = 83 cycles, plus the writes of other accesses waiting
+ahead.
+
+What the model leaves out
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The model leaves out refresh (``bank_block``), ``grant_halt``, CLEAR accesses, the per-bank DRAM timing other than
+T_RCD, and the data paths. A WRITE has 2 writes, where a miss has 4. The response port is reduced to the L3
+freeing a posted line at any time.
+
+Checking the checker
+--------------------
+
+With the dependency check removed from the message model's grant rule, the checker reported "same-set requests
+executed out of arrival order" after six steps (two READs to one set, the younger granted first).

@@ -1,0 +1,489 @@
+-- Amami-DCC scheduler and access path, cycle by cycle
+
+const
+  BANKS: 3;
+  ENTRIES: 3;
+  RLINES: 3;
+  TAG_CONTEXTS: 2;
+
+  -- T_RDLAT scaled to 1 keeps the default's residue (9 mod 4 = 1)
+  RDLAT: 1;
+  TAG_1: 1;
+  TAG_2: 2;
+  DATA_SLOT: TAG_2 + RDLAT + 4;
+  MAP_SLOTS: DATA_SLOT + 1;
+
+  -- T_WRLAT + 1 + T_WTR and T_RTW at their defaults
+  WRITE_TO_READ: 8;
+  READ_TO_WRITE: 4;
+  WRITES_PER_ACCESS: 2;
+
+  -- anti-starvation threshold, scaled from 64
+  STARVE: 4;
+  WAIT_BOUND: STARVE + DATA_SLOT + READ_TO_WRITE;
+
+type
+  Bank: scalarset(BANKS);
+  Entry: scalarset(ENTRIES);
+  Op: enum {READ, WRITE};
+  Phase: enum {P_IDLE, P_ACT, P_TAGWAIT, P_PATTERN, P_WRITES, P_PRE, P_DONE};
+  SlotKind: enum {S_FREE, S_TAG, S_DATA};
+  Arrival: enum {A_NONE, A_READ, A_WRITE};
+
+  QueueEntry: record
+    valid: boolean;
+    granted: boolean;
+    op: Op;
+    bank: Bank;
+    older: array[Entry] of boolean;
+    dep: array[Entry] of boolean;
+    before: array[Entry] of boolean;
+  end;
+
+  Context: record
+    phase: Phase;
+    entry: Entry;
+    op: Op;
+    timer: 0..DATA_SLOT;
+    need_data: boolean;
+    tag_context: boolean;
+    writes_left: 0..WRITES_PER_ACCESS;
+    wait: 0..WAIT_BOUND + 1;
+  end;
+
+  Booking: record
+    kind: SlotKind;
+    bank: Bank;
+  end;
+
+var
+  -- scheduler
+  queue: array[Entry] of QueueEntry;
+  bank_busy: array[Bank] of boolean;
+  acc_valid: boolean;
+  acc_entry: Entry;
+
+  -- access path
+  ctx: array[Bank] of Context;
+  slot_map: array[0..MAP_SLOTS-1] of Booking;
+  since_write: 0..WRITE_TO_READ;
+  since_read: 0..READ_TO_WRITE;
+  tag_contexts_used: 0..TAG_CONTEXTS;
+
+  -- response lines
+  rl_free: 0..RLINES;
+  rl_taken: 0..RLINES;
+  rl_posted: 0..RLINES;
+
+-- Utility functions
+
+function is_older(a: Entry; b: Entry): boolean;
+begin
+  return queue[a].older[b];
+end;
+
+function starving(): boolean;
+begin
+  return exists b: Bank do ctx[b].phase = P_WRITES & ctx[b].wait >= STARVE end;
+end;
+
+function can_start(b: Bank): boolean;
+begin
+  return ctx[b].phase = P_TAGWAIT
+    & tag_contexts_used < TAG_CONTEXTS
+    & !starving()
+    & since_write >= WRITE_TO_READ
+    & slot_map[0].kind = S_FREE
+    & slot_map[TAG_1].kind = S_FREE
+    & slot_map[TAG_2].kind = S_FREE
+    & slot_map[DATA_SLOT].kind = S_FREE;
+end;
+
+function can_write(b: Bank): boolean;
+begin
+  return ctx[b].phase = P_WRITES
+    & since_read >= READ_TO_WRITE
+    & forall k: 0..WRITE_TO_READ-1 do slot_map[k].kind = S_FREE end;
+end;
+
+function wants_row(b: Bank): boolean;
+begin
+  return ctx[b].phase = P_ACT | ctx[b].phase = P_PRE;
+end;
+
+function eligible(e: Entry): boolean;
+begin
+  return queue[e].valid & !queue[e].granted
+    & !bank_busy[queue[e].bank]
+    & (forall f: Entry do !queue[e].dep[f] end)
+    & rl_free > 0;
+end;
+
+function contexts_held(): 0..BANKS;
+var
+  count: 0..BANKS;
+begin
+  count := 0;
+  for b: Bank do
+    if ctx[b].phase != P_IDLE then
+      if ctx[b].tag_context then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
+procedure idle_context(b: Bank);
+begin
+  undefine ctx[b];
+  ctx[b].phase := P_IDLE;
+end;
+
+startstate
+begin
+  for e: Entry do
+    undefine queue[e];
+    queue[e].valid := false;
+  end;
+  for b: Bank do
+    bank_busy[b] := false;
+    idle_context(b);
+  end;
+  acc_valid := false;
+  undefine acc_entry;
+  for k: 0..MAP_SLOTS-1 do
+    undefine slot_map[k];
+    slot_map[k].kind := S_FREE;
+  end;
+  since_write := WRITE_TO_READ;
+  since_read := READ_TO_WRITE;
+  tag_contexts_used := 0;
+  rl_free := RLINES;
+  rl_taken := 0;
+  rl_posted := 0;
+end;
+
+ruleset arrival: Arrival; arrival_bank: Bank; arrival_entry: Entry; hit: boolean; release: boolean do
+  rule "clock"
+    arrival = A_NONE | !queue[arrival_entry].valid
+  ==>
+  var
+    column_used: boolean;
+    read_issued: boolean;
+    write_bank: Bank;
+    write_found: boolean;
+    start_bank: Bank;
+    start_found: boolean;
+    row_bank: Bank;
+    row_found: boolean;
+    done_bank: Bank;
+    done_found: boolean;
+    grant_entry: Entry;
+    grant_found: boolean;
+    e: Entry;
+  begin
+    column_used := false;
+    read_issued := false;
+
+    -- Issue the booked read of this cycle
+    if slot_map[0].kind != S_FREE then
+      assert ctx[slot_map[0].bank].phase = P_PATTERN "booked read without its access";
+      if slot_map[0].kind = S_DATA then
+        assert ctx[slot_map[0].bank].timer = TAG_2 + RDLAT + 4 & ctx[slot_map[0].bank].need_data "data read not 4 cycles after the last tag burst";
+      end;
+      assert since_write >= WRITE_TO_READ "booked read inside a write-to-read window";
+      column_used := true;
+      read_issued := true;
+    end;
+
+    -- Pick the oldest write whose window is clear
+    write_found := false;
+    undefine write_bank;
+    for b: Bank do
+      if can_write(b) then
+        if !write_found then
+          write_bank := b;
+          write_found := true;
+        elsif is_older(ctx[b].entry, ctx[write_bank].entry) then
+          write_bank := b;
+        end;
+      end;
+    end;
+
+    -- Otherwise start the oldest tag-read pattern that fits the map
+    start_found := false;
+    undefine start_bank;
+    if !write_found then
+      for b: Bank do
+        if can_start(b) then
+          if !start_found then
+            start_bank := b;
+            start_found := true;
+          elsif is_older(ctx[b].entry, ctx[start_bank].entry) then
+            start_bank := b;
+          end;
+        end;
+      end;
+    end;
+
+    -- Pick the oldest row command
+    row_found := false;
+    undefine row_bank;
+    for b: Bank do
+      if wants_row(b) then
+        if !row_found then
+          row_bank := b;
+          row_found := true;
+        elsif is_older(ctx[b].entry, ctx[row_bank].entry) then
+          row_bank := b;
+        end;
+      end;
+    end;
+
+    -- Pick the oldest finished access
+    done_found := false;
+    undefine done_bank;
+    for b: Bank do
+      if ctx[b].phase = P_DONE then
+        if !done_found then
+          done_bank := b;
+          done_found := true;
+        elsif is_older(ctx[b].entry, ctx[done_bank].entry) then
+          done_bank := b;
+        end;
+      end;
+    end;
+
+    -- Grant the oldest eligible entry
+    grant_found := false;
+    undefine grant_entry;
+    if !acc_valid | ctx[queue[acc_entry].bank].phase = P_IDLE then
+      for f: Entry do
+        if eligible(f) then
+          if !grant_found then
+            grant_entry := f;
+            grant_found := true;
+          elsif is_older(f, grant_entry) then
+            grant_entry := f;
+          end;
+        end;
+      end;
+    end;
+
+    -- Advance every context by one cycle
+    for b: Bank do
+      switch ctx[b].phase
+      case P_PATTERN:
+        if ctx[b].timer = TAG_2 + RDLAT + 1 then
+          ctx[b].need_data := hit;
+        end;
+        if ctx[b].timer = DATA_SLOT then
+          if ctx[b].op = READ then
+            ctx[b].tag_context := false;
+            tag_contexts_used := tag_contexts_used - 1;
+            ctx[b].phase := P_PRE;
+          else
+            ctx[b].writes_left := WRITES_PER_ACCESS;
+            ctx[b].wait := 0;
+            ctx[b].phase := P_WRITES;
+          end;
+          undefine ctx[b].timer;
+          undefine ctx[b].need_data;
+        else
+          ctx[b].timer := ctx[b].timer + 1;
+        end;
+      case P_WRITES:
+        if write_found & write_bank = b then
+          assert !column_used "write collides with a booked read";
+          assert since_read >= READ_TO_WRITE "write too soon after a read";
+          column_used := true;
+          ctx[b].writes_left := ctx[b].writes_left - 1;
+          if ctx[b].writes_left = 0 then
+            ctx[b].tag_context := false;
+            tag_contexts_used := tag_contexts_used - 1;
+            undefine ctx[b].writes_left;
+            undefine ctx[b].wait;
+            ctx[b].phase := P_PRE;
+          end;
+        elsif ctx[b].wait <= WAIT_BOUND then
+          ctx[b].wait := ctx[b].wait + 1;
+        end;
+      else
+      end;
+    end;
+
+    -- Shift the map one slot
+    for k: 0..MAP_SLOTS-2 do
+      slot_map[k] := slot_map[k + 1];
+    end;
+    undefine slot_map[MAP_SLOTS - 1];
+    slot_map[MAP_SLOTS - 1].kind := S_FREE;
+
+    -- Drop a data slot that the tag compare found unneeded
+    for b: Bank do
+      if ctx[b].phase = P_PATTERN then
+        if ctx[b].timer = TAG_2 + RDLAT + 2 & !ctx[b].need_data then
+          assert slot_map[DATA_SLOT - ctx[b].timer].kind = S_DATA "data slot lost before the compare";
+          undefine slot_map[DATA_SLOT - ctx[b].timer];
+          slot_map[DATA_SLOT - ctx[b].timer].kind := S_FREE;
+        end;
+      end;
+    end;
+
+    -- Start a pattern and book its reads
+    if start_found then
+      assert !column_used "tag read collides with a booked read";
+      column_used := true;
+      read_issued := true;
+      for k: 0..MAP_SLOTS-2 do
+        if k = TAG_1 - 1 | k = TAG_2 - 1 | k = DATA_SLOT - 1 then
+          assert slot_map[k].kind = S_FREE "column slot booked twice";
+          if k = DATA_SLOT - 1 then
+            slot_map[k].kind := S_DATA;
+          else
+            slot_map[k].kind := S_TAG;
+          end;
+          slot_map[k].bank := start_bank;
+        end;
+      end;
+      ctx[start_bank].phase := P_PATTERN;
+      ctx[start_bank].timer := 1;
+      ctx[start_bank].tag_context := true;
+      tag_contexts_used := tag_contexts_used + 1;
+    end;
+
+    -- Update the bus turnaround counters
+    if write_found then
+      since_write := 1;
+    elsif since_write < WRITE_TO_READ then
+      since_write := since_write + 1;
+    end;
+    if read_issued then
+      since_read := 1;
+    elsif since_read < READ_TO_WRITE then
+      since_read := since_read + 1;
+    end;
+
+    -- Issue the row command
+    if row_found then
+      if ctx[row_bank].phase = P_ACT then
+        ctx[row_bank].phase := P_TAGWAIT;
+      else
+        ctx[row_bank].phase := P_DONE;
+      end;
+    end;
+
+    -- Retire the finished access and post its response
+    if done_found then
+      e := ctx[done_bank].entry;
+      assert queue[e].valid & queue[e].granted & queue[e].bank = done_bank "done for an access not granted";
+      for f: Entry do
+        if queue[f].valid then
+          queue[f].older[e] := false;
+          queue[f].dep[e] := false;
+          queue[f].before[e] := false;
+        end;
+      end;
+      undefine queue[e];
+      queue[e].valid := false;
+      bank_busy[done_bank] := false;
+      idle_context(done_bank);
+      rl_taken := rl_taken - 1;
+      rl_posted := rl_posted + 1;
+    end;
+
+    -- Accept the held grant
+    if acc_valid then
+      if ctx[queue[acc_entry].bank].phase = P_IDLE then
+        ctx[queue[acc_entry].bank].phase := P_ACT;
+        ctx[queue[acc_entry].bank].entry := acc_entry;
+        ctx[queue[acc_entry].bank].op := queue[acc_entry].op;
+        ctx[queue[acc_entry].bank].tag_context := false;
+        acc_valid := false;
+        undefine acc_entry;
+      end;
+    end;
+
+    -- Load the grant and take its response line
+    if grant_found then
+      assert forall f: Entry do !queue[grant_entry].before[f] end "same-set requests granted out of arrival order";
+      assert rl_free > 0 "response line overbooked";
+      queue[grant_entry].granted := true;
+      bank_busy[queue[grant_entry].bank] := true;
+      for f: Entry do
+        if queue[f].valid then
+          queue[f].before[grant_entry] := false;
+        end;
+      end;
+      rl_free := rl_free - 1;
+      rl_taken := rl_taken + 1;
+      acc_valid := true;
+      acc_entry := grant_entry;
+    end;
+
+    -- Release a response line that the L3 has taken
+    if release & rl_posted > 0 then
+      rl_posted := rl_posted - 1;
+      rl_free := rl_free + 1;
+    end;
+
+    -- Queue the arriving header behind every entry
+    if arrival != A_NONE then
+      for f: Entry do
+        queue[arrival_entry].older[f] := false;
+        queue[arrival_entry].dep[f] := queue[f].valid & queue[f].bank = arrival_bank;
+        queue[arrival_entry].before[f] := queue[f].valid & !queue[f].granted & queue[f].bank = arrival_bank;
+        if queue[f].valid then
+          queue[f].older[arrival_entry] := true;
+        end;
+      end;
+      queue[arrival_entry].valid := true;
+      queue[arrival_entry].granted := false;
+      queue[arrival_entry].bank := arrival_bank;
+      if arrival = A_READ then
+        queue[arrival_entry].op := READ;
+      else
+        queue[arrival_entry].op := WRITE;
+      end;
+    end;
+  end;
+end;
+
+-- Booking map against the contexts
+
+invariant "every booked slot belongs to its context's pattern"
+  forall k: 0..MAP_SLOTS-1 do
+    slot_map[k].kind = S_FREE
+    | (ctx[slot_map[k].bank].phase = P_PATTERN
+       & (slot_map[k].kind = S_TAG -> (ctx[slot_map[k].bank].timer + k = TAG_1 | ctx[slot_map[k].bank].timer + k = TAG_2))
+       & (slot_map[k].kind = S_DATA -> ctx[slot_map[k].bank].timer + k = DATA_SLOT))
+  end;
+
+invariant "every pattern read still ahead is booked"
+  forall b: Bank do
+    ctx[b].phase != P_PATTERN
+    | ((ctx[b].timer <= TAG_1 -> slot_map[TAG_1 - ctx[b].timer].kind = S_TAG & slot_map[TAG_1 - ctx[b].timer].bank = b)
+       & (ctx[b].timer <= TAG_2 -> slot_map[TAG_2 - ctx[b].timer].kind = S_TAG & slot_map[TAG_2 - ctx[b].timer].bank = b)
+       & ((ctx[b].timer <= TAG_2 + RDLAT + 1 | ctx[b].need_data) -> slot_map[DATA_SLOT - ctx[b].timer].kind = S_DATA & slot_map[DATA_SLOT - ctx[b].timer].bank = b))
+  end;
+
+invariant "data slots at least two cycles apart"
+  forall k: 0..MAP_SLOTS-2 do !(slot_map[k].kind = S_DATA & slot_map[k + 1].kind = S_DATA) end;
+
+invariant "at most one access per bank"
+  forall b: Bank do
+    (ctx[b].phase = P_IDLE | (queue[ctx[b].entry].valid & queue[ctx[b].entry].bank = b & bank_busy[b]))
+  end;
+
+invariant "tag contexts counted"
+  tag_contexts_used = contexts_held();
+
+invariant "response lines conserved"
+  rl_free + rl_taken + rl_posted = RLINES;
+
+invariant "a waiting write issues within the bound"
+  forall b: Bank do ctx[b].phase != P_WRITES | ctx[b].wait <= WAIT_BOUND end;
+
+liveness "the queue drains"
+  forall e: Entry do !queue[e].valid end;
