@@ -207,11 +207,16 @@ module dcc
   logic fab_drain;
 
   // crossing resets shared by the intake and the response port
-  logic fab_port_open;
-  logic fab_crossing_reset;
+  logic fab_rsp_open;
+  logic fab_rsp_reset;
+  logic fab_release_reset;
   logic rsp_busy;
-  logic ctl_port_open;
-  logic ctl_crossing_reset;
+  logic rsp_empty;
+  logic ctl_rsp_reset;
+  logic ctl_release_reset;
+  logic ctl_release_open;
+  logic ctl_post_hold;
+  logic ctl_rsp_idle;
 
   dcc_intake u_intake (
     .ck_fab (ck_fab_root),
@@ -238,11 +243,16 @@ module dcc
     .ctl_accepting (ctl_accepting),
     .queue_empty (queue_empty),
     .fab_drain (fab_drain),
-    .fab_port_open (fab_port_open),
-    .fab_crossing_reset (fab_crossing_reset),
+    .fab_rsp_open (fab_rsp_open),
+    .fab_rsp_reset (fab_rsp_reset),
+    .fab_release_reset (fab_release_reset),
     .rsp_busy (rsp_busy),
-    .ctl_port_open (ctl_port_open),
-    .ctl_crossing_reset (ctl_crossing_reset)
+    .rsp_empty (rsp_empty),
+    .ctl_rsp_reset (ctl_rsp_reset),
+    .ctl_release_reset (ctl_release_reset),
+    .ctl_release_open (ctl_release_open),
+    .ctl_post_hold (ctl_post_hold),
+    .ctl_rsp_idle (ctl_rsp_idle)
   );
 
   // scheduler
@@ -435,11 +445,16 @@ module dcc
     .l3_rsp_addr (l3_rsp_addr),
     .l3_rsp_data (l3_rsp_data),
     .l3_rsp_last (l3_rsp_last),
-    .fab_port_open (fab_port_open),
-    .fab_crossing_reset (fab_crossing_reset),
+    .fab_rsp_open (fab_rsp_open),
+    .fab_rsp_reset (fab_rsp_reset),
+    .fab_release_reset (fab_release_reset),
     .rsp_busy (rsp_busy),
-    .ctl_port_open (ctl_port_open),
-    .ctl_crossing_reset (ctl_crossing_reset)
+    .rsp_empty (rsp_empty),
+    .ctl_rsp_reset (ctl_rsp_reset),
+    .ctl_release_reset (ctl_release_reset),
+    .ctl_release_open (ctl_release_open),
+    .ctl_post_hold (ctl_post_hold),
+    .ctl_rsp_idle (ctl_rsp_idle)
   );
 
   // scan chains are stitched after placement

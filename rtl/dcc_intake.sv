@@ -35,11 +35,16 @@ module dcc_intake
   output logic fab_drain,
 
   // crossing resets shared with the response port
-  output logic fab_port_open,
-  output logic fab_crossing_reset,
+  output logic fab_rsp_open,
+  output logic fab_rsp_reset,
+  output logic fab_release_reset,
   input  logic rsp_busy,
-  output logic ctl_port_open,
-  output logic ctl_crossing_reset
+  input  logic rsp_empty,
+  output logic ctl_rsp_reset,
+  output logic ctl_release_reset,
+  output logic ctl_release_open,
+  output logic ctl_post_hold,
+  input  logic ctl_rsp_idle
 );
 
   // Four staged headers keep one request per cycle flowing.
@@ -98,25 +103,39 @@ module dcc_intake
   logic hdr_ready;
 
   // crossing reset handshake
-  logic fab_idle;
+  logic intake_idle;
+  logic fab_req_open;
+  logic fab_req_reset;
+  logic ctl_port_open;
+  logic ctl_req_reset;
 
-  // Reset both halves of every crossing together
-  // The fabric side counts as idle once no request or response is under way
-  // and ready can no longer take a first beat.
-  assign fab_idle = !expect_second && !ready && !rsp_busy;
+  // Reset the halves of the crossings by handshakes
+  // The intake counts as idle once no request is under way and ready can no
+  // longer take a first beat.
+  assign intake_idle = !expect_second && !ready;
 
   dcc_crossing_reset u_crossing_reset (
     .ck_fab (ck_fab),
     .rst_fab (rst_fab),
-    .fab_idle (fab_idle),
-    .fab_port_open (fab_port_open),
-    .fab_crossing_reset (fab_crossing_reset),
+    .intake_idle (intake_idle),
+    .rsp_busy (rsp_busy),
+    .rsp_empty (rsp_empty),
+    .fab_req_open (fab_req_open),
+    .fab_rsp_open (fab_rsp_open),
+    .fab_req_reset (fab_req_reset),
+    .fab_rsp_reset (fab_rsp_reset),
+    .fab_release_reset (fab_release_reset),
     .ck_ctl (ck_ctl),
     .rst_ctl (rst_ctl),
     .ctl_accepting (ctl_accepting),
     .queue_empty (queue_empty),
+    .ctl_rsp_idle (ctl_rsp_idle),
     .ctl_port_open (ctl_port_open),
-    .ctl_crossing_reset (ctl_crossing_reset),
+    .ctl_req_reset (ctl_req_reset),
+    .ctl_rsp_reset (ctl_rsp_reset),
+    .ctl_release_reset (ctl_release_reset),
+    .ctl_release_open (ctl_release_open),
+    .ctl_post_hold (ctl_post_hold),
     .fab_drain (fab_drain)
   );
 
@@ -140,7 +159,7 @@ module dcc_intake
       expect_second <= 1'b0;
       second_is_write <= 1'b0;
     end else begin
-      ready <= second_next || (fab_port_open && line_ok && room_ok);
+      ready <= second_next || (fab_req_open && line_ok && room_ok);
       expect_second <= second_next;
       if (take_first) begin
         second_is_write <= op_is_write;
@@ -177,7 +196,7 @@ module dcc_intake
   assign line_alloc = take_alloc ? line_lowest : '0;
 
   always_ff @(posedge ck_fab) begin
-    if (fab_crossing_reset) begin
+    if (fab_req_reset) begin
       line_free <= '1;
     end else begin
       line_free <= (line_free & ~line_alloc) | released;
@@ -209,7 +228,7 @@ module dcc_intake
   // Stage the header
   // A header crosses two edges after its last beat at the earliest, so a beat
   // that the raw reset hid from the L3 meets the synchronised reset first.
-  assign stage_reset = rst_fab || fab_crossing_reset;
+  assign stage_reset = rst_fab || fab_req_reset;
 
   // Mark the first and last beats of the cycle before
   always_ff @(posedge ck_fab) begin
@@ -271,12 +290,12 @@ module dcc_intake
     .DEPTH (HDR_FIFO_DEPTH)
   ) u_hdr_fifo (
     .wclk (ck_fab),
-    .wrst (fab_crossing_reset),
+    .wrst (fab_req_reset),
     .wvalid (hdr_push),
     .wdata (stage_word),
     .wfull (hdr_full),
     .rclk (ck_ctl),
-    .rrst (ctl_crossing_reset),
+    .rrst (ctl_req_reset),
     .rvalid (hdr_ready),
     .rdata (hdr_data),
     .rpop (hdr_pop && hdr_valid)
@@ -289,7 +308,7 @@ module dcc_intake
   assign release_mask = wline_free_valid ? (LINES'(1) << wline_free_idx) : '0;
 
   always_ff @(posedge ck_ctl) begin
-    if (ctl_crossing_reset) begin
+    if (ctl_req_reset) begin
       release_toggle <= '0;
     end else begin
       release_toggle <= release_toggle ^ release_mask;
@@ -301,14 +320,14 @@ module dcc_intake
     .WIDTH (LINES)
   ) u_release_sync (
     .clk (ck_fab),
-    .rst (fab_crossing_reset),
+    .rst (fab_req_reset),
     .d (release_toggle),
     .q (release_seen)
   );
 
   // Compare with the toggles seen last cycle
   always_ff @(posedge ck_fab) begin
-    if (fab_crossing_reset) begin
+    if (fab_req_reset) begin
       release_last <= '0;
     end else begin
       release_last <= release_seen;

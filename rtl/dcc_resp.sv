@@ -32,20 +32,26 @@ module dcc_resp
   output logic l3_rsp_last,
 
   // crossing resets from the intake
-  input  logic fab_port_open,
-  input  logic fab_crossing_reset,
+  input  logic fab_rsp_open,
+  input  logic fab_rsp_reset,
+  input  logic fab_release_reset,
   output logic rsp_busy,
-  input  logic ctl_port_open,
-  input  logic ctl_crossing_reset
+  output logic rsp_empty,
+  input  logic ctl_rsp_reset,
+  input  logic ctl_release_reset,
+  input  logic ctl_release_open,
+  input  logic ctl_post_hold,
+  output logic ctl_rsp_idle
 );
 
   localparam int DESC_FIFO_DEPTH = 8;
   localparam int SLOTS = 2;
 
-  // Posts are numbered so that kept EVICTs go again in post order. A held line
-  // is always among the last 64 posts (31 before a drain, 32 during it).
-  localparam int ORDER_W = 7;
-  localparam int RESEND_SPAN = 64;
+  // Posts are numbered so that kept EVICTs go again in post order. A posted
+  // line is always among the last 128 posts, because at most 32 posted lines
+  // wait before a fabric reset and the queue holds at most 32 accesses after it.
+  localparam int ORDER_W = 8;
+  localparam int RESEND_SPAN = 128;
 
   // posted header kept per response line
   typedef struct packed {
@@ -66,7 +72,10 @@ module dcc_resp
   logic [LINES-1:0] line_rest;
   logic [LINES-1:0] line_next;
   logic post_discard;
+  logic post_keep;
   logic [LINES-1:0] line_discard;
+  logic [LINES-1:0] line_posted;
+  logic [LINES-1:0] line_post;
   logic [LINES-1:0] line_evict;
   logic [LINES-1:0] line_unkept;
   logic base_found;
@@ -89,13 +98,13 @@ module dcc_resp
   logic [LINES-1:0] release_seen;
   logic [LINES-1:0] release_last;
   logic [LINES-1:0] released;
-  logic receive;
 
   // post order queue
   logic [LINE_W-1:0] order_line [LINES];
   logic [LINE_W:0] order_write;
   logic [LINE_W:0] order_read;
   logic order_push;
+  logic post_push;
   logic [LINE_W-1:0] order_push_line;
   logic [LINE_W-1:0] order_head;
   line_header_t head_header;
@@ -103,8 +112,7 @@ module dcc_resp
   // resend of kept EVICTs
   logic resending;
   logic [ORDER_W-1:0] resend_order;
-  logic [ORDER_W-2:0] resend_left;
-  logic resend_step;
+  logic resend_caught_up;
   logic [LINES-1:0] resend_match;
   logic resend_found;
   logic [LINE_W-1:0] resend_line;
@@ -163,13 +171,17 @@ module dcc_resp
   // Hand out the lowest free line
   // A take only chooses between two precomputed answers.
   assign take = rline_take && rline_avail;
-  assign rline_avail = pool_avail && !resending && ctl_accepting;
+  assign rline_avail = pool_avail && ctl_accepting;
   assign rline_idx = pool_index;
 
-  // Free lines on release, discard and crossing reset
+  // Free lines on release, discard and response-half reset
+  // A drain discards every response other than an EVICT, and the reset frees
+  // the lines of the posted responses that it does not keep.
   assign post_discard = rsp_post_valid && fab_drain && (rsp_post.rtype != RSP_EVICT);
+  assign post_keep = rsp_post_valid && !post_discard;
   assign line_discard = post_discard ? (LINES'(1) << rsp_post.line) : '0;
-  assign line_unkept = ctl_crossing_reset ? ~line_evict : '0;
+  assign line_post = post_keep ? (LINES'(1) << rsp_post.line) : '0;
+  assign line_unkept = ctl_rsp_reset ? (line_posted & ~line_evict) : '0;
   assign line_base = line_free | released | line_discard | line_unkept;
   assign line_rest = line_base & ~pool_onehot;
   assign line_next = take ? line_rest : line_base;
@@ -207,6 +219,15 @@ module dcc_resp
     end
   end
 
+  // Mark the lines that hold a posted response
+  always_ff @(posedge ck_ctl) begin
+    if (rst_ctl) begin
+      line_posted <= '0;
+    end else begin
+      line_posted <= (line_posted | line_post) & ~(released | line_unkept);
+    end
+  end
+
   // Store each posted header with its post number
   for (genvar i = 0; i < LINES; i++) begin : g_line
     logic record_clock;
@@ -233,7 +254,7 @@ module dcc_resp
 
     // Compare for the resend pass
     assign line_evict[i] = header.rtype == RSP_EVICT;
-    assign resend_match[i] = !line_free[i] && line_evict[i] && (order == resend_order);
+    assign resend_match[i] = line_posted[i] && line_evict[i] && (order == resend_order);
   end
 
   // Number the posts
@@ -246,11 +267,11 @@ module dcc_resp
   end
 
   // Queue posted lines in post order
-  // A post during the drain is not queued. An EVICT stays held for the resend
-  // and any other line is freed above.
-  assign resend_step = resending && !rsp_post_valid;
-  assign order_push = (rsp_post_valid && !fab_drain) || (resend_step && resend_found);
-  assign order_push_line = rsp_post_valid ? rsp_post.line : resend_line;
+  // From a fabric reset to the end of the resend pass a kept post waits for
+  // the pass, which queues it in its turn.
+  assign post_push = post_keep && !ctl_post_hold && !resending;
+  assign order_push = post_push || (resending && resend_found);
+  assign order_push_line = resending ? resend_line : rsp_post.line;
 
   always_ff @(posedge ck_ctl) begin
     if (order_push) begin
@@ -260,7 +281,7 @@ module dcc_resp
 
   // Advance the queue pointers
   always_ff @(posedge ck_ctl) begin
-    if (rst_ctl || ctl_crossing_reset) begin
+    if (rst_ctl || ctl_rsp_reset) begin
       order_write <= '0;
       order_read <= '0;
     end else begin
@@ -272,7 +293,7 @@ module dcc_resp
   // Send the oldest queued line's descriptor across
   assign order_head = order_line[order_read[LINE_W-1:0]];
   assign head_header = line_header[order_head];
-  assign desc_push = (order_write != order_read) && !desc_full && !ctl_crossing_reset;
+  assign desc_push = (order_write != order_read) && !desc_full && !ctl_rsp_reset;
   assign desc_word.rtype = head_header.rtype;
   assign desc_word.id = head_header.id;
   assign desc_word.addr = head_header.addr;
@@ -283,21 +304,22 @@ module dcc_resp
     .DEPTH (DESC_FIFO_DEPTH)
   ) u_desc_fifo (
     .wclk (ck_ctl),
-    .wrst (ctl_crossing_reset),
+    .wrst (ctl_rsp_reset),
     .wvalid (desc_push),
     .wdata (desc_word),
     .wfull (desc_full),
     .rclk (ck_fab),
-    .rrst (fab_crossing_reset),
+    .rrst (fab_rsp_reset),
     .rvalid (desc_valid),
     .rdata (desc),
     .rpop (desc_pop)
   );
 
-  // Resend kept EVICTs after a crossing reset
-  // The pass walks the last 64 post numbers. No line is handed out until it
-  // ends, so every resend leaves before the response to any later request.
+  // Resend kept EVICTs after a response-half reset
+  // The pass walks the post numbers from 128 back up to the newest post, so
+  // the EVICTs posted while it runs are queued in their turn too.
   assign resend_found = |resend_match;
+  assign resend_caught_up = resend_order == post_order;
 
   // Encode the matching line
   // Post numbers are unique among held lines, so at most one line matches.
@@ -311,53 +333,57 @@ module dcc_resp
   end
 
   // Step through the post numbers
+  // Only the response-half reset of a drain starts a pass, because a controller
+  // reset leaves no posted line. A post in the cycle that catches up gets the
+  // current number, so the pass waits one more cycle for it.
   always_ff @(posedge ck_ctl) begin
     if (rst_ctl) begin
       resending <= 1'b0;
       resend_order <= '0;
-      resend_left <= '0;
-    end else if (ctl_crossing_reset) begin
+    end else if (ctl_rsp_reset && !ctl_release_reset) begin
       resending <= 1'b1;
       resend_order <= post_order - ORDER_W'(RESEND_SPAN);
-      resend_left <= '1;
-    end else if (resend_step) begin
-      resending <= resend_left != '0;
-      resend_order <= resend_order + ORDER_W'(1);
-      resend_left <= resend_left - 1'b1;
+    end else if (resending) begin
+      if (!resend_caught_up) begin
+        resend_order <= resend_order + ORDER_W'(1);
+      end else if (!rsp_post_valid) begin
+        resending <= 1'b0;
+      end
     end
   end
 
+  // Report every kept post queued
+  assign ctl_rsp_idle = (order_write == order_read) && !resending;
+
   // Receive line releases from ck_fab
-  // The fabric side resets its toggles from the request phase on, so releases
-  // are read only while the controller side is open or draining.
+  // A fabric reset keeps the toggles running, so no release in flight is lost.
+  // A controller reset ignores them until both sides have reset them.
   dcc_sync #(
     .WIDTH (LINES)
   ) u_release_sync (
     .clk (ck_ctl),
-    .rst (ctl_crossing_reset),
+    .rst (rst_ctl || ctl_release_reset),
     .d (release_toggle),
     .q (release_seen)
   );
 
-  assign receive = ctl_port_open || fab_drain;
-
   // Compare with the toggles seen last cycle
   always_ff @(posedge ck_ctl) begin
-    if (ctl_crossing_reset) begin
+    if (rst_ctl || ctl_release_reset) begin
       release_last <= '0;
-    end else if (receive) begin
+    end else if (ctl_release_open) begin
       release_last <= release_seen;
     end
   end
 
-  assign released = receive ? (release_seen ^ release_last) : '0;
+  assign released = ctl_release_open ? (release_seen ^ release_last) : '0;
 
   // Issue the next beat
   // At most three beats are held or in flight, so read data always has a place.
   assign two_beats = (desc.rtype == RSP_HIT) || (desc.rtype == RSP_EVICT);
   assign issue_last = !two_beats || second_beat;
   assign held = 3'(out_valid) + 3'(slot_count) + 3'(fetch_valid);
-  assign issue = desc_valid && (second_beat || fab_port_open) && (held < 3'd3);
+  assign issue = desc_valid && (second_beat || fab_rsp_open) && (held < 3'd3);
   assign desc_pop = issue && issue_last;
   assign rbuf_ren = issue && two_beats;
   assign rbuf_raddr = {desc.line, second_beat};
@@ -475,8 +501,10 @@ module dcc_resp
   assign l3_rsp_data = out_data;
   assign l3_rsp_last = out_last;
 
-  // Report a response in progress to the handshake
-  assign rsp_busy = out_valid || (slot_count != 2'd0) || fetch_valid || second_beat;
+  // Report a response or a line release in progress to the handshake
+  assign rsp_busy = out_valid || (slot_count != 2'd0) || fetch_valid || second_beat || release_first_valid
+    || release_second_valid;
+  assign rsp_empty = !rsp_busy && !desc_valid;
 
   // Release the line after its last beat
   // The toggle flips two edges after the beat, so a beat that the raw reset
@@ -501,7 +529,7 @@ module dcc_resp
   assign release_mask = (release_second_valid && !rst_fab) ? (LINES'(1) << release_second_line) : '0;
 
   always_ff @(posedge ck_fab) begin
-    if (fab_crossing_reset) begin
+    if (fab_release_reset) begin
       release_toggle <= '0;
     end else begin
       release_toggle <= release_toggle ^ release_mask;
