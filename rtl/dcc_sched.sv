@@ -50,7 +50,6 @@ module dcc_sched
 
   // entry state
   logic [DEPTH-1:0] valid_q;
-  logic [DEPTH-1:0] granted_q;
   logic [DEPTH-1:0] depend_q [DEPTH];
   logic [PAIRS-1:0] first_older_q;
   logic [DEPTH-1:0] eligible_q;
@@ -91,7 +90,6 @@ module dcc_sched
   logic [DEPTH-1:0] first_free;
   logic [DEPTH-1:0] insert;
   logic [DEPTH-1:0] match;
-  logic [DEPTH-1:0] release_entry;
   logic [DEPTH-1:0] older [DEPTH];
   logic [DEPTH-1:0] eligible;
   logic [DEPTH-1:0] winner;
@@ -174,21 +172,17 @@ module dcc_sched
     assign match[i] = valid_q[i] && ({entry_row[i], entry_bank[i]} == header_set_q);
   end
 
-  // free the entry whose bank has completed
-  for (genvar i = 0; i < DEPTH; i++) begin : g_release
-    assign release_entry[i] = done_valid && granted_q[i] && (entry_bank[i] == done_bank);
-  end
+  // An entry is freed at its grant, so the whole queue holds waiting requests.
+  // The bank reservation keeps a younger request to the same set back until
+  // the granted access is done.
+  assign valid_next = (valid_q & ~grant_entry) | insert;
 
-  assign valid_next = (valid_q & ~release_entry) | insert;
-
-  // update valid and granted bits
+  // update valid bits
   always_ff @(posedge ck_ctl) begin
     if (rst_ctl) begin
       valid_q <= '0;
-      granted_q <= '0;
     end else begin
       valid_q <= valid_next;
-      granted_q <= (granted_q | grant_entry) & ~release_entry;
     end
   end
 
@@ -200,9 +194,9 @@ module dcc_sched
       if (rst_ctl) begin
         depend_q[i] <= '0;
       end else if (insert[i]) begin
-        depend_q[i] <= match & ~release_entry & ~SELF;
+        depend_q[i] <= match & ~grant_entry & ~SELF;
       end else begin
-        depend_q[i] <= depend_q[i] & ~release_entry & ~SELF;
+        depend_q[i] <= depend_q[i] & ~grant_entry & ~SELF;
       end
     end
   end
@@ -253,7 +247,7 @@ module dcc_sched
 
   // register the eligibility vector
   for (genvar i = 0; i < DEPTH; i++) begin : g_eligible
-    assign eligible[i] = valid_q[i] && !granted_q[i] && !(|depend_q[i]) && bank_free[entry_bank[i]];
+    assign eligible[i] = valid_q[i] && !(|depend_q[i]) && bank_free[entry_bank[i]];
   end
 
   always_ff @(posedge ck_ctl) begin
@@ -392,12 +386,13 @@ module dcc_sched
     end
   end
 
-  // report an empty queue from the next state
+  // Report an empty queue once no request waits or runs. It lags by one cycle,
+  // which only delays the end of a drain.
   always_ff @(posedge ck_ctl) begin
     if (rst_ctl) begin
       queue_empty_q <= 1'b1;
     end else begin
-      queue_empty_q <= !(|valid_next) && !hdr_pop;
+      queue_empty_q <= !(|valid_q) && !header_valid_q && !hdr_pop && !(|(bank_busy_q & ~clear_held_q));
     end
   end
 
