@@ -8,13 +8,14 @@ module dcc_tb;
   import dcc_pkg::*;
   import dcc_tb_pkg::*;
 
-  // clocks; ck_scan is held because no run uses scan
+  // clocks; ck_scan carries the ring clock only in the ring run's test-mode step
   real period_hi_ns = 1.176;
   logic ck_ctl_hi = 1'b0;
   logic ck_ctl_lo = 1'b0;
   logic ck_fab = 1'b0;
-  logic ck_ring = 1'b0;
-  logic ck_scan = 1'b0;
+  logic ring_clock = 1'b0;
+  logic ck_ring;
+  logic ck_scan;
 
   localparam real HI_OFFSET_NS = 0.5;
   localparam real LO_OFFSET_NS = 0.8;
@@ -164,7 +165,7 @@ module dcc_tb;
   );
 
   dcc_ring_agent u_ring (
-    .ck_ring (ck_ring),
+    .ck_ring (ring_clock),
     .rst_ring_n (rst_ring_n),
     .ring_in_data (ring_in_data),
     .ring_in_valid (ring_in_valid),
@@ -278,12 +279,16 @@ module dcc_tb;
   initial begin
     #(RING_OFFSET_NS);
     forever begin
-      ck_ring = 1'b1;
+      ring_clock = 1'b1;
       #5.0;
-      ck_ring = 1'b0;
+      ring_clock = 1'b0;
       #5.0;
     end
   end
+
+  // steer the ring clock to ck_scan in test mode
+  assign ck_ring = ring_clock && !test_mode;
+  assign ck_scan = ring_clock && test_mode;
 
   // watchdog
   initial begin
@@ -1136,6 +1141,27 @@ module dcc_tb;
       if (8'(address) == REG_STATUS) expected = 16'h0003;
       if (value != expected) bench_fail($sformatf("ring: register %h reads %h, expected %h", address, value, expected));
     end
+
+    // In test mode the node runs on ck_scan. The controller and the fabric side are held in reset
+    // first, because every domain then runs on ck_scan and the DFI must stay quiet.
+    rst_ctl_n = 1'b0;
+    rst_fab_n = 1'b0;
+    repeat (4) @(negedge ring_clock);
+    test_mode = 1'b1;
+    repeat (4) @(negedge ring_clock);
+    for (int index = 0; index < 6; index++) begin
+      logic [3:0] node;
+      node = ring_node_id + 4'(1 + index);
+      u_ring.send_packet({2'b10, node, 2'b00}, 8'(random32()), 8'(random32()), 8'(random32()), serial);
+    end
+    u_ring.write_register(REG_CLEAR_FIRST, 16'h0123);
+    u_ring.read_register(REG_CLEAR_FIRST, value);
+    if (value != 16'h0123) bench_fail($sformatf("ring: CLEAR_FIRST reads %h in test mode, expected 0123", value));
+    u_ring.read_register(REG_NODE_INFO, value);
+    void'(u_ring.expected_read(REG_NODE_INFO, expected));
+    if (value != expected) bench_fail($sformatf("ring: NODE_INFO reads %h in test mode, expected %h", value, expected));
+    $display("[%0.1f ns] the ring node runs on ck_scan in test mode", now_ns());
+    test_mode = 1'b0;
   endtask
 
   task automatic run_write_starve();
