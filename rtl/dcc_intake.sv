@@ -61,8 +61,14 @@ module dcc_intake
   logic expect_second;
   logic second_is_write;
   logic second_next;
-  logic line_ok;
-  logic room_ok;
+  logic room_for_one;
+  logic room_for_two;
+  logic ready_idle;
+  logic ready_after_second;
+  logic ready_after_read;
+  logic ready_after_write;
+  logic ready_after_first;
+  logic ready_next;
 
   // captured beat
   logic [1:0] beat_op;
@@ -149,9 +155,17 @@ module dcc_intake
 
   // Register ready from the beat now on the pins
   // Ready covers that beat's line and header slot as well as the next one's,
-  // and it never falls between the two beats of a request.
-  assign line_ok = take_alloc ? two_free : any_free;
-  assign room_ok = take_first ? (stage_count < (STAGE_W + 1)'(STAGE_DEPTH - 1)) : (stage_count < (STAGE_W + 1)'(STAGE_DEPTH));
+  // and it never falls between the two beats of a request. Ready is worked out
+  // from the registered state for each form the beat can take, so that only the
+  // last few gates wait for the pins, which arrive late in the cycle.
+  assign room_for_one = stage_count < (STAGE_W + 1)'(STAGE_DEPTH);
+  assign room_for_two = stage_count < (STAGE_W + 1)'(STAGE_DEPTH - 1);
+  assign ready_idle = expect_second || (fab_req_open && any_free && room_for_one);
+  assign ready_after_second = fab_req_open && any_free && room_for_one;
+  assign ready_after_read = fab_req_open && any_free && room_for_two;
+  assign ready_after_write = fab_req_open && two_free && room_for_two;
+  assign ready_after_first = !l3_req_last || (op_is_write ? ready_after_write : ready_after_read);
+  assign ready_next = !take ? ready_idle : (expect_second ? ready_after_second : ready_after_first);
 
   always_ff @(posedge ck_fab) begin
     if (rst_fab) begin
@@ -159,7 +173,7 @@ module dcc_intake
       expect_second <= 1'b0;
       second_is_write <= 1'b0;
     end else begin
-      ready <= second_next || (fab_req_open && line_ok && room_ok);
+      ready <= ready_next;
       expect_second <= second_next;
       if (take_first) begin
         second_is_write <= op_is_write;
