@@ -23,7 +23,7 @@ package dcc_pkg;
   // buffers and queue
   localparam int LINES = 32;
   localparam int LINE_W = 5;
-  localparam int QUEUE_DEPTH = 32;
+  localparam int QUEUE_DEPTH = 28;
   localparam int QIDX_W = $clog2(QUEUE_DEPTH);
   localparam int HDR_FIFO_DEPTH = 8;
 
