@@ -105,8 +105,9 @@ by a testbench run, an assertion or a flow check.
        controller used programmed values, and a reset during a handshake
        could tear a shadow.
      - minor
-     - The file reloads from the shadows, and the controller ignores updates
-       while the ring is in reset.
+     - The file keeps its contents through a ring reset and is sent whole to
+       the shadows afterwards. The controller ignores updates while the ring
+       is in reset.
      - ``reset_ring``
    * - DR12
      - If the PHY stopped the old clock before the mux's old enable fell, the
@@ -138,8 +139,8 @@ by a testbench run, an assertion or a flow check.
      - A fabric reset freed write-buffer lines that queued WRITEs still
        needed, so a WRITE could land another request's data.
      - serious
-     - The drain ends only when every queued request has finished in DRAM.
-       Lines and their release state are reset only then.
+     - The drain resets the header FIFO and the write-buffer lines only when
+       every queued request has finished in DRAM.
      - ``reset_fab``
    * - R2-2
      - A fabric reset discarded EVICT responses, the only copy of their dirty

@@ -145,21 +145,25 @@ Each clock domain has its own active-low reset, which you may assert at any
 time without regard to its clock. Hold each reset at 0 for at least 50 ns with
 every clock running. At power-up, use this order:
 
-1. Assert all three resets and start every clock.
-2. Release ``rst_ring_n``.
+1. Assert all three resets and start every clock. Hold ``rst_ring_n`` and
+   ``rst_ctl_n`` at 0 together for at least five ck_ring cycles with the PHY
+   clocks running, so that the registers take their defaults.
+2. Release ``rst_ring_n``. The ring node drops the bytes of the first two
+   ck_ring cycles after the release.
 3. Program the registers that must hold before the tag clear, such as
    CLEAR_FIRST, CLEAR_ROWS, T_RDLAT and T_WRLAT. The controller copies the
    whole register file when it leaves reset, so this must happen while
-   ``rst_ctl_n`` is still 0.
+   ``rst_ctl_n`` is still 0. If ``rst_ring_n`` is still 0 when ``rst_ctl_n``
+   is released, the controller starts with the default values.
 4. Release ``rst_ctl_n``. The block initialises the channel and clears the tags.
 5. Release ``rst_fab_n`` at any point. ``l3_req_ready`` rises when the tag
    clear has ended, which STATUS.CLEAR_DONE also shows.
 
 With the default range the tag clear takes about 1 ms. A later controller
-reset loses the lines in the cleared rows. A later fabric reset drains the
-queue first and is followed by the EVICT responses that it kept, which the L3
-must accept and write back although their identifiers belong to requests made
-before the reset.
+reset loses the lines in the cleared rows. After a later fabric reset the block
+sends the EVICT responses that it kept before ``l3_req_ready`` rises. The L3
+must accept them and write their lines back although their identifiers belong
+to requests made before the reset.
 
 Port timing budgets
 -------------------

@@ -488,11 +488,11 @@ idle cycles between the two beats of a request.
 - for the first beat of a WRITE or FILL while no write-buffer line is free
 - while the header FIFO into the controller is full
 
-Whether a READ is taken while no write-buffer line is free is not specified.
-Once the first beat of a WRITE or FILL has been taken, ``l3_req_ready`` stays 1
-until the second beat is taken, unless ``rst_fab_n`` asserts. The order of
-requests is the order in which their first beats are taken. This is their
-arrival order.
+While fewer than two write-buffer lines are free, ``l3_req_ready`` may be 0
+for any first beat, READ included. Once the first beat of a WRITE or FILL has
+been taken, ``l3_req_ready`` stays 1 until the second beat is taken, unless
+``rst_fab_n`` asserts. The order of requests is the order in which their first
+beats are taken. This is their arrival order.
 
 Responses
 ---------
@@ -697,9 +697,9 @@ keeps ``dfi_rddata_valid`` at 2'b00 in every other cycle.
 
 For a WR on the pins in cycle n, the block drives the burst on ``dfi_wrdata``,
 its mask on ``dfi_wrdata_mask`` and 1 on ``dfi_wrdata_en_p0`` and
-``dfi_wrdata_en_p1`` in cycle n + T_WRLAT. A mask bit of 1 means that the byte
-is not written. In cycles without write data both enables are 0 and the data
-and mask are not specified.
+``dfi_wrdata_en_p1`` in cycle n + T_WRLAT. T_WRLAT must be at least 1. A mask
+bit of 1 means that the byte is not written. In cycles without write data both
+enables are 0 and the data and mask are not specified.
 
 Tag-to-data latency
 -------------------
@@ -751,6 +751,10 @@ When T_RDLAT is a multiple of 4, the data read lands on the same value modulo
 start every four cycles, and a steady stream reaches at most one hit every five
 cycles, 200 per 1000 cycles (10.9 GB/s at 850 MHz). Program T_RDLAT to a
 multiple of 4 only if the PHY leaves no choice.
+
+The block tracks up to 32 column reads whose data has not yet returned. This
+is enough for the full rate at a T_RDLAT of up to 30. At 31, a new access
+waits until the tracker has room for its four reads.
 
 Writes share the column bus with the booked reads. A write, of data or of a
 tag burst, issues only if its write-to-read window of T_WRLAT + 1 + T_WTR
@@ -827,7 +831,11 @@ After every controller reset the block brings the channel up at 850 MHz.
 1. While ``rst_ctl_n`` is 0 and afterwards, cke is 0 and every phase carries a
    deselect. The ck_ctl mux returns to ck_ctl_hi.
 2. The block loads its register shadows from the ring's register file and
-   waits until the mux reports ck_ctl_hi.
+   waits until the mux reports ck_ctl_hi. If ``rst_ring_n`` is still 0, the
+   block takes the default values at once. The ring sends its file when it
+   leaves reset, so values that you program then can take effect during
+   initialisation. To program registers before the tag clear, release
+   ``rst_ring_n`` first.
 3. It sets ``dfi_frequency`` to 0 and runs the DFI initialisation handshake,
    during which the PHY initialises the DRAM.
 4. It raises cke with a deselect and waits T_XS cycles.
@@ -929,8 +937,8 @@ a read response, with op 11 and b2 and b3 replaced by the register's value.
 Every other packet, including responses and acknowledges for this node,
 passes unchanged.
 
-Writes reach the controller through a handshake and take effect there a few
-cycles later. Program the timing registers while no request is outstanding,
+Writes reach the controller's shadows through a handshake within about ten
+ck_ring cycles. Program the timing registers while no request is outstanding,
 for example before releasing ``rst_ctl_n``. A change under traffic has no
 defined effect on accesses already started. CONTROL may be written at any
 time.
@@ -1156,50 +1164,61 @@ gives what each reset does when it is asserted alone.
        reached the controller's queue, are dropped without a response. Requests
        already in the queue finish in DRAM, so a queued WRITE writes its own
        data. Their responses are discarded, except EVICT responses, which hold
-       the only copy of a dirty line and are kept. The block then drains. It
-       takes no request until every queued request has finished in DRAM. Only
-       then are the header FIFO, the response descriptor FIFO and the line
-       state reset, with every write-buffer line free. Every EVICT response
-       that the L3 had not completely taken when the reset asserted is then
-       sent whole, from its first beat, before any response to a later
-       request. Every other response that the L3 had not completely taken is
-       discarded. ``l3_req_ready`` rises at the end of the drain. The cache
+       the only copy of a dirty line and are kept. The block then drains. As
+       soon as ``rst_fab_n`` is released, the response descriptor FIFO is
+       reset and the lines of discarded responses are freed. Every EVICT
+       response that the L3 had not completely taken when the reset asserted
+       is then sent whole, from its first beat, in the order in which the
+       responses were made. Every other response that the L3 had not
+       completely taken is discarded. EVICT responses of queued requests are
+       sent as they are made. When every queued request has finished in DRAM,
+       the header FIFO and the write-buffer lines are reset, with every
+       write-buffer line free. ``l3_req_ready`` rises only after that and
+       after the L3 has taken every kept EVICT response whole. The cache
        contents and the registers are kept.
    * - ``rst_ctl_n``
      - The controller restarts. Requests without a response are dropped, and
        their write-buffer and response lines are freed. The ck_fab side
        finishes a request whose first beat has been taken, by taking and
        discarding its second beat, and finishes a response whose first beat
-       has been taken. A response whose first beat has not been taken may
-       still be sent whole or be withdrawn. ``l3_req_ready`` and ``l3_rsp_valid`` then stay
-       0 until the tag clear has ended. The shadows reload from the ring's
-       register file, and the block runs the sequence of
-       `Initialisation and tag clear`_ at 850 MHz. Lines in the cleared rows
-       are lost, dirty ones included. Rows outside the cleared range keep
-       their entries, which a reset in the middle of an access may have left
-       inconsistent with their data.
+       has been taken. Only then are the header FIFO, the response descriptor
+       FIFO and the line state reset on both sides, and the controller takes
+       no request from the header FIFO before that. A response that has not
+       started when the reset asserts may still be sent whole or be dropped.
+       ``l3_req_ready`` and ``l3_rsp_valid`` then stay 0 until the tag clear
+       has ended. The block runs the sequence of
+       `Initialisation and tag clear`_ at 850 MHz, which reloads the register
+       shadows. Lines in the cleared rows are lost, dirty ones included. Rows
+       outside the cleared range keep their entries, which a reset in the
+       middle of an access may have left inconsistent with their data.
    * - ``rst_ring_n``
      - The ring node resets. Packets that pass it while it is in reset, or
-       that the reset cuts, are lost. The register file reloads from the
-       controller's shadows, so reads afterwards return the values in use.
-       The controller ignores register updates while the ring is in reset, so
-       a write acknowledged just before the reset may not take effect, and a
-       read afterwards shows whether it did. Traffic on the L3 ports and the
-       DFI continues.
+       that the reset cuts, are lost. The register file keeps its contents.
+       The controller ignores register updates while the ring is in reset.
+       After the reset the node sends its whole file to the controller's
+       shadows again, so reads afterwards return the values in use. Traffic
+       on the L3 ports and the DFI continues.
 
-When ``rst_ctl_n`` and ``rst_ring_n`` are both asserted, every register returns
-to its default. When ``rst_fab_n`` and ``rst_ctl_n`` are both asserted, every
-request and response is dropped, EVICTs included.
+The registers return to their defaults only when ``rst_ctl_n`` and
+``rst_ring_n`` are both asserted. At power-up, hold both at 0 together for at
+least five ck_ring cycles with the PHY clocks running. When ``rst_fab_n`` and
+``rst_ctl_n`` are both asserted, every request and response is dropped, EVICTs
+included.
 
 After ``rst_ctl_n`` a request gets either its complete response before
 ``l3_req_ready`` rises again or none. After ``rst_fab_n`` the L3 receives the
-kept EVICT responses, whose identifiers belong to requests made before the
-reset, and must accept them and write their lines back.
+kept EVICT responses before ``l3_req_ready`` rises. Their identifiers belong to
+requests made before the reset. Take every response that arrives between the
+reset and the rise of ``l3_req_ready`` as the write-back of a victim, whatever
+its identifier, and write its line back. Only EVICT responses arrive in that
+time.
 
 You may present a request in the first ck_fab cycle after a reset port is
-released. It is taken once ``l3_req_ready`` is 1. A ring packet whose first
-byte arrives four or more ck_ring cycles after ``rst_ring_n`` is released is
-handled normally.
+released. It is taken once ``l3_req_ready`` is 1. Ring bytes that arrive while
+the node is in reset are dropped, including those of the first two ck_ring
+cycles after ``rst_ring_n`` is released. The first byte taken is the one at the
+third rising edge of ck_ring after the release, and a packet whose first byte
+arrives then or later is handled normally.
 
 Timing the testbench may rely on
 --------------------------------

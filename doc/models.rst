@@ -70,8 +70,8 @@ The writer had to decide the following.
   descriptor FIFO, on the port or posted during the drain. Dropping it would lose a dirty line.
 * When both resets overlap, the reset handshake of the controller reset also ends a fabric drain.
 
-Findings
-^^^^^^^^
+Findings of the message model
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The model found four faults in the reset rules as first written. Each rule below is the one that the model now
 checks and that the specification states. Each trace is the one that the checker printed, and the name is its
@@ -108,22 +108,20 @@ case in the testbench's ``collide`` run.
 The fixes are the following.
 
 * ``ctl_reset_stale_header``. After ``rst_ctl_n`` the header FIFO, the descriptor FIFO and the line-release state
-  are reset on both sides by a handshake, as at the end of a fabric drain. The ck_fab side first finishes the
-  request and the response whose first beats were taken, then resets its halves, frees every write-buffer line
-  and acknowledges. The controller takes no header and no line release, and ``ctl_accepting`` stays low, until
-  the acknowledgement arrives. The intake raises ``l3_req_ready`` only when the response port has finished too.
+  are reset on both sides by a handshake. The ck_fab side first finishes the request and the response whose first
+  beats were taken, then resets its halves, frees every write-buffer line and acknowledges. The controller takes no
+  header and no line release, and ``ctl_accepting`` stays low, until the acknowledgement arrives. The intake raises
+  ``l3_req_ready`` only when the response port has finished too.
 * ``fab_reset_evict_id``. The block sends the kept EVICTs before ``l3_req_ready`` rises, and the L3 takes every
-  response that arrives between its reset and the rise of ``l3_req_ready`` as the write-back of a victim,
-  whatever its id. Only EVICTs arrive in that time.
-* ``fab_reset_evict_twice``. ``rst_fab_n`` does not reset the ck_fab side's line-release toggles. The controller
-  keeps taking releases during the drain and resets the release state only after the ck_fab side's
-  acknowledgement, whose round trip through the synchronisers is longer than the crossing of a release that
-  started before the reset. An EVICT is sent again only if its line has not been released.
-* ``fab_reset_drain_deadlock``. The drain is split. As soon as the ck_fab side leaves reset, the descriptor FIFO
-  and the response-line release state are reset on both sides, the lines of every posted response other than
-  an EVICT are freed, and the kept EVICTs are sent. Later EVICTs of the drain are sent as they are posted.
-  When the queue is empty, the header FIFO and the write-buffer lines are reset, and ``l3_req_ready`` rises
-  once every EVICT has been sent.
+  response that arrives between its reset and the rise of ``l3_req_ready`` as the write-back of a victim, whatever
+  its id. Only EVICTs arrive in that time.
+* ``fab_reset_evict_twice``. ``rst_fab_n`` does not reset the ck_fab side's line-release toggles. A drain never
+  resets the response-line release state, and the controller takes releases throughout the drain. An EVICT is sent
+  again only if its line has not been released.
+* ``fab_reset_drain_deadlock``. The drain is split. As soon as the ck_fab side leaves reset, the descriptor FIFO is
+  reset on both sides, the lines of every posted response other than an EVICT are freed, and the kept EVICTs are
+  sent. Later EVICTs of the drain are sent as they are posted. When the queue is empty, the header FIFO and the
+  write-buffer lines are reset, and ``l3_req_ready`` rises once every EVICT has been sent.
 
 Sizes and what the model leaves out
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -204,8 +202,8 @@ The writer had to decide the following.
 * The model has 3 banks and 3 response lines. With 2 of either, the waiting write's own access takes one, and no
   read stream can keep the map full past it.
 
-Findings
-^^^^^^^^
+Findings of the pipeline model
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The pipeline model found no fault in the booking, window and anti-starvation rules. The longest write wait that
 it reaches is 15 cycles with the threshold at 4, and 18 with the threshold at 8. With the rule disabled (a
@@ -218,7 +216,9 @@ What the model leaves out
 
 The model leaves out refresh (``bank_block``), ``grant_halt``, CLEAR accesses, the per-bank DRAM timing other than
 T_RCD, and the data paths. A WRITE has 2 writes, where a miss has 4. The response port is reduced to the L3
-freeing a posted line at any time.
+freeing a posted line at any time. The model frees a queue entry when its access is done, while the RTL frees it at
+the grant and relies on the bank reservation for same-set order, so the model does not cover the release at the
+grant.
 
 Checking the checker
 --------------------

@@ -37,7 +37,7 @@ Units
      - ck_ctl
      - one column command on phase 0 and one row command on phase 1 per
        cycle, booked read slots, write windows, the in-order read-return
-       tracker
+       tracker of 32 entries, which keeps the full rate up to a T_RDLAT of 30
    * - ``dcc_tag``
      - ck_ctl
      - compare of each tag burst as it lands, hit or victim way, tag merge
@@ -403,9 +403,10 @@ cells, the trunk and the tree buffers are SLVT, which keeps the pin and mux
 within their 100 ps.
 
 A ``dcc_clock_mux`` at the root of ck_fab and of ck_ring selects ck_scan when
-``test_mode`` is 1. ck_ctl runs from the mux to the centre of its sinks, and the
-tree builder balances every gated and ungated branch below that point,
-macro clock pins included. No macro is clocked early.
+``test_mode`` is 1, so in test mode every clock root, ck_ctl, ck_fab and
+ck_ring, runs from ck_scan. ck_ctl runs from the mux to the centre of its
+sinks, and the tree builder balances every gated and ungated branch below that
+point, macro clock pins included. No macro is clocked early.
 
 Clock gates (``dcc_clock_gate``) cover every register group with a common load
 enable: queue payloads, tag bursts, staging registers and response headers.
@@ -496,9 +497,10 @@ reset is specified in ``doc/interface.rst``.
 Queue depth
 -----------
 
-The queue is planned at 32 entries and accepted from 24 to 40. Each entry
-holds a 57-bit header, a few state bits and one row each of the age matrix
-and the set-match dependency matrix, about 63 + 2Q flops for a depth of Q.
+The queue has 28 entries. It was planned at 32 entries and accepted from 24
+to 40. Each entry holds a 57-bit header, a few state bits and one row each of
+the age matrix and the set-match dependency matrix, about 63 + 2Q flops for a
+depth of Q.
 
 .. list-table::
    :header-rows: 1
@@ -510,6 +512,9 @@ and the set-match dependency matrix, about 63 + 2Q flops for a depth of Q.
    * - 24
      - 2,664
      - -1,400 flops
+   * - 28
+     - 3,332
+     - -732 flops
    * - 32
      - 4,064
      -
@@ -518,9 +523,16 @@ and the set-match dependency matrix, about 63 + 2Q flops for a depth of Q.
      - +1,656 flops
 
 At about four placed instances per flop, each step of 8 entries moves the block
-by about 6,000 instances. The depth is set at the first synthesis to the value
-whose placed instance count comes nearest 50,000. Every depth in the range
-keeps the 10 accesses in flight that the read-hit rate needs.
+by about 6,000 instances. The first synthesis at 32 entries gave 72,020
+synthesised cells and 15,003 flops, far above the planned 50,000 instances, so
+the depth moved down. At 24 entries the read-hit rate fell short, with 249.2
+hits per 1000 cycles in the ``rdlat`` run at T_RDLAT 15. At the chosen depth
+every bench run passes.
+
+A queue entry is freed when its access is granted. The bank reservation, held
+until the access is done, keeps a younger request to the same set back, and
+the completion of the access releases only that reservation. Up to 28 waiting
+requests and 16 running accesses can therefore be inside the controller.
 
 Verification
 ------------
@@ -566,7 +578,8 @@ ports and that no port takes a transfer while in reset. Runs are chosen with
        them, mux status and the DFI handshake
    * - ``ring``
      - register writes and reads, defaults, packets for other nodes and
-       responses passing unchanged
+       responses passing unchanged, and last a step in test mode that runs the
+       ring node on ck_scan
    * - ``write_starve``
      - a write hit in bank 0 while read hits stream over banks 1 to 15, with
        the write and bank 0's refresh finishing
@@ -635,7 +648,6 @@ These figures are estimates until the flow measures them:
 
 - the flop and cell counts, the cell area, the outline and the keep-out
   coordinates, until the first synthesis fixes them at RTL freeze
-- the queue depth, set at the first synthesis
 - the hold delay cells on the inputs and at the macros
 - every figure that rests on the macro's typical-only timing model, which are
   its setup, hold and clock-to-output in every timing report, and its 3 mW in
