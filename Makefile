@@ -25,13 +25,19 @@ ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG
 OPENROAD_ENV := DCC_ORFS_VARS=$(VARS) DCC_NETLIST=$(NETLIST) DCC_REPORTS=$(REPORTS) QT_QPA_PLATFORM=offscreen
 OPENROAD := $(OPENROAD_ENV) DCC_THREADS=$(THREADS) openroad -no_init -no_splash -exit
 
-.PHONY: model bench synth floorplan pdn global-place place check-floorplan early ci FORCE
+.PHONY: model bench mutants checks synth floorplan pdn global-place place check-floorplan early ci FORCE
 
 model:
 	bash model/run.sh
 
 bench:
 	signoff run signoff/dcc.toml --only lock,design,bench -j $(THREADS) --out build/signoff-bench
+
+mutants:
+	signoff run signoff/dcc.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff-mutants
+
+checks:
+	tests/run_all
 
 synth: $(NETLIST)
 floorplan: $(BUILD)/2_floorplan.odb
@@ -45,7 +51,7 @@ check-floorplan: $(BUILD)/5_place.odb
 early: $(BUILD)/5_place.odb
 	signoff run signoff/dcc.toml --early $(BUILD)/5_place.odb -j $(THREADS) --out build/signoff-early
 
-ci: bench place early check-floorplan
+ci: mutants place early check-floorplan
 
 # Stamp each stage's inputs by content
 $(BUILD)/synth.stamp: FORCE

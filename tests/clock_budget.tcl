@@ -1,0 +1,80 @@
+# Clock insertion and skew of one mode
+
+# Read the slow corner's views
+source $::env(CHECK_VARS)
+foreach lib [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty $lib
+}
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+puts "clock_budget: read $::env(CHECK_DB) for $::env(CHECK_MODE)"
+
+# Read the mode's constraints with propagated clocks
+set clock_tree_built 1
+foreach file $::env(CHECK_SDC) {
+  read_sdc $file
+}
+
+# Extract a routed design, estimate a placed one
+set clock_net [$block findNet ck_ctl]
+if {$clock_net ne "NULL" && [$clock_net getWire] ne "NULL"} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  puts "clock_budget: parasitics extracted from the routing"
+} else {
+  source $::env(SET_RC_TCL)
+  estimate_parasitics -placement
+  puts "clock_budget: parasitics estimated from the placement"
+}
+
+# Split the scan clock by tree
+# In shift ck_scan drives the controller, fabric and ring trees. Each gets a generated clock at its root, so that its
+# insertion and skew are reported on their own.
+if {$::env(CHECK_MODE) eq "SHIFT"} {
+  foreach {name root} {
+    ck_scan_ctl u_clocks.u_combine.u_or/Y
+    ck_scan_fab u_clocks.u_fab_mux.u_mux/Y
+    ck_scan_ring u_clocks.u_ring_mux.u_mux/Y
+  } {
+    create_generated_clock -name $name -source [get_ports ck_scan] -master_clock ck_scan -divide_by 1 [get_pins $root]
+    set_propagated_clock [get_clocks $name]
+  }
+}
+
+# Apply the late derate to early arrivals as well
+# The skew is then the spread of late arrivals over the sinks of a domain.
+set_timing_derate -early 1.05
+
+# Report each clock's latency over its register and macro clock pins
+foreach clock [get_clocks *] {
+  set name [get_full_name $clock]
+  utl::teeStringBegin
+  report_clock_latency -clocks $clock -digits 1
+  set report [utl::teeStringEnd]
+  set lines [split $report \n]
+  set start [lsearch -exact $lines "rise -> rise"]
+  if {$start < 0} {
+    puts "DOMAIN $::env(CHECK_MODE) $name none"
+    continue
+  }
+  set found 0
+  foreach line [lrange $lines $start end] {
+    if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\s*$} $line match earliest latest]} {
+      set found 1
+      break
+    }
+  }
+  if {!$found} {
+    puts "clock_budget: no latency line for $name"
+    exit 1
+  }
+  set pins {}
+  foreach line [lrange $lines $start end] {
+    if {[regexp {network latency (\S+)} $line match pin]} {
+      lappend pins $pin
+    }
+    if {[llength $pins] == 2} {
+      break
+    }
+  }
+  puts "DOMAIN $::env(CHECK_MODE) $name $earliest $latest [join $pins { }]"
+}
