@@ -1,0 +1,72 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is the worst
+setup slack at the slow corner with 5% OCV, placement parasitics and ideal
+clocks, in FUNC_HI, in ns. Hold is the worst hold slack of ck_ctl and ck_fab
+under the same conditions. Overflow is the global-route estimate taken after
+placement. Area is the placed standard-cell area without taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - ck_ctl WNS
+     - ck_fab WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - P1
+     - 35bdf85, queue of 32
+     - placement
+     - +0.071
+     - -0.071
+     - -0.733
+     - -0.007
+     - not run
+     - not run
+     - not recorded
+   * - P3
+     - 2438610, queue of 32
+     - placement
+     - +0.090
+     - -0.082
+     - -1.174
+     - +0.012
+     - not run
+     - not run
+     - 11,084.5
+   * - P4
+     - 91da0a1, queue of 28
+     - placement, global-route estimate
+     - +0.087
+     - -0.008
+     - -0.012
+     - +0.012
+     - 14,426
+     - not run
+     - 10,623.8
+   * - P5
+     - 91da0a1, flow 3dc3f5e
+     - placement, global-route estimate
+     - +0.090
+     - -0.010
+     - -0.015
+     - +0.012
+     - 14,824
+     - not run
+     - 10,622.9
+
+Records
+-------
+
+* `p1_first_placement.rst`: the first placement of the full RTL, and the
+  L3 request valid path.
+* `p4_queue_depth.rst`: the queue depth set from the first synthesis, the
+  shorter ready path, and the overflow in the macro band.
+* `p5_scan_outputs.rst`: the stale scan_out drivers found by the scan shift
+  simulation.
