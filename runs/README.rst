@@ -70,3 +70,5 @@ Records
   shorter ready path, and the overflow in the macro band.
 * `p5_scan_outputs.rst`: the stale scan_out drivers found by the scan shift
   simulation.
+* `mutants.rst`: the mutant draws and the survivors that have no better test
+  yet.
