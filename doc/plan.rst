@@ -256,8 +256,11 @@ Outline
 
 The outline follows from a starting utilisation of 54%, counted as the
 synthesised cell area with scan flops plus the macro area, over the core less
-the keep-out. The keep-out takes 20% x 35% = 7% of the core. The first
-*estimate* is 12,000 flops and 37,000 synthesised cells in 7,000 um2.
+the keep-out. The keep-out takes 20% x 35% = 7% of the core. The architecture
+estimated 12,000 flops and 37,000 synthesised cells in 7,000 um2. The first
+synthesis at the 28-entry queue measured 69,565 cells, 14,401 flops and
+10,409 um2 of cells with the scan flops at their scan size, so the outline is
+larger than first planned.
 
 .. list-table::
    :header-rows: 1
@@ -265,21 +268,20 @@ the keep-out. The keep-out takes 20% x 35% = 7% of the core. The first
 
    * - Quantity
      - Value
-   * - cell area (*estimate*)
-     - 7,000 um2
+   * - cell area, measured at synthesis
+     - 10,409 um2
    * - macro area, 8 x 8.36 um x 28.0 um
      - 1,873 um2
-   * - core less keep-out, 8,873 um2 / 0.54
-     - 16,431 um2
-   * - core, 16,431 um2 / 0.93
-     - 17,668 um2
-   * - width and height at 1.7 to 1
-     - 173.3 um x 101.9 um
-   * - keep-out, 34.7 um x 35.7 um
-     - x from 34.7 to 69.3 um, y from 33.1 to 68.8 um
+   * - width and height at 1.7 to 1, from the flow
+     - core 204.282 um x 120.150 um, die 208.602 um x 124.470 um
+   * - starting utilisation over the core less the keep-out
+     - 53.8%
+   * - keep-out, 40.9 um x 42.1 um
+     - x from 42.98 to 83.86 um, y from 41.04 to 83.16 um (die coordinates)
 
-The outline is recomputed from the cell area of the first synthesis and fixed
-at RTL freeze. Until then every size here is an estimate.
+The floorplan stage computes the outline from the synthesised cell area each
+time it runs. The figures above are those of run P5 and become fixed at RTL
+freeze.
 
 Bands
 ~~~~~
@@ -422,10 +424,10 @@ hold report.
 Test
 ----
 
-Eight scan chains of about 1,500 flops each (12,000 / 8, *estimate*) are
+Eight scan chains of about 1,790 flops each (14,284 scan flops / 8, run P5) are
 stitched after placement in placement order. A lockup latch stands wherever a
 chain passes from one clock domain to another. Synchroniser flops and reset
-synchronisers stay out of the chains. A shift of one chain takes 1,500 cycles
+synchronisers stay out of the chains. A shift of one chain takes 1,786 cycles
 of ck_scan, 15 us at 100 MHz.
 
 Modes and timing exceptions
@@ -646,8 +648,7 @@ Estimates
 
 These figures are estimates until the flow measures them:
 
-- the flop and cell counts, the cell area, the outline and the keep-out
-  coordinates, until the first synthesis fixes them at RTL freeze
+- the outline and the keep-out coordinates, until RTL freeze fixes them
 - the hold delay cells on the inputs and at the macros
 - every figure that rests on the macro's typical-only timing model, which are
   its setup, hold and clock-to-output in every timing report, and its 3 mW in
