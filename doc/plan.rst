@@ -428,7 +428,7 @@ Eight scan chains of about 1,790 flops each (14,284 scan flops / 8, run P5) are
 stitched after placement in placement order. A lockup latch stands wherever a
 chain passes from one clock domain to another. Synchroniser flops and reset
 synchronisers stay out of the chains. A shift of one chain takes 1,786 cycles
-of ck_scan, 15 us at 100 MHz.
+of ck_scan, 17.9 us at 100 MHz.
 
 Modes and timing exceptions
 ---------------------------
