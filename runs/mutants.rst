@@ -45,5 +45,8 @@ with what was read of it.
    * - 107
      - the rate-switch branch of the wait for T_XS stuck at 1 in the logic of
        the initialisation status
-     - Not analysed; the runs that read STATUS after initialisation still
-       passed with this mutant.
+     - The mutant lets STATUS.INIT_DONE rise once T_XS has passed in any
+       state, before the DFI handshake ends. No run reads STATUS during
+       initialisation, because the DRAM model completes the handshake within
+       28 cycles, sooner than a ring read. A run with a slow PHY that reads
+       STATUS during initialisation would catch it.
