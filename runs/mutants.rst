@@ -3,7 +3,8 @@ Mutants
 
 ``make mutants`` (signoff's lock, design, bench and mutants checks) at commit
 3fb3976 caught 26 of the 30 mutants drawn over all modules and 17 of the 20
-drawn in control logic, against bars of 85% and 70%. The first draw at commit
+drawn in control logic, against bars of 85% and 70%. Mutant 107 then got its
+better test (below), and the next run caught 18 of the 20 in control logic. The first draw at commit
 9c42d24 caught only 25 of 30; one survivor, a stuck scan input of the ring
 node's clock mux, showed that no run clocked ck_scan, and the ring run gained
 a step that runs the node on ck_scan in test mode.
@@ -45,8 +46,8 @@ with what was read of it.
    * - 107
      - the rate-switch branch of the wait for T_XS stuck at 1 in the logic of
        the initialisation status
-     - The mutant lets STATUS.INIT_DONE rise once T_XS has passed in any
-       state, before the DFI handshake ends. No run reads STATUS during
-       initialisation, because the DRAM model completes the handshake within
-       28 cycles, sooner than a ring read. A run with a slow PHY that reads
-       STATUS during initialisation would catch it.
+     - Caught since the reset_ctl run reads STATUS while the DRAM model holds
+       the DFI handshake for 600 cycles. Before, no run read STATUS during
+       initialisation, because the model completed the handshake within 28
+       cycles, sooner than a ring read, and STATUS.INIT_DONE rising early went
+       unseen.

@@ -107,6 +107,7 @@ module dcc_dram_model (
   // PHY initialisation handshake
   bit start_prev = 0;
   int complete_countdown = 0;
+  int init_hold_cycles = 0;
   int release_countdown = 0;
   bit handshake_frequency = 0;
   bit handshake_done = 0;
@@ -316,7 +317,7 @@ module dcc_dram_model (
         violation("initialisation after a controller reset not at 850 MHz");
       end
       handshake_frequency = (dfi_frequency === 1'b1);
-      complete_countdown = 4 + random_below(24);
+      complete_countdown = 4 + random_below(24) + init_hold_cycles;
     end
     if (start && start_prev && (dfi_frequency === 1'b1) != handshake_frequency) begin
       violation("dfi_frequency changed during the initialisation handshake");

@@ -994,6 +994,21 @@ module dcc_tb;
     ctl_reset_wait();
     read_status(status);
     if (status[3:0] != 4'b0011) bench_fail($sformatf("reset_ctl: STATUS %h after the reset, expected 3", status));
+
+    // STATUS during an initialisation that the PHY holds long enough for a ring read
+    u_dram.init_hold_cycles = 600;
+    ctl_reset_assert(60.0);
+    limit = now_ns() + 20000.0;
+    while (dfi_init_start !== 1'b1) begin
+      @(negedge ck_fab);
+      if (now_ns() > limit) bench_fail("reset_ctl: no initialisation handshake after the reset");
+    end
+    read_status(status);
+    if (dfi_init_complete !== 1'b0) bench_fail("reset_ctl: the PHY completed before STATUS was read");
+    if (status[1:0] != 2'b00) bench_fail($sformatf("reset_ctl: STATUS %h during initialisation, expected INIT_DONE and CLEAR_DONE low", status));
+    u_dram.init_hold_cycles = 0;
+    ctl_reset_wait();
+    $display("[%0.1f ns] STATUS read %h during initialisation", now_ns(), status);
     mixed_traffic(100, banks, rows, 34, 0);
   endtask
 
