@@ -116,3 +116,6 @@ $(REPORTS)/timing.done: $(BUILD)/report.stamp $(BUILD)/5_place.odb | $(VARS)
 	cat $(REPORTS)/timing_FUNC_HI.txt $(REPORTS)/timing_FUNC_LO.txt $(REPORTS)/timing_SHIFT.txt $(REPORTS)/congestion.txt
 	$(OPENROAD_ENV) openroad -no_init -exit flow/unconstrained.tcl
 	touch $@
+
+# Back-end stages
+include flow/backend.mk

@@ -60,6 +60,26 @@ placement. Area is the placed standard-cell area without taps.
      - 14,824
      - not run
      - 10,622.9
+   * - X1
+     - P5 with each macro's write mask tied to its write enable (not kept)
+     - placement, global-route estimate
+     - 
+     - 
+     - 
+     - 
+     - 16,454
+     - not run
+     - 
+   * - B1
+     - P5, with clock trees and repair
+     - clock tree, repair
+     - +0.072
+     - +0.001
+     - 0.000
+     - +0.027
+     - not run
+     - not run
+     - 
 
 Records
 -------
@@ -72,3 +92,9 @@ Records
   simulation.
 * `mutants.rst`: the mutant draws and the survivors that have no better test
   yet.
+* `b1_clock_trees.rst`: the first clock trees and the repair after them.
+
+X1 tried whether the 64 tied write-mask pins of each macro, each on its own
+tie cell, crowd the pin channels. Tying the mask to the macro's write enable
+put them on one buffered net, and the overflow rose from 14,824 to 16,454, so
+the mask nets are not the source and the change was dropped.

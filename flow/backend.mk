@@ -1,0 +1,110 @@
+# Back-end stages of dcc, included from the Makefile
+
+# Threads for every back-end stage
+BACKEND_THREADS := 8
+
+BACKEND := build/backend
+BACKEND_LOGS := $(BACKEND)/logs
+BACKEND_REPORTS := $(BACKEND)/reports
+BACKEND_TCL := $(STAGE_TCL) flow/backend_settings.tcl flow/backend_common.tcl
+BACKEND_ENV := DCC_ORFS_VARS=$(VARS) DCC_REPORTS=$(BACKEND_REPORTS) QT_QPA_PLATFORM=offscreen
+BACKEND_OPENROAD := openroad -no_init -no_splash -exit
+MODES := FUNC_HI FUNC_LO SHIFT
+
+# Record the wall time and the peak memory of a stage
+BACKEND_TIME = /usr/bin/time -f "$(notdir $@) %e s %M kB" -o $(BACKEND_LOGS)/$(basename $(notdir $@)).time
+
+.PHONY: cts cts-repair global-route route final gds backend-times
+
+cts: $(BACKEND_REPORTS)/6_cts.done
+cts-repair: $(BACKEND_REPORTS)/7_repair.done
+global-route: $(BACKEND_REPORTS)/8_grt.done
+route: $(BACKEND)/9_route.odb
+final: $(BACKEND_REPORTS)/10_final.done
+gds: $(BACKEND)/10_final.gds
+
+backend-times:
+	cat $(BACKEND_LOGS)/*.time
+
+# Copy the placement, since placement rewrites it in place, and stamp the copy
+$(BACKEND)/place.stamp: $(BUILD)/5_place.odb FORCE
+	mkdir -p $(BACKEND_LOGS) $(BACKEND_REPORTS)
+	cp $(BUILD)/5_place.odb $(BACKEND)/5_place.new
+	scripts/stamp.sh $@ $(BACKEND)/5_place.new
+
+$(BACKEND)/5_place.odb: $(BACKEND)/place.stamp
+	cp $(BACKEND)/5_place.new $@
+
+# Stamp each stage's inputs by content
+$(BACKEND)/cts.stamp: $(BACKEND)/place.stamp FORCE
+	scripts/stamp.sh $@ $< flow/cts.tcl $(BACKEND_TCL) $(CONSTRAINTS)
+
+$(BACKEND)/repair.stamp: $(BACKEND)/cts.stamp FORCE
+	scripts/stamp.sh $@ $< flow/cts_repair.tcl $(BACKEND_TCL) $(CONSTRAINTS)
+
+$(BACKEND)/grt.stamp: $(BACKEND)/repair.stamp FORCE
+	scripts/stamp.sh $@ $< flow/global_route.tcl $(BACKEND_TCL) $(CONSTRAINTS)
+
+$(BACKEND)/route.stamp: $(BACKEND)/grt.stamp FORCE
+	scripts/stamp.sh $@ $< flow/detail_route.tcl $(BACKEND_TCL)
+
+$(BACKEND)/final.stamp: $(BACKEND)/route.stamp FORCE
+	scripts/stamp.sh $@ $< flow/final.tcl $(BACKEND_TCL)
+
+$(BACKEND)/gds.stamp: $(BACKEND)/final.stamp FORCE
+	scripts/stamp.sh $@ $< flow/gds.tcl
+
+$(BACKEND)/report.stamp: FORCE
+	scripts/stamp.sh $@ flow/backend_report.tcl $(BACKEND_TCL) $(CONSTRAINTS)
+
+# Run the stages, each from the previous database
+$(BACKEND)/6_cts.odb: $(BACKEND)/cts.stamp $(BACKEND)/5_place.odb
+	$(BACKEND_TIME) env $(BACKEND_ENV) DCC_THREADS=$(BACKEND_THREADS) DCC_IN=$(BACKEND)/5_place.odb DCC_OUT=$@ \
+	  DCC_SPEF=$(BACKEND)/6_cts.spef $(BACKEND_OPENROAD) flow/cts.tcl 2>&1 | tee $(BACKEND_LOGS)/6_cts.log
+
+# Repair the functional mode at 850 MHz, then hold in shift, then the functional mode again
+# Hold delay that shift needs at an input can cost the same input's functional setup, and the last pass gives setup
+# the last word there.
+$(BACKEND)/7_repair.odb: $(BACKEND)/repair.stamp $(BACKEND)/6_cts.odb
+	$(BACKEND_TIME) env $(BACKEND_ENV) DCC_THREADS=$(BACKEND_THREADS) DCC_IN=$(BACKEND)/6_cts.odb DCC_OUT=$(BACKEND)/7_repair_func.odb \
+	  DCC_SPEF=$(BACKEND)/7_repair_func.spef DCC_MODE=FUNC_HI $(BACKEND_OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(BACKEND_LOGS)/7_repair_func.log
+	$(BACKEND_TIME) -a env $(BACKEND_ENV) DCC_THREADS=$(BACKEND_THREADS) DCC_IN=$(BACKEND)/7_repair_func.odb DCC_OUT=$(BACKEND)/7_repair_shift.odb \
+	  DCC_SPEF=$(BACKEND)/7_repair_shift.spef DCC_MODE=SHIFT $(BACKEND_OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(BACKEND_LOGS)/7_repair_shift.log
+	$(BACKEND_TIME) -a env $(BACKEND_ENV) DCC_THREADS=$(BACKEND_THREADS) DCC_IN=$(BACKEND)/7_repair_shift.odb DCC_OUT=$@ \
+	  DCC_SPEF=$(BACKEND)/7_repair.spef DCC_MODE=FUNC_HI $(BACKEND_OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(BACKEND_LOGS)/7_repair.log
+
+$(BACKEND)/8_grt.odb: $(BACKEND)/grt.stamp $(BACKEND)/7_repair.odb
+	$(BACKEND_TIME) env $(BACKEND_ENV) DCC_THREADS=$(BACKEND_THREADS) DCC_IN=$(BACKEND)/7_repair.odb DCC_OUT=$@ \
+	  DCC_SPEF=$(BACKEND)/8_grt.spef DCC_PICTURE=$(BACKEND)/congestion.png \
+	  $(BACKEND_OPENROAD) flow/global_route.tcl 2>&1 | tee $(BACKEND_LOGS)/8_grt.log
+
+$(BACKEND)/9_route.odb: $(BACKEND)/route.stamp $(BACKEND)/8_grt.odb
+	$(BACKEND_TIME) env $(BACKEND_ENV) DCC_THREADS=$(BACKEND_THREADS) DCC_IN=$(BACKEND)/8_grt.odb DCC_OUT=$@ \
+	  $(BACKEND_OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BACKEND_LOGS)/9_route.log
+
+$(BACKEND)/10_final.odb: $(BACKEND)/final.stamp $(BACKEND)/9_route.odb
+	$(BACKEND_TIME) env $(BACKEND_ENV) DCC_THREADS=$(BACKEND_THREADS) DCC_IN=$(BACKEND)/9_route.odb DCC_OUT=$@ \
+	  DCC_DEF=$(BACKEND)/10_final.def DCC_NETLIST_OUT=$(BACKEND)/10_final.v DCC_SPEF=$(BACKEND)/10_final.spef \
+	  DCC_PLACED=$(BACKEND)/5_place.odb DCC_PICTURE=$(BACKEND)/10_final.png $(BACKEND_OPENROAD) flow/final.tcl 2>&1 | tee $(BACKEND_LOGS)/10_final.log
+
+$(BACKEND)/10_final.gds: $(BACKEND)/gds.stamp $(BACKEND)/10_final.odb
+	$(BACKEND_TIME) env $(BACKEND_ENV) DCC_DEF=$(BACKEND)/10_final.def DCC_GDS=$@ \
+	  $(BACKEND_OPENROAD) flow/gds.tcl 2>&1 | tee $(BACKEND_LOGS)/10_gds.log
+
+# Time every mode at both corners on a stage's parasitics, one session each, and fail if any session fails
+$(BACKEND_REPORTS)/%.done: $(BACKEND)/%.odb $(BACKEND)/report.stamp
+	rm -f $@
+	pids=(); \
+	for mode in $(MODES); do \
+	  for corner in slow fast; do \
+	    env $(BACKEND_ENV) DCC_THREADS=1 DCC_IN=$(BACKEND)/$*.odb DCC_SPEF=$(BACKEND)/$*.spef DCC_STAGE=$* \
+	      DCC_MODE=$$mode DCC_CORNER=$$corner $(BACKEND_OPENROAD) flow/backend_report.tcl \
+	      > $(BACKEND_LOGS)/report_$*_$${mode}_$$corner.log 2>&1 & \
+	    pids+=($$!); \
+	  done; \
+	done; \
+	failed=0; \
+	for pid in $${pids[@]}; do wait $$pid || failed=1; done; \
+	if [ $$failed = 1 ]; then tail -n 5 $(BACKEND_LOGS)/report_$*_*.log; exit 1; fi
+	cat $(BACKEND_REPORTS)/$*_*_timing.txt $(BACKEND_REPORTS)/$*_*_clocks.txt
+	touch $@

@@ -1,0 +1,209 @@
+# Clock trees of dcc
+
+source flow/common.tcl
+source flow/settings.tcl
+source flow/backend_settings.tcl
+source flow/backend_common.tcl
+
+# Read the placement and the functional constraints at 850 MHz
+read_corners slow
+read_db $::env(DCC_IN)
+read_constraints [dict get $mode_constraints FUNC_HI]
+set_wire_models
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $::env(DONT_USE_CELLS)
+set_thread_count $::env(DCC_THREADS)
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# Move each clock mux beside its clock pin
+# Placement pulls the muxes towards their loads, which puts the pin-to-mux wire inside the insertion budget.
+set mux_insts {}
+dict for {port patterns} $mux_cells {
+  lassign [[$block findBTerm $port] getFirstPinLocation] found x y
+  set margin [expr {round(1.0 * $dbu)}]
+  set x [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}]
+  set y [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $inst setLocation $x $y
+        lappend mux_insts $inst
+        incr moved
+        break
+      }
+    }
+  }
+  if {$moved == 0} {
+    error "no cell matches the mux of $port"
+  }
+  puts [format "Moved %d cells of the %s mux to %.2f %.2f um" $moved $port [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+detailed_placement
+
+# Hold the muxes in place
+# The tree builder otherwise moves every clock gate, the muxes among them, to the middle of its loads.
+foreach inst $mux_insts {
+  $inst setPlacementStatus FIRM
+}
+
+# Take the register files' clock pins off their nets
+# The builder would put the macros on a tree of their own, clocked apart from the registers, so they join the register tree afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach port [get_lib_pins $master/*] {
+    if {![get_property $port is_clock]} {
+      continue
+    }
+    set iterm [$inst findITerm [get_name $port]]
+    lappend macro_clocks [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+
+# Build every tree from its mux or port, gated and free branches balanced together
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable -distance_between_buffers $cts_buffer_distance \
+  -repair_clock_nets
+
+# Collect the buffers that a tree net drives, and the buffers below them, not past a clock gate
+proc tree_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend found $inst
+    set out [[$inst findITerm Y] getNet]
+    if {$out ne "NULL"} {
+      lappend found {*}[tree_buffers $out]
+    }
+  }
+  return $found
+}
+
+# Drive the mux's own registers and clock gates straight from the PHY clock pins
+# They stand within a few microns of the pins, and any buffer there counts twice in the insertion of ck_ctl.
+foreach port {ck_ctl_hi ck_ctl_lo} {
+  set names [lmap buffer [tree_buffers [[$block findBTerm $port] getNet]] {$buffer getName}]
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  puts "Removed [llength $names] tree buffers from $port"
+}
+
+# Rebuild the trunk from each mux to the top of its tree
+# The builder leaves one long wire from a mux at the edge to the middle of its sinks, and its wire repair buffers that
+# wire for slew only. Strong buffers at even steps along it cut the insertion.
+foreach mux $trunk_drivers {
+  set index [lsearch $trunk_drivers $mux]
+  set driver [[$block findInst $mux] findITerm Y]
+  set net [$driver getNet]
+  set wires {}
+  while {[llength [$net getITerms]] == 2} {
+    set load [lsearch -inline -not -exact [$net getITerms] $driver]
+    if {![string match wire* [[$load getInst] getName]]} {
+      break
+    }
+    lappend wires [[$load getInst] getName]
+    set driver [[$load getInst] findITerm Y]
+    set net [$driver getNet]
+  }
+  if {[llength $wires]} {
+    remove_buffers {*}$wires
+  }
+  set net [[[$block findInst $mux] findITerm Y] getNet]
+  set loads [lsearch -all -inline -not -exact [$net getITerms] [[$block findInst $mux] findITerm Y]]
+  lassign [[$block findInst $mux] getLocation] x0 y0
+  set x1 0
+  set y1 0
+  foreach load $loads {
+    lassign [[$load getInst] getLocation] x y
+    set x1 [expr {$x1 + $x / double([llength $loads])}]
+    set y1 [expr {$y1 + $y / double([llength $loads])}]
+  }
+  set steps [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / ($trunk_spacing * $dbu))}]
+  foreach load $loads {
+    $load disconnect
+  }
+  for {set step 0} {$step < $steps} {incr step} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] clock_trunk_${index}_$step]
+    $buffer setLocation [expr {round($x0 + ($x1 - $x0) * $step / $steps)}] [expr {round($y0 + ($y1 - $y0) * $step / $steps)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block clock_trunk_${index}_${step}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+  }
+  foreach load $loads {
+    $load connect $net
+  }
+  puts [format "Trunk of %s: %d wire buffers replaced by %d %s over %.0f um" $mux [llength $wires] $steps $trunk_buffer \
+    [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]]
+}
+
+# Hang each register file clock pin on the register tree beside it
+# A new leaf buffer, the same as the nearest leaf that drives registers, shares that leaf's input net, so the pin sees one
+# more leaf of the same level.
+set hung 0
+foreach entry $macro_clocks {
+  lassign $entry iterm root
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set nearest ""
+  set best 0
+  foreach buffer [tree_buffers $root] {
+    set out [[$buffer findITerm Y] getNet]
+    if {$out eq "NULL"} {
+      continue
+    }
+    set drives_register 0
+    foreach load [$out getITerms] {
+      if {[$load isInputSignal] && ![regexp {^(BUF|ICG)} [[[$load getInst] getMaster] getName]]} {
+        set drives_register 1
+        break
+      }
+    }
+    if {!$drives_register} {
+      continue
+    }
+    lassign [$buffer getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $buffer
+      set best $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "no leaf of [$root getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set name "macro_clock_$hung"
+  set leaf [odb::dbInst_create $block [$nearest getMaster] $name]
+  $leaf setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+  $leaf setPlacementStatus PLACED
+  [$leaf findITerm A] connect [[$nearest findITerm A] getNet]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$leaf findITerm Y] connect $net
+  $iterm connect $net
+  puts [format "Hung %s/%s on %s beside %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name \
+    [$nearest getName] [expr {$best / double($dbu)}]]
+  incr hung
+}
+global_connect
+
+# Legalise the tree buffers
+detailed_placement
+check_placement -verbose
+
+# Report each tree at the slow corner with placement parasitics, and save them for the reports
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement -spef_file $::env(DCC_SPEF)
+report_clock_tree $::env(DCC_REPORTS)/6_cts_trees.txt
+
+write_db $::env(DCC_OUT)
