@@ -18,9 +18,9 @@ The picture is the placed database of run P5 (south edge DFI, north edge L3, the
 | SLVT share of cells | at most 35% | 7.9% of the placed cells | P5 | 3dc3f5e |
 | rate switch, mux from library cells | 50 switches each way, no ck_ctl pulse under 588 ps, traffic matches the model | shortest pulse 588 ps high and low; bench `rate_switch` passes | tests/rate_switch | 4b06499 |
 | scan chains | eight chains, every flop but synchronisers | 8 chains of 1,785 or 1,786 flops shift through (2 lockup latches) | P5, tests/scan_shift | 3dc3f5e |
-| clock skew per domain | at most 80 ps | ck_ctl 62.3 ps, ck_fab 36.2 ps, ck_ring 3.5 ps, macro clock pins included (placement parasitics) | B1 | COMMIT_B1 |
-| insertion on ck_ctl (PHY pin through the mux) and ck_fab | at most 350 ps | ck_ctl 360.0 ps (missed by 10 ps), ck_fab 236.0 ps (placement parasitics) | B1 | COMMIT_B1 |
-| setup and hold, every mode, SS and FF, one layout | no negative slack | after the clock trees, with placement parasitics: no negative slack in any mode or corner (worst setup +0.001 ns on ck_fab); not yet run on a routed layout | B1 | COMMIT_B1 |
+| clock skew per domain | at most 80 ps | ck_ctl 62.3 ps, ck_fab 36.2 ps, ck_ring 3.5 ps, macro clock pins included (placement parasitics) | B1 | f472fba |
+| insertion on ck_ctl (PHY pin through the mux) and ck_fab | at most 350 ps | ck_ctl 360.0 ps (missed by 10 ps), ck_fab 236.0 ps (placement parasitics) | B1 | f472fba |
+| setup and hold, every mode, SS and FF, one layout | no negative slack | after the clock trees, with placement parasitics: no negative slack in any mode or corner (worst setup +0.001 ns on ck_fab); not yet run on a routed layout | B1 | f472fba |
 | static IR drop per rail | at most 2% | not yet run | | |
 | SIGNOFF PASS in FUNC_HI, FUNC_LO and SHIFT | | not yet run | | |
 
