@@ -71,7 +71,7 @@ placement. Area is the placed standard-cell area without taps.
      - not run
      - 
    * - B1
-     - P5, with clock trees and repair
+     - P4, with clock trees and repair
      - clock tree, repair
      - +0.072
      - +0.001

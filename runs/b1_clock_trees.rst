@@ -2,11 +2,14 @@ B1: clock trees and repair after the tree
 =========================================
 
 The back-end stages ``make cts`` and ``make cts-repair`` (flow/cts.tcl and
-flow/cts_repair.tcl) ran on the placed database of P5. They build the ck_ctl
+flow/cts_repair.tcl) ran on the placed database of P4, which differs from P5 only in
+the eight stale scan_out buffers. They build the ck_ctl
 tree from the glitch-free mux in the southwest corner with SLVT buffers, hang
 the macros' clock pins on the register tree, read the mode constraints again
 with the tree built, and repair setup and hold at the slow and fast corners.
-Figures at the slow corner with the late derate and placement parasitics::
+The stage scripts were still being tuned while they ran, so the committed
+scripts may give slightly other figures. Figures at the slow corner with the
+late derate and placement parasitics::
 
    clock       sinks  insertion   earliest     skew   macro pins
    ck_fab       2259      236.0      199.8     36.2     228..235
