@@ -80,6 +80,16 @@ placement. Area is the placed standard-cell area without taps.
      - not run
      - not run
      - 
+   * - B2
+     - B1, global route
+     - global route
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - not run
+     - 
 
 Records
 -------
@@ -98,3 +108,11 @@ X1 tried whether the 64 tied write-mask pins of each macro, each on its own
 tie cell, crowd the pin channels. Tying the mask to the macro's write enable
 put them on one buffered net, and the overflow rose from 14,824 to 16,454, so
 the mask nets are not the source and the change was dropped.
+
+B2 routed the repaired clock-tree database globally with the back-end
+settings (flow/global_route.tcl: 20% of M2 reserved, nothing above, 30
+congestion iterations) and ended with no overflow, at 57% of M3 and 42% of M5
+in use and 1,178,577 um of wire. The placement-stage estimate reserves a
+quarter of every layer and stops after three iterations, so its overflow
+overstates the problem. Detailed routing was started from B2 and had not
+finished when these records were written.

@@ -35,6 +35,7 @@ The macros block M1 to M4, so every net that crosses the band over them must
 use M5 or M7, and each 8 um pin channel carries the 64-bit read and write
 data of two macros. The heaviest nets are the response buffer's read data
 (``g_rbuf[*].u_sram.rdata``), which run north to the response port, then the
-write buffer's data. Detailed routing was not started. This is the open item
-of the layout and needs a change of the macro arrangement or of the data path
-through the band before routing.
+write buffer's data. Detailed routing was not started from this estimate. The estimate reserves a
+quarter of every layer and runs three congestion iterations; the back-end
+global route of run B2, with less reserved, ended with no overflow
+(README.rst).

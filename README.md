@@ -26,7 +26,7 @@ The picture is the placed database of run P5 (south edge DFI, north edge L3, the
 
 Size: the first synthesis at 32 queue entries gave 72,020 cells; at 28 entries synthesis gives 69,565 cells (14,401 flops, 10,409 um2 of cells with scan flops counted at their scan size, 1,873 um2 of macros), and placement 69,359 cells plus 3,488 taps (P5). That is well above the planned 50,000 instances; the queue depth is set to 28, where every bench run passes, while 24 loses the full read-hit rate at T_RDLAT 15; depths 25 to 27 were not tried (runs/p4_queue_depth.rst).
 
-Closed: the function against the specification (twelve bench runs, the protocol models, mutants), the placed timing bound, the floorplan and scan targets. Open: routing, the ck_ctl insertion, IR drop, every sign-off check on a routed layout, and RTL freeze. The design is not signed off, and no layout has been routed yet. The placed design overflows global routing by about 14,800 in the macro band (runs/p4_queue_depth.rst), which must be solved before detailed routing. The figures on macros rest on the macro's typical-only timing view and are estimates.
+Closed: the function against the specification (twelve bench runs, the protocol models, mutants), the placed timing bound, the floorplan and scan targets. Open: detailed routing, the ck_ctl insertion, IR drop, every sign-off check on a routed layout, and RTL freeze. The design is not signed off, and no layout has been routed yet. The placement-stage estimate, which reserves a quarter of every routing layer, overflows by about 14,800 in the macro band (runs/p4_queue_depth.rst), but the back-end global route of the clock-tree database, which reserves 20% of M2 only, ends with no overflow (run B2); detailed routing has been started and has not finished. The figures on macros rest on the macro's typical-only timing view and are estimates.
 
 ## Using the repository
 
