@@ -25,7 +25,7 @@ ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG
 OPENROAD_ENV := DCC_ORFS_VARS=$(VARS) DCC_NETLIST=$(NETLIST) DCC_REPORTS=$(REPORTS) QT_QPA_PLATFORM=offscreen
 OPENROAD := $(OPENROAD_ENV) DCC_THREADS=$(THREADS) openroad -no_init -no_splash -exit
 
-.PHONY: model bench mutants checks synth floorplan pdn global-place place check-floorplan early ci FORCE
+.PHONY: model bench mutants coverage checks synth floorplan pdn global-place place check-floorplan early ci signoff FORCE
 
 model:
 	bash model/run.sh
@@ -36,8 +36,20 @@ bench:
 mutants:
 	signoff run signoff/dcc.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff-mutants
 
+coverage:
+	signoff run signoff/dcc.toml --only lock,design,bench,coverage -j $(THREADS) --out build/signoff-coverage
+
 checks:
 	tests/run_all
+
+# Build every stage to GDS, then run the full sign-off and the project's own checks
+# Both run even when the first fails, and the target fails if either does.
+signoff: gds
+	$(MAKE) --no-print-directory bench
+	status=0; \
+	signoff run signoff/dcc.toml -j $(THREADS) --out build/signoff/dcc 2>&1 | tee $(BACKEND_LOGS)/signoff.log || status=1; \
+	tests/run_all --strict 2>&1 | tee $(BACKEND_LOGS)/checks.log || status=1; \
+	exit $$status
 
 synth: $(NETLIST)
 floorplan: $(BUILD)/2_floorplan.odb

@@ -148,6 +148,90 @@ foreach mux $trunk_drivers {
     [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]]
 }
 
+# Move each branch buffer of the trees between its driver and its loads
+# The tree builder moves a branch point that falls in the keep-out to the nearest free row, which can lie on the far
+# side from its loads, and leaves a detour of up to 80 um on the branch. Each branch buffer goes a quarter of the way
+# from its loads towards its driver, or to the side of a blockage or macro that costs the least wire.
+proc net_points {inst} {
+  set points {}
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [$driver getAvgXY] found x y
+    lappend points [list $x $y 1.0]
+  }
+  set output [$inst findITerm Y]
+  set loads [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output]
+  foreach load $loads {
+    lassign [$load getAvgXY] found x y
+    lappend points [list $x $y [expr {1.0 / [llength $loads]}]]
+  }
+  return $points
+}
+proc net_cost {points x y} {
+  set cost 0
+  foreach point $points {
+    lassign $point px py weight
+    set cost [expr {$cost + $weight * (abs($px - $x) + abs($py - $y))}]
+  }
+  return $cost
+}
+set obstacles {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set halo [expr {round($macro_halo * $dbu)}]
+    lappend obstacles [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+set branches [lsearch -all -inline -regexp [lmap inst [$block getInsts] {$inst getName}] {^clkbuf_[0-9]}]
+set margin [expr {round(0.5 * $dbu)}]
+set moved {}
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach name $branches {
+    set inst [$block findInst $name]
+    set points [net_points $inst]
+    if {[llength $points] < 2} {
+      continue
+    }
+    lassign [lindex $points 0] driver_x driver_y
+    set load_x 0.0
+    set load_y 0.0
+    foreach point [lrange $points 1 end] {
+      set load_x [expr {$load_x + [lindex $point 0] * [lindex $point 2]}]
+      set load_y [expr {$load_y + [lindex $point 1] * [lindex $point 2]}]
+    }
+    set x [expr {round(0.75 * $load_x + 0.25 * $driver_x)}]
+    set y [expr {round(0.75 * $load_y + 0.25 * $driver_y)}]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    foreach obstacle $obstacles {
+      lassign $obstacle x0 y0 x1 y1
+      if {$x + $width <= $x0 || $x >= $x1 || $y + $height <= $y0 || $y >= $y1} {
+        continue
+      }
+      set best ""
+      foreach candidate [list [list [expr {$x0 - $width - $margin}] $y] [list [expr {$x1 + $margin}] $y] \
+          [list $x [expr {$y0 - $height - $margin}]] [list $x [expr {$y1 + $margin}]]] {
+        set cost [net_cost $points {*}$candidate]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost {*}$candidate]
+        }
+      }
+      lassign $best cost x y
+    }
+    lassign [$inst getLocation] old_x old_y
+    if {[net_cost $points $old_x $old_y] - [net_cost $points $x $y] > 10.0 * $dbu} {
+      $inst setLocation $x $y
+      dict set moved $name 1
+    }
+  }
+}
+puts "Moved [dict size $moved] branch buffers towards their loads"
+
 # Hang each register file clock pin on the register tree beside it
 # A new leaf buffer, the same as the nearest leaf that drives registers, shares that leaf's input net, so the pin sees one
 # more leaf of the same level.

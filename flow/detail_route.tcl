@@ -14,8 +14,8 @@ if {![grt::have_routes]} {
 }
 
 # Route on the signal layers only
-detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
-  -droute_end_iter $route_iterations -output_drc $::env(DCC_REPORTS)/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+detailed_route -droute_end_iter $route_iterations -output_drc $::env(DCC_REPORTS)/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 
 # Check antennas on the final wires
 set violations [check_antennas -report_file $::env(DCC_REPORTS)/antennas_route.rpt]

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/dcc/1_synth.v"
-odb = "build/dcc/6_final.odb"
-gds = "build/dcc/6_final.gds"
+odb = "build/backend/10_final.odb"
+gds = "build/backend/10_final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -61,3 +61,67 @@ load_ff = 4
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches hold the last bit of a chain for half a cycle where the chain changes clock domain"
+
+# Clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_ctl_n", "rst_fab_n", "rst_ring_n"]
+reason = "each reset port enters its domains through a two-flop reset synchroniser that synchronises assertion and release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bank.stat_init_done", "u_bank.stat_rate_lo", "u_bank.stat_self_refresh", "u_sched.clear_done"]
+reason = "controller status levels read by the ring"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.push_req", "u_ring.push_ack", "u_ring.cfg_loaded"]
+reason = "request and acknowledge levels of the register update handshake between ck_ring and ck_ctl"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_ctl.second_stage", "u_rst_ring.second_stage"]
+reason = "each domain's synchronised reset is sent to the other side of the ring handshake as a level, so that neither side waits on a domain in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_intake.u_crossing_reset.*"]
+reason = "request, permit and closed flags of the reset handshake between ck_fab and ck_ctl, each a level held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_intake.release_toggle", "u_resp.release_toggle"]
+gated_by = ["u_intake.u_crossing_reset.fab_req_reset", "u_intake.u_crossing_reset.fab_rsp_reset", "u_intake.u_crossing_reset.fab_release_reset", "u_intake.u_crossing_reset.ctl_req_reset", "u_intake.u_crossing_reset.ctl_rsp_reset", "u_intake.u_crossing_reset.ctl_release_reset"]
+reason = "one toggle per buffer line, each changed once per release and synchronised alone; the reset handshake clears both sides' copies when either domain resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_intake.u_hdr_fifo.write_gray", "u_intake.u_hdr_fifo.write_binary", "u_intake.u_hdr_fifo.read_gray", "u_intake.u_hdr_fifo.read_binary", "u_resp.u_desc_fifo.write_gray", "u_resp.u_desc_fifo.write_binary", "u_resp.u_desc_fifo.read_gray", "u_resp.u_desc_fifo.read_binary"]
+gated_by = ["u_intake.u_crossing_reset.fab_req_reset", "u_intake.u_crossing_reset.fab_rsp_reset", "u_intake.u_crossing_reset.fab_release_reset", "u_intake.u_crossing_reset.ctl_req_reset", "u_intake.u_crossing_reset.ctl_rsp_reset", "u_intake.u_crossing_reset.ctl_release_reset"]
+reason = "Gray-coded FIFO pointers; synthesis shares the top bit of each Gray pointer with its binary count, which is the same bit; the reset handshake clears both sides' copies when either domain resets"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_intake.u_hdr_fifo.words", "u_resp.u_desc_fifo.words"]
+reason = "FIFO words, read only after the synchronised write pointer has passed them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.hold"]
+reason = "register values held by the ring until the synchronised update request has been acknowledged"
+
+[[crossing]]
+scheme = "other"
+from = ["u_bank.sel_lo", "u_clocks.enable_hi", "u_clocks.enable_lo"]
+to = ["u_clocks.sync_hi", "u_clocks.sync_lo"]
+reason = "glitch-free clock mux: each input's enable request combines the rate select with the other input's enable ahead of its synchroniser, so that one enable falls before the other rises; the select changes only in self-refresh, and the rate-switch test checks every ck_ctl pulse of 50 switches each way"
+
+[[crossing]]
+scheme = "static"
+from = ["ring_node_id"]
+reason = "node number strapped at integration, constant while the ring runs"
+
+[[allow]]
+what = "constant_output"
+names = ["dfi_address_p0[5]", "dfi_address_p0[6]", "dfi_address_p0[7]", "dfi_address_p0[8]", "dfi_address_p0[9]", "dfi_address_p0[10]", "dfi_address_p0[11]", "dfi_address_p0[12]", "dfi_address_p0[13]", "dfi_ras_n_p0"]
+reason = "phase 0 carries only column commands, whose RAS_n is high, and a column address has 5 bits, one for each 64-byte column of the 2 KB row, so the upper address bits of that phase stay low"

@@ -62,9 +62,8 @@ print("\n".join(node))' "$@" || fail "cannot read $* from design.json"
 }
 
 # Name the databases with a clock tree, furthest first
-# The signed-off database comes first, then the back-end stages from the last.
+# The signed-off database comes first, then the earlier back-end stages.
 TREE_DATABASES=(
-  build/dcc/6_final.odb
   build/backend/10_final.odb
   build/backend/9_route.odb
   build/backend/8_grt.odb
