@@ -50,17 +50,19 @@ module dcc_sched
 
   // entry state
   logic [DEPTH-1:0] valid_q;
-  logic [DEPTH-1:0] depend_q [DEPTH];
+  logic [DEPTH-1:0][DEPTH-1:0] depend_q;
   logic [PAIRS-1:0] first_older_q;
   logic [DEPTH-1:0] eligible_q;
 
   // Payload registers have no reset because valid_q qualifies every use.
-  logic [1:0] entry_op [DEPTH];
-  logic [ID_W-1:0] entry_id [DEPTH];
-  logic [TAG_W-1:0] entry_tag [DEPTH];
-  logic [ROW_W-1:0] entry_row [DEPTH];
-  logic [BANK_W-1:0] entry_bank [DEPTH];
-  logic [LINE_W-1:0] entry_wline [DEPTH];
+  // Per-entry state is packed, so that synthesis keeps one register per entry and bit instead of merging the entries
+  // into wide memory words, whose flops then no longer carry the entry's name.
+  logic [DEPTH-1:0][1:0] entry_op;
+  logic [DEPTH-1:0][ID_W-1:0] entry_id;
+  logic [DEPTH-1:0][TAG_W-1:0] entry_tag;
+  logic [DEPTH-1:0][ROW_W-1:0] entry_row;
+  logic [DEPTH-1:0][BANK_W-1:0] entry_bank;
+  logic [DEPTH-1:0][LINE_W-1:0] entry_wline;
 
   // header stage
   logic [DEPTH-1:0] first_free_q;
