@@ -25,7 +25,7 @@ ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG
 OPENROAD_ENV := DCC_ORFS_VARS=$(VARS) DCC_NETLIST=$(NETLIST) DCC_REPORTS=$(REPORTS) QT_QPA_PLATFORM=offscreen
 OPENROAD := $(OPENROAD_ENV) DCC_THREADS=$(THREADS) openroad -no_init -no_splash -exit
 
-.PHONY: model bench mutants coverage checks synth floorplan pdn global-place place check-floorplan early ci signoff FORCE
+.PHONY: model bench mutants coverage verify checks synth floorplan pdn global-place place check-floorplan early ci signoff FORCE
 
 model:
 	bash model/run.sh
@@ -38,6 +38,9 @@ mutants:
 
 coverage:
 	signoff run signoff/dcc.toml --only lock,design,bench,coverage -j $(THREADS) --out build/signoff-coverage
+
+verify:
+	signoff run signoff/dcc.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff-verify
 
 checks:
 	tests/run_all
@@ -63,7 +66,7 @@ check-floorplan: $(BUILD)/5_place.odb
 early: $(BUILD)/5_place.odb
 	signoff run signoff/dcc.toml --early $(BUILD)/5_place.odb -j $(THREADS) --out build/signoff-early
 
-ci: mutants place early check-floorplan
+ci: verify place early check-floorplan
 
 # Stamp each stage's inputs by content
 $(BUILD)/synth.stamp: FORCE

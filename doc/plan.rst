@@ -107,7 +107,11 @@ read issues, so it cannot slip.
 One burst of 64 bytes on the 128-bit channel is four transfers, 1.176 ns at
 3.4 Gb/s, so one column command per controller cycle fills the data bus. A hit
 takes four column slots, which gives the specification's one hit every four
-cycles. At the defaults a bank is held by one read hit for 37 cycles.
+cycles. At the defaults a bank is held by one read hit for 38 to 41 cycles.
+The first tag read issues one cycle after T_RCD at the earliest, since the
+bank's timer and the command register each take a cycle, and up to three
+cycles later to fall into the four-cycle frame of column slots. The table
+gives the earliest case.
 
 .. list-table::
    :header-rows: 1
@@ -120,26 +124,26 @@ cycles. At the defaults a bank is held by one read hit for 37 cycles.
      - 0
      -
    * - tag reads
-     - 7, 8, 9
-     - T_RCD
+     - 8, 9, 10
+     - T_RCD, plus one cycle
    * - last tag burst at the DFI
-     - 18
+     - 19
      - T_RDLAT
    * - data read
-     - 22
+     - 23
      - 4 cycles
    * - PRE
-     - 24
+     - 25
      - T_RTP, and T_RAS is 23
    * - next ACT to the bank
-     - 37
+     - 38
      - T_RP, and T_RC is 35
 
-At one hit in four cycles, 37 / 4 rounds up to 10 accesses in flight on 10
+At one hit in four cycles, 41 / 4 rounds up to 11 accesses in flight on 11
 banks. Each access also needs two row commands (ACT and PRE) in its four
 cycles, which the one row command per cycle allows, and ACTs four cycles apart
 meet T_RRD. Refresh takes one bank for about T_RFC every T_REFI cycles, on
-average 77 / 414 of a bank, which the six spare banks absorb.
+average 77 / 414 of a bank, which the five spare banks absorb.
 
 Timing budgets
 --------------
@@ -257,9 +261,9 @@ Outline
 The outline follows from a starting utilisation of 54%, counted as the
 synthesised cell area with scan flops plus the macro area, over the core less
 the keep-out. The keep-out takes 20% x 35% = 7% of the core. The architecture
-estimated 12,000 flops and 37,000 synthesised cells in 7,000 um2. The first
-synthesis at the 28-entry queue measured 69,565 cells, 14,401 flops and
-10,409 um2 of cells with the scan flops at their scan size, so the outline is
+estimated 12,000 flops and 37,000 synthesised cells in 7,000 um2. Synthesis of
+the frozen RTL at the 28-entry queue measures 70,548 cells, 14,405 flops and
+10,497 um2 of cells with the scan flops at their scan size, so the outline is
 larger than first planned.
 
 .. list-table::
@@ -269,19 +273,20 @@ larger than first planned.
    * - Quantity
      - Value
    * - cell area, measured at synthesis
-     - 10,409 um2
+     - 10,497 um2
    * - macro area, 8 x 8.36 um x 28.0 um
      - 1,873 um2
    * - width and height at 1.7 to 1, from the flow
-     - core 204.282 um x 120.150 um, die 208.602 um x 124.470 um
+     - core 204.714 um x 120.420 um, die 209.034 um x 124.740 um
    * - starting utilisation over the core less the keep-out
-     - 53.8%
-   * - keep-out, 40.9 um x 42.1 um
-     - x from 42.98 to 83.86 um, y from 41.04 to 83.16 um (die coordinates)
+     - 54.0% (12,370 um2 of 22,917 um2)
+   * - keep-out, 40.9 um x 42.4 um
+     - x from 43.092 to 84.024 um, y from 41.040 to 83.430 um (die coordinates)
 
 The floorplan stage computes the outline from the synthesised cell area each
-time it runs. The figures above are those of run P5 and become fixed at RTL
-freeze.
+time it runs. The figures above are those of the frozen RTL (run B3) and fix
+the outline. A later synthesis change that moves the cell area must keep
+these figures.
 
 Bands
 ~~~~~
@@ -648,7 +653,6 @@ Estimates
 
 These figures are estimates until the flow measures them:
 
-- the outline and the keep-out coordinates, until RTL freeze fixes them
 - the hold delay cells on the inputs and at the macros
 - every figure that rests on the macro's typical-only timing model, which are
   its setup, hold and clock-to-output in every timing report, and its 3 mW in

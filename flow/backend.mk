@@ -108,3 +108,31 @@ $(BACKEND_REPORTS)/%.done: $(BACKEND)/%.odb $(BACKEND)/report.stamp
 	if [ $$failed = 1 ]; then tail -n 5 $(BACKEND_LOGS)/report_$*_*.log; exit 1; fi
 	cat $(BACKEND_REPORTS)/$*_*_timing.txt $(BACKEND_REPORTS)/$*_*_clocks.txt
 	touch $@
+
+# Hand-off views, each written in a session of its own
+# With several corners loaded, a model would take the slow corner's delays at the fast one too.
+VIEWS := build/views
+VIEW_SESSIONS := lef:slow FUNC_HI:slow FUNC_LO:slow SHIFT:slow lib:slow lib:fast
+
+.PHONY: views
+views: $(VIEWS)/views.done
+
+$(VIEWS)/views.stamp: $(BACKEND)/gds.stamp FORCE
+	scripts/stamp.sh $@ $< flow/views.tcl $(BACKEND_TCL) $(CONSTRAINTS)
+
+$(VIEWS)/views.done: $(VIEWS)/views.stamp $(BACKEND)/10_final.gds
+	pids=(); \
+	for session in $(VIEW_SESSIONS); do \
+	  env $(BACKEND_ENV) DCC_IN=$(BACKEND)/10_final.odb DCC_SPEF=$(BACKEND)/10_final.spef DCC_VIEWS=$(VIEWS) \
+	    DCC_VIEW=$${session%:*} DCC_CORNER=$${session#*:} $(BACKEND_OPENROAD) flow/views.tcl \
+	    > $(VIEWS)/$${session/:/_}.log 2>&1 & \
+	  pids+=($$!); \
+	done; \
+	failed=0; \
+	for pid in $${pids[@]}; do wait $$pid || failed=1; done; \
+	if [ $$failed = 1 ]; then tail -n 5 $(VIEWS)/*.log; exit 1; fi
+	cp $(BACKEND)/10_final.gds $(VIEWS)/dcc.gds
+	cp $(BACKEND)/10_final.v $(VIEWS)/dcc.v
+	cp $(BACKEND)/10_final.spef $(VIEWS)/dcc.spef
+	ls -l $(VIEWS)
+	touch $@

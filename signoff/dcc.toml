@@ -125,3 +125,24 @@ reason = "node number strapped at integration, constant while the ring runs"
 what = "constant_output"
 names = ["dfi_address_p0[5]", "dfi_address_p0[6]", "dfi_address_p0[7]", "dfi_address_p0[8]", "dfi_address_p0[9]", "dfi_address_p0[10]", "dfi_address_p0[11]", "dfi_address_p0[12]", "dfi_address_p0[13]", "dfi_ras_n_p0"]
 reason = "phase 0 carries only column commands, whose RAS_n is high, and a column address has 5 bits, one for each 64-byte column of the 2 KB row, so the upper address bits of that phase stay low"
+
+# Code that no input reaches
+[[coverage.exclude]]
+module = "dcc_bank"
+text = ["if (srx_fire) begin"]
+reason = "the command unit acknowledges every maintenance request in its cycle, and the SRX request is loaded by the edge that enters the exit state, so the state never waits there"
+
+[[coverage.exclude]]
+module = "dcc_bank"
+text = ["default: begin"]
+reason = "the state register is reset to a member of its enum and only ever assigned members, so no input leads to an unused code"
+
+[[coverage.exclude]]
+module = "dcc_crossing_reset"
+text = ["default: begin"]
+reason = "the state register is reset to a member of its enum and only ever assigned members, so no input leads to an unused code"
+
+[[coverage.exclude]]
+module = "dcc_sched"
+text = ["hdr_data.op == OP_CLEAR"]
+reason = "the intake maps op 3 to READ before the header FIFO, so no queued header carries OP_CLEAR; tag clears come from the scheduler's own access register"

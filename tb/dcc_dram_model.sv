@@ -87,6 +87,9 @@ module dcc_dram_model (
   bit cke_prev = 0;
   bit frequency_prev = 0;
 
+  // phase 1 cycles taken by a command, kept for the last 128 cycles
+  bit row_slot_taken [int];
+
   // the current access of each bank, from ACT to PRE
   int tag_read_mask [16];
   int tag_read_cycle [16][3];
@@ -124,6 +127,9 @@ module dcc_dram_model (
   int clear_accesses = 0;
   int accesses = 0;
   int closed_bank_precharges = 0;
+  int read_hit_precharges = 0;
+  real refresh_times [$];
+  int refresh_banks [$];
   bit in_self_refresh = 0;
   bit trace = 0;
   bit window_on = 0;
@@ -606,6 +612,27 @@ module dcc_dram_model (
     end
   endfunction
 
+  // The read-hit pipeline closes the row at the later of T_RTP after the data read and T_RAS after
+  // the ACT. Only other row commands, which take the single phase 1 slot first, may delay the PRE.
+  function automatic void check_read_hit_precharge(input int bank);
+    int due;
+    if (data_reads[bank] == 0 || data_writes[bank] != 0 || tag_writes[bank][0] + tag_writes[bank][1] + tag_writes[bank][2] != 0) begin
+      return;
+    end
+    due = last_act[bank] + t_ras;
+    if (last_rd_bank[bank] + t_rtp > due) begin
+      due = last_rd_bank[bank] + t_rtp;
+    end
+    while (due < cycle && row_slot_taken.exists(due)) begin
+      due++;
+    end
+    if (cycle > due) begin
+      violation($sformatf("read hit of bank %0d: PRE %0d cycles after the data read, due after %0d (T_RTP %0d, T_RAS %0d from the ACT)",
+                          bank, cycle - last_rd_bank[bank], due - last_rd_bank[bank], t_rtp, t_ras));
+    end
+    read_hit_precharges++;
+  endfunction
+
   // phase 1 command
   function automatic void row_command(input bit cke);
     int bank;
@@ -639,6 +666,7 @@ module dcc_dram_model (
           require_gap(RULE_RAS, cycle - last_act[bank], t_ras, $sformatf("ACT to PRE of bank %0d", bank));
           require_gap(RULE_RTP, cycle - last_rd_bank[bank], t_rtp, $sformatf("RD to PRE of bank %0d", bank));
           require_gap(RULE_WR, cycle - last_wr_bank[bank], t_wrlat + 1 + t_wr, $sformatf("WR to PRE of bank %0d", bank));
+          check_read_hit_precharge(bank);
           close_access(bank);
           bank_open[bank] = 0;
           last_pre[bank] = cycle;
@@ -658,6 +686,8 @@ module dcc_dram_model (
           last_row_activate = cycle;
           last_refresh_ns[bank] = now_ns();
           refresh_count++;
+          refresh_times.push_back(now_ns());
+          refresh_banks.push_back(bank);
         end else if (!cke && cke_prev) begin
           if (dfi_bank_p1 != 0 || dfi_address_p1 != 0) violation("SRE bank or address not 0");
           for (int other = 0; other < 16; other++) begin
@@ -709,6 +739,7 @@ module dcc_dram_model (
       cke_prev = 0;
       in_self_refresh = 0;
       cleared_rows_of_bank.delete();
+      row_slot_taken.delete();
       return;
     end
     if (!checking) begin
@@ -801,6 +832,10 @@ module dcc_dram_model (
       end
     end else begin
       row_command(cke);
+      row_slot_taken[cycle] = 1;
+    end
+    if (row_slot_taken.exists(cycle - 128)) begin
+      row_slot_taken.delete(cycle - 128);
     end
     if (!cke && cke_prev && (dfi_cs_n_p1 || {dfi_ras_n_p1, dfi_cas_n_p1, dfi_we_n_p1} != 3'b001)) begin
       violation("cke fell without SRE");

@@ -310,7 +310,8 @@ module dcc_scoreboard;
       end
       // the crossing bound holds only if the queue had a free entry when the request was taken
       certain = (reset_ns - outstanding[id].last_ns) >= 16.0 * ctl_period_ns && !outstanding[id].queue_may_be_full;
-      if (!certain) begin
+      // a READ leaves its set as it was, whether it ran or not
+      if (!certain && (outstanding[id].op == OP_WRITE || outstanding[id].op == OP_FILL)) begin
         dead_set[outstanding[id].addr[17:0]] = 1;
       end
       if (!outstanding[id].checked || outstanding[id].expect_type == RSP_EVICT) begin

@@ -499,6 +499,45 @@ module dcc_tb;
     $display("[%0.1f ns] end check: %0d sets and %0d valid lines in DRAM match the reference model", now_ns(), sets_checked, lines_checked);
   endtask
 
+  // entry positions where an allocation into a set would age a valid entry of age 28 or more
+  function automatic logic [9:0] saturating_positions(input int bank, input int row_index);
+    logic [511:0] bursts [3];
+    logic [47:0] entry;
+    logic [13:0] row;
+    logic [9:0] positions;
+    int victim;
+    int oldest;
+    bit all_valid;
+    row = 14'((clear_first + row_index) % 16384);
+    for (int burst = 0; burst < 3; burst++) begin
+      bursts[burst] = u_dram.burst_at({4'(bank), row, 5'(burst)});
+    end
+    victim = -1;
+    oldest = -1;
+    for (int way = 0; way < WAYS; way++) begin
+      entry = bursts[way / 10][48 * (way % 10) +: 48];
+      if (!entry[24] && victim < 0) begin
+        victim = way;
+      end
+    end
+    all_valid = victim < 0;
+    for (int way = 0; way < WAYS; way++) begin
+      entry = bursts[way / 10][48 * (way % 10) +: 48];
+      if (all_valid && int'(entry[30:26]) > oldest) begin
+        oldest = int'(entry[30:26]);
+        victim = way;
+      end
+    end
+    positions = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      entry = bursts[way / 10][48 * (way % 10) +: 48];
+      if (way != victim && entry[24] && entry[30:26] >= 5'd28) begin
+        positions[way % 10] = 1'b1;
+      end
+    end
+    return positions;
+  endfunction
+
   // wait for the last responses, run the end checks and pass
   task automatic finish_run();
     real limit;
@@ -525,8 +564,8 @@ module dcc_tb;
     $display("[%0.1f ns] DRAM: %0d accesses, %0d tag clear accesses, %0d REF, %0d self-refresh entries, %0d handshakes, %0d data reads, tag to data %0d to %0d cycles",
              now_ns(), u_dram.accesses, u_dram.clear_accesses, u_dram.refresh_count, u_dram.self_refresh_entries, u_dram.handshakes,
              u_dram.data_read_count, u_dram.data_read_count > 0 ? u_dram.tag_to_data_min : 0, u_dram.tag_to_data_max);
-    $display("[%0.1f ns] DRAM: smallest margin to each timing rule, in cycles:%s; %0d precharges of closed banks", now_ns(), u_dram.margins(),
-             u_dram.closed_bank_precharges);
+    $display("[%0.1f ns] DRAM: smallest margin to each timing rule, in cycles:%s; %0d precharges of closed banks, %0d read-hit PRE checked",
+             now_ns(), u_dram.margins(), u_dram.closed_bank_precharges, u_dram.read_hit_precharges);
     $display("[%0.1f ns] L3: %0d cycles with a request beat offered and not taken, %0d with a response beat offered and not taken",
              now_ns(), u_req.blocked_cycles, u_rsp.stalled_cycles);
     $display("BENCH PASS");
@@ -554,6 +593,40 @@ module dcc_tb;
       bench_fail("rate switch: dfi_frequency does not show the new rate");
     end
     $display("[%0.1f ns] rate now %s (STATUS %h)", now_ns(), rate_lo ? "425 MHz" : "850 MHz", status);
+  endtask
+
+  // Check the refresh pace on an idle block: one more bank due every T_REFI 850 MHz cycles, in turn.
+  // The first REF seen is skipped, because traffic may have held its bank.
+  task automatic check_refresh_pace(input int intervals);
+    int first;
+    real limit;
+    real span_ns;
+    real expected_ns;
+    real slack_ns;
+    first = u_dram.refresh_times.size() + 1;
+    limit = now_ns() + real'((intervals + 3) * u_dram.t_refi) * period_hi_ns;
+    while (u_dram.refresh_times.size() <= first + intervals) begin
+      @(negedge ck_fab);
+      if (now_ns() > limit) begin
+        bench_fail($sformatf("refresh: %0d REF in %0.0f ns on an idle block, T_REFI %0d", u_dram.refresh_times.size() - first + 1,
+                             real'((intervals + 3) * u_dram.t_refi) * period_hi_ns, u_dram.t_refi));
+      end
+    end
+    for (int index = first + 1; index <= first + intervals; index++) begin
+      if (u_dram.refresh_banks[index] != (u_dram.refresh_banks[index - 1] + 1) % 16) begin
+        bench_fail($sformatf("refresh: REF of bank %0d follows bank %0d, not in round-robin order", u_dram.refresh_banks[index],
+                             u_dram.refresh_banks[index - 1]));
+      end
+    end
+    span_ns = u_dram.refresh_times[first + intervals] - u_dram.refresh_times[first];
+    expected_ns = real'(intervals * u_dram.t_refi) * period_hi_ns;
+    slack_ns = 2.0 * ctl_period_ns();
+    if (span_ns > expected_ns + slack_ns || span_ns < expected_ns - slack_ns) begin
+      bench_fail($sformatf("refresh: %0d intervals took %0.3f ns at %s, T_REFI %0d asks %0.3f ns", intervals, span_ns,
+                           dfi_frequency === 1'b1 ? "425 MHz" : "850 MHz", u_dram.t_refi, expected_ns));
+    end
+    $display("[%0.1f ns] refresh: %0d intervals in %0.3f ns at %s, %0.3f ns asked", now_ns(), intervals, span_ns,
+             dfi_frequency === 1'b1 ? "425 MHz" : "850 MHz", expected_ns);
   endtask
 
   // controller reset; the serial waits for l3_req_ready unless told not to
@@ -605,6 +678,19 @@ module dcc_tb;
     wait_ready(30000.0, $sformatf("the drain after a fabric reset did not end, %0d kept EVICTs awaited", u_scoreboard.open_count()));
     u_scoreboard.on_fab_ready();
     $display("[%0.1f ns] fabric drain ended", now_ns());
+  endtask
+
+  // fabric reset without waiting for the drain, for a second reset inside it
+  task automatic fab_reset_pulse(input real hold_ns);
+    @(negedge ck_fab);
+    u_scoreboard.on_fab_reset(now_ns(), ctl_period_ns());
+    rst_fab_n = 1'b0;
+    $display("[%0.1f ns] rst_fab_n asserted, %0d requests await a kept EVICT", now_ns(), u_scoreboard.open_count());
+    #(hold_ns);
+    @(negedge ck_fab);
+    rst_fab_n = 1'b1;
+    u_rsp.mode = READY_ALWAYS;
+    u_rsp.release_hold();
   endtask
 
   // traffic jobs for the generator
@@ -821,6 +907,9 @@ module dcc_tb;
 
   task automatic run_reset_fab();
     int id;
+    real reset_gaps [] = '{0.0, 20.0, 60.0, 160.0, 200.0};
+    real ctl_gaps [] = '{38.0, 44.0, 50.0};
+    int stream_banks_six [] = '{0, 1, 2, 3, 4, 5};
     int banks [] = '{5, 10, 14, 1};
     int rows [] = '{5, 7, 2, 3};
     logic [41:0] written [$];
@@ -914,6 +1003,66 @@ module dcc_tb;
     foreach (written[index]) begin
       send(OP_READ, written[index]);
     end
+    wait_quiet(50000.0, "reading back after the third fabric reset");
+
+    // a second fabric reset in the drain of the first, with evicting writes to one set still queued
+    for (int key = 0; key < 29; key++) begin
+      send(OP_WRITE, line_address(10, 4, key));
+    end
+    wait_quiet(50000.0, "a dirty set in bank 10");
+    written.delete();
+    for (int key = 0; key < 20; key++) begin
+      address = line_address(10, 4, 100 + key);
+      send(OP_WRITE, address);
+      written.push_back(address);
+    end
+    while (!u_req.idle() || direct_queue.size() != 0) begin
+      @(negedge ck_fab);
+    end
+    #100;
+    fab_reset_pulse(60.0);
+    #150;
+    if (l3_req_ready === 1'b1) begin
+      bench_fail("reset_fab: l3_req_ready rose while 20 queued writes to one set were still running");
+    end
+    fab_reset(60.0, line_address(10, 4, 0));
+    wait_quiet(50000.0, "after a fabric reset in the drain");
+    foreach (written[index]) begin
+      send(OP_READ, written[index]);
+    end
+    wait_quiet(50000.0, "reading back after a fabric reset in the drain");
+    $display("[%0.1f ns] %0d writes queued over two fabric resets read back", now_ns(), written.size());
+
+    // Back-to-back fabric resets on an idle block, the second one in the response handshake, in the
+    // drain or in the request handshake of the first. Each loop also asserts the reset again in the
+    // cycle after l3_req_ready has risen.
+    foreach (reset_gaps[index]) begin
+      fab_reset_pulse(55.0);
+      #(reset_gaps[index]);
+      fab_reset(55.0, line_address(index, 5, index));
+    end
+    wait_quiet(50000.0, "after back-to-back fabric resets");
+
+    // a fabric reset as the handshake of a controller reset ends
+    foreach (ctl_gaps[index]) begin
+      ctl_reset_assert(60.0);
+      #(ctl_gaps[index]);
+      fab_reset(55.0, line_address(3, 6, index));
+      ctl_reset_wait();
+    end
+    wait_quiet(50000.0, "after fabric resets at the end of controller resets");
+    $display("[%0.1f ns] %0d back-to-back fabric resets and %0d fabric resets after a controller reset done", now_ns(),
+             reset_gaps.size(), ctl_gaps.size());
+
+    // Fabric resets under a read stream over six banks, so that responses are still being made when
+    // the block has resent the kept EVICTs
+    warm_lines(2, 1);
+    read_stream(stream_banks_six, 2, 1, 0);
+    for (int index = 0; index < 16; index++) begin
+      #(400.0 + 1.3 * index);
+      fab_reset(50.0 + 0.4 * index, line_address(index, 0, 0));
+    end
+    stop_traffic();
   endtask
 
   task automatic run_reset_ctl();
@@ -1064,6 +1213,15 @@ module dcc_tb;
   task automatic run_rate_switch();
     int banks [] = '{0, 3, 6, 9, 12, 15};
     int rows [] = '{0, 1, 2, 3, 4, 5};
+
+    // Timing away from the defaults. An odd T_REFI takes the refresh count at 425 MHz through both
+    // restart values. Long read and write latencies spread the writes of one access over read
+    // windows, so that the last write of one access and the first of the next wait in the write
+    // data queue together.
+    bring_up_registers[REG_T_RCD] = 16'd6;
+    bring_up_registers[REG_T_WRLAT] = 16'd12;
+    bring_up_registers[REG_T_RDLAT] = 16'd30;
+    bring_up_registers[REG_T_REFI] = 16'd413;
     bring_up();
     warm_lines(2, 2);
     for (int round = 0; round < 3; round++) begin
@@ -1071,9 +1229,14 @@ module dcc_tb;
       switch_rate(1);
       mixed_traffic(60, banks, rows, 34, 0);
       wait_quiet(40000.0, "traffic at 425 MHz");
+      if (round == 0) begin
+        check_refresh_pace(16);
+      end
       mixed_traffic(20, banks, rows, 34, 0);
       switch_rate(0);
     end
+    wait_quiet(40000.0, "traffic at 850 MHz");
+    check_refresh_pace(16);
     if (u_dram.self_refresh_entries != 6 || u_dram.self_refresh_exits != 6) begin
       bench_fail($sformatf("rate_switch: %0d self-refresh entries and %0d exits for 6 switches", u_dram.self_refresh_entries, u_dram.self_refresh_exits));
     end
@@ -1243,6 +1406,9 @@ module dcc_tb;
   task automatic run_collide();
     logic [41:0] line;
     logic [41:0] other;
+    logic [9:0] covered;
+    logic [9:0] found;
+    int picked;
     bring_up_registers[REG_CONTROL] = 16'h0000;
     bring_up();
 
@@ -1317,6 +1483,27 @@ module dcc_tb;
     send(OP_FILL, other);
     send(OP_READ, other);
     wait_quiet(20000.0, "read around fill");
+
+    // Rows outside the tag clear keep their power-up entries, with ages up to 31. Allocate into sets
+    // that hold a valid entry of age 28 or more, other than the victim, at each of the ten entry
+    // positions. The reference model cannot know these sets, so only the DRAM model checks them.
+    covered = '0;
+    picked = 0;
+    for (int index = 0; covered != '1 && index < 800; index++) begin
+      found = saturating_positions(index % 16, clear_rows + 3 + index / 16);
+      if ((found & ~covered) != '0) begin
+        covered |= found;
+        picked++;
+        line = line_address(index % 16, clear_rows + 3 + index / 16, 500 + index);
+        u_scoreboard.dead_set[line[17:0]] = 1;
+        send((picked % 2 == 0) ? OP_WRITE : OP_FILL, line);
+      end
+    end
+    if (covered != '1) begin
+      bench_fail($sformatf("collide: no set outside the tag clear ages an entry at positions %b", ~covered));
+    end
+    wait_quiet(20000.0, "rows outside the tag clear");
+    $display("[%0.1f ns] %0d allocations in rows outside the tag clear, ages of 28 and more aged at every entry position", now_ns(), picked);
     if (u_dram.refresh_count != 0) bench_fail("collide: REF issued with CONTROL.REFRESH_EN at 0");
   endtask
 
