@@ -46,11 +46,12 @@ checks:
 	tests/run_all
 
 # Build every stage to GDS, then run the full sign-off and the project's own checks
-# Both run even when the first fails, and the target fails if either does.
+# Both run even when the first fails, and the target fails if either does. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: gds
 	$(MAKE) --no-print-directory bench
 	status=0; \
-	signoff run signoff/dcc.toml -j $(THREADS) --out build/signoff/dcc 2>&1 | tee $(BACKEND_LOGS)/signoff.log || status=1; \
+	signoff run signoff/dcc.toml -j $(THREADS) --out build/signoff/dcc $(SIGNOFF_ARGS) 2>&1 | tee $(BACKEND_LOGS)/signoff.log || status=1; \
 	tests/run_all --strict 2>&1 | tee $(BACKEND_LOGS)/checks.log || status=1; \
 	exit $$status
 

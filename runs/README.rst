@@ -91,6 +91,27 @@ placement. Area is the placed standard-cell area without taps.
      - not run
      - 
 
+   * - S1
+     - P5 rebuilt (91da0a1), sign-off checks without wires
+     - placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+   * - B3
+     - d40f8da, flow 790b721, frozen RTL
+     - placement, clock trees, global route
+     - +0.023
+     - -0.039
+     - -0.135
+     - +0.012
+     - 15,064
+     - not run
+     - 
+
 Records
 -------
 
@@ -103,6 +124,10 @@ Records
 * `mutants.rst`: the mutant draws and the survivors that have no better test
   yet.
 * `b1_clock_trees.rst`: the first clock trees and the repair after them.
+* `s1_placed_signoff.rst`: the crossing entries, the constant outputs and the
+  register names that the rtl comparison could not pair.
+* `b3_frozen_backend.rst`: the back end of the frozen RTL, and the tree's
+  branch buffers moved out from behind the keep-out.
 
 X1 tried whether the 64 tied write-mask pins of each macro, each on its own
 tie cell, crowd the pin channels. Tying the mask to the macro's write enable
