@@ -1,7 +1,10 @@
 # Back-end stages of dcc, included from the Makefile
 
 # Threads for every back-end stage
-BACKEND_THREADS := 8
+BACKEND_THREADS ?= 8
+
+# Iterations of detailed routing, the script's own count when empty
+ROUTE_ITERATIONS ?=
 
 BACKEND := build/backend
 BACKEND_LOGS := $(BACKEND)/logs
@@ -46,7 +49,8 @@ $(BACKEND)/grt.stamp: $(BACKEND)/repair.stamp FORCE
 	scripts/stamp.sh $@ $< flow/global_route.tcl $(BACKEND_TCL) $(CONSTRAINTS)
 
 $(BACKEND)/route.stamp: $(BACKEND)/grt.stamp FORCE
-	scripts/stamp.sh $@ $< flow/detail_route.tcl $(BACKEND_TCL)
+	echo "$(ROUTE_ITERATIONS)" > $(BACKEND)/route_iterations.txt
+	scripts/stamp.sh $@ $< flow/detail_route.tcl $(BACKEND_TCL) $(BACKEND)/route_iterations.txt
 
 $(BACKEND)/final.stamp: $(BACKEND)/route.stamp FORCE
 	scripts/stamp.sh $@ $< flow/final.tcl $(BACKEND_TCL)
@@ -80,7 +84,7 @@ $(BACKEND)/8_grt.odb: $(BACKEND)/grt.stamp $(BACKEND)/7_repair.odb
 
 $(BACKEND)/9_route.odb: $(BACKEND)/route.stamp $(BACKEND)/8_grt.odb
 	$(BACKEND_TIME) env $(BACKEND_ENV) DCC_THREADS=$(BACKEND_THREADS) DCC_IN=$(BACKEND)/8_grt.odb DCC_OUT=$@ \
-	  $(BACKEND_OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BACKEND_LOGS)/9_route.log
+	  DCC_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(BACKEND_OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BACKEND_LOGS)/9_route.log
 
 $(BACKEND)/10_final.odb: $(BACKEND)/final.stamp $(BACKEND)/9_route.odb
 	$(BACKEND_TIME) env $(BACKEND_ENV) DCC_THREADS=$(BACKEND_THREADS) DCC_IN=$(BACKEND)/9_route.odb DCC_OUT=$@ \

@@ -13,6 +13,13 @@ if {![grt::have_routes]} {
   error "the database holds no global routes"
 }
 
+# Stop after the number of iterations that ROUTE_ITERATIONS gives, if it is set
+# A shorter route leaves violations for the record, so that the later stages and sign-off can run within a session.
+if {[info exists ::env(DCC_ROUTE_ITERATIONS)] && $::env(DCC_ROUTE_ITERATIONS) ne ""} {
+  set route_iterations $::env(DCC_ROUTE_ITERATIONS)
+}
+puts "Detailed routing stops after $route_iterations iterations"
+
 # Route on the signal layers only
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route -droute_end_iter $route_iterations -output_drc $::env(DCC_REPORTS)/route_drc.rpt -drc_report_iter_step 5 -verbose 1
