@@ -178,3 +178,9 @@ by a testbench run, an assertion or a flow check.
        only forces the handshake outputs off.
      - crossing check of the reset scheme in sign-off, ``reset_fab``,
        ``reset_ctl``
+
+Every covering run above has run on the frozen RTL. The bench runs, the
+own insertion, skew and rate-switch scripts, the floorplan check and the
+crossing check pass (runs B3 and S2). The IR drop that covers DR14 fails, at
+7.3% on VDD and 10.6% on VSS against 2%, and stands in signoff/pending until
+the grid is reworked.

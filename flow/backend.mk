@@ -3,7 +3,7 @@
 # Threads for every back-end stage
 BACKEND_THREADS ?= 8
 
-# Iterations of detailed routing, the script's own count when empty
+# Last iteration of detailed routing, counted from 0, the script's own when empty
 ROUTE_ITERATIONS ?=
 
 BACKEND := build/backend

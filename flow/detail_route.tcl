@@ -13,12 +13,13 @@ if {![grt::have_routes]} {
   error "the database holds no global routes"
 }
 
-# Stop after the number of iterations that ROUTE_ITERATIONS gives, if it is set
-# A shorter route leaves violations for the record, so that the later stages and sign-off can run within a session.
+# Stop after the iteration that ROUTE_ITERATIONS names, if it is set
+# The router counts its iterations from 0 and runs the one named too, so 1 gives two. A shorter route leaves violations
+# for the record, so that the later stages and sign-off can run within a session.
 if {[info exists ::env(DCC_ROUTE_ITERATIONS)] && $::env(DCC_ROUTE_ITERATIONS) ne ""} {
   set route_iterations $::env(DCC_ROUTE_ITERATIONS)
 }
-puts "Detailed routing stops after $route_iterations iterations"
+puts "Detailed routing stops after iteration $route_iterations"
 
 # Route on the signal layers only
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

@@ -32,8 +32,9 @@ if {[dict exists $mode_constraints $view]} {
 # clock ports would be counted into every arc.
 if {$view eq "lib"} {
   set files {}
+  file mkdir $folder/model_$corner
   foreach file [dict get $mode_constraints FUNC_HI] {
-    set copy $folder/[file tail $file]
+    set copy $folder/model_$corner/[file tail $file]
     exec sed {/ports_electrical.sdc/d} $file > $copy
     lappend files $copy
   }

@@ -5,7 +5,11 @@ Each row is one run of the flow that decided something. Slack is the worst
 setup slack at the slow corner with 5% OCV, placement parasitics and ideal
 clocks, in FUNC_HI, in ns. Hold is the worst hold slack of ck_ctl and ck_fab
 under the same conditions. Overflow is the global-route estimate taken after
-placement. Area is the placed standard-cell area without taps.
+placement, or the back-end global route where the row says so. DRC is the
+detailed router's own count of violations. Area is the placed standard-cell
+area without taps. Row S2 gives the sign-off figures instead: slack and hold
+at extracted parasitics with propagated clocks, the worst hold over every
+mode and corner, and the final cell area.
 
 .. list-table::
    :header-rows: 1
@@ -102,15 +106,25 @@ placement. Area is the placed standard-cell area without taps.
      - not run
      - 
    * - B3
-     - d40f8da, flow 790b721, frozen RTL
-     - placement, clock trees, global route
+     - d40f8da, flow 5821580, frozen RTL
+     - GDS, detailed route stopped after two iterations
      - +0.023
      - -0.039
      - -0.135
      - +0.012
      - 15,064
-     - not run
-     - 
+     - 28,445
+     - 10,609.4
+   * - S2
+     - B3, full sign-off, extracted parasitics, propagated clocks
+     - sign-off
+     - -0.071
+     - +0.007
+     - -0.739
+     - -0.032
+     - 0 at global route
+     - 28,445
+     - 11,703.4
 
 Records
 -------
@@ -128,6 +142,11 @@ Records
   register names that the rtl comparison could not pair.
 * `b3_frozen_backend.rst`: the back end of the frozen RTL, and the tree's
   branch buffers moved out from behind the keep-out.
+* `s2_first_signoff.rst`: the first full sign-off, on B3, and what each
+  failed check calls for.
+* `signoff.csv`: the main figures of S2, written by
+  ``signoff run signoff/dcc.toml --record`` (``make signoff
+  SIGNOFF_ARGS=--record``), against which later sign-off runs are compared.
 
 X1 tried whether the 64 tied write-mask pins of each macro, each on its own
 tie cell, crowd the pin channels. Tying the mask to the macro's write enable
@@ -139,5 +158,5 @@ settings (flow/global_route.tcl: 20% of M2 reserved, nothing above, 30
 congestion iterations) and ended with no overflow, at 57% of M3 and 42% of M5
 in use and 1,178,577 um of wire. The placement-stage estimate reserves a
 quarter of every layer and stops after three iterations, so its overflow
-overstates the problem. Detailed routing was started from B2 and had not
-finished when these records were written.
+overstates the problem. Detailed routing from B2 did not finish within its session; B3 is the first
+run that reached a GDS.

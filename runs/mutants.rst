@@ -9,8 +9,7 @@ better test (below), and the next run caught 18 of the 20 in control logic. The 
 node's clock mux, showed that no run clocked ck_scan, and the ring run gained
 a step that runs the node on ck_scan in test mode.
 
-The bench then gained checks for the survivors (commit after d40f8da, runs
-listed below), and ``signoff run --only lock,design,bench,mutants`` on the
+The bench then gained checks for the survivors (commit e66d68c), and ``signoff run --only lock,design,bench,mutants`` on the
 packed scheduler RTL caught 27 of the 30 mutants drawn over all modules and
 20 of the 20 drawn in control logic. Coverage rose from 99.3% to 99.7% of the
 lines and from 98.5% to 99.3% of the branches. The four points still
