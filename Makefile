@@ -53,6 +53,7 @@ signoff: gds
 	status=0; \
 	signoff run signoff/dcc.toml -j $(THREADS) --out build/signoff/dcc $(SIGNOFF_ARGS) 2>&1 | tee $(BACKEND_LOGS)/signoff.log || status=1; \
 	tests/run_all --strict 2>&1 | tee $(BACKEND_LOGS)/checks.log || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
 synth: $(NETLIST)

@@ -17,12 +17,13 @@ MODES := FUNC_HI FUNC_LO SHIFT
 # Record the wall time and the peak memory of a stage
 BACKEND_TIME = /usr/bin/time -f "$(notdir $@) %e s %M kB" -o $(BACKEND_LOGS)/$(basename $(notdir $@)).time
 
-.PHONY: cts cts-repair global-route route final gds backend-times
+.PHONY: cts cts-repair global-route route eco final gds backend-times
 
 cts: $(BACKEND_REPORTS)/6_cts.done
 cts-repair: $(BACKEND_REPORTS)/7_repair.done
 global-route: $(BACKEND_REPORTS)/8_grt.done
 route: $(BACKEND)/9_route.odb
+eco: $(BACKEND)/9_eco.odb
 final: $(BACKEND_REPORTS)/10_final.done
 gds: $(BACKEND)/10_final.gds
 
@@ -52,7 +53,10 @@ $(BACKEND)/route.stamp: $(BACKEND)/grt.stamp FORCE
 	echo "$(ROUTE_ITERATIONS)" > $(BACKEND)/route_iterations.txt
 	scripts/stamp.sh $@ $< flow/detail_route.tcl $(BACKEND_TCL) $(BACKEND)/route_iterations.txt
 
-$(BACKEND)/final.stamp: $(BACKEND)/route.stamp FORCE
+$(BACKEND)/eco.stamp: $(BACKEND)/route.stamp FORCE
+	scripts/stamp.sh $@ $< flow/eco.tcl $(BACKEND_TCL) $(CONSTRAINTS)
+
+$(BACKEND)/final.stamp: $(BACKEND)/eco.stamp FORCE
 	scripts/stamp.sh $@ $< flow/final.tcl $(BACKEND_TCL)
 
 $(BACKEND)/gds.stamp: $(BACKEND)/final.stamp FORCE
@@ -86,8 +90,14 @@ $(BACKEND)/9_route.odb: $(BACKEND)/route.stamp $(BACKEND)/8_grt.odb
 	$(BACKEND_TIME) env $(BACKEND_ENV) DCC_THREADS=$(BACKEND_THREADS) DCC_IN=$(BACKEND)/8_grt.odb DCC_OUT=$@ \
 	  DCC_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(BACKEND_OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BACKEND_LOGS)/9_route.log
 
-$(BACKEND)/10_final.odb: $(BACKEND)/final.stamp $(BACKEND)/9_route.odb
+# Repair slew, setup and hold on the extracted routes, and route the changed nets
+$(BACKEND)/9_eco.odb: $(BACKEND)/eco.stamp $(BACKEND)/9_route.odb
 	$(BACKEND_TIME) env $(BACKEND_ENV) DCC_THREADS=$(BACKEND_THREADS) DCC_IN=$(BACKEND)/9_route.odb DCC_OUT=$@ \
+	  DCC_SPEF=$(BACKEND)/9_route.spef DCC_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	  $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(BACKEND_LOGS)/9_eco.log
+
+$(BACKEND)/10_final.odb: $(BACKEND)/final.stamp $(BACKEND)/9_eco.odb
+	$(BACKEND_TIME) env $(BACKEND_ENV) DCC_THREADS=$(BACKEND_THREADS) DCC_IN=$(BACKEND)/9_eco.odb DCC_OUT=$@ \
 	  DCC_DEF=$(BACKEND)/10_final.def DCC_NETLIST_OUT=$(BACKEND)/10_final.v DCC_SPEF=$(BACKEND)/10_final.spef \
 	  DCC_PLACED=$(BACKEND)/5_place.odb DCC_PICTURE=$(BACKEND)/10_final.png $(BACKEND_OPENROAD) flow/final.tcl 2>&1 | tee $(BACKEND_LOGS)/10_final.log
 

@@ -8,6 +8,8 @@ set clock_estimate_layer M5
 set trunk_drivers {u_clocks.u_combine.u_or u_clocks.u_fab_mux.u_mux u_clocks.u_ring_mux.u_mux}
 set trunk_buffer BUFx12f_ASAP7_75t_SL
 set trunk_spacing 60
+set port_clock_buffer BUFx12f_ASAP7_75t_SL
+set scan_clock_spacing 50
 set mux_cells {
   ck_ctl_hi {u_clocks.u_gate_* u_clocks.u_combine.* u_clocks.sync_* u_clocks.enable_* u_clocks.u_rst_hi.* u_clocks.u_rst_lo.*}
   ck_fab {u_clocks.u_fab_mux.*}
@@ -19,12 +21,14 @@ set balance_cell BUFx2_ASAP7_75t_R
 set balance_tolerance 15
 set repair_corners {slow fast}
 set corner_libraries {slow WC fast BC}
-set setup_margin 0
+set setup_margin 20
 set hold_margin 10
+set shift_hold_margin 25
+set slew_margin 20
 set hold_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
 
 # Routing
-set layer_adjustments {M2 0.2 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
+set layer_adjustments {M2 0.35 M3 0.3 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
 set route_iterations 64
 
 # Modes and their constraints

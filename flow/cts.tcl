@@ -88,14 +88,20 @@ proc tree_buffers {net} {
   return $found
 }
 
-# Drive the mux's own registers and clock gates straight from the PHY clock pins
-# They stand within a few microns of the pins, and any buffer there counts twice in the insertion of ck_ctl.
+# Drive the mux's own registers and clock gates from one buffer at each PHY clock pin
+# They stand within a few microns of the pins, so the builder's buffers there only add insertion to ck_ctl. One strong
+# buffer at the pin keeps the port off the registers' clock pins.
 foreach port {ck_ctl_hi ck_ctl_lo} {
   set names [lmap buffer [tree_buffers [[$block findBTerm $port] getNet]] {$buffer getName}]
   if {[llength $names]} {
     remove_buffers {*}$names
   }
-  puts "Removed [llength $names] tree buffers from $port"
+  lassign [[$block findBTerm $port] getFirstPinLocation] found x y
+  set buffer [insert_buffer -net $port -buffer_cell $port_clock_buffer -buffer_name ${port}_buffer \
+    -net_name ${port}_buffered -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+  set output [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
+  $output setSigType CLOCK
+  puts "Replaced [llength $names] tree buffers on $port by [get_full_name $buffer], driving [$output getName]"
 }
 
 # Rebuild the trunk from each mux to the top of its tree
@@ -147,6 +153,31 @@ foreach mux $trunk_drivers {
   puts [format "Trunk of %s: %d wire buffers replaced by %d %s over %.0f um" $mux [llength $wires] $steps $trunk_buffer \
     [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]]
 }
+
+# Buffer the scan clock from its port to each clock mux
+# Only shift clocks ck_scan, so no tree is built for it, and the wire from the west port to the north muxes would break
+# the slew limit. A strong buffer drives each step of the way.
+set scan_port_buffer [[lindex [[[$block findBTerm ck_scan] getNet] getITerms] 0] getInst]
+$scan_port_buffer swapMaster [[ord::get_db] findMaster $port_clock_buffer]
+set scan_driver [$scan_port_buffer findITerm Y]
+[$scan_driver getNet] setSigType CLOCK
+lassign [$scan_driver getAvgXY] found driver_x driver_y
+set inserted 0
+foreach load [lsearch -all -inline -not -exact [[$scan_driver getNet] getITerms] $scan_driver] {
+  lassign [$load getAvgXY] found load_x load_y
+  set steps [expr {int((abs($load_x - $driver_x) + abs($load_y - $driver_y)) / ($scan_clock_spacing * $dbu))}]
+  set pin "[[$load getInst] getName]/[[$load getMTerm] getName]"
+  for {set step $steps} {$step >= 1} {incr step -1} {
+    set x [expr {($driver_x + ($load_x - $driver_x) * $step / double($steps + 1)) / $dbu}]
+    set y [expr {($driver_y + ($load_y - $driver_y) * $step / double($steps + 1)) / $dbu}]
+    set buffer [insert_buffer -load_pins [get_pins $pin] -buffer_cell $port_clock_buffer -location [list $x $y] \
+      -buffer_name scan_clock -net_name scan_clock_net]
+    set pin [get_full_name $buffer]/A
+    [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+    incr inserted
+  }
+}
+puts "Buffered ck_scan with $inserted buffers on its way to the muxes"
 
 # Move each branch buffer of the trees between its driver and its loads
 # The tree builder moves a branch point that falls in the keep-out to the nearest free row, which can lie on the far

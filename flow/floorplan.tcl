@@ -44,14 +44,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core from the starting utilisation, the keep-out taken out
+# Take the core outline fixed at RTL freeze
+# It was sized for the starting utilisation over the core less the keep-out, at the settings' aspect ratio.
 set site [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set keepout_share [expr {([lindex $keepout_x 1] - [lindex $keepout_x 0]) * ([lindex $keepout_y 1] - [lindex $keepout_y 0])}]
-set core_area [expr {($cell_area + $macro_area) / $start_utilisation / (1.0 - $keepout_share)}]
-set core_height [expr {ceil(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_height * $core_aspect / $site_width) * $site_width}]
+lassign $core_size core_width core_height
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 

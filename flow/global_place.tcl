@@ -183,6 +183,31 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 close $record
 puts "Stitched $scan_chains chains of $total flops with $latches lockup latches"
 
+# Buffer each scan port
+# The chains reach their ports after buffer_ports, so a port would meet a flop and its other loads directly.
+set port_master [[ord::get_db] findMaster $port_buffer]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  foreach {direction name} [list in "scan_in\[$chain\]" out "scan_out\[$chain\]"] {
+    set port [$block findBTerm $name]
+    set inner [$port getNet]
+    set outer [odb::dbNet_create $block scan_${direction}_${chain}_port]
+    $port disconnect
+    $port connect $outer
+    set buffer [odb::dbInst_create $block $port_master scan_${direction}_${chain}_buffer]
+    lassign [$port getFirstPinLocation] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    if {$direction eq "in"} {
+      [$buffer findITerm A] connect $outer
+      [$buffer findITerm Y] connect $inner
+    } else {
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $outer
+    }
+  }
+}
+puts "Buffered [expr {2 * $scan_chains}] scan ports"
+
 # Buffer the scan enable at its port, for the repair to build its tree
 lassign [[$block findBTerm scan_en] getFirstPinLocation] found x y
 insert_buffer -net scan_en -buffer_cell $port_buffer -buffer_name scan_en_buffer -net_name scan_en_buffered \

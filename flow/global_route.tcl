@@ -45,7 +45,8 @@ foreach bterm [$block getBTerms] {
 puts "Turned $turned port pins along their layers"
 
 # Keep signals off M8 and M9, and thin out the crowded lower layers
-# M2 carries most pin access, so it loses the most capacity, which spreads wires upwards before detailed routing.
+# M2 carries most pin access and M3 most of the vertical wiring, so they lose the most capacity, which moves wires up
+# to M5 and M7 before detailed routing.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 dict for {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -74,7 +75,7 @@ report_tns
 # Repair slew, setup and hold against the routed estimate, rerouting the nets that change
 # Buffers stay, since some of them hold paths in shift, which this session does not time.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement

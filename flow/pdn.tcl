@@ -25,11 +25,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $stripe_pi
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $stripe_pitch -offset 0.513
 
 # Join every M6 stripe to M8 with narrow M7 straps
-add_pdn_stripe -grid core -layer M7 -width $joint_width -spacing 0.512 -pitch $strap_pitch -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width $joint_width -spacing 0.512 -pitch $joint_pitch -offset 2.7
 
 # Carry the supply on M8 and M9 straps
-add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing 1.6 -pitch $strap_pitch -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing 1.6 -pitch $strap_pitch -offset 8.1
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing 1.6 -pitch $strap_pitch -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing 1.6 -pitch $strap_pitch -offset 2.7
 
 # Connect the layers
 # The cut pitches on V6 and V8 keep pdngen's via arrays within the kit's cut spacing rules.
@@ -40,10 +40,17 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Reach the register files' M4 pins from the core's M5 stripes that cross them
-# No stripes of their own: M5 and M7 carry every wire that crosses the macro row.
+# Feed the register files over their own M5 and M7 stripes
+# Each file draws about 7 mA through its 18 M4 rails, which the core's 5.4 um stripes reach with one or two cuts a rail.
+# Dense M5 stripes over the file give every rail several cuts, and M7 stripes carry the current up to the M8 straps
+# without a long run along M6.
 define_pdn_grid -name macros -macro -cells $macro_master -halo [lrepeat 4 $macro_halo] -voltage_domains CORE
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.96 -pitch $macro_stripe_pitch -offset 0.5
+add_pdn_stripe -grid macros -layer M7 -width $joint_width -spacing 1.616 -pitch $macro_joint_pitch -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
 

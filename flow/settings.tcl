@@ -3,6 +3,7 @@
 # Floorplan
 set start_utilisation 0.54
 set core_aspect 1.7
+set core_size {204.714 120.420}
 set core_margin 2.16
 set keepout_x {0.20 0.40}
 set keepout_y {0.325 0.675}
@@ -17,9 +18,12 @@ set pin_layers_west {M4 M6}
 # Power grid
 set rail_pitch 0.54
 set stripe_pitch 5.4
-set strap_pitch 21.6
+set joint_pitch 21.6
+set strap_pitch 10.8
 set strap_width 1.6
 set joint_width 0.544
+set macro_stripe_pitch 2.16
+set macro_joint_pitch 4.32
 
 # Placement
 set tap_distance 25
