@@ -72,7 +72,7 @@ ci: verify place early check-floorplan
 
 # Stamp each stage's inputs by content
 $(BUILD)/synth.stamp: FORCE
-	scripts/stamp.sh $@ $(sort $(wildcard rtl/*.sv)) flow/config.mk
+	scripts/stamp.sh $@ $(sort $(wildcard rtl/*.sv)) flow/config.mk flow/synth_keep.tcl
 
 $(BUILD)/floorplan.stamp: $(NETLIST) FORCE
 	scripts/stamp.sh $@ $(NETLIST) flow/floorplan.tcl $(STAGE_TCL)

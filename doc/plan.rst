@@ -382,18 +382,25 @@ Power grid and IR drop
 ----------------------
 
 The grid is made of M1 and M2 rails along the cell rows, M5 and M6 stripes at
-a pitch of 5.4 um (20 rows), narrow M7 straps that join M6 to M8, and M8 and
-M9 straps, with the block's supply pins on M9. M8 and M9 carry only power and
-signals use M1 to M7. M6 and M8 both run horizontally, so without the M7
-straps an M6 stripe far from an M8 strap would feed a macro through a long
-path. The M5 stripes pass over the macros and reach their M4 supply pins,
-which repeat every 1.536 um.
+a pitch of 5.4 um (20 rows), narrow M7 straps every 21.6 um that join M6 to
+M8, and M8 and M9 straps of 1.6 um every 10.8 um, with the block's supply pins
+on M9. M8 and M9 carry only power and signals use M1 to M7. M6 and M8 both run
+horizontally, so without the M7 straps an M6 stripe far from an M8 strap would
+feed a macro through a long path.
+
+Each macro draws about 7 mA on each rail through its M4 supply pins, which
+repeat every 1.536 um. The core's M5 stripes cross a macro once or twice, which
+gives each pin rail one or two cuts, and the first routed layout lost 7% of
+VDD and 10% of VSS on those cuts. Each macro therefore has its own M5 stripes
+every 2.16 um and M7 straps every 4.32 um, so that every pin rail has four
+cuts to M5 and the current rises to M8 beside the macro.
 
 The static drop limit is 2% of the supply on each rail, 14 mV at the typical
 0.7 V. It is the block's own share of the processor's budget, since the drops
 of the block, the top-level grid and the package add. The IR analysis takes
-3 mW for each macro in FUNC_HI, 24 mW for the row, and the logic's power from
-the activity of the sustained workload run.
+each macro's power from its typical view, 5.1 mW in FUNC_HI (41 mW for the
+row, run S2), and the logic's power from the activity of the sustained
+workload run, so the drop is an estimate.
 
 Clocks
 ------
@@ -407,11 +414,15 @@ In ``test_mode`` both PHY enables are 0. The mux reports which input is enabled
 through ``mux_hi_active`` and ``mux_lo_active``, synchronised to ck_ctl, and
 the bank engine waits for that report before leaving self-refresh. The mux
 cells, the trunk and the tree buffers are SLVT, which keeps the pin and mux
-within their 100 ps.
+within their 100 ps. One BUFx12f at each PHY clock pin drives that pin's
+gate, synchronisers and reset synchroniser, so no register clock pin sits on
+a port, and costs about 10 ps of the 100.
 
 A ``dcc_clock_mux`` at the root of ck_fab and of ck_ring selects ck_scan when
 ``test_mode`` is 1, so in test mode every clock root, ck_ctl, ck_fab and
-ck_ring, runs from ck_scan. ck_ctl runs from the mux to the centre of its
+ck_ring, runs from ck_scan. ck_scan enters on the west edge and is buffered
+every 50 um on its way to each mux, since the functional modes build no tree
+for it. ck_ctl runs from the mux to the centre of its
 sinks, and the tree builder balances every gated and ungated branch below that
 point, macro clock pins included. No macro is clocked early.
 
@@ -655,5 +666,5 @@ These figures are estimates until the flow measures them:
 
 - the hold delay cells on the inputs and at the macros
 - every figure that rests on the macro's typical-only timing model, which are
-  its setup, hold and clock-to-output in every timing report, and its 3 mW in
-  the IR analysis
+  its setup, hold and clock-to-output in every timing report, and its 5.1 mW
+  in the IR analysis

@@ -28,7 +28,7 @@ set slew_margin 20
 set hold_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
 
 # Routing
-set layer_adjustments {M2 0.35 M3 0.3 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
+set layer_adjustments {M2 0.3 M3 0.15 M4 0.1 M5 0.05 M6 0.05 M7 0.05}
 set route_iterations 64
 
 # Modes and their constraints

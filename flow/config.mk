@@ -21,6 +21,9 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ASAP7_USE_VT = LVT RVT SLVT
 
+# Keep equal registers apart, so that each pairs with its RTL register in sign-off
+export SYNTH_CANONICALIZE_TCL = $(DCC_ROOT)/flow/synth_keep.tcl
+
 # Two-clock register file from the platform
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib

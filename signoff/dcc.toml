@@ -96,9 +96,9 @@ reason = "one toggle per buffer line, each changed once per release and synchron
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_intake.u_hdr_fifo.write_gray", "u_intake.u_hdr_fifo.write_binary", "u_intake.u_hdr_fifo.read_gray", "u_intake.u_hdr_fifo.read_binary", "u_resp.u_desc_fifo.write_gray", "u_resp.u_desc_fifo.write_binary", "u_resp.u_desc_fifo.read_gray", "u_resp.u_desc_fifo.read_binary"]
+from = ["u_intake.u_hdr_fifo.write_gray", "u_intake.u_hdr_fifo.read_gray", "u_resp.u_desc_fifo.write_gray", "u_resp.u_desc_fifo.read_gray"]
 gated_by = ["u_intake.u_crossing_reset.fab_req_reset", "u_intake.u_crossing_reset.fab_rsp_reset", "u_intake.u_crossing_reset.fab_release_reset", "u_intake.u_crossing_reset.ctl_req_reset", "u_intake.u_crossing_reset.ctl_rsp_reset", "u_intake.u_crossing_reset.ctl_release_reset"]
-reason = "Gray-coded FIFO pointers; synthesis shares the top bit of each Gray pointer with its binary count, which is the same bit; the reset handshake clears both sides' copies when either domain resets"
+reason = "Gray-coded FIFO pointers; the reset handshake clears both sides' copies when either domain resets"
 
 [[crossing]]
 scheme = "qualified"
