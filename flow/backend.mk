@@ -6,6 +6,9 @@ BACKEND_THREADS ?= 8
 # Last iteration of detailed routing, counted from 0, the script's own when empty
 ROUTE_ITERATIONS ?=
 
+# Timing ECO on the routed database, 0 to pass the routed database on unchanged
+ECO ?= 1
+
 BACKEND := build/backend
 BACKEND_LOGS := $(BACKEND)/logs
 BACKEND_REPORTS := $(BACKEND)/reports
@@ -54,7 +57,8 @@ $(BACKEND)/route.stamp: $(BACKEND)/grt.stamp FORCE
 	scripts/stamp.sh $@ $< flow/detail_route.tcl $(BACKEND_TCL) $(BACKEND)/route_iterations.txt
 
 $(BACKEND)/eco.stamp: $(BACKEND)/route.stamp FORCE
-	scripts/stamp.sh $@ $< flow/eco.tcl $(BACKEND_TCL) $(CONSTRAINTS)
+	echo "$(ECO)" > $(BACKEND)/eco_enabled.txt
+	scripts/stamp.sh $@ $< flow/eco.tcl $(BACKEND_TCL) $(CONSTRAINTS) $(BACKEND)/eco_enabled.txt
 
 $(BACKEND)/final.stamp: $(BACKEND)/eco.stamp FORCE
 	scripts/stamp.sh $@ $< flow/final.tcl $(BACKEND_TCL)
@@ -92,6 +96,8 @@ $(BACKEND)/9_route.odb: $(BACKEND)/route.stamp $(BACKEND)/8_grt.odb
 
 # Repair slew, setup and hold on the extracted routes, and route the changed nets
 $(BACKEND)/9_eco.odb: $(BACKEND)/eco.stamp $(BACKEND)/9_route.odb
+	if [ "$(ECO)" = 0 ]; then echo "ECO=0: the routed database passes on unchanged" | tee $(BACKEND_LOGS)/9_eco.log; \
+	  cp $(BACKEND)/9_route.odb $@; exit 0; fi; \
 	$(BACKEND_TIME) env $(BACKEND_ENV) DCC_THREADS=$(BACKEND_THREADS) DCC_IN=$(BACKEND)/9_route.odb DCC_OUT=$@ \
 	  DCC_SPEF=$(BACKEND)/9_route.spef DCC_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 	  $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(BACKEND_LOGS)/9_eco.log
