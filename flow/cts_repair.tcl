@@ -34,6 +34,24 @@ proc tree_means {} {
   return [dict map {mux values} $latencies {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
 }
 
+# Find whether a net carries ck_scan, through buffers and the test-mode AND of the ck_ctl mux
+proc fed_by_scan {net} {
+  set scan_net [[[ord::get_db_block] findBTerm ck_scan] getNet]
+  if {$net eq "NULL" || $net eq $scan_net} {
+    return [expr {$net eq $scan_net}]
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^(BUF|AND)} [[[$driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal] && [fed_by_scan [$iterm getNet]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Line up the domain trees for the scan clock
 # In shift ck_scan reaches each domain through its own mux, and the shallower fab and ring trees would need a hold buffer
 # on every path into the controller domain. A chain of buffers on each shallow mux's scan input lines the trees up. A
@@ -49,15 +67,9 @@ if {$mode eq "SHIFT"} {
     if {$deepest - $mean < $balance_tolerance} {
       continue
     }
-    set scan_net [[$block findBTerm ck_scan] getNet]
     set input ""
     foreach iterm [[$block findInst $mux] getITerms] {
-      set net [$iterm getNet]
-      while {$net ne "NULL" && $net ne $scan_net && [set driver [$net getFirstOutput]] ne "NULL" \
-          && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        set net [[[$driver getInst] findITerm A] getNet]
-      }
-      if {[$iterm isInputSignal] && $net eq $scan_net} {
+      if {[$iterm isInputSignal] && [fed_by_scan [$iterm getNet]]} {
         set input $iterm
       }
     }

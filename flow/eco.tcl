@@ -46,6 +46,13 @@ foreach net [$block getNets] {
   }
 }
 
+# Route every net globally again, so that the incremental router starts from the whole design's demand
+# Without it the incremental router rips up and reroutes far more than the changed nets, for over an hour.
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 30 -allow_congestion
+
 # Repair slew, then setup and hold, against the routed parasitics
 # Buffers stay, since some of them hold paths in shift, which this session does not time.
 global_route -start_incremental
@@ -101,7 +108,7 @@ puts "ECO: [dict size $resized] cells added or resized, $rerouted nets to route 
 if {[info exists ::env(DCC_ROUTE_ITERATIONS)] && $::env(DCC_ROUTE_ITERATIONS) ne ""} {
   set route_iterations $::env(DCC_ROUTE_ITERATIONS)
 }
-global_route -end_incremental -congestion_report_file $::env(DCC_REPORTS)/congestion_eco.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(DCC_REPORTS)/congestion_eco.rpt
 detailed_route -droute_end_iter $route_iterations -output_drc $::env(DCC_REPORTS)/eco_drc.rpt -verbose 1
 set violations [check_antennas -report_file $::env(DCC_REPORTS)/antennas_eco.rpt]
 if {$violations > 0} {

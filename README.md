@@ -8,7 +8,7 @@ The picture is the routed database of run B3 (south edge DFI, north edge L3, the
 
 ## RTL freeze
 
-The RTL is frozen at commit d40f8da. Its synthesis gives 70,548 cells, and the floorplan a starting utilisation of 54.0% over the core less the keep-out (12,370 um2 of 22,917 um2) on a core of 204.714 um x 120.420 um, 1.70 to 1, in a die of 209.034 um x 124.740 um, with the keep-out at x 43.092 to 84.024 um and y 41.040 to 83.430 um (run B3, doc/plan.rst). From here an RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit d40f8da. The core is fixed at 204.714 um x 120.420 um, 1.70 to 1, in a die of 209.034 um x 124.740 um, with the keep-out at x 43.092 to 84.024 um and y 41.040 to 83.430 um. That outline gave a starting utilisation of 54.0% over the core less the keep-out (12,370 um2 of 22,917 um2, 70,548 cells, run B3). Since commit 3f5ecc0 synthesis keeps registers that hold equal values apart, so that each pairs with its RTL register in sign-off, and gives 70,921 cells (14,505 flops) and 54.1% (12,408 um2) in the same outline (run B4, doc/plan.rst). From here an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -45,8 +45,9 @@ The tools are the machine's OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosy
 | `make synth`, `make floorplan`, `make place` | the flow up to the placed database in build/dcc |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
 | `make verify` | the bench, mutants and coverage under `signoff` (part of `make ci`) |
-| `make gds` | the back end: clock trees, repair, global and detailed route, fill and GDS in build/backend (`ROUTE_ITERATIONS=N` stops detailed routing after iteration N) |
-| `make signoff` | every stage to GDS, then `signoff run signoff/dcc.toml` and `tests/run_all --strict` on the signed-off database (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make gds` | the back end: clock trees, repair, global and detailed route, the timing ECO on the extracted routes, fill and GDS in build/backend (`ROUTE_ITERATIONS=N` stops detailed routing after iteration N, `ECO=0` passes the routed database on without the ECO) |
+| `make eco` | the back end up to the timing ECO |
+| `make signoff` | every stage to GDS, then `signoff run signoff/dcc.toml`, `tests/run_all --strict` on the signed-off database and `make views` (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make views` | the hand-off views in build/views: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and the SDC of each mode |
 | `tests/run_all` | the project's own checks: rate switch, four-state reset check, scan shift, clock budgets, SLVT share, latency |
 
