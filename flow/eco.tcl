@@ -56,7 +56,7 @@ global_route -congestion_iterations 30 -allow_congestion
 
 # Repair setup and hold against the routed parasitics
 # Slew is repaired at global route with a margin. Buffering thousands of nets here again slowed the incremental router
-# to over 15 minutes on a trial, where a few hundred cells took seconds. Buffers stay, since some of them hold paths in
+# past 10 minutes on a trial, where a hundred cells took seconds. Buffers stay, since some of them hold paths in
 # shift, which this session does not time.
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
