@@ -166,9 +166,7 @@ unset_dont_use $hold_cells
 report_worst_slack -max
 report_worst_slack -min
 repair_timing -setup -setup_margin $setup_margin -verbose
-# Shift gets a wider hold margin, since its misses sit on paths between trees, which routing moves the most
-set margin [expr {$mode eq "SHIFT" ? $shift_hold_margin : $hold_margin}]
-repair_timing -hold -hold_margin $margin -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 report_worst_slack -max
 report_worst_slack -min
 
