@@ -27,7 +27,7 @@ set slew_margin 20
 set hold_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
 
 # Routing
-set layer_adjustments {M2 0.3 M3 0.15 M4 0.1 M5 0.05 M6 0.05 M7 0.05}
+set layer_adjustments {M2 0.2 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
 set route_iterations 64
 
 # Modes and their constraints

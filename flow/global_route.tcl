@@ -45,8 +45,8 @@ foreach bterm [$block getBTerms] {
 puts "Turned $turned port pins along their layers"
 
 # Keep signals off M8 and M9, and thin out the crowded lower layers
-# M2 carries most pin access and M3 most of the vertical wiring, so they lose the most capacity, which moves wires up
-# to M5 and M7 before detailed routing.
+# M2 carries most pin access, so it loses some capacity. Reserving M3 to M7 as well moved wires upwards but took the
+# global route to 54 minutes and stalled the repair's incremental reroutes (run B4).
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 dict for {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
