@@ -73,9 +73,11 @@ report_worst_slack -min
 report_tns
 
 # Repair slew, setup and hold against the routed estimate, rerouting the nets that change
+# Slew takes no margin here: each repeater reroutes its nets incrementally, and with a 20% margin the first pass had
+# not ended after 15 minutes (run B4).
 # Buffers stay, since some of them hold paths in shift, which this session does not time.
 global_route -start_incremental
-repair_design -slew_margin $slew_margin
+repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
