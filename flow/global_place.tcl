@@ -184,23 +184,30 @@ close $record
 puts "Stitched $scan_chains chains of $total flops with $latches lockup latches"
 
 # Buffer each scan port
-# The chains reach their ports after buffer_ports, so a port would meet a flop and its other loads directly.
+# The chains reach their ports after buffer_ports, so a port would meet a flop and its other loads directly. Each
+# scan_in port keeps its own net, so that no other net carries the port's name into a written netlist.
 set port_master [[ord::get_db] findMaster $port_buffer]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   foreach {direction name} [list in "scan_in\[$chain\]" out "scan_out\[$chain\]"] {
     set port [$block findBTerm $name]
-    set inner [$port getNet]
-    set outer [odb::dbNet_create $block scan_${direction}_${chain}_port]
-    $port disconnect
-    $port connect $outer
     set buffer [odb::dbInst_create $block $port_master scan_${direction}_${chain}_buffer]
     lassign [$port getFirstPinLocation] found x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     if {$direction eq "in"} {
+      set outer [$port getNet]
+      set inner [odb::dbNet_create $block scan_in_${chain}_buffered]
+      foreach iterm [$outer getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+      }
       [$buffer findITerm A] connect $outer
       [$buffer findITerm Y] connect $inner
     } else {
+      set inner [$port getNet]
+      set outer [odb::dbNet_create $block scan_out_${chain}_port]
+      $port disconnect
+      $port connect $outer
       [$buffer findITerm A] connect $inner
       [$buffer findITerm Y] connect $outer
     }
