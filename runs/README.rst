@@ -7,7 +7,7 @@ clocks, in FUNC_HI, in ns. Hold is the worst hold slack of ck_ctl and ck_fab
 under the same conditions. Overflow is the global-route estimate taken after
 placement, or the back-end global route where the row says so. DRC is the
 detailed router's own count of violations. Area is the placed standard-cell
-area without taps. Row S2 gives the sign-off figures instead: slack and hold
+area without taps. Rows S2 and S3 give the sign-off figures instead: slack and hold
 at extracted parasitics with propagated clocks, the worst hold over every
 mode and corner, and the final cell area.
 
@@ -125,6 +125,26 @@ mode and corner, and the final cell area.
      - 0 at global route
      - 28,445
      - 11,703.4
+   * - B4
+     - d40f8da, flow 9cca0af, registers kept in synthesis
+     - GDS, detailed route stopped after its first iteration, no ECO
+     - +0.048
+     - -0.025
+     - -0.139
+     - +0.012
+     - 25,576
+     - 87,907
+     - 10,775.9
+   * - S3
+     - B4, full sign-off, extracted parasitics, propagated clocks
+     - sign-off
+     - -0.062
+     - -0.078
+     - -8.459
+     - -0.007
+     - 0 at global route
+     - 87,907
+     - 11,806.0
 
 Records
 -------
@@ -144,7 +164,12 @@ Records
   branch buffers moved out from behind the keep-out.
 * `s2_first_signoff.rst`: the first full sign-off, on B3, and what each
   failed check calls for.
-* `signoff.csv`: the main figures of S2, written by
+* `e1_eco_trials.rst`: the timing ECO on B3's routed database, and why its
+  incremental global route stalled.
+* `b4_grid_and_ports.rst`: the register files' grid, the clock and scan port
+  buffers, the registers kept in synthesis, the global-route reservation and
+  the slew margin that stalled repair, and sign-off run S3.
+* `signoff.csv`: the main figures of the last recorded sign-off (S3), written by
   ``signoff run signoff/dcc.toml --record`` (``make signoff
   SIGNOFF_ARGS=--record``), against which later sign-off runs are compared.
 
