@@ -249,5 +249,10 @@ ck_fab tree's skew grew from 29 ps to 56 ps on the new placement (see Clock
 trees and repair), which put one port register 1.5 ps over its port skew
 limit.
 
+After sign-off, ``tests/run_all --strict`` passed five of its six checks and
+failed scan_shift on the stale nets, and ``make views`` wrote the hand-off
+views (GDS, LEF, Liberty at both corners, netlist, SPEF and each mode's SDC),
+so ``make signoff`` ended with status 2.
+
 Not run: the full detailed route and the ECO stage, so routing, lvs, drc,
 slack and electrical are judged on a route that is known to be unfinished.
