@@ -23,7 +23,6 @@ set repair_corners {slow fast}
 set corner_libraries {slow WC fast BC}
 set setup_margin 20
 set hold_margin 10
-set slew_margin 20
 set hold_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
 
 # Routing

@@ -55,7 +55,7 @@ dict for {layer adjustment} $layer_adjustments {
 global_route -congestion_iterations 30 -allow_congestion
 
 # Repair setup and hold against the routed parasitics
-# Slew is repaired at global route with a margin. Buffering thousands of nets here again slowed the incremental router
+# Slew is repaired at global route. Buffering thousands of nets here again slowed the incremental router
 # past 10 minutes on a trial, where a hundred cells took seconds. Buffers stay, since some of them hold paths in
 # shift, which this session does not time.
 global_route -start_incremental

@@ -21,7 +21,10 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -f
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 
 # Cross them with M5 and M6 stripes
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $stripe_pitch -offset 0.3
+# The M5 offset puts one VDD and VSS pair inside each of the four pin channels between register files, where the rows
+# end at the macro halo: at an offset of 0.3 um the channel at x 192.4 to 196.5 um had none, and its clock buffers'
+# rails reached the grid only through the rows' ends (worst static drop of run B4). The check after pdngen holds it.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $stripe_pitch -offset $stripe_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $stripe_pitch -offset 0.513
 
 # Join every M6 stripe to M8 with narrow M7 straps
@@ -53,6 +56,41 @@ add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
+
+# Check that each pin channel between two register files has a VDD and a VSS stripe on M5 that crosses its rows
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set block [ord::get_db_block]
+set files [lsort -integer -index 0 [lmap inst [lsearch -all -inline -glob [lmap i [$block getInsts] {list [[$i getMaster] getName] $i}] "$macro_master *"] \
+  {list [[[lindex $inst 1] getBBox] xMin] [lindex $inst 1]}]]
+set channels 0
+foreach west [lrange $files 0 end-1] east [lrange $files 1 end] {
+  set west [lindex $west 1]
+  set east [lindex $east 1]
+  set x0 [expr {[[$west getBBox] xMax] + round($macro_halo * $dbu)}]
+  set x1 [expr {[[$east getBBox] xMin] - round($macro_halo * $dbu)}]
+  if {$x1 <= $x0} {
+    continue
+  }
+  incr channels
+  foreach net_name {VDD VSS} {
+    set found 0
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M5" && [$sbox xMin] >= $x0 && [$sbox xMax] <= $x1 \
+            && [$sbox yMin] <= [[$west getBBox] yMin] && [$sbox yMax] >= [[$west getBBox] yMax]} {
+          set found 1
+        }
+      }
+    }
+    if {!$found} {
+      error [format "no %s stripe on M5 in the channel at x %.3f to %.3f um" $net_name [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}]]
+    }
+  }
+}
+if {$channels != [expr {[llength $files] / 2}]} {
+  error "found $channels pin channels between [llength $files] register files"
+}
+puts "Each of the $channels pin channels has a VDD and a VSS stripe on M5"
 
 # Give M8 and M9 the extraction rules' resistance, which the platform leaves out
 set_layer_rc -layer M8 -resistance 8.4e-3

@@ -18,6 +18,7 @@ set pin_layers_west {M4 M6}
 # Power grid
 set rail_pitch 0.54
 set stripe_pitch 5.4
+set stripe_offset 3.648
 set joint_pitch 21.6
 set strap_pitch 10.8
 set strap_width 1.6
