@@ -17,6 +17,10 @@ BACKEND_ENV := DCC_ORFS_VARS=$(VARS) DCC_REPORTS=$(BACKEND_REPORTS) QT_QPA_PLATF
 BACKEND_OPENROAD := openroad -no_init -no_splash -exit
 MODES := FUNC_HI FUNC_LO SHIFT
 
+# Fail a stage whose database was not written
+# OpenROAD exits with status 0 after a crash (signal 11), so the stage's own output is the test.
+CHECK_WRITTEN = test -s $@ || { echo "$@ was not written"; exit 1; }
+
 # Record the wall time and the peak memory of a stage
 BACKEND_TIME = /usr/bin/time -f "$(notdir $@) %e s %M kB" -o $(BACKEND_LOGS)/$(basename $(notdir $@)).time
 
@@ -71,41 +75,52 @@ $(BACKEND)/report.stamp: FORCE
 
 # Run the stages, each from the previous database
 $(BACKEND)/6_cts.odb: $(BACKEND)/cts.stamp $(BACKEND)/5_place.odb
+	rm -f $@
 	$(BACKEND_TIME) env $(BACKEND_ENV) DCC_THREADS=$(BACKEND_THREADS) DCC_IN=$(BACKEND)/5_place.odb DCC_OUT=$@ \
 	  DCC_SPEF=$(BACKEND)/6_cts.spef $(BACKEND_OPENROAD) flow/cts.tcl 2>&1 | tee $(BACKEND_LOGS)/6_cts.log
+	$(CHECK_WRITTEN)
 
 # Repair the functional mode at 850 MHz, then hold in shift, then the functional mode again
 # Hold delay that shift needs at an input can cost the same input's functional setup, and the last pass gives setup
 # the last word there.
 $(BACKEND)/7_repair.odb: $(BACKEND)/repair.stamp $(BACKEND)/6_cts.odb
+	rm -f $@
 	$(BACKEND_TIME) env $(BACKEND_ENV) DCC_THREADS=$(BACKEND_THREADS) DCC_IN=$(BACKEND)/6_cts.odb DCC_OUT=$(BACKEND)/7_repair_func.odb \
 	  DCC_SPEF=$(BACKEND)/7_repair_func.spef DCC_MODE=FUNC_HI $(BACKEND_OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(BACKEND_LOGS)/7_repair_func.log
 	$(BACKEND_TIME) -a env $(BACKEND_ENV) DCC_THREADS=$(BACKEND_THREADS) DCC_IN=$(BACKEND)/7_repair_func.odb DCC_OUT=$(BACKEND)/7_repair_shift.odb \
 	  DCC_SPEF=$(BACKEND)/7_repair_shift.spef DCC_MODE=SHIFT $(BACKEND_OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(BACKEND_LOGS)/7_repair_shift.log
 	$(BACKEND_TIME) -a env $(BACKEND_ENV) DCC_THREADS=$(BACKEND_THREADS) DCC_IN=$(BACKEND)/7_repair_shift.odb DCC_OUT=$@ \
 	  DCC_SPEF=$(BACKEND)/7_repair.spef DCC_MODE=FUNC_HI $(BACKEND_OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(BACKEND_LOGS)/7_repair.log
+	$(CHECK_WRITTEN)
 
 $(BACKEND)/8_grt.odb: $(BACKEND)/grt.stamp $(BACKEND)/7_repair.odb
+	rm -f $@
 	$(BACKEND_TIME) env $(BACKEND_ENV) DCC_THREADS=$(BACKEND_THREADS) DCC_IN=$(BACKEND)/7_repair.odb DCC_OUT=$@ \
 	  DCC_SPEF=$(BACKEND)/8_grt.spef DCC_PICTURE=$(BACKEND)/congestion.png \
 	  $(BACKEND_OPENROAD) flow/global_route.tcl 2>&1 | tee $(BACKEND_LOGS)/8_grt.log
+	$(CHECK_WRITTEN)
 
 $(BACKEND)/9_route.odb: $(BACKEND)/route.stamp $(BACKEND)/8_grt.odb
+	rm -f $@
 	$(BACKEND_TIME) env $(BACKEND_ENV) DCC_THREADS=$(BACKEND_THREADS) DCC_IN=$(BACKEND)/8_grt.odb DCC_OUT=$@ \
 	  DCC_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(BACKEND_OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BACKEND_LOGS)/9_route.log
+	$(CHECK_WRITTEN)
 
-# Repair slew, setup and hold on the extracted routes, and route the changed nets
+# Repair setup on the extracted routes by Vt swaps, which leave every wire in place
 $(BACKEND)/9_eco.odb: $(BACKEND)/eco.stamp $(BACKEND)/9_route.odb
+	rm -f $@
 	if [ "$(ECO)" = 0 ]; then echo "ECO=0: the routed database passes on unchanged" | tee $(BACKEND_LOGS)/9_eco.log; \
 	  cp $(BACKEND)/9_route.odb $@; exit 0; fi; \
 	$(BACKEND_TIME) env $(BACKEND_ENV) DCC_THREADS=$(BACKEND_THREADS) DCC_IN=$(BACKEND)/9_route.odb DCC_OUT=$@ \
-	  DCC_SPEF=$(BACKEND)/9_route.spef DCC_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
-	  $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(BACKEND_LOGS)/9_eco.log
+	  DCC_SPEF=$(BACKEND)/9_route.spef $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(BACKEND_LOGS)/9_eco.log
+	$(CHECK_WRITTEN)
 
 $(BACKEND)/10_final.odb: $(BACKEND)/final.stamp $(BACKEND)/9_eco.odb
+	rm -f $@
 	$(BACKEND_TIME) env $(BACKEND_ENV) DCC_THREADS=$(BACKEND_THREADS) DCC_IN=$(BACKEND)/9_eco.odb DCC_OUT=$@ \
 	  DCC_DEF=$(BACKEND)/10_final.def DCC_NETLIST_OUT=$(BACKEND)/10_final.v DCC_SPEF=$(BACKEND)/10_final.spef \
 	  DCC_PLACED=$(BACKEND)/5_place.odb DCC_PICTURE=$(BACKEND)/10_final.png $(BACKEND_OPENROAD) flow/final.tcl 2>&1 | tee $(BACKEND_LOGS)/10_final.log
+	$(CHECK_WRITTEN)
 
 $(BACKEND)/10_final.gds: $(BACKEND)/gds.stamp $(BACKEND)/10_final.odb
 	$(BACKEND_TIME) env $(BACKEND_ENV) DCC_DEF=$(BACKEND)/10_final.def DCC_GDS=$@ \

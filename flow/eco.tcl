@@ -31,95 +31,65 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Record each cell's master and each net's pins before the repair
+# Record each cell's master before the repair
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-proc net_pins {net} {
-  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-}
-set pins {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set pins [$net getName] [net_pins $net]
-  }
-}
 
-# Load the global routes that the database keeps, so that the incremental router starts from the whole design's demand
-# Without them the incremental router reroutes the changed nets against an empty map, and a trial was stopped after
-# 50 minutes in it.
+# Repair setup by Vt swaps only, which keep every cell's outline and pins, so that no wire moves
+# A swap between the R, L and SL flavours of a cell changes only its implant layers. Any other move needs the detailed
+# router again, and on run B4's database the detailed router spent as long on the changed nets as on the whole route
+# (its first iteration had reached 10% after more than five minutes on 8 threads); rebuffering on the stored global
+# routes also stopped the session with RSZ-0074. Hold is repaired before detailed routing and is not touched here.
+# The global router's database callbacks see each swap, and without its routes loaded they crashed the session
+# (signal 11 in GlobalRouter::addDirtyNet), so the stored routes are loaded and the router is put in incremental mode
+# first; its routes are not used or changed.
 dict for {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 30 -allow_congestion
-
-# Repair setup and hold against the routed parasitics
-# Slew is repaired at global route. Buffering thousands of nets here again slowed the incremental router
-# past 10 minutes on a trial, where a hundred cells took seconds. Buffers stay, since some of them hold paths in
-# shift, which this session does not time.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_buffer_removal -skip_pin_swap -skip_gate_cloning \
+  -skip_size_down -skip_last_gasp -verbose
 
-# Legalise the new and resized cells, with every other cell held where it is
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] \
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-
-# Drop the wires of every net whose pins changed or whose cells were resized
-# The incremental router drops most of them itself.
-set resized {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    dict set resized $name 1
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set name [$net getName]
-  set changed [expr {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]}]
-  foreach iterm [$net getITerms] {
-    if {[dict exists $resized [[$iterm getInst] getName]]} {
-      set changed 1
+# Check that every changed cell kept its outline and each pin's shapes
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
     }
   }
-  if {$changed} {
-    odb::dbWire_destroy [$net getWire]
+  return [lsort $shapes]
+}
+set swapped 0
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr added
+    continue
   }
-}
-set unrouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unrouted
+  set old [[ord::get_db] findMaster [dict get $masters $name]]
+  set master [$inst getMaster]
+  if {$old eq $master} {
+    continue
   }
+  if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight] \
+      || [pin_shapes $old] ne [pin_shapes $master]} {
+    error "the ECO changed $name from [$old getName] to [$master getName], which differ in outline or pins"
+  }
+  incr swapped
 }
-puts "ECO: [dict size $resized] cells added or resized, $unrouted nets to route"
-
-# Route the changed nets, stopping where the main route stopped
-if {[info exists ::env(DCC_ROUTE_ITERATIONS)] && $::env(DCC_ROUTE_ITERATIONS) ne ""} {
-  set route_iterations $::env(DCC_ROUTE_ITERATIONS)
+if {$added > 0 || [dict size $masters] != [llength [$block getInsts]]} {
+  error "the ECO added or removed cells ($added added)"
 }
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(DCC_REPORTS)/congestion_eco.rpt
-detailed_route -droute_end_iter $route_iterations -output_drc $::env(DCC_REPORTS)/eco_drc.rpt -verbose 1
-set violations [check_antennas -report_file $::env(DCC_REPORTS)/antennas_eco.rpt]
-if {$violations > 0} {
-  error "antenna violations after the ECO route, see $::env(DCC_REPORTS)/antennas_eco.rpt"
-}
+puts "ECO: $swapped cells swapped to another Vt, no cell added, moved or rewired"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 
 write_db $::env(DCC_OUT)
