@@ -396,6 +396,13 @@ VDD and 10% of VSS on those cuts. Each macro therefore has its own M5 stripes
 every 2.16 um and M7 straps every 4.32 um, so that every pin rail has four
 cuts to M5 and the current rises to M8 beside the macro.
 
+The pin channels between facing macros are 8 um wide, and their rows end at
+the 2 um macro halos, so only 4 um of each channel carries rails. The core's
+M5 stripes are offset by 3.648 um so that one VDD and VSS pair falls inside
+each of the four channels; at the first offset one channel had none and its
+clock buffers were the worst point of the drop (run S3). The power-grid stage
+stops when a channel lacks either stripe.
+
 The static drop limit is 2% of the supply on each rail, 14 mV at the typical
 0.7 V. It is the block's own share of the processor's budget, since the drops
 of the block, the top-level grid and the package add. The IR analysis takes
