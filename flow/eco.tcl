@@ -37,6 +37,19 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Count the signal nets with two or more pins and no wire
+proc unwired_nets {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND" && [$net getWire] eq "NULL" \
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr count
+    }
+  }
+  return $count
+}
+set unwired_before [unwired_nets $block]
+
 # Repair setup by Vt swaps only, which keep every cell's outline and pins, so that no wire moves
 # A swap between the R, L and SL flavours of a cell changes only its implant layers. Any other move needs the detailed
 # router again, and on run B4's database the detailed router spent as long on the changed nets as on the whole route
@@ -44,7 +57,9 @@ foreach inst [$block getInsts] {
 # routes also stopped the session with RSZ-0074. Hold is repaired before detailed routing and is not touched here.
 # The global router's database callbacks see each swap, and without its routes loaded they crashed the session
 # (signal 11 in GlobalRouter::addDirtyNet), so the stored routes are loaded and the router is put in incremental mode
-# first; its routes are not used or changed.
+# first. In that mode the router drops the wires of every net on a swapped cell, which left 367 nets open in run S4, so
+# this session only chooses the swaps: they are made again on a second copy of the routed database, by odb alone, and
+# that copy is written.
 dict for {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -91,5 +106,29 @@ puts "ECO: $swapped cells swapped to another Vt, no cell added, moved or rewired
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+puts "ECO: signal nets without a wire in this session: [unwired_nets $block], before the repair: $unwired_before"
 
-write_db $::env(DCC_OUT)
+# Make the same swaps on a second copy of the routed database, away from the global router
+set out_db [odb::dbDatabase_create]
+odb::read_db $out_db $::env(DCC_IN)
+set out_block [[$out_db getChip] getBlock]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master_name [[$inst getMaster] getName]
+  if {[dict get $masters $name] ne $master_name} {
+    [$out_block findInst $name] swapMaster [$out_db findMaster $master_name]
+  }
+}
+
+# Check that the written copy has the session's masters and every wire of the routed database
+foreach inst [$block getInsts] {
+  if {[[[$out_block findInst [$inst getName]] getMaster] getName] ne [[$inst getMaster] getName]} {
+    error "the written database differs from the session at [$inst getName]"
+  }
+}
+set unwired_after [unwired_nets $out_block]
+if {$unwired_after != $unwired_before} {
+  error "the ECO left $unwired_after signal nets without a wire, against $unwired_before before it"
+}
+puts "ECO: signal nets without a wire in the written database: $unwired_after, as before the repair"
+odb::write_db $out_db $::env(DCC_OUT)
