@@ -7,7 +7,7 @@ clocks, in FUNC_HI, in ns. Hold is the worst hold slack of ck_ctl and ck_fab
 under the same conditions. Overflow is the global-route estimate taken after
 placement, or the back-end global route where the row says so. DRC is the
 detailed router's own count of violations. Area is the placed standard-cell
-area without taps. Rows S2 and S3 give the sign-off figures instead: slack and hold
+area without taps. Rows S2, S3 and S4 give the sign-off figures instead: slack and hold
 at extracted parasitics with propagated clocks, the worst hold over every
 mode and corner, and the final cell area.
 
@@ -145,6 +145,26 @@ mode and corner, and the final cell area.
      - 0 at global route
      - 87,907
      - 11,806.0
+   * - B5
+     - d40f8da, flow 3e2d977, one ``make signoff`` from a clean checkout
+     - GDS, detailed route stopped after iteration 4, Vt-swap ECO
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 at global route
+     - 24,224
+     - 10,775.9
+   * - S4
+     - B5, full sign-off, extracted parasitics, propagated clocks
+     - sign-off
+     - not split by clock
+     - -0.016 (worst of all, from l3_rsp_ready)
+     - -0.327
+     - -0.019
+     - 0 at global route
+     - 24,224
+     - 11,842.5
 
 Records
 -------
@@ -169,7 +189,11 @@ Records
 * `b4_grid_and_ports.rst`: the register files' grid, the clock and scan port
   buffers, the registers kept in synthesis, the global-route reservation and
   the slew margin that stalled repair, and sign-off run S3.
-* `signoff.csv`: the main figures of the last recorded sign-off (S3), written by
+* `e2_eco_and_channel_grid.rst`: the timing ECO on B4's routed database, which
+  became a Vt-swap-only change, and the M5 stripes in the pin channels.
+* `b5_clean_signoff.rst`: the first ``make signoff`` from a clean checkout
+  in one invocation, and its sign-off S4.
+* `signoff.csv`: the main figures of the last recorded sign-off (S4), written by
   ``signoff run signoff/dcc.toml --record`` (``make signoff
   SIGNOFF_ARGS=--record``), against which later sign-off runs are compared.
 

@@ -1,16 +1,16 @@
 name,figure,value
 dcc,bench_hits_per_kcycle,250
 dcc,bench_tag_to_data_cycles,4
-dcc,cell_area_um2,11806
+dcc,cell_area_um2,11842.5
 dcc,core_area_um2,24651.7
 dcc,die_area_um2,26074.9
 dcc,excepted_endpoints,7886
 dcc,exceptions,52
-dcc,hold_slack_ns,-0.006873
+dcc,hold_slack_ns,-0.019017
 dcc,max_delays_ns,14.528
 dcc,period_ns,1.176
-dcc,power_mw,98.983
-dcc,setup_slack_ns,-0.078137
+dcc,power_mw,98.9339
+dcc,setup_slack_ns,-0.016089
 dcc,synth_cells,70913
 dcc,timed_endpoints,91512
-dcc,wire_length_um,1.13078e+06
+dcc,wire_length_um,1.12687e+06

@@ -4,7 +4,7 @@ Amami-DCC is the compound-access controller for one 128-bit channel of a server 
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed database of run B4, whose detailed route was stopped after its first iteration (south edge DFI, north edge L3, the TSV keep-out west of centre and the macro row east of it; the vertical wiring on top is M7).
+The picture is the final database of run B5, whose detailed route was stopped after iteration 4 (south edge DFI, north edge L3, the TSV keep-out west of centre and the macro row east of it; the vertical wiring on top is M7).
 
 ## RTL freeze
 
@@ -17,21 +17,21 @@ The RTL is frozen at commit d40f8da. The core is fixed at 204.714 um x 120.420 u
 | read-hit rate over banks, refresh running | at least 250 per 1000 ck_ctl cycles | 250.0 | bench `workload` | d40f8da |
 | last tag beat to data column read at the DFI | at most 4 cycles, both rates | 4 at 850 MHz, 4 on every read at 425 MHz (tests/latency) | bench `workload`, `mixed_lo` | d40f8da |
 | starting utilisation, 1.7:1 outline | 54% | 54.1% over the core less the keep-out (12,408 um2 of 22,917 um2) | B4 | 3f5ecc0 |
-| SLVT share of cells | at most 35% | 11.5% of the final cells (9,358 of 81,400, tests/slvt_share) | B4 | 9cca0af |
-| rate switch, mux from library cells | 50 switches each way, no ck_ctl pulse under 588 ps, traffic matches the model | passes (tests/rate_switch) | B4 | 9cca0af |
-| scan chains | eight chains, every flop but synchronisers | 8 chains of 1,798 or 1,799 flops shift through on the final netlist (tests/scan_shift), which also flags the eight stale scan_in nets of B4 (fixed in 872015a, not rebuilt) | B4 | 9cca0af |
-| clock skew per domain | at most 80 ps | ck_ctl 45.6 ps, ck_fab 44.0 ps, ck_ring 7.9 ps in FUNC_HI, macro clock pins included (tests/clock_budget, final database) | B4 | 9cca0af |
-| insertion on ck_ctl (PHY pin through the mux) and ck_fab | at most 350 ps | ck_ctl 290.8 ps, ck_fab 182.6 ps in FUNC_HI (tests/clock_budget, final database) | B4 | 9cca0af |
-| setup and hold, every mode, SS and FF, one layout | no negative slack | FUNC_HI setup at SS -0.078 ns (339 endpoints, TNS -8.459 ns) and one output -0.010 ns; hold at FF -0.007 ns on 6 scan inputs (7 in SHIFT); on a route stopped after one iteration, with no ECO | S3 on B4 | 9cca0af |
-| static IR drop per rail | at most 2% | VDD 5.42%, VSS 6.68% at 99.0 mW in FUNC_HI, worst in the channels between register files (estimate, typical-only macro view) | S3 on B4 | 9cca0af |
-| four-state reset check | no control output unknown after reset | passes (tests/xcheck) | B4 | 9cca0af |
+| SLVT share of cells | at most 35% | 11.7% of the final cells (9,550 of 81,730, tests/slvt_share) | B5 | 3e2d977 |
+| rate switch, mux from library cells | 50 switches each way, no ck_ctl pulse under 588 ps, traffic matches the model | passes (tests/rate_switch) | B5 | 3e2d977 |
+| scan chains | eight chains, every flop but synchronisers | 8 chains of 1,798 or 1,799 flops (14,388 scan flops) shift through on the final netlist (tests/scan_shift) | B5 | 3e2d977 |
+| clock skew per domain | at most 80 ps | ck_ctl 45.6 ps, ck_fab 44.0 ps, ck_ring 7.9 ps in FUNC_HI, macro clock pins included (tests/clock_budget, final database) | B5 | 3e2d977 |
+| insertion on ck_ctl (PHY pin through the mux) and ck_fab | at most 350 ps | ck_ctl 290.8 ps, ck_fab 182.6 ps in FUNC_HI (tests/clock_budget, final database) | B5 | 3e2d977 |
+| setup and hold, every mode, SS and FF, one layout | no negative slack | setup at SS -0.016 ns on 52 endpoints (0.327 ns in all) in FUNC_HI and FUNC_LO, after the ECO's 149 Vt swaps; hold at FF -0.019 ns on 11 endpoints in FUNC_HI and 102 in SHIFT, at scan inputs; 367 nets had no parasitics (the ECO fault below), on a route stopped after iteration 4 | S4 on B5 | 3e2d977 |
+| static IR drop per rail | at most 2% | met: VDD 1.47% (10.3 mV at register file g_rbuf[1]), VSS 1.67% (11.7 mV at g_rbuf[0]) at 98.9 mW in FUNC_HI (estimate, typical-only macro view) | S4 on B5 | 3e2d977 |
+| four-state reset check | no control output unknown after reset | passes (tests/xcheck) | B5 | 3e2d977 |
 | mutants and coverage | signoff's bars | 27 of 30 and 20 of 20 in control logic; 100% of counted lines and branches, four unreachable points excluded with reasons | `make verify` | e66d68c |
-| clock domain crossings | every crossing listed and of its scheme | 15 of 15 entries pass, the reset scheme included | S3 on B4 | 9cca0af |
-| SIGNOFF PASS in FUNC_HI, FUNC_LO and SHIFT | | not signed off: 18 checks pass; rtl passes but failed on its stale pending row, structure fails on the stale scan_in nets, and routing, ir, drc, lvs, slack, clocks (ck_fab port skew 51.5 ps against 50 ps on one register) and electrical are open in signoff/pending (runs/b4_grid_and_ports.rst) | S3 on B4 | 9cca0af |
+| clock domain crossings | every crossing listed and of its scheme | 15 of 15 entries pass, the reset scheme included | S4 on B5 | 3e2d977 |
+| SIGNOFF PASS in FUNC_HI, FUNC_LO and SHIFT | | not signed off: 18 checks pass; structure and ir pass but failed on their pending rows, which are removed since; parasitics fails on the 367 nets that the ECO left without wires (fixed in dbe773c, not rebuilt); routing, drc, lvs, slack, clocks (ck_fab port skew 93.4 ps against 50 ps on 18 of 673 port registers) and electrical are open in signoff/pending (runs/b5_clean_signoff.rst) | S4 on B5 | 3e2d977 |
 
-Size: synthesis of the frozen RTL gives 70,921 cells (14,505 flops) with every register kept; the final database of B4 holds 81,400 cells in 11,806 um2 besides the 1,873 um2 of macros, 14.7% more cells than placement, most of them hold buffers. That is well above the planned 50,000 instances; the queue depth is 28, where every bench run passes, while 24 loses the full read-hit rate at T_RDLAT 15 (runs/p4_queue_depth.rst).
+Size: synthesis of the frozen RTL gives 70,921 cells (14,505 flops) with every register kept; the final database of B5 holds 81,730 cells in 11,842.5 um2 besides the 1,873 um2 of macros, 15.1% more cells than placement, most of them hold buffers. That is well above the planned 50,000 instances; the queue depth is 28, where every bench run passes, while 24 loses the full read-hit rate at T_RDLAT 15 (runs/p4_queue_depth.rst).
 
-Closed: the function against the specification (twelve bench runs on the RTL and on the final netlist, the protocol models, mutants, coverage), equivalence of the final netlist with the synthesised one, the comparison with the RTL (every register pairs since synthesis keeps registers apart), the crossings, the floorplan and scan targets, skew, insertion, SLVT share, latency, the rate switch, and the port buffers on the PHY clocks and scan ports. Open, each with its figure in signoff/pending: detailed routing, which was stopped after its first iteration in run B4 so that sign-off could run within the session, and the shorts and DRC markers that it leaves; setup in FUNC_HI and a few hold misses at scan inputs, with the timing ECO not yet run on a routed database in full; slew on the unfinished route; static IR drop, which the register files' own grid brought from 7.26% and 10.59% to 5.42% and 6.68% and which now sits in the channels between the files; and the stale scan_in nets of B4, fixed in the flow but not rebuilt. The design is not signed off. The figures on macros rest on the macro's typical-only timing view and are estimates.
+Run B5 is the first `make signoff` from a clean checkout in one invocation (commit 3e2d977, `THREADS=12 BACKEND_THREADS=14 ROUTE_ITERATIONS=4`, about 5 hours 45 minutes on 15 cores, runs/b5_clean_signoff.rst). Closed: the function against the specification (twelve bench runs on the RTL and on the final netlist, the protocol models, mutants, coverage), equivalence of the final netlist with the synthesised one, the comparison with the RTL (every register pairs since synthesis keeps registers apart), the crossings, the structure, the floorplan and scan targets, skew, insertion, SLVT share, latency, the rate switch, the port buffers on the PHY clocks and scan ports, and static IR drop, which the supply stripes in the register files' pin channels brought under 2% (S4). Open, each with its figure in signoff/pending: detailed routing, which was stopped after iteration 4 with 24,224 router violations, 93% of them in the corridor between the keep-out and the first register file and in the band north of the keep-out, and the shorts and DRC markers that it leaves; 367 nets that the timing ECO left without wires in B5 (open in lvs, routing and parasitics; the ECO is fixed in commit dbe773c and has not run through sign-off since); setup -0.016 ns on 52 endpoints and hold at scan inputs; slew at SS; and ck_fab port skew. The design is not signed off. The figures on macros rest on the macro's typical-only timing view and are estimates.
 
 ## Using the repository
 
@@ -45,7 +45,7 @@ The tools are the machine's OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosy
 | `make synth`, `make floorplan`, `make place` | the flow up to the placed database in build/dcc |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
 | `make verify` | the bench, mutants and coverage under `signoff` (part of `make ci`) |
-| `make gds` | the back end: clock trees, repair, global and detailed route, the timing ECO on the extracted routes, fill and GDS in build/backend (`ROUTE_ITERATIONS=N` stops detailed routing after iteration N, `ECO=0` passes the routed database on without the ECO) |
+| `make gds` | the back end: clock trees, repair, global and detailed route, the timing ECO on the extracted routes (Vt swaps only, so no wire moves), fill and GDS in build/backend (`ROUTE_ITERATIONS=N` stops detailed routing after iteration N, `ECO=0` passes the routed database on without the ECO) |
 | `make eco` | the back end up to the timing ECO |
 | `make signoff` | every stage to GDS, then `signoff run signoff/dcc.toml`, `tests/run_all --strict` on the signed-off database and `make views` (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make views` | the hand-off views in build/views: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and the SDC of each mode |
