@@ -208,4 +208,9 @@ The own checks of ``tests/run_all --strict`` on the final database:
 latency 4 at both rates; SLVT 11.68% (9,550 of 81,730); xcheck passes;
 rate_switch passes; clock_budget ck_ctl 290.8 ps insertion and 45.6 ps skew,
 ck_fab 182.6 and 44.0, ck_ring skew 7.9 in FUNC_HI, every mode within
-350 ps and 80 ps.
+350 ps and 80 ps; scan_shift shifts all eight chains (1,798 or 1,799 flops,
+14,388 in all) through the final netlist. 6 passed, 0 failed. ``make
+views`` then wrote the LEF, the slow and fast Liberty, the SDC of each
+mode, the netlist, the SPEF and the GDS, each session on its own. The
+invocation ended with status 2 after 20,837 s (5 hours 47 minutes), as the
+Makefile does when sign-off fails.
