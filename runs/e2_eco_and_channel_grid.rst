@@ -105,3 +105,8 @@ and on the new one it printed ``Each of the 4 pin channels has a VDD and a
 VSS stripe on M5``. Both runs gave the same PDN-0110 notes (no M6 to M7 via
 at y 78.408 um under the macro row), 21 and 20 of them. The static drop of
 the new grid is measured by sign-off in run S4; it was not estimated here.
+
+Later: run B5 showed that the global router, held in incremental mode for
+the swaps, drops the wires of the nets on swapped cells, which this trial's
+checks did not look at. Commit dbe773c makes the swaps on a second copy of
+the database (runs/b5_clean_signoff.rst).
