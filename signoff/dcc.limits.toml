@@ -98,3 +98,8 @@ min = 250
 [[goal]]
 figure = "bench_tag_to_data_cycles"
 max = 4
+
+# outline fixed at RTL freeze by the 54% starting utilisation, 1.7:1
+[[goal]]
+figure = "die_area_um2"
+max = 26075
