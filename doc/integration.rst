@@ -1,99 +1,257 @@
 Amami-DCC integration
 =====================
 
-Amami-DCC is delivered as one flat hard block, ``dcc``, which you place beside
-the PHY of one 128-bit stacked-DRAM channel. The processor carries two DRAM
-stacks of eight channels each, so it holds 16 copies of the block. This
-document lists what the top level must provide and what it must know. The
-ports, protocols and registers are specified in ``doc/interface.rst``.
+Amami-DCC is delivered as one flat hard block, ``dcc``, which controls one
+128-bit channel of the stacked-DRAM cache. The processor carries two DRAM
+stacks of eight channels each, so you place 16 copies, each beside the PHY of
+its channel. The ports, protocols and registers are specified in
+``doc/interface.rst``.
 
-Placement
----------
+Figures marked B5 come from the final database of run B5, and those marked S4
+from its sign-off. They will be renewed by the closing run. Figures that rest
+on the register file's typical-only timing and power view are estimates.
 
-Place each copy with its south edge facing its channel's PHY and its north edge
-towards the L3. The DFI pins stand along the south edge and the PHY clocks
-enter at the southwest corner, next to the PHY's PLL. The L3 request pins take
-the west half of the north edge, the response pins the east half, and ck_fab
-enters at the centre of the north edge. The ring, the other clocks, the resets
-and the test ports are on the west edge.
+Placement in the chip
+---------------------
 
-The block has a keep-out of 20% of its width by 35% of its height, spanning
-20% to 40% of the width from the west edge and 32.5% to 67.5% of the height
-from the south edge. It holds no cells, macros or pins of the block. It is
-reserved for the TSV field that feeds the stack's power.
+The block is a rectangle of 209.034 um by 124.740 um with its long edges north
+and south. Place each copy with its south edge facing its channel's PHY and
+its north edge towards the L3. The LEF declares no symmetry, so R0 is the
+only orientation that a placer honouring it will use.
+
+The block has a keep-out for the TSV field that feeds the stack's power. It
+spans 20% to 40% of the width and 32.5% to 67.5% of the height, which is x
+43.092 to 84.024 um and y 41.040 to 83.430 um from the block's southwest
+corner. It holds no cells, macros or pins of the block. It is a placement
+blockage only, so the block's signal wires and its power grid do cross it. If
+the TSV field needs any metal layer clear over the keep-out, this layout does
+not provide that.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 16 10 12 62
 
    * - Edge
      - Pins
-     - Order
+     - Layers
+     - Contents
    * - south
      - 1,143
+     - M5, M7
      - DFI in byte-lane order from west to east, lane b carrying
        ``dfi_rddata[8b+7:8b]``, ``dfi_wrdata[8b+7:8b]`` and
        ``dfi_wrdata_mask[b]``, with the command, enable, valid and
-       initialisation pins at the centre between lanes 31 and 32
-   * - southwest corner
-     - 2
-     - ``ck_ctl_hi``, ``ck_ctl_lo``
+       initialisation pins between lanes 31 and 32
    * - north
      - 623
-     - L3 request pins on the west half, ``ck_fab`` at the centre, L3
+     - M5, M7
+     - L3 request pins on the west half, ``ck_fab`` at the centre on M7, L3
        response pins on the east half
    * - west
-     - 45
-     - ring, ``ck_ring``, ``ck_scan``, resets, ``test_mode``, ``scan_en``,
-       ``scan_in``, ``scan_out``, ``ring_node_id``
+     - 47
+     - M4, M6
+     - ``ck_ctl_hi`` and ``ck_ctl_lo`` within 5 um of the southwest corner,
+       then ``rst_ctl_n``, the test ports, the ring with ``ck_ring``,
+       ``rst_ring_n`` and ``ring_node_id`` beside the keep-out, and
+       ``rst_fab_n`` above it
 
-Pins on the north and south edges are on M5 and M7, pins on the west edge on
-M4 and M6. The supply pins are the M9 straps. The exact positions are in the
-pin order file of the hand-off.
+Inside the block, signals use M1 to M7. The power grid takes M1 and M2 rails,
+M5 and M6 stripes and M7 straps, and M8 and M9 carry nothing but power. The LEF
+obstructs M1 to M9 over the whole outline, so no top-level wire can cross the
+block below the kit's Pad layer. The M8 and M9 straps leave 6.0 um between
+pairs, but the abstract blocks both layers whole, and a router will not use
+those gaps. Route top-level signals around the block. The Pad layer above M9 is
+the only free layer, and your grid can reach the block's M9 supply straps from
+it through V9.
+
+The exact pin positions follow. They are generated from the final database.
+
+.. include:: pin_order.rst
 
 Clocks
 ------
 
+The block treats its five clock inputs as asynchronous to one another, the
+two PHY clocks included.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 14 42
+   :widths: 14 24 12 50
 
    * - Clock
      - Source
      - Frequency
-     - Relation
+     - Use
    * - ``ck_ctl_hi``
      - PHY PLL
      - 850 MHz
-     - used by the block as asynchronous to every other clock
+     - input A of the controller clock mux
    * - ``ck_ctl_lo``
      - PHY PLL, divided by 2
      - 425 MHz
-     - used by the block as asynchronous to every other clock
+     - input B of the controller clock mux
    * - ``ck_fab``
      - fabric
      - 1.0 GHz
-     - asynchronous to the PHY clocks
+     - the L3 port clock
    * - ``ck_ring``
      - ring
      - 100 MHz
-     - asynchronous to all
+     - the same clock to every node of the ring, with the skew between
+       neighbours inside the ring budget below
    * - ``ck_scan``
      - tester
      - 100 MHz
-     - scan shift only, while ``test_mode`` is 1
+     - the shift clock, used only while ``test_mode`` is 1
 
-Inside the block a glitch-free mux selects one PHY clock as ck_ctl. The
-block moves the mux only while the DRAM is in self-refresh, or after a
-controller reset, and the mux changes input only after the old input's enable
-has fallen. Both PHY clocks must therefore run from before ``rst_ctl_n`` is
-released, through every rate switch and through every controller reset. If
-the old clock stopped first, ck_ctl would stay dead. You may stop the PHY
-clocks only while ``rst_ctl_n`` is held at 0.
+A glitch-free mux inside the block selects one PHY clock as ck_ctl. The block
+moves the mux only while the DRAM is in self-refresh, or during a controller
+reset, and the mux changes input only after the old input's gate has closed.
+Both PHY clocks must therefore run from before ``rst_ctl_n`` is released,
+through each rate switch and each controller reset. If the old clock
+stopped first, ck_ctl would stop as well. You may stop the PHY clocks only
+while ``rst_ctl_n`` is held at 0.
 
-The DFI ports are timed on the PHY clock in use as it arrives at the block's
-pin, ck_ctl_hi at 850 MHz and ck_ctl_lo at 425 MHz. The PHY must launch and
-capture its side of the DFI on that clock, or on its phase at the boundary.
+The DFI ports are timed on ck_ctl, which is ``ck_ctl_hi`` at 850 MHz or
+``ck_ctl_lo`` at 425 MHz after the mux. The PHY must launch and capture its
+side of the DFI on the PHY clock in use, or on its phase at the boundary, and
+the top level must allow for the block's insertion below.
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
+
+Balance the top-level trees with the block's insertion below. The figures come
+from ``tests/clock_budget`` on B5's final database, at the slow corner with
+the late derate and parasitics extracted from the routing. Macro clock pins
+are counted as sinks. The closing run will renew them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 30 12 12 10
+
+   * - Mode
+     - From the pin
+     - To
+     - Earliest (ps)
+     - Insertion (ps)
+     - Skew (ps)
+   * - FUNC_HI
+     - ``ck_ctl_hi``
+     - ck_ctl sinks, through the mux
+     - 245.2
+     - 290.8
+     - 45.6
+   * - FUNC_LO
+     - ``ck_ctl_lo``
+     - ck_ctl sinks, through the mux
+     - 246.7
+     - 291.5
+     - 44.8
+   * - FUNC_HI, FUNC_LO
+     - ``ck_ctl_hi``, ``ck_ctl_lo``
+     - the mux's own enable flops
+     - 23.8
+     - 26.7
+     - 2.9
+   * - FUNC_HI, FUNC_LO
+     - ``ck_fab``
+     - ck_fab sinks
+     - 138.6
+     - 182.6
+     - 44.0
+   * - FUNC_HI, FUNC_LO
+     - ``ck_ring``
+     - ck_ring sinks
+     - 81.1
+     - 89.0
+     - 7.9
+   * - SHIFT
+     - ``ck_scan``
+     - ck_ctl sinks
+     - 303.1
+     - 340.8
+     - 37.7
+   * - SHIFT
+     - ``ck_scan``
+     - ck_fab sinks
+     - 331.9
+     - 369.4
+     - 37.5
+   * - SHIFT
+     - ``ck_scan``
+     - ck_ring sinks
+     - 518.9
+     - 547.1
+     - 28.2
+
+The port budgets count from the mean clock arrival at the block's port
+registers, not from the clock pin. Sign-off S4 measured these means with the
+driving buffer at each clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Clock
+     - SS (ps)
+     - FF (ps)
+     - Port registers
+   * - ck_ctl, FUNC_HI
+     - 322.1
+     - 222.2
+     - 1,130
+   * - ck_ctl, FUNC_LO
+     - 322.4
+     - 222.3
+     - 1,130
+   * - ck_fab
+     - 209.7
+     - 138.3
+     - 673
+   * - ck_ring
+     - 109.8
+     - 68.3
+     - 157
+
+Sign-off also holds each port register within 5% of the period of that mean.
+In S4 the ck_ctl registers stayed within 26.4 ps and the ck_ring registers
+within 2.3 ps. On ck_fab 18 of the 673 registers were outside the 50 ps
+allowed (93.4 ps at ``l3_rsp_data[80]``), which is still open.
+
+Rate switch
+~~~~~~~~~~~
+
+A rate switch is started from the ring and carried out by the block alone.
+
+1. If the PHY's latencies in controller cycles differ between the rates, stop
+   issuing requests until all are answered, and write T_RDLAT (0x0a) and
+   T_WRLAT (0x0b) for the new rate.
+2. Write CONTROL.RATE_LO (0x11, bit 0), 1 for 425 MHz or 0 for 850 MHz.
+3. The block stops starting accesses, lets the started ones end and waits
+   until all banks are precharged. It then issues SRE, and STATUS.SELF_REFRESH
+   (0x12, bit 3) reads 1.
+4. It moves the mux select (``sel_lo``, a ck_ctl register of ``dcc_bank``)
+   and waits until the mux reports the new input through ``mux_lo_active`` or
+   ``mux_hi_active``.
+5. It runs the DFI initialisation handshake with ``dfi_frequency`` at the new
+   rate, during which the PHY moves its DRAM clock and keeps the DRAM in
+   self-refresh.
+6. It issues SRX, waits T_XS and resumes. STATUS.SELF_REFRESH returns to 0 and
+   STATUS.RATE_LO (bit 2) shows the new rate.
+
+Poll STATUS until bit 2 equals the rate that you wrote. The L3 ports keep
+taking requests during a switch. The DRAM timing defaults are safe at both
+rates, because the registers count ck_ctl cycles and 425 MHz doubles their
+time. If you want the shorter 425 MHz values of ``doc/interface.rst``, write
+them only after STATUS.RATE_LO reads 1, and write the 850 MHz values back
+before you switch up. A written value takes effect at once, and a REF can
+still issue at 850 MHz before SRE.
+
+A controller reset brings the block back to 850 MHz with the registers as they
+are. If T_RDLAT and T_WRLAT hold 425 MHz values, write the 850 MHz values and
+CONTROL.RATE_LO of 0 before you assert ``rst_ctl_n``. Avoid a T_RDLAT that is
+a multiple of 4, which lowers the read-hit rate as ``doc/interface.rst``
+explains.
 
 PHY
 ---
@@ -115,16 +273,10 @@ The PHY must behave as follows.
 - It returns each read burst whole on ``dfi_rddata``, with
   ``dfi_rddata_valid`` at 2'b11, exactly T_RDLAT controller cycles after the
   RD, and takes each write burst exactly T_WRLAT cycles after the WR.
-- It keeps both PHY clocks running as the section above requires.
+- It keeps both PHY clocks running as described under `Clocks`_.
 
 Program T_RDLAT and T_WRLAT to the PHY's latencies in controller cycles. The
-defaults assume 2 cycles of PHY latency on top of the DRAM's. If the PHY's
-latencies differ between the two rates, stop issuing requests until every one
-is answered, write the registers for the new rate, and then write
-CONTROL.RATE_LO. A controller reset brings the block back to 850 MHz with the
-registers as they are, so in that case write the 850 MHz values and
-CONTROL.RATE_LO of 0 before you assert ``rst_ctl_n``. Avoid a T_RDLAT that is a multiple of 4, which lowers the
-read-hit rate as ``doc/interface.rst`` explains.
+defaults assume 2 cycles of PHY latency on top of the DRAM's.
 
 Register ring
 -------------
@@ -143,9 +295,104 @@ Resets
 
 Each clock domain has its own active-low reset, which you may assert at any
 time without regard to its clock. Hold each reset at 0 for at least 50 ns with
-every clock running. At power-up, use this order:
+all clocks running. Inside the block each reset passes a two-flop synchroniser
+on its domain's clock, for assertion and release alike, and the port itself
+forces the handshake outputs of its domain at once.
 
-1. Assert all three resets and start every clock. Hold ``rst_ring_n`` and
+The table gives what each reset does when it is asserted alone and how long
+the ports behind it stay closed. The bench figures come from the testbench's
+``reset_fab``, ``reset_ctl`` and ``reset_ring`` runs at 850 MHz with ck_fab
+at 1 GHz and the default timing registers. A monitor bound to the block's
+internal signals timed the events for this measurement. The 512-row figure
+comes from the ``reset_ring`` run with the bench's CLEAR_ROWS raised from 8 to
+512.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 22 30 35
+
+   * - Reset
+     - Forced at once
+     - Closed until
+     - Length
+   * - ``rst_fab_n``
+     - ``l3_req_ready`` 0, ``l3_rsp_valid`` 0
+     - the drain ends. Queued requests finish in DRAM, the L3 takes every kept
+       EVICT, and the header FIFO, the descriptor FIFO and the write-buffer
+       lines are reset by handshake.
+     - 185.5 to 186.5 ns after the release with nothing queued, and 564 to
+       1,341 ns with requests still queued (bench)
+   * - ``rst_ctl_n``
+     - DFI enables 0, ``dfi_init_start`` 0, cke 0, ``dfi_cs_n_p0/p1`` 1.
+       ``l3_req_ready`` follows 6.5 to 9.5 ns later (bench), or after the
+       second beat of a request that has started.
+     - the tag clear ends
+     - 790 to 808 ck_ctl cycles after the release with CLEAR_ROWS of 8, and
+       40,078 with 512 rows (bench). The default range of 16,384 rows takes
+       about 1.28 million cycles, 1.5 ms at 850 MHz (extrapolated).
+   * - ``rst_ring_n``
+     - ``ring_out_valid`` 0
+     - the third rising edge of ck_ring after the release
+     - two ck_ring edges (RTL), and the internal reset ended 15 ns after the
+       release (bench)
+
+A fabric reset touches nothing of the controller, the ring or the DFI. Its
+handshake steps the controller through a request, reset and release of the
+response half, the drain, and a request and reset of the request half. Each
+step that waits for an answer from the ck_fab side is held for at least 16
+ck_ctl cycles, so that a flag synchronised before the reset never passes for
+an answer. At 425 MHz these steps take twice as long, which is read from the
+RTL and was not run. A ring reset alone leaves the L3 ports and the DFI running.
+The node then sends its whole register file to the controller's shadows
+again, so reads return the values in use.
+
+A controller reset always brings the channel up at 850 MHz. The steps after
+``rst_ctl_n`` is released are below, in ck_ctl cycles at 850 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 40
+
+   * - Step
+     - Cycles
+     - Source
+   * - reset synchroniser
+     - 2 edges
+     - RTL, bench 1.2 to 1.9 after the release
+   * - shadows loaded from the ring
+     - 3
+     - RTL (two-flop synchroniser and the load), bench 4.2 to 4.9 after the
+       release
+   * - ``dfi_init_start`` raised
+     - 2
+     - RTL, bench 6.2 to 6.9 after the release
+   * - DFI initialisation handshake
+     - the PHY's own
+     - bench PHY model 8 to 28 cycles
+   * - SRX after ``dfi_init_complete`` falls
+     - 3
+     - RTL, bench 2.5 to 3.0
+   * - T_XS before the tag clear
+     - T_XS + 1 (146)
+     - RTL, bench 146.0
+   * - tag clear
+     - about 78 per row of 16 banks
+     - bench, 619 for 8 rows and 39,907 for 512 rows
+   * - controller accepting to ``l3_req_ready``
+     - 1, then about 4 ck_fab
+     - RTL (permit register, two-flop synchroniser, ready register), bench
+       5.0 ns
+
+In a command trace of the bench the clear mostly issues the 16 ACTs of a row
+T_RRD apart and opens the next row only after the last bank of the previous
+row has been precharged. The figure of 786,432 cycles in
+``doc/interface.rst``, one cycle for each tag write, is therefore a lower
+bound. ``l3_rsp_valid`` also stays 0
+until the clear has ended.
+
+At power-up, use this order.
+
+1. Assert all three resets and start all clocks. Hold ``rst_ring_n`` and
    ``rst_ctl_n`` at 0 together for at least five ck_ring cycles with the PHY
    clocks running, so that the registers take their defaults.
 2. Release ``rst_ring_n``. The ring node drops the bytes of the first two
@@ -155,63 +402,79 @@ every clock running. At power-up, use this order:
    whole register file when it leaves reset, so this must happen while
    ``rst_ctl_n`` is still 0. If ``rst_ring_n`` is still 0 when ``rst_ctl_n``
    is released, the controller starts with the default values.
-4. Release ``rst_ctl_n``. The block initialises the channel and clears the tags.
+4. Release ``rst_ctl_n``. The block initialises the channel and clears the
+   tags.
 5. Release ``rst_fab_n`` at any point. ``l3_req_ready`` rises when the tag
    clear has ended, which STATUS.CLEAR_DONE also shows.
 
-With the default range the tag clear takes about 1 ms. A later controller
-reset loses the lines in the cleared rows. After a later fabric reset the block
-sends the EVICT responses that it kept before ``l3_req_ready`` rises. The L3
-must accept them and write their lines back although their identifiers belong
-to requests made before the reset.
+A later controller reset loses the lines in the cleared rows. After a later
+fabric reset the block sends the EVICT responses that it kept before
+``l3_req_ready`` rises. The L3 must accept them and write their lines back
+although their identifiers belong to requests made before the reset.
 
-Port timing budgets
--------------------
+Port budgets
+------------
 
-The budgets are the specification's. Each outside delay is counted from the
-clock edge at the block's clock pin, and the block's clock insertion falls in
-its own share.
+The budgets are the specification's. Each outside delay counts from the mean
+clock arrival at the block's port registers (see `Insertion and skew`_), and
+the minimum delay is 0 on all ports. The SDC drives each input, clocks
+included, with a ``BUFx2_ASAP7_75t_R`` and loads each output with 4 fF. The
+reset ports are asynchronous, and ``ring_node_id`` and ``test_mode`` are
+static.
+
+The table also gives what the block uses of its share, which is the share less
+the worst setup slack at SS. The slacks are those of sign-off S4 on B5, with
+setup at SS and hold at FF, on port paths only, and the closing run will renew
+them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 16 18 18 18
+   :widths: 10 12 12 11 15 20 20
 
    * - Ports
      - Mode
-     - Clock
-     - Input delay
-     - Output delay
-     - Minimum delay
+     - Outside delay
+     - Inside share
+     - Used, in / out
+     - Setup slack at SS, in / out
+     - Hold slack at FF, in / out
    * - ``dfi_*``
      - FUNC_HI
-     - ck_ctl_hi
      - 420 ps
-     - 420 ps
-     - 0
+     - 756 ps
+     - 279 / 554 ps
+     - +476.8 / +201.8 ps
+     - +9.0 / +41.1 ps
    * - ``dfi_*``
      - FUNC_LO
-     - ck_ctl_lo
      - 840 ps
-     - 840 ps
-     - 0
+     - 1,512 ps
+     - 314 / 589 ps
+     - +1,197.8 / +922.8 ps
+     - +9.0 / +41.1 ps
    * - ``l3_*``
      - both
-     - ck_fab
      - 520 ps
-     - 520 ps
-     - 0
+     - 480 ps
+     - 496 / 461 ps
+     - -16.1 / +18.6 ps
+     - +7.6 / +32.9 ps
    * - ``ring_*``
      - both
-     - ck_ring
      - 4.0 ns
-     - 4.0 ns
-     - 0
+     - 6.0 ns
+     - 613 / 244 ps
+     - +5,387 / +5,756 ps
+     - +12.0 / +50.3 ps
 
 The DFI budget in FUNC_LO is the same 35.7% share of the period as in
-FUNC_HI. Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output
-drives 4 fF. Between two ring nodes the budgets leave 2.0 ns of the ck_ring
-period for the wire and the clock skew. The reset ports are asynchronous and
-``ring_node_id`` and ``test_mode`` are static.
+FUNC_HI. The L3 inputs miss by 16.1 ps on 52 paths, all from ``l3_rsp_ready``
+to the response data, address and identifier registers, which is still
+open. Between two ring nodes
+the budgets leave 2.0 ns of the ck_ring period for the wire and the clock
+skew. In SHIFT all clocked ports are timed against ``ck_scan`` with 4.0 ns
+each way. S4 found more than 5.4 ns of setup slack there, and one DFI input
+(``dfi_rddata[315]``) 2.8 ps short of hold at FF.
 
 Modes
 -----
@@ -243,29 +506,104 @@ stays free, so the clock passes its gate in timing.
 Scan
 ----
 
-The block has 8 scan chains, from ``scan_in[c]`` to ``scan_out[c]``, of about
-1,500 flops each (an estimate until the netlist is final). Hold ``test_mode``
-at 1 for the whole test. Every clock of the block then comes from ``ck_scan``,
-both PHY clock inputs are disabled, and every clock gate is open. Shift with
-``scan_en`` at 1 at up to 100 MHz. Chains cross clock domains through lockup
-latches. Synchroniser flops are not in the chains. Only shift is timed as a
-mode of its own, so capture between clock domains must be masked by the
-pattern generator.
+Hold ``test_mode`` at 1 for the whole test. All clocks of the block then
+come from ``ck_scan``, both PHY clock inputs are disabled, and all clock
+gates are open. Shift with ``scan_en`` at 1 at up to 100 MHz. Chain c runs from
+``scan_in[c]`` to ``scan_out[c]``, and both ports are on the west edge.
 
-Power and IR drop
------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 20 50
 
-The block's supplies are the VDD and VSS straps on M9. M8 and M9 carry only
-power inside the block, and its signals use M1 to M7. The block's own static IR
-drop is at most 2% of the supply on each rail, with its eight SRAM macros at
-3 mW each in FUNC_HI. That 2% is the block's share only. The drops of the top
-level's grid, bumps and package add to it, so budget your own share of the
-processor's supply tolerance on top of the block's.
+   * - Chain
+     - Flops
+     - Lockup latches
+     - At ``scan_out``
+   * - 0
+     - 1,798
+     - 0
+     - as shifted in
+   * - 1
+     - 1,799
+     - 0
+     - inverted
+   * - 2
+     - 1,798
+     - 0
+     - as shifted in
+   * - 3
+     - 1,799
+     - 0
+     - inverted
+   * - 4
+     - 1,798
+     - 0
+     - as shifted in
+   * - 5
+     - 1,799
+     - 0
+     - inverted
+   * - 6
+     - 1,798
+     - 1
+     - as shifted in
+   * - 7
+     - 1,799
+     - 1
+     - inverted
+
+The chains hold 14,388 flops (B5, ``build/dcc/reports/scan_chains.txt``). They
+are stitched in placement order, one clock root after another, with a
+``DLLx1_ASAP7_75t_R`` lockup latch wherever a chain changes domain. B5 needed
+two, in chains 6 and 7. Synchroniser and reset synchroniser flops are not in
+the chains. A full load takes 1,799 cycles, 17.99 us at 100 MHz.
+``tests/scan_shift`` shifted 2,099 cycles through all chains of B5's final
+netlist and found each length and polarity above. Only shift is timed as a
+mode of its own, so the pattern generator must mask capture between clock
+domains.
+
+Power
+-----
+
+The supply pins are 19 VDD and 19 VSS straps on M9, 1.6 um wide, every
+10.8 um and across the whole height. Your grid connects to them from above.
+Under them the grid has M8 straps of the same size, M7 straps every 21.6 um
+that join M6 to M8, M5 and M6 stripes every 5.4 um, and M1 and M2 rails along
+the rows. Over each register file M5 stripes run every 2.16 um and M7 straps
+every 4.32 um.
+
+The specification allows a static drop of 2% of the supply on each rail. In a
+hierarchy that limit is shared out between the levels, because their drops
+add. S4 measured the block's drop with the supply held ideal along each M9
+strap, at 98.9 mW in FUNC_HI with the activity of the sustained workload
+run. The register files took 8.1 mW each from their typical-only view, more
+than the 3 mW that the specification asks for, so the figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 26 36
+
+   * - Rail
+     - Block's worst drop (S4)
+     - Where
+     - Left for the top level
+   * - VDD
+     - 1.47%, 10.3 mV
+     - ``g_rbuf[1]`` at (177.79, 62.256) um
+     - 0.53%, 3.7 mV
+   * - VSS
+     - 1.67%, 11.7 mV
+     - ``g_rbuf[0]`` at (161.428, 62.256) um
+     - 0.33%, 2.3 mV
+
+The limit is 14.0 mV at the typical 0.7 V. Your grid must therefore hold
+every point of each M9 strap within 3.7 mV of the bump voltage on VDD and
+within 2.3 mV on VSS, with all 16 copies drawing their current.
 
 Hand-off
 --------
 
-The Makefile builds every view from a clean checkout.
+The Makefile builds all views from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +628,7 @@ The Makefile builds every view from a clean checkout.
    * - register map
      - the register table of ``doc/interface.rst``
    * - pin order
-     - every pin with its edge, layer and position
+     - every pin with its edge, layer and position, in ``doc/pin_order.rst``
 
-Timing and power figures that depend on the SRAM macros rest on their
+Timing and power figures that depend on the register files rest on their
 typical-only model and are estimates.

@@ -884,8 +884,7 @@ during a switch. Requests are taken and queued, and responses already posted
 are sent. After a controller reset the block runs at 850 MHz, and if
 CONTROL.RATE_LO is 1 it switches to 425 MHz when the tag clear has ended.
 
-The timing registers count ck_ctl cycles (T_REFI aside), so at 425 MHz their
-values give twice the time. The defaults are therefore safe at both rates.
+The timing defaults hold at both rates, as `Timing defaults`_ explains.
 
 Register ring
 -------------
@@ -948,126 +947,293 @@ Registers
 
 Registers are 16 bits wide. A field narrower than 16 bits keeps the low bits
 of a write, and a read returns the stored bits with zeros above. Unmapped
-addresses read as 0 and ignore writes. Writes to NODE_INFO and STATUS are
-ignored. Every write addressed to the node is acknowledged, whatever its
+addresses read as 0 and ignore writes, and writes to the read-only registers
+are ignored. Every write addressed to the node is acknowledged, whatever its
 address. Timing values are ck_ctl cycles unless the table says otherwise.
-
-The defaults of the DRAM timing registers come from Table 1 ("Timing
-parameters used for the simulations presented in this addendum"), die-stacked
-column, of the Addendum to "Efficiently Enabling Conventional Block Sizes for
-Very Large Die-stacked DRAM Caches", converted at 1.176 ns per cycle and
-rounded up. Registers marked *not in Table 1* carry the specification's own
-assumption, and you program the DRAM's and PHY's own values in their place.
+When the registers return to their reset values is given under `Resets`_.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 16 7 10 59
+   :widths: 8 14 9 7 11 51
 
-   * - Addr
-     - Name
+   * - Address
+     - Register
      - Bits
-     - Default
-     - Meaning and source of the default
+     - Access
+     - Reset
+     - Effect
    * - 0x00
      - NODE_INFO
-     - 16
+     - 15:0
+     - RO
      - 0xDC00 + id
-     - read only, 0xDC00 with ``ring_node_id`` in bits 3:0
+     - bits 15:8 read 0xDC, bits 7:4 read 0 and bits 3:0 read
+       ``ring_node_id``
    * - 0x01
      - T_RCD
-     - 6
+     - 5:0
+     - RW
      - 7
-     - ACT to column command, tRCD 8 ns in Table 1
+     - least cycles from ACT to RD or WR of the same bank
    * - 0x02
      - T_RP
-     - 6
+     - 5:0
+     - RW
      - 13
-     - precharge time, tRP 15 ns in Table 1
+     - least cycles from PRE to ACT or REF of the same bank, and from the
+       last PRE to SRE
    * - 0x03
      - T_RAS
-     - 7
+     - 6:0
+     - RW
      - 23
-     - ACT to PRE, tRAS 26 ns in Table 1
+     - least cycles from ACT to PRE of the same bank
    * - 0x04
      - T_RC
-     - 7
+     - 6:0
+     - RW
      - 35
-     - ACT to ACT of a bank, tRC 40 ns in Table 1
+     - least cycles from ACT to ACT of the same bank
    * - 0x05
      - T_WR
-     - 6
+     - 5:0
+     - RW
      - 11
-     - write recovery, tWR 12 ns in Table 1
+     - write recovery. WR to PRE of the same bank is at least
+       T_WRLAT + 1 + T_WR.
    * - 0x06
      - T_WTR
-     - 5
+     - 4:0
+     - RW
      - 2
-     - write to read turnaround, tWTR 2 ns in Table 1
+     - write to read turnaround. WR to RD of any banks is at least
+       T_WRLAT + 1 + T_WTR.
    * - 0x07
      - T_RRD
-     - 4
+     - 3:0
+     - RW
      - 3
-     - ACT to ACT of two banks, tRRD 3 ns in Table 1
+     - least cycles from ACT or REF to ACT or REF of any two banks
    * - 0x08
      - T_RTP
-     - 4
+     - 3:0
+     - RW
      - 2
-     - read to precharge, *not in Table 1*
+     - least cycles from RD to PRE of the same bank
    * - 0x09
      - T_RTW
-     - 5
+     - 4:0
+     - RW
      - 4
-     - read to write bus turnaround, *not in Table 1*
+     - least cycles from RD to WR of any banks
    * - 0x0a
      - T_RDLAT
-     - 5
+     - 4:0
+     - RW
      - 9
-     - RD to read data at the DFI, tCAS 8 ns in Table 1 (7 cycles) plus 2
-       cycles of PHY latency, which are *not in Table 1*
+     - exact cycles from a RD on the pins to its burst on ``dfi_rddata``
    * - 0x0b
      - T_WRLAT
+     - 4:0
+     - RW
      - 5
-     - 5
-     - WR to write data at the DFI, *not in Table 1*
+     - exact cycles from a WR on the pins to its burst on ``dfi_wrdata``, at
+       least 1
    * - 0x0c
      - T_RFC
-     - 8
+     - 7:0
+     - RW
      - 77
-     - per-bank refresh cycle of 90 ns, *not in Table 1*
+     - least cycles from REF to ACT of the same bank
    * - 0x0d
      - T_REFI
-     - 12
+     - 11:0
+     - RW
      - 414
-     - refresh interval per bank in 850 MHz cycles, *not in Table 1*, the
-       usual 7.8 us interval divided by the 16 banks and rounded down
+     - 850 MHz cycles between one bank falling due for refresh and the next
    * - 0x0e
      - T_XS
-     - 8
+     - 7:0
+     - RW
      - 145
-     - self-refresh exit to the next command, 170 ns, *not in Table 1*
+     - least cycles from SRX to any command
    * - 0x0f
      - CLEAR_FIRST
-     - 14
+     - 13:0
+     - RW
      - 0
      - first row of the tag clear
    * - 0x10
      - CLEAR_ROWS
-     - 15
+     - 14:0
+     - RW
      - 16384
-     - number of rows of the tag clear in every bank, 0 for none
+     - rows of the tag clear in every bank, 0 for none
    * - 0x11
      - CONTROL
-     - 2
+     - 1:0
+     - RW
      - 0x0002
-     - bit 0 RATE_LO (0 for 850 MHz, 1 for 425 MHz), bit 1 REFRESH_EN
+     - bit 0 RATE_LO selects 425 MHz when 1, and a change starts a rate
+       switch. Bit 1 REFRESH_EN enables refresh.
    * - 0x12
      - STATUS
-     - 4
+     - 3:0
+     - RO
      - 0x0000
-     - read only, bit 0 INIT_DONE, bit 1 CLEAR_DONE, bit 2 RATE_LO in use,
-       bit 3 SELF_REFRESH
+     - bit 0 INIT_DONE, bit 1 CLEAR_DONE, bit 2 RATE_LO in use, bit 3
+       SELF_REFRESH
 
 STATUS is sampled from the controller and can lag it by a few ck_ring cycles.
+
+Timing defaults
+~~~~~~~~~~~~~~~
+
+The DRAM timing defaults come from the die-stacked column of Table 1 ("Timing
+parameters used for the simulations presented in this addendum") of the
+Addendum to "Efficiently Enabling Conventional Block Sizes for Very Large
+Die-stacked DRAM Caches". Each value is converted at 1.176 ns per cycle and
+rounded up. The registers count ck_ctl cycles (T_REFI aside), so at 425 MHz
+the same values give twice the time, and the defaults hold at both rates. The
+425 MHz column gives the least values at that rate, converted at 2.352 ns.
+
+Each default was compared with Table 1 and with the reset values of the RTL
+(``DEF_*`` in ``rtl/dcc_pkg.sv``, loaded by ``rtl/dcc_ring.sv``). The register
+widths, CLEAR_FIRST, CLEAR_ROWS and CONTROL were compared with the RTL as
+well. All agree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 12 12 12 26
+
+   * - Parameter
+     - Register
+     - Table 1
+     - 850 MHz
+     - 425 MHz
+     - Reset value
+     - Agrees
+   * - tRCD
+     - T_RCD
+     - 8 ns
+     - 7
+     - 4
+     - 7
+     - yes
+   * - tCAS
+     - T_RDLAT
+     - 8 ns
+     - 7 + 2
+     - 4 + PHY
+     - 9
+     - yes, with 2 cycles of PHY latency
+   * - tRP
+     - T_RP
+     - 15 ns
+     - 13
+     - 7
+     - 13
+     - yes
+   * - tRAS
+     - T_RAS
+     - 26 ns
+     - 23
+     - 12
+     - 23
+     - yes
+   * - tWR
+     - T_WR
+     - 12 ns
+     - 11
+     - 6
+     - 11
+     - yes
+   * - tWTR
+     - T_WTR
+     - 2 ns
+     - 2
+     - 1
+     - 2
+     - yes
+   * - tRC
+     - T_RC
+     - 40 ns
+     - 35
+     - 18
+     - 35
+     - yes, one cycle above the exact 34 at 850.0 MHz
+   * - tRRD
+     - T_RRD
+     - 3 ns
+     - 3
+     - 2
+     - 3
+     - yes
+   * - tFAW
+     - none
+     - n/a
+     -
+     -
+     -
+     - yes, no four-activate window is applied
+
+40 ns is 34.01 cycles of 1.176 ns and 17.01 cycles of 2.352 ns, which round up
+to 35 and 18, but it is 34 and 17 cycles at 850.0 and 425.0 MHz. T_RC does not
+bind at the defaults anyway, because T_RAS plus T_RP is 36. T_RDLAT is not a
+least value but the PHY's read latency. At 425 MHz it must equal the PHY's
+latency at that rate, which is 4 cycles of tCAS plus the PHY's own.
+
+The remaining defaults are the specification's own assumptions, because Table
+1 does not give them. Program the DRAM's and the PHY's own values in their
+place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 12 12 22
+
+   * - Register
+     - Assumption
+     - 850 MHz
+     - 425 MHz
+     - Reset value
+   * - T_RTP
+     - 2 cycles (2.35 ns)
+     - 2
+     - 1
+     - 2
+   * - T_RTW
+     - 4 cycles (4.70 ns) of bus turnaround
+     - 4
+     - 2
+     - 4
+   * - T_RDLAT
+     - 2 cycles of PHY latency on top of tCAS
+     - 9
+     - PHY's
+     - 9
+   * - T_WRLAT
+     - the PHY's write latency
+     - 5
+     - PHY's
+     - 5
+   * - T_RFC
+     - 90 ns per-bank refresh
+     - 77
+     - 39
+     - 77
+   * - T_REFI
+     - the usual 7.8 us interval over 16 banks, rounded down
+     - 414
+     - 414
+     - 414
+   * - T_XS
+     - 170 ns
+     - 145
+     - 73
+     - 145
+
+T_REFI counts 850 MHz cycles at both rates, so its value does not change with
+the rate.
 
 Contention
 ----------
@@ -1226,5 +1392,6 @@ Timing the testbench may rely on
 When the queue has a free entry, a request's header reaches the queue within
 16 cycles after its last beat is taken. A WRITE taken that long before
 ``rst_fab_n`` asserts, with a free queue entry, is therefore written to the
-DRAM, and one taken later may or may not be. Beyond this bound and the exact latencies stated above, the
-cycle at which a request is served is not specified.
+DRAM, and one taken later may or may not be. Beyond this bound and the exact
+latencies stated above, the cycle at which a request is served is not
+specified.

@@ -2,11 +2,17 @@ Amami-DCC plan
 ==============
 
 Amami-DCC is built as one flat block in ASAP7, clocked at 850 MHz at the slow
-corner, with about 50,000 placed instances and eight two-clock
-``fakeregfile_64x64`` macros. This plan describes how the block is built to
-meet ``doc/interface.rst`` and derives its main sizes and margins. Figures
-marked *estimate* are replaced by measured ones as the flow
-produces them.
+corner, with eight two-clock ``fakeregfile_64x64`` macros. Synthesis of the
+frozen RTL gives 70,921 cells (14,505 flops), and the routed design of run B5
+holds about 81,730 cells. The requirements put the size at about 50,000
+instances, which was an estimate made before the RTL existed. Of the design's
+accepted parameters the queue depth moves the size most, and it stands at 28,
+the smallest depth known to keep the full read-hit rate (see `Queue depth`_).
+The design is neither padded nor cut to meet the estimate.
+
+The block is built to meet ``doc/interface.rst``, and this plan derives its main
+sizes and margins. Figures marked *estimate* are replaced by measured ones as
+the flow produces them.
 
 Units
 -----
@@ -191,57 +197,57 @@ uncertainty of 8 ps.
 Port budgets
 ~~~~~~~~~~~~
 
-The outside delay of each port is counted from the clock edge at the block's
-pin, so the block's clock insertion is spent inside its own share. An output
-path must fit insertion, clock-to-output and the wire to the pin into that
-share. An input path gains the capture clock's insertion.
+The outside delay of each port counts from the mean clock arrival at the
+block's port registers of its domain, which is where the constraints and
+sign-off take it from. The block's clock insertion therefore stays outside its
+share, and the top level accounts for it when it balances its own trees
+(``doc/integration.rst`` gives the figures). An output path must fit
+clock-to-output and the wire to the pin into its share, less the setup
+uncertainty. Sign-off also holds each port register within 5% of the period of
+the mean, so the spread of the tree at the ports counts as well.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 14 14 14 22
+   :widths: 24 19 19 19 19
 
    * - Ports
      - Period
      - Outside delay
      - Inside share
      - Less uncertainty
-     - Left for an output after 350 ps of insertion
    * - DFI, FUNC_HI
      - 1,176 ps
      - 420 ps
      - 756 ps
      - 721 ps
-     - 371 ps
    * - DFI, FUNC_LO
      - 2,352 ps
      - 840 ps
      - 1,512 ps
      - 1,442 ps
-     - 1,092 ps
    * - L3
      - 1,000 ps
      - 520 ps
      - 480 ps
      - 450 ps
-     - 100 ps
    * - ring
      - 10 ns
      - 4.0 ns
      - 6.0 ns
      - 5.93 ns
-     - 5.58 ns
 
-The L3 outputs are the tightest paths of the block. With ck_fab at its full
-350 ps of insertion only 100 ps remain for the output flop's clock-to-output
-(about 80 ps) and its wire, so every L3 output register stands at its pin and
-the ck_fab tree is built to about 250 ps, which leaves 200 ps.
+The L3 outputs are the tightest paths of the block. Their 450 ps must hold the
+output flop's clock-to-output (about 80 ps), its wire to the pin and up to
+50 ps of spread from the mean, so every L3 output register stands at its pin.
 
 Input hold is the other cost of the port budgets. With a minimum delay of 0 an
-input can change at the clock edge, while the capture flop's clock arrives one
-insertion later. At the fast corner that is roughly half the slow figure, so
-each of the 826 inputs on ck_ctl and ck_fab needs about 150 ps to 200 ps of
-added delay, an *estimate* of 2,000 to 4,000 delay cells, which are counted in
-the 50,000 instances.
+input can change at the mean clock arrival, so a capture register clocked
+later than the mean needs added delay on its input at the fast corner. The
+first *estimate* was 2,000 to 4,000 delay cells for the 826 inputs on ck_ctl
+and ck_fab. Run B5 placed 4,357 hold buffers for the functional modes and 932
+for shift after the clock trees, and 1,043 more after global route, for inputs
+and internal paths together. They are part of the 81,730 cells of its routed
+design.
 
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -404,11 +410,12 @@ clock buffers were the worst point of the drop (run S3). The power-grid stage
 stops when a channel lacks either stripe.
 
 The static drop limit is 2% of the supply on each rail, 14 mV at the typical
-0.7 V. It is the block's own share of the processor's budget, since the drops
-of the block, the top-level grid and the package add. The IR analysis takes
-each macro's power from its typical view, 5.1 mW in FUNC_HI (41 mW for the
-row, run S2), and the logic's power from the activity of the sustained
-workload run, so the drop is an estimate.
+0.7 V. The drops of the block and of the top-level grid above its M9 straps
+add, so the limit is shared between the two levels. ``doc/integration.rst``
+gives the block's drop in S4 and the share left for the top level. The IR
+analysis takes each macro's power from its typical view, 8.1 mW in FUNC_HI in
+S4 (65.0 mW for the eight), and the logic's power from the activity of the
+sustained workload run, so the drop is an estimate.
 
 Clocks
 ------
@@ -448,11 +455,12 @@ hold report.
 Test
 ----
 
-Eight scan chains of about 1,790 flops each (14,284 scan flops / 8, run P5) are
-stitched after placement in placement order. A lockup latch stands wherever a
-chain passes from one clock domain to another. Synchroniser flops and reset
-synchronisers stay out of the chains. A shift of one chain takes 1,786 cycles
-of ck_scan, 17.9 us at 100 MHz.
+Eight scan chains of 1,798 or 1,799 flops (14,388 scan flops in run B5) are
+stitched after placement, in placement order and one clock root after another.
+A lockup latch stands wherever a chain passes from one clock domain to
+another, which B5 needed twice. Synchroniser flops and reset synchronisers
+stay out of the chains. A shift of the longest chain takes 1,799 cycles of
+ck_scan, 17.99 us at 100 MHz.
 
 Modes and timing exceptions
 ---------------------------
@@ -550,10 +558,12 @@ depth of Q.
 
 At about four placed instances per flop, each step of 8 entries moves the block
 by about 6,000 instances. The first synthesis at 32 entries gave 72,020
-synthesised cells and 15,003 flops, far above the planned 50,000 instances, so
-the depth moved down. At 24 entries the read-hit rate fell short, with 249.2
-hits per 1000 cycles in the ``rdlat`` run at T_RDLAT 15. At the chosen depth
-every bench run passes.
+synthesised cells and 15,003 flops, far above the estimated 50,000 instances,
+so the depth was lowered towards 24. At 24 entries the read-hit rate fell
+short, with 249.2 hits per 1000 cycles in the ``rdlat`` run at T_RDLAT 15. At
+28 entries every bench run passes on three seeds, and no depth between was
+tried, so 28 is the smallest depth known to keep the full rate
+(``runs/p4_queue_depth.rst``).
 
 A queue entry is freed when its access is granted. The bank reservation, held
 until the access is done, keeps a younger request to the same set back, and
@@ -564,13 +574,13 @@ Verification
 ------------
 
 The specification and a transaction-level SystemVerilog reference model come
-before the RTL. The self-checking testbench is written from the specification
-by an engineer other than the RTL's author. It drives the L3 ports and the
-ring, and holds a DFI model of the PHY and DRAM that powers up with random
-contents, returns whole bursts at T_RDLAT, and checks every timing rule, every
-column command against an open row, the command phases, every bank's refresh
-deadline and that the clock changes only with cke at 0. Every check is active
-in every run: the tag-to-data assertion, DRAM timing, the framing of both L3
+before the RTL. The self-checking testbench was written from the specification
+alone, separately from the RTL. It drives the L3 ports and the ring, and holds
+a DFI model of the PHY and DRAM that powers up with random contents, returns
+whole bursts at T_RDLAT, and checks each timing rule, each column command
+against an open row, the command phases, each bank's refresh deadline and that
+the clock changes only with cke at 0. These checks are active in every run:
+the tag-to-data assertion, DRAM timing, the framing of both L3
 ports and that no port takes a transfer while in reset. Runs are chosen with
 ``+test=NAME``. The twelve runs take under 40 s together.
 
@@ -623,15 +633,15 @@ Protocol models
 ~~~~~~~~~~~~~~~
 
 Two Murphi models check the ordering and ownership rules before the scheduler's
-RTL is written, at the smallest size at which requests collide, which is about two sets in
-one bank with two requests each and two lines in each buffer.
-The message model covers request order per set, write-buffer and response-line
+RTL is written, at the smallest size at which requests collide, which is about
+two sets in one bank with two requests each and two lines in each buffer. The
+message model covers request order per set, write-buffer and response-line
 ownership and the three resets. The cycle model steps the scheduler, the bank
-reservation, the tag contexts, the booked slots and the response lines cycle
-by cycle, with only the stalls and bypasses of this plan. Both check
-ownership, data, order and deadlock. ``make model`` runs them outside CI. A
-model that runs longer than five minutes is cut down, and this section then
-says what it leaves out. Each counterexample becomes a case of ``collide``.
+reservation, the tag contexts, the booked slots and the response lines cycle by
+cycle, with only the stalls and bypasses of this plan. Both check ownership,
+data, order and deadlock. ``make model`` runs them outside CI. A model that
+runs longer than five minutes is cut down, and this section then says what it
+leaves out. Each counterexample becomes a case of ``collide``.
 
 Own checks
 ~~~~~~~~~~
@@ -670,9 +680,6 @@ flat level, so no timing across a hierarchy is needed.
 Estimates
 ---------
 
-These figures are estimates until the flow measures them:
-
-- the hold delay cells on the inputs and at the macros
-- every figure that rests on the macro's typical-only timing model, which are
-  its setup, hold and clock-to-output in every timing report, and its 5.1 mW
-  in the IR analysis
+Every figure that rests on the macro's typical-only timing and power model
+stays an estimate. These are its setup, hold and clock-to-output in every
+timing report, and its 8.1 mW in the IR analysis of S4.
