@@ -141,6 +141,7 @@ module dcc_resp
   beat_record_t slot_record [SLOTS];
   logic [BEAT_W-1:0] slot_data [SLOTS];
   logic [1:0] slot_count;
+  logic slot_waiting;
   logic slot_head;
   logic slot_tail;
   logic slot_pop;
@@ -417,10 +418,11 @@ module dcc_resp
 
   // Move beats towards the output register
   assign advance = !out_valid || l3_rsp_ready;
-  assign slot_pop = advance && (slot_count != 2'd0);
-  assign slot_park = fetch_valid && !(advance && (slot_count == 2'd0));
+  assign slot_waiting = slot_count != 2'd0;
+  assign slot_pop = advance && slot_waiting;
+  assign slot_park = fetch_valid && !(advance && !slot_waiting);
   assign slot_tail = slot_head ^ slot_count[0];
-  assign out_load = advance && ((slot_count != 2'd0) || fetch_valid);
+  assign out_load = advance && (slot_waiting || fetch_valid);
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
     logic slot_clock;
@@ -457,8 +459,11 @@ module dcc_resp
   end
 
   // Load the output register
-  assign out_source = slot_pop ? slot_record[slot_head] : fetch;
-  assign out_source_data = slot_pop ? slot_data[slot_head] : rbuf_rdata;
+  // The source is selected by slot_waiting rather than slot_pop, to keep
+  // l3_rsp_ready off the select of every payload bit. The two agree whenever
+  // the register loads.
+  assign out_source = slot_waiting ? slot_record[slot_head] : fetch;
+  assign out_source_data = slot_waiting ? slot_data[slot_head] : rbuf_rdata;
 
   always_ff @(posedge ck_fab) begin
     if (rst_fab) begin
@@ -467,7 +472,7 @@ module dcc_resp
       out_rtype <= '0;
     end else begin
       if (advance) begin
-        out_valid <= (slot_count != 2'd0) || fetch_valid;
+        out_valid <= slot_waiting || fetch_valid;
       end
       if (out_load) begin
         out_last <= out_source.last;
@@ -502,7 +507,7 @@ module dcc_resp
   assign l3_rsp_last = out_last;
 
   // Report a response or a line release in progress to the handshake
-  assign rsp_busy = out_valid || (slot_count != 2'd0) || fetch_valid || second_beat || release_first_valid
+  assign rsp_busy = out_valid || slot_waiting || fetch_valid || second_beat || release_first_valid
     || release_second_valid;
   assign rsp_empty = !rsp_busy && !desc_valid;
 
