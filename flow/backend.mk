@@ -148,26 +148,73 @@ $(BACKEND_REPORTS)/%.done: $(BACKEND)/%.odb $(BACKEND)/report.stamp
 # With several corners loaded, a model would take the slow corner's delays at the fast one too.
 VIEWS := build/views
 VIEW_SESSIONS := lef:slow FUNC_HI:slow FUNC_LO:slow SHIFT:slow lib:slow lib:fast
+VIEW_CHECKS := $(VIEWS)/checks
+VIEW_SIGNOFF := build/signoff/dcc
+PICTURES := build/pictures
 
-.PHONY: views
+# Sessions run at once
+VIEW_JOBS ?= 6
+
+# Fail a check whose session ended before its verdict
+# OpenROAD exits with status 0 after a crash, so the check's last line is the test.
+CHECK_PASSED = grep -q '^Checked with 0 misses'
+
+.PHONY: views pin-table picture
 views: $(VIEWS)/views.done
 
 $(VIEWS)/views.stamp: $(BACKEND)/gds.stamp FORCE
-	scripts/stamp.sh $@ $< flow/views.tcl $(BACKEND_TCL) $(CONSTRAINTS)
+	scripts/stamp.sh $@ $< flow/views.tcl $(BACKEND_TCL) $(CONSTRAINTS) signoff/dcc.toml scripts/check_lef.tcl \
+	  scripts/check_liberty.py scripts/check_netlist_sdc.tcl scripts/views_timing.sh scripts/views_manifest.sh
 
 $(VIEWS)/views.done: $(VIEWS)/views.stamp $(BACKEND)/10_final.gds
-	pids=(); \
+	rm -f $@
+	failed=0; \
 	for session in $(VIEW_SESSIONS); do \
+	  while [ $$(jobs -rp | wc -l) -ge $(VIEW_JOBS) ]; do wait -n || failed=1; done; \
 	  env $(BACKEND_ENV) DCC_IN=$(BACKEND)/10_final.odb DCC_SPEF=$(BACKEND)/10_final.spef DCC_VIEWS=$(VIEWS) \
 	    DCC_VIEW=$${session%:*} DCC_CORNER=$${session#*:} $(BACKEND_OPENROAD) flow/views.tcl \
 	    > $(VIEWS)/$${session/:/_}.log 2>&1 & \
-	  pids+=($$!); \
 	done; \
-	failed=0; \
-	for pid in $${pids[@]}; do wait $$pid || failed=1; done; \
+	while [ $$(jobs -rp | wc -l) -gt 0 ]; do wait -n || failed=1; done; \
 	if [ $$failed = 1 ]; then tail -n 5 $(VIEWS)/*.log; exit 1; fi
 	cp $(BACKEND)/10_final.gds $(VIEWS)/dcc.gds
 	cp $(BACKEND)/10_final.v $(VIEWS)/dcc.v
 	cp $(BACKEND)/10_final.spef $(VIEWS)/dcc.spef
-	ls -l $(VIEWS)
+
+# Copy the signed-off timing reports of each mode at SS and FF
+	scripts/views_timing.sh $(VIEW_SIGNOFF) $(BACKEND)/10_final.odb $(VIEWS)/timing
+
+# Read every view back, then list the views, each step to the end even when another fails
+	rm -rf $(VIEW_CHECKS)
+	mkdir -p $(VIEW_CHECKS)
+	failed=0; \
+	env $(BACKEND_ENV) DCC_IN=$(BACKEND)/10_final.odb DCC_LEF=$(VIEWS)/dcc.lef $(BACKEND_OPENROAD) scripts/check_lef.tcl \
+	  2>&1 | tee $(VIEW_CHECKS)/lef.txt; \
+	$(CHECK_PASSED) $(VIEW_CHECKS)/lef.txt || failed=1; \
+	scripts/check_liberty.py $(VIEWS)/dcc_func_hi.sdc signoff/dcc.toml $(VIEWS)/dcc_slow.lib $(VIEWS)/dcc_fast.lib 2>&1 | tee $(VIEW_CHECKS)/liberty.txt \
+	  || failed=1; \
+	for mode in $(MODES); do \
+	  while [ $$(jobs -rp | wc -l) -ge $(VIEW_JOBS) ]; do wait -n; done; \
+	  env $(BACKEND_ENV) DCC_VIEWS=$(VIEWS) DCC_MODE=$$mode $(BACKEND_OPENROAD) scripts/check_netlist_sdc.tcl \
+	    > $(VIEW_CHECKS)/netlist_sdc_$$mode.txt 2>&1 & \
+	done; \
+	wait; \
+	for mode in $(MODES); do \
+	  grep -E '^(PASS|FAIL)' $(VIEW_CHECKS)/netlist_sdc_$$mode.txt; \
+	  $(CHECK_PASSED) $(VIEW_CHECKS)/netlist_sdc_$$mode.txt || { tail -n 5 $(VIEW_CHECKS)/netlist_sdc_$$mode.txt; failed=1; }; \
+	done; \
+	scripts/views_manifest.sh $(VIEWS) $(BACKEND)/10_final.odb || failed=1; \
+	cat $(VIEWS)/MANIFEST; \
+	exit $$failed
 	touch $@
+
+# Write the pin order table from the final database
+pin-table:
+	env $(BACKEND_ENV) DCC_IN=$(BACKEND)/10_final.odb DCC_PIN_TABLE=doc/pin_order.rst $(BACKEND_OPENROAD) scripts/pin_table.tcl
+
+# Draw the final layout by unit and the global route's congestion
+picture:
+	mkdir -p $(PICTURES)
+	QT_QPA_PLATFORM=offscreen openroad -python -no_splash -exit scripts/layout_picture.py $(BACKEND)/10_final.odb $(PICTURES)/layout.png
+	QT_QPA_PLATFORM=offscreen openroad -python -no_splash -exit scripts/layout_picture.py --congestion $(BACKEND)/8_grt.odb \
+	  $(PICTURES)/congestion.png
