@@ -49,8 +49,10 @@ insert_buffer -net test_mode -buffer_cell $port_buffer -buffer_name test_mode_bu
 repair_tie_fanout [join $::env(TIEHI_CELL_AND_PORT) /]
 repair_tie_fanout [join $::env(TIELO_CELL_AND_PORT) /]
 
-# Place the cells, timing-driven against the functional constraints
-global_placement -timing_driven -density $place_density
+# Place the cells, timing-driven against the functional constraints and routability-driven
+# The routability loop takes its estimate from RUDY. With the global router as its estimate (-routability_use_grt),
+# the timing-driven repair that follows stopped with a floating-point exception on every arrangement (runs/c1).
+global_placement -timing_driven -routability_driven -density $place_density
 
 # Find the root of the clock that reaches a pin, through buffers, inverters and clock gates
 proc clock_root {iterm} {

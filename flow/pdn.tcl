@@ -57,20 +57,29 @@ add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
 
-# Check that each pin channel between two register files has a VDD and a VSS stripe on M5 that crosses its rows
+# Check that each pin channel between two facing register files has a VDD and a VSS stripe on M5 that crosses its rows
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set block [ord::get_db_block]
-set files [lsort -integer -index 0 [lmap inst [lsearch -all -inline -glob [lmap i [$block getInsts] {list [[$i getMaster] getName] $i}] "$macro_master *"] \
-  {list [[[lindex $inst 1] getBBox] xMin] [lindex $inst 1]}]]
+set files [lsearch -all -inline -exact -index 0 [lmap inst [$block getInsts] {list [[$inst getMaster] getName] $inst}] $macro_master]
 set channels 0
-foreach west [lrange $files 0 end-1] east [lrange $files 1 end] {
+foreach west $files {
   set west [lindex $west 1]
-  set east [lindex $east 1]
-  set x0 [expr {[[$west getBBox] xMax] + round($macro_halo * $dbu)}]
-  set x1 [expr {[[$east getBBox] xMin] - round($macro_halo * $dbu)}]
-  if {$x1 <= $x0} {
+  if {[$west getOrient] ne "MY"} {
     continue
   }
+  set east ""
+  foreach other $files {
+    set other [lindex $other 1]
+    if {[$other getOrient] eq "R0" && [[$other getBBox] yMin] == [[$west getBBox] yMin] && [[$other getBBox] xMin] > [[$west getBBox] xMax]
+        && ($east eq "" || [[$other getBBox] xMin] < [[$east getBBox] xMin])} {
+      set east $other
+    }
+  }
+  if {$east eq ""} {
+    error "register file [$west getName] faces no other file"
+  }
+  set x0 [expr {[[$west getBBox] xMax] + round($macro_halo * $dbu)}]
+  set x1 [expr {[[$east getBBox] xMin] - round($macro_halo * $dbu)}]
   incr channels
   foreach net_name {VDD VSS} {
     set found 0
