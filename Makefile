@@ -87,7 +87,7 @@ $(BUILD)/place.stamp: $(BUILD)/global.stamp FORCE
 	scripts/stamp.sh $@ $< flow/detail_place.tcl $(STAGE_TCL) $(CONSTRAINTS)
 
 $(BUILD)/report.stamp: $(BUILD)/place.stamp FORCE
-	scripts/stamp.sh $@ $< flow/report.tcl flow/congestion.tcl flow/unconstrained.tcl $(STAGE_TCL) $(CONSTRAINTS)
+	scripts/stamp.sh $@ $< flow/report.tcl flow/congestion.tcl flow/unconstrained.tcl flow/backend_settings.tcl $(STAGE_TCL) $(CONSTRAINTS)
 
 # Synthesise with ORFS from a clean work area
 $(NETLIST): $(BUILD)/synth.stamp

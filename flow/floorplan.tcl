@@ -124,16 +124,14 @@ foreach group {g_wbuf g_rbuf} {
 
 # Place one facing pair of register files with its south-west corner at x y
 # The west macro is mirrored and the east one upright, so that their pins face each other across the channel.
-# Unless told otherwise, the pair moves by up to half a stripe pitch, so that the channel's middle meets a VDD and VSS pair of the core's M5
+# The pair moves by up to half a stripe pitch, so that the channel's middle meets a VDD and VSS pair of the core's M5
 # stripes: the clock and hold buffers in the channel reach the grid through them.
-proc place_pair {west east x y {align 1}} {
+proc place_pair {west east x y} {
   global macro_channel macro_width stripe_pitch stripe_offset core_x0
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set stripe_middle [expr {$core_x0 / double($dbu) + $stripe_offset + 0.156}]
   set channel_middle [expr {$x + $macro_width + $macro_channel / 2.0}]
-  if {$align} {
-    set x [expr {$x + $stripe_middle + round(($channel_middle - $stripe_middle) / $stripe_pitch) * $stripe_pitch - $channel_middle}]
-  }
+  set x [expr {$x + $stripe_middle + round(($channel_middle - $stripe_middle) / $stripe_pitch) * $stripe_pitch - $channel_middle}]
   place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY
   set east_x [expr {[[$west getBBox] xMax] / double($dbu) + $macro_channel}]
   place_macro -macro_name [$east getName] -location [list $east_x $y] -orientation R0
@@ -141,57 +139,24 @@ proc place_pair {west east x y {align 1}} {
   $east setPlacementStatus FIRM
 }
 
-# Arrange the register files
+# Stand each buffer's register files as two stacked facing pairs beside the pins that it serves
+# The write buffer's group stands west of the keep-out against its edge, under the request pins and beside the intake.
+# The response buffer's group stands under the middle of the response pins. The band east of the keep-out stays open
+# to cells and to M1 to M4 for the traffic between the DFI and the L3 ports, which a single row of eight files had
+# crowded into the gap beside the keep-out (runs/c1).
 set macro_width [expr {[[[lindex $macros 0] getMaster] getWidth] / double($dbu)}]
 set macro_height [expr {[[[lindex $macros 0] getMaster] getHeight] / double($dbu)}]
 set pair_width [expr {2 * $macro_width + $macro_channel}]
-set group_width [expr {$pair_width + 2 * $macro_halo}]
 set group_height [expr {2 * $macro_height + $macro_group_gap}]
 set middle_y [expr {($core_y0 + $core_y1) / 2.0 / $dbu}]
 set low_y [expr {($core_y0 + [snap [expr {$middle_y - $group_height / 2 - $core_y0 / double($dbu)}] $row_height]) / double($dbu)}]
 set high_y [expr {$low_y + $macro_height + $macro_group_gap}]
-set arrangement $macro_arrangement
-if {[info exists ::env(DCC_MACRO_ARRANGEMENT)]} {
-  set arrangement $::env(DCC_MACRO_ARRANGEMENT)
-}
-puts "Macro arrangement: $arrangement"
-switch $arrangement {
-  row {
-    # One row east of the keep-out, flush with the core's east edge, pairs back to back two sites apart
-    set row_y [expr {($core_y0 + [snap [expr {($core_height - $macro_height) / 2}] $row_height]) / double($dbu)}]
-    set east_edge [expr {$core_x1 / double($dbu) - $site_width}]
-    foreach {east west} [lreverse $macros] {
-      set x [expr {$east_edge - $pair_width}]
-      place_pair $west $east $x $row_y 0
-      set east_edge [expr {[[$west getBBox] xMin] / double($dbu) - 2 * $site_width}]
-    }
-  }
-  groups {
-    # Two groups of two stacked pairs east of the keep-out, write buffer then response buffer, with three equal lanes
-    set free [expr {($core_x1 - $keepout_x1) / double($dbu) - 2 * $group_width}]
-    set lane [expr {$free / 3.0}]
-    set x [expr {$keepout_x1 / double($dbu) + $lane + $macro_halo}]
-    foreach {first second third fourth} $macros {
-      place_pair $first $second $x $low_y
-      place_pair $third $fourth $x $high_y
-      set x [expr {$x + $group_width + $lane}]
-    }
-  }
-  split {
-    # The write buffer's group west of the keep-out against its edge, the response buffer's group under the response pins
-    set x [expr {$keepout_x0 / double($dbu) - $macro_halo - $pair_width - $stripe_pitch / 2}]
-    lassign [lrange $macros 0 3] first second third fourth
-    place_pair $first $second $x $low_y
-    place_pair $third $fourth $x $high_y
-    set response_middle [expr {(3 * $core_x1 / double($dbu) + $keepout_x1 / double($dbu)) / 4.0}]
-    set x [expr {$response_middle - $pair_width / 2}]
-    lassign [lrange $macros 4 7] first second third fourth
-    place_pair $first $second $x $low_y
-    place_pair $third $fourth $x $high_y
-  }
-  default {
-    error "unknown macro arrangement $arrangement"
-  }
+set write_x [expr {$keepout_x0 / double($dbu) - $macro_halo - $pair_width - $stripe_pitch / 2}]
+set response_middle [expr {(3 * $core_x1 + $keepout_x1) / 4.0 / $dbu}]
+set response_x [expr {$response_middle - $pair_width / 2}]
+foreach {first second third fourth} $macros x [list $write_x $response_x] {
+  place_pair $first $second $x $low_y
+  place_pair $third $fourth $x $high_y
 }
 
 # Check that the register files keep clear of the keep-out, the core's edge and each other

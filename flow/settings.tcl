@@ -10,7 +10,6 @@ set keepout_y {0.325 0.675}
 set macro_master fakeregfile_64x64
 set macro_halo 2.0
 set macro_channel 8.0
-set macro_arrangement row
 set macro_group_gap 8.64
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}

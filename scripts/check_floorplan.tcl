@@ -148,6 +148,32 @@ foreach inst $macros {
 verdict macro_orientation [expr {![llength $turned]}] "[llength $turned] macros rotated [join $turned {, }]"
 verdict macro_fixed [expr {![llength $loose]}] "[llength $loose] macros free to move"
 
+# Check that at every height of the middle band at least half of the core east of the keep-out is free of macros
+# and their halos, so that cells and M1 to M4 keep a way through
+lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
+set core [$block getCoreArea]
+set halo [expr {round($macro_halo * $dbu)}]
+set east_width [expr {[$core xMax] - $keepout_x1}]
+set narrowest 1.0
+set narrowest_y 0
+set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+for {set y $keepout_y0} {$y < $keepout_y1} {incr y $row_height} {
+  set closed 0
+  foreach inst $macros {
+    set macro_box [$inst getBBox]
+    if {[$macro_box yMin] - $halo <= $y && $y < [$macro_box yMax] + $halo && [$macro_box xMax] > $keepout_x1} {
+      incr closed [expr {[$macro_box getDX] + 2 * $halo}]
+    }
+  }
+  set open [expr {1.0 - $closed / double($east_width)}]
+  if {$open < $narrowest} {
+    set narrowest $open
+    set narrowest_y $y
+  }
+}
+verdict middle_band_open [expr {$narrowest >= 0.5}] [format "at least %.0f%% of the core east of the keep-out open, narrowest at y %.3f um" \
+  [expr {100 * $narrowest}] [expr {$narrowest_y / double($dbu)}]]
+
 # Classify a pin by the die edge it stands on
 set die [$block getDieArea]
 proc pin_edge {bterm} {
