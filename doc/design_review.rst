@@ -4,7 +4,9 @@ Amami-DCC design review
 The plan was reviewed twice by reviewers who had no part in it and were given
 only the requirements and the plan. They worked concrete cases through it and
 reported the faults they could show. Rows DR1 to DR15 come from the review of
-the architecture, rows R2-1 to R2-6 from the review of the refined plan. Every
+the architecture, rows R2-1 to R2-6 from the review of the refined plan, and
+rows R3-1 to R3-6 from the review of the register files' new arrangement,
+which was given the requirements and the revised plan only. Every
 fix below is part of the specification, and every serious finding is covered
 by a testbench run, an assertion or a flow check.
 
@@ -178,9 +180,60 @@ by a testbench run, an assertion or a flow check.
        only forces the handshake outputs off.
      - crossing check of the reset scheme in sign-off, ``reset_fab``,
        ``reset_ctl``
+   * - R3-1
+     - The chosen arrangement's placed setup slack with ideal clocks, +74 ps
+       on ck_ctl and +13 ps on ck_fab, carries no clock skew. Charged the
+       80 ps skew budget it comes to -6 ps and -67 ps, so the placed figure
+       does not show that the long write-data path closes.
+     - serious
+     - No change before the clock tree. The arrangement is judged on setup
+       at SS after the tree and routing, where skew and the macro's derated
+       clock-to-output are real.
+     - closing run B6, setup at SS in FUNC_HI and FUNC_LO
+   * - R3-2
+     - No arrangement of run C1 was routed in detail, and with every layer
+       reserved by 35% the split arrangement's estimate (46,889) was 79% of
+       the failed row's, so its routability was not shown.
+     - serious
+     - The split arrangement goes through detailed routing in the closing
+       run, and the router's count is recorded beside the estimates.
+     - closing run B6, detailed route
+   * - R3-3
+     - The write buffer's read into the staging register of lanes 32 to 63
+       runs 183 to 248 um, and the response buffer's write from lane 0 as
+       far, and the plan named only the first, as about 180 um.
+     - minor
+     - The plan names both paths with their lengths.
+     - setup at SS in FUNC_HI, closing run B6
+   * - R3-4
+     - The open share east of the keep-out was quoted on two bases, the
+       split arrangement's without the halos.
+     - minor
+     - Every figure counts each group's outline with its halos (17.5%,
+       53.2%, 76.6%). The floorplan check counts each file with its halos
+       and the channel's middle as open.
+     - floorplan check ``middle_band_open``
+   * - R3-5
+     - The two pairs of a group stand 36.64 um apart, a third of an M4 pitch
+       off, so one pair's pins would be off track.
+     - minor
+     - None needed. ``place_macro`` snaps each file to the track grid and put
+       the upper pairs at y 66.624 um, 1,388 M4 pitches, with the lower pairs
+       at y 30.000 um.
+     - floorplan log of run B6
+   * - R3-6
+     - The register files' stripes were sized for about 7 mA a rail, while
+       the 8.1 mW that sign-off takes from the typical view is 11.6 mA at
+       0.7 V, so a group draws 46 mA a rail.
+     - minor
+     - The plan states 11.6 mA. Sign-off's IR check keeps the typical view's
+       8.1 mW, above the requirements' 3 mW, so its drop bounds the drop at
+       3 mW.
+     - ``ir`` in the closing sign-off
 
-Every covering run above has run on the frozen RTL. The bench runs, the
-own insertion, skew and rate-switch scripts, the floorplan check and the
-crossing check pass (runs B3 and S2). The IR drop that covers DR14 fails, at
-7.3% on VDD and 10.6% on VSS against 2%, and stands in signoff/pending until
-the grid is reworked.
+Every covering run of rows DR1 to R2-6 has run on the frozen RTL. The bench
+runs, the own insertion, skew and rate-switch scripts, the floorplan check and
+the crossing check pass (runs B3 and S2). The IR drop that covers DR14 passed
+in sign-off S4, at 1.47% on VDD and 1.67% on VSS. Rows R3-1 to R3-6 are
+covered by the closing run B6 and its sign-off, whose results are in the
+README and runs/.

@@ -310,8 +310,11 @@ along the data flow.
   32, with the command pins. The ck_ctl mux stands within 5 um of the PHY
   clock pins in the southwest corner.
 - The middle band holds the keep-out, a hard placement blockage with no
-  pins. West of it are ``dcc_ring``, the register shadows and the reset
-  synchronisers. East of it the eight macros stand in one row.
+  pins. The write buffer's register files stand west of it, with
+  ``dcc_ring``, the register shadows and the reset synchronisers in the lane
+  between them and the west edge. The response buffer's register files stand
+  under the middle of the response pins. The 80 um between the keep-out and
+  the response buffer stay open to cells and to every routing layer.
 - The north band holds ``dcc_intake`` and the request pins over the west
   half, ``dcc_resp`` and the response pins over the east half, and
   ``dcc_sched`` with its queue in the centre.
@@ -321,41 +324,89 @@ register stage, about 70 um, which is why ``dcc_tag`` keeps its own copy of
 each access's context. The set index of an incoming request fans out to every
 queue entry for the set match, through one buffered stage.
 
-Macro row
-~~~~~~~~~
+Register files
+~~~~~~~~~~~~~~
 
-Each macro is 8.36 um wide and 28.0 um tall, with every signal pin on its west
-edge on M4 and obstructions on M1 to M4. The macros stand as four facing
-pairs. In each pair the west macro is mirrored so that both pin edges face a
-shared pin channel, and neighbouring pairs stand back to back. The two
-write-buffer pairs are to the west, next to the request side, and the two
-response-buffer pairs to the east. Routing crosses the macros on M5 to M7.
+Each register file is 8.36 um wide and 28.0 um tall, with every signal pin on
+its west edge on M4 and obstructions on M1 to M4. Two files face each other
+across an 8 um pin channel, the west one mirrored, and each buffer stacks two
+such pairs with a gap of 8.64 um between them. A group is 24.7 um wide and
+64.6 um tall, and it is centred on the core's mid-height, so it spans the
+middle band with 11 um to spare above and below. Each pair moves by up to half
+a stripe pitch so that the middle of its channel meets a VDD and VSS pair of
+the core's M5 stripes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 30 35 35
 
-   * - Item
-     - Width
-   * - eight macros
-     - 66.9 um
-   * - four pin channels of 6 um
-     - 24.0 um
-   * - three 2 um gaps between pairs
-     - 6.0 um
-   * - 2 um halos at both ends
-     - 4.0 um
-   * - row
-     - 100.9 um
-   * - east of the keep-out
-     - 104.0 um
+   * - Group
+     - Place
+     - Serves
+   * - write buffer, ``g_wbuf[0]`` to ``g_wbuf[3]``
+     - west of the keep-out, x 15.2 to 39.9 um, 3.2 um from its edge
+     - written from the request pins above it, read into the write staging
+       register along the south band
+   * - response buffer, ``g_rbuf[0]`` to ``g_rbuf[3]``
+     - under the response pins, x 166.4 to 191.1 um
+     - written from the read data capture below it, read into the response
+       port above it
 
-The row leaves 3.1 um, so the pin channels are 6 um wide. Channels of 8 um
-would need 108.9 um. If the measured outline is narrower than 168 um, the end
-halos go first, since the keep-out and the core edge hold no cells. The row
-then fits down to a width of 161.5 um, which is a cell area of about
-5,800 um2. Vertically the macros with their halos take 32.0 um of the 35.7 um
-band.
+The first layouts stood the eight files in one row of 97 um at the core's
+mid-height, flush with the east edge. With the keep-out, that row closed 80%
+of the middle band to cells and to M1 to M4. The traffic between the DFI and
+the L3 ports east of the keep-out then crowded into the 23.5 um between the
+keep-out and the first file and into the band north of the keep-out, where
+detailed routing left 24,224 violations after four iterations (run B5).
+
+Three arrangements were placed from the same netlist, each routability-driven
+as well as timing-driven, and estimated at the global route (run C1). The
+present one leaves 76.6% of the core east of the keep-out open at every height
+of the middle band, where the row left 17.5%, and the floorplan check
+holds that share to at least half. Each figure below counts the groups'
+outlines with their halos and their pin channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure (run C1)
+     - one row
+     - two groups east of the keep-out
+     - one group on each side
+   * - open east of the keep-out, narrowest
+     - 17.5%
+     - 53.2%
+     - 76.6%
+   * - overflow, every layer reserved by 25% (calibrated)
+     - 16,476
+     - 622
+     - 467
+   * - overflow, M2 to M4 reserved by half
+     - 1,836
+     - 0
+     - 8
+   * - overflow, every layer reserved by 35%
+     - 59,453
+     - 44,823
+     - 46,889
+   * - RUDY congestion at the end of placement
+     - 1.008
+     - 1.038
+     - 0.985
+   * - ck_ctl and ck_fab setup at SS, ideal clocks (ns)
+     - +0.108, -0.037
+     - +0.068, -0.006
+     - +0.074, +0.013
+
+The split arrangement was chosen. It gives the lowest placement congestion,
+the widest open band and the best ck_fab slack, and each buffer stands beside
+the port that writes or reads it at the fabric clock. Its cost is two long ck_ctl
+paths, each inside one cycle: the write buffer's read into the staging
+register of lanes 32 to 63, 183 to 248 um, and the response buffer's write
+from the read data capture of lane 0, as long. The placed slack above, with
+ideal clocks, carries no skew, so the arrangement is judged again after the
+clock tree.
 
 Pins
 ~~~~
@@ -380,10 +431,11 @@ Pins
      - 45
      - M4, M6
      - sparse
-   * - southwest corner
+   * - west edge, southwest corner
      - 2
-     - M5
-     - within 5 um of the corner
+     - M4, M6
+     - ``ck_ctl_hi`` on M4 and ``ck_ctl_lo`` on M6, within 2 um of the core's
+       south edge
 
 Power grid and IR drop
 ----------------------
@@ -395,19 +447,20 @@ on M9. M8 and M9 carry only power and signals use M1 to M7. M6 and M8 both run
 horizontally, so without the M7 straps an M6 stripe far from an M8 strap would
 feed a macro through a long path.
 
-Each macro draws about 7 mA on each rail through its M4 supply pins, which
-repeat every 1.536 um. The core's M5 stripes cross a macro once or twice, which
+Each macro draws about 11.6 mA on each rail, at the 8.1 mW that sign-off takes
+from its typical view, through its M4 supply pins, which repeat every
+1.536 um. The core's M5 stripes cross a macro once or twice, which
 gives each pin rail one or two cuts, and the first routed layout lost 7% of
 VDD and 10% of VSS on those cuts. Each macro therefore has its own M5 stripes
 every 2.16 um and M7 straps every 4.32 um, so that every pin rail has four
 cuts to M5 and the current rises to M8 beside the macro.
 
 The pin channels between facing macros are 8 um wide, and their rows end at
-the 2 um macro halos, so only 4 um of each channel carries rails. The core's
-M5 stripes are offset by 3.648 um so that one VDD and VSS pair falls inside
-each of the four channels; at the first offset one channel had none and its
-clock buffers were the worst point of the drop (run S3). The power-grid stage
-stops when a channel lacks either stripe.
+the 2 um macro halos, so only 4 um of each channel carries rails. Each pair is
+placed so that one VDD and VSS pair of the core's M5 stripes falls inside its
+channel. In run S3 one channel had none, and its clock buffers were the worst
+point of the drop. The power-grid stage stops when a channel lacks either
+stripe.
 
 The static drop limit is 2% of the supply on each rail, 14 mV at the typical
 0.7 V. The drops of the block and of the top-level grid above its M9 straps
