@@ -19,8 +19,41 @@ proc set_wire_models {} {
   set_wire_rc -clock -layer $::clock_estimate_layer
 }
 
+# Find the registers on the timing paths of the ports that match a pattern, clock ports aside
+proc port_registers {pattern} {
+  set found {}
+  set data_inputs {}
+  foreach port [all_inputs -no_clocks] {
+    dict set data_inputs [get_full_name $port] 1
+  }
+  set inputs [lmap port [get_ports -quiet -filter "direction == input" $pattern] {
+    expr {[dict exists $data_inputs [get_full_name $port]] ? $port : [continue]}
+  }]
+  if {[llength $inputs]} {
+    foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+        -unique_paths_to_endpoint] {
+      set pin [get_property $path endpoint]
+      if {![get_property $pin is_port]} {
+        dict set found [get_full_name [get_cells -of_objects $pin]] [get_cells -of_objects $pin]
+      }
+    }
+  }
+  set outputs [get_ports -quiet -filter "direction == output" $pattern]
+  if {[llength $outputs]} {
+    foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+      set pin [get_property $path startpoint]
+      if {![get_property $pin is_port]} {
+        dict set found [get_full_name [get_cells -of_objects $pin]] [get_cells -of_objects $pin]
+      }
+    }
+  }
+  return [dict values $found]
+}
+
 # Write each clock's insertion and skew over its sinks, the register files' clock pins among them
 # Latencies are late arrivals at the active edge, so both figures carry the late derate. The scan lockup latches are left out.
+# The port registers' offset is taken from the middle of the early and late arrival, against the mean of that figure over
+# the clock's registers, since the port budgets count from that mean.
 proc report_clock_tree {file} {
   set macro_pins {}
   foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
@@ -38,13 +71,17 @@ proc report_clock_tree {file} {
   }
   set latencies {}
   set macro_latencies {}
+  set middles {}
   foreach pin [concat [all_registers -edge_triggered -clock_pins] $macro_pins] {
     set name [get_full_name $pin]
     foreach clock [get_property $pin clocks] {
       if {[dict exists $falling $name]} {
-        set latency [expr {[get_property $pin arrival_max_fall] - [get_property $clock period] / 2.0}]
+        set half [expr {[get_property $clock period] / 2.0}]
+        set latency [expr {[get_property $pin arrival_max_fall] - $half}]
+        set early [expr {[get_property $pin arrival_min_fall] - $half}]
       } else {
         set latency [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
       }
       if {abs($latency) > 1e6} {
         continue
@@ -52,6 +89,8 @@ proc report_clock_tree {file} {
       dict lappend latencies [get_full_name $clock] [list $latency $name]
       if {$pin in $macro_pins} {
         dict lappend macro_latencies [get_full_name $clock] $latency
+      } elseif {abs($early) < 1e6} {
+        dict set middles [get_full_name $clock] $name [expr {($latency + $early) / 2.0}]
       }
     }
   }
@@ -78,8 +117,75 @@ proc report_clock_tree {file} {
       puts $out [format "mux output %s at %.1f ps" [get_full_name $pin] $arrival]
     }
   }
+
+  # Add each clock's port registers, and the one farthest from the clock's mean arrival
+  set offsets {}
+  foreach register [port_registers *] {
+    foreach pin [get_pins -of_objects $register] {
+      set name [get_full_name $pin]
+      if {![get_property $pin is_clock]} {
+        continue
+      }
+      dict for {clock registers} $middles {
+        if {[dict exists $registers $name]} {
+          dict lappend offsets $clock [list [dict get $registers $name] $name]
+        }
+      }
+    }
+  }
+  puts $out [format "%-10s %6s %10s %10s %8s  %s" clock ports mean farthest offset "farthest port register"]
+  dict for {clock found} $offsets {
+    set values [dict values [dict get $middles $clock]]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set worst [lindex [lsort -real -decreasing -index 0 [lmap entry $found {
+      list [expr {abs([lindex $entry 0] - $mean)}] {*}$entry
+    }]] 0]
+    puts $out [format "%-10s %6d %10.1f %10.1f %8.1f  %s" $clock [llength $found] $mean [lindex $worst 1] [lindex $worst 0] \
+      [lindex $worst 2]]
+  }
   close $out
   puts [exec cat $file]
+}
+
+# Delay each scan input whose hold slack is under the margin, with a delay cell right at the pin
+# The flop's output keeps its other loads, so the cell delays only the shift path. Each cell is the shortest whose
+# fast-corner delay covers the shortfall, and a pin still short after the timing is updated gets another one.
+proc repair_scan_hold {margin update} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set inserted 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set short {}
+    foreach pin [all_registers -data_pins] {
+      if {[get_property $pin lib_pin_name] ne "SI"} {
+        continue
+      }
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && abs($slack) < 1e6 && $slack < $margin} {
+        lappend short [list $pin [expr {$margin - $slack}]]
+      }
+    }
+    puts [format "Scan hold round %d: %d scan inputs under %.0f ps" $round [llength $short] $margin]
+    if {![llength $short]} {
+      break
+    }
+    foreach entry $short {
+      lassign $entry pin shortfall
+      set cell [lindex $::hold_cells end]
+      foreach {candidate delay} $::hold_cell_delays {
+        if {$delay >= $shortfall} {
+          set cell $candidate
+          break
+        }
+      }
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      insert_buffer -load_pins $pin -buffer_cell $cell -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name scan_hold -net_name scan_hold_net
+      incr inserted
+    }
+    uplevel #0 $update
+  }
+  puts "Scan hold cells inserted: $inserted"
+  return $inserted
 }
 
 # Time the registers behind the clock gates in shift

@@ -10,6 +10,7 @@ set trunk_buffer BUFx12f_ASAP7_75t_SL
 set trunk_spacing 60
 set port_clock_buffer BUFx12f_ASAP7_75t_SL
 set scan_clock_spacing 50
+set port_branch_ports l3_*
 set mux_cells {
   ck_ctl_hi {u_clocks.u_gate_* u_clocks.u_combine.* u_clocks.sync_* u_clocks.enable_* u_clocks.u_rst_hi.* u_clocks.u_rst_lo.*}
   ck_fab {u_clocks.u_fab_mux.*}
@@ -23,11 +24,25 @@ set repair_corners {slow fast}
 set corner_libraries {slow WC fast BC}
 set setup_margin 20
 set hold_margin 10
+set scan_hold_margin 20
+set slew_margin 25
+set cap_margin 25
 set hold_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
+set hold_cell_delays {HB1xp67_ASAP7_75t_SL 9 HB2xp67_ASAP7_75t_SL 15 HB3xp67_ASAP7_75t_SL 21 HB4xp67_ASAP7_75t_SL 27}
 
 # Routing
-set layer_adjustments {M2 0.2 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
+# A quarter of every signal layer is reserved, in the placement estimate and at global route alike. Outside the
+# register files, the global router's crowded tiles then all lie where run B5's detailed route left its markers (run C1).
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set route_iterations 64
+set estimate_iterations 10
+
+# Routed ECO
+set eco_hold_modes {SHIFT FUNC_LO}
+set eco_hold_margin 2
+set eco_slew_margin 5
+set eco_cap_margin 5
+set eco_route_iterations 4
 
 # Modes and their constraints
 set mode_constraints {

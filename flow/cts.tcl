@@ -49,6 +49,42 @@ foreach inst $mux_insts {
   $inst setPlacementStatus FIRM
 }
 
+# Give the L3 port registers a branch of their own on each clock net that they share
+# The L3 budgets count from the mean arrival over every ck_fab register, while the builder balances whole branches. On
+# a shared net it clusters port registers with their neighbours, so their arrival follows the placement. A buffer
+# beside the net's driver roots one branch that the builder builds and balances against the others as a whole.
+set port_branches {}
+set shared {}
+foreach register [port_registers $port_branch_ports] {
+  set inst [sta::sta_to_db_inst $register]
+  set iterm [$inst findITerm CLK]
+  if {![[$inst getMaster] isBlock] && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    dict lappend shared [[$iterm getNet] getName] $iterm
+  }
+}
+dict for {name iterms} $shared {
+  set net [$block findNet $name]
+  set others [expr {[llength [$net getITerms]] - 1 - [llength $iterms]}]
+  if {$others == 0} {
+    puts "[llength $iterms] port registers have $name to themselves"
+    continue
+  }
+  set index [llength $port_branches]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] port_clock_$index]
+  $buffer setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set branch [odb::dbNet_create $block port_clock_${index}_net]
+  $branch setSigType CLOCK
+  [$buffer findITerm Y] connect $branch
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  lappend port_branches $buffer
+  puts [format "Moved %d port registers from %s to %s, %d other sinks stay" [llength $iterms] $name [$buffer getName] $others]
+}
+
 # Take the register files' clock pins off their nets
 # The builder would put the macros on a tree of their own, clocked apart from the registers, so they join the register tree afterwards.
 set macro_clocks {}

@@ -162,11 +162,20 @@ estimate_parasitics -placement
 # Allow the delay cells for hold
 unset_dont_use $hold_cells
 
+# Repair slew and capacitance short of the limits
+# Extraction of the routed wires reads a quarter to a third more capacitance on nets of 10 to 40 fF than the global
+# route's estimate did, and more than the placement estimate, so the limits are kept with a margin from here on.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
 # Repair setup, then hold at both corners
 report_worst_slack -max
 report_worst_slack -min
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Give the scan inputs a wider hold margin
+# Routing took up to 17 ps of hold slack from a scan input against the global route's estimate (run B5).
+repair_scan_hold $scan_hold_margin {estimate_parasitics -placement}
 report_worst_slack -max
 report_worst_slack -min
 

@@ -5,37 +5,39 @@ source flow/settings.tcl
 source flow/backend_settings.tcl
 source flow/backend_common.tcl
 
-# Read the routed design at both corners
-read_corners $repair_corners
-read_db $::env(DCC_IN)
-set_wire_models
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use $hold_cells
-set_thread_count $::env(DCC_THREADS)
-set block [ord::get_db_block]
-
-# Read the functional constraints at 850 MHz, with the shift paths timed on the functional clocks
-set ::clock_tree_built 1
-read_constraints [dict get $mode_constraints FUNC_HI]
-unset_case_analysis [get_ports scan_en]
-
-# Extract the routed wires, one set for both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(DCC_SPEF)
-foreach corner $repair_corners {
-  read_spef -corner $corner $::env(DCC_SPEF)
+# Run one session for each step, and fail when a step writes no database
+# The L3, DFI and ring budgets count from register arrivals, and an input delay with a reference pin can be neither
+# replaced nor removed, so two modes never share a session. Each mode is repaired in a session of its own and a final
+# session routes the nets that changed. The functional mode goes first, while every net still has its extracted wire,
+# and the other modes then find only their own hold misses.
+proc run_step {step mode input output} {
+  file delete $output
+  set ::env(DCC_ECO_STEP) $step
+  set ::env(DCC_ECO_MODE) $mode
+  set ::env(DCC_ECO_IN) $input
+  set ::env(DCC_ECO_OUT) $output
+  set start [clock seconds]
+  puts "ECO: $step $mode from $input"
+  exec openroad -no_init -no_splash -exit flow/eco.tcl >@ stdout 2>@ stderr
+  if {![file exists $output] || [file size $output] == 0} {
+    error "the ECO's $step step $mode wrote nothing to $output"
+  }
+  puts [format "ECO: %s %s took %.1f minutes" $step $mode [expr {([clock seconds] - $start) / 60.0}]]
 }
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
-# Record each cell's master before the repair
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+if {![info exists ::env(DCC_ECO_STEP)]} {
+  set steps [file rootname $::env(DCC_OUT)]_steps
+  file mkdir $steps
+  set input $::env(DCC_IN)
+  run_step extract "" $input $::env(DCC_SPEF)
+  foreach mode [concat FUNC_HI $eco_hold_modes] {
+    run_step repair $mode $input $steps/$mode.odb
+    set input $steps/$mode.odb
+  }
+  run_step route "" $input $::env(DCC_OUT)
+  exit
 }
+set step $::env(DCC_ECO_STEP)
+set mode $::env(DCC_ECO_MODE)
 
 # Count the signal nets with two or more pins and no wire
 proc unwired_nets {block} {
@@ -48,27 +50,8 @@ proc unwired_nets {block} {
   }
   return $count
 }
-set unwired_before [unwired_nets $block]
 
-# Repair setup by Vt swaps only, which keep every cell's outline and pins, so that no wire moves
-# A swap between the R, L and SL flavours of a cell changes only its implant layers. Any other move needs the detailed
-# router again, and on run B4's database the detailed router spent as long on the changed nets as on the whole route
-# (its first iteration had reached 10% after more than five minutes on 8 threads); rebuffering on the stored global
-# routes also stopped the session with RSZ-0074. Hold is repaired before detailed routing and is not touched here.
-# The global router's database callbacks see each swap, and without its routes loaded they crashed the session
-# (signal 11 in GlobalRouter::addDirtyNet), so the stored routes are loaded and the router is put in incremental mode
-# first. In that mode the router drops the wires of every net on a swapped cell, which left 367 nets open in run S4, so
-# this session only chooses the swaps: they are made again on a second copy of the routed database, by odb alone, and
-# that copy is written.
-dict for {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations 30 -allow_congestion
-global_route -start_incremental
-repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_buffer_removal -skip_pin_swap -skip_gate_cloning \
-  -skip_size_down -skip_last_gasp -verbose
-
-# Check that every changed cell kept its outline and each pin's shapes
+# List the shapes of each pin of a master
 proc pin_shapes {master} {
   set shapes {}
   foreach mterm [$master getMTerms] {
@@ -80,55 +63,233 @@ proc pin_shapes {master} {
   }
   return [lsort $shapes]
 }
-set swapped 0
-set added 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    incr added
-    continue
-  }
-  set old [[ord::get_db] findMaster [dict get $masters $name]]
-  set master [$inst getMaster]
-  if {$old eq $master} {
-    continue
-  }
-  if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight] \
-      || [pin_shapes $old] ne [pin_shapes $master]} {
-    error "the ECO changed $name from [$old getName] to [$master getName], which differ in outline or pins"
-  }
-  incr swapped
-}
-if {$added > 0 || [dict size $masters] != [llength [$block getInsts]]} {
-  error "the ECO added or removed cells ($added added)"
-}
-puts "ECO: $swapped cells swapped to another Vt, no cell added, moved or rewired"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-puts "ECO: signal nets without a wire in this session: [unwired_nets $block], before the repair: $unwired_before"
 
-# Make the same swaps on a second copy of the routed database, away from the global router
-set out_db [odb::dbDatabase_create]
-odb::read_db $out_db $::env(DCC_IN)
-set out_block [[$out_db getChip] getBlock]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master_name [[$inst getMaster] getName]
-  if {[dict get $masters $name] ne $master_name} {
-    [$out_block findInst $name] swapMaster [$out_db findMaster $master_name]
+# Report the worst setup and hold slack and the setup TNS at each corner
+proc report_corners {label} {
+  foreach corner $::repair_corners {
+    set scene [sta::find_scene $corner]
+    puts [format "ECO: %s, %s corner: setup %.1f ps (TNS %.3f ns), hold %.1f ps" $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [expr {[sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] / 1000.0}] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
   }
 }
 
-# Check that the written copy has the session's masters and every wire of the routed database
+# Read the design at both corners
+read_corners $repair_corners
+read_db $::env(DCC_ECO_IN)
+set_wire_models
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use $hold_cells
+set_thread_count $::env(DCC_THREADS)
+set block [ord::get_db_block]
+
+# Extract the routed wires, one set for every corner
+# Extraction drops the router's patches from the database in memory, so this step writes none.
+if {$step eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(DCC_ECO_OUT)
+  exit
+}
+
+if {$step eq "repair"} {
+
+  # Load the stored global routes, and estimate every net from the placement
+  # The router's database callbacks see every edit and crash the session without routes (signal 11 in
+  # GlobalRouter::addDirtyNet). The placement estimate times each net that the repair changes, which otherwise falls
+  # back to wire load models (EST-0027). An estimate from the stored global routes stopped the slew repair with
+  # RSZ-0074, since a stored route need not reach every pin of a routed net.
+  dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations 30 -allow_congestion
+  estimate_parasitics -placement
+
+  # Read the mode and the extracted wires over the estimate
+  # Every step reads the routed database's wires, so a net that an earlier step changed keeps its old wire until the
+  # route.
+  set ::clock_tree_built 1
+  read_constraints [dict get $mode_constraints $mode]
+  if {$mode eq "SHIFT"} {
+    time_gated_registers
+  } else {
+    unset_case_analysis [get_ports scan_en]
+  }
+  foreach corner $repair_corners {
+    read_spef -corner $corner $::env(DCC_SPEF)
+  }
+  report_corners "$mode before the repair"
+
+  # Pass the database on when the mode needs no hold repair
+  if {$mode ne "FUNC_HI" && [sta::time_sta_ui [sta::worst_slack_cmd min]] >= $eco_hold_margin} {
+    puts "ECO: $mode needs no repair"
+    write_db $::env(DCC_ECO_OUT)
+    exit
+  }
+
+  # Record each cell's master and place
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+
+  # Let the router follow the edits
+  # The router also drops the wire of each net on an edited cell, which the route step routes again.
+  global_route -start_incremental
+
+  # Repair slew, capacitance and setup in the functional mode
+  # Rebuffering and cloning build trees from the global routes and stopped with RSZ-0074 on a routed database (run B4),
+  # so setup is repaired by sizing, Vt and pin swaps.
+  if {$mode eq "FUNC_HI"} {
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_last_gasp -verbose
+  }
+
+  # Repair hold, then the scan inputs
+  repair_timing -hold -hold_margin $eco_hold_margin -verbose
+  repair_scan_hold $eco_hold_margin {}
+
+  # Legalise only the new and resized cells, every other cell locked in place
+  # A Vt swap keeps the outline and the pins, so its cell stays locked.
+  set locked {}
+  set resized 0
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set old [[ord::get_db] findMaster [lindex [dict get $before $name] 0]]
+    if {$old ne [$inst getMaster]} {
+      if {[$old getWidth] != [[$inst getMaster] getWidth] || [pin_shapes $old] ne [pin_shapes [$inst getMaster]]} {
+        incr resized
+        continue
+      }
+      incr swapped
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+
+  # Route the changed nets globally, so that the database holds a route for every net
+  global_route -end_incremental
+
+  # Count the changes
+  set added [expr {[llength [$block getInsts]] - [dict size $before]}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] ne [$inst getLocation]} {
+      incr moved
+    }
+  }
+  puts "ECO: $mode added $added cells, resized $resized, swapped $swapped to another Vt, moved $moved"
+  report_corners "$mode after the repair"
+  write_db $::env(DCC_ECO_OUT)
+  exit
+}
+
+# Clear the wire of every net whose pins changed, moved or changed shape since the routed database
+set routed_db [odb::dbDatabase_create]
+odb::read_db $routed_db $::env(DCC_IN)
+set routed_block [[$routed_db getChip] getBlock]
+set unwired_before [unwired_nets $routed_block]
+set changed {}
 foreach inst [$block getInsts] {
-  if {[[[$out_block findInst [$inst getName]] getMaster] getName] ne [[$inst getMaster] getName]} {
-    error "the written database differs from the session at [$inst getName]"
+  set old [$routed_block findInst [$inst getName]]
+  if {$old ne "NULL" && [$old getLocation] eq [$inst getLocation] \
+      && [pin_shapes [$old getMaster]] eq [pin_shapes [$inst getMaster]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      dict set changed [[$iterm getNet] getName] 1
+    }
   }
 }
-set unwired_after [unwired_nets $out_block]
-if {$unwired_after != $unwired_before} {
-  error "the ECO left $unwired_after signal nets without a wire, against $unwired_before before it"
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set old [$routed_block findNet [$net getName]]
+  set pins [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  if {$old eq "NULL" || $pins ne [lsort [lmap iterm [$old getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]} {
+    dict set changed [$net getName] 1
+  }
 }
-puts "ECO: signal nets without a wire in the written database: $unwired_after, as before the repair"
-odb::write_db $out_db $::env(DCC_OUT)
+set cleared 0
+foreach name [dict keys $changed] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "ECO: [dict size $changed] nets changed, $cleared of them lost their old wire, [unwired_nets $block] nets to route"
+
+# Route the changed nets, the rest staying as they are
+# The router also works on the markers left in the routed database, so its iterations are capped.
+set iterations $eco_route_iterations
+if {[info exists ::env(DCC_ECO_ROUTE_ITERATIONS)] && $::env(DCC_ECO_ROUTE_ITERATIONS) ne ""} {
+  set iterations $::env(DCC_ECO_ROUTE_ITERATIONS)
+}
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 30 -allow_congestion
+set drc_report $::env(DCC_REPORTS)/eco_drc.rpt
+
+# Clear the wires of the nets named in a pin access error too, and route again
+# The router can stop with DRT-1231 on a pin without an access point on a net that the ECO did not touch.
+if {[catch {detailed_route -droute_end_iter $iterations -output_drc $drc_report -verbose 1} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set retried 0
+  foreach word [regexp -all -inline {[^\s'"]+} $message] {
+    set net [$block findNet $word]
+    if {$net eq "NULL" && [regexp {^(.*)/([^/]+)$} $word -> inst_name pin_name] && [$block findInst $inst_name] ne "NULL"} {
+      set iterm [[$block findInst $inst_name] findITerm $pin_name]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    }
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr retried
+    }
+  }
+  puts "ECO: the router stopped with DRT-1231, cleared $retried more nets and routes again"
+  detailed_route -droute_end_iter $iterations -output_drc $drc_report -verbose 1
+}
+set report [open $drc_report]
+set markers [regexp -all -line {^\s*violation type} [read $report]]
+close $report
+puts "ECO: detailed routing violations after the ECO: $markers"
+
+# Check that no signal net lost its wire
+set unwired_after [unwired_nets $block]
+if {$unwired_after > $unwired_before} {
+  error "the ECO left $unwired_after signal nets without a wire, against $unwired_before in the routed database"
+}
+puts "ECO: signal nets without a wire: $unwired_after, in the routed database: $unwired_before"
+
+# Save the database, then time the routed result in the functional mode at both corners
+# Extraction drops the router's patches, so it comes after the write.
+write_db $::env(DCC_ECO_OUT)
+set spef [file rootname $::env(DCC_ECO_OUT)]_check.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+set ::clock_tree_built 1
+read_constraints [dict get $mode_constraints FUNC_HI]
+unset_case_analysis [get_ports scan_en]
+foreach corner $repair_corners {
+  read_spef -corner $corner $spef
+}
+report_corners "FUNC_HI after the route"

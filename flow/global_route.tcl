@@ -44,9 +44,7 @@ foreach bterm [$block getBTerms] {
 }
 puts "Turned $turned port pins along their layers"
 
-# Keep signals off M8 and M9, and thin out the crowded lower layers
-# M2 carries most pin access, so it loses some capacity. Reserving M3 to M7 as well moved wires upwards but took the
-# global route to 54 minutes and stalled the repair's incremental reroutes (run B4).
+# Keep signals off M8 and M9, and reserve the calibrated share of each layer for the detailed router
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 dict for {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -76,10 +74,13 @@ report_tns
 # Slew takes no margin here: each repeater reroutes its nets incrementally, and with a 20% margin the first pass had
 # not ended after 15 minutes (run B4).
 # Buffers stay, since some of them hold paths in shift, which this session does not time.
+# The scan inputs keep their wider hold margin. The delay cells go right at the pins, so their short nets are timed
+# without a wire until the reroute.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
+repair_scan_hold $scan_hold_margin {}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(DCC_REPORTS)/congestion_repair.rpt

@@ -16,10 +16,18 @@ foreach file $::env(CHECK_SDC) {
 }
 
 # Extract a routed design, estimate a placed one
+# Extraction alone annotates nothing for the timer, which then times every wire as zero, so the extracted parasitics
+# are written to a scratch file and read back.
 set clock_net [$block findNet ck_ctl]
 if {$clock_net ne "NULL" && [$clock_net getWire] ne "NULL"} {
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  puts "clock_budget: parasitics extracted from the routing"
+  set channel [file tempfile spef clock_budget.spef]
+  close $channel
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+  puts "clock_budget: parasitics extracted from the routing and read back"
 } else {
   source $::env(SET_RC_TCL)
   estimate_parasitics -placement
