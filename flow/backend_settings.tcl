@@ -10,7 +10,6 @@ set trunk_buffer BUFx12f_ASAP7_75t_SL
 set trunk_spacing 60
 set port_clock_buffer BUFx12f_ASAP7_75t_SL
 set scan_clock_spacing 50
-set port_branch_ports l3_*
 set mux_cells {
   ck_ctl_hi {u_clocks.u_gate_* u_clocks.u_combine.* u_clocks.sync_* u_clocks.enable_* u_clocks.u_rst_hi.* u_clocks.u_rst_lo.*}
   ck_fab {u_clocks.u_fab_mux.*}

@@ -49,42 +49,6 @@ foreach inst $mux_insts {
   $inst setPlacementStatus FIRM
 }
 
-# Give the L3 port registers a branch of their own on each clock net that they share
-# The L3 budgets count from the mean arrival over every ck_fab register, while the builder balances whole branches. On
-# a shared net it clusters port registers with their neighbours, so their arrival follows the placement. A buffer
-# beside the net's driver roots one branch that the builder builds and balances against the others as a whole.
-set port_branches {}
-set shared {}
-foreach register [port_registers $port_branch_ports] {
-  set inst [sta::sta_to_db_inst $register]
-  set iterm [$inst findITerm CLK]
-  if {![[$inst getMaster] isBlock] && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-    dict lappend shared [[$iterm getNet] getName] $iterm
-  }
-}
-dict for {name iterms} $shared {
-  set net [$block findNet $name]
-  set others [expr {[llength [$net getITerms]] - 1 - [llength $iterms]}]
-  if {$others == 0} {
-    puts "[llength $iterms] port registers have $name to themselves"
-    continue
-  }
-  set index [llength $port_branches]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] port_clock_$index]
-  $buffer setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  set branch [odb::dbNet_create $block port_clock_${index}_net]
-  $branch setSigType CLOCK
-  [$buffer findITerm Y] connect $branch
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $branch
-  }
-  lappend port_branches $buffer
-  puts [format "Moved %d port registers from %s to %s, %d other sinks stay" [llength $iterms] $name [$buffer getName] $others]
-}
-
 # Take the register files' clock pins off their nets
 # The builder would put the macros on a tree of their own, clocked apart from the registers, so they join the register tree afterwards.
 set macro_clocks {}
@@ -300,8 +264,10 @@ for {set pass 0} {$pass < 3} {incr pass} {
 puts "Moved [dict size $moved] branch buffers towards their loads"
 
 # Hang each register file clock pin on the register tree beside it
-# A new leaf buffer, the same as the nearest leaf that drives registers, shares that leaf's input net, so the pin sees one
-# more leaf of the same level.
+# A new leaf buffer, the same as a leaf that drives registers, shares that leaf's input net, so the pin sees one more leaf
+# of the same level. The leaf is the one whose input net's driver is nearest to the pin, which adds the least wire to
+# that net: choosing by the leaf's own place put the response buffer's read clocks 30 ps after every ck_fab register
+# in the split arrangement, and 14 ps of ck_fab skew came off this way (runs/b6).
 set hung 0
 foreach entry $macro_clocks {
   lassign $entry iterm root
@@ -323,7 +289,11 @@ foreach entry $macro_clocks {
     if {!$drives_register} {
       continue
     }
-    lassign [$buffer getLocation] x y
+    set feeder [[[$buffer findITerm A] getNet] getFirstOutput]
+    if {$feeder eq "NULL"} {
+      continue
+    }
+    lassign [[$feeder getInst] getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$nearest eq "" || $distance < $best} {
       set nearest $buffer
@@ -342,8 +312,8 @@ foreach entry $macro_clocks {
   $net setSigType CLOCK
   [$leaf findITerm Y] connect $net
   $iterm connect $net
-  puts [format "Hung %s/%s on %s beside %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name \
-    [$nearest getName] [expr {$best / double($dbu)}]]
+  puts [format "Hung %s/%s on %s beside %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    $name [$nearest getName] [expr {$best / double($dbu)}]]
   incr hung
 }
 global_connect

@@ -165,6 +165,36 @@ mode and corner, and the final cell area.
      - 0 at global route
      - 24,224
      - 11,842.5
+   * - C1-row
+     - d40f8da netlist, B5's row of register files, routability-driven placement
+     - placement, global-route estimate at 25%
+     - +0.108
+     - -0.037
+     - -0.215
+     - +0.012
+     - 16,476
+     - not run
+     - 10,769.9
+   * - C1-east
+     - d40f8da netlist, two groups east of the keep-out
+     - placement, global-route estimate at 25%
+     - +0.068
+     - -0.006
+     - -0.012
+     - +0.012
+     - 622
+     - not run
+     - 10,816.7
+   * - C1-split
+     - d40f8da netlist, one group each side of the keep-out (chosen)
+     - placement, global-route estimate at 25%
+     - +0.074
+     - +0.013
+     - 0.000
+     - +0.012
+     - 467
+     - not run
+     - 10,800.2
 
 Records
 -------
@@ -193,6 +223,12 @@ Records
   became a Vt-swap-only change, and the M5 stripes in the pin channels.
 * `b5_clean_signoff.rst`: the first ``make signoff`` from a clean checkout
   in one invocation, and its sign-off S4.
+* `r1_response_ready.rst`: the L3 response ready input taken off the select
+  of every payload bit (setup at the response port in S4).
+* `v1_views_and_gds.rst`: the read-back checks of the hand-off views, and the
+  14 GDS shapes that the merge shortened.
+* `c1_floorplan.rst`: the congestion calibration on B5, and the register
+  files moved from one row to one group on each side of the keep-out.
 * `signoff.csv`: the main figures of the last recorded sign-off (S4), written by
   ``signoff run signoff/dcc.toml --record`` (``make signoff
   SIGNOFF_ARGS=--record``), against which later sign-off runs are compared.
