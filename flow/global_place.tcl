@@ -100,7 +100,8 @@ foreach size [lsort -integer -decreasing -index 0 $sizes] {
     set row [expr {$y / $band}]
     lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
   }
-  foreach entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+  # Sort along the band first and by band last: lsort is stable, so the last sort decides the order
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     lappend ordered [lindex $entry 2]
   }
 }
