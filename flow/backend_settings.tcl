@@ -27,6 +27,7 @@ set scan_hold_margin 20
 set slew_margin 25
 set cap_margin 25
 set hold_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
+# Fast-corner delay of each hold cell in ps, from the FF Liberty at a 10 ps input slew and a scan input's load
 set hold_cell_delays {HB1xp67_ASAP7_75t_SL 9 HB2xp67_ASAP7_75t_SL 15 HB3xp67_ASAP7_75t_SL 21 HB4xp67_ASAP7_75t_SL 27}
 
 # Routing

@@ -95,15 +95,10 @@ if {$step eq "extract"} {
 
 if {$step eq "repair"} {
 
-  # Load the stored global routes, and estimate every net from the placement
-  # The router's database callbacks see every edit and crash the session without routes (signal 11 in
-  # GlobalRouter::addDirtyNet). The placement estimate times each net that the repair changes, which otherwise falls
-  # back to wire load models (EST-0027). An estimate from the stored global routes stopped the slew repair with
-  # RSZ-0074, since a stored route need not reach every pin of a routed net.
-  dict for {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  global_route -congestion_iterations 30 -allow_congestion
+  # Estimate every net from the placement
+  # The estimate times each net that the repair changes, which otherwise falls back to wire load models (EST-0027). An
+  # estimate from the stored global routes stopped the slew repair with RSZ-0074, since a stored route need not reach
+  # every pin of a routed net.
   estimate_parasitics -placement
 
   # Read the mode and the extracted wires over the estimate
@@ -134,8 +129,13 @@ if {$step eq "repair"} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
 
-  # Let the router follow the edits
-  # The router also drops the wire of each net on an edited cell, which the route step routes again.
+  # Load the stored global routes and let the router follow the edits
+  # The router's database callbacks see every edit and crash the session without routes (signal 11 in
+  # GlobalRouter::addDirtyNet). They also drop the wire of each net on an edited cell, which the route step routes again.
+  dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations 30 -allow_congestion
   global_route -start_incremental
 
   # Repair slew, capacitance and setup in the functional mode

@@ -53,6 +53,9 @@ if {$::env(CHECK_MODE) eq "SHIFT"} {
 set_timing_derate -early 1.05
 
 # Report each clock's latency over its register and macro clock pins
+# The figures are the network latencies of the earliest and the latest sink, which count from the clock's source pin.
+# For a generated clock the report's total adds the source latency to them once more, and that counted the mux path
+# of ck_ctl twice (437.6 ps against 375.6 ps at the latest ck_ctl register of run B5).
 foreach clock [get_clocks *] {
   set name [get_full_name $clock]
   utl::teeStringBegin
@@ -64,25 +67,26 @@ foreach clock [get_clocks *] {
     puts "DOMAIN $::env(CHECK_MODE) $name none"
     continue
   }
-  set found 0
-  foreach line [lrange $lines $start end] {
-    if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\s*$} $line match earliest latest]} {
-      set found 1
-      break
-    }
-  }
-  if {!$found} {
-    puts "clock_budget: no latency line for $name"
-    exit 1
-  }
+  set latencies {}
   set pins {}
   foreach line [lrange $lines $start end] {
-    if {[regexp {network latency (\S+)} $line match pin]} {
+    if {[regexp {^\s*(-?[0-9.]+)\s+network latency (\S+)\s*$} $line match latency pin]} {
+      lappend latencies $latency
       lappend pins $pin
     }
     if {[llength $pins] == 2} {
       break
     }
   }
+  set first [lsearch -inline -regexp [lrange $lines $start end] {network latency}]
+  if {![llength $pins] && [regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+network latency (\S+)\s*$} $first match earliest latest pin]} {
+    set latencies [list $earliest $latest]
+    set pins [list $pin $pin]
+  }
+  if {[llength $pins] != 2} {
+    puts "clock_budget: no network latency lines for $name"
+    exit 1
+  }
+  lassign $latencies earliest latest
   puts "DOMAIN $::env(CHECK_MODE) $name $earliest $latest [join $pins { }]"
 }
