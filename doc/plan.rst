@@ -399,6 +399,13 @@ outlines with their halos and their pin channels.
      - +0.068, -0.006
      - +0.074, +0.013
 
+These placements, and the routed run B5 behind the calibrated reservation,
+had their scan chains stitched in order of x alone, so that each chain ran up
+and down the die. Stitched band by band, the split arrangement has no
+overflow at the calibrated reservation and 26% router usage, against 58%
+(run C2), and its placed setup slack rises to +0.147 ns on ck_ctl and
++0.065 ns on ck_fab.
+
 The split arrangement was chosen. It gives the lowest placement congestion,
 the widest open band and the best ck_fab slack, and each buffer stands beside
 the port that writes or reads it at the fabric clock. Its cost is two long ck_ctl

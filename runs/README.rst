@@ -195,6 +195,26 @@ mode and corner, and the final cell area.
      - 467
      - not run
      - 10,800.2
+   * - B6
+     - ede5990, flow 6ed51ae, ``make signoff`` from a clean checkout, stopped
+     - global route with no overflow after 23 rounds, its repair unfinished
+     - +0.022 after the tree's repair
+     - not split by clock
+     - -27.185 at global route, before its repair
+     - +0.010 after the tree's repair, -0.111 at global route
+     - 0 at global route, 25% reserved
+     - not run
+     - 10,806.8
+   * - C2
+     - ede5990, flow 436751d, split arrangement, chains stitched by band
+     - placement, global-route estimate at 25%
+     - +0.147
+     - +0.065
+     - 0.000
+     - +0.012
+     - 0
+     - not run
+     - 10,781.8
 
 Records
 -------
@@ -229,6 +249,11 @@ Records
   14 GDS shapes that the merge shortened.
 * `c1_floorplan.rst`: the congestion calibration on B5, and the register
   files moved from one row to one group on each side of the keep-out.
+* `e3_hold_slew_fab_skew.rst`: hold at the scan inputs, slew, the ck_fab
+  port registers, the clock check that timed every wire as zero, and the
+  scan stitching fault.
+* `b6_split_floorplan.rst`: the first run of the split arrangement, stopped
+  at global route, and run C2 with the chains stitched band by band.
 * `signoff.csv`: the main figures of the last recorded sign-off (S4), written by
   ``signoff run signoff/dcc.toml --record`` (``make signoff
   SIGNOFF_ARGS=--record``), against which later sign-off runs are compared.

@@ -180,6 +180,14 @@ keep-out and a file. The row, for comparison:
 Not run
 -------
 
+Every placement here, and B5's routed database that the calibration used,
+had its scan chains stitched in order of x alone, which ran each chain up
+and down the die (runs/b6_split_floorplan.rst). With the chains stitched
+band by band, the split arrangement's estimate at 25% fell from 467 to no
+overflow and its router usage from 58% to 26% (run C2), so the stitches
+were most of the vertical traffic that the calibration and the comparison
+saw. Neither has been repeated without them.
+
 No arrangement was routed in detail in C1; the closing run B6 routes the
 split one. The placed slack has ideal clocks and no skew, so the long ck_ctl
 paths of the split arrangement are judged after the tree in B6 (design
