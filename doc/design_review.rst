@@ -189,7 +189,8 @@ by a testbench run, an assertion or a flow check.
      - No change before the clock tree. The arrangement is judged on setup
        at SS after the tree and routing, where skew and the macro's derated
        clock-to-output are real.
-     - closing run B6, setup at SS in FUNC_HI and FUNC_LO
+     - setup at SS in FUNC_HI and FUNC_LO in the closing sign-off; run B7
+       reads +37.9 ps after its global route's repair, with the tree built
    * - R3-2
      - No arrangement of run C1 was routed in detail, and with every layer
        reserved by 35% the split arrangement's estimate (46,889) was 79% of
@@ -197,14 +198,14 @@ by a testbench run, an assertion or a flow check.
      - serious
      - The split arrangement goes through detailed routing in the closing
        run, and the router's count is recorded beside the estimates.
-     - closing run B6, detailed route
+     - the closing run's detailed route (run B7)
    * - R3-3
      - The write buffer's read into the staging register of lanes 32 to 63
        runs 183 to 248 um, and the response buffer's write from lane 0 as
        far, and the plan named only the first, as about 180 um.
      - minor
      - The plan names both paths with their lengths.
-     - setup at SS in FUNC_HI, closing run B6
+     - setup at SS in FUNC_HI in the closing sign-off
    * - R3-4
      - The open share east of the keep-out was quoted on two bases, the
        split arrangement's without the halos.
@@ -235,5 +236,6 @@ Every covering run of rows DR1 to R2-6 has run on the frozen RTL. The bench
 runs, the own insertion, skew and rate-switch scripts, the floorplan check and
 the crossing check pass (runs B3 and S2). The IR drop that covers DR14 passed
 in sign-off S4, at 1.47% on VDD and 1.67% on VSS. Rows R3-1 to R3-6 are
-covered by the closing run B6 and its sign-off, whose results are in the
-README and runs/.
+to be covered by the closing run and its sign-off. Run B6, the first run of
+the new arrangement, was stopped at its global route, and run B7 had reached
+detailed routing when this table was last changed (runs/b6_split_floorplan.rst).

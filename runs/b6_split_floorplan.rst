@@ -1,5 +1,5 @@
-B6 and C2: the split arrangement, and the scan stitching fault
-===============================================================
+B6, C2 and B7: the split arrangement, and the scan stitching fault
+===================================================================
 
 Run B6 is ``make signoff`` from a clean clone of commit 6ed51ae, the first
 run of the register files split about the keep-out (runs/c1_floorplan.rst),
@@ -95,6 +95,54 @@ The calibration of run C1 and its comparison of arrangements were both made
 with the fault in every placement, including B5's routed database, so the
 reservation chosen there has to be checked again against a detailed route
 of an orderly placement. Run B7 starts from C2's placement.
+
+Run B7
+------
+
+Run B7 is ``make signoff THREADS=8 BACKEND_THREADS=14 SIGNOFF_ARGS=--record``
+in the project's own build folder at commit 1c50d90, started at 14:06 from
+C2's placement, whose stamps matched, so it began at the clock trees. It is
+not one invocation from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - B6 (chains by x)
+     - B7 (chains by band)
+   * - ck_ctl insertion and skew after the tree
+     - 350.0 ps, 39.3 ps
+     - 353.5 ps, 45.4 ps
+   * - ck_fab insertion and skew after the tree
+     - 274.7 ps, 83.5 ps
+     - 267.3 ps, 71.2 ps
+   * - farthest ck_fab port register from the mean
+     - 42.8 ps
+     - 28.7 ps
+   * - slew buffers after the tree
+     - 2,773
+     - 17
+   * - hold buffers and scan-input delay cells after the tree
+     - 1,341 and 4,912
+     - 1,316 and 9,665
+   * - global route
+     - 23 rounds, 32 minutes, 1,533,242 um
+     - 1 round, 25 seconds, 759,721 um
+   * - setup and hold at the global route's estimate, before its repair
+     - -136.3 ps, -111.1 ps
+     - +18.2 ps, -0.7 ps
+   * - after its repair
+     - unfinished
+     - +37.9 ps, +9.8 ps, 39 hold buffers and 321 scan-input cells,
+       91,564 cells with taps (11.2 minutes for the stage)
+   * - router usage, M3 and M5
+     - not reached
+     - 44.1%, 12.4%
+
+With the chains in order, the scan inputs' hold, not slew, sets the repair:
+short stitches leave little delay between a flop and the next one's scan
+input, so about 11,000 cells went in for hold after the tree.
 
 Not checked
 -----------
