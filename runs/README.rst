@@ -215,6 +215,17 @@ mode and corner, and the final cell area.
      - 0
      - not run
      - 10,781.8
+   * - B7
+     - ede5990, flow 1c50d90, ``make signoff`` from C2's placement
+     - detailed route, iteration 0 of the router (31,965 violations), running
+       at this commit
+     - +0.038 after the global route's repair
+     - not split by clock
+     - 0.000 after the global route's repair
+     - +0.010 after the global route's repair
+     - 0 at global route, 25% reserved
+     - 31,965 after iteration 0
+     - 10,781.8
 
 Records
 -------

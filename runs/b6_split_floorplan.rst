@@ -140,6 +140,22 @@ not one invocation from a clean checkout.
      - not reached
      - 44.1%, 12.4%
 
+The detailed route started at 14:34 on 14 threads. Its iteration 0 took 17.5
+minutes and left 31,965 violations, most of them end-of-line keep-outs,
+shorts and rechecks on M2 (B5: 95,034 after 27.8 minutes), with 609,866 um
+of wire::
+
+   Viol/Layer     M2     M3     M4     V3
+   EOL          1877    371    179      0
+   Short        3024    733    362     20
+   eolKeepOut  10113   1244    818      0
+   Recheck      5184   3374    679      0
+   [INFO DRT-0199]   Number of violations = 31965.
+
+Iteration 1 was running when this record was written, so whether the router
+converges on this placement, where its markers lie, and the ECO and
+sign-off that follow are not known yet.
+
 With the chains in order, the scan inputs' hold, not slew, sets the repair:
 short stitches leave little delay between a flop and the next one's scan
 input, so about 11,000 cells went in for hold after the tree.

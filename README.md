@@ -54,7 +54,7 @@ Since S4, each change below has been made and measured as its record says, and n
 | the GDS merge no longer shortens paths at zero-extension ends (the 14 shapes missing in S4) | ad3fe5f | runs/v1_views_and_gds.rst |
 | hand-off views read back (LEF, Liberty, netlist with SDC), a manifest, timing copies, the pin order table and the layout by unit | ad3fe5f | runs/v1_views_and_gds.rst; the Liberty and SHIFT SDC faults that the checks found in B5's views are fixed |
 
-Run B6, the first `make signoff` of the new arrangement from a clean checkout of 6ed51ae, was stopped in its global route once C2 showed that its placement carried the stitching fault (runs/b6_split_floorplan.rst). Run B7 continues from C2's placement with the flow of 1c50d90; it had not reached detailed routing at this commit.
+Run B6, the first `make signoff` of the new arrangement from a clean checkout of 6ed51ae, was stopped in its global route once C2 showed that its placement carried the stitching fault (runs/b6_split_floorplan.rst). Run B7 continues from C2's placement with the flow of 1c50d90: its global route took one round of 25 seconds with no overflow, 759,721 um of wire against B5's 1,286,541 um, and +37.9 ps setup and +9.8 ps hold after its repair; the detailed router's iteration 0 left 31,965 violations against B5's 95,034, and the later iterations, the ECO and sign-off had not run at this commit.
 
 ## Using the repository
 
