@@ -189,8 +189,8 @@ by a testbench run, an assertion or a flow check.
      - No change before the clock tree. The arrangement is judged on setup
        at SS after the tree and routing, where skew and the macro's derated
        clock-to-output are real.
-     - setup at SS in FUNC_HI and FUNC_LO in the closing sign-off; run B7
-       reads +37.9 ps after its global route's repair, with the tree built
+     - setup at SS in FUNC_HI and FUNC_LO in sign-off S5 on run B8: +48.4 ps
+       with the tree built, routed and extracted
    * - R3-2
      - No arrangement of run C1 was routed in detail, and with every layer
        reserved by 35% the split arrangement's estimate (46,889) was 79% of
@@ -198,14 +198,15 @@ by a testbench run, an assertion or a flow check.
      - serious
      - The split arrangement goes through detailed routing in the closing
        run, and the router's count is recorded beside the estimates.
-     - the closing run's detailed route (run B7)
+     - run B8's detailed route: no violation after iteration 8, in 80.6
+       minutes (runs/b8_closing_run.rst)
    * - R3-3
      - The write buffer's read into the staging register of lanes 32 to 63
        runs 183 to 248 um, and the response buffer's write from lane 0 as
        far, and the plan named only the first, as about 180 um.
      - minor
      - The plan names both paths with their lengths.
-     - setup at SS in FUNC_HI in the closing sign-off
+     - setup at SS in FUNC_HI in sign-off S5, which passes
    * - R3-4
      - The open share east of the keep-out was quoted on two bases, the
        split arrangement's without the halos.
@@ -230,12 +231,13 @@ by a testbench run, an assertion or a flow check.
      - The plan states 11.6 mA. Sign-off's IR check keeps the typical view's
        8.1 mW, above the requirements' 3 mW, so its drop bounds the drop at
        3 mW.
-     - ``ir`` in the closing sign-off
+     - ``ir`` in sign-off S5: 1.12% on VDD and 1.23% on VSS at 5.1 mW a
+       file from the typical view
 
 Every covering run of rows DR1 to R2-6 has run on the frozen RTL. The bench
 runs, the own insertion, skew and rate-switch scripts, the floorplan check and
 the crossing check pass (runs B3 and S2). The IR drop that covers DR14 passed
-in sign-off S4, at 1.47% on VDD and 1.67% on VSS. Rows R3-1 to R3-6 are
-to be covered by the closing run and its sign-off. Run B6, the first run of
-the new arrangement, was stopped at its global route, and run B7 had reached
-detailed routing when this table was last changed (runs/b6_split_floorplan.rst).
+in sign-off S4, at 1.47% on VDD and 1.67% on VSS, and again in S5. Rows R3-1
+to R3-6 are covered by run B8 and its sign-off S5 (runs/b8_closing_run.rst),
+which passes the checks that they name; S5 leaves routing, slack and
+electrical open for causes that none of these rows raised.

@@ -7,9 +7,10 @@ stacks of eight channels each, so you place 16 copies, each beside the PHY of
 its channel. The ports, protocols and registers are specified in
 ``doc/interface.rst``.
 
-Figures marked B5 come from the final database of run B5, and those marked S4
-from its sign-off. They will be renewed by the closing run. Figures that rest
-on the register file's typical-only timing and power view are estimates.
+Figures marked B8 come from the final database of run B8, the closing run of
+release 1.0, and those marked S5 from its sign-off. The block is not signed
+off: see the README for what is open. Figures that rest on the register
+file's typical-only timing and power view are estimates.
 
 Placement in the chip
 ---------------------
@@ -121,9 +122,10 @@ Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
 Balance the top-level trees with the block's insertion below. The figures come
-from ``tests/clock_budget`` on B5's final database, at the slow corner with
+from ``tests/clock_budget`` on B8's final database, at the slow corner with
 the late derate and parasitics extracted from the routing. Macro clock pins
-are counted as sinks. The closing run will renew them.
+are counted as sinks. In SHIFT, ck_scan reaches the three trees through
+their muxes, and each is given apart.
 
 .. list-table::
    :header-rows: 1
@@ -138,55 +140,58 @@ are counted as sinks. The closing run will renew them.
    * - FUNC_HI
      - ``ck_ctl_hi``
      - ck_ctl sinks, through the mux
-     - 245.2
-     - 290.8
-     - 45.6
+     - 276.6
+     - 336.6
+     - 60.0
    * - FUNC_LO
      - ``ck_ctl_lo``
      - ck_ctl sinks, through the mux
-     - 246.7
-     - 291.5
-     - 44.8
+     - 277.3
+     - 336.8
+     - 59.5
    * - FUNC_HI, FUNC_LO
      - ``ck_ctl_hi``, ``ck_ctl_lo``
      - the mux's own enable flops
-     - 23.8
-     - 26.7
-     - 2.9
+     - 26.3
+     - 29.6
+     - 3.3
    * - FUNC_HI, FUNC_LO
      - ``ck_fab``
      - ck_fab sinks
-     - 138.6
-     - 182.6
-     - 44.0
+     - 180.2
+     - 255.7
+     - 75.5
    * - FUNC_HI, FUNC_LO
      - ``ck_ring``
      - ck_ring sinks
-     - 81.1
-     - 89.0
-     - 7.9
+     - 98.7
+     - 112.2
+     - 13.5
    * - SHIFT
      - ``ck_scan``
      - ck_ctl sinks
-     - 303.1
-     - 340.8
-     - 37.7
+     - 355.3
+     - 417.5
+     - 62.2
    * - SHIFT
      - ``ck_scan``
      - ck_fab sinks
-     - 331.9
-     - 369.4
-     - 37.5
+     - 345.4
+     - 425.7
+     - 80.3, over the 80 ps limit
    * - SHIFT
      - ``ck_scan``
      - ck_ring sinks
-     - 518.9
-     - 547.1
-     - 28.2
+     - 380.0
+     - 403.8
+     - 23.8
 
 The port budgets count from the mean clock arrival at the block's port
-registers, not from the clock pin. Sign-off S4 measured these means with the
-driving buffer at each clock pin.
+registers, not from the clock pin. ``make views`` writes these means for the
+top level (``build/views/dcc_slow_clocks.txt`` and ``dcc_fast_clocks.txt``),
+with the driving buffer at each clock pin, from B8's final database in
+FUNC_HI. The views give no FUNC_LO figure for ck_ctl; from the insertion
+above it lies within 1 ps of FUNC_HI's.
 
 .. list-table::
    :header-rows: 1
@@ -197,26 +202,20 @@ driving buffer at each clock pin.
      - FF (ps)
      - Port registers
    * - ck_ctl, FUNC_HI
-     - 322.1
-     - 222.2
-     - 1,130
-   * - ck_ctl, FUNC_LO
-     - 322.4
-     - 222.3
-     - 1,130
+     - 279.4
+     - 193.1
+     - 1,143
    * - ck_fab
-     - 209.7
-     - 138.3
-     - 673
+     - 191.4
+     - 127.1
+     - 670
    * - ck_ring
-     - 109.8
-     - 68.3
-     - 157
+     - 96.5
+     - 61.8
+     - 163
 
 Sign-off also holds each port register within 5% of the period of that mean.
-In S4 the ck_ctl registers stayed within 26.4 ps and the ck_ring registers
-within 2.3 ps. On ck_fab 18 of the 673 registers were outside the 50 ps
-allowed (93.4 ps at ``l3_rsp_data[80]``), which is still open.
+In S5 every port register of every clock is within it.
 
 Rate switch
 ~~~~~~~~~~~
@@ -423,9 +422,9 @@ reset ports are asynchronous, and ``ring_node_id`` and ``test_mode`` are
 static.
 
 The table also gives what the block uses of its share, which is the share less
-the worst setup slack at SS. The slacks are those of sign-off S4 on B5, with
-setup at SS and hold at FF, on port paths only, and the closing run will renew
-them.
+the worst setup slack at SS. The slacks are sign-off S5's, read from its
+slack at every endpoint, with setup at SS and hold at FF, over the endpoints
+whose worst path starts or ends at a port of the group.
 
 .. list-table::
    :header-rows: 1
@@ -442,39 +441,39 @@ them.
      - FUNC_HI
      - 420 ps
      - 756 ps
-     - 279 / 554 ps
-     - +476.8 / +201.8 ps
-     - +9.0 / +41.1 ps
+     - 288 / 398 ps
+     - +468.4 / +358.4 ps
+     - +16.6 / +42.3 ps
    * - ``dfi_*``
      - FUNC_LO
      - 840 ps
      - 1,512 ps
-     - 314 / 589 ps
-     - +1,197.8 / +922.8 ps
-     - +9.0 / +41.1 ps
+     - 323 / 433 ps
+     - +1,189.4 / +1,079.4 ps
+     - +16.6 / +42.3 ps
    * - ``l3_*``
      - both
      - 520 ps
      - 480 ps
-     - 496 / 461 ps
-     - -16.1 / +18.6 ps
-     - +7.6 / +32.9 ps
+     - 432 / 325 ps
+     - +48.4 / +154.6 ps
+     - +5.5 / +37.7 ps
    * - ``ring_*``
      - both
      - 4.0 ns
      - 6.0 ns
-     - 613 / 244 ps
-     - +5,387 / +5,756 ps
-     - +12.0 / +50.3 ps
+     - 596 / 226 ps
+     - +5,404 / +5,774 ps
+     - +15.6 / +45.9 ps
 
 The DFI budget in FUNC_LO is the same 35.7% share of the period as in
-FUNC_HI. The L3 inputs miss by 16.1 ps on 52 paths, all from ``l3_rsp_ready``
-to the response data, address and identifier registers, which is still
-open. Between two ring nodes
+FUNC_HI. Every port path meets its budget in both functional modes. Between
+two ring nodes
 the budgets leave 2.0 ns of the ck_ring period for the wire and the clock
 skew. In SHIFT all clocked ports are timed against ``ck_scan`` with 4.0 ns
-each way. S4 found more than 5.4 ns of setup slack there, and one DFI input
-(``dfi_rddata[315]``) 2.8 ps short of hold at FF.
+each way. S5 found more than 1.5 ns of setup slack there, hold at FF at
+least 2.8 ps on every port path, and one ring input 2.2 ps short of hold at
+SS (``ring_in_data[2]`` to ``u_ring.ring_out_data[2]``), which is open.
 
 Modes
 -----
@@ -552,12 +551,12 @@ gates are open. Shift with ``scan_en`` at 1 at up to 100 MHz. Chain c runs from
      - 1
      - inverted
 
-The chains hold 14,388 flops (B5, ``build/dcc/reports/scan_chains.txt``). They
-are stitched in placement order, one clock root after another, with a
-``DLLx1_ASAP7_75t_R`` lockup latch wherever a chain changes domain. B5 needed
-two, in chains 6 and 7. Synchroniser and reset synchroniser flops are not in
+The chains hold 14,388 flops (B8, ``build/dcc/reports/scan_chains.txt``). They
+are stitched in placement order, band by band within each clock root, one
+root after another, with a ``DLLx1_ASAP7_75t_R`` lockup latch wherever a
+chain changes domain. B8 needed two, in chains 6 and 7. Synchroniser and reset synchroniser flops are not in
 the chains. A full load takes 1,799 cycles, 17.99 us at 100 MHz.
-``tests/scan_shift`` shifted 2,099 cycles through all chains of B5's final
+``tests/scan_shift`` shifted 2,099 cycles through all chains of B8's final
 netlist and found each length and polarity above. Only shift is timed as a
 mode of its own, so the pattern generator must mask capture between clock
 domains.
@@ -574,9 +573,9 @@ every 4.32 um.
 
 The specification allows a static drop of 2% of the supply on each rail. In a
 hierarchy that limit is shared out between the levels, because their drops
-add. S4 measured the block's drop with the supply held ideal along each M9
-strap, at 98.9 mW in FUNC_HI with the activity of the sustained workload
-run. The register files took 8.1 mW each from their typical-only view, more
+add. S5 measured the block's drop with the supply held ideal along each M9
+strap, at 97.2 mW in FUNC_HI with the activity of the sustained workload
+run. The register files took 5.1 mW each from their typical-only view, more
 than the 3 mW that the specification asks for, so the figures are estimates.
 
 .. list-table::
@@ -584,21 +583,21 @@ than the 3 mW that the specification asks for, so the figures are estimates.
    :widths: 12 26 26 36
 
    * - Rail
-     - Block's worst drop (S4)
+     - Block's worst drop (S5)
      - Where
      - Left for the top level
    * - VDD
-     - 1.47%, 10.3 mV
-     - ``g_rbuf[1]`` at (177.79, 62.256) um
-     - 0.53%, 3.7 mV
+     - 1.12%, 7.9 mV
+     - ``g_rbuf[3]`` at (186.944, 80.544) um
+     - 0.88%, 6.1 mV
    * - VSS
-     - 1.67%, 11.7 mV
-     - ``g_rbuf[0]`` at (161.428, 62.256) um
-     - 0.33%, 2.3 mV
+     - 1.23%, 8.6 mV
+     - ``g_rbuf[0]`` at (170.584, 43.920) um
+     - 0.77%, 5.4 mV
 
 The limit is 14.0 mV at the typical 0.7 V. Your grid must therefore hold
-every point of each M9 strap within 3.7 mV of the bump voltage on VDD and
-within 2.3 mV on VSS, with all 16 copies drawing their current.
+every point of each M9 strap within 6.1 mV of the bump voltage on VDD and
+within 5.4 mV on VSS, with all 16 copies drawing their current.
 
 Hand-off
 --------

@@ -217,14 +217,47 @@ mode and corner, and the final cell area.
      - 10,781.8
    * - B7
      - ede5990, flow 1c50d90, ``make signoff`` from C2's placement
-     - detailed route, iteration 0 of the router (31,965 violations), running
-       at this commit
+     - detailed route, ended by the session's stop during iteration 1
      - +0.038 after the global route's repair
      - not split by clock
      - 0.000 after the global route's repair
      - +0.010 after the global route's repair
      - 0 at global route, 25% reserved
      - 31,965 after iteration 0
+     - 10,781.8
+   * - B8
+     - ede5990, flow 087facb, ``make signoff`` from a clean clone, then
+       ``ECO=0`` once the routed ECO stopped with DRT-1231
+     - GDS, sign-off S5
+     - +0.038 after the global route's repair
+     - not split by clock
+     - 0.000 after the global route's repair
+     - +0.010 after the global route's repair
+     - 0 at global route, 25% reserved
+     - 0 after iteration 8 (80.6 minutes)
+     - 10,781.8 placed; 12,336.0 final
+   * - S5
+     - B8's final database
+     - sign-off: 20 checks pass; routing (16 rail shorts at the register
+       files), slack and electrical open
+     - +0.048 at SS, every mode
+     - not split by clock
+     - 0.000
+     - -0.002 at SS in SHIFT, one endpoint
+     - not applicable
+     - 0 by the router, 16 shorts by sign-off
+     - 12,336.0
+   * - E4
+     - B7's placement, tree stage only, one thread
+     - clock trees: seven tree builder settings, the register files' clock
+       pins fed from earlier points, the register root behind the trunk
+       taken out
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
      - 10,781.8
 
 Records
@@ -265,7 +298,15 @@ Records
   scan stitching fault.
 * `b6_split_floorplan.rst`: the first run of the split arrangement, stopped
   at global route, and run C2 with the chains stitched band by band.
-* `signoff.csv`: the main figures of the last recorded sign-off (S4), written by
+* `e4_clock_insertion.rst`: where ck_ctl's insertion goes, the tree
+  builder's settings, and the register files' clock pins fed from earlier
+  points of their trees.
+* `b8_closing_run.rst`: the closing run of release 1.0, its detailed route
+  that converges, the calibration on an orderly route, the ECO that stopped,
+  and sign-off S5. `b8_layout.png` and `b8_congestion.png` are its final
+  layout by unit and its global route's usage, drawn by
+  ``scripts/layout_picture.py``.
+* `signoff.csv`: the main figures of the last recorded sign-off (S5), written by
   ``signoff run signoff/dcc.toml --record`` (``make signoff
   SIGNOFF_ARGS=--record``), against which later sign-off runs are compared.
 

@@ -1,16 +1,16 @@
 name,figure,value
 dcc,bench_hits_per_kcycle,250
 dcc,bench_tag_to_data_cycles,4
-dcc,cell_area_um2,11842.5
+dcc,cell_area_um2,12336
 dcc,core_area_um2,24651.7
 dcc,die_area_um2,26074.9
 dcc,excepted_endpoints,7886
 dcc,exceptions,52
-dcc,hold_slack_ns,-0.019017
+dcc,hold_slack_ns,-0.00218
 dcc,max_delays_ns,14.528
 dcc,period_ns,1.176
-dcc,power_mw,98.9339
-dcc,setup_slack_ns,-0.016089
-dcc,synth_cells,70913
+dcc,power_mw,97.2421
+dcc,setup_slack_ns,0.04844
+dcc,synth_cells,70874
 dcc,timed_endpoints,91512
-dcc,wire_length_um,1.12687e+06
+dcc,wire_length_um,606643

@@ -2,9 +2,11 @@
 
 Amami-DCC is the compound-access controller for one 128-bit channel of a server processor's stacked-DRAM cache. It takes READ, WRITE and FILL requests for 64-byte lines from the L3 on the fabric clock, keeps each 29-way set's tags in the same 2 KB DRAM row as its data, reads the three tag bursts and the hit way as one compound access, and answers with the line, a miss, a completion or a dirty victim. It drives the PHY over a 1:2 DFI at 850 or 425 MHz and is programmed over an 8-bit register ring. The block is `dcc`, one flat level in ASAP7 with eight `fakeregfile_64x64` two-clock macros: four for write data west of the TSV keep-out, under the L3 request pins, and four for response data under the L3 response pins.
 
-![Placed layout of run B6 by unit](runs/b6_layout.png)
+![Final layout of run B8 by unit](runs/b8_layout.png)
 
-The picture is run B6's database after the clock trees and their repair, cells coloured by unit: the write buffer's register files (W0 to W3) west of the TSV keep-out, the response buffer's (R0 to R3) under the response pins, DFI along the south edge and the L3 ports along the north. B6 is the first run of this arrangement (runs/c1_floorplan.rst, runs/b6_split_floorplan.rst).
+The picture is the final database of run B8, the closing run of release 1.0, drawn by `scripts/layout_picture.py` (`make picture`): cells coloured by unit, the write buffer's register files (W0 to W3) west of the TSV keep-out, the response buffer's (R0 to R3) under the response pins, DFI along the south edge and the L3 ports along the north (runs/b8_closing_run.rst).
+
+`dcc` is **not signed off**. Release 1.0 is the best routed database so far, from run B8: the detailed route converges with no violation, and sign-off S5 passes every check but three, each open in signoff/pending with its figure: 16 shorts between the M1 and M2 supply rails and the register files' obstructions (routing), one hold miss of 2.2 ps at a ring input in SHIFT (slack), and 27 pins over the slew limit, 20 of them on the test-mode net (electrical). The project's clock check misses by 0.3 ps of skew in SHIFT. See the release notes below.
 
 ## RTL freeze
 
@@ -18,43 +20,53 @@ With that change synthesis gives 70,882 cells (14,505 flops) and the same 54.1% 
 
 ## Targets and results
 
+Every figure of this table comes from run B8 (`make signoff` from a clean checkout of commit 087facb, its routed ECO turned off after it stopped, runs/b8_closing_run.rst) and its sign-off S5, unless the row names another run. Figures on the register files rest on their typical-only timing and power view and are estimates.
+
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| read-hit rate over banks, refresh running | at least 250 per 1000 ck_ctl cycles | 250.0 | bench `workload` | d40f8da |
-| last tag beat to data column read at the DFI | at most 4 cycles, both rates | 4 at 850 MHz, 4 on every read at 425 MHz (tests/latency) | bench `workload`, `mixed_lo` | d40f8da |
-| starting utilisation, 1.7:1 outline | 54% | 54.1% over the core less the keep-out (12,408 um2 of 22,917 um2) | B4 | 3f5ecc0 |
-| SLVT share of cells | at most 35% | 11.7% of the final cells (9,550 of 81,730, tests/slvt_share) | B5 | 3e2d977 |
-| rate switch, mux from library cells | 50 switches each way, no ck_ctl pulse under 588 ps, traffic matches the model | passes (tests/rate_switch) | B5 | 3e2d977 |
-| scan chains | eight chains, every flop but synchronisers | 8 chains of 1,798 or 1,799 flops (14,388 scan flops) shift through on the final netlist (tests/scan_shift) | B5 | 3e2d977 |
-| clock skew per domain | at most 80 ps | not met: ck_ctl 74.4 ps, ck_fab 135.1 ps in FUNC_HI, ck_scan_ctl 81.0 ps in SHIFT, macro clock pins included (tests/clock_budget on B5's final database, run again at 1c50d90; the 44.0 ps that it first reported timed every wire as zero, runs/e3_hold_slew_fab_skew.rst) | B5 | 3e2d977 |
-| insertion on ck_ctl (PHY pin through the mux) and ck_fab | at most 350 ps | not met: ck_ctl 375.6 ps, ck_fab 326.4 ps in FUNC_HI (tests/clock_budget on B5's final database, run again at 1c50d90; the 290.8 ps that it first reported timed every wire as zero) | B5 | 3e2d977 |
-| setup and hold, every mode, SS and FF, one layout | no negative slack | setup at SS -0.016 ns on 52 endpoints (0.327 ns in all) in FUNC_HI and FUNC_LO, after the ECO's 149 Vt swaps; hold at FF -0.019 ns on 11 endpoints in FUNC_HI and 102 in SHIFT, at scan inputs; 367 nets had no parasitics (the ECO fault below), on a route stopped after iteration 4 | S4 on B5 | 3e2d977 |
-| static IR drop per rail | at most 2% | met: VDD 1.47% (10.3 mV at register file g_rbuf[1]), VSS 1.67% (11.7 mV at g_rbuf[0]) at 98.9 mW in FUNC_HI (estimate, typical-only macro view) | S4 on B5 | 3e2d977 |
-| four-state reset check | no control output unknown after reset | passes (tests/xcheck) | B5 | 3e2d977 |
-| mutants and coverage | signoff's bars | 27 of 30 and 20 of 20 in control logic; 100% of counted lines and branches, four unreachable points excluded with reasons | `make verify` | e66d68c |
-| clock domain crossings | every crossing listed and of its scheme | 15 of 15 entries pass, the reset scheme included | S4 on B5 | 3e2d977 |
-| SIGNOFF PASS in FUNC_HI, FUNC_LO and SHIFT | | not signed off: 18 checks pass; structure and ir pass but failed on their pending rows, which are removed since; parasitics fails on the 367 nets that the ECO left without wires (fixed in dbe773c, not rebuilt); routing, drc, lvs, slack, clocks (ck_fab port skew 93.4 ps against 50 ps on 18 of 673 port registers) and electrical are open in signoff/pending (runs/b5_clean_signoff.rst) | S4 on B5 | 3e2d977 |
+| read-hit rate over banks, refresh running | at least 250 per 1000 ck_ctl cycles | 250 | S5 (bench `workload`) | 087facb |
+| last tag beat to data column read at the DFI | at most 4 cycles, both rates | 4 at 850 MHz and at 425 MHz (tests/latency) | B8 | 087facb |
+| starting utilisation, 1.7:1 outline | 54% | 54.1% over the core less the keep-out (12,408 um2 of 22,917 um2); 55.2% placed with taps | B4; B8 | 3f5ecc0; 087facb |
+| cells | at most 100,000 | 70,882 from synthesis (14,505 flops), 91,582 final in 12,336.0 um2 besides 1,872.6 um2 of register files | B8 | 087facb |
+| SLVT share of cells | at most 35% | 19.7% of the final cells (18,059 of 91,582, tests/slvt_share), most of them hold and scan-input delay cells | B8 | 087facb |
+| rate switch, mux from library cells | 50 switches each way, no ck_ctl pulse under 588 ps, traffic matches the model | passes (tests/rate_switch) | B8 | 087facb |
+| scan chains | eight chains, every flop but synchronisers | 8 chains of 1,798 or 1,799 flops (14,388 scan flops), two lockup latches (tests/scan_shift on the final netlist) | B8 | 087facb |
+| clock skew per domain, macro clock pins included | at most 80 ps | ck_ctl 60.0 ps, ck_fab 75.5 ps, ck_ring 13.5 ps in FUNC_HI; in SHIFT ck_scan_ctl 62.2 ps, ck_scan_ring 23.8 ps and **ck_scan_fab 80.3 ps, not met** (tests/clock_budget, extracted wires) | B8 | 087facb |
+| insertion on ck_ctl (PHY pin through the mux) and ck_fab | at most 350 ps | met: ck_ctl 336.6 ps, ck_fab 255.7 ps in FUNC_HI (tests/clock_budget, extracted wires) | B8 | 087facb |
+| port skew at the port registers | within 5% of the period of each clock's mean | passes in every mode (sign-off's clocks check) | S5 | 087facb |
+| setup and hold, every mode, SS and FF, one layout | no negative slack | setup +0.048 ns at SS; hold passes in every mode and corner but one endpoint, **-0.002 ns in SHIFT at SS** (`ring_in_data[2]` to `u_ring.ring_out_data[2]`) | S5 | 087facb |
+| slew, capacitance, fanout | the library's and 0.32 ns | **27 pins over 0.32 ns at SS** (6 at TT, 18 at FF): 20 on or behind the test-mode port buffer's net, worst 0.470 ns at the ck_fab mux's select, and 7 on one logic net of 83 pins by at most 1.8 ps | S5 | 087facb |
+| detailed route | no violation, no short | the router ends with 0 violations after 9 iterations in 81 minutes; **16 shorts** in sign-off, M2 supply rails over the register files' obstructions | B8, S5 | 087facb |
+| DRC and LVS | no class of error beyond a stock block's | pass | S5 | 087facb |
+| static IR drop per rail | at most 2% | VDD 1.12% (7.9 mV at register file g_rbuf[3]), VSS 1.23% (8.6 mV at g_rbuf[0]) at 97.2 mW in FUNC_HI (estimate, typical-only macro view) | S5 | 087facb |
+| four-state reset check | no control output unknown after reset | passes (tests/xcheck) | B8 | 087facb |
+| mutants and coverage | signoff's bars | 27 of 30 (one more equivalent) and 20 of 20 in control logic, the three survivors listed in runs/mutants.rst; 100% of counted lines and branches, six points left out with reasons | S5 | 087facb |
+| equivalence, clock domain crossings | every crossing listed and of its scheme | equivalence passes; 15 of 15 crossing entries pass, the reset scheme included | S5 | 087facb |
+| SIGNOFF PASS in FUNC_HI, FUNC_LO and SHIFT | | **not signed off**: 20 checks pass; routing, slack and electrical are open as above; drc, lvs, parasitics and clocks pass but failed on the pending rows of run B5 that the clean checkout still held, which are removed since | S5 | 087facb |
 
-Size: synthesis gives 70,882 cells (14,505 flops) with every register kept (run B6); the final database of B5 held 81,730 cells in 11,842.5 um2 besides the 1,873 um2 of macros, most of the growth hold buffers. That is well above the 50,000 instances of the first estimate; the queue depth is 28, where every bench run passes, while 24 loses the full read-hit rate at T_RDLAT 15 (runs/p4_queue_depth.rst).
+Size: synthesis gives 70,882 cells (14,505 flops) with every register kept; the final database of B8 holds 91,582 cells in 12,336.0 um2 besides the 1,872.6 um2 of register files, 29% more cells than placement, most of the growth hold and scan-input delay cells. That is well above the 50,000 instances of the first estimate; the queue depth is 28, where every bench run passes, while 24 loses the full read-hit rate at T_RDLAT 15 (runs/p4_queue_depth.rst).
 
 ### Where the design stands
 
-The design is not signed off. The last complete sign-off is S4, on run B5 (commit 3e2d977, runs/b5_clean_signoff.rst), and every figure of the table that names B5 or S4 comes from it. Open there, each with its figure in signoff/pending: detailed routing, stopped after iteration 4 with 24,224 violations in the corridor between the keep-out and the first register file and in the band north of the keep-out, and the shorts and DRC markers that it leaves; 367 nets that B5's ECO left without wires (lvs, routing, parasitics); setup -0.016 ns and hold at scan inputs; slew at SS; ck_fab port skew; and, since the project's clock check was corrected, clock skew and insertion (`clock_budget`). Closed in S4: the function against the specification (twelve bench runs on the RTL and on the final netlist, the protocol models, mutants, coverage), equivalence, the comparison with the RTL, the crossings, the structure, the floorplan and scan targets, SLVT share, latency, the rate switch, the port buffers and static IR drop. The figures on macros rest on the macro's typical-only timing view and are estimates.
+Closed in S5, on run B8: the function against the specification (twelve bench runs on the RTL and on the final netlist, the protocol models, mutants, coverage), equivalence, the comparison with the RTL, the crossings, the structure, the grid and static IR drop, setup in every mode and corner, hold in every mode and corner but one endpoint, the port budgets and port skew, placement, DRC, LVS and parasitics. The detailed route converges on its own. Open, each with its figure and cause in signoff/pending:
 
-Since S4, each change below has been made and measured as its record says, and none has yet gone through a full sign-off:
+- routing: 16 shorts, each where an M1 or M2 supply rail that pdngen left whole across the die (at y 30.51, 41.31 and 83.43 um) crosses a register file's M2 obstruction. The grid stage must cut those rails at the files; not yet changed.
+- slack: hold -2.2 ps at SS in SHIFT from `ring_in_data[2]`; the flow's own timing read +2.9 ps there. The routed ECO, which would have mended it, stopped (runs/b8_closing_run.rst).
+- electrical: `test_mode` is held constant in every mode, so the timer left its port buffer's net untimed and no repair saw its 0.47 ns of slew; 7 more pins on one logic net of 83 pins are over by at most 1.8 ps.
+- the project's clock check: ck_scan_fab skew 80.3 ps in SHIFT against 80 ps.
 
-| change | commit | evidence |
-|---|---|---|
-| register files as one group of two stacked facing pairs each side of the keep-out, in place of one row; 76.6% of the core east of the keep-out open at every height of the middle band, against 17.5% | f4ae856 | overflow of the calibrated global-route estimate 467 against 16,476 for the row, at placement (runs/c1_floorplan.rst) |
-| a quarter of every layer reserved at global route and in the placement estimate, from the comparison of six reservations with B5's router markers; placement routability-driven as well as timing-driven | 9f45cb0, dc256f0 | runs/c1_floorplan.rst; in B6 the global route ended with no overflow after 23 rounds, but with 19% more wire than B5 and setup -136 ps, hold -111 ps before its repair |
-| L3 response payload selected by the slot count | ede5990 | runs/r1_response_ready.rst |
-| scan chains stitched band by band: the sorts stood the other way round, so each chain ran up and down the die (490 mm of stitches on B5 against 49 mm replayed in order) | 436751d | runs/e3_hold_slew_fab_skew.rst; with it the split arrangement's placement estimate at 25% has no overflow and 26% router usage, against 467 and 58% (run C2, runs/b6_split_floorplan.rst) |
-| the clock check reads back the extracted parasitics and counts latency from the source pin | 9f45cb0, 1c50d90 | B5's figures above; it is seen to fail on B5's final database |
-| a 20 ps hold margin on scan inputs by delay cells at the pins, slew repaired with a 25% margin after the tree, and a routed ECO that resizes and inserts cells with only the changed nets routed again | 9f45cb0, 1c50d90 | runs/e3_hold_slew_fab_skew.rst; the ECO's route step has not finished on a routed database |
-| the GDS merge no longer shortens paths at zero-extension ends (the 14 shapes missing in S4) | ad3fe5f | runs/v1_views_and_gds.rst |
-| hand-off views read back (LEF, Liberty, netlist with SDC), a manifest, timing copies, the pin order table and the layout by unit | ad3fe5f | runs/v1_views_and_gds.rst; the Liberty and SHIFT SDC faults that the checks found in B5's views are fixed |
+The picture of the global route's usage is runs/b8_congestion.png; the record of the run, the detailed route's iterations and the calibration on the orderly route are in runs/b8_closing_run.rst.
 
-Run B6, the first `make signoff` of the new arrangement from a clean checkout of 6ed51ae, was stopped in its global route once C2 showed that its placement carried the stitching fault (runs/b6_split_floorplan.rst). Run B7 continues from C2's placement with the flow of 1c50d90: its global route took one round of 25 seconds with no overflow, 759,721 um of wire against B5's 1,286,541 um, and +37.9 ps setup and +9.8 ps hold after its repair; the detailed router's iteration 0 left 31,965 violations against B5's 95,034, and the later iterations, the ECO and sign-off had not run at this commit.
+## Release notes
+
+### 1.0
+
+Release 1.0 is the annotated tag `v1.0`. Its figures are those of the table above, from `make signoff` of a clean checkout of commit 087facb (run B8); the tagged commit differs from 087facb only in records and documents: runs/, the README, doc/ and signoff/pending, which holds S5's three open checks.
+
+- Signed off: nothing as a whole. `dcc` is not signed off; 20 of sign-off's checks pass on B8's final database.
+- Pending, with the reason in signoff/pending: routing (16 rail shorts at the register files), slack (hold -2.2 ps at one ring input in SHIFT at SS), electrical (27 pins, 20 of them on the test-mode net), and the project's clock check (ck_scan_fab skew 80.3 ps).
+- B8's routed ECO stopped with DRT-1231 and was turned off (`ECO=0`), so the final database is the routed one.
+- To rebuild every view from the tag: `make signoff ECO=0 THREADS=8 BACKEND_THREADS=14` from a clean checkout (at this tag the routed ECO stops with DRT-1231, so B8's second invocation turned it off). It takes about three hours to sign-off on 15 cores and 47 GB (the detailed route peaks at 34 GB) and ends with `make views`, which writes the views to build/views with a MANIFEST that names the database and commit of each; `make pin-table` and `make picture` then write doc/pin_order.rst and the pictures.
 
 ## Using the repository
 
