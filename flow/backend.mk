@@ -159,7 +159,7 @@ VIEW_JOBS ?= 6
 # OpenROAD exits with status 0 after a crash, so the check's last line is the test.
 CHECK_PASSED = grep -q '^Checked with 0 misses'
 
-.PHONY: views pin-table picture
+.PHONY: views pin-table picture worst-paths
 views: $(VIEWS)/views.done
 
 $(VIEWS)/views.stamp: $(BACKEND)/gds.stamp FORCE
@@ -218,3 +218,9 @@ picture:
 	QT_QPA_PLATFORM=offscreen openroad -python -no_splash -exit scripts/layout_picture.py $(BACKEND)/10_final.odb $(PICTURES)/layout.png
 	QT_QPA_PLATFORM=offscreen openroad -python -no_splash -exit scripts/layout_picture.py --congestion $(BACKEND)/8_grt.odb \
 	  $(PICTURES)/congestion.png
+
+# Write the worst path of each mode, corner and check from the views' copies of the sign-off reports
+# RUN names the run in the excerpt, which goes to runs/.
+RUN ?= latest
+worst-paths:
+	python3 scripts/timing_excerpts.py $(VIEWS)/timing runs/$(shell echo $(RUN) | tr A-Z a-z)_worst_paths.rst --run $(RUN)

@@ -61,7 +61,7 @@ The picture of the global route's usage is runs/b8_congestion.png; the record of
 
 ### 1.0
 
-Release 1.0 is the annotated tag `v1.0`. Its figures are those of the table above, from `make signoff` of a clean checkout of commit 087facb (run B8); the tagged commit differs from 087facb only in records and documents: runs/, the README, doc/ and signoff/pending, which holds S5's three open checks.
+Release 1.0 is the annotated tag `v1.0`. Its figures are those of the table above, from `make signoff` of a clean checkout of commit 087facb (run B8); the tagged commit differs from 087facb only in what no stage reads: runs/, the README, doc/, signoff/pending (which holds S5's three open checks), and `scripts/timing_excerpts.py` with its `make worst-paths` target, which wrote runs/b8_worst_paths.rst, the worst path of each mode and corner.
 
 - Signed off: nothing as a whole. `dcc` is not signed off; 20 of sign-off's checks pass on B8's final database.
 - Pending, with the reason in signoff/pending: routing (16 rail shorts at the register files), slack (hold -2.2 ps at one ring input in SHIFT at SS), electrical (27 pins, 20 of them on the test-mode net), and the project's clock check (ck_scan_fab skew 80.3 ps).
@@ -84,7 +84,7 @@ The tools are the machine's OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosy
 | `make eco` | the back end up to the timing ECO |
 | `make signoff` | every stage to GDS, then `signoff run signoff/dcc.toml`, `tests/run_all --strict` on the signed-off database and `make views` (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make views` | the hand-off views in build/views: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and the SDC of each mode, with a MANIFEST, the sign-off's worst paths of each mode at SS and FF, and three read-back checks (the LEF against the database, the Liberty against the port budgets, the netlist and SDC in a fresh timing session) |
-| `make pin-table`, `make picture` | doc/pin_order.rst from the final database; the layout by unit and the global route's congestion map in build/pictures |
+| `make pin-table`, `make picture`, `make worst-paths RUN=B8` | doc/pin_order.rst from the final database; the layout by unit and the global route's congestion map in build/pictures; runs/b8_worst_paths.rst, the worst path of each mode, corner and check from the views' copies of sign-off's reports |
 | `tests/run_all` | the project's own checks: rate switch, four-state reset check, scan shift, clock budgets, SLVT share, latency |
 
 The specification is in doc/: interface.rst (ports, protocols, registers), plan.rst (floorplan, clocking and budgets), integration.rst (what the top level provides), design_review.rst (review findings and the runs that cover them) and models.rst (the protocol models). runs/ holds the run table and records.
