@@ -4,10 +4,18 @@
 set cts_buffers {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_root_buffer BUFx12f_ASAP7_75t_SL
 set cts_buffer_distance 40
+# Leaves of up to 20 sinks within 40 um on BUFx12f: one level fewer than the builder's own clusters of 10 (runs/e4)
+set cts_cluster_size 20
+set cts_cluster_diameter 40
+set cts_leaf_buffer BUFx12f_ASAP7_75t_SL
 set clock_estimate_layer M5
 set trunk_drivers {u_clocks.u_combine.u_or u_clocks.u_fab_mux.u_mux u_clocks.u_ring_mux.u_mux}
 set trunk_buffer BUFx12f_ASAP7_75t_SL
 set trunk_spacing 60
+# A register file clock pin more than this after its domain's median is fed from an earlier point (runs/e4)
+set macro_clock_tolerance 10.0
+set macro_clock_stage 30.0
+set macro_clock_trials 4
 set port_clock_buffer BUFx12f_ASAP7_75t_SL
 set scan_clock_spacing 50
 set mux_cells {

@@ -68,7 +68,8 @@ foreach inst [$block getInsts] {
 }
 
 # Build every tree from its mux or port, gated and free branches balanced together
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable -distance_between_buffers $cts_buffer_distance \
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter -sink_clustering_buffer $cts_leaf_buffer -distance_between_buffers $cts_buffer_distance \
   -repair_clock_nets
 
 # Collect the buffers that a tree net drives, and the buffers below them, not past a clock gate
@@ -153,6 +154,25 @@ foreach mux $trunk_drivers {
   puts [format "Trunk of %s: %d wire buffers replaced by %d %s over %.0f um" $mux [llength $wires] $steps $trunk_buffer \
     [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]]
 }
+
+# Take out the register tree's own root where a trunk drives it
+# The builder gives the registers of a clock a root buffer of their own, which drives only the top of their tree. Behind
+# a trunk buffer it is a stage with no branch, and on ck_ctl it held the latest registers 20 ps back (run B7).
+set roots {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_regs_* [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {[llength [[$output getNet] getITerms]] == 2 && $driver ne "NULL" && [string match clock_trunk_* [[$driver getInst] getName]]} {
+    lappend roots [$inst getName]
+  }
+}
+if {[llength $roots]} {
+  remove_buffers {*}$roots
+}
+puts "Removed [llength $roots] register roots behind trunks: [join $roots { }]"
 
 # Buffer the scan clock from its port to each clock mux
 # Only shift clocks ck_scan, so no tree is built for it, and the wire from the west port to the north muxes would break
@@ -269,6 +289,7 @@ puts "Moved [dict size $moved] branch buffers towards their loads"
 # that net: choosing by the leaf's own place put the response buffer's read clocks 30 ps after every ck_fab register
 # in the split arrangement, and 14 ps of ck_fab skew came off this way (runs/b6).
 set hung 0
+set hung_leaves {}
 foreach entry $macro_clocks {
   lassign $entry iterm root
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -314,7 +335,111 @@ foreach entry $macro_clocks {
   $iterm connect $net
   puts [format "Hung %s/%s on %s beside %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
     $name [$nearest getName] [expr {$best / double($dbu)}]]
+  lappend hung_leaves [list $iterm $leaf $root]
   incr hung
+}
+
+# Feed each register file clock pin that arrives late from an earlier point of its tree
+# A pin far from every leaf of its domain arrives after the domain's registers by the whole wire: the response buffer's
+# read clocks lie 66 to 100 um from the nearest ck_fab leaf in the split arrangement and came 70 ps after the earliest
+# ck_fab register (run B7). Such a pin is tried on the tree buffers whose arrival, plus one repeater stage for each step
+# of the way, comes nearest the median arrival of its domain's registers, over repeaters at even steps. Each trial is
+# timed, and the pin keeps the feed that brings it nearest the median, its first one if none does better.
+proc pin_of {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc pin_arrival {pin} {
+  estimate_parasitics -placement
+  return [get_property $pin arrival_max_rise]
+}
+proc feed_leaf {leaf buffer steps x y pin_x pin_y name} {
+  set block [ord::get_db_block]
+  [$leaf findITerm A] disconnect
+  set net [[$buffer findITerm Y] getNet]
+  set added {}
+  for {set step 1} {$step <= $steps} {incr step} {
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_buffer] ${name}_$step]
+    $repeater setLocation [expr {round($x + ($pin_x - $x) * $step / double($steps + 1))}] \
+      [expr {round($y + ($pin_y - $y) * $step / double($steps + 1))}]
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_${step}_net]
+    $net setSigType CLOCK
+    [$repeater findITerm Y] connect $net
+    lappend added $repeater
+  }
+  [$leaf findITerm A] connect $net
+  return $added
+}
+proc unfeed_leaf {leaf added feed} {
+  [$leaf findITerm A] disconnect
+  foreach repeater [lreverse $added] {
+    set net [[$repeater findITerm Y] getNet]
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $net
+  }
+  [$leaf findITerm A] connect $feed
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set register_arrivals {}
+foreach pin [all_registers -edge_triggered -rise_clock [all_clocks] -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {abs($arrival) < 1e6} {
+    foreach clock [get_property $pin clocks] {
+      dict lappend register_arrivals [get_full_name $clock] $arrival
+    }
+  }
+}
+set refed 0
+foreach entry $hung_leaves {
+  lassign $entry iterm leaf root
+  set pin [pin_of $iterm]
+  set clock [get_full_name [lindex [get_property $pin clocks] 0]]
+  set sorted [lsort -real [dict get $register_arrivals $clock]]
+  set target [lindex $sorted [expr {[llength $sorted] / 2}]]
+  set arrival [pin_arrival $pin]
+  if {$arrival - $target <= $macro_clock_tolerance} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set candidates {}
+  foreach buffer [tree_buffers $root] {
+    if {[regexp {^macro_(clock|repeater)_} [$buffer getName]]} {
+      continue
+    }
+    set feed [get_property [get_pins [$buffer getName]/Y] arrival_max_rise]
+    lassign [[$buffer findITerm Y] getAvgXY] found x y
+    set steps [expr {int((abs($x - $pin_x) + abs($y - $pin_y)) / ($cts_buffer_distance * $dbu))}]
+    set predicted [expr {$feed + ($steps + 1) * $macro_clock_stage}]
+    lappend candidates [list [expr {abs($predicted - $target)}] $buffer $steps $x $y $predicted]
+  }
+  set original [[$leaf findITerm A] getNet]
+  set best [list [expr {$arrival - $target}] "" {} $arrival]
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$macro_clock_trials - 1}]] {
+    lassign $candidate error buffer steps x y predicted
+    set added [feed_leaf $leaf $buffer $steps $x $y $pin_x $pin_y macro_repeater_$refed]
+    set measured [pin_arrival $pin]
+    unfeed_leaf $leaf $added $original
+    if {abs($measured - $target) < [lindex $best 0]} {
+      set best [list [expr {abs($measured - $target)}] $candidate $measured]
+    }
+  }
+  lassign $best error candidate measured
+  if {$candidate eq ""} {
+    puts [format "Kept %s on its leaf: %.1f ps against the median %.1f ps of %s" [get_full_name $pin] $arrival $target $clock]
+    continue
+  }
+  lassign $candidate error buffer steps x y predicted
+  feed_leaf $leaf $buffer $steps $x $y $pin_x $pin_y macro_repeater_$refed
+  puts [format "Fed %s from %s over %d repeaters: %.1f ps, from %.1f ps, against the median %.1f ps of %s" \
+    [get_full_name $pin] [$buffer getName] $steps $measured $arrival $target $clock]
+  incr refed
+}
+estimate_parasitics -placement
+foreach entry $hung_leaves {
+  set pin [pin_of [lindex $entry 0]]
+  puts [format "Register file clock pin %s at %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
 }
 global_connect
 
