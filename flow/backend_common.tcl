@@ -147,6 +147,15 @@ proc report_clock_tree {file} {
   puts [exec cat $file]
 }
 
+# Repair slew and capacitance with the test mode free
+# Every mode holds test_mode constant, and the timer leaves a constant net untimed, so repair_design passed over the
+# net of test_mode's port buffer, which drives 11 pins across the die; sign-off read 0.47 ns of slew on it at SS (run B8).
+proc repair_design_free {mode args} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design {*}$args
+  set_case_analysis [expr {$mode eq "SHIFT" ? 1 : 0}] [get_ports test_mode]
+}
+
 # Delay each scan input whose hold slack is under the margin, with a delay cell right at the pin
 # The flop's output keeps its other loads, so the cell delays only the shift path. Each cell is the shortest whose
 # fast-corner delay covers the shortfall, and a pin still short after the timing is updated gets another one.

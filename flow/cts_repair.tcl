@@ -162,7 +162,7 @@ estimate_parasitics -placement
 # Repair slew and capacitance short of the limits
 # Extraction of the routed wires reads a quarter to a third more capacitance on nets of 10 to 40 fF than the global
 # route's estimate did, and more than the placement estimate, so the limits are kept with a margin from here on.
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design_free $mode -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Allow the delay cells for hold
 unset_dont_use $hold_cells

@@ -142,7 +142,7 @@ if {$step eq "repair"} {
   # Rebuffering and cloning build trees from the global routes and stopped with RSZ-0074 on a routed database (run B4),
   # so setup is repaired by sizing, Vt and pin swaps.
   if {$mode eq "FUNC_HI"} {
-    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    repair_design_free $mode -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_last_gasp -verbose
   }
 
@@ -246,26 +246,58 @@ dict for {layer adjustment} $layer_adjustments {
 global_route -congestion_iterations 30 -allow_congestion
 set drc_report $::env(DCC_REPORTS)/eco_drc.rpt
 
-# Clear the wires of the nets named in a pin access error too, and route again
-# The router can stop with DRT-1231 on a pin without an access point on a net that the ECO did not touch.
-if {[catch {detailed_route -droute_end_iter $iterations -output_drc $drc_report -verbose 1} message]} {
-  if {![string match *DRT-1231* $message]} {
-    error $message
+# Route, and where the router stops on a pin without an access point, clear that pin's net too and route again
+# The router can stop with DRT-1231 on a net that the ECO did not touch (run B8: the scan enable pin of
+# u_sched.entry_tag[188], ten minutes in). The error names the pin only in the log, not in the message that the command
+# returns, so the log is read. A third stop fails the stage.
+set attempt 0
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -droute_end_iter $iterations -output_drc $drc_report -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    break
   }
-  set retried 0
-  foreach word [regexp -all -inline {[^\s'"]+} $message] {
-    set net [$block findNet $word]
-    if {$net eq "NULL" && [regexp {^(.*)/([^/]+)$} $word -> inst_name pin_name] && [$block findInst $inst_name] ne "NULL"} {
-      set iterm [[$block findInst $inst_name] findITerm $pin_name]
-      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+  incr attempt
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if {![llength $pins] || $attempt > 2} {
+    error "the ECO's detailed route stopped: $message"
+  }
+  # Clear the pin's own net and the signal nets of every cell within a margin of its cell, whose wires can hold the
+  # pin's access points: clearing the pin's net alone left the same pin without access in run B8's second try.
+  set cleared 0
+  set margin [expr {round($eco_access_margin * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  foreach {match pin} $pins {
+    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name] || [set inst [$block findInst $inst_name]] eq "NULL"} {
+      error "the router named $pin, which is not in the database"
     }
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr retried
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "the router named $pin, which has no net"
+    }
+    set box [$inst getBBox]
+    set nets [list [$iterm getNet]]
+    foreach other [$block getInsts] {
+      set near [$other getBBox]
+      if {[$near xMax] < [$box xMin] - $margin || [$near xMin] > [$box xMax] + $margin
+          || [$near yMax] < [$box yMin] - $margin || [$near yMin] > [$box yMax] + $margin} {
+        continue
+      }
+      foreach near_iterm [$other getITerms] {
+        set net [$near_iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          lappend nets $net
+        }
+      }
+    }
+    foreach net [lsort -unique $nets] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
     }
   }
-  puts "ECO: the router stopped with DRT-1231, cleared $retried more nets and routes again"
-  detailed_route -droute_end_iter $iterations -output_drc $drc_report -verbose 1
+  puts "ECO: the router stopped with DRT-1231 on [expr {[llength $pins] / 2}] pins, cleared $cleared more nets and routes again"
 }
 set report [open $drc_report]
 set markers [regexp -all -line {^\s*violation type} [read $report]]

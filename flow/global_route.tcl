@@ -77,7 +77,7 @@ report_tns
 # The scan inputs keep their wider hold margin. The delay cells go right at the pins, so their short nets are timed
 # without a wire until the reroute.
 global_route -start_incremental
-repair_design
+repair_design_free FUNC_HI
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 repair_scan_hold $scan_hold_margin {}
