@@ -13,6 +13,27 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Keep the rails off the register files
+# pdngen runs each M1 and M2 rail across the whole core, over the files' M1 to M3 obstructions, although the rows end at
+# each file's halo: sign-off counted a short for each supply net and file in run B8. An obstruction on M1 and M2 over
+# each file and its halo, taken out again after pdngen, ends the rails where the rows end.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set rail_stops {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  set halo [expr {round($macro_halo * $dbu)}]
+  foreach layer {M1 M2} {
+    lappend rail_stops [odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
+      [expr {[$box xMin] - $halo}] [$box yMin] [expr {[$box xMax] + $halo}] [$box yMax]]
+  }
+}
+if {![llength $rail_stops]} {
+  error "no register file to keep the rails off"
+}
+
 # Build the core grid, with the block's supply pins on M9
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
@@ -56,9 +77,11 @@ add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
+foreach obstruction $rail_stops {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # Check that each pin channel between two facing register files has a VDD and a VSS stripe on M5 that crosses its rows
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set block [ord::get_db_block]
 set files [lsearch -all -inline -exact -index 0 [lmap inst [$block getInsts] {list [[$inst getMaster] getName] $inst}] $macro_master]
 set channels 0

@@ -202,14 +202,14 @@ Sign-off S5
   traces every net with no short and no open, DRC shows no rule that stock
   blocks do not break, every net has parasitics, and every port register
   lies within 5% of the period of its clock's mean. The rows are removed.
-- routing: the router's own count is 0, and sign-off finds 16 shorts, each
-  between an M1 or M2 supply rail and a register file's M2 obstruction, for
-  instance VDD at 170.584, 30.510 um in ``g_rbuf[0]``. pdngen cut the rails
-  around the files, but three rail lines run whole across the die, at y
-  30.51, 41.31 and 83.43 um, one row above the lower files' edge and at the
-  rows that the keep-out splits, and each crosses the files in its band.
-  The rows themselves end at each file's halo. Why pdngen kept those three
-  lines whole was not found.
+- routing: the router's own count is 0, and sign-off finds 16 shorts, one
+  for each supply net and register file, between an M1 or M2 supply rail
+  and the file's obstruction, for instance VDD at 170.584, 30.510 um in
+  ``g_rbuf[0]``. Every M1 and M2 rail runs whole across the core, from x
+  2.16 to 206.874 um, already in the grid stage's database (3_pdn.odb),
+  and so over each file's M1 to M3 obstruction, although the rows end at
+  each file's halo and the files have a grid of their own with a 2 um halo.
+  Sign-off reports the first overlap of each net and file.
 - slack: setup +0.048 ns at SS. Hold passes in every mode and corner but
   one endpoint, -0.00218 ns in SHIFT at SS, from ``ring_in_data[2]`` to
   ``u_ring.ring_out_data[2]``, which the ECO's own timing read at +2.9 ps
@@ -262,8 +262,8 @@ Not checked
 -----------
 
 The ECO stage never finished on B8, so its repair and route were not shown
-on a converged route. Why pdngen left three rail lines whole across the
-register files was not traced. The calibration compares the global route
+on a converged route. Why pdngen does not cut the rails at the register
+files, whose grid has a halo, was not traced. The calibration compares the global route
 with the markers of iteration 5 only, since the router writes its report
 every fifth iteration and the earlier ones, where the markers are many,
 were not kept.

@@ -284,6 +284,38 @@ foreach net [$block getNets] {
 }
 verdict supply_layers [expr {[dict exists $supply_top M8] && [dict exists $supply_top M9]}] "supply wires on [lsort [dict keys $supply_top]]"
 
+# Check that no supply wire or via on M1 to M3 lies over a register file, whose obstruction covers those layers
+set crossing 0
+set crossed {}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        set via [$wire getTechVia]
+        if {$via eq "NULL"} {
+          set via [$wire getBlockVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$wire getTechLayer] getName]]
+      }
+      if {[lsearch -regexp $layers {^M[123]$}] < 0} {
+        continue
+      }
+      set over 0
+      foreach macro $macros {
+        set box [$macro getBBox]
+        if {[$wire xMax] > [$box xMin] && [$wire xMin] < [$box xMax] && [$wire yMax] > [$box yMin] && [$wire yMin] < [$box yMax]} {
+          set over 1
+          dict set crossed [$macro getName] 1
+        }
+      }
+      incr crossing $over
+    }
+  }
+}
+verdict supply_off_macros [expr {$crossing == 0}] "$crossing supply wires and vias on M1 to M3 over [dict size $crossed] register files"
+
 # Find the scan inputs and ports that a net reaches, through the buffers and inverters that repair inserts
 proc scan_loads {net} {
   set loads {}

@@ -50,12 +50,22 @@ Size: synthesis gives 70,882 cells (14,505 flops) with every register kept; the 
 
 Closed in S5, on run B8: the function against the specification (twelve bench runs on the RTL and on the final netlist, the protocol models, mutants, coverage), equivalence, the comparison with the RTL, the crossings, the structure, the grid and static IR drop, setup in every mode and corner, hold in every mode and corner but one endpoint, the port budgets and port skew, placement, DRC, LVS and parasitics. The detailed route converges on its own. Open, each with its figure and cause in signoff/pending:
 
-- routing: 16 shorts, each where an M1 or M2 supply rail that pdngen left whole across the die (at y 30.51, 41.31 and 83.43 um) crosses a register file's M2 obstruction. The grid stage must cut those rails at the files; not yet changed.
+- routing: 16 shorts, one for each supply net and register file: pdngen runs every M1 and M2 rail whole across the core, over the files' M1 to M3 obstructions. The grid stage now ends the rails at each file's halo (runs/e6_rails_over_files.rst), not yet rebuilt through routing and sign-off.
 - slack: hold -2.2 ps at SS in SHIFT from `ring_in_data[2]`; the flow's own timing read +2.9 ps there. The routed ECO, which would have mended it, stopped (runs/b8_closing_run.rst).
 - electrical: `test_mode` is held constant in every mode, so the timer left its port buffer's net untimed and no repair saw its 0.47 ns of slew; 7 more pins on one logic net of 83 pins are over by at most 1.8 ps.
 - the project's clock check: ck_scan_fab skew 80.3 ps in SHIFT against 80 ps.
 
 The picture of the global route's usage is runs/b8_congestion.png; the record of the run, the detailed route's iterations and the calibration on the orderly route are in runs/b8_closing_run.rst.
+
+### Since release 1.0
+
+Each change below was made after B8 and measured as its record says; none has yet gone through a clean `make signoff`.
+
+| change | commit | evidence |
+|---|---|---|
+| the tree stage feeds a register file clock pin that arrives more than 10 ps after its domain's median from an earlier point of its tree, timing each trial; removes the register root behind the ck_ctl trunk; builds leaves of up to 20 sinks within 40 um on BUFx12f | d66d561 | tree stage on B7's placement: ck_ctl 331.8 ps insertion and 43.3 ps skew, ck_fab 257.8 ps and 57.2 ps, against 353.5/45.4 and 267.3/71.2 (runs/e4_clock_insertion.rst) |
+| the test-mode net's slew repaired with the case analysis lifted (after the tree, at global route, in the ECO); ECO hold margin 6 ps; the ECO's route clears the nets around a pin without access and routes again | 857f525 | on B8's routed database the ECO buffers the test-mode net and gets past DRT-1231 on `u_sched.entry_tag[188]` (runs/e5_eco_on_b8.rst) |
+| the grid stage keeps the M1 and M2 rails off the register files; the floorplan check counts supply wires and vias over the files | this table's commit | on B8's floorplan: 0 rail shapes and vias over the files against 993 (runs/e6_rails_over_files.rst) |
 
 ## Release notes
 
