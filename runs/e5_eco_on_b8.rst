@@ -46,6 +46,29 @@ in all, let the router pass the pin.
 Its iteration 0 ended with 1,206 violations, against none in the routed
 database: the route step runs the router over the whole die, and the nets
 that it rips up in the regions of the changed nets come back with markers.
-At this record's commit the step was in its iteration 1 of the four that the
-stage allows, so whether it converges, and the sign-off of its result, are
-not known yet.
+Iteration 1 left 547. In iteration 2 the router stopped on another pin::
+
+   [ERROR DRT-1231] Pin u_resp.g_line\[19\].order\[5\]$_DFF_P_/SI does not have access point
+   ECO: the router stopped with DRT-1231 on 1 pins, cleared 142 more nets and routes again
+
+and the third try began again at iteration 0. It was ended by hand at 20:31,
+49 minutes into the route step, since it could not end, be finished and be
+signed off within the session. The ECO of 857f525 therefore has no result on
+B8: its repair mends the slew and the hold margin, and its route step does
+not converge.
+
+What this shows
+---------------
+
+- Rerouting a routed database with the full detailed router costs as much as
+  two or three of the first route's iterations before any marker is gone,
+  and pins lose their access points as it goes, on nets that the ECO did not
+  touch. Clearing the nets around each such pin moves the stop, not the
+  cause.
+- Both misses that the ECO was to mend are mended before routing from
+  857f525 on: the test-mode net is repaired after the tree and at global
+  route, where a new buffer costs no reroute, and the hold margin at the
+  scan and port inputs is set there. The ECO is needed only where the routed
+  extraction reads worse than the global route's estimate.
+- The route step should change only what the ECO touched: route the changed
+  nets alone, with every other net's wire held. That is not done yet.

@@ -39,5 +39,7 @@ it fails::
 
    FAIL supply_off_macros: 993 supply wires and vias on M1 to M3 over 8 register files
 
-and on the grid stage's new database it passes with none. The placement and
-the rest of the flow have not been run on the new grid in a full run.
+and on the grid stage's new database it passes with none. Global and
+detailed placement were then run from the new grid, by hand on four threads,
+and the whole floorplan check passed on that placement (``Checked with 0
+misses``). Routing and sign-off have not been run on the new grid.

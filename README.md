@@ -64,7 +64,7 @@ Each change below was made after B8 and measured as its record says; none has ye
 | change | commit | evidence |
 |---|---|---|
 | the tree stage feeds a register file clock pin that arrives more than 10 ps after its domain's median from an earlier point of its tree, timing each trial; removes the register root behind the ck_ctl trunk; builds leaves of up to 20 sinks within 40 um on BUFx12f | d66d561 | tree stage on B7's placement: ck_ctl 331.8 ps insertion and 43.3 ps skew, ck_fab 257.8 ps and 57.2 ps, against 353.5/45.4 and 267.3/71.2 (runs/e4_clock_insertion.rst) |
-| the test-mode net's slew repaired with the case analysis lifted (after the tree, at global route, in the ECO); ECO hold margin 6 ps; the ECO's route clears the nets around a pin without access and routes again | 857f525 | on B8's routed database the ECO buffers the test-mode net and gets past DRT-1231 on `u_sched.entry_tag[188]` (runs/e5_eco_on_b8.rst) |
+| the test-mode net's slew repaired with the case analysis lifted (after the tree, at global route, in the ECO); ECO hold margin 6 ps; the ECO's route clears the nets around a pin without access and routes again | 857f525 | the tree repair buffers the test-mode net (E4 tree, FUNC_HI session); on B8's routed database the ECO's repair buffers it too and its route gets past DRT-1231 on `u_sched.entry_tag[188]`, but stops on another pin in iteration 2 and does not converge (runs/e5_eco_on_b8.rst) |
 | the grid stage keeps the M1 and M2 rails off the register files; the floorplan check counts supply wires and vias over the files | 20bdb3f | on B8's floorplan: 0 rail shapes and vias over the files against 993 (runs/e6_rails_over_files.rst) |
 
 ## Release notes
