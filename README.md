@@ -51,8 +51,8 @@ Size: synthesis gives 70,882 cells (14,505 flops) with every register kept; the 
 Closed in S5, on run B8: the function against the specification (twelve bench runs on the RTL and on the final netlist, the protocol models, mutants, coverage), equivalence, the comparison with the RTL, the crossings, the structure, the grid and static IR drop, setup in every mode and corner, hold in every mode and corner but one endpoint, the port budgets and port skew, placement, DRC, LVS and parasitics. The detailed route converges on its own. Open, each with its figure and cause in signoff/pending:
 
 - routing: 16 shorts, one for each supply net and register file: pdngen runs every M1 and M2 rail whole across the core, over the files' M1 to M3 obstructions. The grid stage now ends the rails at each file's halo (runs/e6_rails_over_files.rst), not yet rebuilt through routing and sign-off.
-- slack: hold -2.2 ps at SS in SHIFT from `ring_in_data[2]`; the flow's own timing read +2.9 ps there. The routed ECO, which would have mended it, stopped (runs/b8_closing_run.rst).
-- electrical: `test_mode` is held constant in every mode, so the timer left its port buffer's net untimed and no repair saw its 0.47 ns of slew; 7 more pins on one logic net of 83 pins are over by at most 1.8 ps.
+- slack: hold -2.2 ps at SS in SHIFT from `ring_in_data[2]`; the flow's own timing read +2.9 ps there. The routed ECO, which would have mended it, stopped (runs/b8_closing_run.rst), and with the fixes of 857f525 its route step still does not converge (runs/e5_eco_on_b8.rst).
+- electrical: `test_mode` is held constant in every mode, so the timer left its port buffer's net untimed and no repair saw its 0.47 ns of slew; 7 more pins on one logic net of 83 pins are over by at most 1.8 ps. From 857f525 the repair after the tree lifts the case analysis and buffers the net.
 - the project's clock check: ck_scan_fab skew 80.3 ps in SHIFT against 80 ps.
 
 The picture of the global route's usage is runs/b8_congestion.png; the record of the run, the detailed route's iterations and the calibration on the orderly route are in runs/b8_closing_run.rst.
