@@ -7,9 +7,10 @@ folder of its own under /var/cache::
 
    make signoff THREADS=8 BACKEND_THREADS=14 SIGNOFF_ARGS=--record
 
-It started at 15:32. Its routed ECO stopped twice with DRT-1231 and was
-ended after 34 minutes, and the same folder was then taken on with the ECO
-turned off, which copies the routed database to the next stage unchanged::
+It started at 15:32. Its routed ECO stopped with DRT-1231, and its retry
+was ended after 34 minutes in all, still in its first iteration; the same
+folder was then taken on with the ECO turned off, which copies the routed
+database to the next stage unchanged::
 
    make signoff ECO=0 THREADS=8 BACKEND_THREADS=14 SIGNOFF_ARGS=--record
 
