@@ -8,7 +8,7 @@ source flow/backend_common.tcl
 # Run one session for each step, and fail when a step writes no database
 # The L3, DFI and ring budgets count from register arrivals, and an input delay with a reference pin can be neither
 # replaced nor removed, so two modes never share a session. Each mode is repaired in a session of its own and a final
-# session routes the nets that changed. The functional mode goes first, while every net still has its extracted wire,
+# session routes the block again if any net changed. The functional mode goes first, while every net still has its extracted wire,
 # and the other modes then find only their own hold misses.
 proc run_step {step mode input output} {
   file delete $output
@@ -196,7 +196,7 @@ if {$step eq "repair"} {
   exit
 }
 
-# Clear the wire of every net whose pins changed, moved or changed shape since the routed database
+# Find every net whose pins changed, moved or changed shape since the routed database
 set routed_db [odb::dbDatabase_create]
 odb::read_db $routed_db $::env(DCC_IN)
 set routed_block [[$routed_db getChip] getBlock]
@@ -224,85 +224,40 @@ foreach net [$block getNets] {
     dict set changed [$net getName] 1
   }
 }
-set cleared 0
-foreach name [dict keys $changed] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr cleared
-  }
-}
-puts "ECO: [dict size $changed] nets changed, $cleared of them lost their old wire, [unwired_nets $block] nets to route"
+puts "ECO: [dict size $changed] nets changed, [unwired_nets $block] nets without a wire"
 
-# Route the changed nets, the rest staying as they are
-# The router also works on the markers left in the routed database, so its iterations are capped.
-set iterations $eco_route_iterations
-if {[info exists ::env(DCC_ECO_ROUTE_ITERATIONS)] && $::env(DCC_ECO_ROUTE_ITERATIONS) ne ""} {
-  set iterations $::env(DCC_ECO_ROUTE_ITERATIONS)
-}
-dict for {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations 30 -allow_congestion
-set drc_report $::env(DCC_REPORTS)/eco_drc.rpt
-
-# Route, and where the router stops on a pin without an access point, clear that pin's net too and route again
-# The router can stop with DRT-1231 on a net that the ECO did not touch (run B8: the scan enable pin of
-# u_sched.entry_tag[188], ten minutes in). The error names the pin only in the log, not in the message that the command
-# returns, so the log is read. A third stop fails the stage.
-set attempt 0
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -droute_end_iter $iterations -output_drc $drc_report -verbose 1} message]
-  set text [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  incr attempt
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if {![llength $pins] || $attempt > 2} {
-    error "the ECO's detailed route stopped: $message"
-  }
-  # Clear the pin's own net and the signal nets of every cell within a margin of its cell, whose wires can hold the
-  # pin's access points: clearing the pin's net alone left the same pin without access in run B8's second try.
+# Route the whole block again from new global routes, unless no net changed
+# This detailed router rips up and routes every net in its first iteration whether or not the net has a wire: with the
+# routed wires in place it began from 1,206 violations and pins lost their access points on nets that the ECO had not
+# touched (runs B8 and E5), and its ripup mode 3 behaved alike (run E7). So every signal wire is cleared and the block
+# is routed as the route stage routes it, from the same reservations and with the same iteration limit.
+if {[dict size $changed] == 0 && [unwired_nets $block] <= $unwired_before} {
+  puts "ECO: no net changed, so the routed wires stand"
+} else {
   set cleared 0
-  set margin [expr {round($eco_access_margin * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-  foreach {match pin} $pins {
-    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name] || [set inst [$block findInst $inst_name]] eq "NULL"} {
-      error "the router named $pin, which is not in the database"
-    }
-    set iterm [$inst findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "the router named $pin, which has no net"
-    }
-    set box [$inst getBBox]
-    set nets [list [$iterm getNet]]
-    foreach other [$block getInsts] {
-      set near [$other getBBox]
-      if {[$near xMax] < [$box xMin] - $margin || [$near xMin] > [$box xMax] + $margin
-          || [$near yMax] < [$box yMin] - $margin || [$near yMin] > [$box yMax] + $margin} {
-        continue
-      }
-      foreach near_iterm [$other getITerms] {
-        set net [$near_iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-          lappend nets $net
-        }
-      }
-    }
-    foreach net [lsort -unique $nets] {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
     }
   }
-  puts "ECO: the router stopped with DRT-1231 on [expr {[llength $pins] / 2}] pins, cleared $cleared more nets and routes again"
+  puts "ECO: cleared the wires of $cleared signal nets"
+  dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations 30 -allow_congestion
+  set drc_report $::env(DCC_REPORTS)/eco_drc.rpt
+  detailed_route -droute_end_iter $route_iterations -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+  set report [open $drc_report]
+  set markers [regexp -all -line {^\s*violation type} [read $report]]
+  close $report
+  puts "ECO: detailed routing violations after the ECO: $markers"
+  set violations [check_antennas -report_file $::env(DCC_REPORTS)/antennas_eco.rpt]
+  puts "ECO: antenna violations after the ECO's route: $violations"
+  if {$violations > 0} {
+    error "antenna violations after the ECO's route, see $::env(DCC_REPORTS)/antennas_eco.rpt"
+  }
 }
-set report [open $drc_report]
-set markers [regexp -all -line {^\s*violation type} [read $report]]
-close $report
-puts "ECO: detailed routing violations after the ECO: $markers"
 
 # Check that no signal net lost its wire
 set unwired_after [unwired_nets $block]

@@ -267,6 +267,17 @@ mode and corner, and the final cell area.
      - not run
      - not run
      - not measured
+   * - E7
+     - E5's databases, route step by hand
+     - ECO route: ripup mode 3 ended at DRT-1231 in its first step; the
+       step without changes wrote the routed wires unchanged
+     - +0.056 at the ECO's own timing, unchanged database
+     - not split by clock
+     - 0.000
+     - +0.003 at FF, unchanged database
+     - not applicable
+     - 301 at 80% of the first step, mode 3
+     - not measured
    * - E4
      - B7's placement, tree stage only, one thread
      - clock trees: seven tree builder settings, the register files' clock
@@ -349,3 +360,5 @@ in use and 1,178,577 um of wire. The placement-stage estimate reserves a
 quarter of every layer and stops after three iterations, so its overflow
 overstates the problem. Detailed routing from B2 did not finish within its session; B3 is the first
 run that reached a GDS.
+* `e7_eco_route.rst`: ripup mode 3 also routes the whole block, and the
+  ECO's route step routes the block again or leaves the wires standing.
