@@ -66,6 +66,7 @@ Each change below was made after B8 and measured as its record says; none has ye
 | the tree stage feeds a register file clock pin that arrives more than 10 ps after its domain's median from an earlier point of its tree, timing each trial; removes the register root behind the ck_ctl trunk; builds leaves of up to 20 sinks within 40 um on BUFx12f | d66d561 | tree stage on B7's placement: ck_ctl 331.8 ps insertion and 43.3 ps skew, ck_fab 257.8 ps and 57.2 ps, against 353.5/45.4 and 267.3/71.2 (runs/e4_clock_insertion.rst) |
 | the test-mode net's slew repaired with the case analysis lifted (after the tree, at global route, in the ECO); ECO hold margin 6 ps; the ECO's route clears the nets around a pin without access and routes again | 857f525 | the tree repair buffers the test-mode net (E4 tree, FUNC_HI session); on B8's routed database the ECO's repair buffers it too and its route gets past DRT-1231 on `u_sched.entry_tag[188]`, but stops on another pin in iteration 2 and does not converge (runs/e5_eco_on_b8.rst) |
 | the grid stage keeps the M1 and M2 rails off the register files; the floorplan check counts supply wires and vias over the files | 20bdb3f | on B8's floorplan: 0 rail shapes and vias over the files against 993 (runs/e6_rails_over_files.rst) |
+| the ECO's route step leaves the routed wires standing when no net changed, and otherwise clears every signal wire and routes the block again at the route stage's settings, since this router reroutes every net in its first iteration (ripup mode 3 too) | c9bf842 | the unchanged path wrote B8's routed database back in 2.4 minutes; the rerouting path is not yet run (runs/e7_eco_route.rst) |
 
 ## Release notes
 
@@ -90,7 +91,7 @@ The tools are the machine's OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosy
 | `make synth`, `make floorplan`, `make place` | the flow up to the placed database in build/dcc |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
 | `make verify` | the bench, mutants and coverage under `signoff` (part of `make ci`) |
-| `make gds` | the back end: clock trees, repair, global and detailed route, the timing ECO on the extracted routes (one session a mode, resizing and inserting cells, with only the changed nets routed again), fill and GDS in build/backend (`ROUTE_ITERATIONS=N` stops detailed routing after iteration N, `ECO=0` passes the routed database on without the ECO) |
+| `make gds` | the back end: clock trees, repair, global and detailed route, the timing ECO on the extracted routes (one session a mode, resizing and inserting cells, then the whole block routed again if any net changed, since the router reroutes every net in its first iteration), fill and GDS in build/backend (`ROUTE_ITERATIONS=N` stops detailed routing after iteration N, `ECO=0` passes the routed database on without the ECO) |
 | `make eco` | the back end up to the timing ECO |
 | `make signoff` | every stage to GDS, then `signoff run signoff/dcc.toml`, `tests/run_all --strict` on the signed-off database and `make views` (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make views` | the hand-off views in build/views: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and the SDC of each mode, with a MANIFEST, the sign-off's worst paths of each mode at SS and FF, and three read-back checks (the LEF against the database, the Liberty against the port budgets, the netlist and SDC in a fresh timing session) |
