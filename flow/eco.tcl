@@ -226,7 +226,7 @@ foreach net [$block getNets] {
 }
 puts "ECO: [dict size $changed] nets changed, [unwired_nets $block] nets without a wire"
 
-# Route the whole block again from new global routes, unless no net changed
+# Route the whole block again, unless no net changed
 # This detailed router rips up and routes every net in its first iteration whether or not the net has a wire: with the
 # routed wires in place it began from 1,206 violations and pins lost their access points on nets that the ECO had not
 # touched (runs B8 and E5), and its ripup mode 3 behaved alike (run E7). So every signal wire is cleared and the block
@@ -242,10 +242,14 @@ if {[dict size $changed] == 0 && [unwired_nets $block] <= $unwired_before} {
     }
   }
   puts "ECO: cleared the wires of $cleared signal nets"
-  dict for {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
+
+  # Route from the stored global routes
+  # The repaired database's global routes differ from the route stage's on only 27 nets. A new global route here changed
+  # 13,243, the scan clock's feed to the fab mux among them, and the detailed route that followed brought the scan clock
+  # 28 ps earlier to a fab register, which broke hold in shift on nine paths into the controller domain (run B9).
+  if {![grt::have_routes]} {
+    error "the repaired database holds no global routes"
   }
-  global_route -congestion_iterations 30 -allow_congestion
   set drc_report $::env(DCC_REPORTS)/eco_drc.rpt
   detailed_route -droute_end_iter $route_iterations -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
   set report [open $drc_report]
