@@ -8,7 +8,9 @@ its channel. The ports, protocols and registers are specified in
 ``doc/interface.rst``.
 
 Figures marked B8 come from the final database of run B8, the closing run of
-release 1.0, and those marked S5 from its sign-off. The block is not signed
+release 1.0, and those marked S5 from its sign-off. Release 1.1 (run E8 and
+its sign-off S7) has not yet renewed them. Its clock insertion and skew, its
+slack and its IR drop are in the README's table. The block is not signed
 off: see the README for what is open. Figures that rest on the register
 file's typical-only timing and power view are estimates.
 

@@ -51,9 +51,6 @@ set eco_hold_modes {SHIFT FUNC_LO}
 set eco_hold_margin 6
 set eco_slew_margin 5
 set eco_cap_margin 5
-set eco_route_iterations 4
-# Around a pin that the router finds no access to, the nets of every cell this close are cleared and routed again
-set eco_access_margin 1.5
 
 # Modes and their constraints
 set mode_constraints {

@@ -267,6 +267,28 @@ mode and corner, and the final cell area.
      - not run
      - not run
      - not measured
+   * - E8
+     - ede5990, flow 36c9f8d, ``make signoff`` in a clean clone on B9's
+       stages up to the route
+     - GDS, sign-off S7
+     - +0.020 at the ECO's own timing after its route
+     - not split by clock
+     - 0.000
+     - +0.006 at FF after the ECO's route
+     - not applicable
+     - 0 after the ECO's route, iteration 8 (51.5 minutes)
+     - 12,143.6 final
+   * - S7
+     - E8's final database
+     - sign-off: 24 checks pass; electrical open (46 pins at FF); routing
+       and slack only on their stale pending rows
+     - +0.034 at SS, every mode
+     - not split by clock
+     - 0.000
+     - +0.005 at FF in SHIFT, the worst
+     - not applicable
+     - 0 by the router and by sign-off
+     - 12,143.6
    * - E7
      - E5's databases, route step by hand
      - ECO route: ripup mode 3 ended at DRT-1231 in its first step; the
@@ -278,6 +300,28 @@ mode and corner, and the final cell area.
      - not applicable
      - 301 at 80% of the first step, mode 3
      - not measured
+   * - B9
+     - ede5990, flow 04a2926 to the route, 139ffbc from the ECO on,
+       ``make signoff`` from a clean clone
+     - GDS, sign-off S6
+     - +0.006 after the global route's repair
+     - not split by clock
+     - 0.000 after the global route's repair
+     - +0.010 after the global route's repair
+     - 0 at global route, 25% reserved
+     - 0 after iteration 4 (49.4 minutes); 0 after the ECO's route
+     - 10,783.7 placed; 12,143.6 final
+   * - S6
+     - B9's final database
+     - sign-off: 24 checks pass; slack and electrical open, routing only
+       on its stale pending row
+     - +0.032 at SS, every mode
+     - not split by clock
+     - 0.000
+     - -0.015 at SS in SHIFT, 9 endpoints
+     - not applicable
+     - 0 by the router and by sign-off
+     - 12,143.6
    * - E4
      - B7's placement, tree stage only, one thread
      - clock trees: seven tree builder settings, the register files' clock
@@ -362,3 +406,7 @@ overstates the problem. Detailed routing from B2 did not finish within its sessi
 run that reached a GDS.
 * `e7_eco_route.rst`: ripup mode 3 also routes the whole block, and the
   ECO's route step routes the block again or leaves the wires standing.
+* `b9_closing_run.rst`: the closing run after release 1.0, its ECO routed
+  again, sign-off S6, and the shift hold paths that the new global route moved.
+* `e8_eco_stored_routes.rst`: the ECO routed from the stored global routes,
+  and sign-off S7 with hold met in every mode.

@@ -2,11 +2,11 @@
 
 Amami-DCC is the compound-access controller for one 128-bit channel of a server processor's stacked-DRAM cache. It takes READ, WRITE and FILL requests for 64-byte lines from the L3 on the fabric clock, keeps each 29-way set's tags in the same 2 KB DRAM row as its data, reads the three tag bursts and the hit way as one compound access, and answers with the line, a miss, a completion or a dirty victim. It drives the PHY over a 1:2 DFI at 850 or 425 MHz and is programmed over an 8-bit register ring. The block is `dcc`, one flat level in ASAP7 with eight `fakeregfile_64x64` two-clock macros: four for write data west of the TSV keep-out, under the L3 request pins, and four for response data under the L3 response pins.
 
-![Final layout of run B8 by unit](runs/b8_layout.png)
+![Final layout of run E8 by unit](runs/e8_layout.png)
 
-The picture is the final database of run B8, the closing run of release 1.0, drawn by `scripts/layout_picture.py` (`make picture`): cells coloured by unit, the write buffer's register files (W0 to W3) west of the TSV keep-out, the response buffer's (R0 to R3) under the response pins, DFI along the south edge and the L3 ports along the north (runs/b8_closing_run.rst).
+The picture is the final database of run E8, drawn by `scripts/layout_picture.py` (`make picture`): cells coloured by unit, the write buffer's register files (W0 to W3) west of the TSV keep-out, the response buffer's (R0 to R3) under the response pins, DFI along the south edge and the L3 ports along the north (runs/e8_eco_stored_routes.rst).
 
-`dcc` is **not signed off**. Release 1.0 is the best routed database so far, from run B8: the detailed route converges with no violation, and sign-off S5 passes every check but three, each open in signoff/pending with its figure: 16 shorts between the M1 and M2 supply rails and the register files' obstructions (routing), one hold miss of 2.2 ps at a ring input in SHIFT (slack), and 27 pins over the slew limit, 20 of them on the test-mode net (electrical). The project's clock check misses by 0.3 ps of skew in SHIFT. See the release notes below.
+`dcc` is **not signed off**. Release 1.1 is the best routed database so far, from run E8 (run B9's route with the ECO of commit 36c9f8d): the route and the ECO's route converge with no violation, and sign-off S7 passes every check but one, electrical, open in signoff/pending with its figure: 46 pins over the 0.32 ns slew limit at FF and 13 at TT, on two long nets. Setup and hold are met in every mode and corner. The project's clock check misses ck_fab skew by 10 ps. See the release notes below.
 
 ## RTL freeze
 
@@ -20,59 +20,67 @@ With that change synthesis gives 70,882 cells (14,505 flops) and the same 54.1% 
 
 ## Targets and results
 
-Every figure of this table comes from run B8 (`make signoff` from a clean checkout of commit 087facb, its routed ECO turned off after it stopped, runs/b8_closing_run.rst) and its sign-off S5, unless the row names another run. Figures on the register files rest on their typical-only timing and power view and are estimates.
+Every figure of this table comes from run E8 and its sign-off S7 (`make signoff` in a clean clone of commit 36c9f8d, on run B9's stages up to the detailed route, which B9 built from a clean clone of 04a2926 with the same back-end scripts for those stages; runs/b9_closing_run.rst, runs/e8_eco_stored_routes.rst), unless the row names another run. Figures on the register files rest on their typical-only timing and power view and are estimates.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| read-hit rate over banks, refresh running | at least 250 per 1000 ck_ctl cycles | 250 | S5 (bench `workload`) | 087facb |
-| last tag beat to data column read at the DFI | at most 4 cycles, both rates | 4 at 850 MHz and at 425 MHz (tests/latency) | B8 | 087facb |
-| starting utilisation, 1.7:1 outline | 54% | 54.1% over the core less the keep-out (12,408 um2 of 22,917 um2); 55.2% placed with taps | B4; B8 | 3f5ecc0; 087facb |
-| cells | at most 100,000 | 70,882 from synthesis (14,505 flops), 91,582 final in 12,336.0 um2 besides 1,872.6 um2 of register files | B8 | 087facb |
-| SLVT share of cells | at most 35% | 19.7% of the final cells (18,059 of 91,582, tests/slvt_share), most of them hold and scan-input delay cells | B8 | 087facb |
-| rate switch, mux from library cells | 50 switches each way, no ck_ctl pulse under 588 ps, traffic matches the model | passes (tests/rate_switch) | B8 | 087facb |
-| scan chains | eight chains, every flop but synchronisers | 8 chains of 1,798 or 1,799 flops (14,388 scan flops), two lockup latches (tests/scan_shift on the final netlist) | B8 | 087facb |
-| clock skew per domain, macro clock pins included | at most 80 ps | ck_ctl 60.0 ps, ck_fab 75.5 ps, ck_ring 13.5 ps in FUNC_HI; in SHIFT ck_scan_ctl 62.2 ps, ck_scan_ring 23.8 ps and **ck_scan_fab 80.3 ps, not met** (tests/clock_budget, extracted wires) | B8 | 087facb |
-| insertion on ck_ctl (PHY pin through the mux) and ck_fab | at most 350 ps | met: ck_ctl 336.6 ps, ck_fab 255.7 ps in FUNC_HI (tests/clock_budget, extracted wires) | B8 | 087facb |
-| port skew at the port registers | within 5% of the period of each clock's mean | passes in every mode (sign-off's clocks check) | S5 | 087facb |
-| setup and hold, every mode, SS and FF, one layout | no negative slack | setup +0.048 ns at SS; hold passes in every mode and corner but one endpoint, **-0.002 ns in SHIFT at SS** (`ring_in_data[2]` to `u_ring.ring_out_data[2]`) | S5 | 087facb |
-| slew, capacitance, fanout | the library's and 0.32 ns | **27 pins over 0.32 ns at SS** (6 at TT, 18 at FF): 20 on or behind the test-mode port buffer's net, worst 0.470 ns at the ck_fab mux's select, and 7 on one logic net of 83 pins by at most 1.8 ps | S5 | 087facb |
-| detailed route | no violation, no short | the router ends with 0 violations after 9 iterations in 81 minutes; **16 shorts** in sign-off, M2 supply rails over the register files' obstructions | B8, S5 | 087facb |
-| DRC and LVS | no class of error beyond a stock block's | pass | S5 | 087facb |
-| static IR drop per rail | at most 2% | VDD 1.12% (7.9 mV at register file g_rbuf[3]), VSS 1.23% (8.6 mV at g_rbuf[0]) at 97.2 mW in FUNC_HI (estimate, typical-only macro view) | S5 | 087facb |
-| four-state reset check | no control output unknown after reset | passes (tests/xcheck) | B8 | 087facb |
-| mutants and coverage | signoff's bars | 27 of 30 (one more equivalent) and 20 of 20 in control logic, the three survivors listed in runs/mutants.rst; 100% of counted lines and branches, six points left out with reasons | S5 | 087facb |
-| equivalence, clock domain crossings | every crossing listed and of its scheme | equivalence passes; 15 of 15 crossing entries pass, the reset scheme included | S5 | 087facb |
-| SIGNOFF PASS in FUNC_HI, FUNC_LO and SHIFT | | **not signed off**: 20 checks pass; routing, slack and electrical are open as above; drc, lvs, parasitics and clocks pass but failed on the pending rows of run B5 that the clean checkout still held, which are removed since | S5 | 087facb |
+| read-hit rate over banks, refresh running | at least 250 per 1000 ck_ctl cycles | 250 | S7 (bench `workload`) | 36c9f8d |
+| last tag beat to data column read at the DFI | at most 4 cycles, both rates | 4 at 850 MHz and at 425 MHz (tests/latency) | E8 | 36c9f8d |
+| starting utilisation, 1.7:1 outline | 54% | 54.1% over the core less the keep-out (12,408 um2 of 22,917 um2); 55.2% placed with taps | B4; B9 | 3f5ecc0; 04a2926 |
+| cells | at most 100,000 | 70,882 from synthesis (14,505 flops), 89,921 final in 12,143.6 um2 besides 1,872.6 um2 of register files | B9; E8 | 04a2926; 36c9f8d |
+| SLVT share of cells | at most 35% | 18.4% of the final cells (16,562 of 89,921, tests/slvt_share), most of them hold and scan-input delay cells | E8 | 36c9f8d |
+| rate switch, mux from library cells | 50 switches each way, no ck_ctl pulse under 588 ps, traffic matches the model | passes (tests/rate_switch) | E8 | 36c9f8d |
+| scan chains | eight chains, every flop but synchronisers | 8 chains of 1,798 or 1,799 flops (14,388 scan flops), two lockup latches (tests/scan_shift on the final netlist) | E8 | 36c9f8d |
+| clock skew per domain, macro clock pins included | at most 80 ps | ck_ctl 64.3 ps, ck_ring 12.2 ps and **ck_fab 90.0 ps, not met** in FUNC_HI; in SHIFT ck_scan_ctl 65.0 ps, ck_scan_ring 22.5 ps and **ck_scan_fab 87.1 ps, not met** (tests/clock_budget, extracted wires) | E8 | 36c9f8d |
+| insertion on ck_ctl (PHY pin through the mux) and ck_fab | at most 350 ps | met: ck_ctl 326.2 ps, ck_fab 267.4 ps in FUNC_HI (tests/clock_budget, extracted wires) | E8 | 36c9f8d |
+| port skew at the port registers | within 5% of the period of each clock's mean | passes in every mode (sign-off's clocks check) | S7 | 36c9f8d |
+| setup and hold, every mode, SS and FF, one layout | no negative slack | met: setup +0.034 ns at SS, hold +0.005 ns at the worst (SHIFT at FF), +0.006 ns in FUNC_HI at FF | S7 | 36c9f8d |
+| slew, capacitance, fanout | the library's and 0.32 ns | **46 pins over 0.32 ns at FF**, worst 0.339 ns, and 13 at TT by at most 1.8 ps, none at SS, on two nets of 88 and 71 pins | S7 | 36c9f8d |
+| detailed route | no violation, no short | the route stage ends with 0 violations after 5 iterations in 49 minutes (B9), the ECO's route after 9 iterations in 51 minutes; no short in sign-off | B9; E8, S7 | 04a2926; 36c9f8d |
+| DRC and LVS | no class of error beyond a stock block's | pass | S7 | 36c9f8d |
+| static IR drop per rail | at most 2% | VDD 1.12% (7.9 mV), VSS 1.22% (8.6 mV) at 92.7 mW in FUNC_HI (estimate, typical-only macro view) | S7 | 36c9f8d |
+| four-state reset check | no control output unknown after reset | passes (tests/xcheck) | E8 | 36c9f8d |
+| mutants and coverage | signoff's bars | 27 of 30 (one more equivalent) and 20 of 20 in control logic, the three survivors listed in runs/mutants.rst; 100% of counted lines and branches, six points left out with reasons | S7 | 36c9f8d |
+| equivalence, clock domain crossings | every crossing listed and of its scheme | equivalence passes; 15 of 15 crossing entries pass, the reset scheme included | S7 | 36c9f8d |
+| SIGNOFF PASS in FUNC_HI, FUNC_LO and SHIFT | | **not signed off**: 24 checks pass; electrical is open as above; routing and slack pass but failed on S6's pending rows that the clone still held, which are removed since | S7 | 36c9f8d |
 
-Size: synthesis gives 70,882 cells (14,505 flops) with every register kept; the final database of B8 holds 91,582 cells in 12,336.0 um2 besides the 1,872.6 um2 of register files, 29% more cells than placement, most of the growth hold and scan-input delay cells. That is well above the 50,000 instances of the first estimate; the queue depth is 28, where every bench run passes, while 24 loses the full read-hit rate at T_RDLAT 15 (runs/p4_queue_depth.rst).
+Size: synthesis gives 70,882 cells (14,505 flops) with every register kept; the final database of E8 holds 89,921 cells in 12,143.6 um2 besides the 1,872.6 um2 of register files, 27% more cells than placement, most of the growth hold and scan-input delay cells. That is well above the 50,000 instances of the first estimate; the queue depth is 28, where every bench run passes, while 24 loses the full read-hit rate at T_RDLAT 15 (runs/p4_queue_depth.rst).
 
 ### Where the design stands
 
-Closed in S5, on run B8: the function against the specification (twelve bench runs on the RTL and on the final netlist, the protocol models, mutants, coverage), equivalence, the comparison with the RTL, the crossings, the structure, the grid and static IR drop, setup in every mode and corner, hold in every mode and corner but one endpoint, the port budgets and port skew, placement, DRC, LVS and parasitics. The detailed route converges on its own. Open, each with its figure and cause in signoff/pending:
+Closed in S7, on run E8: the function against the specification (twelve bench runs on the RTL and on the final netlist, the protocol models, mutants, coverage), equivalence, the comparison with the RTL, the crossings, the structure, the grid and static IR drop, routing with no short, setup and hold in every mode and corner, the port budgets and port skew, placement, DRC, LVS and parasitics. Both detailed routes converge on their own. Open, each with its figure and cause in signoff/pending:
 
-- routing: 16 shorts, one for each supply net and register file: pdngen runs every M1 and M2 rail whole across the core, over the files' M1 to M3 obstructions. The grid stage now ends the rails at each file's halo (runs/e6_rails_over_files.rst), not yet rebuilt through routing and sign-off.
-- slack: hold -2.2 ps at SS in SHIFT from `ring_in_data[2]`; the flow's own timing read +2.9 ps there. The routed ECO, which would have mended it, stopped (runs/b8_closing_run.rst), and with the fixes of 857f525 its route step still does not converge (runs/e5_eco_on_b8.rst).
-- electrical: `test_mode` is held constant in every mode, so the timer left its port buffer's net untimed and no repair saw its 0.47 ns of slew; 7 more pins on one logic net of 83 pins are over by at most 1.8 ps. From 857f525 the repair after the tree lifts the case analysis and buffers the net.
-- the project's clock check: ck_scan_fab skew 80.3 ps in SHIFT against 80 ps.
+- electrical: 46 pins over the slew limit at FF, worst 0.339 ns, and 13 at TT, on two long nets (`net28427`, 88 pins, and `net6434`, 71 pins). The ECO repairs slew to 5% under the limit on the routed database, and then routes the whole block again, which moves these nets by about as much (in B9's sign-off S6 the same nets had 5 pins over at FF).
+- the project's clock check: ck_fab skew 90.0 ps in FUNC_HI and FUNC_LO and ck_scan_fab 87.1 ps in SHIFT, the latest sink `u_resp.release_toggle[13]`, which the tree stage already placed last (ck_fab 70.0 ps there).
 
-The picture of the global route's usage is runs/b8_congestion.png; the record of the run, the detailed route's iterations and the calibration on the orderly route are in runs/b8_closing_run.rst.
+Run B9 closed the two other classes that S5 left open. The rails no longer cross the register files, and the route converges four iterations earlier. Hold in SHIFT broke in B9's sign-off S6 (-15.1 ps) because the ECO's route step began with a new global route, which moved the scan clock's feed to the fab mux; E8 routes from the stored global routes, and hold passes (runs/b9_closing_run.rst, runs/e8_eco_stored_routes.rst).
 
 ### Since release 1.0
 
-Each change below was made after B8 and measured as its record says; none has yet gone through a clean `make signoff`.
+Each change below went through run B9 or E8.
 
 | change | commit | evidence |
 |---|---|---|
-| the tree stage feeds a register file clock pin that arrives more than 10 ps after its domain's median from an earlier point of its tree, timing each trial; removes the register root behind the ck_ctl trunk; builds leaves of up to 20 sinks within 40 um on BUFx12f | d66d561 | tree stage on B7's placement: ck_ctl 331.8 ps insertion and 43.3 ps skew, ck_fab 257.8 ps and 57.2 ps, against 353.5/45.4 and 267.3/71.2 (runs/e4_clock_insertion.rst) |
-| the test-mode net's slew repaired with the case analysis lifted (after the tree, at global route, in the ECO); ECO hold margin 6 ps; the ECO's route clears the nets around a pin without access and routes again | 857f525 | the tree repair buffers the test-mode net (E4 tree, FUNC_HI session); on B8's routed database the ECO's repair buffers it too and its route gets past DRT-1231 on `u_sched.entry_tag[188]`, but stops on another pin in iteration 2 and does not converge (runs/e5_eco_on_b8.rst) |
-| the grid stage keeps the M1 and M2 rails off the register files; the floorplan check counts supply wires and vias over the files | 20bdb3f | on B8's floorplan: 0 rail shapes and vias over the files against 993 (runs/e6_rails_over_files.rst) |
-| the ECO's route step leaves the routed wires standing when no net changed, and otherwise clears every signal wire and routes the block again at the route stage's settings, since this router reroutes every net in its first iteration (ripup mode 3 too) | c9bf842 | the unchanged path wrote B8's routed database back in 2.4 minutes; the rerouting path is not yet run (runs/e7_eco_route.rst) |
+| the tree stage feeds a register file clock pin that arrives more than 10 ps after its domain's median from an earlier point of its tree, timing each trial; removes the register root behind the ck_ctl trunk; builds leaves of up to 20 sinks within 40 um on BUFx12f | d66d561 | tree stage on B7's placement: ck_ctl 331.8 ps insertion and 43.3 ps skew, ck_fab 257.8 ps and 57.2 ps, against 353.5/45.4 and 267.3/71.2 (runs/e4_clock_insertion.rst); on B9's placement ck_ctl 331.5/43.2 and ck_fab 274.3/70.0 |
+| the test-mode net's slew repaired with the case analysis lifted (after the tree, at global route, in the ECO); ECO hold margin 6 ps | 857f525 | no test-mode pin over the slew limit in S6 and S7 |
+| the grid stage keeps the M1 and M2 rails off the register files; the floorplan check counts supply wires and vias over the files | 20bdb3f | on B8's floorplan: 0 rail shapes and vias over the files against 993 (runs/e6_rails_over_files.rst); no short in S6 and S7 |
+| the ECO's route step leaves the routed wires standing when no net changed, and otherwise clears every signal wire and routes the block again at the route stage's settings, since this router reroutes every net in its first iteration (ripup mode 3 too) | c9bf842 | runs/e7_eco_route.rst; B9's ECO route converged in 50.5 minutes |
+| the ECO routes from the stored global routes instead of a new global route | 36c9f8d | hold in SHIFT -15.1 ps in S6 (B9), +6.2 ps in S7 (E8) (runs/e8_eco_stored_routes.rst) |
 
 ## Release notes
 
+### 1.1
+
+Release 1.1 is the annotated tag `v1.1`. Its figures are those of the table above, from run E8 and sign-off S7: `make signoff` in a clean clone of commit 36c9f8d, on run B9's databases up to the detailed route. B9 built those from a clean clone of 04a2926, whose scripts for those stages equal 36c9f8d's, so their content stamps matched and E8 ran the ECO onward. The tagged commit differs from 36c9f8d only in what gives the same results: runs/, the README, doc/pin_order.rst, signoff/pending, and two settings that no stage has read since c9bf842, removed from flow/backend_settings.tcl.
+
+- Signed off: nothing as a whole. `dcc` is not signed off; 24 of sign-off's checks pass on E8's final database, and routing and slack, which failed only on stale pending rows, pass with them removed.
+- Pending, with the reason in signoff/pending: electrical (46 pins over the slew limit at FF and 13 at TT, on two nets) and the project's clock check (ck_fab skew 90.0 ps, ck_scan_fab 87.1 ps).
+- Changed since 1.0: the clock trees, the test-mode net's repair, the rails kept off the register files, and an ECO that routes the whole block again from the stored global routes (table above).
+- To rebuild every view: `make signoff THREADS=8 BACKEND_THREADS=14` from a clean checkout. That one command was not run at 36c9f8d from the start: B9 and E8 together are its stages. It takes about three and a half hours on 15 cores and 47 GB (each detailed route peaks at 34 GB) and ends with `make views`; `make pin-table` and `make picture` then write doc/pin_order.rst and the pictures.
+
 ### 1.0
 
-Release 1.0 is the annotated tag `v1.0`. Its figures are those of the table above, from `make signoff` of a clean checkout of commit 087facb (run B8); the tagged commit differs from 087facb only in what no stage reads: runs/, the README, doc/, signoff/pending (which holds S5's three open checks), and `scripts/timing_excerpts.py` with its `make worst-paths` target, which wrote runs/b8_worst_paths.rst, the worst path of each mode and corner.
+Release 1.0 is the annotated tag `v1.0`. Its figures were those of this README's table at the tag, from `make signoff` of a clean checkout of commit 087facb (run B8); the tagged commit differs from 087facb only in what no stage reads: runs/, the README, doc/, signoff/pending (which holds S5's three open checks), and `scripts/timing_excerpts.py` with its `make worst-paths` target, which wrote runs/b8_worst_paths.rst, the worst path of each mode and corner.
 
 - Signed off: nothing as a whole. `dcc` is not signed off; 20 of sign-off's checks pass on B8's final database.
 - Pending, with the reason in signoff/pending: routing (16 rail shorts at the register files), slack (hold -2.2 ps at one ring input in SHIFT at SS), electrical (27 pins, 20 of them on the test-mode net), and the project's clock check (ck_scan_fab skew 80.3 ps).
