@@ -410,3 +410,5 @@ run that reached a GDS.
   again, sign-off S6, and the shift hold paths that the new global route moved.
 * `e8_eco_stored_routes.rst`: the ECO routed from the stored global routes,
   and sign-off S7 with hold met in every mode.
+* `e8_worst_paths.rst`: generated, the worst path of each mode, corner and
+  check in sign-off S7.

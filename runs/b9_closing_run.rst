@@ -98,7 +98,10 @@ Detailed route
      - 0
 
 With the rails off the register files the route converged four iterations
-earlier, in 49.4 minutes of routing against B8's 80.6.
+earlier, in 49.4 minutes of routing against B8's 80.6. The global route's
+usage at the flow's reservation is in runs/b9_congestion.png: the busiest
+tiles lie along the DFI rows in the south and in the scheduler's band north
+of the keep-out, none over capacity.
 
 ECO
 ---

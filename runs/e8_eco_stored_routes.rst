@@ -67,6 +67,10 @@ S6's pending row, which no longer matches anything. One class stays open:
   the routes of these long nets change by about as much when the block is
   routed again.
 
+The final layout by unit is runs/e8_layout.png, and the worst path of each
+mode, corner and check in S7 is in runs/e8_worst_paths.rst (``make
+worst-paths RUN=E8``).
+
 What stays unchecked
 --------------------
 

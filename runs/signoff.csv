@@ -1,16 +1,16 @@
 name,figure,value
 dcc,bench_hits_per_kcycle,250
 dcc,bench_tag_to_data_cycles,4
-dcc,cell_area_um2,12336
+dcc,cell_area_um2,12143.6
 dcc,core_area_um2,24651.7
 dcc,die_area_um2,26074.9
 dcc,excepted_endpoints,7886
 dcc,exceptions,52
-dcc,hold_slack_ns,-0.00218
+dcc,hold_slack_ns,0.005485
 dcc,max_delays_ns,14.528
 dcc,period_ns,1.176
-dcc,power_mw,97.2421
-dcc,setup_slack_ns,0.04844
+dcc,power_mw,92.7325
+dcc,setup_slack_ns,0.034184
 dcc,synth_cells,70874
 dcc,timed_endpoints,91512
-dcc,wire_length_um,606643
+dcc,wire_length_um,607016
