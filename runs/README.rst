@@ -388,9 +388,17 @@ Records
   repair, and a route step that did not converge.
 * `e6_rails_over_files.rst`: the M1 and M2 rails kept off the register files,
   and the floorplan check that counts what lies over them.
-* `signoff.csv`: the main figures of the last recorded sign-off (S5), written by
+* `signoff.csv`: the main figures of the last recorded sign-off (S7), written by
   ``signoff run signoff/dcc.toml --record`` (``make signoff
   SIGNOFF_ARGS=--record``), against which later sign-off runs are compared.
+* `e7_eco_route.rst`: ripup mode 3 also routes the whole block, and the
+  ECO's route step routes the block again or leaves the wires standing.
+* `b9_closing_run.rst`: the closing run after release 1.0, its ECO routed
+  again, sign-off S6, and the shift hold paths that the new global route moved.
+* `e8_eco_stored_routes.rst`: the ECO routed from the stored global routes,
+  and sign-off S7 with hold met in every mode.
+* `e8_worst_paths.rst`: generated, the worst path of each mode, corner and
+  check in sign-off S7.
 
 X1 tried whether the 64 tied write-mask pins of each macro, each on its own
 tie cell, crowd the pin channels. Tying the mask to the macro's write enable
@@ -404,11 +412,3 @@ in use and 1,178,577 um of wire. The placement-stage estimate reserves a
 quarter of every layer and stops after three iterations, so its overflow
 overstates the problem. Detailed routing from B2 did not finish within its session; B3 is the first
 run that reached a GDS.
-* `e7_eco_route.rst`: ripup mode 3 also routes the whole block, and the
-  ECO's route step routes the block again or leaves the wires standing.
-* `b9_closing_run.rst`: the closing run after release 1.0, its ECO routed
-  again, sign-off S6, and the shift hold paths that the new global route moved.
-* `e8_eco_stored_routes.rst`: the ECO routed from the stored global routes,
-  and sign-off S7 with hold met in every mode.
-* `e8_worst_paths.rst`: generated, the worst path of each mode, corner and
-  check in sign-off S7.
