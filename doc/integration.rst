@@ -7,11 +7,10 @@ stacks of eight channels each, so you place 16 copies, each beside the PHY of
 its channel. The ports, protocols and registers are specified in
 ``doc/interface.rst``.
 
-Figures marked B8 come from the final database of run B8, the closing run of
-release 1.0, and those marked S5 from its sign-off. Release 1.1 (run E8 and
-its sign-off S7) has not yet renewed them. Its clock insertion and skew, its
-slack and its IR drop are in the README's table. The block is not signed
-off: see the README for what is open. Figures that rest on the register
+Figures marked E8 come from the final database of run E8, the closing run of
+release 1.1, and those marked S7 from its sign-off. The port budget use is
+still read from S5, the sign-off of release 1.0's run B8. The block is not
+signed off: see the README for what is open. Figures that rest on the register
 file's typical-only timing and power view are estimates.
 
 Placement in the chip
@@ -124,7 +123,7 @@ Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
 Balance the top-level trees with the block's insertion below. The figures come
-from ``tests/clock_budget`` on B8's final database, at the slow corner with
+from ``tests/clock_budget`` on E8's final database, at the slow corner with
 the late derate and parasitics extracted from the routing. Macro clock pins
 are counted as sinks. In SHIFT, ck_scan reaches the three trees through
 their muxes, and each is given apart.
@@ -142,56 +141,56 @@ their muxes, and each is given apart.
    * - FUNC_HI
      - ``ck_ctl_hi``
      - ck_ctl sinks, through the mux
-     - 276.6
-     - 336.6
-     - 60.0
+     - 261.9
+     - 326.2
+     - 64.3
    * - FUNC_LO
      - ``ck_ctl_lo``
      - ck_ctl sinks, through the mux
-     - 277.3
-     - 336.8
-     - 59.5
+     - 262.7
+     - 326.5
+     - 63.8
    * - FUNC_HI, FUNC_LO
      - ``ck_ctl_hi``, ``ck_ctl_lo``
      - the mux's own enable flops
-     - 26.3
-     - 29.6
+     - 26.5
+     - 29.9
      - 3.3
    * - FUNC_HI, FUNC_LO
      - ``ck_fab``
      - ck_fab sinks
-     - 180.2
-     - 255.7
-     - 75.5
+     - 177.4
+     - 267.4
+     - 90.0, over the 80 ps limit
    * - FUNC_HI, FUNC_LO
      - ``ck_ring``
      - ck_ring sinks
-     - 98.7
-     - 112.2
-     - 13.5
+     - 93.3
+     - 105.5
+     - 12.2
    * - SHIFT
      - ``ck_scan``
      - ck_ctl sinks
-     - 355.3
-     - 417.5
-     - 62.2
+     - 361.5
+     - 426.5
+     - 65.0
    * - SHIFT
      - ``ck_scan``
      - ck_fab sinks
-     - 345.4
-     - 425.7
-     - 80.3, over the 80 ps limit
+     - 345.3
+     - 432.4
+     - 87.1, over the 80 ps limit
    * - SHIFT
      - ``ck_scan``
      - ck_ring sinks
-     - 380.0
-     - 403.8
-     - 23.8
+     - 365.3
+     - 387.8
+     - 22.5
 
 The port budgets count from the mean clock arrival at the block's port
 registers, not from the clock pin. ``make views`` writes these means for the
 top level (``build/views/dcc_slow_clocks.txt`` and ``dcc_fast_clocks.txt``),
-with the driving buffer at each clock pin, from B8's final database in
+with the driving buffer at each clock pin, from E8's final database in
 FUNC_HI. The views give no FUNC_LO figure for ck_ctl; from the insertion
 above it lies within 1 ps of FUNC_HI's.
 
@@ -204,20 +203,20 @@ above it lies within 1 ps of FUNC_HI's.
      - FF (ps)
      - Port registers
    * - ck_ctl, FUNC_HI
-     - 279.4
-     - 193.1
+     - 267.7
+     - 186.3
      - 1,143
    * - ck_fab
-     - 191.4
-     - 127.1
-     - 670
+     - 191.8
+     - 130.7
+     - 671
    * - ck_ring
-     - 96.5
-     - 61.8
-     - 163
+     - 90.8
+     - 58.8
+     - 162
 
 Sign-off also holds each port register within 5% of the period of that mean.
-In S5 every port register of every clock is within it.
+In S7 every port register of every clock is within it.
 
 Rate switch
 ~~~~~~~~~~~
@@ -473,9 +472,8 @@ FUNC_HI. Every port path meets its budget in both functional modes. Between
 two ring nodes
 the budgets leave 2.0 ns of the ck_ring period for the wire and the clock
 skew. In SHIFT all clocked ports are timed against ``ck_scan`` with 4.0 ns
-each way. S5 found more than 1.5 ns of setup slack there, hold at FF at
-least 2.8 ps on every port path, and one ring input 2.2 ps short of hold at
-SS (``ring_in_data[2]`` to ``u_ring.ring_out_data[2]``), which is open.
+each way. In S7 every path in SHIFT, the port paths among them, meets setup
+by at least 1.0 ns and hold by at least 5.4 ps at every corner.
 
 Modes
 -----
@@ -553,12 +551,12 @@ gates are open. Shift with ``scan_en`` at 1 at up to 100 MHz. Chain c runs from
      - 1
      - inverted
 
-The chains hold 14,388 flops (B8, ``build/dcc/reports/scan_chains.txt``). They
+The chains hold 14,388 flops (E8, ``build/dcc/reports/scan_chains.txt``). They
 are stitched in placement order, band by band within each clock root, one
 root after another, with a ``DLLx1_ASAP7_75t_R`` lockup latch wherever a
-chain changes domain. B8 needed two, in chains 6 and 7. Synchroniser and reset synchroniser flops are not in
+chain changes domain. E8 needed two, in chains 6 and 7. Synchroniser and reset synchroniser flops are not in
 the chains. A full load takes 1,799 cycles, 17.99 us at 100 MHz.
-``tests/scan_shift`` shifted 2,099 cycles through all chains of B8's final
+``tests/scan_shift`` shifted 2,099 cycles through all chains of E8's final
 netlist and found each length and polarity above. Only shift is timed as a
 mode of its own, so the pattern generator must mask capture between clock
 domains.
@@ -570,13 +568,13 @@ The supply pins are 19 VDD and 19 VSS straps on M9, 1.6 um wide, every
 10.8 um and across the whole height. Your grid connects to them from above.
 Under them the grid has M8 straps of the same size, M7 straps every 21.6 um
 that join M6 to M8, M5 and M6 stripes every 5.4 um, and M1 and M2 rails along
-the rows. Over each register file M5 stripes run every 2.16 um and M7 straps
+the rows, which end at each register file's halo. Over each register file M5 stripes run every 2.16 um and M7 straps
 every 4.32 um.
 
 The specification allows a static drop of 2% of the supply on each rail. In a
 hierarchy that limit is shared out between the levels, because their drops
-add. S5 measured the block's drop with the supply held ideal along each M9
-strap, at 97.2 mW in FUNC_HI with the activity of the sustained workload
+add. S7 measured the block's drop with the supply held ideal along each M9
+strap, at 92.7 mW in FUNC_HI with the activity of the sustained workload
 run. The register files took 5.1 mW each from their typical-only view, more
 than the 3 mW that the specification asks for, so the figures are estimates.
 
@@ -585,7 +583,7 @@ than the 3 mW that the specification asks for, so the figures are estimates.
    :widths: 12 26 26 36
 
    * - Rail
-     - Block's worst drop (S5)
+     - Block's worst drop (S7)
      - Where
      - Left for the top level
    * - VDD
@@ -593,9 +591,9 @@ than the 3 mW that the specification asks for, so the figures are estimates.
      - ``g_rbuf[3]`` at (186.944, 80.544) um
      - 0.88%, 6.1 mV
    * - VSS
-     - 1.23%, 8.6 mV
+     - 1.22%, 8.6 mV
      - ``g_rbuf[0]`` at (170.584, 43.920) um
-     - 0.77%, 5.4 mV
+     - 0.78%, 5.4 mV
 
 The limit is 14.0 mV at the typical 0.7 V. Your grid must therefore hold
 every point of each M9 strap within 6.1 mV of the bump voltage on VDD and

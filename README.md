@@ -71,7 +71,7 @@ Each change below went through run B9 or E8.
 
 ### 1.1
 
-Release 1.1 is the annotated tag `v1.1`. Its figures are those of the table above, from run E8 and sign-off S7: `make signoff` in a clean clone of commit 36c9f8d, on run B9's databases up to the detailed route. B9 built those from a clean clone of 04a2926, whose scripts for those stages equal 36c9f8d's, so their content stamps matched and E8 ran the ECO onward. The tagged commit differs from 36c9f8d only in what gives the same results: runs/, the README, the opening of doc/integration.rst, signoff/pending, and two settings that no stage has read since c9bf842, removed from flow/backend_settings.tcl. doc/pin_order.rst, written again from E8's database, is unchanged.
+Release 1.1 is the annotated tag `v1.1`. Its figures are those of the table above, from run E8 and sign-off S7: `make signoff` in a clean clone of commit 36c9f8d, on run B9's databases up to the detailed route. B9 built those from a clean clone of 04a2926, whose scripts for those stages equal 36c9f8d's, so their content stamps matched and E8 ran the ECO onward. The tagged commit differs from 36c9f8d only in what gives the same results: runs/, the README, the figures of doc/integration.rst, signoff/pending, and two settings that no stage has read since c9bf842, removed from flow/backend_settings.tcl. doc/pin_order.rst, written again from E8's database, is unchanged.
 
 - Signed off: nothing as a whole. `dcc` is not signed off; 24 of sign-off's checks pass on E8's final database, and routing and slack, which failed only on stale pending rows, pass with them removed.
 - Pending, with the reason in signoff/pending: electrical (46 pins over the slew limit at FF and 13 at TT, on two nets) and the project's clock check (ck_fab skew 90.0 ps, ck_scan_fab 87.1 ps).
