@@ -16,6 +16,8 @@ set trunk_spacing 60
 set macro_clock_tolerance 10.0
 set macro_clock_stage 30.0
 set macro_clock_trials 4
+# A register leaf whose latest register comes more than this after its domain's median is fed from an earlier point (runs/e9)
+set leaf_clock_tolerance 20.0
 set port_clock_buffer BUFx12f_ASAP7_75t_SL
 set scan_clock_spacing 50
 set mux_cells {
@@ -49,7 +51,8 @@ set estimate_iterations 10
 set eco_hold_modes {SHIFT FUNC_LO}
 # Sign-off read 5.1 ps less hold than the ECO's own timing at ring_out_data[2] in SHIFT at SS (run B8)
 set eco_hold_margin 6
-set eco_slew_margin 5
+# The ECO's route moved long nets' slew by 5 to 10%, and two nets repaired to 5% under the limit ended over it at FF (run E8)
+set eco_slew_margin 15
 set eco_cap_margin 5
 
 # Modes and their constraints

@@ -391,35 +391,28 @@ foreach pin [all_registers -edge_triggered -rise_clock [all_clocks] -clock_pins]
     }
   }
 }
-set refed 0
-foreach entry $hung_leaves {
-  lassign $entry iterm leaf root
-  set pin [pin_of $iterm]
-  set clock [get_full_name [lindex [get_property $pin clocks] 0]]
-  set sorted [lsort -real [dict get $register_arrivals $clock]]
-  set target [lindex $sorted [expr {[llength $sorted] / 2}]]
-  set arrival [pin_arrival $pin]
-  if {$arrival - $target <= $macro_clock_tolerance} {
-    continue
-  }
-  lassign [$iterm getAvgXY] found pin_x pin_y
+# Try a late sink's leaf on the tree buffers whose arrival, plus one repeater stage for each step of the way, comes
+# nearest the target, and keep the feed whose measured arrival at the pin comes nearest it, the leaf's own if none does
+# better. The arrival of a sink is read through the procedure in arrival_of.
+proc refeed {pin leaf buffers target name arrival_of} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set arrival [{*}$arrival_of $pin]
+  lassign [$leaf getLocation] pin_x pin_y
   set candidates {}
-  foreach buffer [tree_buffers $root] {
-    if {[regexp {^macro_(clock|repeater)_} [$buffer getName]]} {
-      continue
-    }
+  foreach buffer $buffers {
     set feed [get_property [get_pins [$buffer getName]/Y] arrival_max_rise]
     lassign [[$buffer findITerm Y] getAvgXY] found x y
-    set steps [expr {int((abs($x - $pin_x) + abs($y - $pin_y)) / ($cts_buffer_distance * $dbu))}]
-    set predicted [expr {$feed + ($steps + 1) * $macro_clock_stage}]
+    set steps [expr {int((abs($x - $pin_x) + abs($y - $pin_y)) / ($::cts_buffer_distance * $dbu))}]
+    set predicted [expr {$feed + ($steps + 1) * $::macro_clock_stage}]
     lappend candidates [list [expr {abs($predicted - $target)}] $buffer $steps $x $y $predicted]
   }
   set original [[$leaf findITerm A] getNet]
-  set best [list [expr {$arrival - $target}] "" {} $arrival]
-  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$macro_clock_trials - 1}]] {
+  set best [list [expr {abs($arrival - $target)}] "" $arrival]
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$::macro_clock_trials - 1}]] {
     lassign $candidate error buffer steps x y predicted
-    set added [feed_leaf $leaf $buffer $steps $x $y $pin_x $pin_y macro_repeater_$refed]
-    set measured [pin_arrival $pin]
+    set added [feed_leaf $leaf $buffer $steps $x $y $pin_x $pin_y $name]
+    set measured [{*}$arrival_of $pin]
     unfeed_leaf $leaf $added $original
     if {abs($measured - $target) < [lindex $best 0]} {
       set best [list [expr {abs($measured - $target)}] $candidate $measured]
@@ -427,15 +420,123 @@ foreach entry $hung_leaves {
   }
   lassign $best error candidate measured
   if {$candidate eq ""} {
+    return [list "" 0 $arrival $arrival]
+  }
+  lassign $candidate error buffer steps x y predicted
+  feed_leaf $leaf $buffer $steps $x $y $pin_x $pin_y $name
+  return [list $buffer $steps $arrival $measured]
+}
+set refed 0
+foreach entry $hung_leaves {
+  lassign $entry iterm leaf root
+  set pin [pin_of $iterm]
+  set clock [get_full_name [lindex [get_property $pin clocks] 0]]
+  set sorted [lsort -real [dict get $register_arrivals $clock]]
+  set target [lindex $sorted [expr {[llength $sorted] / 2}]]
+  if {[pin_arrival $pin] - $target <= $macro_clock_tolerance} {
+    continue
+  }
+  set buffers {}
+  foreach buffer [tree_buffers $root] {
+    if {![regexp {^macro_(clock|repeater)_} [$buffer getName]]} {
+      lappend buffers $buffer
+    }
+  }
+  lassign [refeed $pin $leaf $buffers $target macro_repeater_$refed pin_arrival] buffer steps arrival measured
+  if {$buffer eq ""} {
     puts [format "Kept %s on its leaf: %.1f ps against the median %.1f ps of %s" [get_full_name $pin] $arrival $target $clock]
     continue
   }
-  lassign $candidate error buffer steps x y predicted
-  feed_leaf $leaf $buffer $steps $x $y $pin_x $pin_y macro_repeater_$refed
   puts [format "Fed %s from %s over %d repeaters: %.1f ps, from %.1f ps, against the median %.1f ps of %s" \
     [get_full_name $pin] [$buffer getName] $steps $measured $arrival $target $clock]
   incr refed
 }
+
+# Feed each register leaf that arrives late from an earlier point of its tree, as the register file pins are fed
+# The builder's clusters can hang a leaf on a branch buffer far across the die: the leaves of the response unit's
+# release toggles, at x 133 to 193 um, hung on a branch buffer at x 72 um, and their registers came last in ck_fab,
+# 70.0 ps after the earliest at the tree stage and 90.0 ps after it once routed (runs B9 and E8). A leaf whose latest
+# register arrives more than leaf_clock_tolerance after its domain's median is tried on the buffers of its tree that
+# drive no register, and the trial is measured at that latest register.
+proc leaf_arrival {leaf} {
+  set latest -1e9
+  foreach load [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      set arrival [get_property [pin_of $load] arrival_max_rise]
+      if {abs($arrival) < 1e6} {
+        set latest [expr {max($latest, $arrival)}]
+      }
+    }
+  }
+  return $latest
+}
+proc leaf_latest {leaf} {
+  estimate_parasitics -placement
+  return [leaf_arrival $leaf]
+}
+proc drives_register {buffer} {
+  set out [[$buffer findITerm Y] getNet]
+  if {$out eq "NULL"} {
+    return 0
+  }
+  foreach load [$out getITerms] {
+    if {[$load isInputSignal] && ![regexp {^(BUF|ICG)} [[[$load getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set leaf_refed 0
+foreach driver $trunk_drivers {
+  set root [[[$block findInst $driver] findITerm Y] getNet]
+  set branches {}
+  set leaves {}
+  foreach buffer [tree_buffers $root] {
+    if {[regexp {^(macro|leaf)_(clock|repeater)_} [$buffer getName]]} {
+      continue
+    }
+    if {[drives_register $buffer]} {
+      lappend leaves $buffer
+    } else {
+      lappend branches $buffer
+    }
+  }
+  if {![llength $leaves]} {
+    continue
+  }
+  set clock ""
+  foreach load [[[[lindex $leaves 0] findITerm Y] getNet] getITerms] {
+    if {[$load isInputSignal] && [llength [get_property [pin_of $load] clocks]]} {
+      set clock [get_full_name [lindex [get_property [pin_of $load] clocks] 0]]
+      break
+    }
+  }
+  if {$clock eq "" || ![dict exists $register_arrivals $clock]} {
+    error "no clock found on the leaves below $driver"
+  }
+  set sorted [lsort -real [dict get $register_arrivals $clock]]
+  set target [lindex $sorted [expr {[llength $sorted] / 2}]]
+  estimate_parasitics -placement
+  set late {}
+  foreach leaf $leaves {
+    set latest [leaf_arrival $leaf]
+    if {$latest - $target > $leaf_clock_tolerance} {
+      lappend late [list $latest $leaf]
+    }
+  }
+  foreach entry [lsort -real -decreasing -index 0 $late] {
+    set leaf [lindex $entry 1]
+    lassign [refeed $leaf $leaf $branches $target leaf_repeater_$leaf_refed leaf_latest] buffer steps arrival measured
+    if {$buffer eq ""} {
+      puts [format "Kept leaf %s of %s: %.1f ps against the median %.1f ps" [$leaf getName] $clock $arrival $target]
+      continue
+    }
+    puts [format "Fed leaf %s of %s from %s over %d repeaters: latest register %.1f ps, from %.1f ps, against the median %.1f ps" \
+      [$leaf getName] $clock [$buffer getName] $steps $measured $arrival $target]
+    incr leaf_refed
+  }
+}
+puts "Fed $leaf_refed register leaves from an earlier point of their trees"
 estimate_parasitics -placement
 foreach entry $hung_leaves {
   set pin [pin_of [lindex $entry 0]]

@@ -9,7 +9,7 @@ source flow/backend_common.tcl
 # The L3, DFI and ring budgets count from register arrivals, and an input delay with a reference pin can be neither
 # replaced nor removed, so two modes never share a session. Each mode is repaired in a session of its own and a final
 # session routes the block again if any net changed. The functional mode goes first, while every net still has its extracted wire,
-# and the other modes then find only their own hold misses.
+# and the other modes then find only their own hold misses. After the route, each mode is timed in a session of its own.
 proc run_step {step mode input output} {
   file delete $output
   set ::env(DCC_ECO_STEP) $step
@@ -34,6 +34,9 @@ if {![info exists ::env(DCC_ECO_STEP)]} {
     set input $steps/$mode.odb
   }
   run_step route "" $input $::env(DCC_OUT)
+  foreach mode [dict keys $mode_constraints] {
+    run_step check $mode $::env(DCC_OUT) $steps/check_$mode.txt
+  }
   exit
 }
 set step $::env(DCC_ECO_STEP)
@@ -93,6 +96,32 @@ if {$step eq "extract"} {
   exit
 }
 
+# Read a mode's constraints with the scan enable free in the functional modes, and the extracted wires at both corners
+proc read_mode {mode spef} {
+  set ::clock_tree_built 1
+  read_constraints [dict get $::mode_constraints $mode]
+  if {$mode eq "SHIFT"} {
+    time_gated_registers
+  } else {
+    unset_case_analysis [get_ports scan_en]
+  }
+  foreach corner $::repair_corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Time the routed result in one mode at both corners, and list its slew and capacitance misses
+# The route moves long nets' slew by 5 to 10%, and the repair sessions time their own mode before it only (runs B9 and E8).
+if {$step eq "check"} {
+  read_mode $mode [file rootname $::env(DCC_ECO_IN)]_check.spef
+  report_corners "$mode after the route"
+  report_check_types -max_slew -max_capacitance -violators
+  set out [open $::env(DCC_ECO_OUT) w]
+  puts $out "$mode timed after the ECO's route"
+  close $out
+  exit
+}
+
 if {$step eq "repair"} {
 
   # Estimate every net from the placement
@@ -104,16 +133,7 @@ if {$step eq "repair"} {
   # Read the mode and the extracted wires over the estimate
   # Every step reads the routed database's wires, so a net that an earlier step changed keeps its old wire until the
   # route.
-  set ::clock_tree_built 1
-  read_constraints [dict get $mode_constraints $mode]
-  if {$mode eq "SHIFT"} {
-    time_gated_registers
-  } else {
-    unset_case_analysis [get_ports scan_en]
-  }
-  foreach corner $repair_corners {
-    read_spef -corner $corner $::env(DCC_SPEF)
-  }
+  read_mode $mode $::env(DCC_SPEF)
   report_corners "$mode before the repair"
 
   # Pass the database on when the mode needs no hold repair
@@ -270,17 +290,9 @@ if {$unwired_after > $unwired_before} {
 }
 puts "ECO: signal nets without a wire: $unwired_after, in the routed database: $unwired_before"
 
-# Save the database, then time the routed result in the functional mode at both corners
+# Save the database, then extract the routed result for the checks of each mode
 # Extraction drops the router's patches, so it comes after the write.
 write_db $::env(DCC_ECO_OUT)
-set spef [file rootname $::env(DCC_ECO_OUT)]_check.spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-set ::clock_tree_built 1
-read_constraints [dict get $mode_constraints FUNC_HI]
-unset_case_analysis [get_ports scan_en]
-foreach corner $repair_corners {
-  read_spef -corner $corner $spef
-}
-report_corners "FUNC_HI after the route"
+write_spef [file rootname $::env(DCC_ECO_OUT)]_check.spef

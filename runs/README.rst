@@ -334,6 +334,18 @@ mode and corner, and the final cell area.
      - not run
      - not run
      - 10,781.8
+   * - E9
+     - B9's placement and databases, tree stage and ECO sessions by hand
+     - clock trees: late ck_fab leaves fed from earlier points (skew 70.0
+       to 33.4 ps at the tree stage); ECO repair at a 15% slew margin;
+       each mode timed after the ECO's route, on E8's ECO database
+     - +0.028 at the ECO's own timing, FUNC_HI repair
+     - not split by clock
+     - 0.000
+     - +0.001 at FF in SHIFT after E8's ECO route
+     - not run
+     - not run
+     - not measured
 
 Records
 -------
@@ -399,6 +411,9 @@ Records
   and sign-off S7 with hold met in every mode.
 * `e8_worst_paths.rst`: generated, the worst path of each mode, corner and
   check in sign-off S7.
+* `e9_leaf_feed.rst`: the late ck_fab leaves fed from earlier points of
+  their tree, the ECO's slew margin, and each mode timed after the ECO's
+  route.
 
 X1 tried whether the 64 tied write-mask pins of each macro, each on its own
 tie cell, crowd the pin channels. Tying the mask to the macro's write enable
