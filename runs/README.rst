@@ -346,6 +346,39 @@ mode and corner, and the final cell area.
      - not run
      - not run
      - not measured
+   * - B10
+     - ede5990, flow 85a9a58, ``make signoff`` from a clean clone; run
+       again at ede7b11 with every stage's stamp unchanged
+     - GDS, sign-offs S8 and S9
+     - +0.021 after the global route's repair
+     - not split by clock
+     - 0.000 after the global route's repair
+     - +0.010 after the global route's repair
+     - 0 at global route, 25% reserved
+     - 0 after iteration 6 (48.7 minutes); 0 after the ECO's route,
+       iteration 5
+     - 10,656.7 placed (B9's placement; 10,783.7 with taps); 12,144.1 final
+   * - S8
+     - B10's final database
+     - sign-off: 26 checks pass; electrical failed only on its stale
+       pending row, with no pin over a limit
+     - +0.029 at SS, every mode
+     - not split by clock
+     - 0.000
+     - +0.004 at SS and FF in SHIFT, the worst
+     - not applicable
+     - 0 by the router and by sign-off
+     - 12,144.1
+   * - S9
+     - B10's final database, signoff/pending empty (ede7b11)
+     - sign-off: SIGNOFF PASS, 27 checks pass
+     - +0.029 at SS, every mode
+     - not split by clock
+     - 0.000
+     - +0.004 at SS and FF in SHIFT, the worst
+     - not applicable
+     - 0 by the router and by sign-off
+     - 12,144.1
 
 Records
 -------
@@ -400,7 +433,7 @@ Records
   repair, and a route step that did not converge.
 * `e6_rails_over_files.rst`: the M1 and M2 rails kept off the register files,
   and the floorplan check that counts what lies over them.
-* `signoff.csv`: the main figures of the last recorded sign-off (S7), written by
+* `signoff.csv`: the main figures of the last recorded sign-off (S9), written by
   ``signoff run signoff/dcc.toml --record`` (``make signoff
   SIGNOFF_ARGS=--record``), against which later sign-off runs are compared.
 * `e7_eco_route.rst`: ripup mode 3 also routes the whole block, and the
@@ -414,6 +447,13 @@ Records
 * `e9_leaf_feed.rst`: the late ck_fab leaves fed from earlier points of
   their tree, the ECO's slew margin, and each mode timed after the ECO's
   route.
+* `b10_closing_run.rst`: the closing run of release 1.2 from a clean
+  clone, its sign-offs S8 and S9, and the project's checks on it.
+* `b10_worst_paths.rst`: generated, the worst path of each mode, corner and
+  check in sign-off S8.
+* `b10_layout.png` and `b10_congestion.png`: B10's final layout by unit and
+  its global route's usage, drawn by ``scripts/layout_picture.py``
+  (``make picture``).
 
 X1 tried whether the 64 tied write-mask pins of each macro, each on its own
 tie cell, crowd the pin channels. Tying the mask to the macro's write enable

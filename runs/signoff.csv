@@ -1,16 +1,16 @@
 name,figure,value
 dcc,bench_hits_per_kcycle,250
 dcc,bench_tag_to_data_cycles,4
-dcc,cell_area_um2,12143.6
+dcc,cell_area_um2,12144.1
 dcc,core_area_um2,24651.7
 dcc,die_area_um2,26074.9
 dcc,excepted_endpoints,7886
 dcc,exceptions,52
-dcc,hold_slack_ns,0.005485
+dcc,hold_slack_ns,0.003766
 dcc,max_delays_ns,14.528
 dcc,period_ns,1.176
-dcc,power_mw,92.7325
-dcc,setup_slack_ns,0.034184
+dcc,power_mw,92.827
+dcc,setup_slack_ns,0.028758
 dcc,synth_cells,70874
 dcc,timed_endpoints,91512
-dcc,wire_length_um,607016
+dcc,wire_length_um,607674
