@@ -189,8 +189,9 @@ by a testbench run, an assertion or a flow check.
      - No change before the clock tree. The arrangement is judged on setup
        at SS after the tree and routing, where skew and the macro's derated
        clock-to-output are real.
-     - setup at SS in FUNC_HI and FUNC_LO in sign-off S5 on run B8: +48.4 ps
-       with the tree built, routed and extracted
+     - setup at SS in FUNC_HI and FUNC_LO in sign-off S8 on run B10:
+       +28.8 ps with the tree built, routed and extracted (S5 on run B8:
+       +48.4 ps)
    * - R3-2
      - No arrangement of run C1 was routed in detail, and with every layer
        reserved by 35% the split arrangement's estimate (46,889) was 79% of
@@ -198,15 +199,16 @@ by a testbench run, an assertion or a flow check.
      - serious
      - The split arrangement goes through detailed routing in the closing
        run, and the router's count is recorded beside the estimates.
-     - run B8's detailed route: no violation after iteration 8, in 80.6
-       minutes (runs/b8_closing_run.rst)
+     - run B10's detailed route: no violation after iteration 6, in 48.7
+       minutes of routing (runs/b10_closing_run.rst); run B8's after
+       iteration 8, in 80.6 minutes
    * - R3-3
      - The write buffer's read into the staging register of lanes 32 to 63
        runs 183 to 248 um, and the response buffer's write from lane 0 as
        far, and the plan named only the first, as about 180 um.
      - minor
      - The plan names both paths with their lengths.
-     - setup at SS in FUNC_HI in sign-off S5, which passes
+     - setup at SS in FUNC_HI in sign-offs S5 and S8, which pass
    * - R3-4
      - The open share east of the keep-out was quoted on two bases, the
        split arrangement's without the halos.
@@ -231,13 +233,15 @@ by a testbench run, an assertion or a flow check.
      - The plan states 11.6 mA. Sign-off's IR check keeps the typical view's
        8.1 mW, above the requirements' 3 mW, so its drop bounds the drop at
        3 mW.
-     - ``ir`` in sign-off S5: 1.12% on VDD and 1.23% on VSS at 5.1 mW a
-       file from the typical view
+     - ``ir`` in sign-off S8: 1.12% on VDD and 1.22% on VSS at 5.1 mW a
+       file from the typical view (S5: 1.12% and 1.23%)
 
 Every covering run of rows DR1 to R2-6 has run on the frozen RTL. The bench
 runs, the own insertion, skew and rate-switch scripts, the floorplan check and
 the crossing check pass (runs B3 and S2). The IR drop that covers DR14 passed
-in sign-off S4, at 1.47% on VDD and 1.67% on VSS, and again in S5. Rows R3-1
-to R3-6 are covered by run B8 and its sign-off S5 (runs/b8_closing_run.rst),
-which passes the checks that they name; S5 leaves routing, slack and
-electrical open for causes that none of these rows raised.
+in sign-off S4, at 1.47% on VDD and 1.67% on VSS, and again in S5 and S8.
+Rows R3-1 to R3-6 were first covered by run B8 and its sign-off S5
+(runs/b8_closing_run.rst), which left routing, slack and electrical open for
+causes that none of these rows raised. Run B10 and its sign-off S8
+(runs/b10_closing_run.rst) cover them again, with every check that they name
+passing.

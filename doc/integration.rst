@@ -7,11 +7,9 @@ stacks of eight channels each, so you place 16 copies, each beside the PHY of
 its channel. The ports, protocols and registers are specified in
 ``doc/interface.rst``.
 
-Figures marked E8 come from the final database of run E8, the closing run of
-release 1.1, and those marked S7 from its sign-off. The port budget use is
-still read from S5, the sign-off of release 1.0's run B8. The block is not
-signed off: see the README for what is open. Figures that rest on the register
-file's typical-only timing and power view are estimates.
+Figures marked B10 come from the final database of run B10, the closing run
+of release 1.2, and those marked S8 from its sign-off. Figures that rest on
+the register file's typical-only timing and power view are estimates.
 
 Placement in the chip
 ---------------------
@@ -123,7 +121,7 @@ Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
 Balance the top-level trees with the block's insertion below. The figures come
-from ``tests/clock_budget`` on E8's final database, at the slow corner with
+from ``tests/clock_budget`` on B10's final database, at the slow corner with
 the late derate and parasitics extracted from the routing. Macro clock pins
 are counted as sinks. In SHIFT, ck_scan reaches the three trees through
 their muxes, and each is given apart.
@@ -141,56 +139,56 @@ their muxes, and each is given apart.
    * - FUNC_HI
      - ``ck_ctl_hi``
      - ck_ctl sinks, through the mux
-     - 261.9
-     - 326.2
-     - 64.3
+     - 260.3
+     - 323.3
+     - 63.0
    * - FUNC_LO
      - ``ck_ctl_lo``
      - ck_ctl sinks, through the mux
-     - 262.7
-     - 326.5
-     - 63.8
+     - 261.0
+     - 323.6
+     - 62.6
    * - FUNC_HI, FUNC_LO
      - ``ck_ctl_hi``, ``ck_ctl_lo``
      - the mux's own enable flops
-     - 26.5
-     - 29.9
-     - 3.3
+     - 26.4
+     - 29.8
+     - 3.4
    * - FUNC_HI, FUNC_LO
      - ``ck_fab``
      - ck_fab sinks
-     - 177.4
-     - 267.4
-     - 90.0, over the 80 ps limit
+     - 181.0
+     - 229.9
+     - 48.9
    * - FUNC_HI, FUNC_LO
      - ``ck_ring``
      - ck_ring sinks
-     - 93.3
-     - 105.5
+     - 93.4
+     - 105.6
      - 12.2
    * - SHIFT
      - ``ck_scan``
      - ck_ctl sinks
-     - 361.5
-     - 426.5
-     - 65.0
+     - 359.5
+     - 425.2
+     - 65.7
    * - SHIFT
      - ``ck_scan``
      - ck_fab sinks
-     - 345.3
-     - 432.4
-     - 87.1, over the 80 ps limit
+     - 340.1
+     - 390.5
+     - 50.4
    * - SHIFT
      - ``ck_scan``
      - ck_ring sinks
-     - 365.3
-     - 387.8
+     - 360.9
+     - 383.4
      - 22.5
 
 The port budgets count from the mean clock arrival at the block's port
 registers, not from the clock pin. ``make views`` writes these means for the
 top level (``build/views/dcc_slow_clocks.txt`` and ``dcc_fast_clocks.txt``),
-with the driving buffer at each clock pin, from E8's final database in
+with the driving buffer at each clock pin, from B10's final database in
 FUNC_HI. The views give no FUNC_LO figure for ck_ctl; from the insertion
 above it lies within 1 ps of FUNC_HI's.
 
@@ -203,20 +201,21 @@ above it lies within 1 ps of FUNC_HI's.
      - FF (ps)
      - Port registers
    * - ck_ctl, FUNC_HI
-     - 267.7
-     - 186.3
+     - 266.7
+     - 185.5
      - 1,143
    * - ck_fab
-     - 191.8
-     - 130.7
+     - 192.1
+     - 130.0
      - 671
    * - ck_ring
-     - 90.8
+     - 90.9
      - 58.8
      - 162
 
 Sign-off also holds each port register within 5% of the period of that mean.
-In S7 every port register of every clock is within it.
+In S8 every port register of every clock is within it, the farthest ck_fab
+register 14.3 ps from the mean at SS.
 
 Rate switch
 ~~~~~~~~~~~
@@ -423,9 +422,10 @@ reset ports are asynchronous, and ``ring_node_id`` and ``test_mode`` are
 static.
 
 The table also gives what the block uses of its share, which is the share less
-the worst setup slack at SS. The slacks are sign-off S5's, read from its
+the worst setup slack at SS. The slacks are sign-off S8's, read from its
 slack at every endpoint, with setup at SS and hold at FF, over the endpoints
-whose worst path starts or ends at a port of the group.
+whose worst path starts or ends at a port of the group. The table is printed
+by ``scripts/port_budget_use.py`` from the sign-off folder.
 
 .. list-table::
    :header-rows: 1
@@ -442,38 +442,38 @@ whose worst path starts or ends at a port of the group.
      - FUNC_HI
      - 420 ps
      - 756 ps
-     - 288 / 398 ps
-     - +468.4 / +358.4 ps
-     - +16.6 / +42.3 ps
+     - 311 / 414 ps
+     - +445.3 / +341.9 ps
+     - +19.8 / +38.6 ps
    * - ``dfi_*``
      - FUNC_LO
      - 840 ps
      - 1,512 ps
-     - 323 / 433 ps
-     - +1,189.4 / +1,079.4 ps
-     - +16.6 / +42.3 ps
+     - 346 / 449 ps
+     - +1,166.3 / +1,062.9 ps
+     - +19.8 / +38.6 ps
    * - ``l3_*``
      - both
      - 520 ps
      - 480 ps
-     - 432 / 325 ps
-     - +48.4 / +154.6 ps
-     - +5.5 / +37.7 ps
+     - 451 / 296 ps
+     - +28.8 / +183.6 ps
+     - +7.9 / +29.2 ps
    * - ``ring_*``
      - both
      - 4.0 ns
      - 6.0 ns
-     - 596 / 226 ps
-     - +5,404 / +5,774 ps
-     - +15.6 / +45.9 ps
+     - 597 / 223 ps
+     - +5,403 / +5,777 ps
+     - +14.7 / +48.9 ps
 
 The DFI budget in FUNC_LO is the same 35.7% share of the period as in
 FUNC_HI. Every port path meets its budget in both functional modes. Between
 two ring nodes
 the budgets leave 2.0 ns of the ck_ring period for the wire and the clock
 skew. In SHIFT all clocked ports are timed against ``ck_scan`` with 4.0 ns
-each way. In S7 every path in SHIFT, the port paths among them, meets setup
-by at least 1.0 ns and hold by at least 5.4 ps at every corner.
+each way. In S8 every path in SHIFT, the port paths among them, meets setup
+by at least 1.0 ns and hold by at least 3.7 ps at every corner.
 
 Modes
 -----
@@ -551,12 +551,12 @@ gates are open. Shift with ``scan_en`` at 1 at up to 100 MHz. Chain c runs from
      - 1
      - inverted
 
-The chains hold 14,388 flops (E8, ``build/dcc/reports/scan_chains.txt``). They
+The chains hold 14,388 flops (B10, ``build/dcc/reports/scan_chains.txt``). They
 are stitched in placement order, band by band within each clock root, one
 root after another, with a ``DLLx1_ASAP7_75t_R`` lockup latch wherever a
-chain changes domain. E8 needed two, in chains 6 and 7. Synchroniser and reset synchroniser flops are not in
+chain changes domain. B10 needed two, in chains 6 and 7. Synchroniser and reset synchroniser flops are not in
 the chains. A full load takes 1,799 cycles, 17.99 us at 100 MHz.
-``tests/scan_shift`` shifted 2,099 cycles through all chains of E8's final
+``tests/scan_shift`` shifted 2,099 cycles through all chains of B10's final
 netlist and found each length and polarity above. Only shift is timed as a
 mode of its own, so the pattern generator must mask capture between clock
 domains.
@@ -573,8 +573,8 @@ every 4.32 um.
 
 The specification allows a static drop of 2% of the supply on each rail. In a
 hierarchy that limit is shared out between the levels, because their drops
-add. S7 measured the block's drop with the supply held ideal along each M9
-strap, at 92.7 mW in FUNC_HI with the activity of the sustained workload
+add. S8 measured the block's drop with the supply held ideal along each M9
+strap, at 92.8 mW in FUNC_HI with the activity of the sustained workload
 run. The register files took 5.1 mW each from their typical-only view, more
 than the 3 mW that the specification asks for, so the figures are estimates.
 
@@ -583,7 +583,7 @@ than the 3 mW that the specification asks for, so the figures are estimates.
    :widths: 12 26 26 36
 
    * - Rail
-     - Block's worst drop (S7)
+     - Block's worst drop (S8)
      - Where
      - Left for the top level
    * - VDD
