@@ -10,7 +10,12 @@ if [ ! -s "$database" ]; then
   exit 1
 fi
 commit=$(git rev-parse HEAD)
-if [ -n "$(git --no-optional-locks status --porcelain)" ]; then
+changed=$(git --no-optional-locks status --porcelain)
+
+# Name the record that sign-off's --record rewrites apart from other changes
+if [ "$changed" = " M runs/signoff.csv" ]; then
+  commit="$commit, runs/signoff.csv renewed by this run's sign-off"
+elif [ -n "$changed" ]; then
   commit="$commit-dirty"
 fi
 openroad_version="OpenROAD $(openroad -version | tr -d ' ')"
