@@ -379,6 +379,39 @@ mode and corner, and the final cell area.
      - not applicable
      - 0 by the router and by sign-off
      - 12,144.1
+   * - B11
+     - ede5990, flow a47b3e9, ``make signoff`` from a clean clone in one
+       invocation, on a machine with an empty build folder
+     - GDS, sign-off S10; every stage's figures equal B10's
+     - +0.021 after the global route's repair
+     - not split by clock
+     - 0.000 after the global route's repair
+     - +0.010 after the global route's repair
+     - 0 at global route, 25% reserved
+     - 0 after iteration 6 (51.9 minutes); 0 after the ECO's route
+     - 12,144.1 final
+   * - S10
+     - B11's final database, signoff 1.6d
+     - sign-off: SIGNOFF PASS, 27 checks pass; runs/signoff.csv written
+       again byte for byte as S9's
+     - +0.029 at SS, every mode
+     - not split by clock
+     - 0.000
+     - +0.004 at SS and FF in SHIFT, the worst
+     - not applicable
+     - 0 by the router and by sign-off
+     - 12,144.1
+   * - E10
+     - B11's placement, tree stage and FUNC_HI repair by hand with no
+       register leaf fed
+     - repair after the tree: 4,320 hold buffers against B11's 6,135
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
 
 Records
 -------
@@ -433,7 +466,7 @@ Records
   repair, and a route step that did not converge.
 * `e6_rails_over_files.rst`: the M1 and M2 rails kept off the register files,
   and the floorplan check that counts what lies over them.
-* `signoff.csv`: the main figures of the last recorded sign-off (S9), written by
+* `signoff.csv`: the main figures of the last recorded sign-offs (S9, and S10 wrote the same file), written by
   ``signoff run signoff/dcc.toml --record`` (``make signoff
   SIGNOFF_ARGS=--record``), against which later sign-off runs are compared.
 * `e7_eco_route.rst`: ripup mode 3 also routes the whole block, and the
@@ -454,6 +487,9 @@ Records
 * `b10_layout.png` and `b10_congestion.png`: B10's final layout by unit and
   its global route's usage, drawn by ``scripts/layout_picture.py``
   (``make picture``).
+* `b11_clean_run.rst`: one clean ``make signoff`` at a47b3e9 that repeats
+  B10 figure for figure, its sign-off S10, where the hold buffers after the
+  tree go, and run E10 with no leaf fed.
 
 X1 tried whether the 64 tied write-mask pins of each macro, each on its own
 tie cell, crowd the pin channels. Tying the mask to the macro's write enable

@@ -6,7 +6,7 @@ Amami-DCC is the compound-access controller for one 128-bit channel of a server 
 
 The picture is the final database of run B10, drawn by `scripts/layout_picture.py` (`make picture`): cells coloured by unit, the write buffer's register files (W0 to W3) west of the TSV keep-out, the response buffer's (R0 to R3) under the response pins, DFI along the south edge and the L3 ports along the north (runs/b10_closing_run.rst).
 
-`dcc` is **signed off**. Sign-off S9 gives `SIGNOFF PASS dcc: 27 passed` on the final database of run B10, in FUNC_HI, FUNC_LO and SHIFT at SS, TT and FF, and `tests/run_all --strict` passes all six of the project's own checks on it. Both detailed routes converge on their own, and signoff/pending is empty. Release 1.2 is this database (runs/b10_closing_run.rst). In the clean clone the lock check had no copy of the locked limits to compare and was not applicable; in this checkout it passes (`signoff run signoff/dcc.toml --only lock`). Figures that rest on the register files' typical-only view are estimates.
+`dcc` is **signed off**. Sign-off S9 gives `SIGNOFF PASS dcc: 27 passed` on the final database of run B10, in FUNC_HI, FUNC_LO and SHIFT at SS, TT and FF, and `tests/run_all --strict` passes all six of the project's own checks on it. Both detailed routes converge on their own, and signoff/pending is empty. Release 1.2 is this database (runs/b10_closing_run.rst). Run B11, one `make signoff` from a clean clone of commit a47b3e9 on a machine whose build folder began empty, repeated every stage's figures and gave the same verdict, `SIGNOFF PASS dcc: 27 passed` (sign-off S10, signoff 1.6d), with runs/signoff.csv written again byte for byte (runs/b11_clean_run.rst). In the clean clones the lock check had no copy of the locked limits to compare and was not applicable; in this checkout it passes (`signoff run signoff/dcc.toml --only lock`). Figures that rest on the register files' typical-only view are estimates.
 
 ## RTL freeze
 
@@ -20,7 +20,7 @@ With that change synthesis gives 70,882 cells (14,505 flops) and the same 54.1% 
 
 ## Targets and results
 
-Every figure of this table comes from run B10 and its sign-off S8 (`make signoff THREADS=8 BACKEND_THREADS=14 SIGNOFF_ARGS=--record` in a clean clone of commit 85a9a58; runs/b10_closing_run.rst), unless the row names another run. S9 is the sign-off of the same command run again in that folder at commit ede7b11, which removed the two pending rows and changed no stage's inputs, so every stage kept its stamp. Figures on the register files rest on their typical-only timing and power view and are estimates.
+Every figure of this table comes from run B10 and its sign-off S8, and run B11 with its sign-off S10 (a clean clone of a47b3e9, runs/b11_clean_run.rst) repeated each of them (B10: `make signoff THREADS=8 BACKEND_THREADS=14 SIGNOFF_ARGS=--record` in a clean clone of commit 85a9a58; runs/b10_closing_run.rst), unless the row names another run. S9 is the sign-off of the same command run again in that folder at commit ede7b11, which removed the two pending rows and changed no stage's inputs, so every stage kept its stamp. Figures on the register files rest on their typical-only timing and power view and are estimates.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -43,6 +43,7 @@ Every figure of this table comes from run B10 and its sign-off S8 (`make signoff
 | mutants and coverage | signoff's bars | 27 of 30 (one more equivalent) and 20 of 20 in control logic, the three survivors listed in runs/mutants.rst; 100% of counted lines (1,419) and branches (593), six points left out with reasons | S8 | 85a9a58 |
 | equivalence, clock domain crossings | every crossing listed and of its scheme | equivalence passes; 15 of 15 crossing entries pass, the reset scheme included | S8 | 85a9a58 |
 | SIGNOFF PASS in FUNC_HI, FUNC_LO and SHIFT | | **SIGNOFF PASS**: 27 checks pass, nothing pending | S9 | ede7b11 |
+| the same, from one `make signoff` of a clean checkout | | **SIGNOFF PASS**: 27 checks pass, nothing pending; every figure of S8 repeated | B11, S10 | a47b3e9 |
 
 Size: synthesis gives 70,882 cells (14,505 flops) with every register kept; the final database of B10 holds 89,882 cells in 12,144.1 um2 besides the 1,872.6 um2 of register files, 27% more cells than placement, most of the growth hold and scan-input delay cells. That is well above the 50,000 instances of the first estimate; the queue depth is 28, where every bench run passes, while 24 loses the full read-hit rate at T_RDLAT 15 (runs/p4_queue_depth.rst).
 
