@@ -48,7 +48,7 @@ $(BACKEND)/5_place.odb: $(BACKEND)/place.stamp
 
 # Stamp each stage's inputs by content
 $(BACKEND)/cts.stamp: $(BACKEND)/place.stamp FORCE
-	scripts/stamp.sh $@ $< flow/cts.tcl $(BACKEND_TCL) $(CONSTRAINTS)
+	scripts/stamp.sh $@ $< flow/cts.tcl flow/scan_order.tcl $(BACKEND_TCL) $(CONSTRAINTS)
 
 $(BACKEND)/repair.stamp: $(BACKEND)/cts.stamp FORCE
 	scripts/stamp.sh $@ $< flow/cts_repair.tcl $(BACKEND_TCL) $(CONSTRAINTS)

@@ -18,6 +18,8 @@ set macro_clock_stage 30.0
 set macro_clock_trials 4
 # A register leaf whose latest register comes more than this after its domain's median is fed from an earlier point (runs/e9)
 set leaf_clock_tolerance 20.0
+# Scan chains are ordered leaf by leaf, in bands of this many ps of leaf arrival
+set scan_arrival_band 5.0
 set port_clock_buffer BUFx12f_ASAP7_75t_SL
 set scan_clock_spacing 50
 set mux_cells {

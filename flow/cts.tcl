@@ -544,7 +544,11 @@ foreach entry $hung_leaves {
 }
 global_connect
 
-# Legalise the tree buffers
+# Order the scan chains along the trees
+source flow/scan_order.tcl
+global_connect
+
+# Legalise the tree buffers and the moved lockup latches
 detailed_placement
 check_placement -verbose
 
