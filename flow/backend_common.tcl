@@ -158,10 +158,12 @@ proc repair_design_free {mode args} {
 
 # Delay each scan input whose hold slack is under the margin, with a delay cell right at the pin
 # The flop's output keeps its other loads, so the cell delays only the shift path. Each cell is the shortest whose
-# fast-corner delay covers the shortfall, and a pin still short after the timing is updated gets another one.
+# fast-corner delay covers the shortfall, and a pin still short after the timing is updated gets another one. Where the
+# cell's slow-corner delay would eat the pin's whole setup slack, its faster twin goes in, and the pin is listed.
 proc repair_scan_hold {margin update} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set inserted 0
+  set fallbacks 0
   for {set round 1} {$round <= 3} {incr round} {
     set short {}
     foreach pin [all_registers -data_pins] {
@@ -179,12 +181,19 @@ proc repair_scan_hold {margin update} {
     }
     foreach entry $short {
       lassign $entry pin shortfall
-      set cell [lindex $::hold_cells end]
-      foreach {candidate delay} $::hold_cell_delays {
-        if {$delay >= $shortfall} {
+      lassign [lrange $::hold_cell_delays end-1 end] cell delays
+      dict for {candidate candidate_delays} $::hold_cell_delays {
+        if {[lindex $candidate_delays 0] >= $shortfall} {
           set cell $candidate
+          set delays $candidate_delays
           break
         }
+      }
+      set setup [get_property $pin slack_max]
+      if {$setup ne "" && abs($setup) < 1e6 && $setup < [lindex $delays 1]} {
+        set cell [string map $::hold_cell_fallback $cell]
+        puts [format "Scan hold fallback: %s takes %s, setup slack %.1f ps" [get_full_name $pin] $cell $setup]
+        incr fallbacks
       }
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
       insert_buffer -load_pins $pin -buffer_cell $cell -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
@@ -193,7 +202,7 @@ proc repair_scan_hold {margin update} {
     }
     uplevel #0 $update
   }
-  puts "Scan hold cells inserted: $inserted"
+  puts "Scan hold cells inserted: $inserted, faster twins: $fallbacks"
   return $inserted
 }
 

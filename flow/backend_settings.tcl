@@ -35,12 +35,20 @@ set repair_corners {slow fast}
 set corner_libraries {slow WC fast BC}
 set setup_margin 20
 set hold_margin 10
-set scan_hold_margin 20
+# Scan inputs take the general hold margin. Once the chains follow the tree, a scan input on its launching flop's leaf
+# stands at least 13.6 ps after the tree in shift at FF (run E11), and the routed ECO repairs what routing takes.
+set scan_hold_margin 10
 set slew_margin 25
 set cap_margin 25
-set hold_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
-# Fast-corner delay of each hold cell in ps, from the FF Liberty at a 10 ps input slew and a scan input's load
-set hold_cell_delays {HB1xp67_ASAP7_75t_SL 9 HB2xp67_ASAP7_75t_SL 15 HB3xp67_ASAP7_75t_SL 21 HB4xp67_ASAP7_75t_SL 27}
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Delay of each hold cell in ps at the fast and the slow corner, from the FF and SS Liberty at a 10 ps input slew and a
+# scan input's load
+# An RVT delay cell leaks about a hundredth of its SLVT twin's power and gives more delay, so the scan inputs take RVT
+# cells, and the SLVT twin only where the RVT cell's slow delay would not fit the pin's setup slack.
+set hold_cell_delays {
+  HB1xp67_ASAP7_75t_R {14 30} HB2xp67_ASAP7_75t_R {21 50} HB3xp67_ASAP7_75t_R {28 73} HB4xp67_ASAP7_75t_R {37 98}
+}
+set hold_cell_fallback {_R _SL}
 
 # Routing
 # A quarter of every signal layer is reserved, in the placement estimate and at global route alike. Outside the

@@ -173,8 +173,7 @@ report_worst_slack -min
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
-# Give the scan inputs a wider hold margin
-# Routing took up to 17 ps of hold slack from a scan input against the global route's estimate (run B5).
+# Delay the scan inputs that the hold repair left under the margin
 repair_scan_hold $scan_hold_margin {estimate_parasitics -placement}
 report_worst_slack -max
 report_worst_slack -min

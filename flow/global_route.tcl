@@ -74,8 +74,8 @@ report_tns
 # Slew takes no margin here: each repeater reroutes its nets incrementally, and with a 20% margin the first pass had
 # not ended after 15 minutes (run B4).
 # Buffers stay, since some of them hold paths in shift, which this session does not time.
-# The scan inputs keep their wider hold margin. The delay cells go right at the pins, so their short nets are timed
-# without a wire until the reroute.
+# Scan inputs that the hold repair leaves short get delay cells right at the pins, whose short nets are timed without a
+# wire until the reroute.
 global_route -start_incremental
 repair_design_free FUNC_HI
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
