@@ -62,7 +62,7 @@ $(BACKEND)/route.stamp: $(BACKEND)/grt.stamp FORCE
 
 $(BACKEND)/eco.stamp: $(BACKEND)/route.stamp FORCE
 	echo "$(ECO)" > $(BACKEND)/eco_enabled.txt
-	scripts/stamp.sh $@ $< flow/eco.tcl $(BACKEND_TCL) $(CONSTRAINTS) $(BACKEND)/eco_enabled.txt
+	scripts/stamp.sh $@ $< flow/eco.tcl flow/spef_nets.py $(BACKEND_TCL) $(CONSTRAINTS) $(BACKEND)/eco_enabled.txt
 
 $(BACKEND)/final.stamp: $(BACKEND)/eco.stamp FORCE
 	scripts/stamp.sh $@ $< flow/final.tcl $(BACKEND_TCL)

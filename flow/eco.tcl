@@ -67,6 +67,50 @@ proc pin_shapes {master} {
   return [lsort $shapes]
 }
 
+# List the cell pins of a net
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+
+# List each net whose pins changed, moved or changed shape since the routed database, and each routed net now gone
+proc changed_nets {block routed_block} {
+  set changed {}
+
+  # Take every net of a new, moved or reshaped cell
+  foreach inst [$block getInsts] {
+    set old [$routed_block findInst [$inst getName]]
+    if {$old ne "NULL" && [$old getLocation] eq [$inst getLocation] && [$old getOrient] eq [$inst getOrient] \
+        && ([[$old getMaster] getName] eq [[$inst getMaster] getName] \
+        || [pin_shapes [$old getMaster]] eq [pin_shapes [$inst getMaster]])} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        dict set changed [[$iterm getNet] getName] 1
+      }
+    }
+  }
+
+  # Take every new net and every net whose pins differ
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set old [$routed_block findNet [$net getName]]
+    if {$old eq "NULL" || [net_pins $net] ne [net_pins $old]} {
+      dict set changed [$net getName] 1
+    }
+  }
+
+  # Take every routed net that is gone
+  foreach net [$routed_block getNets] {
+    if {![$net isSpecial] && [$block findNet [$net getName]] eq "NULL"} {
+      dict set changed [$net getName] 1
+    }
+  }
+  return $changed
+}
+
 # Report the worst setup and hold slack and the setup TNS at each corner
 proc report_corners {label} {
   foreach corner $::repair_corners {
@@ -130,10 +174,41 @@ if {$step eq "repair"} {
   # every pin of a routed net.
   estimate_parasitics -placement
 
-  # Read the mode and the extracted wires over the estimate
-  # Every step reads the routed database's wires, so a net that an earlier step changed keeps its old wire until the
-  # route.
-  read_mode $mode $::env(DCC_SPEF)
+  # Copy the extracted wires without the nets changed since the routed database
+  # A net that an earlier mode's repair changed no longer matches its extracted wire, which OpenSTA reads with a warning
+  # (STA-1651) and times with the old wire.
+  set routed_db [odb::dbDatabase_create]
+  odb::read_db $routed_db $::env(DCC_IN)
+  set changed [changed_nets $block [[$routed_db getChip] getBlock]]
+  odb::dbDatabase_destroy $routed_db
+  set root [file rootname $::env(DCC_ECO_OUT)]
+  set names [open ${root}_changed_nets.txt w]
+  puts $names [join [dict keys $changed] \n]
+  close $names
+  set summary [exec python3 flow/spef_nets.py $::env(DCC_SPEF) ${root}_changed_nets.txt ${root}_routed.spef 2>@ stderr]
+  puts $summary
+  if {![regexp {kept (\d+) nets} $summary -> kept]} {
+    error "no count of kept nets from the SPEF copy"
+  }
+
+  # Read the mode and the extracted wires, then estimate the changed nets again
+  # Reading a SPEF replaces the parasitics of every net, the estimate above included, so each changed net is estimated
+  # again on its own.
+  read_mode $mode ${root}_routed.spef
+  file delete ${root}_routed.spef
+  set estimated 0
+  foreach name [dict keys $changed] {
+    if {[$block findNet $name] eq "NULL"} {
+      continue
+    }
+    set net [sta::find_net $name]
+    if {$net eq "NULL"} {
+      error "the timer finds no net $name"
+    }
+    est::estimate_parasitic_net $net
+    incr estimated
+  }
+  puts "ECO: $mode reads the routed parasitics of $kept nets, $estimated changed nets take the estimate"
   report_corners "$mode before the repair"
 
   # Pass the database on when the mode needs no hold repair
@@ -221,29 +296,7 @@ set routed_db [odb::dbDatabase_create]
 odb::read_db $routed_db $::env(DCC_IN)
 set routed_block [[$routed_db getChip] getBlock]
 set unwired_before [unwired_nets $routed_block]
-set changed {}
-foreach inst [$block getInsts] {
-  set old [$routed_block findInst [$inst getName]]
-  if {$old ne "NULL" && [$old getLocation] eq [$inst getLocation] \
-      && [pin_shapes [$old getMaster]] eq [pin_shapes [$inst getMaster]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-      dict set changed [[$iterm getNet] getName] 1
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set old [$routed_block findNet [$net getName]]
-  set pins [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-  if {$old eq "NULL" || $pins ne [lsort [lmap iterm [$old getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]} {
-    dict set changed [$net getName] 1
-  }
-}
+set changed [changed_nets $block $routed_block]
 puts "ECO: [dict size $changed] nets changed, [unwired_nets $block] nets without a wire"
 
 # Route the whole block again, unless no net changed
