@@ -30,13 +30,15 @@ read_constraints [dict get $mode_constraints $mode]
 if {$mode eq "SHIFT"} {
   time_gated_registers
 }
+# A SPEF name with CORNER in it names one file for each corner
 if {[info exists ::env(DCC_SPEF)] && $::env(DCC_SPEF) ne ""} {
-  if {![file exists $::env(DCC_SPEF)]} {
-    puts "FAIL input: DCC_SPEF does not name a file"
-    exit 1
-  }
   foreach corner $repair_corners {
-    read_spef -corner $corner $::env(DCC_SPEF)
+    set spef [string map [list CORNER $corner] $::env(DCC_SPEF)]
+    if {![file exists $spef]} {
+      puts "FAIL input: $spef does not exist"
+      exit 1
+    }
+    read_spef -corner $corner $spef
   }
 }
 
