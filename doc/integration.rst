@@ -8,7 +8,11 @@ its channel. The ports, protocols and registers are specified in
 ``doc/interface.rst``.
 
 Figures marked B10 come from the final database of run B10, the closing run
-of release 1.2, and those marked S8 from its sign-off. Figures that rest on
+of release 1.2, and those marked S8 from its sign-off. Figures marked B13 and
+S11 come from release 1.3's closing run and its sign-off. Release 1.3 changed
+the hold delay cells and the order of flops within each scan chain, and left
+the trees, ports and grid as they were, so the clock, port and supply figures
+below are still B10's and S8's (B13's are in the README). Figures that rest on
 the register file's typical-only timing and power view are estimates.
 
 Placement in the chip
@@ -551,12 +555,16 @@ gates are open. Shift with ``scan_en`` at 1 at up to 100 MHz. Chain c runs from
      - 1
      - inverted
 
-The chains hold 14,388 flops (B10, ``build/dcc/reports/scan_chains.txt``). They
-are stitched in placement order, band by band within each clock root, one
-root after another, with a ``DLLx1_ASAP7_75t_R`` lockup latch wherever a
-chain changes domain. B10 needed two, in chains 6 and 7. Synchroniser and reset synchroniser flops are not in
-the chains. A full load takes 1,799 cycles, 17.99 us at 100 MHz.
-``tests/scan_shift`` shifted 2,099 cycles through all chains of B10's final
+The chains hold 14,388 flops (B13, ``build/dcc/reports/scan_chains.txt``). They
+are cut after placement in placement order, band by band within each clock
+root, one root after another, with a ``DLLx1_ASAP7_75t_R`` lockup latch
+wherever a chain changes domain. B13 has two, in chains 6 and 7. Once the
+clock trees are built, each chain keeps its flops but is ordered again leaf by
+leaf along its tree, from its flop nearest the ``scan_in`` port to its one
+nearest its ``scan_out`` port (``build/backend/reports/scan_order.txt``), so
+the order of flops in a chain must be read from the final netlist.
+Synchroniser and reset synchroniser flops are not in the chains. A full load takes 1,799 cycles, 17.99 us at 100 MHz.
+``tests/scan_shift`` shifted 2,099 cycles through all chains of B13's final
 netlist and found each length and polarity above. Only shift is timed as a
 mode of its own, so the pattern generator must mask capture between clock
 domains.

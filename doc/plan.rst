@@ -516,7 +516,8 @@ Test
 ----
 
 Eight scan chains of 1,798 or 1,799 flops (14,388 scan flops in run B5) are
-stitched after placement, in placement order and one clock root after another.
+cut after placement, in placement order and one clock root after another, and
+ordered again along the clock trees once these are built.
 A lockup latch stands wherever a chain passes from one clock domain to
 another, which B5 needed twice. Synchroniser flops and reset synchronisers
 stay out of the chains. A shift of the longest chain takes 1,799 cycles of

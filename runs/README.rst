@@ -404,7 +404,8 @@ mode and corner, and the final cell area.
    * - E10
      - B11's placement, tree stage and FUNC_HI repair by hand with no
        register leaf fed
-     - repair after the tree: 4,320 hold buffers against B11's 6,135
+     - repair after the tree: RSZ-0032 read 4,320 hold buffers against
+       B11's 6,135; the database holds 6,221 (runs/b13_area_recovery.rst)
      - not timed
      - not timed
      - not timed
@@ -412,6 +413,64 @@ mode and corner, and the final cell area.
      - not run
      - not run
      - not measured
+   * - B12
+     - ede5990, flow 5638696 (release 1.2's stage scripts), ``make route``
+       with an empty build folder; then the final stage with ``ECO=0`` and
+       sign-off's power check
+     - detailed route; every figure equals B11's up to it
+     - +0.021 after the global route's repair
+     - not split by clock
+     - 0.000 after the global route's repair
+     - +0.010 after the global route's repair
+     - 0 at global route, 25% reserved
+     - 0 after iteration 6 (86 minutes at 8 threads)
+     - 12,139.9 routed
+   * - E11
+     - B12's placement, tree, repair and global route of flow 9cc2cb3 by
+       hand
+     - global route: 2,098 hold cells and no scan-input cell, against
+       B12's 7,515 and 9,945
+     - +0.021 after the global route's repair
+     - not split by clock
+     - 0.000 after the global route's repair
+     - +0.010 after the global route's repair
+     - 0 at global route, 25% reserved
+     - not run
+     - 11,227.6 at global route
+   * - T1
+     - B12's placement, tree stage and FUNC_HI repair with no register
+       leaf fed, by hand
+     - repair after the tree: 6,221 hold buffers in the database, where
+       RSZ-0032 read 4,320
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+   * - B13
+     - ede5990, flow 7650ccd, ``make signoff`` from a clean clone in one
+       invocation, on a machine with an empty build folder
+     - GDS, sign-off S11, release 1.3
+     - +0.021 after the global route's repair
+     - not split by clock
+     - 0.000 after the global route's repair
+     - +0.010 after the global route's repair
+     - 0 at global route, 25% reserved
+     - 0 after iteration 5 (49.8 minutes); 0 after the ECO's route
+     - 11,232.0 final
+   * - S11
+     - B13's final database, signoff 1.6d
+     - sign-off: SIGNOFF PASS, 27 checks pass; runs/signoff.csv written
+       from it
+     - +0.037 at SS, every mode
+     - not split by clock
+     - 0.000
+     - +0.0044 at FF in SHIFT, the worst
+     - not applicable
+     - 0 by the router and by sign-off
+     - 11,232.0
 
 Records
 -------
@@ -466,7 +525,7 @@ Records
   repair, and a route step that did not converge.
 * `e6_rails_over_files.rst`: the M1 and M2 rails kept off the register files,
   and the floorplan check that counts what lies over them.
-* `signoff.csv`: the main figures of the last recorded sign-offs (S9, and S10 wrote the same file), written by
+* `signoff.csv`: the main figures of the last recorded sign-off, S11, written by
   ``signoff run signoff/dcc.toml --record`` (``make signoff
   SIGNOFF_ARGS=--record``), against which later sign-off runs are compared.
 * `e7_eco_route.rst`: ripup mode 3 also routes the whole block, and the
@@ -490,6 +549,12 @@ Records
 * `b11_clean_run.rst`: one clean ``make signoff`` at a47b3e9 that repeats
   B10 figure for figure, its sign-off S10, where the hold buffers after the
   tree go, and run E10 with no leaf fed.
+* `b13_area_recovery.rst`: release 1.3, where the hold and scan-input delay
+  cells came from, runs B12, E11 and T1 that traced and measured them, the
+  scan-input margin set from B12's route, the ECO's parasitics, and the
+  clean run B13 with its sign-off S11. `b13_layout.png` and
+  `b13_congestion.png` are its final layout by unit and its global route's
+  usage, drawn by ``scripts/layout_picture.py`` (``make picture``).
 
 X1 tried whether the 64 tied write-mask pins of each macro, each on its own
 tie cell, crowd the pin channels. Tying the mask to the macro's write enable

@@ -153,3 +153,10 @@ WNS -44.5 against -57.4 ps) over nearly the same endpoints, grouped alike.
 Why the repair then spends 1,815 more buffers on a smaller deficit was not
 traced; the repair's own log gives only its iterations, and the cause
 stays open.
+
+Correction, from the trace in runs/b13_area_recovery.rst: there are no
+1,815 extra buffers. The unfed repair's database holds 6,221 hold buffers,
+86 more than the fed one's 6,135. RSZ-0032 printed 4,320 because the
+repair's counter fell back to near zero five times in that run, each time
+with one hold name missing from the sequence, and 4,320 is the count after
+the last fall. B9's 4,320 rests on the same counter and was not recounted.

@@ -2,11 +2,11 @@
 
 Amami-DCC is the compound-access controller for one 128-bit channel of a server processor's stacked-DRAM cache. It takes READ, WRITE and FILL requests for 64-byte lines from the L3 on the fabric clock, keeps each 29-way set's tags in the same 2 KB DRAM row as its data, reads the three tag bursts and the hit way as one compound access, and answers with the line, a miss, a completion or a dirty victim. It drives the PHY over a 1:2 DFI at 850 or 425 MHz and is programmed over an 8-bit register ring. The block is `dcc`, one flat level in ASAP7 with eight `fakeregfile_64x64` two-clock macros: four for write data west of the TSV keep-out, under the L3 request pins, and four for response data under the L3 response pins.
 
-![Final layout of run B10 by unit](runs/b10_layout.png)
+![Final layout of run B13 by unit](runs/b13_layout.png)
 
-The picture is the final database of run B10, drawn by `scripts/layout_picture.py` (`make picture`): cells coloured by unit, the write buffer's register files (W0 to W3) west of the TSV keep-out, the response buffer's (R0 to R3) under the response pins, DFI along the south edge and the L3 ports along the north (runs/b10_closing_run.rst).
+The picture is the final database of run B13, drawn by `scripts/layout_picture.py` (`make picture`): cells coloured by unit, the write buffer's register files (W0 to W3) west of the TSV keep-out, the response buffer's (R0 to R3) under the response pins, DFI along the south edge and the L3 ports along the north (runs/b13_area_recovery.rst).
 
-`dcc` is **signed off**. Sign-off S9 gives `SIGNOFF PASS dcc: 27 passed` on the final database of run B10, in FUNC_HI, FUNC_LO and SHIFT at SS, TT and FF, and `tests/run_all --strict` passes all six of the project's own checks on it. Both detailed routes converge on their own, and signoff/pending is empty. Release 1.2 is this database (runs/b10_closing_run.rst). Run B11, one `make signoff` from a clean clone of commit a47b3e9 on a machine whose build folder began empty, repeated every stage's figures and gave the same verdict, `SIGNOFF PASS dcc: 27 passed` (sign-off S10, signoff 1.6d), with runs/signoff.csv written again byte for byte (runs/b11_clean_run.rst). In the clean clones the lock check had no copy of the locked limits to compare and was not applicable; in this checkout it passes (`signoff run signoff/dcc.toml --only lock`). Figures that rest on the register files' typical-only view are estimates.
+`dcc` is **signed off**, as release 1.3. Run B13, one `make signoff THREADS=8 BACKEND_THREADS=14 SIGNOFF_ARGS=--record` from a clean clone of commit 7650ccd on a machine whose build folder began empty, gives `SIGNOFF PASS dcc: 27 passed` in sign-off S11 (signoff 1.6d), in FUNC_HI, FUNC_LO and SHIFT at SS, TT and FF, and `tests/run_all --strict` passes all six of the project's own checks on its final database. Both detailed routes converge on their own, and signoff/pending is empty. Release 1.3 holds 74,577 cells where release 1.2 held 89,882, at the same outline: the scan chains now follow the clock trees, the hold delay cells are RVT, and the scan inputs take the general hold margin (runs/b13_area_recovery.rst). In the clean clone the lock check had no copy of the locked limits to compare and was not applicable; in this checkout it passes (`signoff run signoff/dcc.toml --only lock`). Figures that rest on the register files' typical-only view are estimates.
 
 ## RTL freeze
 
@@ -20,45 +20,55 @@ With that change synthesis gives 70,882 cells (14,505 flops) and the same 54.1% 
 
 ## Targets and results
 
-Every figure of this table comes from run B10 and its sign-off S8, and run B11 with its sign-off S10 (a clean clone of a47b3e9, runs/b11_clean_run.rst) repeated each of them (B10: `make signoff THREADS=8 BACKEND_THREADS=14 SIGNOFF_ARGS=--record` in a clean clone of commit 85a9a58; runs/b10_closing_run.rst), unless the row names another run. S9 is the sign-off of the same command run again in that folder at commit ede7b11, which removed the two pending rows and changed no stage's inputs, so every stage kept its stamp. Figures on the register files rest on their typical-only timing and power view and are estimates.
+Every figure of this table comes from run B13 and its sign-off S11, `make signoff THREADS=8 BACKEND_THREADS=14 SIGNOFF_ARGS=--record` in a clean clone of commit 7650ccd (runs/b13_area_recovery.rst), unless the row names another run. Figures on the register files rest on their typical-only timing and power view and are estimates.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| read-hit rate over banks, refresh running | at least 250 per 1000 ck_ctl cycles | 250 | S8 (bench `workload`) | 85a9a58 |
-| last tag beat to data column read at the DFI | at most 4 cycles, both rates | 4 at 850 MHz and at 425 MHz (tests/latency) | B10 | 85a9a58 |
-| starting utilisation, 1.7:1 outline | 54% | 54.1% over the core less the keep-out (12,408 um2 of 22,917 um2); 55.2% placed with taps | B4; B10 | 3f5ecc0; 85a9a58 |
-| cells | at most 100,000 | 70,882 from synthesis (14,505 flops), 89,882 final in 12,144.1 um2 besides 1,872.6 um2 of register files | B10 | 85a9a58 |
-| SLVT share of cells | at most 35% | 18.5% of the final cells (16,594 of 89,882, tests/slvt_share), most of them hold and scan-input delay cells | B10 | 85a9a58 |
-| rate switch, mux from library cells | 50 switches each way, no ck_ctl pulse under 588 ps, traffic matches the model | passes (tests/rate_switch) | B10 | 85a9a58 |
-| scan chains | eight chains, every flop but synchronisers | 8 chains of 1,798 or 1,799 flops (14,388 scan flops), two lockup latches (tests/scan_shift on the final netlist) | B10 | 85a9a58 |
-| clock skew per domain, macro clock pins included | at most 80 ps | met: ck_ctl 63.0 ps, ck_fab 48.9 ps, ck_ring 12.2 ps in FUNC_HI; in SHIFT ck_scan_ctl 65.7 ps, ck_scan_fab 50.4 ps, ck_scan_ring 22.5 ps (tests/clock_budget, extracted wires) | B10 | 85a9a58 |
-| insertion on ck_ctl (PHY pin through the mux) and ck_fab | at most 350 ps | met: ck_ctl 323.3 ps, ck_fab 229.9 ps in FUNC_HI (tests/clock_budget, extracted wires) | B10 | 85a9a58 |
-| port skew at the port registers | within 5% of the period of each clock's mean | passes in every mode (sign-off's clocks check); at SS the farthest ck_ctl port register is 22.7 ps from the mean (bound 58.8 ps) and the farthest ck_fab one 14.3 ps (bound 50 ps) | S8 | 85a9a58 |
-| setup and hold, every mode, SS and FF, one layout | no negative slack | met: setup +0.029 ns at SS, hold +0.004 ns at the worst (SHIFT at SS and at FF), +0.006 ns in FUNC_HI at FF | S8 | 85a9a58 |
-| slew, capacitance, fanout | the library's and 0.32 ns | met: no pin over a limit at SS, TT or FF; worst slew 0.281 ns at FF, worst load 12.0 fF of 23.0 fF | S8 | 85a9a58 |
-| detailed route | no violation, no short | the route stage ends with 0 violations after iteration 6, in 48.7 minutes of routing, and the ECO's route after iteration 5; no short in sign-off | B10, S8 | 85a9a58 |
-| DRC and LVS | no class of error beyond a stock block's | pass | S8 | 85a9a58 |
-| static IR drop per rail | at most 2% | VDD 1.12% (7.9 mV), VSS 1.22% (8.6 mV) at 92.8 mW in FUNC_HI (estimate, typical-only macro view) | S8 | 85a9a58 |
-| four-state reset check | no control output unknown after reset | passes (tests/xcheck) | B10 | 85a9a58 |
-| mutants and coverage | signoff's bars | 27 of 30 (one more equivalent) and 20 of 20 in control logic, the three survivors listed in runs/mutants.rst; 100% of counted lines (1,419) and branches (593), six points left out with reasons | S8 | 85a9a58 |
-| equivalence, clock domain crossings | every crossing listed and of its scheme | equivalence passes; 15 of 15 crossing entries pass, the reset scheme included | S8 | 85a9a58 |
-| SIGNOFF PASS in FUNC_HI, FUNC_LO and SHIFT | | **SIGNOFF PASS**: 27 checks pass, nothing pending | S9 | ede7b11 |
-| the same, from one `make signoff` of a clean checkout | | **SIGNOFF PASS**: 27 checks pass, nothing pending; every figure of S8 repeated | B11, S10 | a47b3e9 |
+| read-hit rate over banks, refresh running | at least 250 per 1000 ck_ctl cycles | 250 | S11 (bench `workload`) | 7650ccd |
+| last tag beat to data column read at the DFI | at most 4 cycles, both rates | 4 at 850 MHz and at 425 MHz (tests/latency) | B13 | 7650ccd |
+| starting utilisation, 1.7:1 outline | 54% | 54.1% over the core less the keep-out (12,408 um2 of 22,917 um2); 55.2% placed with taps | B4; B10, whose placement B13 repeats | 3f5ecc0; 85a9a58 |
+| cells | at most 100,000 | 70,882 from synthesis (14,505 flops), 74,577 final in 11,232.0 um2 besides 1,872.6 um2 of register files | B13 | 7650ccd |
+| SLVT share of cells | at most 35% | 8.9% of the final cells (6,643 of 74,577, tests/slvt_share), most of them clock tree and logic; no delay cell is SLVT | B13 | 7650ccd |
+| rate switch, mux from library cells | 50 switches each way, no ck_ctl pulse under 588 ps, traffic matches the model | passes (tests/rate_switch) | B13 | 7650ccd |
+| scan chains | eight chains, every flop but synchronisers | 8 chains of 1,798 or 1,799 flops (14,388 scan flops), two lockup latches, each chain ordered along its clock tree (tests/scan_shift on the final netlist) | B13 | 7650ccd |
+| clock skew per domain, macro clock pins included | at most 80 ps | met: ck_ctl 64.8 ps, ck_fab 47.5 ps, ck_ring 10.9 ps in FUNC_HI; in SHIFT ck_scan_ctl 64.3 ps, ck_scan_fab 49.8 ps, ck_scan_ring 21.3 ps (tests/clock_budget, extracted wires) | B13 | 7650ccd |
+| insertion on ck_ctl (PHY pin through the mux) and ck_fab | at most 350 ps | met: ck_ctl 321.7 ps, ck_fab 229.3 ps in FUNC_HI (tests/clock_budget, extracted wires) | B13 | 7650ccd |
+| port skew at the port registers | within 5% of the period of each clock's mean | passes in every mode (sign-off's clocks check); at SS the farthest ck_ctl port register is 22.4 ps from the mean (bound 58.8 ps) and the farthest ck_fab one 14.6 ps (bound 50 ps) | S11 | 7650ccd |
+| setup and hold, every mode, SS and FF, one layout | no negative slack | met: setup +0.037 ns at SS, hold +0.0044 ns at the worst (SHIFT at FF), +0.0066 ns in FUNC_HI at FF | S11 | 7650ccd |
+| slew, capacitance, fanout | the library's and 0.32 ns | met: no pin over a limit at SS, TT or FF; worst slew 0.298 ns at FF, worst load 11.8 fF of 23.0 fF | S11 | 7650ccd |
+| detailed route | no violation, no short | the route stage ends with 0 violations after iteration 5, in 49.8 minutes, and the ECO's route after iteration 5; 592,470 um of wire; no short in sign-off | B13, S11 | 7650ccd |
+| DRC and LVS | no class of error beyond a stock block's | pass | S11 | 7650ccd |
+| static IR drop per rail | at most 2% | VDD 1.12% (7.9 mV), VSS 1.22% (8.6 mV) at 92.2 mW in FUNC_HI (estimate, typical-only macro view) | S11 | 7650ccd |
+| four-state reset check | no control output unknown after reset | passes (tests/xcheck) | B13 | 7650ccd |
+| mutants and coverage | signoff's bars | 27 of 30 (one more equivalent) and 20 of 20 in control logic, the three survivors listed in runs/mutants.rst; 100% of counted lines (1,419) and branches (593), six points left out with reasons | S11 | 7650ccd |
+| equivalence, clock domain crossings | every crossing listed and of its scheme | equivalence passes; 15 of 15 crossing entries pass, the reset scheme included | S11 | 7650ccd |
+| SIGNOFF PASS in FUNC_HI, FUNC_LO and SHIFT, from one `make signoff` of a clean checkout | | **SIGNOFF PASS**: 27 checks pass, nothing pending | B13, S11 | 7650ccd |
 
-Size: synthesis gives 70,882 cells (14,505 flops) with every register kept; the final database of B10 holds 89,882 cells in 12,144.1 um2 besides the 1,872.6 um2 of register files, 27% more cells than placement, most of the growth hold and scan-input delay cells. That is well above the 50,000 instances of the first estimate; the queue depth is 28, where every bench run passes, while 24 loses the full read-hit rate at T_RDLAT 15 (runs/p4_queue_depth.rst).
+Size: synthesis gives 70,882 cells (14,505 flops) with every register kept; the final database of B13 holds 74,577 cells in 11,232.0 um2 besides the 1,872.6 um2 of register files, 5% more cells than placement (release 1.2: 89,882 cells, 27% more). That is well above the 50,000 instances of the first estimate; the queue depth is 28, where every bench run passes, while 24 loses the full read-hit rate at T_RDLAT 15 (runs/p4_queue_depth.rst).
 
 ### Where the design stands
 
-Closed in S9, on run B10: the function against the specification (twelve bench runs on the RTL and on the final netlist, the protocol models, mutants, coverage), equivalence, the comparison with the RTL, the crossings, the structure, the grid and static IR drop, routing with no short, setup and hold in every mode and corner, slew and capacitance, the port budgets and port skew, placement, DRC, LVS and parasitics. The project's clock check passes with ck_fab skew at 48.9 ps, and no pin is over the slew limit at any corner.
+Closed in S11, on run B13: the function against the specification (twelve bench runs on the RTL and on the final netlist, the protocol models, mutants, coverage), equivalence, the comparison with the RTL, the crossings, the structure, the grid and static IR drop, routing with no short, setup and hold in every mode and corner, slew and capacitance, the port budgets and port skew, placement, DRC, LVS and parasitics. The project's clock check passes (ck_ctl skew 64.8 ps, ck_fab 47.5 ps, ck_ctl insertion 321.7 ps), and no pin is over the slew limit at any corner.
 
 What is left is margin and known limits, not misses:
 
-- Hold is +3.8 ps at the worst, in SHIFT, from the input `dfi_rddata[69]` at SS and +3.9 ps inside the ring node at FF (+6.0 ps in FUNC_HI at FF). A top's flat timing can read hold inside a block a few ps worse than the block alone, so these paths should be timed again at the top.
-- Power (92.8 mW) and IR drop rest on the register files' typical-only view and are estimates.
+- Hold is +4.4 ps at the worst, in SHIFT at FF, from `u_resp.u_desc_fifo.read_gray[1]` to its synchroniser's first stage (+6.6 ps in FUNC_HI at FF). A top's flat timing can read hold inside a block a few ps worse than the block alone, so these paths should be timed again at the top.
+- Power (92.2 mW) and IR drop rest on the register files' typical-only view and are estimates.
 - Three mutants survive, each with its reason in runs/mutants.rst.
-- Chains 0, 2, 5 and 6 start 150 to 277 um from their `scan_in` ports, the keep-out is a placement blockage only, and the LEF declares no symmetry (doc/integration.rst).
+- Each chain starts at its own flop nearest its `scan_in` port, but a chain keeps the flops that placement gave it, so chain 6 still starts 136.5 um from its port and chain 5 ends 177.8 um from its `scan_out` (build/backend/reports/scan_order.txt). The keep-out is a placement blockage only, and the LEF declares no symmetry (doc/integration.rst).
 
-### Since release 1.1
+### Since release 1.2
+
+Each change below went through run B13 (runs/b13_area_recovery.rst).
+
+| change | commit | evidence |
+|---|---|---|
+| once the clock trees are built, each scan chain keeps its flops, length and lockup latches but is ordered again leaf by leaf along its tree, the leaves in 5 ps bands of falling arrival and nearest next within a band, from the flop nearest `scan_in` to the one nearest `scan_out` | 98e410d | stitches that change leaf 9,393 to 1,250, stitch length 42.1 to 40.0 mm, farthest first flop from its `scan_in` 136.5 um (B10: 277 um); no scan input on its launcher's leaf under 13.6 ps of hold in SHIFT after the tree |
+| hold delay cells are RVT `HB1xp67` to `HB4xp67`, the SLVT twin only where the RVT cell's slow delay exceeds the pin's setup slack; scan inputs take the general 10 ps hold margin instead of 20 ps | 9cc2cb3 | after the tree 2,052 hold cells and no scan-input cell, against 7,492 hold buffers and 9,411 SLVT scan-input cells (run E11, repeated by B13); from global route to the extracted route a scan input lost 0.1 ps on the mean and at most 11.9 ps in B13, and the ECO found none under its 6 ps margin |
+| each ECO repair session reads the routed SPEF without the nets that an earlier session changed, and estimates those nets from the placement | 193efc2 | no STA-1651 in B13's ECO log, against 1,001 in the SHIFT session alone before the change on B12's route |
+| `scripts/hold_classes.tcl`, `scripts/hold_shift.py` and `scripts/cell_classes.tcl` list hold slack by endpoint class, compare two timings of one netlist, and count cells and area by class | c58bf9f, 7650ccd, 695444b | the tables of runs/b13_area_recovery.rst |
+
+### Release 1.2, changes since 1.1
 
 Each change below went through run B10.
 
@@ -84,32 +94,52 @@ Each change below went through run B9 or E8.
 
 ## Release notes
 
+### 1.3
+
+Release 1.3 is the annotated tag `v1.3`. Its figures are those of the table above, from run B13 and its sign-off S11: `make signoff THREADS=8 BACKEND_THREADS=14 SIGNOFF_ARGS=--record` in a clean clone of commit 7650ccd. The tagged commit differs from 7650ccd only in what no stage reads: runs/, the README, doc/ and `scripts/cell_classes.tcl`.
+
+- Signed off: `dcc`, with SIGNOFF PASS in sign-off S11 (27 checks pass; lock, frozen, antenna, rebuilt, levels, faults and record not applicable in the clone), and `tests/run_all --strict` passes.
+- Pending: nothing. signoff/pending is empty.
+- Changed since 1.2: the scan chains ordered along the clock trees, RVT hold delay cells, the general hold margin at scan inputs, and parasitics that match each ECO session's netlist (table above). The RTL, outline and constraints are release 1.2's.
+- This release's own targets, which are not the specification's limits:
+
+| figure | release 1.2 (B10, S8) | target | release 1.3 (B13, S11) |
+|---|---|---|---|
+| final cells | 89,882 | at most 80,000 | 74,577 |
+| delay cells on SLVT | 9,945, every scan-input cell | none, unless each is listed with the setup slack that needed it | none; three hold buffers that the last setup pass resized to `BUFx4_ASAP7_75t_SL` are listed with their -79.2 to -101.2 ps in runs/b13_area_recovery.rst |
+| cell area | 12,144.1 um2 | lower, by cell class | 11,232.0 um2: hold buffers 547.8 to 215.3 um2, scan-input delay cells 584.6 to 0, every other class within 9.2 um2 (B12's routed database for release 1.2's split) |
+| power, sign-off's figures under the workload | 92.827 mW total, 1.253 mW leakage | no higher | 92.234 mW total, 1.213 mW leakage, 58.867 mW internal, 8.154 mW switching, 10.288 mW clock (release 1.2 from B12: 59.260, 8.327 and 10.315 mW), estimates |
+| worst hold slack, every mode and corner | +0.0038 ns | at least +0.0038 ns | +0.0044 ns, SHIFT at FF |
+| the rest of the targets table | met | met, at the same outline | met, at the same outline |
+
+- To rebuild every view: `git checkout v1.3` in a clean clone, then `make signoff THREADS=8 BACKEND_THREADS=14`. It takes about three hours and twenty minutes on 15 cores and 47 GB (each detailed route peaks at 31 GB) and ends with `make views`; `make pin-table` and `make picture` then write doc/pin_order.rst and the pictures.
+
 ### 1.2
 
-Release 1.2 is the annotated tag `v1.2`. Its figures are those of the table above, from run B10 and its sign-offs S8 and S9: `make signoff THREADS=8 BACKEND_THREADS=14 SIGNOFF_ARGS=--record` in a clean clone of commit 85a9a58, run again in the same folder at ede7b11 with every stage's stamp unchanged. The tagged commit differs from 85a9a58 only in what no stage reads: runs/, the README, doc/, signoff/pending and `scripts/port_budget_use.py`.
+Release 1.2 is the annotated tag `v1.2` on commit b3e2ca9. Its figures were those of this README's table at the tag, from run B10 and its sign-offs S8 and S9: `make signoff THREADS=8 BACKEND_THREADS=14 SIGNOFF_ARGS=--record` in a clean clone of commit 85a9a58, run again in the same folder at ede7b11 with every stage's stamp unchanged. The tagged commit differs from 85a9a58 only in what no stage reads: runs/, the README, doc/, signoff/pending and `scripts/port_budget_use.py`.
 
 - Signed off: `dcc`, with SIGNOFF PASS in sign-off S9 (27 checks pass; lock, frozen, antenna, rebuilt, levels, faults and record not applicable in the clone), and `tests/run_all --strict` passes.
 - Pending: nothing. signoff/pending is empty.
 - Changed since 1.1: late register leaves of the clock trees fed from earlier points, the ECO's slew margin, and the ECO's timing of every mode after its route (table above).
-- To rebuild every view: `make signoff THREADS=8 BACKEND_THREADS=14` from a clean checkout. It takes about three hours and ten minutes on 15 cores and 47 GB (each detailed route peaks at 33 GB) and ends with `make views`; `make pin-table` and `make picture` then write doc/pin_order.rst and the pictures.
+- To rebuild every view: `git clone` the repository, `git checkout v1.2`, then `make signoff THREADS=8 BACKEND_THREADS=14` in that clean checkout. The build needs only what the tag holds, and the scripts of every stage are those of 85a9a58. Run B12 rebuilt commit 5638696, whose stage scripts are the tag's, up to the detailed route after release 1.3's changes had landed, and repeated B11's figures (runs/b13_area_recovery.rst). It takes about three hours and ten minutes on 15 cores and 47 GB (each detailed route peaks at 33 GB) and ends with `make views`; `make pin-table` and `make picture` then write doc/pin_order.rst and the pictures.
 
 ### 1.1
 
-Release 1.1 is the annotated tag `v1.1`. Its figures were those of this README's table at the tag, from run E8 and sign-off S7: `make signoff` in a clean clone of commit 36c9f8d, on run B9's databases up to the detailed route. B9 built those from a clean clone of 04a2926, whose scripts for those stages equal 36c9f8d's, so their content stamps matched and E8 ran the ECO onward. The tagged commit differs from 36c9f8d only in what gives the same results: runs/, the README, the figures of doc/integration.rst, signoff/pending, and two settings that no stage has read since c9bf842, removed from flow/backend_settings.tcl. doc/pin_order.rst, written again from E8's database, is unchanged.
+Release 1.1 is the annotated tag `v1.1` on commit c22a75c. Its figures were those of this README's table at the tag, from run E8 and sign-off S7: `make signoff` in a clean clone of commit 36c9f8d, on run B9's databases up to the detailed route. B9 built those from a clean clone of 04a2926, whose scripts for those stages equal 36c9f8d's, so their content stamps matched and E8 ran the ECO onward. The tagged commit differs from 36c9f8d only in what gives the same results: runs/, the README, the figures of doc/integration.rst, signoff/pending, and two settings that no stage has read since c9bf842, removed from flow/backend_settings.tcl. doc/pin_order.rst, written again from E8's database, is unchanged.
 
 - Signed off: nothing as a whole. `dcc` is not signed off; 24 of sign-off's checks pass on E8's final database, and routing and slack, which failed only on stale pending rows, pass with them removed.
 - Pending, with the reason in signoff/pending: electrical (46 pins over the slew limit at FF and 13 at TT, on two nets) and the project's clock check (ck_fab skew 90.0 ps, ck_scan_fab 87.1 ps).
 - Changed since 1.0: the clock trees, the test-mode net's repair, the rails kept off the register files, and an ECO that routes the whole block again from the stored global routes (table of release 1.1's changes above).
-- To rebuild every view: `make signoff THREADS=8 BACKEND_THREADS=14` from a clean checkout. That one command was not run at 36c9f8d from the start: B9 and E8 together are its stages. It takes about three and a half hours on 15 cores and 47 GB (each detailed route peaks at 34 GB) and ends with `make views`; `make pin-table` and `make picture` then write doc/pin_order.rst and the pictures.
+- To rebuild every view: `git checkout v1.1` in a clean clone, then `make signoff THREADS=8 BACKEND_THREADS=14`. That one command was not run at 36c9f8d from the start: B9 and E8 together are its stages. It takes about three and a half hours on 15 cores and 47 GB (each detailed route peaks at 34 GB) and ends with `make views`; `make pin-table` and `make picture` then write doc/pin_order.rst and the pictures.
 
 ### 1.0
 
-Release 1.0 is the annotated tag `v1.0`. Its figures were those of this README's table at the tag, from `make signoff` of a clean checkout of commit 087facb (run B8); the tagged commit differs from 087facb only in what no stage reads: runs/, the README, doc/, signoff/pending (which holds S5's three open checks), and `scripts/timing_excerpts.py` with its `make worst-paths` target, which wrote runs/b8_worst_paths.rst, the worst path of each mode and corner.
+Release 1.0 is the annotated tag `v1.0` on commit ba43c25. Its figures were those of this README's table at the tag, from `make signoff` of a clean checkout of commit 087facb (run B8); the tagged commit differs from 087facb only in what no stage reads: runs/, the README, doc/, signoff/pending (which holds S5's three open checks), and `scripts/timing_excerpts.py` with its `make worst-paths` target, which wrote runs/b8_worst_paths.rst, the worst path of each mode and corner.
 
 - Signed off: nothing as a whole. `dcc` is not signed off; 20 of sign-off's checks pass on B8's final database.
 - Pending, with the reason in signoff/pending: routing (16 rail shorts at the register files), slack (hold -2.2 ps at one ring input in SHIFT at SS), electrical (27 pins, 20 of them on the test-mode net), and the project's clock check (ck_scan_fab skew 80.3 ps).
 - B8's routed ECO stopped with DRT-1231 and was turned off (`ECO=0`), so the final database is the routed one.
-- To rebuild every view from the tag: `make signoff ECO=0 THREADS=8 BACKEND_THREADS=14` from a clean checkout (at this tag the routed ECO stops with DRT-1231, so B8's second invocation turned it off). It takes about three hours to sign-off on 15 cores and 47 GB (the detailed route peaks at 34 GB) and ends with `make views`, which writes the views to build/views with a MANIFEST that names the database and commit of each; `make pin-table` and `make picture` then write doc/pin_order.rst and the pictures.
+- To rebuild every view from the tag: `git checkout v1.0` in a clean clone, then `make signoff ECO=0 THREADS=8 BACKEND_THREADS=14` (at this tag the routed ECO stops with DRT-1231, so B8's second invocation turned it off). It takes about three hours to sign-off on 15 cores and 47 GB (the detailed route peaks at 34 GB) and ends with `make views`, which writes the views to build/views with a MANIFEST that names the database and commit of each; `make pin-table` and `make picture` then write doc/pin_order.rst and the pictures.
 
 ## Using the repository
 
@@ -127,7 +157,7 @@ The tools are the machine's OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosy
 | `make eco` | the back end up to the timing ECO |
 | `make signoff` | every stage to GDS, then `signoff run signoff/dcc.toml`, `tests/run_all --strict` on the signed-off database and `make views` (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make views` | the hand-off views in build/views: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and the SDC of each mode, with a MANIFEST, the sign-off's worst paths of each mode at SS and FF, and three read-back checks (the LEF against the database, the Liberty against the port budgets, the netlist and SDC in a fresh timing session) |
-| `make pin-table`, `make picture`, `make worst-paths RUN=B10` | doc/pin_order.rst from the final database; the layout by unit and the global route's congestion map in build/pictures; runs/b10_worst_paths.rst, the worst path of each mode, corner and check from the views' copies of sign-off's reports |
+| `make pin-table`, `make picture`, `make worst-paths RUN=B13` | doc/pin_order.rst from the final database; the layout by unit and the global route's congestion map in build/pictures; runs/b13_worst_paths.rst, the worst path of each mode, corner and check from the views' copies of sign-off's reports |
 | `tests/run_all` | the project's own checks: rate switch, four-state reset check, scan shift, clock budgets, SLVT share, latency |
 
 The specification is in doc/: interface.rst (ports, protocols, registers), plan.rst (floorplan, clocking and budgets), integration.rst (what the top level provides), design_review.rst (review findings and the runs that cover them) and models.rst (the protocol models). runs/ holds the run table and records.
