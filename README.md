@@ -96,7 +96,7 @@ Each change below went through run B9 or E8.
 
 ### 1.3
 
-Release 1.3 is the annotated tag `v1.3`. Its figures are those of the table above, from run B13 and its sign-off S11: `make signoff THREADS=8 BACKEND_THREADS=14 SIGNOFF_ARGS=--record` in a clean clone of commit 7650ccd. The tagged commit differs from 7650ccd only in what no stage reads: runs/, the README, doc/ and `scripts/cell_classes.tcl`.
+Release 1.3 is the annotated tag `v1.3` on commit 58acabf. Its figures are those of the table above, from run B13 and its sign-off S11: `make signoff THREADS=8 BACKEND_THREADS=14 SIGNOFF_ARGS=--record` in a clean clone of commit 7650ccd. The tagged commit differs from 7650ccd only in what no stage reads: runs/, the README, doc/ and `scripts/cell_classes.tcl`.
 
 - Signed off: `dcc`, with SIGNOFF PASS in sign-off S11 (27 checks pass; lock, frozen, antenna, rebuilt, levels, faults and record not applicable in the clone), and `tests/run_all --strict` passes.
 - Pending: nothing. signoff/pending is empty.
