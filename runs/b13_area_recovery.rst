@@ -478,6 +478,9 @@ inputs loaded the flops' outputs, which toggle in the workload. The
 register files' figure rests on their typical-only view, so every total is
 an estimate.
 
+A CI-equivalent run of 0a3e822 (a fresh clone, an empty HOME, ``CI=true``,
+``.ci/run``) passed in 23 minutes on the same machine.
+
 Not checked
 -----------
 
