@@ -9,8 +9,10 @@ It drives the channel's PHY over a DFI at a 1:2 clock ratio and is programmed
 over an 8-bit register ring.
 
 This document specifies everything you can see at the ports and registers of
-the block ``dcc``. Cycle counts are ck_ctl cycles unless another clock is
-named.
+the block ``dcc`` in release 1.4. Release 1.4 adds the four-activate window
+(T_FAW) to release 1.3 as a functional ECO. Its RTL is ``rtl/`` with the patch in
+``eco/``, and with T_FAW at its reset value of 0 it behaves exactly as release
+1.3. Cycle counts are ck_ctl cycles unless another clock is named.
 
 Ports
 -----
@@ -752,6 +754,47 @@ start every four cycles, and a steady stream reaches at most one hit every five
 cycles, 200 per 1000 cycles (10.9 GB/s at 850 MHz). Program T_RDLAT to a
 multiple of 4 only if the PHY leaves no choice.
 
+A four-activate window limits the rate, because each hit needs one ACT and
+each bank's refresh needs one REF. At the default T_REFI one bank falls due
+every 414 cycles at 850 MHz and every 207 cycles at 425 MHz, since T_REFI
+counts 850 MHz cycles. The window allows 4000 / T_FAW commands per 1000
+cycles, so the hit rate can be no more than the smaller of 250 and 4000 /
+T_FAW less 1000 / 414 at 850 MHz or 1000 / 207 at 425 MHz.
+
+The block stays below that bound once the window binds. A place that opens
+while no granted access waits for its ACT is lost, and accesses wait for their
+ACTs in bursts, because starts keep to the four-cycle frame and a bank holds
+its access from grant to PRE. The full rate therefore needs some places to
+spare: 266.7 commands per 1000 cycles at T_FAW 15 serve 252.4 at 850 MHz but
+not 254.8 at 425 MHz. The table gives the bound and the figures that the block
+keeps, with the default timing registers and T_RDLAT 9, 10 or 15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Figure
+     - 850 MHz
+     - 425 MHz
+   * - commands per 1000 cycles at the full rate
+     - 252.4
+     - 254.8
+   * - largest T_FAW at the full rate, by the bound
+     - 15
+     - 15
+   * - largest T_FAW at which the block keeps 250
+     - 15
+     - 14
+   * - hit rate at T_FAW 20, by the bound
+     - 197.6
+     - 195.2
+   * - hit rate that the block keeps at T_FAW 20
+     - 178
+     - 178
+
+At a T_RDLAT that is a multiple of 4 the rate is at most the smaller of the
+window's figure and 200.
+
 The block tracks up to 32 column reads whose data has not yet returned. This
 is enough for the full rate at a T_RDLAT of up to 30. At 31, a new access
 waits until the tracker has room for its four reads.
@@ -783,6 +826,8 @@ register of that name.
      - T_RC
    * - ACT or REF to ACT or REF, any two banks
      - T_RRD
+   * - ACT or REF to the fourth ACT or REF after it, any banks
+     - T_FAW, when T_FAW is not 0
    * - ACT to PRE, same bank
      - T_RAS
    * - PRE to ACT or REF, same bank
@@ -803,8 +848,33 @@ register of that name.
      - T_XS
 
 Every RD and WR goes to a bank whose row is open. SRE is issued only while
-every bank is precharged. While cke is 0 the only command is SRX. The block
-applies no four-activate window, because the stacked DRAM has none.
+every bank is precharged. While cke is 0 the only command is SRX.
+
+Four-activate window
+~~~~~~~~~~~~~~~~~~~~
+
+The reference document expects a stacked DRAM to have no four-activate window,
+so T_FAW resets to 0 and the block then applies none. For a DRAM whose
+datasheet gives one, program T_FAW with tFAW in ck_ctl cycles, rounded up. The
+window counts ACT and REF, the commands that T_RRD spaces, since a per-bank
+refresh opens a row inside the DRAM. SRE and SRX are not counted.
+
+With T_FAW not 0, no more than four ACT or REF commands are on the pins in any
+T_FAW consecutive cycles. Each ACT or REF is at least T_FAW cycles after the
+fourth ACT or REF before it, with T_FAW the value in use. A new value applies
+from the second cycle after the shadows load it. With a T_FAW of 4 x T_RRD or
+less the window itself never delays a command, because T_RRD already spaces
+four commands that far apart, but a waiting REF still goes before any ACT (see
+`Refresh`_).
+
+The window applies to every ACT, those of the tag clear's CLEAR accesses
+included, and to every REF. Its history is kept through self-refresh and the
+rate switch: the cycles counted at 425 MHz are longer, so a window counted
+across a switch is never shorter in time than its value. SRX is followed by
+T_XS before any command, and T_XS exceeds tFAW on every DRAM, so the history
+does not delay the first commands after SRX at the defaults. A controller reset
+clears the history. The DRAM is initialised again before the next command, so
+no earlier command can count against it.
 
 Refresh
 -------
@@ -816,6 +886,21 @@ in round-robin order over the 16 banks, so each bank is due once in every
 rates. A due bank
 starts no new access. Its REF is issued as soon as its current access has ended
 and T_RP has passed since its PRE.
+
+With T_FAW not 0, a REF goes before any ACT. Once a due bank has ended its
+access and is past T_RP since its PRE, T_RC since its last ACT and T_RFC since
+its last REF, the block issues no ACT until that REF is on the pins, apart from
+one ACT chosen in the same cycle. The REF then takes the window's next place,
+or the cycle after it where T_RRD ends in that place. It is on the pins within
+T_FAW + T_RRD + 4 cycles
+after that cycle, provided that cke stays 1, no rate switch is draining the
+banks and no other bank's REF goes first. Due banks are refreshed in order of
+their number, and each REF that goes first adds T_FAW + T_RRD + 4 cycles to the
+bound of the next. With T_FAW at 0 a REF is chosen only in a cycle in which no
+ACT is chosen, as in release 1.3.
+
+A bank falls due within two cycles of each multiple of T_REFI 850 MHz cycles
+after the end of initialisation or after SRX, counting the cycles as above.
 
 While cke is 1 and CONTROL.REFRESH_EN is 1, every bank is refreshed at least
 once in any window of 2 x 16 x T_REFI x 1.176 ns. The window starts again at
@@ -1083,6 +1168,13 @@ When the registers return to their reset values is given under `Resets`_.
      - 0x0000
      - bit 0 INIT_DONE, bit 1 CLEAR_DONE, bit 2 RATE_LO in use, bit 3
        SELF_REFRESH
+   * - 0x13
+     - T_FAW
+     - 5:0
+     - RW
+     - 0
+     - least cycles from an ACT or REF to the fourth ACT or REF after it, 0
+       for no window (release 1.4)
 
 STATUS is sampled from the controller and can lag it by a few ck_ring cycles.
 
@@ -1170,12 +1262,12 @@ well. All agree.
      - 3
      - yes
    * - tFAW
-     - none
+     - T_FAW
      - n/a
-     -
-     -
-     -
-     - yes, no four-activate window is applied
+     - 0
+     - 0
+     - 0
+     - yes, the window is off until T_FAW is programmed
 
 40 ns is 34.01 cycles of 1.176 ns and 17.01 cycles of 2.352 ns, which round up
 to 35 and 18, but it is 34 and 17 cycles at 850.0 and 425.0 MHz. T_RC does not

@@ -738,6 +738,120 @@ groups and the early checks on the placed design, and ``make signoff``
 rebuilds the block from a clean checkout and runs every check. The block is one
 flat level, so no timing across a hierarchy is needed.
 
+Release 1.4: four-activate window
+---------------------------------
+
+Release 1.4 adds the T_FAW register and its window (`Four-activate window` in
+``doc/interface.rst``) to the signed-off release 1.3 as a functional ECO.
+``rtl/``, ``tb/`` and the stage scripts stay as release 1.3 has them, so that
+``make`` still rebuilds and signs off release 1.3 as ``dcc``. The change is a
+patch in ``eco/``, which make applies to a copy in ``build/faw/``, and the ECO
+is a scripted stage on release 1.3's final routed database, signed off as
+``dcc_faw``.
+
+RTL change
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Change
+   * - ``dcc_pkg``
+     - ``cfg_t`` gains ``t_faw`` (6 bits) as its first member. The structure
+       is packed from its first member down, so every existing field keeps its
+       bits and every frozen register its name. ``REG_T_FAW`` is 0x13.
+   * - ``dcc_ring``
+     - the file, the hold register and the shadows gain the field, reset to
+       0, written, read back and pushed like the other timing registers
+       (18 flops)
+   * - ``dcc_bank``
+     - the window and the REF's precedence (28 flops), and ``window_ok`` to
+       the command unit
+   * - ``dcc_cmd``
+     - a chosen ACT waits while ``window_ok`` is 0, and a PRE may go in its
+       place
+   * - ``dcc_access``, ``dcc``
+     - ``window_ok`` passed from the bank engine to the command unit
+
+The window keeps the age of each of the last four ACT or REF commands, in
+cycles saturating at 63 and reset to 63, with a pointer to the oldest. A
+command counts in the cycle in which the command unit loads it into the
+phase-1 register, which is one cycle before it is on the pins for ACT and REF
+alike. A new command may be loaded when the oldest age is at least T_FAW. This
+comparison is made a cycle ahead and registered (``window_open_q``): if a
+command is loaded now, the next cycle's oldest is the slot after the pointer,
+otherwise the pointer's own, so both are compared and the command selects one.
+The REF request is registered a cycle before its command like every
+maintenance request, and is dropped if any row command is loaded in that
+cycle, so it needs only the comparison for a cycle without a command.
+
+The REF's precedence is a register (``refresh_first_q``), computed again in
+every cycle. It is 1 in the cycle after one in which T_FAW is not 0 and a due
+bank, other than one whose REF is loaded then, is settled, idle, precharged
+and past its bank timers, while cke is 1 and no rate switch drains. A change
+of REFRESH_EN or the start of a rate switch therefore clears it at once.
+
+The bank engine sends ``window_ok``, the AND of ``window_open_q`` and the
+inverse of ``refresh_first_q``, to the command unit, which lets a chosen ACT go
+only while it is 1, and otherwise lets a precharge use the row command slot.
+``act_ok`` and the ACT choice are unchanged. The phase-1 row address keeps
+release 1.3's select, which names the ACT's bank whenever an ACT goes, so the
+ECO keeps the routed 14-bit address multiplexer and gates only its valid and
+bank. With T_FAW at 0 both new registers keep ``window_ok`` at 1, so every
+output is release 1.3's.
+
+The new hold bits of T_FAW cross from ck_ring to ck_ctl like the other hold
+bits, under the ring's push handshake, and are covered by the existing
+qualified crossing of ``u_ring.hold``. No new crossing, clock or exception is
+needed. ``window_ok`` comes from two registers, so it adds one gate to the
+command unit's row-command paths, and both window comparisons end in
+registers.
+
+The cycle model of the scheduler (`Protocol models`_) gains the window's stall
+and the REF's precedence.
+
+ECO stage
+~~~~~~~~~
+
+The stage starts from release 1.3's final database and runs in this order.
+
+1. The patched RTL is synthesised with release 1.3's synthesis settings. The
+   frozen final netlist and the new one are compared register by register:
+   every net of both is simulated on 4,096 patterns, with the registers and
+   inputs as free variables, some patterns biased towards 0 or 1, and the scan
+   and test inputs at 0. A register, port or macro input is changed when a new
+   register reaches its cone in the new netlist. Every difference seen in
+   simulation must be of that kind, or the stage stops. A changed register's
+   new function is first sought as its frozen D net ANDed or ORed with one net
+   of the new logic, and only otherwise is its cone copied from the new
+   netlist back to the first nets that equal a frozen net. A net that a new
+   register reaches, or that is constant in the simulation, is never matched.
+   The sign-off equivalence check proves the result, and the stage itself
+   simulates the patched netlist against the new one and stops on any
+   difference.
+2. The cone's cells are placed in free sites near their pins, in place of fill
+   cells, with every start cell locked. New registers are scan flops on the
+   clock leaf of their nearest register of the same clock, stitched into that
+   register's chain next to it, and the stage writes its own chain report.
+   Cells of the frozen netlist left without a load are removed and listed.
+3. Timing, slew and hold are repaired in every mode on that database, with
+   the routed parasitics for unchanged nets and estimates for the changed
+   ones, as the timing ECO's sessions do, with every start cell locked. A
+   start cell may change its threshold flavour in its footprint, or its size
+   only where no neighbour moves.
+4. Every changed net is routed in one pass that keeps every other net's wires.
+5. The result is extracted, and every mode is timed at both corners. If a miss
+   remains, steps 3 and 4 run once more. Then the final database, the GDS and
+   the views are written.
+
+``signoff/dcc_faw.toml`` includes the same limits, names the patched copy as
+its design and the patched synthesis as its netlist, and keeps pins, pin order,
+outline and placement frozen from release 1.3's final database. Its goals
+carry this job's targets: no start cell moved, at most 2,000 nets rerouted and
+the window's bench figures.
+
 Estimates
 ---------
 
