@@ -136,3 +136,6 @@ $(REPORTS)/timing.done: $(BUILD)/report.stamp $(BUILD)/5_place.odb | $(VARS)
 
 # Back-end stages
 include flow/backend.mk
+
+# Release 1.4 as an ECO of release 1.3
+include flow/faw.mk
