@@ -6,7 +6,10 @@ only the requirements and the plan. They worked concrete cases through it and
 reported the faults they could show. Rows DR1 to DR15 come from the review of
 the architecture, rows R2-1 to R2-6 from the review of the refined plan, and
 rows R3-1 to R3-6 from the review of the register files' new arrangement,
-which was given the requirements and the revised plan only. Every
+which was given the requirements and the revised plan only. Rows DR16 to DR20
+come from the review of the four-activate window's job, and rows R4-1 to R4-7
+from a review of the change's plan and specification, given with the
+requirements, in which the reviewer also simulated the first RTL patch. Every
 fix below is part of the specification, and every serious finding is covered
 by a testbench run, an assertion or a flow check.
 
@@ -235,6 +238,111 @@ by a testbench run, an assertion or a flow check.
        3 mW.
      - ``ir`` in sign-off S8: 1.12% on VDD and 1.22% on VSS at 5.1 mW a
        file from the typical view (S5: 1.12% and 1.23%)
+
+   * - DR16
+     - At T_FAW 20 with read hits over every bank the window is full, an ACT
+       takes each place as it opens, and a REF request is dropped in every
+       cycle in which an ACT issues, so a due REF waits until no ACT is
+       eligible.
+     - serious
+     - While T_FAW is not 0 a waiting REF goes before any ACT. The REF's
+       precedence and the window's next place are registered together as
+       ``window_ok_q``, and the REF request is formed from the window's state
+       a cycle ahead. The specification gives the bound, T_FAW + T_RRD + 4
+       cycles.
+     - the DRAM model's REF bound in the runs with a window, fault
+       ``faw_ref_loses_place``, the pipeline model's window run
+   * - DR17
+     - The routed ECO's repair changes nets on every run, and its route step
+       clears every signal wire and routes the block again, far above 2,000
+       nets, while a resized start cell is legalised by moving it.
+     - serious
+     - The release 1.4 ECO places its cells with every start cell locked,
+       repairs with start cells locked (threshold swaps in the footprint, new
+       sizes only where no neighbour overlaps) and routes only the changed
+       nets, every other routed net held as special wiring.
+     - the ECO's record: ``cells_moved``, ``nets_rerouted`` and the router's
+       own lines
+   * - DR18
+     - design.json has twelve bench runs, sign-off's most, so new runs for the
+       window fail the design check.
+     - serious
+     - The window's cases join existing runs, and ``workload`` stays at T_FAW
+       0 for the locked throughput goal.
+     - ``signoff run signoff/dcc_faw.toml --only lock,design,bench`` in CI
+   * - DR19
+     - A missed target would fall back to release 1.3, which has no window.
+     - serious
+     - A target missed after three attempts stands in ``signoff/pending`` and
+       the release notes, and release 1.4 goes out from the best routed ECO
+       database, marked as not signed off.
+     - the README's release notes
+   * - DR20
+     - The first reading of the rates, the packed structure, the ``ring``
+       run's write of 0x13 and ``tests/run_all``'s fixed configuration each
+       misstate the change.
+     - minor
+     - The specification derives the rates by the bound and gives the
+       figures that the block keeps. ``t_faw`` is the first member of
+       ``cfg_t``. The ``ring`` run's expectations read T_FAW back. run_all
+       takes the configuration to judge.
+     - the bench's rate figures, ``equiv`` and ``frozen`` in sign-off,
+       ``tests/run_all --strict signoff/dcc_faw.toml``
+   * - R4-1
+     - Simulated with a window, the block stayed well below the first
+       reading: 181.8 hits per 1000 cycles at T_FAW 20 against 197.6, and
+       239.7 at 425 MHz at T_FAW 15. Window places that open while no ACT
+       waits are lost.
+     - serious
+     - The specification gives the bound and, separately, the figures that
+       the block keeps: the full rate up to T_FAW 15 at 850 MHz and 14 at
+       425 MHz, and at least 178 at T_FAW 20 at both rates.
+     - the bench's rate figures at T_FAW 15, 14 and 20
+   * - R4-2
+     - The testbench patch was empty, so the ``ring`` run failed on the
+       patched RTL and nothing checked the window.
+     - serious
+     - The testbench patch adds the register, the window check in the DRAM
+       model, the REF bound and the rate measurements to existing runs.
+     - ``signoff run signoff/dcc_faw.toml`` bench, mutants and faults
+   * - R4-3
+     - Read as a set and hold flag, the REF's precedence would hold off ACTs
+       for ever once REFRESH_EN falls or a rate switch starts.
+     - minor
+     - The precedence is computed again in every cycle, from a due bank that
+       waits while cke is 1 and no rate switch drains, as the plan now says.
+     - ``equiv`` and ``rtl`` in sign-off. No bench run writes REFRESH_EN 0
+       while a REF waits.
+   * - R4-4
+     - Gating ``act_ok`` would change every register behind the ACT choice,
+       so the ECO would copy the row-command path and its 14-bit address
+       multiplexer.
+     - serious
+     - The command unit holds a chosen ACT with one new input, the address
+       multiplexer keeps release 1.3's select, and each changed register is
+       rectified by one or two gates on its old net where a proof allows,
+       its cone being copied only otherwise.
+     - the ECO's record of added, copied and removed cells, ``equiv``
+   * - R4-5
+     - "A T_FAW of 4 x T_RRD or less never delays a command" overlooked that
+       a waiting REF still goes first.
+     - minor
+     - The specification says that the window then delays nothing and that a
+       REF still goes first.
+     - the REF bound in the runs with a window
+   * - R4-6
+     - Where T_RRD ends exactly when the window opens, the REF takes the
+       cycle after that place.
+     - minor
+     - The specification says so, and the bound holds.
+     - the REF bound in the runs with a window
+   * - R4-7
+     - ``signoff/dcc_faw.toml`` had no ``[frozen]`` table and no goals, and no
+       make target built its database.
+     - minor
+     - The configuration gains ``[frozen]``, the job's goals and the window's
+       faults, and ``flow/faw.mk`` builds the ECO's stages.
+     - ``make signoff``
 
 Every covering run of rows DR1 to R2-6 has run on the frozen RTL. The bench
 runs, the own insertion, skew and rate-switch scripts, the floorplan check and

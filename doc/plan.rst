@@ -704,6 +704,15 @@ data, order and deadlock. ``make model`` runs them outside CI. A model that
 runs longer than five minutes is cut down, and this section then says what it
 leaves out. Each counterexample becomes a case of ``collide``.
 
+The cycle model also keeps the four-activate window and lets a waiting REF go
+before any ACT. It counts three commands per window instead of four, because
+with three banks one REF and two ACTs already fill a window of three. Its
+window run (T_FAW 6, a bank falling due at most every 4 cycles) would not
+finish within five minutes at full size, so it has two queue entries and two
+response lines, and it leaves out a third access in flight while the window or
+a waiting REF holds ACTs. It has no T_RRD, T_RFC or T_RP timers and no settling
+delay for a due bank, and no run checks refresh with T_FAW at 0.
+
 Own checks
 ~~~~~~~~~~
 
@@ -767,7 +776,7 @@ RTL change
        0, written, read back and pushed like the other timing registers
        (18 flops)
    * - ``dcc_bank``
-     - the window and the REF's precedence (28 flops), and ``window_ok`` to
+     - the window and the REF's precedence (27 flops), and ``window_ok`` to
        the command unit
    * - ``dcc_cmd``
      - a chosen ACT waits while ``window_ok`` is 0, and a PRE may go in its
@@ -780,34 +789,35 @@ cycles saturating at 63 and reset to 63, with a pointer to the oldest. A
 command counts in the cycle in which the command unit loads it into the
 phase-1 register, which is one cycle before it is on the pins for ACT and REF
 alike. A new command may be loaded when the oldest age is at least T_FAW. This
-comparison is made a cycle ahead and registered (``window_open_q``): if a
-command is loaded now, the next cycle's oldest is the slot after the pointer,
-otherwise the pointer's own, so both are compared and the command selects one.
+comparison is made a cycle ahead: if a command is loaded now, the next cycle's
+oldest is the slot after the pointer, otherwise the pointer's own, so both are
+compared and the command selects one.
 The REF request is registered a cycle before its command like every
 maintenance request, and is dropped if any row command is loaded in that
 cycle, so it needs only the comparison for a cycle without a command.
 
-The REF's precedence is a register (``refresh_first_q``), computed again in
-every cycle. It is 1 in the cycle after one in which T_FAW is not 0 and a due
-bank, other than one whose REF is loaded then, is settled, idle, precharged
-and past its bank timers, while cke is 1 and no rate switch drains. A change
-of REFRESH_EN or the start of a rate switch therefore clears it at once.
+The REF's precedence is computed again in every cycle. It holds off ACTs in
+the cycle after one in which T_FAW is not 0 and a due bank, other than one
+whose REF is loaded then, is settled, idle, precharged and past its bank
+timers, while cke is 1 and no rate switch drains. A change of REFRESH_EN or the
+start of a rate switch therefore ends it at once.
 
-The bank engine sends ``window_ok``, the AND of ``window_open_q`` and the
-inverse of ``refresh_first_q``, to the command unit, which lets a chosen ACT go
-only while it is 1, and otherwise lets a precharge use the row command slot.
+The window's next place and the REF's precedence are registered together as
+``window_ok_q``, which the bank engine sends to the command unit as
+``window_ok``. The command unit lets a chosen ACT go only while it is 1, and
+otherwise lets a precharge use the row command slot.
 ``act_ok`` and the ACT choice are unchanged. The phase-1 row address keeps
 release 1.3's select, which names the ACT's bank whenever an ACT goes, so the
 ECO keeps the routed 14-bit address multiplexer and gates only its valid and
-bank. With T_FAW at 0 both new registers keep ``window_ok`` at 1, so every
-output is release 1.3's.
+bank. With T_FAW at 0 ``window_ok_q`` stays 1, so every output is release
+1.3's.
 
 The new hold bits of T_FAW cross from ck_ring to ck_ctl like the other hold
 bits, under the ring's push handshake, and are covered by the existing
 qualified crossing of ``u_ring.hold``. No new crossing, clock or exception is
-needed. ``window_ok`` comes from two registers, so it adds one gate to the
-command unit's row-command paths, and both window comparisons end in
-registers.
+needed. ``window_ok`` comes from one register, so it adds one gate to the
+command unit's row-command paths, and both window comparisons end in that
+register.
 
 The cycle model of the scheduler (`Protocol models`_) gains the window's stall
 and the REF's precedence.
@@ -823,14 +833,19 @@ The stage starts from release 1.3's final database and runs in this order.
    inputs as free variables, some patterns biased towards 0 or 1, and the scan
    and test inputs at 0. A register, port or macro input is changed when a new
    register reaches its cone in the new netlist. Every difference seen in
-   simulation must be of that kind, or the stage stops. A changed register's
-   new function is first sought as its frozen D net ANDed or ORed with one net
-   of the new logic, and only otherwise is its cone copied from the new
-   netlist back to the first nets that equal a frozen net. A net that a new
-   register reaches, or that is constant in the simulation, is never matched.
-   The sign-off equivalence check proves the result, and the stage itself
-   simulates the patched netlist against the new one and stops on any
-   difference.
+   simulation must be of that kind, or the stage stops. Simulation only
+   proposes, and a SAT solver (python-sat) proves every match and every
+   rewrite. Frozen nets that the new netlist has in a new version, with the new
+   registers at their reset values, first give their loads to that version
+   where every compare point that they reach is a changed one. A changed
+   register's new function is then sought as its frozen D net ANDed or ORed
+   with one net of the new logic, or with one such net and one frozen net, and
+   only otherwise is its cone copied from the new netlist back to the first
+   nets that are proved equal to a frozen net, the nearest one first. A net
+   that a new register reaches is never matched. The stage proves every
+   changed and new compare point of the patched netlist equal to the new
+   synthesis and stops on any that it cannot prove, and the sign-off
+   equivalence check proves the whole netlist.
 2. The cone's cells are placed in free sites near their pins, in place of fill
    cells, with every start cell locked. New registers are scan flops on the
    clock leaf of their nearest register of the same clock, stitched into that

@@ -63,11 +63,11 @@ diff -ru a/rtl/dcc_bank.sv b/rtl/dcc_bank.sv
 +  logic [3:0][5:0] window_age_q;
 +  logic [1:0] window_oldest_q;
 +  logic [1:0] window_next_oldest;
-+  logic window_open_q;
++  logic window_ok_q;
 +  logic window_command;
 +  logic window_room_idle;
 +  logic window_room_after;
-+  logic refresh_first_q;
++  logic refresh_first;
 +
    // refresh
    logic [REFI_W:0] refi_gap_q;
@@ -80,7 +80,7 @@ diff -ru a/rtl/dcc_bank.sv b/rtl/dcc_bank.sv
    logic [BANKS-1:0] refresh_candidate;
    logic refresh_request;
    logic [BANK_W-1:0] refresh_bank;
-@@ -334,9 +346,40 @@
+@@ -334,9 +346,38 @@
      .ready (xs_ready)
    );
  
@@ -96,7 +96,6 @@ diff -ru a/rtl/dcc_bank.sv b/rtl/dcc_bank.sv
 +    if (rst_ctl) begin
 +      window_age_q <= '1;
 +      window_oldest_q <= '0;
-+      window_open_q <= 1'b1;
 +    end else begin
 +      for (int k = 0; k < 4; k++) begin
 +        if (window_command && (window_oldest_q == 2'(k))) begin
@@ -108,7 +107,6 @@ diff -ru a/rtl/dcc_bank.sv b/rtl/dcc_bank.sv
 +      if (window_command) begin
 +        window_oldest_q <= window_next_oldest;
 +      end
-+      window_open_q <= window_command ? window_room_after : window_room_idle;
 +    end
 +  end
 +
@@ -117,11 +115,11 @@ diff -ru a/rtl/dcc_bank.sv b/rtl/dcc_bank.sv
    assign act_ok = run_ok ? (~open_q & act_ready & {BANKS{rrd_ready}}) : '0;
 +
 +  // Allow an ACT while the window has a place and no REF waits for it
-+  assign window_ok = window_open_q && !refresh_first_q;
++  assign window_ok = window_ok_q;
    assign rd_ok = run_ok ? (open_q & rcd_ready) : '0;
    assign wr_ok = rd_ok;
    assign pre_ok = run_ok ? (open_q & pre_ready) : '0;
-@@ -413,9 +456,20 @@
+@@ -413,9 +454,24 @@
    // Pick a due bank that is idle and precharged. No REF starts once a rate switch
    // drains, because a REF every T_REFI could keep a bank inside T_RFC and hold off
    // the self-refresh entry that refreshes every bank anyway.
@@ -132,11 +130,15 @@ diff -ru a/rtl/dcc_bank.sv b/rtl/dcc_bank.sv
    assign refresh_request = |refresh_candidate;
  
 +  // Let a waiting REF go before any ACT while a window is set
++  // The window's place and the REF's precedence for the next cycle are registered together, so that the command
++  // unit reads one flop.
++  assign refresh_first = (cfg.t_faw != '0) && (|(refresh_waiting & ~refresh_done));
++
 +  always_ff @(posedge ck_ctl) begin
 +    if (rst_ctl) begin
-+      refresh_first_q <= 1'b0;
++      window_ok_q <= 1'b1;
 +    end else begin
-+      refresh_first_q <= (cfg.t_faw != '0) && (|(refresh_waiting & ~refresh_done));
++      window_ok_q <= (window_command ? window_room_after : window_room_idle) && !refresh_first;
 +    end
 +  end
 +

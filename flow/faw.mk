@@ -40,3 +40,91 @@ $(FAW_NETLIST): $(FAW)/synth.stamp
 	  vars $(FAW_ORFS_NETLIST) 2>&1 | tee $(FAW_LOGS)/1_synth.log
 	grep -A3 "Chip area" $(FAW_ORFS)/reports/asap7/dcc/base/synth_stat.txt
 	cp $(FAW_ORFS_NETLIST) $@
+
+# ECO stages on release 1.3's final database
+FAW_BACKEND := $(FAW)/backend
+FAW_REPORTS := $(FAW_BACKEND)/reports
+FAW_BACKEND_LOGS := $(FAW_BACKEND)/logs
+FAW_LIBERTY = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib)
+FAW_ENV := DCC_ORFS_VARS=$(VARS) DCC_REPORTS=$(FAW_REPORTS) QT_QPA_PLATFORM=offscreen DCC_THREADS=$(BACKEND_THREADS)
+FAW_TCL := flow/faw_eco.tcl $(BACKEND_TCL) $(CONSTRAINTS) flow/spef_nets.py
+FAW_TIME = /usr/bin/time -f "$(notdir $@) %e s %M kB" -o $(FAW_BACKEND_LOGS)/$(basename $(notdir $@)).time
+
+.PHONY: faw-patch faw-repair faw-route faw-final faw-gds faw-check faw-signoff
+faw-patch: $(FAW_BACKEND)/1_patch.odb
+faw-repair: $(FAW_BACKEND)/2_repair.odb
+faw-route: $(FAW_BACKEND)/3_route.odb
+faw-final: $(FAW_BACKEND)/10_final.odb
+faw-gds: $(FAW_BACKEND)/10_final.gds
+
+# Find the patch by register cone, then check the patched netlist against the patched synthesis
+$(FAW)/patch.stamp: $(BACKEND)/final.stamp $(FAW)/synth.stamp FORCE
+	scripts/stamp.sh $@ $(BACKEND)/final.stamp $(FAW_NETLIST) flow/faw_patch.py
+
+$(FAW)/eco/edits.json: $(FAW)/patch.stamp $(BACKEND)/10_final.v $(FAW_NETLIST)
+	mkdir -p $(FAW)/eco $(FAW_BACKEND_LOGS)
+	python3 flow/faw_patch.py --frozen $(BACKEND)/10_final.v --patched $(FAW_NETLIST) --liberty $(FAW_LIBERTY) --def $(BACKEND)/10_final.def --substitute \
+	  --edits $@ 2>&1 | tee $(FAW_BACKEND_LOGS)/0_patch_find.log
+
+# Add the patch's cells, stitch the new registers and place the cells with every start cell locked
+$(FAW_BACKEND)/patch.stamp: $(FAW)/patch.stamp FORCE
+	scripts/stamp.sh $@ $< $(FAW_TCL)
+
+$(FAW_BACKEND)/1_patch.odb: $(FAW_BACKEND)/patch.stamp $(FAW)/eco/edits.json
+	rm -f $@
+	mkdir -p $(FAW_REPORTS) $(FAW_BACKEND_LOGS)
+	$(FAW_TIME) env $(FAW_ENV) DCC_FAW_STEP=patch DCC_IN=$(BACKEND)/10_final.odb DCC_OUT=$@ DCC_FAW_EDITS=$(FAW)/eco/edits.json \
+	  DCC_CHAINS=$(FAW_REPORTS)/scan_chains.txt DCC_START_CHAINS=$(BUILD)/reports/scan_chains.txt \
+	  DCC_FILLERS=$(FAW_BACKEND)/1_patch_fill.txt $(BACKEND_OPENROAD) flow/faw_eco.tcl 2>&1 | tee $(FAW_BACKEND_LOGS)/1_patch.log
+	$(CHECK_WRITTEN)
+
+# Repair each mode in a session of its own, the functional mode first
+$(FAW_BACKEND)/2_repair.odb: $(FAW_BACKEND)/1_patch.odb
+	rm -f $@
+	input=$(FAW_BACKEND)/1_patch.odb; \
+	for mode in FUNC_HI SHIFT FUNC_LO; do \
+	  $(FAW_TIME) -a env $(FAW_ENV) DCC_FAW_STEP=repair DCC_MODE=$$mode DCC_IN=$$input DCC_OUT=$(FAW_BACKEND)/2_repair_$$mode.odb \
+	    DCC_START=$(BACKEND)/10_final.odb DCC_SPEF=$(BACKEND)/10_final.spef $(BACKEND_OPENROAD) flow/faw_eco.tcl 2>&1 \
+	    | tee $(FAW_BACKEND_LOGS)/2_repair_$$mode.log; \
+	  test -s $(FAW_BACKEND)/2_repair_$$mode.odb || { echo "the $$mode repair wrote no database"; exit 1; }; \
+	  input=$(FAW_BACKEND)/2_repair_$$mode.odb; \
+	done; \
+	cp $$input $@
+
+# Route every changed net with the other wires kept
+$(FAW_BACKEND)/3_route.odb: $(FAW_BACKEND)/2_repair.odb
+	rm -f $@
+	$(FAW_TIME) env $(FAW_ENV) DCC_FAW_STEP=route DCC_IN=$< DCC_OUT=$@ DCC_START=$(BACKEND)/10_final.odb \
+	  $(BACKEND_OPENROAD) flow/faw_eco.tcl 2>&1 | tee $(FAW_BACKEND_LOGS)/3_route.log
+	$(CHECK_WRITTEN)
+
+# Write the final database, its DEF, netlist and parasitics with release 1.3's final stage
+$(FAW_BACKEND)/10_final.odb: $(FAW_BACKEND)/3_route.odb
+	rm -f $@
+	$(FAW_TIME) env $(FAW_ENV) DCC_IN=$< DCC_OUT=$@ DCC_DEF=$(FAW_BACKEND)/10_final.def DCC_NETLIST_OUT=$(FAW_BACKEND)/10_final.v \
+	  DCC_SPEF=$(FAW_BACKEND)/10_final.spef DCC_PLACED=$(BACKEND)/10_final.odb DCC_PICTURE=$(FAW_BACKEND)/10_final.png \
+	  $(BACKEND_OPENROAD) flow/final.tcl 2>&1 | tee $(FAW_BACKEND_LOGS)/10_final.log
+	$(CHECK_WRITTEN)
+
+$(FAW_BACKEND)/10_final.gds: $(FAW_BACKEND)/10_final.odb
+	$(FAW_TIME) env $(FAW_ENV) DCC_DEF=$(FAW_BACKEND)/10_final.def DCC_GDS=$@ \
+	  $(BACKEND_OPENROAD) flow/gds.tcl 2>&1 | tee $(FAW_BACKEND_LOGS)/10_gds.log
+
+# Time every mode at both corners on the final parasitics, one session each, and check the patched netlist
+faw-check: $(FAW_BACKEND)/10_final.odb
+	pids=(); \
+	for mode in $(MODES); do \
+	  for corner in slow fast; do \
+	    env $(FAW_ENV) DCC_THREADS=1 DCC_IN=$(FAW_BACKEND)/10_final.odb DCC_SPEF=$(FAW_BACKEND)/10_final.spef DCC_STAGE=10_final \
+	      DCC_MODE=$$mode DCC_CORNER=$$corner $(BACKEND_OPENROAD) flow/backend_report.tcl \
+	      > $(FAW_BACKEND_LOGS)/report_10_final_$${mode}_$$corner.log 2>&1 & \
+	    pids+=($$!); \
+	  done; \
+	done; \
+	failed=0; \
+	for pid in $${pids[@]}; do wait $$pid || failed=1; done; \
+	if [ $$failed = 1 ]; then tail -n 5 $(FAW_BACKEND_LOGS)/report_10_final_*.log; exit 1; fi
+	cat $(FAW_REPORTS)/10_final_*_timing.txt
+	python3 flow/faw_patch.py --frozen $(FAW_BACKEND)/10_final.v --patched $(FAW_NETLIST) --liberty $(FAW_LIBERTY) --check \
+	  2>&1 | tee $(FAW_BACKEND_LOGS)/patch_check.log

@@ -1,5 +1,10 @@
 -- Amami-DCC scheduler and access path, cycle by cycle
 
+-- The window run (FAW 6, REFI 4) does not finish within five minutes at full size, so it has
+-- two queue entries and two response lines. It leaves out a third access in flight, and a third
+-- queued request, while the window or a waiting REF holds ACTs. The runs without the window
+-- keep the full size.
+
 const
   BANKS: 3;
   ENTRIES: 3;
@@ -21,6 +26,20 @@ const
   -- anti-starvation threshold, scaled from 64
   STARVE: 4;
   WAIT_BOUND: STARVE + DATA_SLOT + READ_TO_WRITE;
+
+  -- T_FAW, 0 for no window
+  FAW: 0;
+
+  -- The window counts three commands here, not four. With three banks and one row command per
+  -- cycle, four fill a window only when two REFs fall inside it, while one REF with two ACTs
+  -- fills a window of three.
+  WINDOW: 3;
+
+  -- least cycles between two banks falling due, 0 for no refresh
+  REFI: 0;
+
+  -- T_FAW + T_RRD + 4 with T_RRD at one cycle
+  REF_BOUND: FAW + 5;
 
 type
   Bank: scalarset(BANKS);
@@ -75,6 +94,18 @@ var
   rl_taken: 0..RLINES;
   rl_posted: 0..RLINES;
 
+  -- four-activate window, newest age first
+  window_age: array[0..WINDOW-1] of 0..FAW;
+  window_open: boolean;
+
+  -- refresh
+  refresh_due: array[Bank] of boolean;
+  refresh_gap: 0..REFI;
+  refresh_first: boolean;
+  ref_valid: boolean;
+  ref_bank: Bank;
+  ref_wait: 0..REF_BOUND + 1;
+
 -- Utility functions
 
 function is_older(a: Entry; b: Entry): boolean;
@@ -115,6 +146,7 @@ function eligible(e: Entry): boolean;
 begin
   return queue[e].valid & !queue[e].granted
     & !bank_busy[queue[e].bank]
+    & !refresh_due[queue[e].bank]
     & (forall f: Entry do !queue[e].dep[f] end)
     & rl_free > 0;
 end;
@@ -132,6 +164,25 @@ begin
     end;
   end;
   return count;
+end;
+
+function refresh_waiting(b: Bank): boolean;
+begin
+  return refresh_due[b] & !bank_busy[b];
+end;
+
+function window_room(k: 0..WINDOW-1): boolean;
+begin
+  if FAW = 0 then
+    return true;
+  end;
+  return window_age[k] + 1 >= FAW;
+end;
+
+-- A REF is requested a cycle ahead, so the bank being refreshed now is no candidate
+function refresh_candidate(b: Bank): boolean;
+begin
+  return refresh_waiting(b) & window_room(WINDOW - 1) & !(ref_valid & ref_bank = b);
 end;
 
 procedure idle_context(b: Bank);
@@ -162,11 +213,48 @@ begin
   rl_free := RLINES;
   rl_taken := 0;
   rl_posted := 0;
+  for k: 0..WINDOW-1 do
+    if FAW = 0 then
+      undefine window_age[k];
+    else
+      window_age[k] := FAW;
+    end;
+  end;
+  window_open := true;
+  for b: Bank do
+    refresh_due[b] := false;
+  end;
+  if REFI = 0 then
+    undefine refresh_gap;
+  else
+    refresh_gap := REFI;
+  end;
+  refresh_first := false;
+  ref_valid := false;
+  undefine ref_bank;
+  if FAW = 0 | REFI = 0 then
+    undefine ref_wait;
+  else
+    ref_wait := 0;
+  end;
 end;
 
-ruleset arrival: Arrival; arrival_bank: Bank; arrival_entry: Entry; hit: boolean; release: boolean do
+-- Raise a bank's refresh between two cycles, at most once per REFI cycles
+ruleset due_bank: Bank do
+  rule "fall due"
+    REFI != 0 & !refresh_due[due_bank] & refresh_gap = REFI
+  ==>
+  begin
+    refresh_due[due_bank] := true;
+    refresh_gap := 0;
+  end;
+end;
+
+-- ref_pick chooses among several REF candidates, and follows arrival_bank when there is none
+ruleset arrival: Arrival; arrival_bank: Bank; arrival_entry: Entry; hit: boolean; release: boolean; ref_pick: Bank do
   rule "clock"
-    arrival = A_NONE | !queue[arrival_entry].valid
+    (arrival = A_NONE | !queue[arrival_entry].valid)
+    & (refresh_candidate(ref_pick) | (ref_pick = arrival_bank & !exists c: Bank do refresh_candidate(c) end))
   ==>
   var
     column_used: boolean;
@@ -182,9 +270,25 @@ ruleset arrival: Arrival; arrival_bank: Bank; arrival_entry: Entry; hit: boolean
     grant_entry: Entry;
     grant_found: boolean;
     e: Entry;
+    window_ok: boolean;
+    room_idle: boolean;
+    room_after: boolean;
+    refresh_request: boolean;
+    refresh_still_waiting: boolean;
+    counted: boolean;
+    refreshed: boolean;
   begin
     column_used := false;
     read_issued := false;
+    counted := false;
+    refreshed := false;
+
+    -- Sample the window and the refresh state at the start of the cycle
+    window_ok := window_open & !refresh_first;
+    room_idle := window_room(WINDOW - 1);
+    room_after := window_room(WINDOW - 2);
+    refresh_request := refresh_candidate(ref_pick);
+    refresh_still_waiting := exists c: Bank do refresh_waiting(c) & !(ref_valid & ref_bank = c) end;
 
     -- Issue the booked read of this cycle
     if slot_map[0].kind != S_FREE then
@@ -227,11 +331,12 @@ ruleset arrival: Arrival; arrival_bank: Bank; arrival_entry: Entry; hit: boolean
       end;
     end;
 
-    -- Pick the oldest row command
+    -- Pick the oldest row command unless a REF holds the slot
+    -- An ACT held by the window or by a waiting REF lets a younger PRE take the slot.
     row_found := false;
     undefine row_bank;
     for b: Bank do
-      if wants_row(b) then
+      if !ref_valid & wants_row(b) & (ctx[b].phase = P_PRE | window_ok) then
         if !row_found then
           row_bank := b;
           row_found := true;
@@ -365,13 +470,66 @@ ruleset arrival: Arrival; arrival_bank: Bank; arrival_entry: Entry; hit: boolean
       since_read := since_read + 1;
     end;
 
-    -- Issue the row command
-    if row_found then
+    -- Issue the registered REF or the row command
+    if ref_valid then
+      assert refresh_due[ref_bank] & !bank_busy[ref_bank] & ctx[ref_bank].phase = P_IDLE "REF to a bank that is busy or not due";
+      refresh_due[ref_bank] := false;
+      refreshed := true;
+      counted := true;
+    elsif row_found then
       if ctx[row_bank].phase = P_ACT then
+        if FAW != 0 & REFI != 0 then
+          assert ref_wait = 0 "ACT issued while a REF waits";
+        end;
+        counted := true;
         ctx[row_bank].phase := P_TAGWAIT;
       else
         ctx[row_bank].phase := P_DONE;
       end;
+    end;
+
+    -- Age the window and compare its next oldest a cycle ahead
+    if FAW != 0 then
+      if counted then
+        assert window_age[WINDOW - 1] >= FAW "more than WINDOW ACT or REF commands within FAW cycles";
+        for k: 1..WINDOW-1 do
+          window_age[WINDOW - k] := window_age[WINDOW - k - 1];
+        end;
+        window_age[0] := 0;
+        window_open := room_after;
+      else
+        window_open := room_idle;
+      end;
+      for k: 0..WINDOW-1 do
+        if window_age[k] < FAW then
+          window_age[k] := window_age[k] + 1;
+        end;
+      end;
+    end;
+
+    -- Register the REF request, dropped after any counted command
+    ref_valid := refresh_request & !counted;
+    if ref_valid then
+      ref_bank := ref_pick;
+    else
+      undefine ref_bank;
+    end;
+
+    -- Let a REF waiting since the last cycle go before any ACT
+    refresh_first := FAW != 0 & refresh_still_waiting;
+
+    -- Count the cycles that a REF has waited since the wait began or since the previous REF
+    if FAW != 0 & REFI != 0 then
+      if !refresh_still_waiting then
+        ref_wait := 0;
+      elsif refreshed then
+        ref_wait := 1;
+      elsif ref_wait <= REF_BOUND then
+        ref_wait := ref_wait + 1;
+      end;
+    end;
+    if REFI != 0 & refresh_gap < REFI then
+      refresh_gap := refresh_gap + 1;
     end;
 
     -- Retire the finished access and post its response
@@ -485,5 +643,36 @@ invariant "response lines conserved"
 invariant "a waiting write issues within the bound"
   forall b: Bank do ctx[b].phase != P_WRITES | ctx[b].wait <= WAIT_BOUND end;
 
+-- Window and refresh
+
+invariant "a waiting REF issues within the bound"
+  FAW = 0 | REFI = 0 | ref_wait <= REF_BOUND;
+
+invariant "a REF is requested only for a due bank without an access"
+  !ref_valid | (refresh_due[ref_bank] & !bank_busy[ref_bank]);
+
 liveness "the queue drains"
   forall e: Entry do !queue[e].valid end;
+
+liveness "every due bank is refreshed"
+  forall b: Bank do !refresh_due[b] end;
+
+-- Cases that the window's runs must reach
+
+cover "a full window holds an ACT"
+  FAW = 0 | exists b: Bank do ctx[b].phase = P_ACT & !window_open end;
+
+cover "a waiting REF holds an ACT"
+  FAW = 0 | REFI = 0 | exists b: Bank do ctx[b].phase = P_ACT & window_open & refresh_first end;
+
+cover "a PRE goes while an ACT is held"
+  FAW = 0
+  | exists b: Bank do exists c: Bank do
+      ctx[b].phase = P_ACT & ctx[c].phase = P_PRE & !(window_open & !refresh_first) & !ref_valid
+    end end;
+
+cover "a REF waits for the window"
+  FAW = 0 | REFI = 0 | exists b: Bank do refresh_waiting(b) & !window_room(WINDOW - 1) end;
+
+cover "two REFs wait at once"
+  REFI = 0 | exists b: Bank do exists c: Bank do b != c & refresh_waiting(b) & refresh_waiting(c) end end;

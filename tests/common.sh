@@ -2,7 +2,7 @@
 
 # Run from the repository root
 cd "$(dirname "${BASH_SOURCE[0]}")/.." || exit 1
-SCRATCH=${CHECK_SCRATCH:-build/checks/$CHECK}
+SCRATCH=${CHECK_SCRATCH:-${CHECK_ROOT:-build/checks}/$CHECK}
 mkdir -p "$SCRATCH" || exit 1
 
 say() {
@@ -51,14 +51,15 @@ need_kit_models() {
   need_file "${KIT_MODELS[@]}"
 }
 
-# Read a file list from design.json
+# Read a file list from the design file, design.json unless DESIGN_FILE names another
+DESIGN_FILE=${DESIGN_FILE:-design.json}
 design_list() {
   python3 -c 'import json, sys
-design = json.load(open("design.json"))
+design = json.load(open(sys.argv[1]))
 node = design
-for key in sys.argv[1:]:
+for key in sys.argv[2:]:
     node = node[key]
-print("\n".join(node))' "$@" || fail "cannot read $* from design.json"
+print("\n".join(node))' "$DESIGN_FILE" "$@" || fail "cannot read $* from $DESIGN_FILE"
 }
 
 # Name the databases with a clock tree, furthest first
