@@ -68,7 +68,10 @@ check-floorplan: $(BUILD)/5_place.odb
 early: $(BUILD)/5_place.odb
 	signoff run signoff/dcc.toml --early $(BUILD)/5_place.odb -j $(THREADS) --out build/signoff-early
 
-ci: verify place early check-floorplan
+# The two releases' bench checks and the flow to placement run side by side
+ci:
+	$(MAKE) --no-print-directory -j 3 verify faw-verify place
+	$(MAKE) --no-print-directory early check-floorplan
 
 # Stamp each stage's inputs by content
 $(BUILD)/synth.stamp: FORCE

@@ -767,7 +767,8 @@ ACTs in bursts, because starts keep to the four-cycle frame and a bank holds
 its access from grant to PRE. The full rate therefore needs some places to
 spare: 266.7 commands per 1000 cycles at T_FAW 15 serve 252.4 at 850 MHz but
 not 254.8 at 425 MHz. The table gives the bound and the figures that the block
-keeps, with the default timing registers and T_RDLAT 9, 10 or 15.
+keeps with the default timing registers, T_RDLAT 10 and read hits to banks
+chosen at random, measured over 5,000 cycles once the queue is full.
 
 .. list-table::
    :header-rows: 1
@@ -792,8 +793,11 @@ keeps, with the default timing registers and T_RDLAT 9, 10 or 15.
      - 178
      - 178
 
-At a T_RDLAT that is a multiple of 4 the rate is at most the smaller of the
-window's figure and 200.
+The block's figures depend on the traffic once the window binds. A stream that
+takes the banks in turn keeps less, 172.8 at T_FAW 20 and T_RDLAT 10 and 161.6
+at T_RDLAT 15, and over 20,000 cycles at T_FAW 15 and T_RDLAT 10 the rate was
+246.2 with random banks and 227.6 with banks in turn. At a T_RDLAT that is a
+multiple of 4 the rate is at most the smaller of the window's figure and 200.
 
 The block tracks up to 32 column reads whose data has not yet returned. This
 is enough for the full rate at a T_RDLAT of up to 30. At 31, a new access
@@ -887,10 +891,11 @@ rates. A due bank
 starts no new access. Its REF is issued as soon as its current access has ended
 and T_RP has passed since its PRE.
 
-With T_FAW not 0, a REF goes before any ACT. Once a due bank has ended its
+With T_FAW not 0, a REF goes before any ACT. A bank's access has ended 4
+cycles after its last burst has crossed the DFI. Once a due bank has ended its
 access and is past T_RP since its PRE, T_RC since its last ACT and T_RFC since
-its last REF, the block issues no ACT until that REF is on the pins, apart from
-one ACT chosen in the same cycle. The REF then takes the window's next place,
+its last REF, the block issues no ACT of another bank more than 4 cycles later
+until that REF is on the pins. The REF then takes the window's next place,
 or the cycle after it where T_RRD ends in that place. It is on the pins within
 T_FAW + T_RRD + 4 cycles
 after that cycle, provided that cke stays 1, no rate switch is draining the
@@ -900,7 +905,10 @@ bound of the next. With T_FAW at 0 a REF is chosen only in a cycle in which no
 ACT is chosen, as in release 1.3.
 
 A bank falls due within two cycles of each multiple of T_REFI 850 MHz cycles
-after the end of initialisation or after SRX, counting the cycles as above.
+after SRX, counting the cycles as above. After a controller reset the first
+bank falls due 414 cycles after the SRX that ends initialisation, the reset
+value of T_REFI, whatever value T_REFI holds, and the programmed interval
+applies from then on.
 
 While cke is 1 and CONTROL.REFRESH_EN is 1, every bank is refreshed at least
 once in any window of 2 x 16 x T_REFI x 1.176 ns. The window starts again at

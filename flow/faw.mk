@@ -128,3 +128,48 @@ faw-check: $(FAW_BACKEND)/10_final.odb
 	cat $(FAW_REPORTS)/10_final_*_timing.txt
 	python3 flow/faw_patch.py --frozen $(FAW_BACKEND)/10_final.v --patched $(FAW_NETLIST) --liberty $(FAW_LIBERTY) --check \
 	  2>&1 | tee $(FAW_BACKEND_LOGS)/patch_check.log
+
+# Hand-off views of release 1.4, each written in a session of its own, then read back
+FAW_VIEWS := $(FAW)/views
+FAW_VIEW_CHECKS := $(FAW_VIEWS)/checks
+FAW_VIEW_SIGNOFF := build/signoff/dcc_faw
+
+.PHONY: faw-views
+faw-views: $(FAW_BACKEND)/10_final.gds
+	rm -rf $(FAW_VIEWS)
+	mkdir -p $(FAW_VIEWS) $(FAW_VIEW_CHECKS)
+	failed=0; \
+	for session in $(VIEW_SESSIONS); do \
+	  while [ $$(jobs -rp | wc -l) -ge $(VIEW_JOBS) ]; do wait -n || failed=1; done; \
+	  env $(FAW_ENV) DCC_IN=$(FAW_BACKEND)/10_final.odb DCC_SPEF=$(FAW_BACKEND)/10_final.spef DCC_VIEWS=$(FAW_VIEWS) \
+	    DCC_VIEW=$${session%:*} DCC_CORNER=$${session#*:} $(BACKEND_OPENROAD) flow/views.tcl \
+	    > $(FAW_VIEWS)/$${session/:/_}.log 2>&1 & \
+	done; \
+	while [ $$(jobs -rp | wc -l) -gt 0 ]; do wait -n || failed=1; done; \
+	if [ $$failed = 1 ]; then tail -n 5 $(FAW_VIEWS)/*.log; exit 1; fi
+	cp $(FAW_BACKEND)/10_final.gds $(FAW_VIEWS)/dcc.gds
+	cp $(FAW_BACKEND)/10_final.v $(FAW_VIEWS)/dcc.v
+	cp $(FAW_BACKEND)/10_final.spef $(FAW_VIEWS)/dcc.spef
+	scripts/views_timing.sh $(FAW_VIEW_SIGNOFF) $(FAW_BACKEND)/10_final.odb $(FAW_VIEWS)/timing
+	failed=0; \
+	env $(FAW_ENV) DCC_IN=$(FAW_BACKEND)/10_final.odb DCC_LEF=$(FAW_VIEWS)/dcc.lef $(BACKEND_OPENROAD) scripts/check_lef.tcl \
+	  2>&1 | tee $(FAW_VIEW_CHECKS)/lef.txt; \
+	$(CHECK_PASSED) $(FAW_VIEW_CHECKS)/lef.txt || failed=1; \
+	scripts/check_liberty.py $(FAW_VIEWS)/dcc_func_hi.sdc signoff/dcc_faw.toml $(FAW_VIEWS)/dcc_slow.lib $(FAW_VIEWS)/dcc_fast.lib \
+	  2>&1 | tee $(FAW_VIEW_CHECKS)/liberty.txt || failed=1; \
+	for mode in $(MODES); do \
+	  env $(FAW_ENV) DCC_VIEWS=$(FAW_VIEWS) DCC_MODE=$$mode $(BACKEND_OPENROAD) scripts/check_netlist_sdc.tcl \
+	    > $(FAW_VIEW_CHECKS)/netlist_sdc_$$mode.txt 2>&1 & \
+	done; \
+	wait; \
+	for mode in $(MODES); do \
+	  grep -E '^(PASS|FAIL)' $(FAW_VIEW_CHECKS)/netlist_sdc_$$mode.txt; \
+	  $(CHECK_PASSED) $(FAW_VIEW_CHECKS)/netlist_sdc_$$mode.txt || { tail -n 5 $(FAW_VIEW_CHECKS)/netlist_sdc_$$mode.txt; failed=1; }; \
+	done; \
+	echo "faw-views: comparing the LEF with release 1.3's, date lines aside"; \
+	if diff <(grep -v -i '^ *#.*date\|^ *date' $(VIEWS)/dcc.lef) <(grep -v -i '^ *#.*date\|^ *date' $(FAW_VIEWS)/dcc.lef) \
+	  > $(FAW_VIEW_CHECKS)/lef_against_1.3.txt; then echo "PASS the LEF equals release 1.3's" | tee -a $(FAW_VIEW_CHECKS)/lef_against_1.3.txt; \
+	else echo "FAIL the LEF differs from release 1.3's, see $(FAW_VIEW_CHECKS)/lef_against_1.3.txt"; failed=1; fi; \
+	scripts/views_manifest.sh $(FAW_VIEWS) $(FAW_BACKEND)/10_final.odb || failed=1; \
+	cat $(FAW_VIEWS)/MANIFEST; \
+	exit $$failed

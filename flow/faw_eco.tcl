@@ -144,7 +144,7 @@ proc remove_fill {block file} {
 # Put back every recorded fill cell that no cell now overlaps, then fill what is left of the others' sites
 # A fill cell put back keeps its name and place, so that only those under a new or grown cell count as removed. The
 # placer's own fill ignores fill cells already in place, so the sites left over are filled here.
-proc restore_fill {block file} {
+proc restore_fill {block file prefix} {
   set rows {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
@@ -170,6 +170,9 @@ proc restore_fill {block file} {
       continue
     }
     set inst [odb::dbInst_create $block $master $name]
+    if {$inst eq "NULL"} {
+      error "cannot put back the fill cell $name"
+    }
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
@@ -203,7 +206,10 @@ proc restore_fill {block file} {
           }
         }
         incr added
-        set inst [odb::dbInst_create $block $master ECO_FILLER_$added]
+        set inst [odb::dbInst_create $block $master ${prefix}_$added]
+        if {$inst eq "NULL"} {
+          error "cannot create the fill cell ${prefix}_$added"
+        }
         $inst setOrient $orient
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
@@ -482,7 +488,7 @@ if {$step eq "patch"} {
   set moves [lsort -real $moves]
   say [format "placed %d new cells, median %.1f um and largest %.1f um from their targets" [llength $moves] \
     [lindex $moves [expr {[llength $moves] / 2}]] [lindex $moves end]]
-  restore_fill $block $::env(DCC_FILLERS)
+  restore_fill $block $::env(DCC_FILLERS) ECO_FILLER_PATCH
   global_connect
 
   # Clear the wires of every changed net
@@ -645,12 +651,25 @@ if {$step eq "repair"} {
   if {$moved} {
     error "$moved start cells moved"
   }
-  restore_fill $block ${root}_fill.txt
+  restore_fill $block ${root}_fill.txt ECO_FILLER_[file tail $root]
   global_connect
   report_corners "$mode after the repair"
   set added [expr {[llength [lmap inst [$block getInsts] {expr {[is_physical $inst] ? [continue] : 1}}]] - [dict size $start_cells]}]
   say "$mode: [expr {$added}] cells more than the start database"
   write_db $::env(DCC_OUT)
+  exit
+}
+
+# List the nets that the route must route: every net whose pins changed since the start database
+if {$step eq "nets"} {
+  set start_db [odb::dbDatabase_create]
+  odb::read_db $start_db $::env(DCC_START)
+  set changed [changed_nets $block [[$start_db getChip] getBlock]]
+  set names [lmap name [dict keys $changed] {expr {[$block findNet $name] ne "NULL" ? $name : [continue]}}]
+  set handle [open $::env(DCC_OUT) w]
+  puts $handle [join [lsort $names] \n]
+  close $handle
+  say "[llength $names] nets to route, [expr {[dict size $changed] - [llength $names]}] start nets gone"
   exit
 }
 

@@ -112,7 +112,7 @@ Release 1.3 is the annotated tag `v1.3` on commit 58acabf. Its figures are those
 | worst hold slack, every mode and corner | +0.0038 ns | at least +0.0038 ns | +0.0044 ns, SHIFT at FF |
 | the rest of the targets table | met | met, at the same outline | met, at the same outline |
 
-- To rebuild every view: `git checkout v1.3` in a clean clone, then `make signoff THREADS=8 BACKEND_THREADS=14`. It takes about three hours and twenty minutes on 15 cores and 47 GB (each detailed route peaks at 31 GB) and ends with `make views`; `make pin-table` and `make picture` then write doc/pin_order.rst and the pictures.
+- To rebuild every view: `git checkout 58acabf` (the commit that tag `v1.3` names) in a clone of the repository, then `make signoff THREADS=8 BACKEND_THREADS=14`. It takes about three hours and twenty minutes on 15 cores and 47 GB (each detailed route peaks at 31 GB) and ends with `make views`; `make pin-table` and `make picture` then write doc/pin_order.rst and the pictures.
 
 ### 1.2
 
@@ -121,7 +121,7 @@ Release 1.2 is the annotated tag `v1.2` on commit b3e2ca9. Its figures were thos
 - Signed off: `dcc`, with SIGNOFF PASS in sign-off S9 (27 checks pass; lock, frozen, antenna, rebuilt, levels, faults and record not applicable in the clone), and `tests/run_all --strict` passes.
 - Pending: nothing. signoff/pending is empty.
 - Changed since 1.1: late register leaves of the clock trees fed from earlier points, the ECO's slew margin, and the ECO's timing of every mode after its route (table above).
-- To rebuild every view: `git clone` the repository, `git checkout v1.2`, then `make signoff THREADS=8 BACKEND_THREADS=14` in that clean checkout. The build needs only what the tag holds, and the scripts of every stage are those of 85a9a58. Run B12 rebuilt commit 5638696, whose stage scripts are the tag's, up to the detailed route after release 1.3's changes had landed, and repeated B11's figures (runs/b13_area_recovery.rst). It takes about three hours and ten minutes on 15 cores and 47 GB (each detailed route peaks at 33 GB) and ends with `make views`; `make pin-table` and `make picture` then write doc/pin_order.rst and the pictures.
+- To rebuild every view: `git clone` the repository, `git checkout b3e2ca9` (the commit that tag `v1.2` names), then `make signoff THREADS=8 BACKEND_THREADS=14` in that clean checkout. The build needs only what that commit holds, and the scripts of every stage are those of 85a9a58. Run B12 rebuilt commit 5638696, whose stage scripts are the tag's, up to the detailed route after release 1.3's changes had landed, and repeated B11's figures (runs/b13_area_recovery.rst). It takes about three hours and ten minutes on 15 cores and 47 GB (each detailed route peaks at 33 GB) and ends with `make views`; `make pin-table` and `make picture` then write doc/pin_order.rst and the pictures.
 
 ### 1.1
 
@@ -130,7 +130,7 @@ Release 1.1 is the annotated tag `v1.1` on commit c22a75c. Its figures were thos
 - Signed off: nothing as a whole. `dcc` is not signed off; 24 of sign-off's checks pass on E8's final database, and routing and slack, which failed only on stale pending rows, pass with them removed.
 - Pending, with the reason in signoff/pending: electrical (46 pins over the slew limit at FF and 13 at TT, on two nets) and the project's clock check (ck_fab skew 90.0 ps, ck_scan_fab 87.1 ps).
 - Changed since 1.0: the clock trees, the test-mode net's repair, the rails kept off the register files, and an ECO that routes the whole block again from the stored global routes (table of release 1.1's changes above).
-- To rebuild every view: `git checkout v1.1` in a clean clone, then `make signoff THREADS=8 BACKEND_THREADS=14`. That one command was not run at 36c9f8d from the start: B9 and E8 together are its stages. It takes about three and a half hours on 15 cores and 47 GB (each detailed route peaks at 34 GB) and ends with `make views`; `make pin-table` and `make picture` then write doc/pin_order.rst and the pictures.
+- To rebuild every view: `git checkout c22a75c` (the commit that tag `v1.1` names) in a clone of the repository, then `make signoff THREADS=8 BACKEND_THREADS=14`. That one command was not run at 36c9f8d from the start: B9 and E8 together are its stages. It takes about three and a half hours on 15 cores and 47 GB (each detailed route peaks at 34 GB) and ends with `make views`; `make pin-table` and `make picture` then write doc/pin_order.rst and the pictures.
 
 ### 1.0
 
@@ -139,7 +139,7 @@ Release 1.0 is the annotated tag `v1.0` on commit ba43c25. Its figures were thos
 - Signed off: nothing as a whole. `dcc` is not signed off; 20 of sign-off's checks pass on B8's final database.
 - Pending, with the reason in signoff/pending: routing (16 rail shorts at the register files), slack (hold -2.2 ps at one ring input in SHIFT at SS), electrical (27 pins, 20 of them on the test-mode net), and the project's clock check (ck_scan_fab skew 80.3 ps).
 - B8's routed ECO stopped with DRT-1231 and was turned off (`ECO=0`), so the final database is the routed one.
-- To rebuild every view from the tag: `git checkout v1.0` in a clean clone, then `make signoff ECO=0 THREADS=8 BACKEND_THREADS=14` (at this tag the routed ECO stops with DRT-1231, so B8's second invocation turned it off). It takes about three hours to sign-off on 15 cores and 47 GB (the detailed route peaks at 34 GB) and ends with `make views`, which writes the views to build/views with a MANIFEST that names the database and commit of each; `make pin-table` and `make picture` then write doc/pin_order.rst and the pictures.
+- To rebuild every view: `git checkout ba43c25` (the commit that tag `v1.0` names) in a clone of the repository, then `make signoff ECO=0 THREADS=8 BACKEND_THREADS=14` (at this tag the routed ECO stops with DRT-1231, so B8's second invocation turned it off). It takes about three hours to sign-off on 15 cores and 47 GB (the detailed route peaks at 34 GB) and ends with `make views`, which writes the views to build/views with a MANIFEST that names the database and commit of each; `make pin-table` and `make picture` then write doc/pin_order.rst and the pictures.
 
 ## Using the repository
 
