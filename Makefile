@@ -45,15 +45,20 @@ verify:
 checks:
 	tests/run_all
 
-# Build every stage to GDS, then run the full sign-off and the project's own checks
-# Both run even when the first fails, and the target fails if either does. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Build every stage of both releases to GDS, then run each one's sign-off, the project's own checks and the views
+# Every step runs even when an earlier one fails, and the target fails if any does. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: gds
-	$(MAKE) --no-print-directory bench
+signoff: gds faw-gds
+	$(MAKE) --no-print-directory bench faw-bench
 	status=0; \
 	signoff run signoff/dcc.toml -j $(THREADS) --out build/signoff/dcc $(SIGNOFF_ARGS) 2>&1 | tee $(BACKEND_LOGS)/signoff.log || status=1; \
 	tests/run_all --strict 2>&1 | tee $(BACKEND_LOGS)/checks.log || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory faw-except-check faw-check || status=1; \
+	signoff run signoff/dcc_faw.toml -j $(THREADS) --out build/signoff/dcc_faw $(SIGNOFF_ARGS) 2>&1 | tee $(FAW_BACKEND_LOGS)/signoff.log \
+	  || status=1; \
+	tests/run_all --strict signoff/dcc_faw.toml 2>&1 | tee $(FAW_BACKEND_LOGS)/checks.log || status=1; \
+	$(MAKE) --no-print-directory faw-views || status=1; \
 	exit $$status
 
 synth: $(NETLIST)

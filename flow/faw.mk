@@ -48,13 +48,13 @@ FAW_BACKEND_LOGS := $(FAW_BACKEND)/logs
 FAW_LIBERTY = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*) \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib)
 FAW_ENV := DCC_ORFS_VARS=$(VARS) DCC_REPORTS=$(FAW_REPORTS) QT_QPA_PLATFORM=offscreen DCC_THREADS=$(BACKEND_THREADS)
-FAW_TCL := flow/faw_eco.tcl $(BACKEND_TCL) $(CONSTRAINTS) flow/spef_nets.py
+FAW_TCL := flow/faw_eco.tcl flow/faw_route.tcl flow/final.tcl flow/gds.tcl flow/backend_report.tcl $(BACKEND_TCL) $(CONSTRAINTS) \
+  flow/spef_nets.py
 FAW_TIME = /usr/bin/time -f "$(notdir $@) %e s %M kB" -o $(FAW_BACKEND_LOGS)/$(basename $(notdir $@)).time
 
-.PHONY: faw-patch faw-repair faw-route faw-final faw-gds faw-check faw-signoff
+.PHONY: faw-patch faw-repair faw-final faw-gds faw-check
 faw-patch: $(FAW_BACKEND)/1_patch.odb
 faw-repair: $(FAW_BACKEND)/2_repair.odb
-faw-route: $(FAW_BACKEND)/3_route.odb
 faw-final: $(FAW_BACKEND)/10_final.odb
 faw-gds: $(FAW_BACKEND)/10_final.gds
 
@@ -92,27 +92,63 @@ $(FAW_BACKEND)/2_repair.odb: $(FAW_BACKEND)/1_patch.odb
 	done; \
 	cp $$input $@
 
-# Route every changed net with the other wires kept
-$(FAW_BACKEND)/3_route.odb: $(FAW_BACKEND)/2_repair.odb
-	rm -f $@
-	$(FAW_TIME) env $(FAW_ENV) DCC_FAW_STEP=route DCC_IN=$< DCC_OUT=$@ DCC_START=$(BACKEND)/10_final.odb \
-	  $(BACKEND_OPENROAD) flow/faw_eco.tcl 2>&1 | tee $(FAW_BACKEND_LOGS)/3_route.log
-	$(CHECK_WRITTEN)
+# Route every changed net with the other wires kept, then write the final database, its DEF, netlist and parasitics
+# with release 1.3's final stage, and time every mode at both corners. A miss in any of them starts one more round of
+# repair and route, on the ECO's own extraction, with release 1.3's cells still locked.
+FAW_FINAL_ENV = $(FAW_ENV) DCC_DEF=$(FAW_BACKEND)/10_final.def DCC_NETLIST_OUT=$(FAW_BACKEND)/10_final.v \
+  DCC_SPEF=$(FAW_BACKEND)/10_final.spef DCC_PLACED=$(BACKEND)/10_final.odb DCC_PICTURE=$(FAW_BACKEND)/10_final.png
 
-# Write the final database, its DEF, netlist and parasitics with release 1.3's final stage
-$(FAW_BACKEND)/10_final.odb: $(FAW_BACKEND)/3_route.odb
-	rm -f $@
-	$(FAW_TIME) env $(FAW_ENV) DCC_IN=$< DCC_OUT=$@ DCC_DEF=$(FAW_BACKEND)/10_final.def DCC_NETLIST_OUT=$(FAW_BACKEND)/10_final.v \
-	  DCC_SPEF=$(FAW_BACKEND)/10_final.spef DCC_PLACED=$(BACKEND)/10_final.odb DCC_PICTURE=$(FAW_BACKEND)/10_final.png \
-	  $(BACKEND_OPENROAD) flow/final.tcl 2>&1 | tee $(FAW_BACKEND_LOGS)/10_final.log
-	$(CHECK_WRITTEN)
+define faw_route
+	env $(FAW_ENV) DCC_FAW_STEP=nets DCC_IN=$(1) DCC_OUT=$(2)_nets.txt DCC_START=$(3) $(BACKEND_OPENROAD) flow/faw_eco.tcl \
+	  2>&1 | tee $(FAW_BACKEND_LOGS)/$(notdir $(2))_nets.log
+	$(FAW_TIME) -a env $(FAW_ENV) DCC_THREADS=$(FAW_ROUTE_THREADS) DCC_IN=$(1) DCC_NETS=$(2)_nets.txt DCC_OUT=$(2).odb \
+	  DCC_WORK=$(2)_work $(BACKEND_OPENROAD) flow/faw_route.tcl 2>&1 | tee $(FAW_BACKEND_LOGS)/$(notdir $(2)).log
+	test -s $(2).odb || { echo "$(2).odb was not written"; exit 1; }
+	rm -f $(FAW_BACKEND)/10_final.odb
+	$(FAW_TIME) -a env $(FAW_FINAL_ENV) DCC_IN=$(2).odb DCC_OUT=$(FAW_BACKEND)/10_final.odb $(BACKEND_OPENROAD) flow/final.tcl \
+	  2>&1 | tee $(FAW_BACKEND_LOGS)/10_final.log
+	test -s $(FAW_BACKEND)/10_final.odb || { echo "10_final.odb was not written"; exit 1; }
+	$(MAKE) --no-print-directory faw-timing
+endef
+
+# Threads of the route, whose first iterations visit the whole die
+FAW_ROUTE_THREADS ?= 8
+
+$(FAW_BACKEND)/10_final.odb: $(FAW_BACKEND)/2_repair.odb
+	rm -f $(FAW_BACKEND)/4_repair.odb
+	$(call faw_route,$<,$(FAW_BACKEND)/3_route,$(BACKEND)/10_final.odb)
+	if grep -q "failing *[1-9]" $(FAW_REPORTS)/10_final_*_timing.txt; then \
+	  echo "faw: a miss remains after the route, so the ECO repairs and routes once more"; \
+	  cp $(FAW_BACKEND)/10_final.odb $(FAW_BACKEND)/4_round1.odb; \
+	  cp $(FAW_BACKEND)/10_final.spef $(FAW_BACKEND)/4_round1.spef; \
+	  input=$(FAW_BACKEND)/4_round1.odb; \
+	  for mode in FUNC_HI SHIFT FUNC_LO; do \
+	    env $(FAW_ENV) DCC_FAW_STEP=repair DCC_MODE=$$mode DCC_IN=$$input DCC_OUT=$(FAW_BACKEND)/4_repair_$$mode.odb \
+	      DCC_START=$(BACKEND)/10_final.odb DCC_SPEF_DB=$(FAW_BACKEND)/4_round1.odb DCC_SPEF=$(FAW_BACKEND)/4_round1.spef \
+	      $(BACKEND_OPENROAD) flow/faw_eco.tcl 2>&1 | tee $(FAW_BACKEND_LOGS)/4_repair_$$mode.log; \
+	    test -s $(FAW_BACKEND)/4_repair_$$mode.odb || { echo "the second $$mode repair wrote no database"; exit 1; }; \
+	    input=$(FAW_BACKEND)/4_repair_$$mode.odb; \
+	  done; \
+	  cp $$input $(FAW_BACKEND)/4_repair.odb; \
+	else \
+	  echo "faw: every mode and corner is met after the route"; \
+	fi
+	if [ -s $(FAW_BACKEND)/4_repair.odb ]; then \
+	  $(MAKE) --no-print-directory faw-round2; \
+	fi
+	test -s $@
+
+.PHONY: faw-round2 faw-timing
+faw-round2:
+	$(call faw_route,$(FAW_BACKEND)/4_repair.odb,$(FAW_BACKEND)/5_route,$(FAW_BACKEND)/4_round1.odb)
 
 $(FAW_BACKEND)/10_final.gds: $(FAW_BACKEND)/10_final.odb
 	$(FAW_TIME) env $(FAW_ENV) DCC_DEF=$(FAW_BACKEND)/10_final.def DCC_GDS=$@ \
 	  $(BACKEND_OPENROAD) flow/gds.tcl 2>&1 | tee $(FAW_BACKEND_LOGS)/10_gds.log
 
-# Time every mode at both corners on the final parasitics, one session each, and check the patched netlist
-faw-check: $(FAW_BACKEND)/10_final.odb
+# Time every mode at both corners on the final parasitics, one session each
+faw-timing:
+	rm -f $(FAW_REPORTS)/10_final_*_timing.txt
 	pids=(); \
 	for mode in $(MODES); do \
 	  for corner in slow fast; do \
@@ -126,6 +162,9 @@ faw-check: $(FAW_BACKEND)/10_final.odb
 	for pid in $${pids[@]}; do wait $$pid || failed=1; done; \
 	if [ $$failed = 1 ]; then tail -n 5 $(FAW_BACKEND_LOGS)/report_10_final_*.log; exit 1; fi
 	cat $(FAW_REPORTS)/10_final_*_timing.txt
+
+# Compare the final netlist with the patched synthesis on fresh patterns
+faw-check: $(FAW_BACKEND)/10_final.odb
 	python3 flow/faw_patch.py --frozen $(FAW_BACKEND)/10_final.v --patched $(FAW_NETLIST) --liberty $(FAW_LIBERTY) --check \
 	  2>&1 | tee $(FAW_BACKEND_LOGS)/patch_check.log
 
@@ -173,3 +212,13 @@ faw-views: $(FAW_BACKEND)/10_final.gds
 	scripts/views_manifest.sh $(FAW_VIEWS) $(FAW_BACKEND)/10_final.odb || failed=1; \
 	cat $(FAW_VIEWS)/MANIFEST; \
 	exit $$failed
+
+# Hold the committed list of removed start cells to the patch, or write it again
+.PHONY: faw-except faw-except-check
+faw-except: $(FAW)/eco/edits.json
+	python3 scripts/faw_frozen_except.py $< signoff/dcc_faw_removed.toml
+
+faw-except-check: $(FAW)/eco/edits.json
+	python3 scripts/faw_frozen_except.py $< $(FAW)/eco/removed.toml
+	cmp $(FAW)/eco/removed.toml signoff/dcc_faw_removed.toml || \
+	  { echo "signoff/dcc_faw_removed.toml does not list the patch's removed cells; run make faw-except and commit it"; exit 1; }

@@ -533,11 +533,18 @@ if {$step eq "repair"} {
   remove_fill $block ${root}_fill.txt
   estimate_parasitics -placement
 
-  # Copy the routed parasitics without the changed nets
+  # Copy the routed parasitics without the nets changed since the database that they were extracted from
+  # A second round reads the ECO's own extraction, and every start cell stays locked in both.
   set start_db [odb::dbDatabase_create]
   odb::read_db $start_db $::env(DCC_START)
   set start_block [[$start_db getChip] getBlock]
-  set changed [changed_nets $block $start_block]
+  set spef_block $start_block
+  if {[info exists ::env(DCC_SPEF_DB)] && $::env(DCC_SPEF_DB) ne $::env(DCC_START)} {
+    set spef_db [odb::dbDatabase_create]
+    odb::read_db $spef_db $::env(DCC_SPEF_DB)
+    set spef_block [[$spef_db getChip] getBlock]
+  }
+  set changed [changed_nets $block $spef_block]
   set names [open ${root}_changed_nets.txt w]
   puts $names [join [dict keys $changed] \n]
   close $names
@@ -670,6 +677,16 @@ if {$step eq "nets"} {
   puts $handle [join [lsort $names] \n]
   close $handle
   say "[llength $names] nets to route, [expr {[dict size $changed] - [llength $names]}] start nets gone"
+
+  # List the cells that the start database lacks, for the ECO's picture
+  set start_block [[$start_db getChip] getBlock]
+  set added [lmap inst [$block getInsts] {
+    expr {![is_physical $inst] && [$start_block findInst [$inst getName]] eq "NULL" ? [$inst getName] : [continue]}
+  }]
+  set handle [open [file rootname $::env(DCC_OUT)]_cells.txt w]
+  puts $handle [join [lsort $added] \n]
+  close $handle
+  say "[llength $added] cells that the start database lacks"
   exit
 }
 

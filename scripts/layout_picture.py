@@ -180,6 +180,30 @@ def layout_picture(block, path, width):
     picture.save(path, width)
 
 
+def marked_picture(block, path, width, names):
+    # Draw every cell in grey and the listed ones on top in red
+    picture = Picture(block)
+    plain = picture.layer("#d0d0d0")
+    marked = picture.layer("#d62728")
+    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and inst.getMaster().getType() not in ("CORE_SPACER", "CORE_WELLTAP")]
+    found = 0
+    for inst in cells:
+        if inst.getName() in names:
+            found += 1
+        else:
+            picture.box(plain, inst.getBBox())
+    for inst in cells:
+        if inst.getName() in names:
+            picture.box(marked, inst.getBBox())
+    if found != len(names):
+        sys.exit(f"layout_picture: {len(names) - found} of the {len(names)} listed cells are not in the database")
+    print(f"Marked {found} of {len(cells)} cells")
+    draw_frame(block, picture)
+    picture.legend([("#d62728", f"ECO cells ({found})", 0), ("#d0d0d0", "release 1.3's cells", 0), ("#606060", "keep-out", 5)],
+                   "dcc release 1.4")
+    picture.save(path, width)
+
+
 def draw_frame(block, picture):
     # Outline the die and the macros, label the macros, and hatch the keep-out
     frame = picture.layer("#000000", fill=False, width=2)
@@ -236,6 +260,7 @@ def main():
     parser.add_argument("picture")
     parser.add_argument("--congestion", action="store_true", help="draw the routing congestion of a global-routed database")
     parser.add_argument("--width", type=int, default=1000)
+    parser.add_argument("--mark", help="a file of cell names, one a line, to draw in red over the others in grey")
     options = parser.parse_args()
     if not os.path.exists(options.database):
         sys.exit(f"layout_picture: {options.database} is missing")
@@ -246,6 +271,12 @@ def main():
     print(f"Read {options.database}")
     if options.congestion:
         congestion_picture(design, block, options.picture, options.width)
+    elif options.mark:
+        with open(options.mark) as listing:
+            names = {line.strip() for line in listing if line.strip()}
+        if not names:
+            sys.exit(f"layout_picture: {options.mark} lists no cell")
+        marked_picture(block, options.picture, options.width, names)
     else:
         layout_picture(block, options.picture, options.width)
 
