@@ -293,6 +293,14 @@ to it. Every node delays a packet by one ck_ring cycle, so a lap of 16 copies
 takes 16 cycles plus the master's own. The master leaves at least one idle
 cycle between packets.
 
+Release 1.4 adds T_FAW at address 0x13 to the register map of
+``doc/interface.rst``. It resets to 0, which applies no four-activate window,
+so software written for release 1.3 runs unchanged. For a stack whose
+datasheet gives tFAW, write tFAW in ck_ctl cycles, rounded up, with the other
+timing registers before the controller leaves reset. After a write of a value
+other than 0, a read of 0x13 returns 0 on release 1.3 and the value on release
+1.4, which tells the two apart.
+
 Resets
 ------
 

@@ -93,54 +93,56 @@ $(FAW_BACKEND)/2_repair.odb: $(FAW_BACKEND)/1_patch.odb
 	cp $$input $@
 
 # Route every changed net with the other wires kept, then write the final database, its DEF, netlist and parasitics
-# with release 1.3's final stage, and time every mode at both corners. A miss in any of them starts one more round of
-# repair and route, on the ECO's own extraction, with release 1.3's cells still locked.
+# with release 1.3's final stage, and time every mode at both corners. A miss in any of them starts one more round on
+# the routed database: setup by threshold swaps on both corners, then hold by a slower threshold for the launching
+# register at the fast corner alone. A swap keeps every cell's outline and pins, so this round routes no net.
 FAW_FINAL_ENV = $(FAW_ENV) DCC_DEF=$(FAW_BACKEND)/10_final.def DCC_NETLIST_OUT=$(FAW_BACKEND)/10_final.v \
   DCC_SPEF=$(FAW_BACKEND)/10_final.spef DCC_PLACED=$(BACKEND)/10_final.odb DCC_PICTURE=$(FAW_BACKEND)/10_final.png
 
-define faw_route
-	env $(FAW_ENV) DCC_FAW_STEP=nets DCC_IN=$(1) DCC_OUT=$(2)_nets.txt DCC_START=$(3) $(BACKEND_OPENROAD) flow/faw_eco.tcl \
-	  2>&1 | tee $(FAW_BACKEND_LOGS)/$(notdir $(2))_nets.log
-	$(FAW_TIME) -a env $(FAW_ENV) DCC_THREADS=$(FAW_ROUTE_THREADS) DCC_IN=$(1) DCC_NETS=$(2)_nets.txt DCC_OUT=$(2).odb \
-	  DCC_WORK=$(2)_work $(BACKEND_OPENROAD) flow/faw_route.tcl 2>&1 | tee $(FAW_BACKEND_LOGS)/$(notdir $(2)).log
-	test -s $(2).odb || { echo "$(2).odb was not written"; exit 1; }
+# Threads of the route, whose first iterations visit the whole die
+FAW_ROUTE_THREADS ?= 8
+
+# Margins of the swap round (ps)
+FAW_SWAP_MARGIN ?= 5
+FAW_SWAP_HOLD_MARGIN ?= 2
+
+define faw_final
 	rm -f $(FAW_BACKEND)/10_final.odb
-	$(FAW_TIME) -a env $(FAW_FINAL_ENV) DCC_IN=$(2).odb DCC_OUT=$(FAW_BACKEND)/10_final.odb $(BACKEND_OPENROAD) flow/final.tcl \
+	$(FAW_TIME) -a env $(FAW_FINAL_ENV) DCC_IN=$(1) DCC_OUT=$(FAW_BACKEND)/10_final.odb $(BACKEND_OPENROAD) flow/final.tcl \
 	  2>&1 | tee $(FAW_BACKEND_LOGS)/10_final.log
 	test -s $(FAW_BACKEND)/10_final.odb || { echo "10_final.odb was not written"; exit 1; }
 	$(MAKE) --no-print-directory faw-timing
 endef
 
-# Threads of the route, whose first iterations visit the whole die
-FAW_ROUTE_THREADS ?= 8
-
 $(FAW_BACKEND)/10_final.odb: $(FAW_BACKEND)/2_repair.odb
-	rm -f $(FAW_BACKEND)/4_repair.odb
-	$(call faw_route,$<,$(FAW_BACKEND)/3_route,$(BACKEND)/10_final.odb)
+	env $(FAW_ENV) DCC_FAW_STEP=nets DCC_IN=$< DCC_OUT=$(FAW_BACKEND)/3_route_nets.txt DCC_START=$(BACKEND)/10_final.odb \
+	  $(BACKEND_OPENROAD) flow/faw_eco.tcl 2>&1 | tee $(FAW_BACKEND_LOGS)/3_route_nets.log
+	$(FAW_TIME) -a env $(FAW_ENV) DCC_THREADS=$(FAW_ROUTE_THREADS) DCC_IN=$< DCC_NETS=$(FAW_BACKEND)/3_route_nets.txt \
+	  DCC_OUT=$(FAW_BACKEND)/3_route.odb DCC_WORK=$(FAW_BACKEND)/3_route_work $(BACKEND_OPENROAD) flow/faw_route.tcl 2>&1 \
+	  | tee $(FAW_BACKEND_LOGS)/3_route.log
+	test -s $(FAW_BACKEND)/3_route.odb || { echo "3_route.odb was not written"; exit 1; }
+	$(call faw_final,$(FAW_BACKEND)/3_route.odb)
 	if grep -q "failing *[1-9]" $(FAW_REPORTS)/10_final_*_timing.txt; then \
-	  echo "faw: a miss remains after the route, so the ECO repairs and routes once more"; \
+	  echo "faw: a miss remains after the route, so the ECO swaps thresholds on the routed database"; \
 	  cp $(FAW_BACKEND)/10_final.odb $(FAW_BACKEND)/4_round1.odb; \
 	  cp $(FAW_BACKEND)/10_final.spef $(FAW_BACKEND)/4_round1.spef; \
-	  input=$(FAW_BACKEND)/4_round1.odb; \
-	  for mode in FUNC_HI SHIFT FUNC_LO; do \
-	    env $(FAW_ENV) DCC_FAW_STEP=repair DCC_MODE=$$mode DCC_IN=$$input DCC_OUT=$(FAW_BACKEND)/4_repair_$$mode.odb \
-	      DCC_START=$(BACKEND)/10_final.odb DCC_SPEF_DB=$(FAW_BACKEND)/4_round1.odb DCC_SPEF=$(FAW_BACKEND)/4_round1.spef \
-	      $(BACKEND_OPENROAD) flow/faw_eco.tcl 2>&1 | tee $(FAW_BACKEND_LOGS)/4_repair_$$mode.log; \
-	    test -s $(FAW_BACKEND)/4_repair_$$mode.odb || { echo "the second $$mode repair wrote no database"; exit 1; }; \
-	    input=$(FAW_BACKEND)/4_repair_$$mode.odb; \
-	  done; \
-	  cp $$input $(FAW_BACKEND)/4_repair.odb; \
-	else \
-	  echo "faw: every mode and corner is met after the route"; \
-	fi
-	if [ -s $(FAW_BACKEND)/4_repair.odb ]; then \
-	  $(MAKE) --no-print-directory faw-round2; \
+	  env $(FAW_ENV) DCC_FAW_STEP=swap DCC_IN=$(FAW_BACKEND)/4_round1.odb DCC_OUT=$(FAW_BACKEND)/5_swap.odb \
+	    DCC_SPEF=$(FAW_BACKEND)/4_round1.spef DCC_SWAP_MARGIN=$(FAW_SWAP_MARGIN) $(BACKEND_OPENROAD) flow/faw_eco.tcl \
+	    2>&1 | tee $(FAW_BACKEND_LOGS)/5_swap.log; \
+	  test -s $(FAW_BACKEND)/5_swap.odb || { echo "the swap round wrote no database"; exit 1; }; \
+	  $(MAKE) --no-print-directory faw-hold-swap; \
 	fi
 	test -s $@
+	if grep -q "failing *[1-9]" $(FAW_REPORTS)/10_final_*_timing.txt; then echo "faw: a miss remains after the swap round"; exit 1; fi
 
-.PHONY: faw-round2 faw-timing
-faw-round2:
-	$(call faw_route,$(FAW_BACKEND)/4_repair.odb,$(FAW_BACKEND)/5_route,$(FAW_BACKEND)/4_round1.odb)
+.PHONY: faw-hold-swap faw-timing
+faw-hold-swap:
+	$(call faw_final,$(FAW_BACKEND)/5_swap.odb)
+	env $(FAW_ENV) DCC_FAW_STEP=hold_swap DCC_IN=$(FAW_BACKEND)/10_final.odb DCC_OUT=$(FAW_BACKEND)/5_hold_swap.odb \
+	  DCC_SPEF=$(FAW_BACKEND)/10_final.spef DCC_SWAP_HOLD_MARGIN=$(FAW_SWAP_HOLD_MARGIN) $(BACKEND_OPENROAD) flow/faw_eco.tcl \
+	  2>&1 | tee $(FAW_BACKEND_LOGS)/5_hold_swap.log
+	test -s $(FAW_BACKEND)/5_hold_swap.odb || { echo "the hold swaps wrote no database"; exit 1; }
+	$(call faw_final,$(FAW_BACKEND)/5_hold_swap.odb)
 
 $(FAW_BACKEND)/10_final.gds: $(FAW_BACKEND)/10_final.odb
 	$(FAW_TIME) env $(FAW_ENV) DCC_DEF=$(FAW_BACKEND)/10_final.def DCC_GDS=$@ \

@@ -239,8 +239,8 @@ proc overlaps {rows y low high} {
   return 0
 }
 
-# Read the start database and the edits
-read_corners $repair_corners
+# Read the start database and the edits, at the fast corner alone for the hold swaps
+read_corners [expr {$step eq "hold_swap" ? "fast" : $repair_corners}]
 read_db $::env(DCC_IN)
 set_thread_count $::env(DCC_THREADS)
 set block [ord::get_db_block]
@@ -663,6 +663,88 @@ if {$step eq "repair"} {
   report_corners "$mode after the repair"
   set added [expr {[llength [lmap inst [$block getInsts] {expr {[is_physical $inst] ? [continue] : 1}}]] - [dict size $start_cells]}]
   say "$mode: [expr {$added}] cells more than the start database"
+  write_db $::env(DCC_OUT)
+  exit
+}
+
+# Mend a last setup miss on the routed database by threshold swaps alone
+# A swap keeps the cell's outline and pins, so every wire stands and no cell moves.
+if {$step eq "swap"} {
+  set_wire_models
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  set_dont_use $::env(DONT_USE_CELLS)
+  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  read_constraints [dict get $mode_constraints FUNC_HI]
+  unset_case_analysis [get_ports scan_en]
+  foreach corner $repair_corners {
+    read_spef -corner $corner $::env(DCC_SPEF)
+  }
+  report_corners "FUNC_HI before the swaps"
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+
+  # Load global routes for the router's database callbacks, which crash on a swap in a session without them (signal 11
+  # in GlobalRouter::addDirtyNet), as in the timing ECO
+  dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations 30 -allow_congestion
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(DCC_SWAP_MARGIN) -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set old [[ord::get_db] findMaster [dict get $before [$inst getName]]]
+    if {$old ne [$inst getMaster]} {
+      if {[$old getWidth] != [[$inst getMaster] getWidth] || [pin_shapes $old] ne [pin_shapes [$inst getMaster]]} {
+        error "[$inst getName] changed its outline from [$old getName] to [[$inst getMaster] getName]"
+      }
+      incr swapped
+    }
+  }
+  say "swapped $swapped cells to another threshold"
+
+  report_corners "FUNC_HI after the swaps"
+  global_route -end_incremental
+  write_db $::env(DCC_OUT)
+  exit
+}
+
+# Mend each hold miss at the fast corner by a slower threshold for its launching register
+# The session loads the fast corner alone, since with both corners loaded the clock latencies mix and hold read 8 ps
+# better than a session of one corner (run E12). The scan inputs are timed with the scan enable free, as in shift.
+# Setup is timed again in every mode afterwards, one corner a session.
+if {$step eq "hold_swap"} {
+  set_wire_models
+  set ::clock_tree_built 1
+  read_constraints [dict get $mode_constraints FUNC_HI]
+  unset_case_analysis [get_ports scan_en]
+  read_spef -corner fast $::env(DCC_SPEF)
+  set slower {_SL _L _L _R}
+  set mended 0
+  foreach path [find_timing_paths -path_delay min -slack_max $::env(DCC_SWAP_HOLD_MARGIN) -group_path_count 100 \
+      -endpoint_path_count 1] {
+    set pin [get_property $path startpoint]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set name [get_full_name [get_cells -of_objects $pin]]
+    set inst [$block findInst $name]
+    set old [$inst getMaster]
+    set new [[ord::get_db] findMaster [string map $slower [$old getName]]]
+    if {$new eq "NULL" || $new eq $old || [$new getWidth] != [$old getWidth] || [pin_shapes $new] ne [pin_shapes $old]} {
+      say [format "no slower twin for %s (%s), hold %.1f ps" $name [$old getName] [get_property $path slack]]
+      continue
+    }
+    $inst swapMaster $new
+    say [format "gave %s %s for a hold slack of %.1f ps" $name [$new getName] [get_property $path slack]]
+    incr mended
+  }
+  say "mended $mended hold misses by a slower threshold"
+  say [format "worst hold at the fast corner now %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
   write_db $::env(DCC_OUT)
   exit
 }

@@ -968,6 +968,8 @@ def main():
             inst, pin = key.rsplit("/", 1)
             point_of_pin[(inst, pin)] = point
 
+    output_nets = {frozen.resolve(port) for port, kind in frozen.ports.items() if kind == "output"}
+
     def reaches_only_changed(net, limit=20000):
         """True if every compare point that a frozen net reaches is a changed one"""
         seen = set()
@@ -977,7 +979,7 @@ def main():
             if current in seen:
                 continue
             seen.add(current)
-            if len(seen) > limit or frozen.ports.get(current) == "output":
+            if len(seen) > limit or current in output_nets:
                 return False
             for inst, pin in frozen.loads.get(current, []):
                 master, pins = frozen.instances[inst]
@@ -1089,10 +1091,12 @@ def main():
     for entry in cells:
         for pin, net in entry["pins"].items():
             used.add(net)
+    # An output port's net may carry another name through an assign, so each port is followed to its net
+    port_nets = {frozen.resolve(port) for port, kind in frozen.ports.items() if kind == "output"}
     work = [net for net, count in load_count.items() if count == 0]
     while work:
         net = work.pop()
-        if net in used or frozen.ports.get(net) == "output" or net not in frozen.driver:
+        if net in used or net in port_nets or net not in frozen.driver:
             continue
         inst, _ = frozen.driver[net]
         master, pins = frozen.instances[inst]
@@ -1100,7 +1104,7 @@ def main():
         if cell["sequential"] or inst in removed or inst.startswith("eco_faw_cell_"):
             continue
         outputs = [value for pin, value in pins.items() if pin in cell["outputs"]]
-        if any(load_count.get(value, 0) > 0 or value in used or frozen.ports.get(value) == "output" for value in outputs):
+        if any(load_count.get(value, 0) > 0 or value in used or value in port_nets for value in outputs):
             continue
         removed.add(inst)
         for pin, value in pins.items():

@@ -471,6 +471,29 @@ mode and corner, and the final cell area.
      - not applicable
      - 0 by the router and by sign-off
      - 11,232.0
+   * - E12
+     - ede5990 with eco/'s T_FAW patch, the ECO's steps by hand on B13's
+       final database
+     - release 1.4's final database and GDS, not signed off
+     - +0.016 at SS in FUNC_HI, extracted, after the swap round (-0.071
+       after the route)
+     - not split by clock
+     - 0.000
+     - +0.006 at FF, the worst
+     - not applicable
+     - 0 by the router; sign-off's LVS finds 20 shorts and 32 opens
+     - 11,351.7 final
+   * - S12
+     - E12's final database, signoff 1.6d, unfinished when recorded
+     - frozen, equiv, crossings, bench, slack and coverage pass; structure,
+       LVS, parasitics and electrical fail
+     - met in every mode and corner (slack)
+     - not split by clock
+     - 0.000
+     - met
+     - not applicable
+     - 20 shorts, 32 opens in LVS
+     - 11,351.7
 
 Records
 -------
@@ -555,6 +578,11 @@ Records
   clean run B13 with its sign-off S11. `b13_layout.png` and
   `b13_congestion.png` are its final layout by unit and its global route's
   usage, drawn by ``scripts/layout_picture.py`` (``make picture``).
+* `e12_faw_eco.rst`: release 1.4's four-activate window as an ECO on B13's
+  database: the patch found and proved by register cone, placed with every
+  start cell locked, the changed nets routed with the other wires held, the
+  swap round, and the unfinished sign-off S12 with its two faults.
+  `e12_layout.png` draws the ECO's cells in red.
 
 X1 tried whether the 64 tied write-mask pins of each macro, each on its own
 tie cell, crowd the pin channels. Tying the mask to the macro's write enable

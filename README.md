@@ -8,6 +8,8 @@ The picture is the final database of run B13, drawn by `scripts/layout_picture.p
 
 `dcc` is **signed off**, as release 1.3. Run B13, one `make signoff THREADS=8 BACKEND_THREADS=14 SIGNOFF_ARGS=--record` from a clean clone of commit 7650ccd on a machine whose build folder began empty, gives `SIGNOFF PASS dcc: 27 passed` in sign-off S11 (signoff 1.6d), in FUNC_HI, FUNC_LO and SHIFT at SS, TT and FF, and `tests/run_all --strict` passes all six of the project's own checks on its final database. Both detailed routes converge on their own, and signoff/pending is empty. Release 1.3 holds 74,577 cells where release 1.2 held 89,882, at the same outline: the scan chains now follow the clock trees, the hold delay cells are RVT, and the scan inputs take the general hold margin (runs/b13_area_recovery.rst). In the clean clone the lock check had no copy of the locked limits to compare and was not applicable; in this checkout it passes (`signoff run signoff/dcc.toml --only lock`). Figures that rest on the register files' typical-only view are estimates.
 
+Release 1.4, which adds a programmable four-activate window (T_FAW at 0x13) as a functional ECO on release 1.3's database, is **not signed off**. Its RTL and testbench changes are the patches in eco/, which make applies to a copy in build/faw, and its bench, mutants and coverage pass in CI beside release 1.3's. Run E12 made the ECO on B13's final database (runs/e12_faw_eco.rst): 1,424 cells added, 262 removed, no start cell moved, 2,788 nets routed with every other wire held, and every mode met at both corners in the flow's timing. Its sign-off S12 had not ended when this was written, and had found two faults (signoff/pending): the patch removed the eight `scan_out` port buffers, which the finder no longer does, and the ECO route's copied wires show 20 shorts and 32 opens in LVS.
+
 ## RTL freeze
 
 The RTL is frozen at commit d40f8da. The core is fixed at 204.714 um x 120.420 um, 1.70 to 1, in a die of 209.034 um x 124.740 um, with the keep-out at x 43.092 to 84.024 um and y 41.040 to 83.430 um. That outline gave a starting utilisation of 54.0% over the core less the keep-out (12,370 um2 of 22,917 um2, 70,548 cells, run B3). Since commit 3f5ecc0 synthesis keeps registers that hold equal values apart, so that each pairs with its RTL register in sign-off, and gives 70,921 cells (14,505 flops) and 54.1% (12,408 um2) in the same outline (run B4, doc/plan.rst). From here an RTL change needs a reason from a report, a review or a failing test.
@@ -94,6 +96,26 @@ Each change below went through run B9 or E8.
 
 ## Release notes
 
+### 1.4, not released
+
+Release 1.4 adds T_FAW, RW at 0x13, reset 0 (no window), to release 1.3 as an ECO. `rtl/`, `tb/` and every stage script of release 1.3 are unchanged, so `make signoff` still builds and signs off release 1.3 as `dcc`; release 1.4 is `rtl/` and `tb/` with eco/'s two patches, judged by signoff/dcc_faw.toml. It is not tagged and not signed off. Its job's targets stand as follows (E12 and the part of S12 that had ended; CI-equivalent run of 0f72852):
+
+| figure | release 1.3 (B13, S11) | target | release 1.4 |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS `dcc` | SIGNOFF PASS for `dcc` and `dcc_faw` from one `make signoff` of a clean checkout | not met: no clean run of both yet; S12 on E12 fails structure, electrical, LVS and parasitics (signoff/pending) |
+| function at T_FAW 0 | twelve bench runs | the same figures on the ECO's RTL and netlist | the eleven runs at T_FAW 0 and `workload` (250, 4 cycles) pass on the patched RTL; the bench on E12's netlist passes in S12 |
+| function with a window | none | the window's cases, the rates, the REF bound, mutants and coverage | window check in every run; 250 at T_FAW 15 and 186.2 at 20 (850 MHz), 250 at 14 and 182.8 at 20 (425 MHz); the three window faults each fail a run; mutants 27 of 30 and 20 of 20, coverage 100% of 1,442 lines and 610 branches |
+| equivalence | passes | `equiv` and `rtl` pass | `equiv` passes in S12; `rtl` not read; the ECO proves each changed and new compare point with a SAT solver |
+| pins, pin order, outline | release 1.3 | unchanged | unchanged (S12 frozen); the LEF was not compared |
+| start cells moved | | 0 | 0 |
+| nets rerouted | 75,568 nets | at most 2,000 | about 1,360 existing nets got new wires (about 1,140 changed and 226 released to the route), besides the new nets; sign-off's `nets_rerouted` figure was not read |
+| cells added | | by class | 1,424: 45 registers, each on a chain beside a neighbour, 1,361 logic cells of the patch and 18 repair buffers |
+| setup, hold, every mode and corner | met | met | met in the flow's timing and in S12's slack check: setup +0.016 ns, hold +0.006 ns |
+| ECO stage time | detailed route 49.8 min, ECO route 54.7 min | reported | route 74.3 min, the rest about 25 min |
+
+- CI runs release 1.4's bench, mutants and coverage beside release 1.3's: the CI-equivalent run of 0f72852 took 23 minutes, the same as before, since the two run side by side.
+- To build it: `make signoff` in a clone of this commit builds both releases (about five hours on 15 cores); `make faw-final` builds only the ECO once release 1.3's final database exists. It needs python-sat.
+
 ### 1.3
 
 Release 1.3 is the annotated tag `v1.3` on commit 58acabf. Its figures are those of the table above, from run B13 and its sign-off S11: `make signoff THREADS=8 BACKEND_THREADS=14 SIGNOFF_ARGS=--record` in a clean clone of commit 7650ccd. The tagged commit differs from 7650ccd only in what no stage reads: runs/, the README, doc/ and `scripts/cell_classes.tcl`.
@@ -143,21 +165,24 @@ Release 1.0 is the annotated tag `v1.0` on commit ba43c25. Its figures were thos
 
 ## Using the repository
 
-The tools are the machine's OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with its built-in slang front end, Verilator, Icarus Verilog, KLayout and the ASAP7 platform, and `signoff`, the installed sign-off command, which judges every check that this project does not write itself. `make model` also needs rumur (Debian package `rumur`).
+The tools are the machine's OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with its built-in slang front end, Verilator, Icarus Verilog, KLayout and the ASAP7 platform, and `signoff`, the installed sign-off command, which judges every check that this project does not write itself. `make model` also needs rumur (Debian package `rumur`). Release 1.4's ECO (`make faw-final`, part of `make signoff`) also needs python-sat (`python3 -m pip install python-sat`), whose SAT solver proves the functional patch; without it the stage stops.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: the bench, mutants and coverage under `signoff`, synthesis, floorplan, power grid, placement with scan stitching, the placed timing in every mode, `signoff run --early` on the placed database and the floorplan check |
+| `make ci` | the test command that CI runs: the bench, mutants and coverage under `signoff` for release 1.3 (`dcc`) and, beside it, for release 1.4's patched copy (`dcc_faw`), then synthesis, floorplan, power grid, placement with scan stitching, the placed timing in every mode, `signoff run --early` on the placed database and the floorplan check |
 | `make bench` | the twelve testbench runs under `signoff` |
-| `make model` | the two Murphi protocol models (outside CI) |
+| `make model` | the two Murphi protocol models, the cycle model also with the four-activate window (outside CI) |
+| `make faw-copy`, `make faw-bench`, `make faw-verify` | release 1.4's patched copy of rtl/ and tb/ in build/faw (eco/'s two patches), its twelve bench runs, and those with mutants and coverage |
+| `make faw-synth`, `make faw-final`, `make faw-gds`, `make faw-views` | release 1.4's ECO on release 1.3's final database: the patched synthesis, the patch found and proved by register cone, placed and stitched with every start cell locked, each mode repaired, the changed nets routed with every other wire held, the final database, GDS and views in build/faw |
+| `make faw-except` | signoff/dcc_faw_removed.toml, the start cells that the patch removes, written from the patch |
 | `make synth`, `make floorplan`, `make place` | the flow up to the placed database in build/dcc |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
 | `make verify` | the bench, mutants and coverage under `signoff` (part of `make ci`) |
 | `make gds` | the back end: clock trees, repair, global and detailed route, the timing ECO on the extracted routes (one session a mode, resizing and inserting cells, then the whole block routed again if any net changed, since the router reroutes every net in its first iteration, and every mode timed after it), fill and GDS in build/backend (`ROUTE_ITERATIONS=N` stops detailed routing after iteration N, `ECO=0` passes the routed database on without the ECO) |
 | `make eco` | the back end up to the timing ECO |
-| `make signoff` | every stage to GDS, then `signoff run signoff/dcc.toml`, `tests/run_all --strict` on the signed-off database and `make views` (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make signoff` | every stage of release 1.3 to GDS and release 1.4's ECO on it, then for each `signoff run` (signoff/dcc.toml, signoff/dcc_faw.toml), `tests/run_all --strict` on its final database and its views (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make views` | the hand-off views in build/views: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and the SDC of each mode, with a MANIFEST, the sign-off's worst paths of each mode at SS and FF, and three read-back checks (the LEF against the database, the Liberty against the port budgets, the netlist and SDC in a fresh timing session) |
 | `make pin-table`, `make picture`, `make worst-paths RUN=B13` | doc/pin_order.rst from the final database; the layout by unit and the global route's congestion map in build/pictures; runs/b13_worst_paths.rst, the worst path of each mode, corner and check from the views' copies of sign-off's reports |
-| `tests/run_all` | the project's own checks: rate switch, four-state reset check, scan shift, clock budgets, SLVT share, latency |
+| `tests/run_all [--strict] [signoff/NAME.toml]` | the project's own checks on the configuration's design and final database, signoff/dcc.toml unless another is named: rate switch, four-state reset check, scan shift, clock budgets, SLVT share, latency |
 
 The specification is in doc/: interface.rst (ports, protocols, registers), plan.rst (floorplan, clocking and budgets), integration.rst (what the top level provides), design_review.rst (review findings and the runs that cover them) and models.rst (the protocol models). runs/ holds the run table and records.
