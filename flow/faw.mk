@@ -118,6 +118,7 @@ $(FAW_BACKEND)/10_final.odb: $(FAW_BACKEND)/2_repair.odb
 	env $(FAW_ENV) DCC_FAW_STEP=nets DCC_IN=$< DCC_OUT=$(FAW_BACKEND)/3_route_nets.txt DCC_START=$(BACKEND)/10_final.odb \
 	  $(BACKEND_OPENROAD) flow/faw_eco.tcl 2>&1 | tee $(FAW_BACKEND_LOGS)/3_route_nets.log
 	$(FAW_TIME) -a env $(FAW_ENV) DCC_THREADS=$(FAW_ROUTE_THREADS) DCC_IN=$< DCC_NETS=$(FAW_BACKEND)/3_route_nets.txt \
+	  DCC_DRAWN=$(FAW_BACKEND)/3_route_nets_drawn.txt \
 	  DCC_OUT=$(FAW_BACKEND)/3_route.odb DCC_WORK=$(FAW_BACKEND)/3_route_work $(BACKEND_OPENROAD) flow/faw_route.tcl 2>&1 \
 	  | tee $(FAW_BACKEND_LOGS)/3_route.log
 	test -s $(FAW_BACKEND)/3_route.odb || { echo "3_route.odb was not written"; exit 1; }

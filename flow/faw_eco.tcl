@@ -4,6 +4,7 @@ source flow/common.tcl
 source flow/settings.tcl
 source flow/backend_settings.tcl
 source flow/backend_common.tcl
+source flow/faw_common.tcl
 package require json
 
 set step $::env(DCC_FAW_STEP)
@@ -37,6 +38,13 @@ proc is_physical {inst} {
   return [expr {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}}]
 }
 
+# Tell whether a cell has the place, orientation and pin shapes of its start cell (NULL for a new cell)
+proc same_geometry {inst old} {
+  return [expr {$old ne "NULL" && [$old getLocation] eq [$inst getLocation] && [$old getOrient] eq [$inst getOrient]
+    && ([[$old getMaster] getName] eq [[$inst getMaster] getName]
+    || [pin_shapes [$old getMaster]] eq [pin_shapes [$inst getMaster]])}]
+}
+
 # List each net whose pins changed, moved or changed shape since the start database, and each start net now gone
 proc changed_nets {block start_block} {
   set changed {}
@@ -44,10 +52,7 @@ proc changed_nets {block start_block} {
     if {[is_physical $inst]} {
       continue
     }
-    set old [$start_block findInst [$inst getName]]
-    if {$old ne "NULL" && [$old getLocation] eq [$inst getLocation] && [$old getOrient] eq [$inst getOrient] \
-        && ([[$old getMaster] getName] eq [[$inst getMaster] getName] \
-        || [pin_shapes [$old getMaster]] eq [pin_shapes [$inst getMaster]])} {
+    if {[same_geometry $inst [$start_block findInst [$inst getName]]]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -695,21 +700,30 @@ if {$step eq "swap"} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $::env(DCC_SWAP_MARGIN) -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
     -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
-  set swapped 0
+  set swaps {}
   foreach inst [$block getInsts] {
     set old [[ord::get_db] findMaster [dict get $before [$inst getName]]]
     if {$old ne [$inst getMaster]} {
       if {[$old getWidth] != [[$inst getMaster] getWidth] || [pin_shapes $old] ne [pin_shapes [$inst getMaster]]} {
         error "[$inst getName] changed its outline from [$old getName] to [[$inst getMaster] getName]"
       }
-      incr swapped
+      dict set swaps [$inst getName] [[$inst getMaster] getName]
     }
   }
-  say "swapped $swapped cells to another threshold"
-
+  say "swapped [dict size $swaps] cells to another threshold"
   report_corners "FUNC_HI after the swaps"
-  global_route -end_incremental
-  write_db $::env(DCC_OUT)
+
+  # Write the swaps into a fresh copy of the routed database
+  # This session's database lost the wires of every net on a swapped cell (run E12: 32 nets, each an open in sign-off's
+  # LVS), so it is not written. A plain master swap in a database with no router or resizer attached keeps them.
+  set target [odb::dbDatabase_create]
+  odb::read_db $target $::env(DCC_IN)
+  set target_block [[$target getChip] getBlock]
+  dict for {name master} $swaps {
+    [$target_block findInst $name] swapMaster [$target findMaster $master]
+  }
+  check_wired $target_block
+  odb::write_db $target $::env(DCC_OUT)
   exit
 }
 
@@ -745,6 +759,7 @@ if {$step eq "hold_swap"} {
   }
   say "mended $mended hold misses by a slower threshold"
   say [format "worst hold at the fast corner now %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  check_wired $block
   write_db $::env(DCC_OUT)
   exit
 }
@@ -769,6 +784,15 @@ if {$step eq "nets"} {
   puts $handle [join [lsort $added] \n]
   close $handle
   say "[llength $added] cells that the start database lacks"
+
+  # List the cells whose shapes are new where they stand, for the route to clear the held wires over them
+  set drawn [lmap inst [$block getInsts] {
+    expr {![is_physical $inst] && ![same_geometry $inst [$start_block findInst [$inst getName]]] ? [$inst getName] : [continue]}
+  }]
+  set handle [open [file rootname $::env(DCC_OUT)]_drawn.txt w]
+  puts $handle [join [lsort $drawn] \n]
+  close $handle
+  say "[llength $drawn] cells new or changed in shape where they stand"
   exit
 }
 
