@@ -856,10 +856,32 @@ The stage starts from release 1.3's final database and runs in this order.
    ones, as the timing ECO's sessions do, with every start cell locked. A
    start cell may change its threshold flavour in its footprint, or its size
    only where no neighbour moves.
-4. Every changed net is routed in one pass that keeps every other net's wires.
+4. Every changed net is routed with every other net's wires kept. The router
+   of this build reroutes every net in its first iteration (run E7), so the
+   route runs in a scratch design that holds each unchanged net as special
+   wiring made of its own wire, and copies the changed nets' new wires back.
+   Three faults of that arrangement were found in run E12 and are answered:
+
+   - The router takes a held wire and a cell's pin as two fixed shapes and
+     reports nothing between them, so a held wire over a new cell's pin stayed
+     a short. In the first pass every held net whose wire comes within the
+     layer's spacing of a new or reshaped cell's pin or obstruction is routed
+     again too.
+   - The router does not check corner spacing or end-of-line keep-out against
+     held special wiring (574 corner-spacing markers in E12). Each pass
+     therefore ends with the router's checker on the merged database, where
+     every net is an ordinary routed net, in tiles of 17 and 21 um, keeping the
+     markers that both find. The next pass routes again only the nets that
+     those markers name, holding the rest, up to four passes.
+   - Violations that the router does report against a held net release that
+     net for the next round of the same pass, as before.
 5. The result is extracted, and every mode is timed at both corners. If a miss
-   remains, steps 3 and 4 run once more. Then the final database, the GDS and
-   the views are written.
+   remains, a second round on the routed database swaps thresholds (setup at
+   both corners, then hold at the fast corner alone) without moving a wire.
+   The swaps are chosen in a timing session and written into a fresh copy of
+   the routed database, since the timing session lost the wires of every net
+   on a swapped cell (E12). Then the final database, the GDS and the views are
+   written.
 
 ``signoff/dcc_faw.toml`` includes the same limits, names the patched copy as
 its design and the patched synthesis as its netlist, and keeps pins, pin order,

@@ -494,6 +494,31 @@ mode and corner, and the final cell area.
      - not applicable
      - 20 shorts, 32 opens in LVS
      - 11,351.7
+   * - E13
+     - b5f92f8 with eco/'s T_FAW patch, make's ECO stages on B13's final
+       database, the route stopped in its second pass and the rest by hand
+     - release 1.4's final database and GDS, not signed off
+     - +0.006 at SS in FUNC_HI, extracted, after the swap round (-0.077
+       after the route)
+     - not split by clock
+     - 0.000
+     - +0.007 at FF, the worst
+     - not applicable
+     - 0 by the router; 669 corner-spacing and keep-out markers by its
+       checker on the merged database
+     - 11,353.2 final
+   * - S13
+     - E13's final database, signoff 1.6d
+     - 23 checks pass, LVS, parasitics, structure and electrical among them;
+       routing, drc, goals (nets_rerouted 3,032) and record fail
+     - +0.0064 at SS, every mode and corner (slack)
+     - not split by clock
+     - 0.000
+     - +0.0066
+     - not applicable
+     - 667 corner spacing and 3 end-of-line keep-out (routing); 138 in the
+       KLayout deck's windows
+     - 11,353.2
 
 Records
 -------
@@ -583,6 +608,12 @@ Records
   start cell locked, the changed nets routed with the other wires held, the
   swap round, and the unfinished sign-off S12 with its two faults.
   `e12_layout.png` draws the ECO's cells in red.
+* `e13_faw_route.rst`: the ECO again with the causes of E12's faults found
+  and answered (wires lost in the swap round, held wires over new pins, the
+  router's missing corner-spacing check against held wires), the route in
+  passes checked on the merged database, and sign-off S13, where LVS passes
+  and corner spacing, the rerouted-net count and the record row remain.
+  `e13_layout.png` draws the ECO's cells in red.
 
 X1 tried whether the 64 tied write-mask pins of each macro, each on its own
 tie cell, crowd the pin channels. Tying the mask to the macro's write enable

@@ -198,7 +198,10 @@ shorts and 32 opens in sign-off's LVS, and the same 32 nets have no or only
 partial parasitics, although the router ended with 0 violations in its own
 session. Each open is a pin on M1 that its net's wire does not reach. The
 cause was not found: the copy of each wire, the held nets' router patches and
-pin access in the scratch session are the candidates.
+pin access in the scratch session are the candidates. Run E13 later found
+the causes, none of them among these: the swap round's session lost the wires
+of the nets on its swapped cells, and held wires crossed new registers' M2 pins
+(runs/e13_faw_route.rst).
 
 Before and after
 ----------------

@@ -8,7 +8,7 @@ The picture is the final database of run B13, drawn by `scripts/layout_picture.p
 
 `dcc` is **signed off**, as release 1.3. Run B13, one `make signoff THREADS=8 BACKEND_THREADS=14 SIGNOFF_ARGS=--record` from a clean clone of commit 7650ccd on a machine whose build folder began empty, gives `SIGNOFF PASS dcc: 27 passed` in sign-off S11 (signoff 1.6d), in FUNC_HI, FUNC_LO and SHIFT at SS, TT and FF, and `tests/run_all --strict` passes all six of the project's own checks on its final database. Both detailed routes converge on their own, and signoff/pending is empty. Release 1.3 holds 74,577 cells where release 1.2 held 89,882, at the same outline: the scan chains now follow the clock trees, the hold delay cells are RVT, and the scan inputs take the general hold margin (runs/b13_area_recovery.rst). In the clean clone the lock check had no copy of the locked limits to compare and was not applicable; in this checkout it passes (`signoff run signoff/dcc.toml --only lock`). Figures that rest on the register files' typical-only view are estimates.
 
-Release 1.4, which adds a programmable four-activate window (T_FAW at 0x13) as a functional ECO on release 1.3's database, is **not signed off**. Its RTL and testbench changes are the patches in eco/, which make applies to a copy in build/faw, and its bench, mutants and coverage pass in CI beside release 1.3's. Run E12 made the ECO on B13's final database (runs/e12_faw_eco.rst): 1,424 cells added, 262 removed, no start cell moved, 2,788 nets routed with every other wire held, and every mode met at both corners in the flow's timing. Its sign-off S12 had not ended when this was written, and had found two faults (signoff/pending): the patch removed the eight `scan_out` port buffers, which the finder no longer does, and the ECO route's copied wires show 20 shorts and 32 opens in LVS.
+Release 1.4, which adds a programmable four-activate window (T_FAW at 0x13) as a functional ECO on release 1.3's database, is **not signed off**. Its RTL and testbench changes are the patches in eco/, which make applies to a copy in build/faw, and its bench, mutants and coverage pass in CI beside release 1.3's. Run E13 made the ECO on B13's final database (runs/e13_faw_route.rst): 1,424 cells added, 246 removed, no start cell moved, every mode met at both corners. Its sign-off S13 passes 23 checks, LVS, parasitics, equivalence, frozen, bench, gate simulation, slack and power among them, and fails three (signoff/pending): 667 corner-spacing markers between the ECO's wires and kept ones (routing and drc), which the router does not check against wires it holds fixed, and 3,032 rerouted start nets against this job's goal of 2,000.
 
 ## RTL freeze
 
@@ -98,20 +98,20 @@ Each change below went through run B9 or E8.
 
 ### 1.4, not released
 
-Release 1.4 adds T_FAW, RW at 0x13, reset 0 (no window), to release 1.3 as an ECO. `rtl/`, `tb/` and every stage script of release 1.3 are unchanged, so `make signoff` still builds and signs off release 1.3 as `dcc`; release 1.4 is `rtl/` and `tb/` with eco/'s two patches, judged by signoff/dcc_faw.toml. It is not tagged and not signed off. Its job's targets stand as follows (E12 and the part of S12 that had ended; CI-equivalent run of 0f72852):
+Release 1.4 adds T_FAW, RW at 0x13, reset 0 (no window), to release 1.3 as an ECO. `rtl/`, `tb/` and every stage script of release 1.3 are unchanged, so `make signoff` still builds and signs off release 1.3 as `dcc`; release 1.4 is `rtl/` and `tb/` with eco/'s two patches, judged by signoff/dcc_faw.toml. It is not tagged and not signed off. Its job's targets stand as follows (E13 at b5f92f8 and its sign-off S13; CI-equivalent run of 0f72852):
 
 | figure | release 1.3 (B13, S11) | target | release 1.4 |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS `dcc` | SIGNOFF PASS for `dcc` and `dcc_faw` from one `make signoff` of a clean checkout | not met: no clean run of both yet; S12 on E12 fails structure, electrical, LVS and parasitics (signoff/pending) |
-| function at T_FAW 0 | twelve bench runs | the same figures on the ECO's RTL and netlist | the eleven runs at T_FAW 0 and `workload` (250, 4 cycles) pass on the patched RTL; the bench on E12's netlist passes in S12 |
+| sign-off | SIGNOFF PASS `dcc` | SIGNOFF PASS for `dcc` and `dcc_faw` from one `make signoff` of a clean checkout | not met: no clean run of both yet; S13 on E13 fails routing and drc (corner spacing), goals (nets rerouted) and record (signoff/pending), 23 checks pass |
+| function at T_FAW 0 | twelve bench runs | the same figures on the ECO's RTL and netlist | the eleven runs at T_FAW 0 and `workload` (250, 4 cycles) pass on the patched RTL; the bench and gate simulation on E13's netlist pass in S13 |
 | function with a window | none | the window's cases, the rates, the REF bound, mutants and coverage | window check in every run; 250 at T_FAW 15 and 186.2 at 20 (850 MHz), 250 at 14 and 182.8 at 20 (425 MHz); the three window faults each fail a run; mutants 27 of 30 and 20 of 20, coverage 100% of 1,442 lines and 610 branches |
-| equivalence | passes | `equiv` and `rtl` pass | `equiv` passes in S12; `rtl` not read; the ECO proves each changed and new compare point with a SAT solver |
-| pins, pin order, outline | release 1.3 | unchanged | unchanged (S12 frozen); the LEF was not compared |
+| equivalence | passes | `equiv` and `rtl` pass | `equiv` and `rtl` pass in S13; the ECO proves each changed and new compare point with a SAT solver, and `make faw-check` finds all 16,718 compare points of E13's netlist equal to the patched synthesis |
+| pins, pin order, outline | release 1.3 | unchanged | unchanged (S13 frozen); the LEF was not compared (views not written for E13) |
 | start cells moved | | 0 | 0 |
-| nets rerouted | 75,568 nets | at most 2,000 | about 1,360 existing nets got new wires (about 1,140 changed and 226 released to the route), besides the new nets; sign-off's `nets_rerouted` figure was not read |
-| cells added | | by class | 1,424: 45 registers, each on a chain beside a neighbour, 1,361 logic cells of the patch and 18 repair buffers |
-| setup, hold, every mode and corner | met | met | met in the flow's timing and in S12's slack check: setup +0.016 ns, hold +0.006 ns |
-| ECO stage time | detailed route 49.8 min, ECO route 54.7 min | reported | route 74.3 min, the rest about 25 min |
+| nets rerouted | 75,568 nets | at most 2,000 | not met: 3,032 (S13); the route's first pass took 2,556 nets, 239 of them kept nets released by the router or lying over new cells' pins |
+| cells added | | by class | 1,424: 45 registers, each on a chain beside a neighbour, 1,361 logic cells of the patch and 18 repair buffers; 246 start cells removed and listed (E13, S13) |
+| setup, hold, every mode and corner | met | met | met in the flow's timing and in S13's slack check: setup +0.006 ns, hold +0.007 ns, after 16 threshold swaps on the routed database; DRC and routing not met (corner spacing) |
+| ECO stage time | detailed route 49.8 min, ECO route 54.7 min | reported | route's first pass 70.4 min at 14 threads (E13; a second pass was stopped), patch and repair 6 min, final stages and swap round about 12 min |
 
 - CI runs release 1.4's bench, mutants and coverage beside release 1.3's: the CI-equivalent run of 0f72852 took 23 minutes, the same as before, since the two run side by side.
 - To build it: `make signoff` in a clone of this commit builds both releases (about five hours on 15 cores); `make faw-final` builds only the ECO once release 1.3's final database exists. It needs python-sat.
