@@ -174,9 +174,14 @@ What was not run or read
 - The route's passes after the first; the views (``make faw-views``) and the
   LEF comparison with release 1.3's; ``tests/run_all --strict`` on E13's
   database.
-- A test of the router with the held nets kept as ordinary nets marked as
-  fixed bumps ran 17 minutes of one iteration on E12's routed database (track
-  assignment took only the two free nets; the first iteration ended with 414
-  violations, mostly M2 spacing and shorts, at 26 GB) and was stopped before
-  it showed whether the fixed nets' wires stayed. It is the next thing to try,
-  since it would let the router check every rule against the kept wires.
+- A probe of the router with the kept nets as ordinary routed nets marked as
+  fixed bumps (``setFixedBump``), on E12's routed database with two nets
+  free and 14 threads: track assignment took only the two free nets, but the
+  iterations changed the wire data of 683 of the fixed nets (two iterations,
+  24.8 minutes, 29.8 GB), and the router's own check in that session found one
+  corner-spacing marker where the merged database has 666. Fixed bumps
+  therefore neither hold the kept wires nor show the router the rule. What is
+  left to try is the router's repair iterations (ripup of the nets at markers
+  only) on the merged database with every net ordinary, through the
+  single-step interface; a probe with no guides at all stopped at once
+  (DRT-0626, guide loading failed).
