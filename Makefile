@@ -45,20 +45,15 @@ verify:
 checks:
 	tests/run_all
 
-# Build every stage of both releases to GDS, then run each one's sign-off, the project's own checks and the views
+# Build every stage to GDS, then run the sign-off, the project's own checks and the views
 # Every step runs even when an earlier one fails, and the target fails if any does. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: gds faw-gds
-	$(MAKE) --no-print-directory bench faw-bench
+signoff: gds
+	$(MAKE) --no-print-directory bench
 	status=0; \
 	signoff run signoff/dcc.toml -j $(THREADS) --out build/signoff/dcc $(SIGNOFF_ARGS) 2>&1 | tee $(BACKEND_LOGS)/signoff.log || status=1; \
 	tests/run_all --strict 2>&1 | tee $(BACKEND_LOGS)/checks.log || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory faw-except-check faw-check || status=1; \
-	signoff run signoff/dcc_faw.toml -j $(THREADS) --out build/signoff/dcc_faw $(SIGNOFF_ARGS) 2>&1 | tee $(FAW_BACKEND_LOGS)/signoff.log \
-	  || status=1; \
-	tests/run_all --strict signoff/dcc_faw.toml 2>&1 | tee $(FAW_BACKEND_LOGS)/checks.log || status=1; \
-	$(MAKE) --no-print-directory faw-views || status=1; \
 	exit $$status
 
 synth: $(NETLIST)
@@ -73,9 +68,9 @@ check-floorplan: $(BUILD)/5_place.odb
 early: $(BUILD)/5_place.odb
 	signoff run signoff/dcc.toml --early $(BUILD)/5_place.odb -j $(THREADS) --out build/signoff-early
 
-# The two releases' bench checks and the flow to placement run side by side
+# The bench checks and the flow to placement run side by side
 ci:
-	$(MAKE) --no-print-directory -j 3 verify faw-verify place
+	$(MAKE) --no-print-directory -j 2 verify place
 	$(MAKE) --no-print-directory early check-floorplan
 
 # Stamp each stage's inputs by content
@@ -144,6 +139,3 @@ $(REPORTS)/timing.done: $(BUILD)/report.stamp $(BUILD)/5_place.odb | $(VARS)
 
 # Back-end stages
 include flow/backend.mk
-
-# Release 1.4 as an ECO of release 1.3
-include flow/faw.mk

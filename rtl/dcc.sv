@@ -300,6 +300,7 @@ module dcc
   logic [BANKS-1:0] rd_ok;
   logic [BANKS-1:0] wr_ok;
   logic [BANKS-1:0] pre_ok;
+  logic window_ok;
   logic cmd_act_valid;
   logic [BANK_W-1:0] cmd_act_bank;
   logic cmd_pre_valid;
@@ -324,6 +325,7 @@ module dcc
     .rd_ok (rd_ok),
     .wr_ok (wr_ok),
     .pre_ok (pre_ok),
+    .window_ok (window_ok),
     .cmd_act_valid (cmd_act_valid),
     .cmd_act_bank (cmd_act_bank),
     .cmd_pre_valid (cmd_pre_valid),
@@ -373,6 +375,7 @@ module dcc
     .rd_ok (rd_ok),
     .wr_ok (wr_ok),
     .pre_ok (pre_ok),
+    .window_ok (window_ok),
     .cmd_act_valid (cmd_act_valid),
     .cmd_act_bank (cmd_act_bank),
     .cmd_pre_valid (cmd_pre_valid),

@@ -14,6 +14,7 @@ module dcc_bank
   output logic [BANKS-1:0] rd_ok,
   output logic [BANKS-1:0] wr_ok,
   output logic [BANKS-1:0] pre_ok,
+  output logic window_ok,
   input  logic cmd_act_valid,
   input  logic [BANK_W-1:0] cmd_act_bank,
   input  logic cmd_pre_valid,
@@ -106,6 +107,16 @@ module dcc_bank
   logic xs_ready;
   logic run_ok;
 
+  // four-activate window
+  logic [3:0][5:0] window_age_q;
+  logic [1:0] window_oldest_q;
+  logic [1:0] window_next_oldest;
+  logic window_ok_q;
+  logic window_command;
+  logic window_room_idle;
+  logic window_room_after;
+  logic refresh_first;
+
   // refresh
   logic [REFI_W:0] refi_gap_q;
   logic [BANK_W-1:0] refresh_next_q;
@@ -116,6 +127,7 @@ module dcc_bank
   logic refi_tick;
   logic [REFI_W-1:0] refi_ones;
   logic [REFI_W:0] refi_step;
+  logic [BANKS-1:0] refresh_waiting;
   logic [BANKS-1:0] refresh_candidate;
   logic refresh_request;
   logic [BANK_W-1:0] refresh_bank;
@@ -334,9 +346,38 @@ module dcc_bank
     .ready (xs_ready)
   );
 
+  // Keep the age of the last four ACT or REF commands, the oldest first
+  // A command counts in the cycle it is loaded for the pins, so the next cycle's oldest is the slot after the
+  // pointer when a command is loaded now. Both comparisons are made a cycle ahead and the command picks one.
+  assign window_command = cmd_act_valid || ref_fire;
+  assign window_next_oldest = window_oldest_q + 2'd1;
+  assign window_room_idle = 7'(window_age_q[window_oldest_q]) + 7'd1 >= 7'(cfg.t_faw);
+  assign window_room_after = 7'(window_age_q[window_next_oldest]) + 7'd1 >= 7'(cfg.t_faw);
+
+  always_ff @(posedge ck_ctl) begin
+    if (rst_ctl) begin
+      window_age_q <= '1;
+      window_oldest_q <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (window_command && (window_oldest_q == 2'(k))) begin
+          window_age_q[k] <= 6'd1;
+        end else if (window_age_q[k] != '1) begin
+          window_age_q[k] <= window_age_q[k] + 6'd1;
+        end
+      end
+      if (window_command) begin
+        window_oldest_q <= window_next_oldest;
+      end
+    end
+  end
+
   // allow commands per bank
   assign run_ok = cke_q && xs_ready;
   assign act_ok = run_ok ? (~open_q & act_ready & {BANKS{rrd_ready}}) : '0;
+
+  // Allow an ACT while the window has a place and no REF waits for it
+  assign window_ok = window_ok_q;
   assign rd_ok = run_ok ? (open_q & rcd_ready) : '0;
   assign wr_ok = rd_ok;
   assign pre_ok = run_ok ? (open_q & pre_ready) : '0;
@@ -413,8 +454,23 @@ module dcc_bank
   // Pick a due bank that is idle and precharged. No REF starts once a rate switch
   // drains, because a REF every T_REFI could keep a bank inside T_RFC and hold off
   // the self-refresh entry that refreshes every bank anyway.
-  assign refresh_candidate = (run_ok && rrd_ready && (state_q != STATE_DRAIN)) ? (due_q & settled_q & ~bank_busy & ~open_q & act_ready) : '0;
+  // A REF request formed now is dropped if any command is loaded now, so its window check takes the idle case.
+  assign refresh_waiting = (run_ok && (state_q != STATE_DRAIN)) ? (due_q & settled_q & ~bank_busy & ~open_q & act_ready) : '0;
+  assign refresh_candidate = (rrd_ready && window_room_idle) ? refresh_waiting : '0;
   assign refresh_request = |refresh_candidate;
+
+  // Let a waiting REF go before any ACT while a window is set
+  // The window's place and the REF's precedence for the next cycle are registered together, so that the command
+  // unit reads one flop.
+  assign refresh_first = (cfg.t_faw != '0) && (|(refresh_waiting & ~refresh_done));
+
+  always_ff @(posedge ck_ctl) begin
+    if (rst_ctl) begin
+      window_ok_q <= 1'b1;
+    end else begin
+      window_ok_q <= (window_command ? window_room_after : window_room_idle) && !refresh_first;
+    end
+  end
 
   always_comb begin
     refresh_bank = '0;

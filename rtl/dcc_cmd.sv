@@ -18,6 +18,7 @@ module dcc_cmd
   input  logic [BANKS-1:0] rd_ok,
   input  logic [BANKS-1:0] wr_ok,
   input  logic [BANKS-1:0] pre_ok,
+  input  logic window_ok,
   output logic cmd_act_valid,
   output logic [BANK_W-1:0] cmd_act_bank,
   output logic cmd_pre_valid,
@@ -348,9 +349,11 @@ module dcc_cmd
   logic act_any;
   logic [BANKS-1:0] act_onehot;
   logic [BANK_W-1:0] act_pick;
+  logic act_go;
   logic row_grant;
   logic row_is_act;
   logic [BANK_W-1:0] row_bank;
+  logic [BANK_W-1:0] address_bank;
 
   dcc_priority_encoder #(
     .WIDTH (BANKS)
@@ -370,11 +373,16 @@ module dcc_cmd
     .index (act_pick)
   );
 
-  assign cmd_act_valid = !maint_valid && act_any;
-  assign cmd_pre_valid = !maint_valid && !act_any && pre_any;
+  // Hold a chosen ACT while the four-activate window is full or a REF waits, and let a PRE go instead.
+  // The row address keeps release 1.3's select, which names the ACT's bank whenever an ACT goes, so
+  // that the ECO reuses the routed address mux.
+  assign act_go = act_any && window_ok;
+  assign cmd_act_valid = !maint_valid && act_go;
+  assign cmd_pre_valid = !maint_valid && !act_go && pre_any;
   assign row_grant = cmd_act_valid || cmd_pre_valid;
-  assign row_is_act = act_any;
-  assign row_bank = act_any ? act_pick : pre_pick;
+  assign row_is_act = act_go;
+  assign row_bank = act_go ? act_pick : pre_pick;
+  assign address_bank = act_any ? act_pick : pre_pick;
   assign cmd_pre_bank = pre_pick;
   assign cmd_act_bank = act_pick;
   assign pre_grant = cmd_pre_valid ? pre_onehot : '0;
@@ -410,7 +418,7 @@ module dcc_cmd
         p1_cas_n <= !maint_command;
         p1_we_n <= 1'b1;
       end else if (row_grant) begin
-        dfi_address_p1 <= row_is_act ? bank_row[row_bank] : '0;
+        dfi_address_p1 <= row_is_act ? bank_row[address_bank] : '0;
         dfi_bank_p1 <= row_bank;
         p1_cs_n <= 1'b0;
         p1_ras_n <= 1'b0;

@@ -70,8 +70,10 @@ package dcc_pkg;
     logic [LINE_W-1:0] line;
   } rsp_hdr_t;
 
-  // register shadows in ck_ctl
+  // Register shadows in ck_ctl
+  // The structure is packed from its first member down, so t_faw goes first and every older field keeps its bits.
   typedef struct packed {
+    logic [5:0] t_faw;
     logic [5:0] t_rcd;
     logic [5:0] t_rp;
     logic [6:0] t_ras;
@@ -112,6 +114,7 @@ package dcc_pkg;
   localparam logic [7:0] REG_CLEAR_ROWS = 8'h10;
   localparam logic [7:0] REG_CONTROL = 8'h11;
   localparam logic [7:0] REG_STATUS = 8'h12;
+  localparam logic [7:0] REG_T_FAW = 8'h13;
 
   // register defaults, ck_ctl cycles of 1.176 ns
   localparam int DEF_T_RCD = 7;
@@ -130,5 +133,6 @@ package dcc_pkg;
   localparam int DEF_T_XS = 145;
   localparam int DEF_CLEAR_FIRST = 0;
   localparam int DEF_CLEAR_ROWS = 16384;
+  localparam int DEF_T_FAW = 0;
 
 endpackage

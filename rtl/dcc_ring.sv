@@ -33,6 +33,7 @@ module dcc_ring
   // Build the register defaults
   function automatic cfg_t default_cfg();
     cfg_t value;
+    value.t_faw = 6'(DEF_T_FAW);
     value.t_rcd = 6'(DEF_T_RCD);
     value.t_rp = 6'(DEF_T_RP);
     value.t_ras = 7'(DEF_T_RAS);
@@ -131,6 +132,7 @@ module dcc_ring
       REG_CLEAR_ROWS: read_value[ROW_W:0] = file.clear_rows;
       REG_CONTROL: read_value[1:0] = {file.refresh_en, file.rate_lo};
       REG_STATUS: read_value[3:0] = status_ring;
+      REG_T_FAW: read_value[5:0] = file.t_faw;
       default: read_value = '0;
     endcase
   end
@@ -155,6 +157,7 @@ module dcc_ring
       REG_T_XS: file_written.t_xs = write_data[7:0];
       REG_CLEAR_FIRST: file_written.clear_first = write_data[ROW_W-1:0];
       REG_CLEAR_ROWS: file_written.clear_rows = write_data[ROW_W:0];
+      REG_T_FAW: file_written.t_faw = write_data[5:0];
       REG_CONTROL: begin
         file_written.rate_lo = write_data[0];
         file_written.refresh_en = write_data[1];

@@ -12,3 +12,16 @@ synth = "build/dcc/1_synth.v"
 odb = "build/backend/10_final.odb"
 gds = "build/backend/10_final.gds"
 
+
+# Faults of the four-activate window's logic
+[[fault]]
+patch = "tests/faults/faw_window_short.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/faw_ref_uncounted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/faw_ref_loses_place.patch"
+fails = "bench"

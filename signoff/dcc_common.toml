@@ -1,4 +1,4 @@
-# Settings shared by release 1.3 (dcc) and release 1.4 (dcc_faw)
+# Settings of the block
 
 [[macro]]
 name = "fakeregfile_64x64"

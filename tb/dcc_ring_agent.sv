@@ -58,6 +58,7 @@ module dcc_ring_agent (
       REG_CLEAR_FIRST: return 16'h3fff;
       REG_CLEAR_ROWS: return 16'h7fff;
       REG_CONTROL: return 16'h0003;
+      T_FAW_ADDRESS: return 16'h003f;
       default: return 16'h0000;
     endcase
   endfunction

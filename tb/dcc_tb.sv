@@ -332,11 +332,13 @@ module dcc_tb;
       REG_T_RFC: u_dram.t_rfc = int'(value[7:0]);
       REG_T_REFI: u_dram.t_refi = int'(value[11:0]);
       REG_T_XS: u_dram.t_xs = int'(value[7:0]);
+      T_FAW_ADDRESS: u_dram.set_window(int'(value[5:0]), 200.0);
       REG_CONTROL: begin
         if (value[1] && !u_dram.refresh_en) begin
           u_dram.restart_refresh_windows();
         end
         u_dram.refresh_en = value[1];
+        u_dram.rate_lo_asked = value[0];
       end
       default: ;
     endcase
@@ -568,6 +570,10 @@ module dcc_tb;
              now_ns(), u_dram.margins(), u_dram.closed_bank_precharges, u_dram.read_hit_precharges);
     $display("[%0.1f ns] L3: %0d cycles with a request beat offered and not taken, %0d with a response beat offered and not taken",
              now_ns(), u_req.blocked_cycles, u_rsp.stalled_cycles);
+    if (u_dram.window_checks > 0 || u_dram.precedence_checks > 0) begin
+      $display("[%0.1f ns] DRAM: %0d ACT or REF held to T_FAW, %0d REF checked to go before any ACT, the latest %0d cycles after its bank was ready",
+               now_ns(), u_dram.window_checks, u_dram.precedence_checks, u_dram.longest_ref_wait);
+    end
     $display("BENCH PASS");
     $finish;
   endtask
@@ -1217,11 +1223,12 @@ module dcc_tb;
     // Timing away from the defaults. An odd T_REFI takes the refresh count at 425 MHz through both
     // restart values. Long read and write latencies spread the writes of one access over read
     // windows, so that the last write of one access and the first of the next wait in the write
-    // data queue together.
+    // data queue together. A four-activate window holds from the tag clear through every switch.
     bring_up_registers[REG_T_RCD] = 16'd6;
     bring_up_registers[REG_T_WRLAT] = 16'd12;
     bring_up_registers[REG_T_RDLAT] = 16'd30;
     bring_up_registers[REG_T_REFI] = 16'd413;
+    bring_up_registers[T_FAW_ADDRESS] = 16'd24;
     bring_up();
     warm_lines(2, 2);
     for (int round = 0; round < 3; round++) begin
@@ -1300,6 +1307,10 @@ module dcc_tb;
     for (int address = 1; address <= 8'h0e; address++) begin
       u_ring.write_register(8'(address), u_ring.registers[address]);
     end
+
+    // T_FAW keeps the ffff written above, so bring-up and traffic run with a window of 63 cycles
+    u_ring.registers[T_FAW_ADDRESS] = 16'h003f;
+    u_dram.set_window(63, 0.0);
     u_ring.write_register(REG_CONTROL, 16'h0002);
     bring_up_registers[REG_T_REFI] = 16'd400;
     release_controller();
@@ -1313,7 +1324,7 @@ module dcc_tb;
     #300;
     mixed_traffic(200, banks, rows, 33, 0);
     wait_quiet(40000.0, "traffic with new timing");
-    for (int address = 0; address <= 8'h12; address++) begin
+    for (int address = 0; address <= 8'h13; address++) begin
       u_ring.read_register(8'(address), value);
       void'(u_ring.expected_read(8'(address), expected));
       if (8'(address) == REG_STATUS) expected = 16'h0003;
@@ -1387,6 +1398,20 @@ module dcc_tb;
     $display("[%0.1f ns] stride-16 stream issued, %0d REF so far", now_ns(), u_dram.refresh_count);
   endtask
 
+  // read-hit rate with T_FAW written while idle, against the rate that the block keeps at it
+  task automatic measure_window(input int window, input real least, input string figure);
+    real rate;
+    int hit_responses;
+    program_register(T_FAW_ADDRESS, 16'(window));
+    $display("[%0.1f ns] T_FAW now %0d at %s", now_ns(), window, dfi_frequency === 1'b1 ? "425 MHz" : "850 MHz");
+    #500;
+    measure_hits(5000, 0, rate, hit_responses);
+    $display("FIGURE %s %0.1f", figure, rate);
+    if (rate < least) begin
+      bench_fail($sformatf("rdlat: %0.1f read hits per 1000 cycles at T_FAW %0d, at least %0.0f asked", rate, window, least));
+    end
+  endtask
+
   task automatic run_rdlat();
     real rate;
     real rate_ten;
@@ -1401,6 +1426,13 @@ module dcc_tb;
     if (rate < 250.0 || rate_ten < 250.0) begin
       bench_fail($sformatf("rdlat: %0.1f read hits per 1000 cycles at T_RDLAT 15 and %0.1f at T_RDLAT 10, at least 250 asked", rate, rate_ten));
     end
+
+    // four-activate windows at both rates
+    measure_window(15, 250.0, "faw15_hits_per_kcycle_850");
+    measure_window(20, 178.0, "faw20_hits_per_kcycle_850");
+    switch_rate(1);
+    measure_window(14, 250.0, "faw14_hits_per_kcycle_425");
+    measure_window(20, 178.0, "faw20_hits_per_kcycle_425");
   endtask
 
   task automatic run_collide();
@@ -1537,7 +1569,10 @@ module dcc_tb;
       "ring": run_ring();
       "write_starve": run_write_starve();
       "bank_stream": run_bank_stream();
-      "rdlat": run_rdlat();
+      "rdlat": begin
+        watchdog_ns = 150000.0;
+        run_rdlat();
+      end
       "collide": run_collide();
       default: bench_fail($sformatf("unknown run %s", test_name));
     endcase

@@ -25,6 +25,9 @@ package dcc_tb_pkg;
 
   typedef tag_entry_t [28:0] set_entries_t;
 
+  // register of release 1.4
+  localparam logic [7:0] T_FAW_ADDRESS = 8'h13;
+
   // response back-pressure modes
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
