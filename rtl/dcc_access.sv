@@ -85,6 +85,8 @@ module dcc_access
   logic context_available;
   logic [CONTEXT_W-1:0] context_next;
   logic start_allocate;
+  logic write_overdue;
+  logic columns_busy;
   logic [BANKS-1:0] act_grant;
   logic [BANKS-1:0] pre_grant;
   logic [BANKS-1:0] start_grant;
@@ -128,6 +130,8 @@ module dcc_access
     .context_available (context_available),
     .context_next (context_next),
     .start_allocate (start_allocate),
+    .write_overdue (write_overdue),
+    .columns_busy (columns_busy),
     .act_grant (act_grant),
     .pre_grant (pre_grant),
     .start_grant (start_grant),
@@ -163,7 +167,6 @@ module dcc_access
   logic [BANK_W-1:0] data_read_bank;
   logic [COL_W-1:0] data_read_column;
   logic data_slot_empty;
-  logic write_active;
   logic write_request;
   logic [COL_W-1:0] write_column;
   logic write_grant;
@@ -221,11 +224,11 @@ module dcc_access
     .data_read_bank (data_read_bank),
     .data_read_column (data_read_column),
     .data_slot_empty (data_slot_empty),
-    .write_active (write_active),
+    .write_overdue (write_overdue),
+    .columns_busy (columns_busy),
     .write_request (write_request),
     .write_bank (job_bank),
     .write_column (write_column),
-    .write_done (job_done),
     .write_grant (write_grant),
     .return_valid (read_valid),
     .head_valid (head_valid),
@@ -344,7 +347,6 @@ module dcc_access
     .job_bank (job_bank),
     .line_release_valid (line_release_valid),
     .line_release_bank (line_release_bank),
-    .write_active (write_active),
     .write_request (write_request),
     .write_column (write_column),
     .write_grant (write_grant),

@@ -23,6 +23,8 @@ module dcc_access_table
   input  logic context_available,
   input  logic [CONTEXT_W-1:0] context_next,
   output logic start_allocate,
+  output logic write_overdue,
+  output logic columns_busy,
 
   // events
   input  logic [BANKS-1:0] act_grant,
@@ -107,6 +109,45 @@ module dcc_access_table
   end
 
   assign start_allocate = |(start_grant & needs_context);
+
+  // Time the writes of each access. An access enters PHASE_WRITE 4 cycles after its last tag burst
+  // is on the pins, so each count starts at 4 and gives the cycles since that burst. The overdue flag
+  // is raised at 62 because it and the hold in the command unit each take a register, and the hold
+  // must stand at 64.
+  localparam int WAIT_W = 6;
+  localparam int WAIT_START = 4;
+  localparam int WAIT_LIMIT = 62;
+
+  logic [BANKS-1:0] writes_waiting;
+  logic [BANKS-1:0] wait_long;
+  logic [BANKS-1:0] access_busy;
+  logic [BANKS-1:0][WAIT_W-1:0] write_wait;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      writes_waiting[b] = (phase[b] == PHASE_WRITE || phase[b] == PHASE_WRITING) && bank_op[b] != OP_CLEAR;
+      wait_long[b] = writes_waiting[b] && write_wait[b] >= WAIT_W'(WAIT_LIMIT);
+      access_busy[b] = phase[b] == PHASE_TAGS || phase[b] == PHASE_WRITE || phase[b] == PHASE_WRITING;
+    end
+  end
+
+  always_ff @(posedge ck_ctl) begin
+    if (rst_ctl) begin
+      write_wait <= {BANKS{WAIT_W'(WAIT_START)}};
+      write_overdue <= 1'b0;
+      columns_busy <= 1'b0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (!writes_waiting[b]) begin
+          write_wait[b] <= WAIT_W'(WAIT_START);
+        end else if (write_wait[b] != '1) begin
+          write_wait[b] <= write_wait[b] + WAIT_W'(1);
+        end
+      end
+      write_overdue <= |wait_long;
+      columns_busy <= |access_busy;
+    end
+  end
 
   // pick one response, one line release and one completion per cycle
   logic [BANKS-1:0] rsp_ready;

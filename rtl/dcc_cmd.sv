@@ -54,11 +54,11 @@ module dcc_cmd
   input  logic data_slot_empty,
 
   // write engine
-  input  logic write_active,
+  input  logic write_overdue,
+  input  logic columns_busy,
   input  logic write_request,
   input  logic [BANK_W-1:0] write_bank,
   input  logic [COL_W-1:0] write_column,
-  input  logic write_done,
   output logic write_grant,
 
   // read return tracker head
@@ -96,7 +96,6 @@ module dcc_cmd
   localparam int MAP_W = $clog2(MAP_DEPTH);
   localparam int TRACKER_DEPTH = 32;
   localparam int TRACKER_W = $clog2(TRACKER_DEPTH);
-  localparam int STARVE_LIMIT = 64;
 
   // derive tag-read offsets and slot positions from the latencies
   logic [1:0] offset1;
@@ -170,21 +169,15 @@ module dcc_cmd
   assign window_clear = !(|(booked & window_mask_q));
   assign write_grant = write_request && wr_ok[write_bank] && window_clear && (read_age >= 6'(t_rtw_q));
 
-  // hold new tag reads once a write has waited too long
-  logic [6:0] write_wait;
+  // Hold new tag reads once a write is overdue. The hold lasts until the booked reads have issued and
+  // no access reads tags or waits to write, so it drains the writes of every access started before it.
   logic starve_hold;
 
   always_ff @(posedge ck_ctl) begin
     if (rst_ctl) begin
-      write_wait <= '0;
       starve_hold <= 1'b0;
     end else begin
-      if (!write_active || write_grant) begin
-        write_wait <= '0;
-      end else if (write_wait != 7'(STARVE_LIMIT)) begin
-        write_wait <= write_wait + 7'd1;
-      end
-      starve_hold <= write_active && !write_done && (starve_hold || write_wait == 7'(STARVE_LIMIT));
+      starve_hold <= (starve_hold || write_overdue) && (columns_busy || (|booked));
     end
   end
 

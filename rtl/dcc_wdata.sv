@@ -25,7 +25,6 @@ module dcc_wdata
   output logic [BANK_W-1:0] line_release_bank,
 
   // column writes
-  output logic write_active,
   output logic write_request,
   output logic [COL_W-1:0] write_column,
   input  logic write_grant,
@@ -67,8 +66,6 @@ module dcc_wdata
   logic [1:0] step_burst;
   logic last_step;
   logic fifo_room;
-
-  assign write_active = job_active;
 
   // A write hit writes back only the burst that holds the hit way.
   always_comb begin
