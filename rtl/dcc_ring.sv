@@ -296,8 +296,11 @@ module dcc_ring
   );
 
   // Synchronise the push request and the ring reset into ck_ctl
+  // The request resets to 1, so the acknowledge held by a controller reset
+  // falls only once the ring has really withdrawn its request.
   dcc_sync #(
-    .WIDTH (2)
+    .WIDTH (2),
+    .RESET_VALUE (2'b10)
   ) u_ctl_sync (
     .clk (ck_ctl),
     .rst (rst_ctl),
@@ -307,11 +310,14 @@ module dcc_ring
 
   // Load the shadows from a push
   // With the ring in reset no push can come, so a controller reset then keeps the defaults and reports them loaded.
+  // A controller reset holds the acknowledge at 1. The ring then withdraws any
+  // push that it started before the release, which would carry a file older
+  // than the release, and sends a new one once the acknowledge falls.
   always_ff @(posedge ck_ctl) begin
     if (rst_ctl) begin
       shadow <= DEFAULTS;
       cfg_loaded <= 1'b0;
-      push_ack <= 1'b0;
+      push_ack <= 1'b1;
     end else if (push_req_ctl && !push_ack && !ring_reset_ctl) begin
       shadow <= hold;
       cfg_loaded <= 1'b1;

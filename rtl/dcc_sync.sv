@@ -1,7 +1,8 @@
 // Two-flop synchroniser
 
 module dcc_sync #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic clk,
   input  logic rst,
@@ -14,8 +15,8 @@ module dcc_sync #(
   // Sample and settle
   always_ff @(posedge clk) begin
     if (rst) begin
-      first_stage <= '0;
-      q <= '0;
+      first_stage <= RESET_VALUE;
+      q <= RESET_VALUE;
     end else begin
       first_stage <= d;
       q <= first_stage;
