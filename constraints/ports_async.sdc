@@ -1,6 +1,8 @@
 # Asynchronous inputs
 
-# Bound the fabric reset to its synchroniser and the handshake outputs that it forces low
+# A reset that hid a beat from the L3 at an edge must reach the synchroniser by the next edge, because the port's
+# release and staging pipelines mask the beat only when the synchroniser catches the reset at that edge or the next.
+# Bound the fabric reset to its synchroniser and the handshake outputs that it forces low, within one fabric period
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_fab_n]
 # Leave the fabric reset without a hold check, since it is asserted asynchronously
 set_false_path -hold -from [get_ports rst_fab_n]

@@ -97,8 +97,10 @@ module dcc_intake
   req_hdr_t stage_word;
   logic [STAGE_W:0] stage_write;
   logic [STAGE_W:0] stage_done;
+  logic [STAGE_W:0] stage_settled;
   logic [STAGE_W:0] stage_read;
   logic [STAGE_W:0] stage_count;
+  logic [STAGE_W:0] stage_held;
   logic stage_load;
   logic stage_close;
   logic stage_reset;
@@ -158,8 +160,10 @@ module dcc_intake
   // and it never falls between the two beats of a request. Ready is worked out
   // from the registered state for each form the beat can take, so that only the
   // last few gates wait for the pins, which arrive late in the cycle.
-  assign room_for_one = stage_count < (STAGE_W + 1)'(STAGE_DEPTH);
-  assign room_for_two = stage_count < (STAGE_W + 1)'(STAGE_DEPTH - 1);
+  // Count a header pushed this cycle as gone
+  assign stage_held = stage_count - (STAGE_W + 1)'(hdr_push);
+  assign room_for_one = stage_held < (STAGE_W + 1)'(STAGE_DEPTH);
+  assign room_for_two = stage_held < (STAGE_W + 1)'(STAGE_DEPTH - 1);
   assign ready_idle = expect_second || (fab_req_open && any_free && room_for_one);
   assign ready_after_second = fab_req_open && any_free && room_for_one;
   assign ready_after_read = fab_req_open && any_free && room_for_two;
@@ -240,8 +244,9 @@ module dcc_intake
   assign wbuf_wdata = beat_data;
 
   // Stage the header
-  // A header crosses two edges after its last beat at the earliest, so a beat
-  // that the raw reset hid from the L3 meets the synchronised reset first.
+  // A header crosses three edges after its last beat at the earliest. A beat
+  // that the raw reset hid from the L3 then meets the synchronised reset first
+  // even when the reset synchroniser catches the reset one edge late.
   assign stage_reset = rst_fab || fab_req_reset;
 
   // Mark the first and last beats of the cycle before
@@ -283,6 +288,7 @@ module dcc_intake
     if (stage_reset) begin
       stage_write <= '0;
       stage_done <= '0;
+      stage_settled <= '0;
       stage_read <= '0;
       stage_count <= '0;
     end else begin
@@ -290,13 +296,14 @@ module dcc_intake
       if (stage_close) begin
         stage_done <= stage_write + (STAGE_W + 1)'(stage_load);
       end
+      stage_settled <= stage_done;
       stage_read <= stage_read + (STAGE_W + 1)'(hdr_push);
       stage_count <= stage_count + (STAGE_W + 1)'(take_first) - (STAGE_W + 1)'(hdr_push);
     end
   end
 
   // Push a complete header into the FIFO
-  assign hdr_push = (stage_read != stage_done) && !hdr_full && !rst_fab;
+  assign hdr_push = (stage_read != stage_settled) && !hdr_full && !rst_fab;
   assign stage_word = stage_entry[stage_read[STAGE_W-1:0]];
 
   dcc_async_fifo #(

@@ -165,8 +165,10 @@ module dcc_resp
   logic taken_last;
   logic release_first_valid;
   logic release_second_valid;
+  logic release_third_valid;
   logic [LINE_W-1:0] release_first_line;
   logic [LINE_W-1:0] release_second_line;
+  logic [LINE_W-1:0] release_third_line;
   logic [LINES-1:0] release_mask;
 
   // Hand out the lowest free line
@@ -508,30 +510,35 @@ module dcc_resp
 
   // Report a response or a line release in progress to the handshake
   assign rsp_busy = out_valid || slot_waiting || fetch_valid || second_beat || release_first_valid
-    || release_second_valid;
+    || release_second_valid || release_third_valid;
   assign rsp_empty = !rsp_busy && !desc_valid;
 
   // Release the line after its last beat
-  // The toggle flips two edges after the beat, so a beat that the raw reset
-  // hid from the L3 releases nothing and its EVICT is sent again.
+  // The toggle flips three edges after the beat. A beat that the raw reset hid
+  // from the L3 then releases nothing even when the reset synchroniser catches
+  // the reset one edge late, and its EVICT is sent again.
   assign taken_last = out_valid && l3_rsp_ready && out_last;
 
   always_ff @(posedge ck_fab) begin
     if (rst_fab) begin
       release_first_valid <= 1'b0;
       release_second_valid <= 1'b0;
+      release_third_valid <= 1'b0;
       release_first_line <= '0;
       release_second_line <= '0;
+      release_third_line <= '0;
     end else begin
       release_first_valid <= taken_last;
       release_second_valid <= release_first_valid;
+      release_third_valid <= release_second_valid;
       release_first_line <= out_line;
       release_second_line <= release_first_line;
+      release_third_line <= release_second_line;
     end
   end
 
   // Flip the line's toggle
-  assign release_mask = (release_second_valid && !rst_fab) ? (LINES'(1) << release_second_line) : '0;
+  assign release_mask = (release_third_valid && !rst_fab) ? (LINES'(1) << release_third_line) : '0;
 
   always_ff @(posedge ck_fab) begin
     if (fab_release_reset) begin
