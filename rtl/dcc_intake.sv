@@ -100,7 +100,7 @@ module dcc_intake
   logic [STAGE_W:0] stage_settled;
   logic [STAGE_W:0] stage_read;
   logic [STAGE_W:0] stage_count;
-  logic [STAGE_W:0] stage_held;
+  logic stage_leaving;
   logic stage_load;
   logic stage_close;
   logic stage_reset;
@@ -160,10 +160,12 @@ module dcc_intake
   // and it never falls between the two beats of a request. Ready is worked out
   // from the registered state for each form the beat can take, so that only the
   // last few gates wait for the pins, which arrive late in the cycle.
-  // Count a header pushed this cycle as gone
-  assign stage_held = stage_count - (STAGE_W + 1)'(hdr_push);
-  assign room_for_one = stage_held < (STAGE_W + 1)'(STAGE_DEPTH);
-  assign room_for_two = stage_held < (STAGE_W + 1)'(STAGE_DEPTH - 1);
+  // Count a header that leaves this cycle as gone
+  // The leaving term omits rst_fab, which resets ready at the same edge anyway.
+  assign stage_leaving = (stage_read != stage_settled) && !hdr_full;
+  assign room_for_one = (stage_count < (STAGE_W + 1)'(STAGE_DEPTH)) || stage_leaving;
+  assign room_for_two = (stage_count < (STAGE_W + 1)'(STAGE_DEPTH - 1))
+    || ((stage_count == (STAGE_W + 1)'(STAGE_DEPTH - 1)) && stage_leaving);
   assign ready_idle = expect_second || (fab_req_open && any_free && room_for_one);
   assign ready_after_second = fab_req_open && any_free && room_for_one;
   assign ready_after_read = fab_req_open && any_free && room_for_two;
