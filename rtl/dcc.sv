@@ -376,6 +376,7 @@ module dcc
     .wr_ok (wr_ok),
     .pre_ok (pre_ok),
     .window_ok (window_ok),
+    .bank_due (bank_block),
     .cmd_act_valid (cmd_act_valid),
     .cmd_act_bank (cmd_act_bank),
     .cmd_pre_valid (cmd_pre_valid),

@@ -21,6 +21,7 @@ module dcc_access
   input  logic [BANKS-1:0] wr_ok,
   input  logic [BANKS-1:0] pre_ok,
   input  logic window_ok,
+  input  logic [BANKS-1:0] bank_due,
   output logic cmd_act_valid,
   output logic [BANK_W-1:0] cmd_act_bank,
   output logic cmd_pre_valid,
@@ -84,7 +85,8 @@ module dcc_access
   logic [BANKS-1:0] job_request;
   logic context_available;
   logic [CONTEXT_W-1:0] context_next;
-  logic start_allocate;
+  logic context_take;
+  logic [CONTEXT_W-1:0] context_take_index;
   logic [BANKS-1:0] act_grant;
   logic [BANKS-1:0] pre_grant;
   logic [BANKS-1:0] start_grant;
@@ -125,9 +127,11 @@ module dcc_access
     .pre_request (pre_request),
     .start_request (start_request),
     .job_request (job_request),
+    .bank_due (bank_due),
     .context_available (context_available),
     .context_next (context_next),
-    .start_allocate (start_allocate),
+    .context_take (context_take),
+    .context_take_index (context_take_index),
     .act_grant (act_grant),
     .pre_grant (pre_grant),
     .start_grant (start_grant),
@@ -300,8 +304,8 @@ module dcc_access
     .burst_tag (head_tag),
     .burst_op (head_op),
     .burst_context (head_context),
-    .start_valid (start_valid),
-    .start_allocate (start_allocate),
+    .take_valid (context_take),
+    .take_context (context_take_index),
     .context_available (context_available),
     .context_next (context_next),
     .release_valid (context_release_valid),

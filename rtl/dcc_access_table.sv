@@ -20,9 +20,11 @@ module dcc_access_table
   output logic [BANKS-1:0] pre_request,
   output logic [BANKS-1:0] start_request,
   output logic [BANKS-1:0] job_request,
+  input  logic [BANKS-1:0] bank_due,
   input  logic context_available,
   input  logic [CONTEXT_W-1:0] context_next,
-  output logic start_allocate,
+  output logic context_take,
+  output logic [CONTEXT_W-1:0] context_take_index,
 
   // events
   input  logic [BANKS-1:0] act_grant,
@@ -87,26 +89,58 @@ module dcc_access_table
     end
   end
 
+  // find accesses that take a tag context at their ACT
+  logic [BANKS-1:0] needs_context;
+  logic [BANKS-1:0] act_waiting;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      needs_context[b] = bank_op[b] == OP_WRITE || bank_op[b] == OP_FILL;
+      act_waiting[b] = phase[b] == PHASE_ACT;
+    end
+  end
+
+  // While a due bank waits for its ACT, only due banks may activate, so that the
+  // lowest-bank-first pick cannot starve the access that its REF waits for. The turn lags
+  // a cycle, which costs other banks one ACT slot after a due bank's ACT when T_RRD is 1 or less.
+  logic [BANKS-1:0] act_turn_q;
+
+  always_ff @(posedge ck_ctl) begin
+    if (rst_ctl) begin
+      act_turn_q <= '1;
+    end else begin
+      act_turn_q <= (|(act_waiting & bank_due)) ? bank_due : '1;
+    end
+  end
+
+  // An access that may write tags takes its context with its ACT, so that it can start as soon
+  // as its row is open. The tag unit marks the context busy a cycle later, so no second access
+  // takes one in that cycle.
+  logic context_take_q;
+  logic [CONTEXT_W-1:0] context_take_index_q;
+
+  always_ff @(posedge ck_ctl) begin
+    if (rst_ctl) begin
+      context_take_q <= 1'b0;
+      context_take_index_q <= '0;
+    end else begin
+      context_take_q <= |(act_grant & needs_context);
+      context_take_index_q <= context_next;
+    end
+  end
+
+  assign context_take = context_take_q;
+  assign context_take_index = context_take_index_q;
+
   // request row commands, tag starts and write jobs
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      act_request[b] = phase[b] == PHASE_ACT;
+      act_request[b] = act_waiting[b] && act_turn_q[b] && (!needs_context[b] || (context_available && !context_take_q));
       pre_request[b] = phase[b] == PHASE_FINISH && !pre_done[b];
-      start_request[b] = phase[b] == PHASE_START && (bank_op[b] == OP_READ || context_available);
+      start_request[b] = phase[b] == PHASE_START;
       job_request[b] = phase[b] == PHASE_WRITE;
     end
   end
-
-  // take a tag context for accesses that may write tags back
-  logic [BANKS-1:0] needs_context;
-
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      needs_context[b] = bank_op[b] != OP_READ;
-    end
-  end
-
-  assign start_allocate = |(start_grant & needs_context);
 
   // pick one response, one line release and one completion per cycle
   logic [BANKS-1:0] rsp_ready;
@@ -218,10 +252,12 @@ module dcc_access_table
         end
         if (act_grant[b]) begin
           phase[b] <= (bank_op[b] == OP_CLEAR) ? PHASE_WRITE : PHASE_START;
+          if (needs_context[b]) begin
+            bank_context[b] <= context_next;
+          end
         end
         if (start_grant[b]) begin
           phase[b] <= PHASE_TAGS;
-          bank_context[b] <= context_next;
         end
         if (result_valid && result_bank == BANK_W'(b)) begin
           bank_hit[b] <= result_hit;

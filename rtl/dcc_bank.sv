@@ -459,10 +459,10 @@ module dcc_bank
   assign refresh_candidate = (rrd_ready && window_room_idle) ? refresh_waiting : '0;
   assign refresh_request = |refresh_candidate;
 
-  // Let a waiting REF go before any ACT while a window is set
-  // The window's place and the REF's precedence for the next cycle are registered together, so that the command
-  // unit reads one flop.
-  assign refresh_first = (cfg.t_faw != '0) && (|(refresh_waiting & ~refresh_done));
+  // Let a waiting REF go before any ACT. Without this an ACT would take every slot that T_RRD
+  // opens once ACTs are scarce. The window's place and the REF's precedence for the next cycle are
+  // registered together, so that the command unit reads one flop.
+  assign refresh_first = |(refresh_waiting & ~refresh_done);
 
   always_ff @(posedge ck_ctl) begin
     if (rst_ctl) begin

@@ -19,8 +19,8 @@ module dcc_tag
   input  logic [CONTEXT_W-1:0] burst_context,
 
   // context allocation and release
-  input  logic start_valid,
-  input  logic start_allocate,
+  input  logic take_valid,
+  input  logic [CONTEXT_W-1:0] take_context,
   output logic context_available,
   output logic [CONTEXT_W-1:0] context_next,
   input  logic release_valid,
@@ -283,7 +283,6 @@ module dcc_tag
 
   // allocate and release contexts
   logic [CONTEXTS-1:0] context_busy;
-  logic [CONTEXTS-1:0] free_context;
   logic fill_hit;
 
   dcc_priority_encoder #(
@@ -292,7 +291,7 @@ module dcc_tag
   ) u_context (
     .request (~context_busy),
     .found (context_available),
-    .onehot (free_context),
+    .onehot (),
     .index (context_next)
   );
 
@@ -303,7 +302,7 @@ module dcc_tag
       context_busy <= '0;
     end else begin
       for (int c = 0; c < CONTEXTS; c++) begin
-        if (start_valid && start_allocate && free_context[c]) begin
+        if (take_valid && take_context == CONTEXT_W'(c)) begin
           context_busy[c] <= 1'b1;
         end
         if (release_valid && release_context == CONTEXT_W'(c)) begin
