@@ -83,7 +83,7 @@ module dcc_access
   logic [BANKS-1:0] pre_request;
   logic [BANKS-1:0] start_request;
   logic [BANKS-1:0] job_request;
-  logic context_available;
+  logic context_available_next;
   logic [CONTEXT_W-1:0] context_next;
   logic context_take;
   logic [CONTEXT_W-1:0] context_take_index;
@@ -128,10 +128,11 @@ module dcc_access
     .start_request (start_request),
     .job_request (job_request),
     .bank_due (bank_due),
-    .context_available (context_available),
+    .context_available_next (context_available_next),
     .context_next (context_next),
     .context_take (context_take),
     .context_take_index (context_take_index),
+    .act_valid (cmd_act_valid),
     .act_grant (act_grant),
     .pre_grant (pre_grant),
     .start_grant (start_grant),
@@ -306,7 +307,7 @@ module dcc_access
     .burst_context (head_context),
     .take_valid (context_take),
     .take_context (context_take_index),
-    .context_available (context_available),
+    .context_available_next (context_available_next),
     .context_next (context_next),
     .release_valid (context_release_valid),
     .release_context (context_release),

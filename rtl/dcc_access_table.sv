@@ -21,12 +21,13 @@ module dcc_access_table
   output logic [BANKS-1:0] start_request,
   output logic [BANKS-1:0] job_request,
   input  logic [BANKS-1:0] bank_due,
-  input  logic context_available,
+  input  logic context_available_next,
   input  logic [CONTEXT_W-1:0] context_next,
   output logic context_take,
   output logic [CONTEXT_W-1:0] context_take_index,
 
   // events
+  input  logic act_valid,
   input  logic [BANKS-1:0] act_grant,
   input  logic [BANKS-1:0] pre_grant,
   input  logic [BANKS-1:0] start_grant,
@@ -100,22 +101,8 @@ module dcc_access_table
     end
   end
 
-  // While a due bank waits for its ACT, only due banks may activate, so that the
-  // lowest-bank-first pick cannot starve the access that its REF waits for. The turn lags
-  // a cycle, which costs other banks one ACT slot after a due bank's ACT when T_RRD is 1 or less.
-  logic [BANKS-1:0] act_turn_q;
-
-  always_ff @(posedge ck_ctl) begin
-    if (rst_ctl) begin
-      act_turn_q <= '1;
-    end else begin
-      act_turn_q <= (|(act_waiting & bank_due)) ? bank_due : '1;
-    end
-  end
-
   // An access that may write tags takes its context with its ACT, so that it can start as soon
-  // as its row is open. The tag unit marks the context busy a cycle later, so no second access
-  // takes one in that cycle.
+  // as its row is open. The tag unit marks the context busy a cycle later.
   logic context_take_q;
   logic [CONTEXT_W-1:0] context_take_index_q;
 
@@ -132,10 +119,39 @@ module dcc_access_table
   assign context_take = context_take_q;
   assign context_take_index = context_take_index_q;
 
+  // Decide a cycle ahead which banks may ask for an ACT, so that the ACT pick sees one flop
+  // per bank. While a due bank waits for its ACT, only due banks may activate, so that the
+  // lowest-bank-first pick cannot starve the access that its REF waits for. An access that
+  // needs a context waits for a free one, and not in the cycle after any ACT, because a context
+  // taken then is not yet marked busy.
+  logic [BANKS-1:0] granted_now;
+  logic [BANKS-1:0] act_next;
+  logic [BANKS-1:0] context_next_needed;
+  logic [BANKS-1:0] act_turn;
+  logic [BANKS-1:0] act_request_q;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      granted_now[b] = acc_valid && acc_ready && acc.bank == BANK_W'(b);
+      act_next[b] = granted_now[b] || (act_waiting[b] && !act_grant[b]);
+      context_next_needed[b] = granted_now[b] ? (acc.op == OP_WRITE || acc.op == OP_FILL) : needs_context[b];
+    end
+  end
+
+  assign act_turn = (|(act_waiting & bank_due)) ? bank_due : '1;
+
+  always_ff @(posedge ck_ctl) begin
+    if (rst_ctl) begin
+      act_request_q <= '0;
+    end else begin
+      act_request_q <= act_next & act_turn & (~context_next_needed | {BANKS{context_available_next && !act_valid}});
+    end
+  end
+
   // request row commands, tag starts and write jobs
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      act_request[b] = act_waiting[b] && act_turn_q[b] && (!needs_context[b] || (context_available && !context_take_q));
+      act_request[b] = act_request_q[b];
       pre_request[b] = phase[b] == PHASE_FINISH && !pre_done[b];
       start_request[b] = phase[b] == PHASE_START;
       job_request[b] = phase[b] == PHASE_WRITE;

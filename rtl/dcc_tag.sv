@@ -21,7 +21,7 @@ module dcc_tag
   // context allocation and release
   input  logic take_valid,
   input  logic [CONTEXT_W-1:0] take_context,
-  output logic context_available,
+  output logic context_available_next,
   output logic [CONTEXT_W-1:0] context_next,
   input  logic release_valid,
   input  logic [CONTEXT_W-1:0] release_context,
@@ -283,6 +283,7 @@ module dcc_tag
 
   // allocate and release contexts
   logic [CONTEXTS-1:0] context_busy;
+  logic [CONTEXTS-1:0] context_busy_next;
   logic fill_hit;
 
   dcc_priority_encoder #(
@@ -290,28 +291,35 @@ module dcc_tag
     .INDEX_W (CONTEXT_W)
   ) u_context (
     .request (~context_busy),
-    .found (context_available),
+    .found (),
     .onehot (),
     .index (context_next)
   );
 
   assign fill_hit = res_valid && res_op == OP_FILL && res_hit;
 
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      context_busy_next[c] = context_busy[c];
+      if (take_valid && take_context == CONTEXT_W'(c)) begin
+        context_busy_next[c] = 1'b1;
+      end
+      if (release_valid && release_context == CONTEXT_W'(c)) begin
+        context_busy_next[c] = 1'b0;
+      end
+      if (fill_hit && res_context == CONTEXT_W'(c)) begin
+        context_busy_next[c] = 1'b0;
+      end
+    end
+  end
+
+  assign context_available_next = !(&context_busy_next);
+
   always_ff @(posedge ck_ctl) begin
     if (rst_ctl) begin
       context_busy <= '0;
     end else begin
-      for (int c = 0; c < CONTEXTS; c++) begin
-        if (take_valid && take_context == CONTEXT_W'(c)) begin
-          context_busy[c] <= 1'b1;
-        end
-        if (release_valid && release_context == CONTEXT_W'(c)) begin
-          context_busy[c] <= 1'b0;
-        end
-        if (fill_hit && res_context == CONTEXT_W'(c)) begin
-          context_busy[c] <= 1'b0;
-        end
-      end
+      context_busy <= context_busy_next;
     end
   end
 
