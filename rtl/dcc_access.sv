@@ -21,6 +21,7 @@ module dcc_access
   input  logic [BANKS-1:0] wr_ok,
   input  logic [BANKS-1:0] pre_ok,
   input  logic window_ok,
+  input  logic [BANKS-1:0] bank_due,
   output logic cmd_act_valid,
   output logic [BANK_W-1:0] cmd_act_bank,
   output logic cmd_pre_valid,
@@ -82,11 +83,12 @@ module dcc_access
   logic [BANKS-1:0] pre_request;
   logic [BANKS-1:0] start_request;
   logic [BANKS-1:0] job_request;
-  logic context_available;
+  logic context_available_next;
   logic [CONTEXT_W-1:0] context_next;
-  logic start_allocate;
   logic write_overdue;
   logic columns_busy;
+  logic context_take;
+  logic [CONTEXT_W-1:0] context_take_index;
   logic [BANKS-1:0] act_grant;
   logic [BANKS-1:0] pre_grant;
   logic [BANKS-1:0] start_grant;
@@ -127,11 +129,14 @@ module dcc_access
     .pre_request (pre_request),
     .start_request (start_request),
     .job_request (job_request),
-    .context_available (context_available),
+    .bank_due (bank_due),
+    .context_available_next (context_available_next),
     .context_next (context_next),
-    .start_allocate (start_allocate),
     .write_overdue (write_overdue),
     .columns_busy (columns_busy),
+    .context_take (context_take),
+    .context_take_index (context_take_index),
+    .act_valid (cmd_act_valid),
     .act_grant (act_grant),
     .pre_grant (pre_grant),
     .start_grant (start_grant),
@@ -303,9 +308,9 @@ module dcc_access
     .burst_tag (head_tag),
     .burst_op (head_op),
     .burst_context (head_context),
-    .start_valid (start_valid),
-    .start_allocate (start_allocate),
-    .context_available (context_available),
+    .take_valid (context_take),
+    .take_context (context_take_index),
+    .context_available_next (context_available_next),
     .context_next (context_next),
     .release_valid (context_release_valid),
     .release_context (context_release),

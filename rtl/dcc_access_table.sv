@@ -20,13 +20,16 @@ module dcc_access_table
   output logic [BANKS-1:0] pre_request,
   output logic [BANKS-1:0] start_request,
   output logic [BANKS-1:0] job_request,
-  input  logic context_available,
+  input  logic [BANKS-1:0] bank_due,
+  input  logic context_available_next,
   input  logic [CONTEXT_W-1:0] context_next,
-  output logic start_allocate,
   output logic write_overdue,
   output logic columns_busy,
+  output logic context_take,
+  output logic [CONTEXT_W-1:0] context_take_index,
 
   // events
+  input  logic act_valid,
   input  logic [BANKS-1:0] act_grant,
   input  logic [BANKS-1:0] pre_grant,
   input  logic [BANKS-1:0] start_grant,
@@ -89,26 +92,73 @@ module dcc_access_table
     end
   end
 
+  // find accesses that take a tag context at their ACT
+  logic [BANKS-1:0] needs_context;
+  logic [BANKS-1:0] act_waiting;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      needs_context[b] = bank_op[b] == OP_WRITE || bank_op[b] == OP_FILL;
+      act_waiting[b] = phase[b] == PHASE_ACT;
+    end
+  end
+
+  // An access that may write tags takes its context with its ACT, so that it can start as soon
+  // as its row is open. The tag unit marks the context busy a cycle later.
+  logic context_take_q;
+  logic [CONTEXT_W-1:0] context_take_index_q;
+
+  always_ff @(posedge ck_ctl) begin
+    if (rst_ctl) begin
+      context_take_q <= 1'b0;
+      context_take_index_q <= '0;
+    end else begin
+      context_take_q <= |(act_grant & needs_context);
+      context_take_index_q <= context_next;
+    end
+  end
+
+  assign context_take = context_take_q;
+  assign context_take_index = context_take_index_q;
+
+  // Decide a cycle ahead which banks may ask for an ACT, so that the ACT pick sees one flop
+  // per bank. While a due bank waits for its ACT, only due banks may activate, so that the
+  // lowest-bank-first pick cannot starve the access that its REF waits for. An access that
+  // needs a context waits for a free one, and not in the cycle after any ACT, because a context
+  // taken then is not yet marked busy.
+  logic [BANKS-1:0] granted_now;
+  logic [BANKS-1:0] act_next;
+  logic [BANKS-1:0] context_next_needed;
+  logic [BANKS-1:0] act_turn;
+  logic [BANKS-1:0] act_request_q;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      granted_now[b] = acc_valid && acc_ready && acc.bank == BANK_W'(b);
+      act_next[b] = granted_now[b] || (act_waiting[b] && !act_grant[b]);
+      context_next_needed[b] = granted_now[b] ? (acc.op == OP_WRITE || acc.op == OP_FILL) : needs_context[b];
+    end
+  end
+
+  assign act_turn = (|(act_waiting & bank_due)) ? bank_due : '1;
+
+  always_ff @(posedge ck_ctl) begin
+    if (rst_ctl) begin
+      act_request_q <= '0;
+    end else begin
+      act_request_q <= act_next & act_turn & (~context_next_needed | {BANKS{context_available_next && !act_valid}});
+    end
+  end
+
   // request row commands, tag starts and write jobs
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      act_request[b] = phase[b] == PHASE_ACT;
+      act_request[b] = act_request_q[b];
       pre_request[b] = phase[b] == PHASE_FINISH && !pre_done[b];
-      start_request[b] = phase[b] == PHASE_START && (bank_op[b] == OP_READ || context_available);
+      start_request[b] = phase[b] == PHASE_START;
       job_request[b] = phase[b] == PHASE_WRITE;
     end
   end
-
-  // take a tag context for accesses that may write tags back
-  logic [BANKS-1:0] needs_context;
-
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      needs_context[b] = bank_op[b] != OP_READ;
-    end
-  end
-
-  assign start_allocate = |(start_grant & needs_context);
 
   // Time the writes of each access. An access enters PHASE_WRITE 4 cycles after its last tag burst
   // is on the pins, so each count starts at 4 and gives the cycles since that burst. The overdue flag
@@ -259,10 +309,12 @@ module dcc_access_table
         end
         if (act_grant[b]) begin
           phase[b] <= (bank_op[b] == OP_CLEAR) ? PHASE_WRITE : PHASE_START;
+          if (needs_context[b]) begin
+            bank_context[b] <= context_next;
+          end
         end
         if (start_grant[b]) begin
           phase[b] <= PHASE_TAGS;
-          bank_context[b] <= context_next;
         end
         if (result_valid && result_bank == BANK_W'(b)) begin
           bank_hit[b] <= result_hit;
