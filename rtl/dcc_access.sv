@@ -82,6 +82,7 @@ module dcc_access
   logic [BANKS-1:0] act_request;
   logic [BANKS-1:0] pre_request;
   logic [BANKS-1:0] start_request;
+  logic [BANKS-1:0] due_older;
   logic [BANKS-1:0] job_request;
   logic context_available_next;
   logic [CONTEXT_W-1:0] context_next;
@@ -130,6 +131,7 @@ module dcc_access
     .start_request (start_request),
     .job_request (job_request),
     .bank_due (bank_due),
+    .due_older (due_older),
     .context_available_next (context_available_next),
     .context_next (context_next),
     .write_overdue (write_overdue),
@@ -216,6 +218,8 @@ module dcc_access
     .act_request (act_request),
     .pre_request (pre_request),
     .start_request (start_request),
+    .bank_due (bank_due),
+    .due_older (due_older),
     .bank_row (bank_row),
     .bank_tag (bank_tag),
     .bank_op (bank_op),

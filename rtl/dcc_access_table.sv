@@ -21,6 +21,7 @@ module dcc_access_table
   output logic [BANKS-1:0] start_request,
   output logic [BANKS-1:0] job_request,
   input  logic [BANKS-1:0] bank_due,
+  output logic [BANKS-1:0] due_older,
   input  logic context_available_next,
   input  logic [CONTEXT_W-1:0] context_next,
   output logic write_overdue,
@@ -121,9 +122,34 @@ module dcc_access_table
   assign context_take = context_take_q;
   assign context_take_index = context_take_index_q;
 
+  // Banks fall due in rising order, so those above the bank that fell due last have waited longest.
+  // Their mask is rebuilt at each new due bank, and it is empty when bank 15 fell due last.
+  logic [BANKS-1:0] due_last_q;
+  logic [BANKS-1:0] due_rise;
+  logic [BANKS-1:0] due_older_q;
+
+  assign due_rise = bank_due & ~due_last_q;
+
+  always_ff @(posedge ck_ctl) begin
+    if (rst_ctl) begin
+      due_last_q <= '0;
+      due_older_q <= '1;
+    end else begin
+      due_last_q <= bank_due;
+      if (|due_rise) begin
+        for (int b = 0; b < BANKS; b++) begin
+          due_older_q[b] <= |(due_rise & ((BANKS'(1) << b) - BANKS'(1)));
+        end
+      end
+    end
+  end
+
+  assign due_older = due_older_q;
+
   // Decide a cycle ahead which banks may ask for an ACT, so that the ACT pick sees one flop
   // per bank. While a due bank waits for its ACT, only due banks may activate, so that the
-  // lowest-bank-first pick cannot starve the access that its REF waits for. An access that
+  // lowest-bank-first pick cannot starve the access that its REF waits for. Of those, the banks
+  // that fell due before the pointer wrapped go first, so the pick serves the oldest. An access that
   // needs a context waits for a free one, and not in the cycle after any ACT, because a context
   // taken then is not yet marked busy.
   logic [BANKS-1:0] granted_now;
@@ -140,7 +166,15 @@ module dcc_access_table
     end
   end
 
-  assign act_turn = (|(act_waiting & bank_due)) ? bank_due : '1;
+  always_comb begin
+    if (|(act_waiting & bank_due & due_older_q)) begin
+      act_turn = bank_due & due_older_q;
+    end else if (|(act_waiting & bank_due)) begin
+      act_turn = bank_due;
+    end else begin
+      act_turn = '1;
+    end
+  end
 
   always_ff @(posedge ck_ctl) begin
     if (rst_ctl) begin

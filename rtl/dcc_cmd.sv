@@ -37,6 +37,8 @@ module dcc_cmd
   input  logic [BANKS-1:0] act_request,
   input  logic [BANKS-1:0] pre_request,
   input  logic [BANKS-1:0] start_request,
+  input  logic [BANKS-1:0] bank_due,
+  input  logic [BANKS-1:0] due_older,
   input  logic [BANKS-1:0][ROW_W-1:0] bank_row,
   input  logic [BANKS-1:0][TAG_W-1:0] bank_tag,
   input  logic [BANKS-1:0][1:0] bank_op,
@@ -199,11 +201,22 @@ module dcc_cmd
     end
   end
 
-  // pick a bank to start its tag reads
+  // Pick a bank to start its tag reads. A bank due for refresh starts ahead of the round robin,
+  // because its REF waits for the access, and of the due banks the one due longest goes first.
+  // The pointer stays put then, so the bank passed over keeps its turn.
   logic start_any;
   logic [BANKS-1:0] start_onehot;
   logic [BANK_W-1:0] start_bank;
   logic start_allowed;
+  logic turn_any;
+  logic [BANKS-1:0] turn_onehot;
+  logic [BANK_W-1:0] turn_bank;
+  logic due_start_any;
+  logic [BANKS-1:0] due_start_onehot;
+  logic [BANK_W-1:0] due_start_bank;
+  logic older_start_any;
+  logic [BANKS-1:0] older_start_onehot;
+  logic [BANK_W-1:0] older_start_bank;
 
   dcc_round_robin #(
     .WIDTH (BANKS)
@@ -211,11 +224,43 @@ module dcc_cmd
     .clk (ck_ctl),
     .rst (rst_ctl),
     .request (start_request & rd_ok),
-    .advance (start_valid),
-    .grant_valid (start_any),
-    .grant_onehot (start_onehot),
-    .grant_index (start_bank)
+    .advance (start_valid && !due_start_any),
+    .grant_valid (turn_any),
+    .grant_onehot (turn_onehot),
+    .grant_index (turn_bank)
   );
+
+  dcc_priority_encoder #(
+    .WIDTH (BANKS)
+  ) u_due_start_pick (
+    .request (start_request & rd_ok & bank_due),
+    .found (due_start_any),
+    .onehot (due_start_onehot),
+    .index (due_start_bank)
+  );
+
+  dcc_priority_encoder #(
+    .WIDTH (BANKS)
+  ) u_older_start_pick (
+    .request (start_request & rd_ok & bank_due & due_older),
+    .found (older_start_any),
+    .onehot (older_start_onehot),
+    .index (older_start_bank)
+  );
+
+  always_comb begin
+    start_any = turn_any;
+    if (older_start_any) begin
+      start_onehot = older_start_onehot;
+      start_bank = older_start_bank;
+    end else if (due_start_any) begin
+      start_onehot = due_start_onehot;
+      start_bank = due_start_bank;
+    end else begin
+      start_onehot = turn_onehot;
+      start_bank = turn_bank;
+    end
+  end
 
   assign start_allowed = frame == 2'd0 && slots_free && (write_age >= write_window_q) && !starve_hold && tracker_room && !write_grant;
   assign start_valid = start_any && start_allowed;
