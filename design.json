@@ -99,7 +99,16 @@
       "+test=write_starve",
       "+test=bank_stream",
       "+test=rdlat",
-      "+test=collide"
+      "+test=collide",
+      "+test=refresh_rrd",
+      "+test=refresh_faw",
+      "+test=refresh_faw_spread",
+      "+test=write_wait",
+      "+test=refresh_slow",
+      "+test=refresh_slow_rfc",
+      "+test=ring_powerup",
+      "+test=ring_powerup_refi",
+      "+test=reset_fab_late"
     ],
     "timescale": "1ns/1ps"
   },

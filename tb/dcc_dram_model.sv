@@ -113,6 +113,8 @@ module dcc_dram_model (
   bit start_prev = 0;
   int complete_countdown = 0;
   int init_hold_cycles = 0;
+  int complete_least = 4;
+  int complete_spread = 24;
   int release_countdown = 0;
   bit handshake_frequency = 0;
   bit handshake_done = 0;
@@ -132,6 +134,10 @@ module dcc_dram_model (
   int read_hit_precharges = 0;
   real refresh_times [$];
   int refresh_banks [$];
+  int refresh_cycles [$];
+  int exit_refresh_index = 0;
+  real longest_refresh_gap_ns = 0.0;
+  int longest_refresh_gap_bank = -1;
   bit in_self_refresh = 0;
   bit trace = 0;
   bit window_on = 0;
@@ -272,12 +278,32 @@ module dcc_dram_model (
 
   // Refresh due model. A bank falls due within DUE_SLACK cycles of each multiple of T_REFI 850 MHz
   // cycles after a cke rise, in turn. The turn after a controller reset is taken from the first REF.
-  // An ACT chosen in the cycle in which a REF becomes ready reaches the pins up to ACT_GRACE cycles
-  // later, the 4 of the REF's bound.
   localparam int DUE_SLACK = 2;
-  localparam int LANDING_TO_PINS = 4;
-  localparam int ACT_GRACE = 4;
   localparam int T_REFI_RESET = 414;
+
+  // REF bound. The bound counts from the later of the bank's due cycle and the cycle in which the
+  // bank is ready after its last access on the pins: its last burst landed plus landing_to_pins,
+  // T_RP after its PRE, T_RC after its ACT and T_RFC after its last REF. ref_bound_slack is added to
+  // T_FAW + T_RRD + 4. An ACT of another bank chosen as the REF becomes ready reaches the pins up to
+  // act_grace cycles later, the 4 of the bound. Each can be set by a plusarg of the same name.
+  int landing_to_pins = 4;
+  int act_grace = 4;
+  int ref_bound_slack = 0;
+
+  // Write wait rule. A write waits from the cycle in which the last tag burst of its access landed on
+  // dfi_rddata until it is on the pins. Once one has waited write_wait_limit cycles, no first tag read
+  // of a new access may be on the pins from write_wait_slack cycles later until every write then
+  // waiting has issued. The slack covers starts already decided.
+  bit write_wait_check = 0;
+  int write_wait_limit = 64;
+  int write_wait_slack = 8;
+  int write_wait_checks = 0;
+  int write_wait_longest = 0;
+  int write_log_from [$];
+  int write_log_issue [$];
+  int write_log_bank [$];
+  int start_log_cycle [$];
+  int start_log_bank [$];
   bit due_counting = 0;
   bit due_after_reset = 1;
   int due_first = T_REFI_RESET;
@@ -296,6 +322,54 @@ module dcc_dram_model (
   // figures of the REF precedence check
   int precedence_checks = 0;
   int longest_ref_wait = 0;
+
+  // report first tag reads in cycles low to high - 1
+  function automatic void find_start(input int low, input int high, input int waited_bank, input int waited_from, input int late_bank,
+                                     input int late_from, input int late_issue);
+    for (int index = 0; index < start_log_cycle.size(); index++) begin
+      if (start_log_cycle[index] >= low && start_log_cycle[index] < high) begin
+        violation($sformatf("write wait: first tag read of bank %0d in cycle %0d, though a write of bank %0d had waited %0d cycles by cycle %0d (its tags landed in cycle %0d), and a write of bank %0d waiting since cycle %0d issued only in cycle %0d (limit %0d, slack %0d)",
+                            start_log_bank[index], start_log_cycle[index], waited_bank, write_wait_limit, waited_from + write_wait_limit,
+                            waited_from, late_bank, late_from, late_issue, write_wait_limit, write_wait_slack));
+      end
+    end
+  endfunction
+
+  // check a write that is on the pins now against the first tag reads made while writes waited
+  function automatic void check_write_wait(input int bank, input int from);
+    int trigger;
+    write_wait_checks++;
+    if (cycle - from > write_wait_longest) write_wait_longest = cycle - from;
+    if (cycle - from >= write_wait_limit) begin
+      find_start(from + write_wait_limit + write_wait_slack, cycle, bank, from, bank, from, cycle);
+    end
+    for (int index = 0; index < write_log_from.size(); index++) begin
+      trigger = write_log_from[index] + write_wait_limit;
+      if (write_log_issue[index] >= trigger && from <= trigger && trigger < cycle) begin
+        find_start(trigger + write_wait_slack, cycle, write_log_bank[index], write_log_from[index], bank, from, cycle);
+      end
+    end
+    write_log_from.push_back(from);
+    write_log_issue.push_back(cycle);
+    write_log_bank.push_back(bank);
+    while (write_log_issue.size() != 0 && write_log_issue[0] < cycle - 4000) begin
+      void'(write_log_from.pop_front());
+      void'(write_log_issue.pop_front());
+      void'(write_log_bank.pop_front());
+    end
+    while (start_log_cycle.size() != 0 && start_log_cycle[0] < cycle - 8000) begin
+      void'(start_log_cycle.pop_front());
+      void'(start_log_bank.pop_front());
+    end
+  endfunction
+
+  function automatic void forget_writes();
+    write_log_from.delete();
+    write_log_issue.delete();
+    write_log_bank.delete();
+    start_log_cycle.delete();
+    start_log_bank.delete();
+  endfunction
 
   function automatic void forget_due(input bit turn_too);
     due_bank.delete();
@@ -404,20 +478,19 @@ module dcc_dram_model (
       due_refs_first.push_front(moved[3]);
     end
 
-    // Ready once T_RP, T_RC and T_RFC have passed and the access has ended. The access ends when its
-    // last burst has landed, and the block takes LANDING_TO_PINS cycles from a landing to the pins.
+    // ready once the access has ended and T_RP, T_RC and T_RFC have passed
     ready = last_pre[bank] + t_rp;
     if (last_act[bank] + t_rc > ready) ready = last_act[bank] + t_rc;
     if (previous_ref + t_rfc > ready) ready = previous_ref + t_rfc;
-    if (last_rd_bank[bank] > last_act[bank] && last_rd_bank[bank] + t_rdlat + LANDING_TO_PINS > ready) begin
-      ready = last_rd_bank[bank] + t_rdlat + LANDING_TO_PINS;
+    if (last_rd_bank[bank] > last_act[bank] && last_rd_bank[bank] + t_rdlat + landing_to_pins > ready) begin
+      ready = last_rd_bank[bank] + t_rdlat + landing_to_pins;
     end
     ready_early = (due_early[0] > ready) ? due_early[0] : ready;
     ready_late = (due_late[0] > ready) ? due_late[0] : ready;
     if (window_off_cycle < ready_early) begin
       precedence_checks++;
       for (int index = 0; index < act_log_cycle.size(); index++) begin
-        if (act_log_cycle[index] > ready_late + ACT_GRACE && act_log_bank[index] != bank) begin
+        if (act_log_cycle[index] > ready_late + act_grace && act_log_bank[index] != bank) begin
           violation($sformatf("ACT of bank %0d in cycle %0d went ahead of the REF of bank %0d, due and ready from cycle %0d",
                               act_log_bank[index], act_log_cycle[index], bank, ready_late));
         end
@@ -425,7 +498,7 @@ module dcc_dram_model (
 
       // bound, unless a rate switch was draining the banks
       if (drain_cycle < ready_early) begin
-        bound = (t_faw + t_rrd + 4) * (1 + due_refs_first[0]);
+        bound = (t_faw + t_rrd + 4) * (1 + due_refs_first[0]) + ref_bound_slack;
         if (cycle - ready_late > longest_ref_wait) longest_ref_wait = cycle - ready_late;
         if (cycle - ready_late > bound) begin
           violation($sformatf("REF of bank %0d %0d cycles after the bank was due and ready, at most %0d", bank, cycle - ready_late, bound));
@@ -543,7 +616,7 @@ module dcc_dram_model (
         violation("initialisation after a controller reset not at 850 MHz");
       end
       handshake_frequency = (dfi_frequency === 1'b1);
-      complete_countdown = 4 + random_below(24) + init_hold_cycles;
+      complete_countdown = complete_least + random_below(complete_spread) + init_hold_cycles;
     end
     if (start && start_prev && (dfi_frequency === 1'b1) != handshake_frequency) begin
       violation("dfi_frequency changed during the initialisation handshake");
@@ -785,6 +858,10 @@ module dcc_dram_model (
       read_burst_queue.push_back(burst_at(key));
       last_rd = cycle;
       last_rd_bank[bank] = cycle;
+      if (col < 3 && tag_read_mask[bank] == 0) begin
+        start_log_cycle.push_back(cycle);
+        start_log_bank.push_back(bank);
+      end
       if (col < 3) begin
         tag_read_mask[bank] |= (1 << col);
         tag_read_cycle[bank][col] = cycle;
@@ -814,6 +891,12 @@ module dcc_dram_model (
       write_key.push_back(key);
       last_wr = cycle;
       last_wr_bank[bank] = cycle;
+      if (write_wait_check && tag_read_mask[bank] == 7) begin
+        last_return = tag_read_cycle[bank][0];
+        if (tag_read_cycle[bank][1] > last_return) last_return = tag_read_cycle[bank][1];
+        if (tag_read_cycle[bank][2] > last_return) last_return = tag_read_cycle[bank][2];
+        check_write_wait(bank, last_return + t_rdlat);
+      end
       if (col < 3) begin
         tag_writes[bank][col]++;
       end else begin
@@ -909,10 +992,15 @@ module dcc_dram_model (
           refresh_due_bank(bank, last_ref[bank]);
           last_ref[bank] = cycle;
           last_row_activate = cycle;
+          if (now_ns() - last_refresh_ns[bank] > longest_refresh_gap_ns) begin
+            longest_refresh_gap_ns = now_ns() - last_refresh_ns[bank];
+            longest_refresh_gap_bank = bank;
+          end
           last_refresh_ns[bank] = now_ns();
           refresh_count++;
           refresh_times.push_back(now_ns());
           refresh_banks.push_back(bank);
+          refresh_cycles.push_back(cycle);
         end else if (!cke && cke_prev) begin
           if (dfi_bank_p1 != 0 || dfi_address_p1 != 0) violation("SRE bank or address not 0");
           for (int other = 0; other < 16; other++) begin
@@ -970,6 +1058,7 @@ module dcc_dram_model (
       due_counting = 0;
       due_after_reset = 1;
       forget_due(1);
+      forget_writes();
       return;
     end
     if (!checking) begin
@@ -1013,6 +1102,7 @@ module dcc_dram_model (
         violation("cke rose at a frequency other than the handshake's");
       end
       exit_cycle = cycle;
+      exit_refresh_index = refresh_count;
       restart_refresh_windows();
       start_due_count();
       if (in_self_refresh) self_refresh_exits++;
@@ -1100,6 +1190,12 @@ module dcc_dram_model (
   endfunction
 
   initial begin
+    void'($value$plusargs("landing_to_pins=%d", landing_to_pins));
+    void'($value$plusargs("act_grace=%d", act_grace));
+    void'($value$plusargs("ref_bound_slack=%d", ref_bound_slack));
+    if ($test$plusargs("write_wait_check")) write_wait_check = 1;
+    void'($value$plusargs("write_wait_limit=%d", write_wait_limit));
+    void'($value$plusargs("write_wait_slack=%d", write_wait_slack));
     for (int rule = 0; rule < RULES; rule++) begin
       least_margin[rule] = 1000000;
     end

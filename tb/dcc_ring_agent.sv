@@ -32,6 +32,9 @@ module dcc_ring_agent (
   bit send_in_reset = 0;
   int reset_holdoff = 0;
 
+  // ring cycles after a release before the first byte is sent
+  int release_holdoff = 5;
+
   // byte sent last cycle and what must come out of the node now
   bit expect_valid = 0;
   logic [7:0] expect_data;
@@ -169,7 +172,7 @@ module dcc_ring_agent (
     bit in_reset;
     in_reset = (rst_ring_n !== 1'b1);
     if (in_reset) begin
-      reset_holdoff = 5;
+      reset_holdoff = release_holdoff;
     end else if (reset_holdoff > 0) begin
       reset_holdoff--;
     end

@@ -222,6 +222,8 @@ module dcc_tb;
   localparam int JOB_NONE = 0;
   localparam int JOB_MIXED = 1;
   localparam int JOB_STREAM = 2;
+  localparam int JOB_SPREAD = 3;
+  localparam int JOB_AVOID = 4;
   int job_kind = JOB_NONE;
   int job_count = 0;
   int job_issued = 0;
@@ -239,6 +241,9 @@ module dcc_tb;
   int traffic_banks [$];
   int traffic_rows [$];
   int traffic_keys = 1;
+  int open_limit = 0;
+  int spread_rows = 8;
+  int spread_keys = 3;
 
   // PHY clocks, fabric and ring clocks
   initial begin
@@ -419,7 +424,7 @@ module dcc_tb;
   endtask
 
   // power up with every reset held, then release the ring
-  task automatic power_up_ring();
+  task automatic power_up_ring(input real hold_ns = 100.0, input bit on_edge = 1);
     rst_fab_n = 1'b0;
     rst_ctl_n = 1'b0;
     rst_ring_n = 1'b0;
@@ -432,10 +437,14 @@ module dcc_tb;
     u_dram.lo_period_ps = 2 * u_dram.hi_period_ps;
     u_req.half_period = 0.5;
     u_rsp.half_period = 0.5;
-    #100;
-    @(negedge ck_ring);
+    #(hold_ns);
+    if (on_edge) begin
+      @(negedge ck_ring);
+    end
     rst_ring_n = 1'b1;
-    repeat (6) @(negedge ck_ring);
+    if (on_edge) begin
+      repeat (6) @(negedge ck_ring);
+    end
   endtask
 
   // program the registers, then release the controller and the fabric
@@ -574,6 +583,15 @@ module dcc_tb;
       $display("[%0.1f ns] DRAM: %0d ACT or REF held to T_FAW, %0d REF checked to go before any ACT, the latest %0d cycles after its bank was ready",
                now_ns(), u_dram.window_checks, u_dram.precedence_checks, u_dram.longest_ref_wait);
     end
+    if (u_dram.precedence_checks > 0) begin
+      $display("[%0.1f ns] DRAM: REF bound counted from the later of the due cycle and the end of the bank's last access (last landing + %0d), slack %0d, ACT grace %0d",
+               now_ns(), u_dram.landing_to_pins, u_dram.ref_bound_slack, u_dram.act_grace);
+    end
+    if (u_dram.write_wait_check) begin
+      $display("[%0.1f ns] DRAM: %0d writes held to the %0d-cycle wait rule counted from the last tag landing, slack %0d, longest wait %0d cycles",
+               now_ns(), u_dram.write_wait_checks, u_dram.write_wait_limit, u_dram.write_wait_slack, u_dram.write_wait_longest);
+    end
+    report_refresh();
     $display("BENCH PASS");
     $finish;
   endtask
@@ -763,6 +781,82 @@ module dcc_tb;
     wait_quiet(100000.0, "warming lines");
   endtask
 
+  // Banks that are due for refresh, or fall due next, by the schedule since the last SRX. Bank 0 falls
+  // due first after a controller reset. The first interval may be the reset value of T_REFI or the
+  // programmed one, so both schedules are avoided. Counted at 850 MHz only.
+  function automatic logic [15:0] refresh_avoided();
+    int since;
+    int multiples;
+    int refreshed [16];
+    int fell;
+    int firsts [2];
+    logic [15:0] avoid;
+    avoid = '0;
+    since = u_dram.cycle - u_dram.exit_cycle + 2;
+    for (int index = u_dram.exit_refresh_index; index < u_dram.refresh_banks.size(); index++) begin
+      refreshed[u_dram.refresh_banks[index]]++;
+    end
+    firsts = '{u_dram.t_refi, 414};
+    foreach (firsts[schedule]) begin
+      multiples = (since >= firsts[schedule]) ? 1 + (since - firsts[schedule]) / u_dram.t_refi : 0;
+      for (int bank = 0; bank < 16; bank++) begin
+        fell = multiples / 16 + ((bank < multiples % 16) ? 1 : 0);
+        if (fell > refreshed[bank]) begin
+          avoid[bank] = 1'b1;
+        end
+      end
+      avoid[multiples % 16] = 1'b1;
+    end
+    return avoid;
+  endfunction
+
+  function automatic int allowed_bank();
+    logic [15:0] avoid;
+    int choices [$];
+    avoid = refresh_avoided();
+    for (int bank = 0; bank < 16; bank++) begin
+      if (!avoid[bank]) begin
+        choices.push_back(bank);
+      end
+    end
+    return choices[random_below(choices.size())];
+  endfunction
+
+  // READ hits that keep off due banks, up to limit open, for run_ns
+  task automatic due_free_reads(input int limit, input real run_ns);
+    real stop_ns;
+    open_limit = limit;
+    job_count = -1;
+    job_issued = 0;
+    job_kind = JOB_AVOID;
+    stop_ns = now_ns() + run_ns;
+    while (now_ns() < stop_ns) begin
+      #1000;
+      $display("[%0.1f ns] %0d read hits issued, %0d REF, banks kept off %b", now_ns(), job_issued, u_dram.refresh_count, refresh_avoided());
+    end
+    stop_traffic();
+    open_limit = 0;
+  endtask
+
+  // random READ 50%, WRITE 30%, FILL 20% over three lines of each cleared row of every bank
+  task automatic spread_traffic(input int count, input int limit);
+    open_limit = limit;
+    job_count = count;
+    job_issued = 0;
+    job_kind = JOB_SPREAD;
+    while (job_kind != JOB_NONE) begin
+      repeat (2000) @(negedge ck_fab);
+      $display("[%0.1f ns] %0d of %0d requests issued, %0d REF", now_ns(), job_issued, count, u_dram.refresh_count);
+    end
+    open_limit = 0;
+  endtask
+
+  // longest time without a REF against the window
+  function automatic void report_refresh();
+    $display("[%0.1f ns] refresh: %0d REF, longest gap %0.1f ns (bank %0d), window %0.1f ns at T_REFI %0d", now_ns(), u_dram.refresh_count,
+             u_dram.longest_refresh_gap_ns, u_dram.longest_refresh_gap_bank, 2.0 * 16.0 * real'(u_dram.t_refi) * 1.176, u_dram.t_refi);
+  endfunction
+
   // next request of the current job
   function automatic void generate_request(output logic [1:0] op, output logic [41:0] addr, output int gap);
     int set;
@@ -777,6 +871,17 @@ module dcc_tb;
       end
       op = OP_READ;
       addr = line_address(stream_order.pop_front(), random_below(stream_rows), random_below(stream_ways));
+      return;
+    end
+    if (job_kind == JOB_SPREAD) begin
+      choice = random_below(100);
+      op = (choice < 50) ? OP_READ : (choice < 80) ? OP_WRITE : OP_FILL;
+      addr = line_address(random_below(16), random_below(spread_rows), random_below(spread_keys));
+      return;
+    end
+    if (job_kind == JOB_AVOID) begin
+      op = OP_READ;
+      addr = line_address(allowed_bank(), random_below(spread_rows), 0);
       return;
     end
     if (job_vary && job_issued % 120 == 0) begin
@@ -828,6 +933,12 @@ module dcc_tb;
       end
       if (pause_left > 0) begin
         pause_left--;
+        continue;
+      end
+      if (open_limit > 0 && u_scoreboard.open_count() + u_req.pending.size() + int'(u_req.active) >= open_limit) begin
+        continue;
+      end
+      if (job_kind == JOB_AVOID && refresh_avoided() == 16'hffff) begin
         continue;
       end
       id = u_scoreboard.allocate_id();
@@ -1539,6 +1650,237 @@ module dcc_tb;
     if (u_dram.refresh_count != 0) bench_fail("collide: REF issued with CONTROL.REFRESH_EN at 0");
   endtask
 
+  // refresh with ACTs spaced by a long T_RRD, reads kept off due banks
+  task automatic run_refresh_rrd();
+    int spacing;
+    if (!$value$plusargs("t_rrd=%d", spacing)) begin
+      spacing = 11;
+    end
+    bring_up_registers[REG_T_RRD] = 16'(spacing);
+    bring_up_registers[REG_T_REFI] = 16'd171;
+    bring_up();
+    warm_lines(clear_rows, 1);
+    $display("[%0.1f ns] T_RRD %0d, T_REFI 171, first REF after SRX to bank %0d, 48 read hits kept open", now_ns(), spacing,
+             u_dram.refresh_banks[u_dram.exit_refresh_index]);
+    due_free_reads(48, 30000.0);
+    report_refresh();
+  endtask
+
+  // refresh under a four-activate window, reads over every bank
+  task automatic run_refresh_faw();
+    int all_banks [] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15};
+    bring_up_registers[REG_T_RRD] = 16'd3;
+    bring_up_registers[REG_T_REFI] = 16'd107;
+    bring_up_registers[T_FAW_ADDRESS] = 16'd42;
+    bring_up();
+    warm_lines(1, 2);
+    $display("[%0.1f ns] T_FAW 42, T_RRD 3, T_REFI 107, 40 read hits kept open over every bank", now_ns());
+    open_limit = 40;
+    read_stream(all_banks, 1, 2, 0);
+    for (int step = 0; step < 30; step++) begin
+      #1000;
+      $display("[%0.1f ns] %0d read hits issued, %0d REF", now_ns(), job_issued, u_dram.refresh_count);
+    end
+    stop_traffic();
+    open_limit = 0;
+    report_refresh();
+  endtask
+
+  // refresh under a four-activate window, reads kept off due banks
+  task automatic run_refresh_faw_spread();
+    int window;
+    if (!$value$plusargs("t_faw=%d", window)) begin
+      window = 16 + int'(seed * 64'd29 % 64'd48);
+    end
+    bring_up_registers[REG_T_REFI] = 16'd156;
+    bring_up_registers[T_FAW_ADDRESS] = 16'(window);
+    bring_up();
+    warm_lines(clear_rows, 1);
+    $display("[%0.1f ns] T_FAW %0d, T_REFI 156, 48 read hits kept open", now_ns(), window);
+    due_free_reads(48, 30000.0);
+    report_refresh();
+  endtask
+
+  // the 64-cycle write rule under random traffic
+  task automatic run_write_wait();
+    u_dram.write_wait_check = 1;
+    bring_up();
+    $display("[%0.1f ns] write wait limit %0d from the last tag landing, slack %0d", now_ns(), u_dram.write_wait_limit, u_dram.write_wait_slack);
+    spread_traffic(3000, 200);
+  endtask
+
+  // refresh at 425 MHz with a short interval under random traffic
+  task automatic run_refresh_slow(input int interval, input int recovery);
+    bring_up_registers[REG_CONTROL] = 16'h0003;
+    bring_up_registers[REG_T_REFI] = 16'(interval);
+    if (recovery != 0) begin
+      bring_up_registers[REG_T_RFC] = 16'(recovery);
+    end
+    bring_up();
+    $display("[%0.1f ns] CONTROL 3, T_REFI %0d, T_RFC %0d, random traffic", now_ns(), interval, u_dram.t_rfc);
+    spread_traffic(6000, 200);
+    report_refresh();
+  endtask
+
+  // Registers written between the ring's release and the controller's, then bring-up. The first
+  // REF on the idle block must follow SRX by the programmed T_REFI.
+  task automatic run_ring_powerup(input int interval);
+    logic [15:0] value;
+    int first_ref_slack;
+    int since;
+    real limit;
+    first_ref_slack = 8;
+    void'($value$plusargs("t_refi=%d", interval));
+    clear_first = 0;
+    clear_rows = 2;
+    u_dram.complete_least = 8;
+    u_dram.complete_spread = 21;
+    u_ring.release_holdoff = 3;
+    power_up_ring(75.0, 0);
+    $display("[%0.1f ns] rst_ring_n released", now_ns());
+    program_register(REG_T_XS, 16'd192);
+    program_register(REG_CLEAR_ROWS, 16'd2);
+    if (interval != 0) begin
+      program_register(REG_T_REFI, 16'(interval));
+    end
+    u_ring.read_register(REG_T_XS, value);
+    if (value != 16'd192) bench_fail($sformatf("ring_powerup: T_XS reads %0d, 192 written", value));
+    u_ring.read_register(REG_CLEAR_ROWS, value);
+    if (value != 16'd2) bench_fail($sformatf("ring_powerup: CLEAR_ROWS reads %0d, 2 written", value));
+    if (interval != 0) begin
+      u_ring.read_register(REG_T_REFI, value);
+      if (value != 16'(interval)) bench_fail($sformatf("ring_powerup: T_REFI reads %0d, %0d written", value, interval));
+    end
+    #20;
+    rst_ctl_n = 1'b1;
+    rst_fab_n = 1'b1;
+    $display("[%0.1f ns] rst_ctl_n released, T_XS 192, CLEAR_ROWS 2, T_REFI %0d", now_ns(), u_dram.t_refi);
+    wait_ready(20000.0, "bring-up");
+    if (!clear_has_ended() || u_dram.clear_accesses != 32) begin
+      bench_fail($sformatf("ring_powerup: %0d tag clear accesses, 2 rows of 16 banks asked", u_dram.clear_accesses));
+    end
+
+    // first REF after SRX on the idle block
+    limit = now_ns() + 2.0 * real'(u_dram.t_refi) * period_hi_ns + 1000.0;
+    while (u_dram.refresh_cycles.size() <= u_dram.exit_refresh_index) begin
+      @(negedge ck_fab);
+      if (now_ns() > limit) bench_fail("ring_powerup: no REF after bring-up");
+    end
+    since = u_dram.refresh_cycles[u_dram.exit_refresh_index] - u_dram.exit_cycle;
+    $display("[%0.1f ns] first REF to bank %0d, %0d cycles after SRX, T_REFI %0d", now_ns(), u_dram.refresh_banks[u_dram.exit_refresh_index],
+             since, u_dram.t_refi);
+    if (since < u_dram.t_refi - 2 || since > u_dram.t_refi + 2 + first_ref_slack) begin
+      bench_fail($sformatf("ring_powerup: first REF %0d cycles after SRX on an idle block, T_REFI %0d asks %0d to %0d", since, u_dram.t_refi,
+                           u_dram.t_refi - 2, u_dram.t_refi + 2 + first_ref_slack));
+    end
+    send(OP_FILL, line_address(3, 1, 0));
+    send(OP_READ, line_address(3, 1, 0));
+  endtask
+
+  // Assert rst_fab_n 0.35 ns before a ck_fab edge while the fabric reset synchroniser's first stage
+  // is held at its old value over that edge, as if the reset reached it one edge late.
+  // With +on_time_capture the stage is left alone, to show the run passes without the late capture.
+  task automatic late_fab_reset(input real hold_ns);
+    bit late;
+    late = !$test$plusargs("on_time_capture");
+    u_scoreboard.on_fab_reset(now_ns(), ctl_period_ns());
+    if (late) begin
+      force dut.u_rst_fab.first_stage = 1'b0;
+    end
+    rst_fab_n = 1'b0;
+    @(posedge ck_fab);
+    #0.1;
+    if (late) begin
+      release dut.u_rst_fab.first_stage;
+    end
+    if (late) begin
+      $display("[%0.1f ns] rst_fab_n asserted and caught one ck_fab edge late, %0d requests await a kept EVICT", now_ns(), u_scoreboard.open_count());
+    end else begin
+      $display("[%0.1f ns] rst_fab_n asserted and caught on time, %0d requests await a kept EVICT", now_ns(), u_scoreboard.open_count());
+    end
+    #(hold_ns);
+    @(negedge ck_fab);
+    rst_fab_n = 1'b1;
+    u_rsp.mode = READY_ALWAYS;
+    u_rsp.release_hold();
+  endtask
+
+  task automatic run_reset_fab_late();
+    string side;
+    logic [41:0] address;
+    logic [511:0] burst;
+    logic [47:0] entry;
+    logic [13:0] row;
+    int id;
+    real limit;
+    if (!$value$plusargs("late_side=%s", side)) begin
+      side = "both";
+    end
+    bring_up();
+
+    // an EVICT whose last beat is offered with l3_rsp_ready 1 as the reset comes
+    if (side != "request") begin
+      for (int key = 0; key < 29; key++) begin
+        send(OP_WRITE, line_address(2, 1, key));
+      end
+      wait_quiet(50000.0, "dirty set");
+      u_rsp.mode = READY_ALWAYS;
+      u_rsp.hold_after_first_beat = 1;
+      id = send_with_id(OP_WRITE, line_address(2, 1, 29), 0);
+      limit = now_ns() + 20000.0;
+      while (!(u_rsp.holding && l3_rsp_valid === 1'b1 && l3_rsp_last === 1'b1 && l3_rsp_type === RSP_EVICT)) begin
+        @(negedge ck_fab);
+        if (now_ns() > limit) bench_fail("reset_fab_late: no EVICT reached its last beat");
+      end
+      #100;
+      @(negedge ck_fab);
+      u_rsp.release_hold();
+      #0.15;
+      $display("[%0.1f ns] last beat of the EVICT of id %0d offered with l3_rsp_ready 1", now_ns(), l3_rsp_id);
+      late_fab_reset(60.0);
+      wait_ready(30000.0, "the drain after a late fabric reset");
+      foreach (u_scoreboard.outstanding[other]) begin
+        if (u_scoreboard.outstanding[other].await_state == u_scoreboard.AWAIT_KEPT_EVICT) begin
+          bench_fail($sformatf("reset_fab_late: l3_req_ready rose, but the kept EVICT of id %0d was not sent again, so its dirty line is lost", other));
+        end
+      end
+      u_scoreboard.on_fab_ready();
+      $display("[%0.1f ns] the EVICT cut by a late fabric reset was sent whole", now_ns());
+      wait_quiet(20000.0, "after the late fabric reset");
+    end
+
+    // a WRITE whose last beat is refused by the forced l3_req_ready
+    if (side != "response") begin
+      address = line_address(9, 5, 77);
+      id = send_with_id(OP_WRITE, address, 40);
+      limit = now_ns() + 20000.0;
+      while (!(u_req.active && u_req.beat == 1 && u_req.current.id == 8'(id) && u_req.gap_left == 0)) begin
+        @(negedge ck_fab);
+        if (now_ns() > limit) bench_fail("reset_fab_late: the split write was not taken");
+      end
+      #0.15;
+      $display("[%0.1f ns] last beat of WRITE id %0d offered with l3_req_ready %b", now_ns(), id, l3_req_ready);
+      late_fab_reset(60.0);
+      wait_ready(30000.0, "the drain after a late fabric reset");
+      u_scoreboard.on_fab_ready();
+      repeat (2000) @(negedge ck_fab);
+      if (u_req.dropped_by_reset == 0) begin
+        bench_fail("reset_fab_late: the refused beat was not dropped by the L3 agent");
+      end
+      row = address[17:4];
+      for (int burst_index = 0; burst_index < 3; burst_index++) begin
+        burst = u_dram.burst_at({4'd9, row, 5'(burst_index)});
+        for (int way = 10 * burst_index; way < 10 * burst_index + 10 && way < WAYS; way++) begin
+          entry = burst[48 * (way % 10) +: 48];
+          if (entry[24]) begin
+            bench_fail($sformatf("reset_fab_late: WRITE id %0d, whose last beat l3_req_ready refused, ran in DRAM (bank 9 row %0d way %0d valid)", id, row, way));
+          end
+        end
+      end
+      $display("[%0.1f ns] the WRITE refused by a late fabric reset did not run", now_ns());
+    end
+  endtask
+
   // start the run named by +test
 
   initial begin
@@ -1574,6 +1916,15 @@ module dcc_tb;
         run_rdlat();
       end
       "collide": run_collide();
+      "refresh_rrd": run_refresh_rrd();
+      "refresh_faw": run_refresh_faw();
+      "refresh_faw_spread": run_refresh_faw_spread();
+      "write_wait": run_write_wait();
+      "refresh_slow": run_refresh_slow(30, 0);
+      "refresh_slow_rfc": run_refresh_slow(45, 78);
+      "ring_powerup": run_ring_powerup(0);
+      "ring_powerup_refi": run_ring_powerup(600);
+      "reset_fab_late": run_reset_fab_late();
       default: bench_fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
