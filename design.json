@@ -91,24 +91,15 @@
       "+test=workload",
       "+test=mixed",
       "+test=mixed_lo",
-      "+test=reset_fab",
+      "+test=reset_fab,reset_fab_late",
       "+test=reset_ctl",
       "+test=reset_ring",
-      "+test=rate_switch",
-      "+test=ring",
-      "+test=write_starve",
-      "+test=bank_stream",
+      "+test=rate_switch,refresh_slow,refresh_slow_rfc",
+      "+test=ring,ring_powerup,ring_powerup_refi",
+      "+test=write_starve,write_wait",
+      "+test=bank_stream,refresh_rrd,refresh_faw,refresh_faw_spread",
       "+test=rdlat",
-      "+test=collide",
-      "+test=refresh_rrd",
-      "+test=refresh_faw",
-      "+test=refresh_faw_spread",
-      "+test=write_wait",
-      "+test=refresh_slow",
-      "+test=refresh_slow_rfc",
-      "+test=ring_powerup",
-      "+test=ring_powerup_refi",
-      "+test=reset_fab_late"
+      "+test=collide"
     ],
     "timescale": "1ns/1ps"
   },

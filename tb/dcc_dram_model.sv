@@ -323,6 +323,60 @@ module dcc_dram_model (
   int precedence_checks = 0;
   int longest_ref_wait = 0;
 
+  // register values and settings at power-up, for the next test of a list
+  function automatic void load_defaults();
+    t_rcd = 7;
+    t_rp = 13;
+    t_ras = 23;
+    t_rc = 35;
+    t_wr = 11;
+    t_wtr = 2;
+    t_rrd = 3;
+    t_rtp = 2;
+    t_rtw = 4;
+    t_rdlat = 9;
+    t_wrlat = 5;
+    t_rfc = 77;
+    t_refi = 414;
+    t_xs = 145;
+    t_faw = 0;
+    t_faw_before = 0;
+    t_faw_settled_ns = 0.0;
+    refresh_en = 1;
+    rate_lo_asked = 0;
+    init_hold_cycles = 0;
+    complete_least = 4;
+    complete_spread = 24;
+    write_wait_check = $test$plusargs("write_wait_check");
+    longest_refresh_gap_ns = 0.0;
+    longest_refresh_gap_bank = -1;
+
+    // statistics
+    tag_to_data_max = 0;
+    tag_to_data_min = 1000;
+    data_read_count = 0;
+    refresh_count = 0;
+    self_refresh_entries = 0;
+    self_refresh_exits = 0;
+    handshakes = 0;
+    clear_accesses = 0;
+    accesses = 0;
+    closed_bank_precharges = 0;
+    read_hit_precharges = 0;
+    refresh_times.delete();
+    refresh_banks.delete();
+    refresh_cycles.delete();
+    exit_refresh_index = 0;
+    window_checks = 0;
+    precedence_checks = 0;
+    longest_ref_wait = 0;
+    write_wait_checks = 0;
+    write_wait_longest = 0;
+    for (int rule = 0; rule < RULES; rule++) begin
+      least_margin[rule] = 1000000;
+    end
+  endfunction
+
   // report first tag reads in cycles low to high - 1
   function automatic void find_start(input int low, input int high, input int waited_bank, input int waited_from, input int late_bank,
                                      input int late_from, input int late_issue);

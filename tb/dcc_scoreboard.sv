@@ -360,6 +360,33 @@ module dcc_scoreboard;
     maybe_evict_received.delete();
   endfunction
 
+  // bookkeeping and statistics at power-up, for the next test of a list
+  function automatic void restart();
+    if (open_count() != 0) begin
+      bench_fail("scoreboard: a test ended with requests open");
+    end
+    check_kept_prefix();
+    outstanding.delete();
+    order_of_set.delete();
+    dead_set.delete();
+    for (int id = 0; id < 256; id++) begin
+      id_busy[id] = 0;
+    end
+    quarantined.delete();
+    fab_reset_boundary = -1;
+    kept_evicts_closed = 1;
+    ctl_dropping = 0;
+    ctl_reset_fall_ns = -1.0;
+    ctl_reset_release_ns = -1.0;
+    accepted = 0;
+    responses = 0;
+    type_count = '{0, 0, 0, 0};
+    unchecked = 0;
+    dropped_by_ctl_reset = 0;
+    discarded_by_fab_reset = 0;
+    kept_evicts_received = 0;
+  endfunction
+
   // every request answered, or dropped as a reset allows
   function automatic void final_check();
     foreach (outstanding[id]) begin

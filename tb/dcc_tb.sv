@@ -549,8 +549,8 @@ module dcc_tb;
     return positions;
   endfunction
 
-  // wait for the last responses, run the end checks and pass
-  task automatic finish_run();
+  // wait for the last responses and run the end checks
+  task automatic finish_checks();
     real limit;
     job_kind = JOB_NONE;
     u_rsp.mode = READY_ALWAYS;
@@ -592,8 +592,6 @@ module dcc_tb;
                now_ns(), u_dram.write_wait_checks, u_dram.write_wait_limit, u_dram.write_wait_slack, u_dram.write_wait_longest);
     end
     report_refresh();
-    $display("BENCH PASS");
-    $finish;
   endtask
 
   // rate switch through self-refresh, confirmed by STATUS and the DFI
@@ -1726,11 +1724,15 @@ module dcc_tb;
   // REF on the idle block must follow SRX by the programmed T_REFI.
   task automatic run_ring_powerup(input int interval);
     logic [15:0] value;
+    int exit_span;
     int first_ref_slack;
     int since;
     real limit;
     first_ref_slack = 8;
     void'($value$plusargs("t_refi=%d", interval));
+    if (!$value$plusargs("t_xs=%d", exit_span)) begin
+      exit_span = 192;
+    end
     clear_first = 0;
     clear_rows = 2;
     u_dram.complete_least = 8;
@@ -1738,13 +1740,13 @@ module dcc_tb;
     u_ring.release_holdoff = 3;
     power_up_ring(75.0, 0);
     $display("[%0.1f ns] rst_ring_n released", now_ns());
-    program_register(REG_T_XS, 16'd192);
+    program_register(REG_T_XS, 16'(exit_span));
     program_register(REG_CLEAR_ROWS, 16'd2);
     if (interval != 0) begin
       program_register(REG_T_REFI, 16'(interval));
     end
     u_ring.read_register(REG_T_XS, value);
-    if (value != 16'd192) bench_fail($sformatf("ring_powerup: T_XS reads %0d, 192 written", value));
+    if (value != 16'(exit_span)) bench_fail($sformatf("ring_powerup: T_XS reads %0d, %0d written", value, exit_span));
     u_ring.read_register(REG_CLEAR_ROWS, value);
     if (value != 16'd2) bench_fail($sformatf("ring_powerup: CLEAR_ROWS reads %0d, 2 written", value));
     if (interval != 0) begin
@@ -1754,7 +1756,7 @@ module dcc_tb;
     #20;
     rst_ctl_n = 1'b1;
     rst_fab_n = 1'b1;
-    $display("[%0.1f ns] rst_ctl_n released, T_XS 192, CLEAR_ROWS 2, T_REFI %0d", now_ns(), u_dram.t_refi);
+    $display("[%0.1f ns] rst_ctl_n released, T_XS %0d, CLEAR_ROWS 2, T_REFI %0d", now_ns(), exit_span, u_dram.t_refi);
     wait_ready(20000.0, "bring-up");
     if (!clear_has_ended() || u_dram.clear_accesses != 32) begin
       bench_fail($sformatf("ring_powerup: %0d tag clear accesses, 2 rows of 16 banks asked", u_dram.clear_accesses));
@@ -1777,22 +1779,21 @@ module dcc_tb;
     send(OP_READ, line_address(3, 1, 0));
   endtask
 
-  // Assert rst_fab_n 0.35 ns before a ck_fab edge while the fabric reset synchroniser's first stage
-  // is held at its old value over that edge, as if the reset reached it one edge late.
-  // With +on_time_capture the stage is left alone, to show the run passes without the late capture.
+  // Called 0.15 ns after a falling edge of ck_fab, this asserts rst_fab_n 0.35 ns before the rising
+  // edge E1, as if its synchroniser caught it only at the next edge. The port is raised for 20 ps across E1, so the synchroniser, the only logic that
+  // samples it there, still sees the old value, while the L3 saw ready and valid forced to 0. With
+  // +on_time_capture the port stays low, to show the run passes without the late capture.
   task automatic late_fab_reset(input real hold_ns);
     bit late;
     late = !$test$plusargs("on_time_capture");
     u_scoreboard.on_fab_reset(now_ns(), ctl_period_ns());
-    if (late) begin
-      force dut.u_rst_fab.first_stage = 1'b0;
-    end
     rst_fab_n = 1'b0;
-    @(posedge ck_fab);
-    #0.1;
+    #0.34;
     if (late) begin
-      release dut.u_rst_fab.first_stage;
+      rst_fab_n = 1'b1;
     end
+    #0.02;
+    rst_fab_n = 1'b0;
     if (late) begin
       $display("[%0.1f ns] rst_fab_n asserted and caught one ck_fab edge late, %0d requests await a kept EVICT", now_ns(), u_scoreboard.open_count());
     end else begin
@@ -1881,27 +1882,10 @@ module dcc_tb;
     end
   endtask
 
-  // start the run named by +test
-
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
-    end
-    u_scoreboard.trace = $test$plusargs("trace");
-    u_dram.trace = $test$plusargs("dfitrace");
-    seed_random(seed * 64'd1000003 + longint'(test_name.len()) * 64'd7919 + longint'(test_name.getc(0)) * 64'd31);
-    clear_first = (test_name == "collide") ? 16380 : 16 + random_below(16000);
-    tag_base = 24'(random32());
-    $display("[%0.1f ns] run %s, seed %0d, ck_ctl_hi %0.3f ns, tag clear rows %0d to %0d", now_ns(), test_name, seed, period_hi_ns,
-             clear_first, clear_first + clear_rows - 1);
-    case (test_name)
-      "workload": begin
-        watchdog_ns = 60000.0;
-        run_workload();
-      end
+  // one test by name
+  task automatic run_named(input string name);
+    case (name)
+      "workload": run_workload();
       "mixed": run_mixed(0);
       "mixed_lo": run_mixed(1);
       "reset_fab": run_reset_fab();
@@ -1911,10 +1895,7 @@ module dcc_tb;
       "ring": run_ring();
       "write_starve": run_write_starve();
       "bank_stream": run_bank_stream();
-      "rdlat": begin
-        watchdog_ns = 150000.0;
-        run_rdlat();
-      end
+      "rdlat": run_rdlat();
       "collide": run_collide();
       "refresh_rrd": run_refresh_rrd();
       "refresh_faw": run_refresh_faw();
@@ -1925,9 +1906,91 @@ module dcc_tb;
       "ring_powerup": run_ring_powerup(0);
       "ring_powerup_refi": run_ring_powerup(600);
       "reset_fab_late": run_reset_fab_late();
-      default: bench_fail($sformatf("unknown run %s", test_name));
+      default: bench_fail($sformatf("unknown run %s", name));
     endcase
-    finish_run();
+  endtask
+
+  function automatic real watchdog_of(input string name);
+    case (name)
+      "workload": return 60000.0;
+      "rdlat": return 150000.0;
+      "refresh_slow", "refresh_slow_rfc": return 250000.0;
+      default: return 100000.0;
+    endcase
+  endfunction
+
+  // Return the bench to its power-up state for the next test of a list. Every reset is asserted
+  // together by the next bring-up, so the registers return to their defaults.
+  task automatic restart_bench();
+    bring_up_registers.delete();
+    clear_rows = 8;
+    clear_first = 16 + random_below(16000);
+    tag_base = 24'(random32());
+    open_limit = 0;
+    job_kind = JOB_NONE;
+    test_mode = 1'b0;
+    u_rsp.mode = READY_ALWAYS;
+    u_rsp.release_hold();
+    u_ring.load_defaults();
+    u_ring.release_holdoff = 5;
+    u_dram.load_defaults();
+    u_model.clear_all();
+    u_scoreboard.restart();
+    u_req.accepted = 0;
+    u_req.dropped_by_reset = 0;
+    u_req.blocked_cycles = 0;
+    u_rsp.responses = 0;
+    u_rsp.partial_dropped = 0;
+    u_rsp.stalled_cycles = 0;
+    rst_fab_n = 1'b0;
+    rst_ctl_n = 1'b0;
+    rst_ring_n = 1'b0;
+    #100;
+  endtask
+
+  // start the runs named by +test, a comma-separated list run one after another
+  initial begin
+    string names [$];
+    string word;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    word = "";
+    for (int index = 0; index < test_name.len(); index++) begin
+      if (test_name[index] == ",") begin
+        names.push_back(word);
+        word = "";
+      end else begin
+        word = {word, test_name.substr(index, index)};
+      end
+    end
+    names.push_back(word);
+    watchdog_ns = 0.0;
+    foreach (names[index]) begin
+      watchdog_ns += watchdog_of(names[index]);
+    end
+    u_scoreboard.trace = $test$plusargs("trace");
+    u_dram.trace = $test$plusargs("dfitrace");
+    foreach (names[index]) begin
+      test_name = names[index];
+      if (index == 0) begin
+        seed_random(seed * 64'd1000003 + longint'(test_name.len()) * 64'd7919 + longint'(test_name.getc(0)) * 64'd31);
+        clear_first = (test_name == "collide") ? 16380 : 16 + random_below(16000);
+        tag_base = 24'(random32());
+      end else begin
+        restart_bench();
+      end
+      $display("[%0.1f ns] run %s, seed %0d, ck_ctl_hi %0.3f ns, tag clear rows %0d to %0d", now_ns(), test_name, seed, period_hi_ns,
+               clear_first, clear_first + clear_rows - 1);
+      run_named(test_name);
+      finish_checks();
+      $display("[%0.1f ns] run %s passed", now_ns(), test_name);
+    end
+    $display("BENCH PASS");
+    $finish;
   end
 
 endmodule
