@@ -93,9 +93,9 @@
       "+test=mixed_lo",
       "+test=reset_fab,reset_fab_late",
       "+test=reset_ctl",
-      "+test=reset_ring",
+      "+test=reset_ring,ring_powerup,ring_powerup_refi",
       "+test=rate_switch,refresh_slow,refresh_slow_rfc",
-      "+test=ring,ring_powerup,ring_powerup_refi",
+      "+test=ring",
       "+test=write_starve,write_wait",
       "+test=bank_stream,refresh_rrd,refresh_faw,refresh_faw_spread",
       "+test=rdlat",

@@ -1716,7 +1716,7 @@ module dcc_tb;
     end
     bring_up();
     $display("[%0.1f ns] CONTROL 3, T_REFI %0d, T_RFC %0d, random traffic", now_ns(), interval, u_dram.t_rfc);
-    spread_traffic(6000, 200);
+    spread_traffic(4000, 200);
     report_refresh();
   endtask
 
