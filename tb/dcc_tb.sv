@@ -849,6 +849,11 @@ module dcc_tb;
     open_limit = 0;
   endtask
 
+  function automatic void report_ref_bound();
+    $display("[%0.1f ns] REF bound T_FAW + T_RRD + 4 + %0d cycles from the later of the due cycle and the end of the bank's last access (last landing + %0d), ACT grace %0d",
+             now_ns(), u_dram.ref_bound_slack, u_dram.landing_to_pins, u_dram.act_grace);
+  endfunction
+
   // longest time without a REF against the window
   function automatic void report_refresh();
     $display("[%0.1f ns] refresh: %0d REF, longest gap %0.1f ns (bank %0d), window %0.1f ns at T_REFI %0d", now_ns(), u_dram.refresh_count,
@@ -1673,6 +1678,7 @@ module dcc_tb;
     bring_up();
     warm_lines(1, 2);
     $display("[%0.1f ns] T_FAW 42, T_RRD 3, T_REFI 107, 40 read hits kept open over every bank", now_ns());
+    report_ref_bound();
     open_limit = 40;
     read_stream(all_banks, 1, 2, 0);
     for (int step = 0; step < 30; step++) begin
@@ -1695,6 +1701,7 @@ module dcc_tb;
     bring_up();
     warm_lines(clear_rows, 1);
     $display("[%0.1f ns] T_FAW %0d, T_REFI 156, 48 read hits kept open", now_ns(), window);
+    report_ref_bound();
     due_free_reads(48, 30000.0);
     report_refresh();
   endtask
