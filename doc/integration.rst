@@ -235,20 +235,20 @@ A rate switch is started from the ring and carried out by the block alone.
    (0x12, bit 3) reads 1.
 4. It moves the mux select (``sel_lo``, a ck_ctl register of ``dcc_bank``)
    and waits until the mux reports the new input through ``mux_lo_active`` or
-   ``mux_hi_active``.
+   ``mux_hi_active``. STATUS.RATE_LO (bit 2) shows the new rate from then on.
 5. It runs the DFI initialisation handshake with ``dfi_frequency`` at the new
    rate, during which the PHY moves its DRAM clock and keeps the DRAM in
    self-refresh.
-6. It issues SRX, waits T_XS and resumes. STATUS.SELF_REFRESH returns to 0 and
-   STATUS.RATE_LO (bit 2) shows the new rate.
+6. It issues SRX, and STATUS.SELF_REFRESH returns to 0. It waits T_XS and
+   resumes.
 
-Poll STATUS until bit 2 equals the rate that you wrote. The L3 ports keep
-taking requests during a switch. The DRAM timing defaults are safe at both
-rates, because the registers count ck_ctl cycles and 425 MHz doubles their
-time. If you want the shorter 425 MHz values of ``doc/interface.rst``, write
-them only after STATUS.RATE_LO reads 1, and write the 850 MHz values back
-before you switch up. A written value takes effect at once, and a REF can
-still issue at 850 MHz before SRE.
+Poll STATUS until bit 2 equals the rate that you wrote and bit 3 is 0. The L3
+ports keep taking requests during a switch. The DRAM timing defaults are safe
+at both rates, because the registers count ck_ctl cycles and 425 MHz doubles
+their time. If you want the shorter 425 MHz values of ``doc/interface.rst``,
+write them only after that poll has ended, and write the 850 MHz values back
+before you switch up. A written value takes effect at once, and a REF can still
+issue at 850 MHz before SRE.
 
 A controller reset brings the block back to 850 MHz with the registers as they
 are. If T_RDLAT and T_WRLAT hold 425 MHz values, write the 850 MHz values and
@@ -293,13 +293,13 @@ to it. Every node delays a packet by one ck_ring cycle, so a lap of 16 copies
 takes 16 cycles plus the master's own. The master leaves at least one idle
 cycle between packets.
 
-Release 1.4 adds T_FAW at address 0x13 to the register map of
-``doc/interface.rst``. It resets to 0, which applies no four-activate window,
-so software written for release 1.3 runs unchanged. For a stack whose
+T_FAW, at address 0x13 of the register map of ``doc/interface.rst``, resets
+to 0, which applies no four-activate window, so software written for release
+1.3 runs unchanged. For a stack whose
 datasheet gives tFAW, write tFAW in ck_ctl cycles, rounded up, with the other
 timing registers before the controller leaves reset. After a write of a value
-other than 0, a read of 0x13 returns 0 on release 1.3 and the value on release
-1.4, which tells the two apart.
+other than 0, a read of 0x13 returns 0 on release 1.3 and the value from
+release 1.4 on, which tells them apart.
 
 Resets
 ------
@@ -409,10 +409,11 @@ At power-up, use this order.
 2. Release ``rst_ring_n``. The ring node drops the bytes of the first two
    ck_ring cycles after the release.
 3. Program the registers that must hold before the tag clear, such as
-   CLEAR_FIRST, CLEAR_ROWS, T_RDLAT and T_WRLAT. The controller copies the
-   whole register file when it leaves reset, so this must happen while
-   ``rst_ctl_n`` is still 0. If ``rst_ring_n`` is still 0 when ``rst_ctl_n``
-   is released, the controller starts with the default values.
+   CLEAR_FIRST, CLEAR_ROWS, T_RDLAT and T_WRLAT, while ``rst_ctl_n`` is still
+   0. The controller copies the whole register file as it stands when
+   ``rst_ctl_n`` is released, so every write acknowledged before then applies
+   from the first command. If ``rst_ring_n`` is still 0 when ``rst_ctl_n`` is
+   released, the controller starts with the default values.
 4. Release ``rst_ctl_n``. The block initialises the channel and clears the
    tags.
 5. Release ``rst_fab_n`` at any point. ``l3_req_ready`` rises when the tag
@@ -519,7 +520,13 @@ Scan
 
 Hold ``test_mode`` at 1 for the whole test. All clocks of the block then
 come from ``ck_scan``, both PHY clock inputs are disabled, and all clock
-gates are open. Shift with ``scan_en`` at 1 at up to 100 MHz. Chain c runs from
+gates are open. Each PHY clock input is disabled once its gate's enable has
+fallen, which takes two falling edges of that PHY clock after ``test_mode``
+rises, and the gate holds its enable while its clock is 1. A PHY clock that
+stays at 1 from power-up or from the rise of ``test_mode`` therefore holds
+ck_ctl at 1, and the chains on ck_ctl get no shift clock. Hold ``ck_ctl_hi``
+and ``ck_ctl_lo`` at 0 during scan, or let each run for at least two of its
+cycles after ``test_mode`` rises. Shift with ``scan_en`` at 1 at up to 100 MHz. Chain c runs from
 ``scan_in[c]`` to ``scan_out[c]``, and both ports are on the west edge.
 
 .. list-table::

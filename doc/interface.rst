@@ -9,10 +9,8 @@ It drives the channel's PHY over a DFI at a 1:2 clock ratio and is programmed
 over an 8-bit register ring.
 
 This document specifies everything you can see at the ports and registers of
-the block ``dcc`` in release 1.4. Release 1.4 adds the four-activate window
-(T_FAW) to release 1.3 as a functional ECO. Its RTL is ``rtl/`` with the patch in
-``eco/``, and with T_FAW at its reset value of 0 it behaves exactly as release
-1.3. Cycle counts are ck_ctl cycles unless another clock is named.
+the block ``dcc`` in release 1.5. Cycle counts are ck_ctl cycles unless
+another clock is named.
 
 Ports
 -----
@@ -764,7 +762,7 @@ T_FAW less 1000 / 414 at 850 MHz or 1000 / 207 at 425 MHz.
 The block stays below that bound once the window binds. A place that opens
 while no granted access waits for its ACT is lost, and accesses wait for their
 ACTs in bursts, because starts keep to the four-cycle frame and a bank holds
-its access from grant to PRE. The full rate therefore needs some places to
+its access from grant until its access has ended. The full rate therefore needs some places to
 spare: 266.7 commands per 1000 cycles at T_FAW 15 serve 252.4 at 850 MHz but
 not 254.8 at 425 MHz. The table gives the bound and the figures that the block
 keeps with the default timing registers, T_RDLAT 10 and read hits to banks
@@ -806,10 +804,18 @@ waits until the tracker has room for its four reads.
 Writes share the column bus with the booked reads. A write, of data or of a
 tag burst, issues only if its write-to-read window of T_WRLAT + 1 + T_WTR
 cycles ends before the next booked read, and only T_RTW or more cycles after
-the previous read. Once a write has waited 64 cycles, the block starts no new
-tag reads until the booked reads have issued and the waiting writes have
-issued. A stream of read hits can therefore not hold a write, or the refresh of
-the write's bank, back for ever.
+the previous read.
+
+A write waits from the cycle in which the last tag burst of its access is on
+``dfi_rddata`` (cycle n) until its WR is on the pins, whether it waits for a
+window or behind the writes of other accesses. If a write of that access is not
+on the pins by cycle n + 64, no access has its first tag read on the pins after
+cycle n + 65 until every access whose first tag read was on the pins by then
+has issued all of its reads and writes. The next first tag read is then at
+least 3 cycles after the last of those commands. The block may also hold tag
+reads in this way when the access's last write is on the pins in cycle n + 63
+or n + 64. A stream of read hits can therefore not hold a write, or the refresh
+of the write's bank, back for ever.
 
 DRAM timing rules
 -----------------
@@ -887,34 +893,37 @@ Refresh is per bank. Every T_REFI 850 MHz cycles one more bank becomes due,
 in round-robin order over the 16 banks, so each bank is due once in every
 16 x T_REFI of those cycles. The count advances by 1 in each ck_ctl cycle at
 850 MHz and by 2 at 425 MHz, so the interval keeps its length in time at both
-rates. A due bank
-starts no new access. Its REF is issued as soon as its current access has ended
-and T_RP has passed since its PRE.
+rates. A bank falls due within two cycles of each multiple of T_REFI 850 MHz
+cycles after SRX, counting the cycles as above. Bank 0 falls due first after a
+controller reset.
 
-With T_FAW not 0, a REF goes before any ACT. A bank's access has ended 4
+A due bank starts no new access. An access granted to it before it fell due
+still runs, and it goes ahead of the accesses of banks that are not due at two
+points. While it waits for its ACT, no bank that is not due takes an ACT, and
+of the accesses whose rows are open it starts its tag reads first. Of two due
+banks, the one that fell due first goes first at both points. An access that
+writes tags is activated only when one of the four tag contexts is free.
+
+A waiting REF goes before any ACT, whatever T_FAW. A bank's access has ended 4
 cycles after its last burst has crossed the DFI. Once a due bank has ended its
 access and is past T_RP since its PRE, T_RC since its last ACT and T_RFC since
 its last REF, the block issues no ACT of another bank more than 4 cycles later
-until that REF is on the pins. The REF then takes the window's next place,
-or the cycle after it where T_RRD ends in that place. It is on the pins within
-T_FAW + T_RRD + 4 cycles
-after that cycle, provided that cke stays 1, no rate switch is draining the
-banks and no other bank's REF goes first. Due banks are refreshed in order of
-their number, and each REF that goes first adds T_FAW + T_RRD + 4 cycles to the
-bound of the next. With T_FAW at 0 a REF is chosen only in a cycle in which no
-ACT is chosen, as in release 1.3.
-
-A bank falls due within two cycles of each multiple of T_REFI 850 MHz cycles
-after SRX, counting the cycles as above. After a controller reset the first
-bank falls due 414 cycles after the SRX that ends initialisation, the reset
-value of T_REFI, whatever value T_REFI holds, and the programmed interval
-applies from then on.
+until that REF is on the pins. With T_FAW at 0 the REF is on the pins within
+T_RRD + 4 cycles after that cycle. With T_FAW not 0 it takes the window's next
+place, or the cycle after it where T_RRD ends in that place, and is on the pins
+within T_FAW + T_RRD + 4 cycles after that cycle. Both bounds hold provided
+that cke stays 1, T_XS has passed since SRX, no rate switch is draining the
+banks and no other bank's REF goes first. Of the due banks that are idle and
+precharged, the lowest-numbered goes first, and each REF that goes first adds
+T_FAW + T_RRD + 4 cycles to the bound of the next.
 
 While cke is 1 and CONTROL.REFRESH_EN is 1, every bank is refreshed at least
 once in any window of 2 x 16 x T_REFI x 1.176 ns. The window starts again at
 each SRX and at the end of initialisation, and self-refresh counts as a
-refresh of every bank. With REFRESH_EN at 0 the block issues no REF, and the
-DRAM keeps its contents only as long as its retention allows.
+refresh of every bank. With REFRESH_EN at 0 the block issues no REF, the
+interval count stops and no bank is due, and the DRAM keeps its contents
+only as long as its retention allows. When REFRESH_EN returns to 1 the count
+resumes where it stopped, and the refresh window starts again.
 
 Initialisation and tag clear
 ----------------------------
@@ -923,18 +932,21 @@ After every controller reset the block brings the channel up at 850 MHz.
 
 1. While ``rst_ctl_n`` is 0 and afterwards, cke is 0 and every phase carries a
    deselect. The ck_ctl mux returns to ck_ctl_hi.
-2. The block loads its register shadows from the ring's register file and
-   waits until the mux reports ck_ctl_hi. If ``rst_ring_n`` is still 0, the
+2. The block loads its register shadows from the ring's register file as it
+   stands when ``rst_ctl_n`` is released, and waits until the mux reports
+   ck_ctl_hi. Every write whose last byte has reached the node before the
+   release therefore applies from the first command, the T_XS wait of step 4
+   and the first refresh interval included. If ``rst_ring_n`` is still 0, the
    block takes the default values at once. The ring sends its file when it
    leaves reset, so values that you program then can take effect during
    initialisation. To program registers before the tag clear, release
-   ``rst_ring_n`` first.
+   ``rst_ring_n`` first and write them while ``rst_ctl_n`` is still 0.
 3. It sets ``dfi_frequency`` to 0 and runs the DFI initialisation handshake,
    during which the PHY initialises the DRAM.
 4. It raises cke with a deselect and waits T_XS cycles.
 5. It runs the tag clear and then accepts requests.
 
-STATUS.INIT_DONE rises when the DFI initialisation has ended and
+STATUS.INIT_DONE rises when the T_XS wait of step 4 has ended and
 STATUS.CLEAR_DONE when the tag clear has ended.
 
 The DFI initialisation handshake has four phases. The block sets
@@ -965,11 +977,14 @@ switch, once the controller accepts requests. The switch runs as follows.
 2. It issues SRE, and STATUS.SELF_REFRESH becomes 1.
 3. It moves the ck_ctl mux to the other PHY clock and waits until the mux
    reports the new input. No ck_ctl pulse is then shorter than half the
-   850 MHz period.
+   850 MHz period. STATUS.RATE_LO shows the new rate from then on.
 4. It sets ``dfi_frequency`` to the new rate and runs the DFI initialisation
    handshake. The DRAM stays in self-refresh.
-5. It issues SRX, waits T_XS cycles and resumes. STATUS.SELF_REFRESH returns to
-   0 and STATUS.RATE_LO shows the new rate.
+5. It issues SRX, and STATUS.SELF_REFRESH returns to 0. It waits T_XS cycles
+   and resumes.
+
+To see that a switch has ended, poll STATUS until bit 2 equals the rate that
+you wrote and bit 3 is 0.
 
 The ck_ctl period changes only while cke is 0, which is in self-refresh or from
 a controller reset to the end of its initialisation. The L3 ports keep working
@@ -1124,7 +1139,8 @@ When the registers return to their reset values is given under `Resets`_.
      - 4:0
      - RW
      - 9
-     - exact cycles from a RD on the pins to its burst on ``dfi_rddata``
+     - exact cycles from a RD on the pins to its burst on ``dfi_rddata``, at
+       least 1
    * - 0x0b
      - T_WRLAT
      - 4:0
@@ -1182,7 +1198,7 @@ When the registers return to their reset values is given under `Resets`_.
      - RW
      - 0
      - least cycles from an ACT or REF to the fourth ACT or REF after it, 0
-       for no window (release 1.4)
+       for no window
 
 STATUS is sampled from the controller and can lag it by a few ck_ring cycles.
 
@@ -1378,11 +1394,15 @@ check must accept each of them.
      - While ``l3_rsp_ready`` is 0, the offered beat waits and the buffers fill
        as above. Responses never wait for requests.
    * - Read and write on the column bus
-     - Booked data reads keep their slots. Writes wait for a window, and a
-       write that has waited 64 cycles stops new tag reads until it issues.
+     - Booked data reads keep their slots. Writes wait for a window. Once a
+       write has waited 64 cycles from its access's last tag burst, no new
+       access starts its tag reads until the accesses already started have
+       issued their reads and writes, as `Throughput`_ states.
    * - Refresh and traffic
      - A due bank takes no new access until its REF has issued. Requests for
-       it wait in the queue. Requests for other banks go on.
+       it wait in the queue. Requests for other banks go on, but while a due
+       bank's access waits for its ACT, accesses of banks that are not due
+       wait for theirs.
    * - Self-refresh and rate switch
      - Requests are taken and queue up. Accesses already started finish
        before SRE. No access starts until T_XS after SRX.
@@ -1434,8 +1454,10 @@ gives what each reset does when it is asserted alone.
        soon as ``rst_fab_n`` is released, the response descriptor FIFO is
        reset and the lines of discarded responses are freed. Every EVICT
        response that the L3 had not completely taken when the reset asserted
-       is then sent whole, from its first beat, in the order in which the
-       responses were made. Every other response that the L3 had not
+       is then sent whole, from its first beat. An EVICT response whose last
+       beat the L3 took less than one ck_fab cycle before the reset asserted
+       may be sent whole again as well. Between sets their order is free.
+       Within a set they keep arrival order. Every other response that the L3 had not
        completely taken is discarded. EVICT responses of queued requests are
        sent as they are made. When every queued request has finished in DRAM,
        the header FIFO and the write-buffer lines are reset, with every
@@ -1454,12 +1476,15 @@ gives what each reset does when it is asserted alone.
        ``l3_req_ready`` and ``l3_rsp_valid`` then stay 0 until the tag clear
        has ended. The block runs the sequence of
        `Initialisation and tag clear`_ at 850 MHz, which reloads the register
-       shadows. Lines in the cleared rows are lost, dirty ones included. Rows
+       shadows from the file as it stands at the release. Lines in the cleared rows are lost, dirty ones included. Rows
        outside the cleared range keep their entries, which a reset in the
        middle of an access may have left inconsistent with their data.
    * - ``rst_ring_n``
      - The ring node resets. Packets that pass it while it is in reset, or
-       that the reset cuts, are lost. The register file keeps its contents.
+       that the reset cuts, are lost, except that a write whose last byte
+       arrives at one of the first two ck_ring edges after ``rst_ring_n``
+       falls may still update the register, without an acknowledge. The
+       register file keeps its contents.
        The controller ignores register updates while the ring is in reset.
        After the reset the node sends its whole file to the controller's
        shadows again, so reads afterwards return the values in use. Traffic
@@ -1477,14 +1502,18 @@ kept EVICT responses before ``l3_req_ready`` rises. Their identifiers belong to
 requests made before the reset. Take every response that arrives between the
 reset and the rise of ``l3_req_ready`` as the write-back of a victim, whatever
 its identifier, and write its line back. Only EVICT responses arrive in that
-time.
+time. The same EVICT response can arrive both before and after the reset, and
+both copies carry the same line.
 
 You may present a request in the first ck_fab cycle after a reset port is
 released. It is taken once ``l3_req_ready`` is 1. Ring bytes that arrive while
 the node is in reset are dropped, including those of the first two ck_ring
 cycles after ``rst_ring_n`` is released. The first byte taken is the one at the
 third rising edge of ck_ring after the release, and a packet whose first byte
-arrives then or later is handled normally.
+arrives then or later is handled normally. Bytes from that edge on are taken
+whatever their place in a packet, so the rest of a packet that the release
+cuts leaves the node as a packet of one to three bytes. The ring master must
+discard such a packet.
 
 Timing the testbench may rely on
 --------------------------------

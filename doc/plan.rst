@@ -43,7 +43,7 @@ Units
      - ck_ctl
      - one column command on phase 0 and one row command on phase 1 per
        cycle, booked read slots, write windows, the in-order read-return
-       tracker of 32 entries, which keeps the full rate up to a T_RDLAT of 30
+       tracker of 32 entries
    * - ``dcc_tag``
      - ck_ctl
      - compare of each tag burst as it lands, hit or victim way, tag merge
@@ -747,32 +747,23 @@ groups and the early checks on the placed design, and ``make signoff``
 rebuilds the block from a clean checkout and runs every check. The block is one
 flat level, so no timing across a hierarchy is needed.
 
-Release 1.4: four-activate window
----------------------------------
+Four-activate window
+--------------------
 
-Release 1.4 adds the T_FAW register and its window (`Four-activate window` in
-``doc/interface.rst``) to the signed-off release 1.3 as a functional ECO.
-``rtl/``, ``tb/`` and the stage scripts stay as release 1.3 has them, so that
-``make`` still rebuilds and signs off release 1.3 as ``dcc``. The change is a
-patch in ``eco/``, which make applies to a copy in ``build/faw/``, and the ECO
-is a scripted stage on release 1.3's final routed database, signed off as
-``dcc_faw``.
-
-RTL change
-~~~~~~~~~~
+The T_FAW register and its window (`Four-activate window` in
+``doc/interface.rst``) are spread over the units below.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 80
 
    * - Unit
-     - Change
+     - Window logic
    * - ``dcc_pkg``
-     - ``cfg_t`` gains ``t_faw`` (6 bits) as its first member. The structure
-       is packed from its first member down, so every existing field keeps its
-       bits and every frozen register its name. ``REG_T_FAW`` is 0x13.
+     - ``cfg_t`` holds ``t_faw`` (6 bits) as its first member, and
+       ``REG_T_FAW`` is 0x13
    * - ``dcc_ring``
-     - the file, the hold register and the shadows gain the field, reset to
+     - the file, the hold register and the shadows hold the field, reset to
        0, written, read back and pushed like the other timing registers
        (18 flops)
    * - ``dcc_bank``
@@ -796,9 +787,9 @@ The REF request is registered a cycle before its command like every
 maintenance request, and is dropped if any row command is loaded in that
 cycle, so it needs only the comparison for a cycle without a command.
 
-The REF's precedence is computed again in every cycle. It holds off ACTs in
-the cycle after one in which T_FAW is not 0 and a due bank, other than one
-whose REF is loaded then, is settled, idle, precharged and past its bank
+The REF's precedence is computed again in every cycle, whatever T_FAW. It holds
+off ACTs in the cycle after one in which a due bank, other than one whose REF
+is loaded then, is settled, idle, precharged and past its bank
 timers, while cke is 1 and no rate switch drains. A change of REFRESH_EN or the
 start of a rate switch therefore ends it at once.
 
@@ -806,88 +797,17 @@ The window's next place and the REF's precedence are registered together as
 ``window_ok_q``, which the bank engine sends to the command unit as
 ``window_ok``. The command unit lets a chosen ACT go only while it is 1, and
 otherwise lets a precharge use the row command slot.
-``act_ok`` and the ACT choice are unchanged. The phase-1 row address keeps
-release 1.3's select, which names the ACT's bank whenever an ACT goes, so the
-ECO keeps the routed 14-bit address multiplexer and gates only its valid and
-bank. With T_FAW at 0 ``window_ok_q`` stays 1, so every output is release
-1.3's.
+The phase-1 row address select names the ACT's bank whenever an ACT goes, and
+the window gates only the command's valid and bank.
 
-The new hold bits of T_FAW cross from ck_ring to ck_ctl like the other hold
-bits, under the ring's push handshake, and are covered by the existing
-qualified crossing of ``u_ring.hold``. No new crossing, clock or exception is
-needed. ``window_ok`` comes from one register, so it adds one gate to the
+The hold bits of T_FAW cross from ck_ring to ck_ctl like the other hold bits,
+under the ring's push handshake, within the qualified crossing of
+``u_ring.hold``. ``window_ok`` comes from one register, so it adds one gate to the
 command unit's row-command paths, and both window comparisons end in that
 register.
 
-The cycle model of the scheduler (`Protocol models`_) gains the window's stall
-and the REF's precedence.
-
-ECO stage
-~~~~~~~~~
-
-The stage starts from release 1.3's final database and runs in this order.
-
-1. The patched RTL is synthesised with release 1.3's synthesis settings. The
-   frozen final netlist and the new one are compared register by register:
-   every net of both is simulated on 4,096 patterns, with the registers and
-   inputs as free variables, some patterns biased towards 0 or 1, and the scan
-   and test inputs at 0. A register, port or macro input is changed when a new
-   register reaches its cone in the new netlist. Every difference seen in
-   simulation must be of that kind, or the stage stops. Simulation only
-   proposes, and a SAT solver (python-sat) proves every match and every
-   rewrite. Frozen nets that the new netlist has in a new version, with the new
-   registers at their reset values, first give their loads to that version
-   where every compare point that they reach is a changed one. A changed
-   register's new function is then sought as its frozen D net ANDed or ORed
-   with one net of the new logic, or with one such net and one frozen net, and
-   only otherwise is its cone copied from the new netlist back to the first
-   nets that are proved equal to a frozen net, the nearest one first. A net
-   that a new register reaches is never matched. The stage proves every
-   changed and new compare point of the patched netlist equal to the new
-   synthesis and stops on any that it cannot prove, and the sign-off
-   equivalence check proves the whole netlist.
-2. The cone's cells are placed in free sites near their pins, in place of fill
-   cells, with every start cell locked. New registers are scan flops on the
-   clock leaf of their nearest register of the same clock, stitched into that
-   register's chain next to it, and the stage writes its own chain report.
-   Cells of the frozen netlist left without a load are removed and listed.
-3. Timing, slew and hold are repaired in every mode on that database, with
-   the routed parasitics for unchanged nets and estimates for the changed
-   ones, as the timing ECO's sessions do, with every start cell locked. A
-   start cell may change its threshold flavour in its footprint, or its size
-   only where no neighbour moves.
-4. Every changed net is routed with every other net's wires kept. The router
-   of this build reroutes every net in its first iteration (run E7), so the
-   route runs in a scratch design that holds each unchanged net as special
-   wiring made of its own wire, and copies the changed nets' new wires back.
-   Three faults of that arrangement were found in run E12 and are answered:
-
-   - The router takes a held wire and a cell's pin as two fixed shapes and
-     reports nothing between them, so a held wire over a new cell's pin stayed
-     a short. In the first pass every held net whose wire comes within the
-     layer's spacing of a new or reshaped cell's pin or obstruction is routed
-     again too.
-   - The router does not check corner spacing or end-of-line keep-out against
-     held special wiring (574 corner-spacing markers in E12). Each pass
-     therefore ends with the router's checker on the merged database, where
-     every net is an ordinary routed net, in tiles of 17 and 21 um, keeping the
-     markers that both find. The next pass routes again only the nets that
-     those markers name, holding the rest, up to four passes.
-   - Violations that the router does report against a held net release that
-     net for the next round of the same pass, as before.
-5. The result is extracted, and every mode is timed at both corners. If a miss
-   remains, a second round on the routed database swaps thresholds (setup at
-   both corners, then hold at the fast corner alone) without moving a wire.
-   The swaps are chosen in a timing session and written into a fresh copy of
-   the routed database, since the timing session lost the wires of every net
-   on a swapped cell (E12). Then the final database, the GDS and the views are
-   written.
-
-``signoff/dcc_faw.toml`` includes the same limits, names the patched copy as
-its design and the patched synthesis as its netlist, and keeps pins, pin order,
-outline and placement frozen from release 1.3's final database. Its goals
-carry this job's targets: no start cell moved, at most 2,000 nets rerouted and
-the window's bench figures.
+The cycle model of the scheduler (`Protocol models`_) has the window's stall
+and the REF's precedence with the window set.
 
 Estimates
 ---------
