@@ -245,7 +245,7 @@ by a testbench run, an assertion or a flow check.
        cycle in which an ACT issues, so a due REF waits until no ACT is
        eligible.
      - serious
-     - While T_FAW is not 0 a waiting REF goes before any ACT. The REF's
+     - A waiting REF goes before any ACT. The REF's
        precedence and the window's next place are registered together as
        ``window_ok_q``, and the REF request is formed from the window's state
        a cycle ahead. The specification gives the bound, T_FAW + T_RRD + 4
@@ -261,15 +261,15 @@ by a testbench run, an assertion or a flow check.
        repairs with start cells locked (threshold swaps in the footprint, new
        sizes only where no neighbour overlaps) and routes only the changed
        nets, every other routed net held as special wiring.
-     - the ECO's record: ``cells_moved``, ``nets_rerouted`` and the router's
-       own lines
+     - the ECO's record (runs E12 and E13): ``cells_moved``,
+       ``nets_rerouted`` and the router's own lines
    * - DR18
      - design.json has twelve bench runs, sign-off's most, so new runs for the
        window fail the design check.
      - serious
      - The window's cases join existing runs, and ``workload`` stays at T_FAW
        0 for the locked throughput goal.
-     - ``signoff run signoff/dcc_faw.toml --only lock,design,bench`` in CI
+     - ``signoff run signoff/dcc.toml --only lock,design,bench`` in CI
    * - DR19
      - A missed target would fall back to release 1.3, which has no window.
      - serious
@@ -287,7 +287,7 @@ by a testbench run, an assertion or a flow check.
        ``cfg_t``. The ``ring`` run's expectations read T_FAW back. run_all
        takes the configuration to judge.
      - the bench's rate figures, ``equiv`` and ``frozen`` in sign-off,
-       ``tests/run_all --strict signoff/dcc_faw.toml``
+       ``tests/run_all --strict``
    * - R4-1
      - Simulated with a window, the block stayed well below the first
        reading: 181.8 hits per 1000 cycles at T_FAW 20 against 197.6, and
@@ -302,9 +302,9 @@ by a testbench run, an assertion or a flow check.
      - The testbench patch was empty, so the ``ring`` run failed on the
        patched RTL and nothing checked the window.
      - serious
-     - The testbench patch adds the register, the window check in the DRAM
+     - The testbench adds the register, the window check in the DRAM
        model, the REF bound and the rate measurements to existing runs.
-     - ``signoff run signoff/dcc_faw.toml`` bench, mutants and faults
+     - ``signoff run signoff/dcc.toml`` bench, mutants and faults
    * - R4-3
      - Read as a set and hold flag, the REF's precedence would hold off ACTs
        for ever once REFRESH_EN falls or a rate switch starts.
@@ -342,7 +342,7 @@ by a testbench run, an assertion or a flow check.
      - minor
      - The configuration gains ``[frozen]``, the job's goals and the window's
        faults, and ``flow/faw.mk`` builds the ECO's stages.
-     - ``make signoff``
+     - ``make signoff`` at 21b648c (eco/release_1_4)
 
 Every covering run of rows DR1 to R2-6 has run on the frozen RTL. The bench
 runs, the own insertion, skew and rate-switch scripts, the floorplan check and

@@ -151,6 +151,22 @@ cycles, which the one row command per cycle allows, and ACTs four cycles apart
 meet T_RRD. Refresh takes one bank for about T_RFC every T_REFI cycles, on
 average 77 / 414 of a bank, which the five spare banks absorb.
 
+Refresh and write precedence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three rules keep a due bank's access short. An access that may write tags
+takes one of the four tag contexts with its ACT, so ``dcc_access_table`` asks
+for the ACT only while a context is free and never in the cycle after an
+ACT, since the tag unit marks the context busy a cycle later. While a due
+bank's access waits for its ACT, only due banks ask for one, those due longest
+first, by a mask registered from the rising due flags. The start pick takes a
+due bank's access ahead of the round robin, whose pointer then stays. Each
+access counts the cycles since its last tag burst while it waits to write, a
+registered flag rises at 62, and the command unit's hold on new starts stands
+from 64 until the booked reads have issued and no started access reads tags
+or waits to write. Every decision is registered a cycle ahead, so the ACT and
+start picks each read one flop per bank.
+
 Timing budgets
 --------------
 
@@ -643,7 +659,9 @@ against an open row, the command phases, each bank's refresh deadline and that
 the clock changes only with cke at 0. These checks are active in every run:
 the tag-to-data assertion, DRAM timing, the framing of both L3
 ports and that no port takes a transfer while in reset. Runs are chosen with
-``+test=NAME``. The twelve runs take under 40 s together.
+``+test=NAME``. Sign-off takes at most twelve runs, so a run may name several
+tests separated by commas, which follow one another, each after a full
+power-up with the models and the scoreboard returned to their power-up state.
 
 .. list-table::
    :header-rows: 1
@@ -661,28 +679,38 @@ ports and that no port takes a transfer while in reset. Runs are chosen with
        back-pressure
    * - ``mixed_lo``
      - the same traffic after a switch to 425 MHz, with the latency assertion
-   * - ``reset_fab``
+   * - ``reset_fab``, ``reset_fab_late``
      - ``rst_fab_n`` in mid-traffic and between the beats of a request and of
-       a response, queued writes keeping their own data, EVICTs sent again
+       a response, queued writes keeping their own data, EVICTs sent again;
+       then a reset that the synchroniser catches one edge late, emulated by
+       a 20 ps pulse at the port across the edge, on an EVICT's last beat and
+       on a refused last request beat
    * - ``reset_ctl``
      - ``rst_ctl_n`` in mid-traffic at both rates, during a rate switch and
        between beats, and a request in the first cycle after
-   * - ``reset_ring``
+   * - ``reset_ring``, ``ring_powerup``, ``ring_powerup_refi``
      - ``rst_ring_n`` in mid-traffic, register reads afterwards returning the
-       values in use
-   * - ``rate_switch``
+       values in use; then T_XS, CLEAR_ROWS and T_REFI written after the ring's
+       release and before the controller's, with SRX to the first command, the
+       rows cleared and the first REF checked against the written values
+   * - ``rate_switch``, ``refresh_slow``, ``refresh_slow_rfc``
      - several switches each way through self-refresh with traffic between
-       them, mux status and the DFI handshake
+       them, mux status and the DFI handshake; then random traffic at 425 MHz
+       with T_REFI 30, and with T_REFI 45 and T_RFC 78, against the refresh
+       window
    * - ``ring``
      - register writes and reads, defaults, packets for other nodes and
        responses passing unchanged, and last a step in test mode that runs the
        ring node on ck_scan
-   * - ``write_starve``
+   * - ``write_starve``, ``write_wait``
      - a write hit in bank 0 while read hits stream over banks 1 to 15, with
-       the write and bank 0's refresh finishing
-   * - ``bank_stream``
+       the write and bank 0's refresh finishing; then 3,000 random requests
+       against the 64-cycle write rule
+   * - ``bank_stream``, ``refresh_rrd``, ``refresh_faw``, ``refresh_faw_spread``
      - a stride-16 stream that keeps bank 0 busy, with bank 0's refresh
-       deadline holding
+       deadline holding; then read hits kept off the due banks at T_RRD 11
+       with T_REFI 171, at T_FAW 42 with T_RRD 3, and at a T_FAW of 16 to 63,
+       against the refresh window and the REF bound
    * - ``rdlat``
      - T_RDLAT of 15 and of 10, with the read-hit rate still at 250 or more
        per 1000 cycles
@@ -711,7 +739,10 @@ window run (T_FAW 6, a bank falling due at most every 4 cycles) would not
 finish within five minutes at full size, so it has two queue entries and two
 response lines, and it leaves out a third access in flight while the window or
 a waiting REF holds ACTs. It has no T_RRD, T_RFC or T_RP timers and no settling
-delay for a due bank, and no run checks refresh with T_FAW at 0.
+delay for a due bank, and no run checks refresh with T_FAW at 0. It holds the
+REF's precedence only with a window set, and has neither the due banks'
+precedence at the ACT and the tag-read start nor the tag context taken at the
+ACT.
 
 Own checks
 ~~~~~~~~~~

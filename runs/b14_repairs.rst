@@ -1,0 +1,104 @@
+B14: release 1.5, the window laid out from its RTL with five repairs
+====================================================================
+
+Release 1.5 is release 1.4's RTL, with the four-activate window in ``rtl/``
+instead of in an ECO patch, and five repairs of rules that release 1.3 and
+release 1.4 broke. Each repair has a bench test that fails on the RTL before
+it (commit cda9b13, release 1.4's window folded into ``rtl/``) and passes
+after it. Run B14 lays the block out again from synthesis, and sign-off S14
+judges it.
+
+Repairs
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 27 27 28
+
+   * - Rule
+     - Cause
+     - Fix
+     - Test, and its failure before the fix
+   * - Refresh window with T_RRD above 3 and T_FAW 0
+     - The REF request was formed a cycle ahead and dropped whenever an ACT
+       was loaded. With accesses of other banks waiting, an ACT was ready in
+       every cycle in which T_RRD ended, so the REF never got a slot.
+     - A ready due bank's REF holds off ACTs at every T_FAW, as it did only
+       with a window (``refresh_first`` in ``dcc_bank``). The REF is on the
+       pins within T_RRD + 4 cycles of the bank being ready.
+     - ``refresh_rrd`` (T_RRD 11, T_REFI 171, hits kept off the due banks):
+       ``bank 13 not refreshed for 6436.2 ns, limit 6435.1 ns``
+   * - Refresh window and REF bound with a window
+     - A due bank whose access was granted but not yet activated got no
+       precedence, and the ACT pick, lowest bank first, gave every window
+       place to lower banks.
+     - While a due bank's access waits for its ACT, only due banks may ask
+       for one, the bank due longest first, and that access also starts its
+       tag reads ahead of banks that are not due.
+     - ``refresh_faw`` (T_FAW 42, T_RRD 3, T_REFI 107) and
+       ``refresh_faw_spread`` (T_FAW 16 to 63, T_REFI 156): ``REF of bank 0,
+       but bank 15 fell due first``
+   * - Registers written while ``rst_ctl_n`` is 0
+     - The ring's first push after its own reset captured the file while it
+       still held the defaults. The controller, in reset, could not take it,
+       later writes only marked it pending, and the controller loaded the
+       stale copy at its release, so SRX to the first ACT was 149 cycles
+       whatever T_XS held.
+     - A controller reset holds the push acknowledge at 1, so the ring
+       withdraws a push started before the release and sends the file again
+       once the acknowledge falls.
+     - ``ring_powerup`` and ``ring_powerup_refi`` (T_XS 192, CLEAR_ROWS 2,
+       T_REFI 600 written before the release): ``T_XS: cke rise to ACT 149
+       cycles, at least 192``
+   * - The 64-cycle write rule
+     - ``dcc_cmd`` cleared its wait count at every write grant and counted
+       only while a write job was active, so each write started its 64
+       cycles afresh and writes of accesses waiting for the write engine were
+       not counted.
+     - Each bank's access counts from its last tag burst while it waits to
+       write. At 62 a registered flag raises the command unit's hold, which
+       stands from cycle n + 64 and ends once the booked reads have issued
+       and no started access reads tags or waits to write.
+     - ``write_wait`` (3,000 random requests): ``first tag read of bank 1 in
+       cycle 3045, though a write of bank 11 had waited 64 cycles by cycle
+       3032``
+   * - Refresh window at a short T_REFI
+     - A WRITE or FILL access was activated before a tag context was free
+       and then held its bank open, 239 cycles from ACT to first tag read in
+       the failing case, while the bank's REF waited.
+     - Such an access takes its context with its ACT and is not activated
+       until one is free. With the precedence above, ACT to first tag read
+       stayed at or below 100 cycles in the same traffic.
+     - ``refresh_slow`` (425 MHz, T_REFI 30) and ``refresh_slow_rfc``
+       (T_REFI 45, T_RFC 78): ``bank 6 not refreshed for 1131.3 ns, limit
+       1129.0 ns``
+   * - A fabric reset that hides a beat from the L3
+     - The port forced ``l3_rsp_valid`` and ``l3_req_ready`` from the raw
+       reset, while the line release and the header push counted on the
+       synchroniser catching the reset at the same edge. Nothing bounded the
+       synchroniser's path below the forced path.
+     - The release and staging pipelines have one more stage, so a reset
+       caught one ck_fab edge late still masks the beat. The 1,000 ps bound
+       on ``rst_fab_n`` keeps the synchroniser at most one edge late. The
+       worst case becomes an EVICT sent twice, which the specification now
+       allows.
+     - ``reset_fab_late``, the late capture emulated at the port by a 20 ps
+       pulse across the edge that only the synchroniser samples: ``the kept
+       EVICT of id 29 was not sent again, so its dirty line is lost``, and
+       ``WRITE id 0, whose last beat l3_req_ready refused, ran in DRAM``
+
+The bench may hold at most twelve runs, so a run now names several tests,
+which follow one another after a full power-up with the bench's models
+returned to their power-up state, and each new test follows the existing run
+nearest to it. The whole bench passed on the repaired RTL (19 of 19 items)
+before B14 began.
+
+Not shown
+---------
+
+- The refresh delay has no bound that holds for all traffic. The
+  specification gives the limits below which no traffic meets the refresh
+  window and the delays measured above them (runs/m1_measurements.rst).
+- The cycle model of the scheduler (``make model``) has the REF's precedence
+  only with a window set, and neither the due banks' ACT and start
+  precedence nor the tag context taken at the ACT.

@@ -98,23 +98,7 @@ Each change below went through run B9 or E8.
 
 ### 1.4, not released
 
-Release 1.4 adds T_FAW, RW at 0x13, reset 0 (no window), to release 1.3 as an ECO. `rtl/`, `tb/` and every stage script of release 1.3 are unchanged, so `make signoff` still builds and signs off release 1.3 as `dcc`; release 1.4 is `rtl/` and `tb/` with eco/'s two patches, judged by signoff/dcc_faw.toml. It is not tagged and not signed off. Its job's targets stand as follows (E13 at b5f92f8 and its sign-off S13; CI-equivalent run of 0f72852):
-
-| figure | release 1.3 (B13, S11) | target | release 1.4 |
-|---|---|---|---|
-| sign-off | SIGNOFF PASS `dcc` | SIGNOFF PASS for `dcc` and `dcc_faw` from one `make signoff` of a clean checkout | not met: no clean run of both yet; S13 on E13 fails routing and drc (corner spacing), goals (nets rerouted) and record (signoff/pending), 23 checks pass |
-| function at T_FAW 0 | twelve bench runs | the same figures on the ECO's RTL and netlist | the eleven runs at T_FAW 0 and `workload` (250, 4 cycles) pass on the patched RTL; the bench and gate simulation on E13's netlist pass in S13 |
-| function with a window | none | the window's cases, the rates, the REF bound, mutants and coverage | window check in every run; 250 at T_FAW 15 and 186.2 at 20 (850 MHz), 250 at 14 and 182.8 at 20 (425 MHz); the three window faults each fail a run; mutants 27 of 30 and 20 of 20, coverage 100% of 1,442 lines and 610 branches |
-| equivalence | passes | `equiv` and `rtl` pass | `equiv` and `rtl` pass in S13; the ECO proves each changed and new compare point with a SAT solver, and `make faw-check` finds all 16,718 compare points of E13's netlist equal to the patched synthesis |
-| pins, pin order, outline | release 1.3 | unchanged | unchanged (S13 frozen); the LEF was not compared (views not written for E13) |
-| start cells moved | | 0 | 0 |
-| nets rerouted | 75,568 nets | at most 2,000 | not met: 3,032 (S13); the route's first pass took 2,556 nets, 239 of them kept nets released by the router or lying over new cells' pins |
-| cells added | | by class | 1,424: 45 registers, each on a chain beside a neighbour, 1,361 logic cells of the patch and 18 repair buffers; 246 start cells removed and listed (E13, S13) |
-| setup, hold, every mode and corner | met | met | met in the flow's timing and in S13's slack check: setup +0.006 ns, hold +0.007 ns, after 16 threshold swaps on the routed database; DRC and routing not met (corner spacing) |
-| ECO stage time | detailed route 49.8 min, ECO route 54.7 min | reported | route's first pass 70.4 min at 14 threads (E13; a second pass was stopped), patch and repair 6 min, final stages and swap round about 12 min |
-
-- CI runs release 1.4's bench, mutants and coverage beside release 1.3's: the CI-equivalent run of 0f72852 took 23 minutes, the same as before, since the two run side by side.
-- To build it: `make signoff` in a clone of this commit builds both releases (about five hours on 15 cores); `make faw-final` builds only the ECO once release 1.3's final database exists. It needs python-sat.
+Release 1.4 added T_FAW, RW at 0x13, reset 0 (no window), to release 1.3 as a functional ECO on release 1.3's final database. It was never signed off: run E13 and its sign-off S13 (runs/e13_faw_route.rst) left 667 corner-spacing markers between the ECO's wires and held ones, and 3,032 rerouted start nets against the ECO's goal of 2,000. Release 1.5 lays the window out from its RTL instead, so the ECO's patches, scripts and sign-off files now stand in eco/release_1_4/, outside the build and CI. They run at commit 21b648c, where `make faw-final` builds the ECO once release 1.3's final database exists (it needs python-sat); eco/release_1_4/README.rst gives the ECO's stages and where each file stood.
 
 ### 1.3
 
@@ -165,24 +149,21 @@ Release 1.0 is the annotated tag `v1.0` on commit ba43c25. Its figures were thos
 
 ## Using the repository
 
-The tools are the machine's OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with its built-in slang front end, Verilator, Icarus Verilog, KLayout and the ASAP7 platform, and `signoff`, the installed sign-off command, which judges every check that this project does not write itself. `make model` also needs rumur (Debian package `rumur`). Release 1.4's ECO (`make faw-final`, part of `make signoff`) also needs python-sat (`python3 -m pip install python-sat`), whose SAT solver proves the functional patch; without it the stage stops.
+The tools are the machine's OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with its built-in slang front end, Verilator, Icarus Verilog, KLayout and the ASAP7 platform, and `signoff`, the installed sign-off command, which judges every check that this project does not write itself. `make model` also needs rumur (Debian package `rumur`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: the bench, mutants and coverage under `signoff` for release 1.3 (`dcc`) and, beside it, for release 1.4's patched copy (`dcc_faw`), then synthesis, floorplan, power grid, placement with scan stitching, the placed timing in every mode, `signoff run --early` on the placed database and the floorplan check |
+| `make ci` | the test command that CI runs: the bench, mutants and coverage under `signoff`, then synthesis, floorplan, power grid, placement with scan stitching, the placed timing in every mode, `signoff run --early` on the placed database and the floorplan check |
 | `make bench` | the twelve testbench runs under `signoff` |
 | `make model` | the two Murphi protocol models, the cycle model also with the four-activate window (outside CI) |
-| `make faw-copy`, `make faw-bench`, `make faw-verify` | release 1.4's patched copy of rtl/ and tb/ in build/faw (eco/'s two patches), its twelve bench runs, and those with mutants and coverage |
-| `make faw-synth`, `make faw-final`, `make faw-gds`, `make faw-views` | release 1.4's ECO on release 1.3's final database: the patched synthesis, the patch found and proved by register cone, placed and stitched with every start cell locked, each mode repaired, the changed nets routed with every other wire held, the final database, GDS and views in build/faw |
-| `make faw-except` | signoff/dcc_faw_removed.toml, the start cells that the patch removes, written from the patch |
 | `make synth`, `make floorplan`, `make place` | the flow up to the placed database in build/dcc |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
 | `make verify` | the bench, mutants and coverage under `signoff` (part of `make ci`) |
 | `make gds` | the back end: clock trees, repair, global and detailed route, the timing ECO on the extracted routes (one session a mode, resizing and inserting cells, then the whole block routed again if any net changed, since the router reroutes every net in its first iteration, and every mode timed after it), fill and GDS in build/backend (`ROUTE_ITERATIONS=N` stops detailed routing after iteration N, `ECO=0` passes the routed database on without the ECO) |
 | `make eco` | the back end up to the timing ECO |
-| `make signoff` | every stage of release 1.3 to GDS and release 1.4's ECO on it, then for each `signoff run` (signoff/dcc.toml, signoff/dcc_faw.toml), `tests/run_all --strict` on its final database and its views (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make signoff` | every stage to GDS, then `signoff run signoff/dcc.toml`, `tests/run_all --strict` on the final database and the views (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make views` | the hand-off views in build/views: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and the SDC of each mode, with a MANIFEST, the sign-off's worst paths of each mode at SS and FF, and three read-back checks (the LEF against the database, the Liberty against the port budgets, the netlist and SDC in a fresh timing session) |
 | `make pin-table`, `make picture`, `make worst-paths RUN=B13` | doc/pin_order.rst from the final database; the layout by unit and the global route's congestion map in build/pictures; runs/b13_worst_paths.rst, the worst path of each mode, corner and check from the views' copies of sign-off's reports |
-| `tests/run_all [--strict] [signoff/NAME.toml]` | the project's own checks on the configuration's design and final database, signoff/dcc.toml unless another is named: rate switch, four-state reset check, scan shift, clock budgets, SLVT share, latency |
+| `tests/run_all [--strict]` | the project's own checks on the final database: rate switch, four-state reset check, scan shift, clock budgets, SLVT share, latency |
 
 The specification is in doc/: interface.rst (ports, protocols, registers), plan.rst (floorplan, clocking and budgets), integration.rst (what the top level provides), design_review.rst (review findings and the runs that cover them) and models.rst (the protocol models). runs/ holds the run table and records.
