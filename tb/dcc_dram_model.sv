@@ -277,36 +277,44 @@ module dcc_dram_model (
   endfunction
 
   // Refresh due model. A bank falls due within DUE_SLACK cycles of each multiple of T_REFI 850 MHz
-  // cycles after a cke rise, in turn. The turn after a controller reset is taken from the first REF.
+  // cycles after a cke rise, in turn, bank 0 first after a controller reset.
   localparam int DUE_SLACK = 2;
-  localparam int T_REFI_RESET = 414;
 
-  // REF bound. The bound counts from the later of the bank's due cycle and the cycle in which the
-  // bank is ready after its last access on the pins: its last burst landed plus landing_to_pins,
-  // T_RP after its PRE, T_RC after its ACT and T_RFC after its last REF. ref_bound_slack is added to
-  // T_FAW + T_RRD + 4. An ACT of another bank chosen as the REF becomes ready reaches the pins up to
-  // act_grace cycles later, the 4 of the bound. Each can be set by a plusarg of the same name.
+  // Refresh and write-wait check parameters, each also a plusarg of the same name. An access has
+  // ended landing_to_pins cycles after its last burst crossed the DFI. A command chosen before a
+  // bank fell due or became ready reaches the pins up to act_grace cycles later. Each REF's bound is
+  // T_FAW + T_RRD + 4 cycles, plus that much for each REF that goes first, plus ref_bound_slack.
+  // A write waits from the cycle n in which its access's last tag burst landed. If one is not on
+  // the pins by n + write_wait_limit, no access may read its first tag after cycle n +
+  // write_wait_limit + write_wait_slack until write_wait_gap cycles after the last command of
+  // every access started by then.
   int landing_to_pins = 4;
   int act_grace = 4;
   int ref_bound_slack = 0;
-
-  // Write wait rule. A write waits from the cycle in which the last tag burst of its access landed on
-  // dfi_rddata until it is on the pins. Once one has waited write_wait_limit cycles, no first tag read
-  // of a new access may be on the pins from write_wait_slack cycles later until every write then
-  // waiting has issued. The slack covers starts already decided.
-  bit write_wait_check = 0;
+  bit write_wait_check = 1;
   int write_wait_limit = 64;
-  int write_wait_slack = 8;
+  int write_wait_slack = 1;
+  int write_wait_gap = 3;
+
+  // accesses by their first tag read, for the write wait rule
+  int access_serial = 0;
+  int bank_access [16];
+  int access_landing [16];
+  bit access_late [16];
+  int access_start [int];
+  int access_last [int];
+  bit access_closed [int];
+  int access_bank [int];
+  int hold_from [$];
+  int hold_bank [$];
+  int hold_landing [$];
+  int hold_write [$];
   int write_wait_checks = 0;
   int write_wait_longest = 0;
-  int write_log_from [$];
-  int write_log_issue [$];
-  int write_log_bank [$];
-  int start_log_cycle [$];
-  int start_log_bank [$];
+
   bit due_counting = 0;
   bit due_after_reset = 1;
-  int due_first = T_REFI_RESET;
+  bit turn_guessed = 0;
   int due_clock = 0;
   int due_multiples = 0;
   int last_due_late = NEVER;
@@ -314,13 +322,17 @@ module dcc_dram_model (
   int due_bank [$];
   int due_early [$];
   int due_late [$];
-  int due_refs_first [$];
   int act_log_cycle [$];
   int act_log_bank [$];
+  bit act_log_due [$];
+  int ref_log_cycle [$];
+  int ref_log_bank [$];
   int drain_cycle = NEVER;
 
-  // figures of the REF precedence check
+  // figures of the REF and ACT precedence checks
   int precedence_checks = 0;
+  int due_act_checks = 0;
+  int due_start_checks = 0;
   int longest_ref_wait = 0;
 
   // register values and settings at power-up, for the next test of a list
@@ -347,7 +359,6 @@ module dcc_dram_model (
     init_hold_cycles = 0;
     complete_least = 4;
     complete_spread = 24;
-    write_wait_check = $test$plusargs("write_wait_check");
     longest_refresh_gap_ns = 0.0;
     longest_refresh_gap_bank = -1;
 
@@ -369,6 +380,8 @@ module dcc_dram_model (
     exit_refresh_index = 0;
     window_checks = 0;
     precedence_checks = 0;
+    due_act_checks = 0;
+    due_start_checks = 0;
     longest_ref_wait = 0;
     write_wait_checks = 0;
     write_wait_longest = 0;
@@ -377,72 +390,134 @@ module dcc_dram_model (
     end
   endfunction
 
-  // report first tag reads in cycles low to high - 1
-  function automatic void find_start(input int low, input int high, input int waited_bank, input int waited_from, input int late_bank,
-                                     input int late_from, input int late_issue);
-    for (int index = 0; index < start_log_cycle.size(); index++) begin
-      if (start_log_cycle[index] >= low && start_log_cycle[index] < high) begin
-        violation($sformatf("write wait: first tag read of bank %0d in cycle %0d, though a write of bank %0d had waited %0d cycles by cycle %0d (its tags landed in cycle %0d), and a write of bank %0d waiting since cycle %0d issued only in cycle %0d (limit %0d, slack %0d)",
-                            start_log_bank[index], start_log_cycle[index], waited_bank, write_wait_limit, waited_from + write_wait_limit,
-                            waited_from, late_bank, late_from, late_issue, write_wait_limit, write_wait_slack));
+  // note a column command of the bank's access; the first tag read opens it
+  function automatic void note_column(input int bank, input bit first_tag_read);
+    if (first_tag_read) begin
+      start_due_check(bank);
+      bank_access[bank] = access_serial;
+      access_start[access_serial] = cycle;
+      access_closed[access_serial] = 0;
+      access_bank[access_serial] = bank;
+      access_late[bank] = 0;
+      access_serial++;
+    end
+    if (bank_access[bank] >= 0) begin
+      access_last[bank_access[bank]] = cycle;
+    end
+  endfunction
+
+  // a write of a started access on the pins now; a late one opens a hold on tag reads
+  function automatic void note_write(input int bank);
+    int waited;
+    if (bank_access[bank] < 0 || tag_read_mask[bank] != 7) begin
+      return;
+    end
+    waited = cycle - access_landing[bank];
+    if (waited > write_wait_longest) write_wait_longest = waited;
+    if (waited > write_wait_limit && !access_late[bank]) begin
+      access_late[bank] = 1;
+      hold_from.push_back(access_landing[bank] + write_wait_limit + write_wait_slack);
+      hold_bank.push_back(bank);
+      hold_landing.push_back(access_landing[bank]);
+      hold_write.push_back(cycle);
+    end
+  endfunction
+
+  // judge each hold once every access started by its first cycle has closed
+  function automatic void judge_holds();
+    int index;
+    int serial;
+    int oldest;
+    bit waiting;
+    int last_command;
+    index = 0;
+    while (index < hold_from.size()) begin
+      waiting = 0;
+      last_command = hold_from[index];
+      foreach (access_start[serial_key]) begin
+        if (access_start[serial_key] <= hold_from[index]) begin
+          if (!access_closed[serial_key]) waiting = 1;
+          if (access_last[serial_key] > last_command) last_command = access_last[serial_key];
+        end
+      end
+      if (waiting) begin
+        index++;
+        continue;
+      end
+      write_wait_checks++;
+      foreach (access_start[serial_key]) begin
+        if (access_start[serial_key] > hold_from[index] && access_start[serial_key] < last_command + write_wait_gap) begin
+          violation($sformatf("write wait: first tag read of bank %0d in cycle %0d, but a write of bank %0d, whose last tag burst landed in cycle %0d, reached the pins only in cycle %0d, so no first tag read may follow cycle %0d until cycle %0d, %0d after the last command of the accesses started by then (limit %0d, slack %0d)",
+                              access_bank[serial_key], access_start[serial_key], hold_bank[index], hold_landing[index], hold_write[index],
+                              hold_from[index], last_command + write_wait_gap, write_wait_gap, write_wait_limit, write_wait_slack));
+        end
+      end
+      hold_from.delete(index);
+      hold_bank.delete(index);
+      hold_landing.delete(index);
+      hold_write.delete(index);
+    end
+
+    // drop closed accesses that no hold can still need
+    oldest = cycle - 8;
+    foreach (hold_from[pending]) begin
+      if (hold_from[pending] < oldest) oldest = hold_from[pending];
+    end
+    if (access_start.first(serial)) begin
+      while (access_closed[serial] && access_last[serial] < oldest) begin
+        access_start.delete(serial);
+        access_last.delete(serial);
+        access_closed.delete(serial);
+        access_bank.delete(serial);
+        if (!access_start.first(serial)) break;
       end
     end
   endfunction
 
-  // check a write that is on the pins now against the first tag reads made while writes waited
-  function automatic void check_write_wait(input int bank, input int from);
-    int trigger;
-    write_wait_checks++;
-    if (cycle - from > write_wait_longest) write_wait_longest = cycle - from;
-    if (cycle - from >= write_wait_limit) begin
-      find_start(from + write_wait_limit + write_wait_slack, cycle, bank, from, bank, from, cycle);
+  // the bank's access closes with its PRE
+  function automatic void close_for_write_wait(input int bank);
+    if (bank_access[bank] >= 0) begin
+      access_closed[bank_access[bank]] = 1;
+      bank_access[bank] = -1;
     end
-    for (int index = 0; index < write_log_from.size(); index++) begin
-      trigger = write_log_from[index] + write_wait_limit;
-      if (write_log_issue[index] >= trigger && from <= trigger && trigger < cycle) begin
-        find_start(trigger + write_wait_slack, cycle, write_log_bank[index], write_log_from[index], bank, from, cycle);
-      end
-    end
-    write_log_from.push_back(from);
-    write_log_issue.push_back(cycle);
-    write_log_bank.push_back(bank);
-    while (write_log_issue.size() != 0 && write_log_issue[0] < cycle - 4000) begin
-      void'(write_log_from.pop_front());
-      void'(write_log_issue.pop_front());
-      void'(write_log_bank.pop_front());
-    end
-    while (start_log_cycle.size() != 0 && start_log_cycle[0] < cycle - 8000) begin
-      void'(start_log_cycle.pop_front());
-      void'(start_log_bank.pop_front());
-    end
+    judge_holds();
   endfunction
 
   function automatic void forget_writes();
-    write_log_from.delete();
-    write_log_issue.delete();
-    write_log_bank.delete();
-    start_log_cycle.delete();
-    start_log_bank.delete();
+    access_start.delete();
+    access_last.delete();
+    access_closed.delete();
+    access_bank.delete();
+    hold_from.delete();
+    hold_bank.delete();
+    hold_landing.delete();
+    hold_write.delete();
+    for (int bank = 0; bank < 16; bank++) begin
+      bank_access[bank] = -1;
+    end
   endfunction
 
   function automatic void forget_due(input bit turn_too);
     due_bank.delete();
     due_early.delete();
     due_late.delete();
-    due_refs_first.delete();
     act_log_cycle.delete();
     act_log_bank.delete();
+    act_log_due.delete();
+    ref_log_cycle.delete();
+    ref_log_bank.delete();
     if (turn_too) begin
       next_due_bank = -1;
     end
   endfunction
 
-  // The block counts the first interval after a controller reset with the reset value of T_REFI, not
-  // the programmed one, against the specification. That interval may therefore end at either value.
   function automatic void start_due_count();
     due_counting = refresh_en;
-    due_first = due_after_reset ? T_REFI_RESET : t_refi;
+    if (due_after_reset) begin
+      next_due_bank = 0;
+    end
     due_after_reset = 0;
+    turn_guessed = 0;
     due_clock = 0;
     due_multiples = 0;
   endfunction
@@ -460,8 +535,7 @@ module dcc_dram_model (
   // count one ck_ctl cycle and open the next due bank DUE_SLACK cycles ahead of its multiple
   function automatic void advance_due(input bit frequency);
     int step_size;
-    int low;
-    int high;
+    int remaining;
     if (!refresh_en) begin
       due_counting = 0;
       forget_due(1);
@@ -471,65 +545,92 @@ module dcc_dram_model (
     end
     step_size = frequency ? 2 : 1;
     due_clock += step_size;
-    low = ((due_first < t_refi) ? due_first : t_refi) + due_multiples * t_refi - due_clock;
-    high = ((due_first > t_refi) ? due_first : t_refi) + due_multiples * t_refi - due_clock;
-    if (low <= DUE_SLACK * step_size) begin
+    remaining = (due_multiples + 1) * t_refi - due_clock;
+    if (remaining <= DUE_SLACK * step_size) begin
       due_multiples++;
-      last_due_late = cycle + ((high > 0) ? (high + step_size - 1) / step_size : 0) + DUE_SLACK;
+      last_due_late = cycle + ((remaining > 0) ? (remaining + step_size - 1) / step_size : 0) + DUE_SLACK;
       due_bank.push_back(next_due_bank);
-      due_early.push_back(cycle + ((low > 0) ? (low + step_size - 1) / step_size : 0) - DUE_SLACK);
+      due_early.push_back(last_due_late - 2 * DUE_SLACK);
       due_late.push_back(last_due_late);
-      due_refs_first.push_back(0);
       if (next_due_bank >= 0) begin
         next_due_bank = (next_due_bank + 1) % 16;
       end
     end
   endfunction
 
-  // REF of a due bank: its turn, no ACT ahead of it once the bank was ready, and its time to the pins
+  function automatic int due_index_of(input int bank);
+    for (int index = 0; index < due_bank.size(); index++) begin
+      if (due_bank[index] == bank) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  // An ACT of a due bank belongs to an access granted before the bank fell due, which has waited for
+  // its ACT since then. No bank that is not due may take an ACT meanwhile.
+  function automatic void activate_due_check(input int bank);
+    int found;
+    bit due;
+    found = turn_guessed ? -1 : due_index_of(bank);
+    if (found >= 0) begin
+      due_act_checks++;
+      for (int index = 0; index < act_log_cycle.size(); index++) begin
+        if (act_log_cycle[index] > due_late[found] + act_grace && !act_log_due[index]) begin
+          violation($sformatf("ACT of bank %0d in cycle %0d, a bank not due, went ahead of the waiting ACT of bank %0d, due from cycle %0d",
+                              act_log_bank[index], act_log_cycle[index], bank, due_late[found]));
+        end
+      end
+    end
+    due = turn_guessed || due_index_of(bank) >= 0;
+    act_log_cycle.push_back(cycle);
+    act_log_bank.push_back(bank);
+    act_log_due.push_back(due);
+  endfunction
+
+  // A due bank's open row starts its tag reads ahead of those of banks not due, once T_RCD has
+  // passed since its ACT. A CLEAR access reads no tags, so a row that has written tags is skipped.
+  function automatic void start_due_check(input int bank);
+    int found;
+    if (turn_guessed || due_index_of(bank) >= 0) begin
+      return;
+    end
+    for (int other = 0; other < 16; other++) begin
+      found = due_index_of(other);
+      if (found >= 0 && bank_open[other] && tag_read_mask[other] == 0 && tag_writes[other][0] + tag_writes[other][1] + tag_writes[other][2] == 0
+          && cycle > last_act[other] + t_rcd + act_grace && cycle > due_late[found] + act_grace) begin
+        violation($sformatf("first tag read of bank %0d, a bank not due, went ahead of the tag reads of bank %0d, due from cycle %0d and activated in cycle %0d",
+                            bank, other, due_late[found], last_act[other]));
+      end
+    end
+    due_start_checks++;
+  endfunction
+
+  // REF of a due bank: no ACT ahead of it once the bank was ready, no higher bank's REF ahead of it,
+  // and its time to the pins
   function automatic void refresh_due_bank(input int bank, input int previous_ref);
     int ready;
     int ready_early;
     int ready_late;
     int bound;
     int found;
-    bit window_on;
-    window_on = window_least() != 0;
+    int refs_first;
 
-    // find the bank's turn; with T_FAW at 0 the due banks may be refreshed out of turn
-    found = -1;
-    for (int index = 0; index < due_bank.size() && found < 0; index++) begin
-      if (due_bank[index] == bank) begin
-        found = index;
-      end
-    end
-    if (found < 0 && due_bank.size() != 0 && (due_bank[0] < 0 || !window_on)) begin
+    // find the bank's turn; after an unsure turn at SRE the first REF names it
+    found = due_index_of(bank);
+    if (found < 0 && due_bank.size() != 0 && due_bank[0] < 0) begin
       for (int index = 0; index < due_bank.size(); index++) begin
         due_bank[index] = (bank + index) % 16;
       end
       next_due_bank = (bank + due_bank.size()) % 16;
+      turn_guessed = 1;
       found = 0;
     end
     if (found < 0) begin
-      if (due_counting && window_on) begin
+      if (due_counting) begin
         violation($sformatf("REF of bank %0d while that bank is not due", bank));
       end
       return;
-    end
-    if (found > 0 && window_on) begin
-      violation($sformatf("REF of bank %0d, but bank %0d fell due first", bank, due_bank[0]));
-    end
-    if (found > 0) begin
-      int moved [4];
-      moved = '{due_bank[found], due_early[found], due_late[found], due_refs_first[found]};
-      due_bank.delete(found);
-      due_early.delete(found);
-      due_late.delete(found);
-      due_refs_first.delete(found);
-      due_bank.push_front(moved[0]);
-      due_early.push_front(moved[1]);
-      due_late.push_front(moved[2]);
-      due_refs_first.push_front(moved[3]);
     end
 
     // ready once the access has ended and T_RP, T_RC and T_RFC have passed
@@ -539,9 +640,12 @@ module dcc_dram_model (
     if (last_rd_bank[bank] > last_act[bank] && last_rd_bank[bank] + t_rdlat + landing_to_pins > ready) begin
       ready = last_rd_bank[bank] + t_rdlat + landing_to_pins;
     end
-    ready_early = (due_early[0] > ready) ? due_early[0] : ready;
-    ready_late = (due_late[0] > ready) ? due_late[0] : ready;
-    if (window_off_cycle < ready_early) begin
+    if (last_wr_bank[bank] > last_act[bank] && last_wr_bank[bank] + t_wrlat + landing_to_pins > ready) begin
+      ready = last_wr_bank[bank] + t_wrlat + landing_to_pins;
+    end
+    ready_early = (due_early[found] > ready) ? due_early[found] : ready;
+    ready_late = (due_late[found] > ready) ? due_late[found] : ready;
+    if (!turn_guessed) begin
       precedence_checks++;
       for (int index = 0; index < act_log_cycle.size(); index++) begin
         if (act_log_cycle[index] > ready_late + act_grace && act_log_bank[index] != bank) begin
@@ -550,31 +654,47 @@ module dcc_dram_model (
         end
       end
 
-      // bound, unless a rate switch was draining the banks
-      if (drain_cycle < ready_early) begin
-        bound = (t_faw + t_rrd + 4) * (1 + due_refs_first[0]) + ref_bound_slack;
+      // the lowest-numbered bank that is due, idle and precharged goes first
+      refs_first = 0;
+      for (int index = 0; index < ref_log_cycle.size(); index++) begin
+        if (ref_log_cycle[index] > ready_early) begin
+          refs_first++;
+        end
+        if (ref_log_cycle[index] > ready_late + act_grace && ref_log_bank[index] > bank) begin
+          violation($sformatf("REF of bank %0d in cycle %0d went ahead of the REF of bank %0d, due, idle and precharged from cycle %0d",
+                              ref_log_bank[index], ref_log_cycle[index], bank, ready_late));
+        end
+      end
+
+      // bound, once T_XS has passed since SRX, with no rate switch draining and T_FAW settled
+      if (window_off_cycle < ready_early && drain_cycle < ready_early && ready_early >= exit_cycle + t_xs) begin
+        bound = (t_faw + t_rrd + 4) * (1 + refs_first) + ref_bound_slack;
         if (cycle - ready_late > longest_ref_wait) longest_ref_wait = cycle - ready_late;
         if (cycle - ready_late > bound) begin
-          violation($sformatf("REF of bank %0d %0d cycles after the bank was due and ready, at most %0d", bank, cycle - ready_late, bound));
+          violation($sformatf("REF of bank %0d %0d cycles after the bank was due and ready, at most %0d (T_FAW %0d, T_RRD %0d, %0d REF first)",
+                              bank, cycle - ready_late, bound, t_faw, t_rrd, refs_first));
         end
       end
     end
-    void'(due_bank.pop_front());
-    void'(due_early.pop_front());
-    void'(due_late.pop_front());
-    void'(due_refs_first.pop_front());
-    for (int index = 0; index < due_refs_first.size(); index++) begin
-      due_refs_first[index]++;
-    end
+    due_bank.delete(found);
+    due_early.delete(found);
+    due_late.delete(found);
+    ref_log_cycle.push_back(cycle);
+    ref_log_bank.push_back(bank);
   endfunction
 
-  // keep the ACTs that a waiting REF may have to be judged against
+  // keep the ACTs and REFs that a waiting REF or ACT may have to be judged against
   function automatic void prune_act_log();
     int oldest;
     oldest = (due_early.size() != 0) ? due_early[0] : cycle;
     while (act_log_cycle.size() != 0 && act_log_cycle[0] < oldest) begin
       void'(act_log_cycle.pop_front());
       void'(act_log_bank.pop_front());
+      void'(act_log_due.pop_front());
+    end
+    while (ref_log_cycle.size() != 0 && ref_log_cycle[0] < oldest) begin
+      void'(ref_log_cycle.pop_front());
+      void'(ref_log_bank.pop_front());
     end
   endfunction
 
@@ -912,14 +1032,14 @@ module dcc_dram_model (
       read_burst_queue.push_back(burst_at(key));
       last_rd = cycle;
       last_rd_bank[bank] = cycle;
-      if (col < 3 && tag_read_mask[bank] == 0) begin
-        start_log_cycle.push_back(cycle);
-        start_log_bank.push_back(bank);
-      end
+      note_column(bank, col < 3 && tag_read_mask[bank] == 0);
       if (col < 3) begin
         tag_read_mask[bank] |= (1 << col);
         tag_read_cycle[bank][col] = cycle;
         old_tags[bank][col] = burst_at(key);
+        if (tag_read_mask[bank] == 7) begin
+          access_landing[bank] = cycle + t_rdlat;
+        end
       end else begin
         if (tag_read_mask[bank] != 7) begin
           violation($sformatf("data read of bank %0d column %0d before the access's three tag reads", bank, col));
@@ -945,11 +1065,9 @@ module dcc_dram_model (
       write_key.push_back(key);
       last_wr = cycle;
       last_wr_bank[bank] = cycle;
-      if (write_wait_check && tag_read_mask[bank] == 7) begin
-        last_return = tag_read_cycle[bank][0];
-        if (tag_read_cycle[bank][1] > last_return) last_return = tag_read_cycle[bank][1];
-        if (tag_read_cycle[bank][2] > last_return) last_return = tag_read_cycle[bank][2];
-        check_write_wait(bank, last_return + t_rdlat);
+      note_column(bank, 0);
+      if (write_wait_check) begin
+        note_write(bank);
       end
       if (col < 3) begin
         tag_writes[bank][col]++;
@@ -1006,8 +1124,8 @@ module dcc_dram_model (
         bank_open[bank] = 1;
         open_row[bank] = dfi_address_p1;
         count_in_window($sformatf("ACT of bank %0d", bank));
-        act_log_cycle.push_back(cycle);
-        act_log_bank.push_back(bank);
+        activate_due_check(bank);
+        bank_access[bank] = -1;
         last_act[bank] = cycle;
         last_row_activate = cycle;
         tag_read_mask[bank] = 0;
@@ -1028,6 +1146,7 @@ module dcc_dram_model (
           require_gap(RULE_WR, cycle - last_wr_bank[bank], t_wrlat + 1 + t_wr, $sformatf("WR to PRE of bank %0d", bank));
           check_read_hit_precharge(bank);
           close_access(bank);
+          close_for_write_wait(bank);
           bank_open[bank] = 0;
           last_pre[bank] = cycle;
         end else begin
@@ -1167,7 +1286,7 @@ module dcc_dram_model (
     if (cke && cke_prev) begin
       advance_due(frequency);
     end
-    if (window_least() == 0 || now_ns() < t_faw_settled_ns) begin
+    if (now_ns() < t_faw_settled_ns) begin
       window_off_cycle = cycle;
     end
     if (frequency != rate_lo_asked) begin
@@ -1247,9 +1366,10 @@ module dcc_dram_model (
     void'($value$plusargs("landing_to_pins=%d", landing_to_pins));
     void'($value$plusargs("act_grace=%d", act_grace));
     void'($value$plusargs("ref_bound_slack=%d", ref_bound_slack));
-    if ($test$plusargs("write_wait_check")) write_wait_check = 1;
+    void'($value$plusargs("write_wait_check=%d", write_wait_check));
     void'($value$plusargs("write_wait_limit=%d", write_wait_limit));
     void'($value$plusargs("write_wait_slack=%d", write_wait_slack));
+    void'($value$plusargs("write_wait_gap=%d", write_wait_gap));
     for (int rule = 0; rule < RULES; rule++) begin
       least_margin[rule] = 1000000;
     end
@@ -1258,6 +1378,7 @@ module dcc_dram_model (
     dfi_init_complete = 1'b0;
     initialise_dram();
     restart_refresh_windows();
+    forget_writes();
     forever begin
       if (dfi_frequency === 1'b1) begin
         @(negedge ck_ctl_lo);

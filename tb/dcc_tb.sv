@@ -580,16 +580,16 @@ module dcc_tb;
     $display("[%0.1f ns] L3: %0d cycles with a request beat offered and not taken, %0d with a response beat offered and not taken",
              now_ns(), u_req.blocked_cycles, u_rsp.stalled_cycles);
     if (u_dram.window_checks > 0 || u_dram.precedence_checks > 0) begin
-      $display("[%0.1f ns] DRAM: %0d ACT or REF held to T_FAW, %0d REF checked to go before any ACT, the latest %0d cycles after its bank was ready",
-               now_ns(), u_dram.window_checks, u_dram.precedence_checks, u_dram.longest_ref_wait);
+      $display("[%0.1f ns] DRAM: %0d ACT or REF held to T_FAW, %0d REF checked to go before any ACT and higher bank's REF, the latest %0d cycles after its bank was ready, %0d ACT of a due bank checked for ACTs of banks not due, %0d first tag reads of banks not due checked against due banks' open rows",
+               now_ns(), u_dram.window_checks, u_dram.precedence_checks, u_dram.longest_ref_wait, u_dram.due_act_checks, u_dram.due_start_checks);
     end
     if (u_dram.precedence_checks > 0) begin
       $display("[%0.1f ns] DRAM: REF bound counted from the later of the due cycle and the end of the bank's last access (last landing + %0d), slack %0d, ACT grace %0d",
                now_ns(), u_dram.landing_to_pins, u_dram.ref_bound_slack, u_dram.act_grace);
     end
     if (u_dram.write_wait_check) begin
-      $display("[%0.1f ns] DRAM: %0d writes held to the %0d-cycle wait rule counted from the last tag landing, slack %0d, longest wait %0d cycles",
-               now_ns(), u_dram.write_wait_checks, u_dram.write_wait_limit, u_dram.write_wait_slack, u_dram.write_wait_longest);
+      $display("[%0.1f ns] DRAM: %0d late writes held to the %0d-cycle wait rule counted from the last tag landing, slack %0d, gap %0d, longest wait %0d cycles",
+               now_ns(), u_dram.write_wait_checks, u_dram.write_wait_limit, u_dram.write_wait_slack, u_dram.write_wait_gap, u_dram.write_wait_longest);
     end
     report_refresh();
   endtask
@@ -1708,9 +1708,9 @@ module dcc_tb;
 
   // the 64-cycle write rule under random traffic
   task automatic run_write_wait();
-    u_dram.write_wait_check = 1;
     bring_up();
-    $display("[%0.1f ns] write wait limit %0d from the last tag landing, slack %0d", now_ns(), u_dram.write_wait_limit, u_dram.write_wait_slack);
+    $display("[%0.1f ns] write wait limit %0d from the last tag landing, slack %0d, gap %0d", now_ns(), u_dram.write_wait_limit,
+             u_dram.write_wait_slack, u_dram.write_wait_gap);
     spread_traffic(3000, 200);
   endtask
 
