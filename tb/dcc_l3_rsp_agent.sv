@@ -117,7 +117,7 @@ module dcc_l3_rsp_agent (
           bench_fail($sformatf("L3 response: one-beat response id %0d without l3_rsp_last", l3_rsp_id));
         end
         responses++;
-        dcc_tb.u_scoreboard.on_response(l3_rsp_type, l3_rsp_id, l3_rsp_addr, '0, edge_ns);
+        dcc_tb.u_scoreboard.on_response(l3_rsp_type, l3_rsp_id, l3_rsp_addr, '0, edge_ns, edge_ns);
         return;
       end
       if (l3_rsp_last !== 1'b0) begin
@@ -149,7 +149,7 @@ module dcc_l3_rsp_agent (
     end
     second_beat = 0;
     responses++;
-    dcc_tb.u_scoreboard.on_response(first_type, first_id, first_addr, {l3_rsp_data, first_data}, first_beat_ns);
+    dcc_tb.u_scoreboard.on_response(first_type, first_id, first_addr, {l3_rsp_data, first_data}, first_beat_ns, edge_ns);
   endfunction
 
   // let a held two-beat response finish

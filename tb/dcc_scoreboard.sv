@@ -48,6 +48,15 @@ module dcc_scoreboard;
   int maybe_evict_id [int];
   bit maybe_evict_received [int];
 
+  // An EVICT whose last beat the L3 took less than one ck_fab cycle before a fabric reset may be
+  // sent whole again before l3_req_ready rises, with the same line.
+  real fab_period_ns = 1.0;
+  real evict_taken_ns [int];
+  logic [41:0] evict_addr [int];
+  logic [511:0] evict_data [int];
+  logic [41:0] repeat_addr [int];
+  logic [511:0] repeat_data [int];
+
   // controller reset bookkeeping
   bit ctl_dropping = 0;
   real ctl_reset_fall_ns = -1.0;
@@ -61,6 +70,7 @@ module dcc_scoreboard;
   int dropped_by_ctl_reset = 0;
   int discarded_by_fab_reset = 0;
   int kept_evicts_received = 0;
+  int evicts_repeated = 0;
 
   // +trace prints every request and response
   bit trace = 0;
@@ -205,15 +215,21 @@ module dcc_scoreboard;
     input logic [7:0] id,
     input logic [41:0] rsp_addr,
     input logic [511:0] rsp_data,
-    input real first_ns
+    input real first_ns,
+    input real last_ns
   );
     outstanding_t entry;
     logic [17:0] set;
+    int stale [$];
     if (trace) begin
       $display("[%0.3f ns] trace: answer %s id %0d addr %h", first_ns, type_name(rsp_type), id, rsp_addr);
     end
     responses++;
     type_count[rsp_type]++;
+    if (!outstanding.exists(int'(id)) && repeat_addr.exists(int'(id))) begin
+      accept_repeat(int'(id), rsp_type, rsp_addr, rsp_data);
+      return;
+    end
     if (!outstanding.exists(int'(id))) begin
       bench_fail($sformatf("scoreboard: %s response with id %0d, which has no outstanding request", type_name(rsp_type), id));
     end
@@ -245,6 +261,7 @@ module dcc_scoreboard;
         if (entry.await_state == AWAIT_MAYBE_EVICT && entry.checked) begin
           maybe_evict_received[entry.serial] = 1;
         end
+        close_repeats_of_set(rsp_addr[17:0]);
         kept_evicts_received++;
         compare(int'(id), entry, rsp_type, rsp_addr, rsp_data);
       end
@@ -255,9 +272,55 @@ module dcc_scoreboard;
         bench_fail($sformatf("scoreboard: response to id %0d, taken during a controller reset", id));
       end
     endcase
+    foreach (evict_taken_ns[other]) begin
+      if (evict_taken_ns[other] < last_ns - 4.0 * fab_period_ns) begin
+        stale.push_back(other);
+      end
+    end
+    foreach (stale[index]) begin
+      evict_taken_ns.delete(stale[index]);
+      evict_addr.delete(stale[index]);
+      evict_data.delete(stale[index]);
+    end
+    if (rsp_type == RSP_EVICT) begin
+      evict_taken_ns[int'(id)] = last_ns;
+      evict_addr[int'(id)] = rsp_addr;
+      evict_data[int'(id)] = rsp_data;
+    end
     outstanding.delete(int'(id));
     id_busy[id] = 0;
     answered[id]++;
+  endfunction
+
+  // a second copy of an EVICT taken just before the fabric reset
+  function automatic void accept_repeat(input int id, input logic [1:0] rsp_type, input logic [41:0] rsp_addr, input logic [511:0] rsp_data);
+    if (kept_evicts_closed) begin
+      bench_fail($sformatf("scoreboard: EVICT of id %0d sent again after a response to a later request", id));
+    end
+    if (rsp_type != RSP_EVICT || rsp_addr != repeat_addr[id] || rsp_data != repeat_data[id]) begin
+      bench_fail($sformatf("scoreboard: id %0d, an EVICT of addr %h taken just before the fabric reset, came again as %s addr %h with %s line",
+                           id, repeat_addr[id], type_name(rsp_type), rsp_addr, rsp_data == repeat_data[id] ? "the same" : "another"));
+    end
+    $display("[%0.3f ns] scoreboard: EVICT of id %0d addr %h, taken less than a ck_fab cycle before the fabric reset, sent again whole",
+             now_ns(), id, rsp_addr);
+    evicts_repeated++;
+    repeat_addr.delete(id);
+    repeat_data.delete(id);
+  endfunction
+
+  // Kept EVICTs of one set keep arrival order, so once a later one of the set has come, an earlier
+  // one may no longer be repeated.
+  function automatic void close_repeats_of_set(input logic [17:0] set);
+    int closed [$];
+    foreach (repeat_addr[id]) begin
+      if (repeat_addr[id][17:0] == set) begin
+        closed.push_back(id);
+      end
+    end
+    foreach (closed[index]) begin
+      repeat_addr.delete(closed[index]);
+      repeat_data.delete(closed[index]);
+    end
   endfunction
 
   // rst_ctl_n falls: nothing open may answer once l3_req_ready returns
@@ -275,6 +338,9 @@ module dcc_scoreboard;
     dcc_tb.u_model.clear_all();
     fab_reset_boundary = -1;
     kept_evicts_closed = 1;
+    repeat_addr.delete();
+    repeat_data.delete();
+    evict_taken_ns.delete();
   endfunction
 
   function automatic void on_ctl_release();
@@ -304,6 +370,19 @@ module dcc_scoreboard;
     check_kept_prefix();
     fab_reset_boundary = serial;
     kept_evicts_closed = 0;
+    repeat_addr.delete();
+    repeat_data.delete();
+    foreach (evict_taken_ns[id]) begin
+      if (reset_ns - evict_taken_ns[id] < fab_period_ns && !outstanding.exists(id)) begin
+        repeat_addr[id] = evict_addr[id];
+        repeat_data[id] = evict_data[id];
+        id_busy[id] = 1;
+        quarantined.push_back(id);
+      end
+    end
+    evict_taken_ns.delete();
+    evict_addr.delete();
+    evict_data.delete();
     foreach (outstanding[id]) begin
       if (outstanding[id].await_state != AWAIT_NORMAL) begin
         continue;
@@ -334,6 +413,8 @@ module dcc_scoreboard;
 
   // the drain has ended; discarded identifiers may be used again
   function automatic void on_fab_ready();
+    repeat_addr.delete();
+    repeat_data.delete();
     foreach (quarantined[index]) begin
       id_busy[quarantined[index]] = 0;
     end
@@ -375,6 +456,10 @@ module dcc_scoreboard;
     quarantined.delete();
     fab_reset_boundary = -1;
     kept_evicts_closed = 1;
+    repeat_addr.delete();
+    repeat_data.delete();
+    evict_taken_ns.delete();
+    evicts_repeated = 0;
     ctl_dropping = 0;
     ctl_reset_fall_ns = -1.0;
     ctl_reset_release_ns = -1.0;

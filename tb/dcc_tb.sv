@@ -1813,6 +1813,41 @@ module dcc_tb;
     u_rsp.release_hold();
   endtask
 
+  // The L3 takes an EVICT's last beat and rst_fab_n falls +repeat_delay ns later (0.5 by default).
+  // The block may send that EVICT again before l3_req_ready rises.
+  task automatic evict_taken_before_reset();
+    real delay;
+    real limit;
+    if (!$value$plusargs("repeat_delay=%f", delay)) begin
+      delay = 0.5;
+    end
+    for (int key = 0; key < 29; key++) begin
+      send(OP_WRITE, line_address(4, 1, key));
+    end
+    wait_quiet(50000.0, "second dirty set");
+    u_rsp.hold_after_first_beat = 1;
+    send(OP_WRITE, line_address(4, 1, 29));
+    limit = now_ns() + 20000.0;
+    while (!(u_rsp.holding && l3_rsp_valid === 1'b1 && l3_rsp_last === 1'b1 && l3_rsp_type === RSP_EVICT)) begin
+      @(negedge ck_fab);
+      if (now_ns() > limit) bench_fail("reset_fab_late: no second EVICT reached its last beat");
+    end
+    @(negedge ck_fab);
+    u_rsp.release_hold();
+    @(posedge ck_fab);
+    #(delay);
+    u_scoreboard.on_fab_reset(now_ns(), ctl_period_ns());
+    rst_fab_n = 1'b0;
+    $display("[%0.1f ns] rst_fab_n asserted %0.2f ns after the L3 took the last beat of an EVICT", now_ns(), delay);
+    #60;
+    @(negedge ck_fab);
+    rst_fab_n = 1'b1;
+    wait_ready(30000.0, "the drain after a fabric reset just after an EVICT");
+    u_scoreboard.on_fab_ready();
+    $display("[%0.1f ns] drain ended, %0d EVICT sent again", now_ns(), u_scoreboard.evicts_repeated);
+    wait_quiet(20000.0, "after the fabric reset just after an EVICT");
+  endtask
+
   task automatic run_reset_fab_late();
     string side;
     logic [41:0] address;
@@ -1855,6 +1890,7 @@ module dcc_tb;
       u_scoreboard.on_fab_ready();
       $display("[%0.1f ns] the EVICT cut by a late fabric reset was sent whole", now_ns());
       wait_quiet(20000.0, "after the late fabric reset");
+      evict_taken_before_reset();
     end
 
     // a WRITE whose last beat is refused by the forced l3_req_ready
