@@ -625,6 +625,8 @@ module dcc_dram_model (
       next_due_bank = (bank + due_bank.size()) % 16;
       turn_guessed = 1;
       found = 0;
+      $display("[%0.3f ns] DRAM: a bank fell due within 16 cycles of SRE, so the turn is taken from the REF of bank %0d and the REF and ACT precedence checks stop until the next SRX",
+               now_ns(), bank);
     end
     if (found < 0) begin
       if (due_counting) begin
