@@ -580,16 +580,16 @@ module dcc_tb;
     $display("[%0.1f ns] L3: %0d cycles with a request beat offered and not taken, %0d with a response beat offered and not taken",
              now_ns(), u_req.blocked_cycles, u_rsp.stalled_cycles);
     if (u_dram.window_checks > 0 || u_dram.precedence_checks > 0) begin
-      $display("[%0.1f ns] DRAM: %0d ACT or REF held to T_FAW, %0d REF checked to go before any ACT, the latest %0d cycles after its bank was ready",
-               now_ns(), u_dram.window_checks, u_dram.precedence_checks, u_dram.longest_ref_wait);
+      $display("[%0.1f ns] DRAM: %0d ACT or REF held to T_FAW, %0d REF checked to go before any ACT and higher bank's REF, the latest %0d cycles after its bank was ready, %0d ACT of a due bank checked for ACTs of banks not due, %0d first tag reads of banks not due checked against due banks' open rows",
+               now_ns(), u_dram.window_checks, u_dram.precedence_checks, u_dram.longest_ref_wait, u_dram.due_act_checks, u_dram.due_start_checks);
     end
     if (u_dram.precedence_checks > 0) begin
       $display("[%0.1f ns] DRAM: REF bound counted from the later of the due cycle and the end of the bank's last access (last landing + %0d), slack %0d, ACT grace %0d",
                now_ns(), u_dram.landing_to_pins, u_dram.ref_bound_slack, u_dram.act_grace);
     end
     if (u_dram.write_wait_check) begin
-      $display("[%0.1f ns] DRAM: %0d writes held to the %0d-cycle wait rule counted from the last tag landing, slack %0d, longest wait %0d cycles",
-               now_ns(), u_dram.write_wait_checks, u_dram.write_wait_limit, u_dram.write_wait_slack, u_dram.write_wait_longest);
+      $display("[%0.1f ns] DRAM: %0d late writes held to the %0d-cycle wait rule counted from the last tag landing, slack %0d, gap %0d, longest wait %0d cycles",
+               now_ns(), u_dram.write_wait_checks, u_dram.write_wait_limit, u_dram.write_wait_slack, u_dram.write_wait_gap, u_dram.write_wait_longest);
     end
     report_refresh();
   endtask
@@ -1708,9 +1708,9 @@ module dcc_tb;
 
   // the 64-cycle write rule under random traffic
   task automatic run_write_wait();
-    u_dram.write_wait_check = 1;
     bring_up();
-    $display("[%0.1f ns] write wait limit %0d from the last tag landing, slack %0d", now_ns(), u_dram.write_wait_limit, u_dram.write_wait_slack);
+    $display("[%0.1f ns] write wait limit %0d from the last tag landing, slack %0d, gap %0d", now_ns(), u_dram.write_wait_limit,
+             u_dram.write_wait_slack, u_dram.write_wait_gap);
     spread_traffic(3000, 200);
   endtask
 
@@ -1813,6 +1813,41 @@ module dcc_tb;
     u_rsp.release_hold();
   endtask
 
+  // The L3 takes an EVICT's last beat and rst_fab_n falls +repeat_delay ns later (0.5 by default).
+  // The block may send that EVICT again before l3_req_ready rises.
+  task automatic evict_taken_before_reset();
+    real delay;
+    real limit;
+    if (!$value$plusargs("repeat_delay=%f", delay)) begin
+      delay = 0.5;
+    end
+    for (int key = 0; key < 29; key++) begin
+      send(OP_WRITE, line_address(4, 1, key));
+    end
+    wait_quiet(50000.0, "second dirty set");
+    u_rsp.hold_after_first_beat = 1;
+    send(OP_WRITE, line_address(4, 1, 29));
+    limit = now_ns() + 20000.0;
+    while (!(u_rsp.holding && l3_rsp_valid === 1'b1 && l3_rsp_last === 1'b1 && l3_rsp_type === RSP_EVICT)) begin
+      @(negedge ck_fab);
+      if (now_ns() > limit) bench_fail("reset_fab_late: no second EVICT reached its last beat");
+    end
+    @(negedge ck_fab);
+    u_rsp.release_hold();
+    @(posedge ck_fab);
+    #(delay);
+    u_scoreboard.on_fab_reset(now_ns(), ctl_period_ns());
+    rst_fab_n = 1'b0;
+    $display("[%0.1f ns] rst_fab_n asserted %0.2f ns after the L3 took the last beat of an EVICT", now_ns(), delay);
+    #60;
+    @(negedge ck_fab);
+    rst_fab_n = 1'b1;
+    wait_ready(30000.0, "the drain after a fabric reset just after an EVICT");
+    u_scoreboard.on_fab_ready();
+    $display("[%0.1f ns] drain ended, %0d EVICT sent again", now_ns(), u_scoreboard.evicts_repeated);
+    wait_quiet(20000.0, "after the fabric reset just after an EVICT");
+  endtask
+
   task automatic run_reset_fab_late();
     string side;
     logic [41:0] address;
@@ -1855,6 +1890,7 @@ module dcc_tb;
       u_scoreboard.on_fab_ready();
       $display("[%0.1f ns] the EVICT cut by a late fabric reset was sent whole", now_ns());
       wait_quiet(20000.0, "after the late fabric reset");
+      evict_taken_before_reset();
     end
 
     // a WRITE whose last beat is refused by the forced l3_req_ready
