@@ -1890,6 +1890,372 @@ module dcc_tb;
   endtask
 
   // one test by name
+  // Measurement runs, outside the bench list. +what picks hits, refresh or reset. The rate is
+  // set before rst_ctl_n is released, so a 425 MHz run switches once during bring-up.
+  task automatic run_measure();
+    string what;
+    int rate_mhz;
+    if (!$value$plusargs("what=%s", what)) begin
+      what = "hits";
+    end
+    if (!$value$plusargs("rate=%d", rate_mhz)) begin
+      rate_mhz = 850;
+    end
+    if (rate_mhz != 850 && rate_mhz != 425) begin
+      bench_fail($sformatf("measure: rate %0d, 850 or 425 asked", rate_mhz));
+    end
+    case (what)
+      "hits": measure_hit_rate(rate_mhz == 425);
+      "refresh": measure_refresh_delay(rate_mhz == 425);
+      "reset": measure_resets();
+      default: bench_fail($sformatf("measure: unknown measurement %s", what));
+    endcase
+  endtask
+
+  task automatic measure_bring_up(input bit rate_lo);
+    logic [15:0] status;
+    real limit;
+    if (rate_lo) begin
+      bring_up_registers[REG_CONTROL] = 16'h0003;
+    end
+    bring_up();
+    limit = now_ns() + 40000.0;
+    do begin
+      read_status(status);
+      if (now_ns() > limit) begin
+        bench_fail($sformatf("measure: STATUS %h, rate not settled after bring-up", status));
+      end
+    end while (status[2] != rate_lo || status[3] != 1'b0);
+    if (dfi_frequency !== rate_lo) begin
+      bench_fail("measure: dfi_frequency does not show the rate asked");
+    end
+  endtask
+
+  // READ hits with the queue kept supplied and responses taken at once
+  task automatic measure_hit_rate(input bit rate_lo);
+    int read_latency;
+    int window;
+    int cycles;
+    string order;
+    real rate;
+    int hit_responses;
+    if (!$value$plusargs("t_rdlat=%d", read_latency)) begin
+      read_latency = 9;
+    end
+    if (!$value$plusargs("t_faw=%d", window)) begin
+      window = 0;
+    end
+    if (!$value$plusargs("cycles=%d", cycles)) begin
+      cycles = 5000;
+    end
+    if (!$value$plusargs("order=%s", order)) begin
+      order = "turn";
+    end
+    if (order != "turn" && order != "random") begin
+      bench_fail($sformatf("measure: bank order %s, turn or random asked", order));
+    end
+    bring_up_registers[REG_T_RDLAT] = 16'(read_latency);
+    bring_up_registers[T_FAW_ADDRESS] = 16'(window);
+    measure_bring_up(rate_lo);
+    warm_lines(clear_rows, 2);
+    $display("[%0.1f ns] measure hits: %s, T_RDLAT %0d, T_FAW %0d, banks %s, %0d cycles", now_ns(), rate_lo ? "425 MHz" : "850 MHz",
+             read_latency, window, order == "turn" ? "in turn" : "at random", cycles);
+    measure_hits(cycles, order == "turn", rate, hit_responses);
+    if (u_scoreboard.type_count[RSP_MISS] != 0) begin
+      bench_fail("measure: a READ of a warmed line missed");
+    end
+    $display("FIGURE measure_hits %0.1f", rate);
+  endtask
+
+  // Time from each due point to the REF of its bank, by the specification's schedule counted from the
+  // last SRX. The first due bank is 0 after a controller reset; after the SRX of a rate switch it is
+  // taken as the turn that leaves no REF ahead of its due point.
+  task automatic measure_refresh_delay(input bit rate_lo);
+    int interval;
+    int count;
+    int step_size;
+    int first;
+    int now_since;
+    int best_turn;
+    int best_wait;
+    int best_bank;
+    int least_wait;
+    real longest_gap_ns;
+    int longest_gap_bank;
+    if (!$value$plusargs("t_refi=%d", interval)) begin
+      interval = 30;
+    end
+    if (!$value$plusargs("count=%d", count)) begin
+      count = 4000;
+    end
+    bring_up_registers[REG_T_REFI] = 16'(interval);
+    measure_bring_up(rate_lo);
+    $display("[%0.1f ns] measure refresh: %s, T_REFI %0d, T_RFC %0d, %0d random requests, up to 200 open", now_ns(),
+             rate_lo ? "425 MHz" : "850 MHz", interval, u_dram.t_rfc, count);
+    spread_traffic(count, 200);
+    wait_quiet(100000.0, "refresh traffic");
+
+    // match the n-th REF of each bank after SRX with its n-th due point
+    step_size = rate_lo ? 2 : 1;
+    first = u_dram.exit_refresh_index;
+    now_since = (u_dram.cycle - u_dram.exit_cycle) * step_size;
+    best_turn = -1;
+    best_wait = 0;
+    best_bank = -1;
+    least_wait = 0;
+    for (int turn = 0; turn < 16; turn++) begin
+      int seen [16];
+      int longest;
+      int longest_bank;
+      int least;
+      bit early;
+      longest = 0;
+      longest_bank = -1;
+      least = 1 << 30;
+      early = 0;
+      for (int index = first; index < u_dram.refresh_banks.size(); index++) begin
+        int bank;
+        int due;
+        int wait_cycles;
+        bank = u_dram.refresh_banks[index];
+        due = (16 * seen[bank] + (bank - turn + 16) % 16 + 1) * interval;
+        wait_cycles = (u_dram.refresh_cycles[index] - u_dram.exit_cycle) * step_size - due;
+        seen[bank]++;
+        if (wait_cycles < -2 * step_size) early = 1;
+        if (wait_cycles < least) least = wait_cycles;
+        if (wait_cycles > longest) begin
+          longest = wait_cycles;
+          longest_bank = bank;
+        end
+      end
+
+      // banks still waiting at the end of the run
+      for (int bank = 0; bank < 16; bank++) begin
+        int due;
+        due = (16 * seen[bank] + (bank - turn + 16) % 16 + 1) * interval;
+        if (now_since - due > longest) begin
+          longest = now_since - due;
+          longest_bank = bank;
+        end
+      end
+      if (!early && (best_turn < 0 || turn == 0 && !rate_lo)) begin
+        best_turn = turn;
+        best_wait = longest;
+        best_bank = longest_bank;
+        least_wait = least;
+      end
+    end
+    if (best_turn < 0) begin
+      bench_fail("measure: no turn of the due schedule leaves every REF at or after its due point");
+    end
+    if (!rate_lo && best_turn != 0) begin
+      bench_fail($sformatf("measure: first due bank %0d after the controller reset, bank 0 asked", best_turn));
+    end
+
+    // longest gap, with the banks still waiting counted to now
+    longest_gap_ns = u_dram.longest_refresh_gap_ns;
+    longest_gap_bank = u_dram.longest_refresh_gap_bank;
+    for (int bank = 0; bank < 16; bank++) begin
+      if (now_ns() - u_dram.last_refresh_ns[bank] > longest_gap_ns) begin
+        longest_gap_ns = now_ns() - u_dram.last_refresh_ns[bank];
+        longest_gap_bank = bank;
+      end
+    end
+    $display("[%0.1f ns] %0d REF after the last SRX, first due bank %0d, due to REF %0d to %0d cycles of 850 MHz (bank %0d)", now_ns(),
+             u_dram.refresh_banks.size() - first, best_turn, least_wait, best_wait, best_bank);
+    $display("[%0.1f ns] longest REF gap %0.1f ns (bank %0d), window %0.1f ns", now_ns(), longest_gap_ns, longest_gap_bank,
+             2.0 * 16.0 * real'(interval) * 1.176);
+    $display("FIGURE measure_due_wait_cycles %0d", best_wait);
+    $display("FIGURE measure_due_wait_ns %0.1f", real'(best_wait) * 1.176);
+    $display("FIGURE measure_ref_gap_ns %0.1f", longest_gap_ns);
+    $display("FIGURE measure_ref_window_ns %0.1f", 2.0 * 16.0 * real'(interval) * 1.176);
+  endtask
+
+  // Wait a random part of a few nanoseconds, so that resets meet every clock phase.
+  task automatic random_phase();
+    #(real'(random_below(4000)) / 1000.0);
+  endtask
+
+  // Controller reset at a random phase; returns the time from the assertion to l3_req_ready falling.
+  task automatic ctl_reset_phase(input real hold_ns, output real fall_ns, output real release_ns);
+    real asserted_ns;
+    real limit;
+    random_phase();
+    ctl_reset_window = 1;
+    u_scoreboard.on_ctl_reset();
+    rst_ctl_n = 1'b0;
+    asserted_ns = now_ns();
+    limit = asserted_ns + 100.0;
+    while (l3_req_ready !== 1'b0) begin
+      #0.01;
+      if (now_ns() > limit) begin
+        bench_fail("measure: l3_req_ready still 1 100 ns after rst_ctl_n asserted");
+      end
+    end
+    fall_ns = now_ns() - asserted_ns;
+    #(hold_ns);
+    random_phase();
+    rst_ctl_n = 1'b1;
+    release_ns = now_ns();
+    u_scoreboard.on_ctl_release();
+  endtask
+
+  // Steps after a controller reset, seen at the ports: the rising ck_ctl_hi edge, counted from the
+  // release, that launched dfi_init_start, cke (SRX), the first ACT and the last tag write of the
+  // clear, and l3_req_ready rising in ns. Outputs are sampled at the falling edge after their launch.
+  task automatic ctl_release_steps(input real release_ns, output int steps [4], output real ready_ns);
+    int edges;
+    real limit;
+    foreach (steps[index]) begin
+      steps[index] = -1;
+    end
+    ready_ns = -1.0;
+    edges = 0;
+    limit = release_ns + 200000.0;
+    fork
+      begin : count_edges
+        forever begin
+          @(posedge ck_ctl_hi);
+          edges++;
+        end
+      end
+    join_none
+    while (ready_ns < 0.0) begin
+      @(negedge ck_ctl_hi or negedge ck_fab);
+      if (ck_ctl_hi === 1'b0) begin
+        if (steps[0] < 0 && dfi_init_start === 1'b1) steps[0] = edges;
+        if (steps[1] < 0 && dfi_cke_p1 === 1'b1) steps[1] = edges;
+        if (steps[1] >= 0 && steps[2] < 0 && dfi_cs_n_p1 === 1'b0 && {dfi_ras_n_p1, dfi_cas_n_p1, dfi_we_n_p1} === 3'b011) begin
+          steps[2] = edges;
+        end
+        if (steps[3] < 0 && clear_has_ended()) steps[3] = edges;
+      end
+      if (steps[3] >= 0 && l3_req_ready === 1'b1) ready_ns = now_ns() - release_ns;
+      if (now_ns() > limit) begin
+        bench_fail("measure: no l3_req_ready within 200 us of the controller's release");
+      end
+    end
+    disable count_edges;
+    ctl_reset_window = 0;
+    u_scoreboard.on_ctl_ready();
+  endtask
+
+  // Fabric reset with the block idle or with requests queued; returns the release to l3_req_ready.
+  task automatic fab_reset_closed(input bit queued, output real closed_ns, output int open_at_reset);
+    real released_ns;
+    real limit;
+    if (queued) begin
+      u_rsp.mode = READY_STALL;
+      for (int index = 0; index < 24; index++) begin
+        send((index % 3 == 0) ? OP_WRITE : OP_READ, line_address(index % 16, index % 2, index % 2));
+      end
+      limit = now_ns() + 20000.0;
+      while (u_scoreboard.open_count() < 20) begin
+        @(negedge ck_fab);
+        if (now_ns() > limit) bench_fail("measure: the queue did not fill before the fabric reset");
+      end
+      repeat (random_below(200)) @(negedge ck_fab);
+    end
+    open_at_reset = u_scoreboard.open_count();
+    @(negedge ck_fab);
+    random_phase();
+    u_scoreboard.on_fab_reset(now_ns(), ctl_period_ns());
+    rst_fab_n = 1'b0;
+    #(60.0);
+    random_phase();
+    rst_fab_n = 1'b1;
+    released_ns = now_ns();
+    u_rsp.mode = READY_ALWAYS;
+    u_rsp.release_hold();
+    limit = released_ns + 30000.0;
+    while (l3_req_ready !== 1'b1) begin
+      #0.01;
+      if (now_ns() > limit) bench_fail("measure: the drain after a fabric reset did not end");
+    end
+    closed_ns = now_ns() - released_ns;
+    u_scoreboard.on_fab_ready();
+    wait_quiet(50000.0, "after the fabric reset");
+  endtask
+
+  // Reset timings at both rates over many phases
+  task automatic measure_resets();
+    bit rate_lo;
+    int rate_mhz;
+    int phases;
+    int steps [4];
+    int least [4];
+    int most [4];
+    real ready_ns;
+    real fall_ns;
+    real release_ns;
+    real fall_range [2];
+    real ready_range [2];
+    real closed_ns;
+    real closed_range [2][2];
+    int open_at_reset;
+    logic [15:0] status;
+    real limit;
+    void'($value$plusargs("rate=%d", rate_mhz));
+    rate_lo = rate_mhz == 425;
+    if (!$value$plusargs("phases=%d", phases)) begin
+      phases = 16;
+    end
+    void'($value$plusargs("clear_rows=%d", clear_rows));
+    measure_bring_up(rate_lo);
+    warm_lines(2, 2);
+    $display("[%0.1f ns] measure resets: %s, CLEAR_ROWS %0d, %0d phases", now_ns(), rate_lo ? "425 MHz" : "850 MHz", clear_rows, phases);
+    foreach (least[index]) begin
+      least[index] = 1 << 30;
+      most[index] = -1;
+    end
+    fall_range = '{1.0e9, -1.0};
+    ready_range = '{1.0e9, -1.0};
+
+    // controller resets, idle block
+    for (int phase = 0; phase < phases; phase++) begin
+      wait_ready(20000.0, "before a controller reset");
+      ctl_reset_phase(60.0 + real'(random_below(40)), fall_ns, release_ns);
+      ctl_release_steps(release_ns, steps, ready_ns);
+      $display("[%0.1f ns] controller reset %0d: l3_req_ready fell %0.2f ns after assertion; from release, edge %0d init_start, %0d SRX, %0d first ACT, %0d clear end, l3_req_ready %0.1f ns",
+               now_ns(), phase, fall_ns, steps[0], steps[1], steps[2], steps[3], ready_ns);
+      foreach (steps[index]) begin
+        if (steps[index] < least[index]) least[index] = steps[index];
+        if (steps[index] > most[index]) most[index] = steps[index];
+      end
+      if (fall_ns < fall_range[0]) fall_range[0] = fall_ns;
+      if (fall_ns > fall_range[1]) fall_range[1] = fall_ns;
+      if (ready_ns < ready_range[0]) ready_range[0] = ready_ns;
+      if (ready_ns > ready_range[1]) ready_range[1] = ready_ns;
+
+      // the block comes back at 850 MHz and switches itself to 425 MHz
+      if (rate_lo) begin
+        limit = now_ns() + 40000.0;
+        do begin
+          read_status(status);
+          if (now_ns() > limit) bench_fail("measure: no return to 425 MHz after the controller reset");
+        end while (status[2] != 1'b1 || status[3] != 1'b0);
+      end
+    end
+
+    // fabric resets, idle and with requests queued
+    closed_range = '{'{1.0e9, -1.0}, '{1.0e9, -1.0}};
+    for (int phase = 0; phase < phases; phase++) begin
+      fab_reset_closed(phase % 2, closed_ns, open_at_reset);
+      $display("[%0.1f ns] fabric reset %0d: %0d requests open, l3_req_ready %0.2f ns after release", now_ns(), phase, open_at_reset, closed_ns);
+      if (closed_ns < closed_range[phase % 2][0]) closed_range[phase % 2][0] = closed_ns;
+      if (closed_ns > closed_range[phase % 2][1]) closed_range[phase % 2][1] = closed_ns;
+    end
+
+    $display("FIGURE measure_ctl_ready_fall_ns %0.2f %0.2f", fall_range[0], fall_range[1]);
+    $display("FIGURE measure_init_start_edge %0d %0d", least[0], most[0]);
+    $display("FIGURE measure_srx_edge %0d %0d", least[1], most[1]);
+    $display("FIGURE measure_first_act_edge %0d %0d", least[2], most[2]);
+    $display("FIGURE measure_clear_end_edge %0d %0d", least[3], most[3]);
+    $display("FIGURE measure_ctl_ready_ns %0.1f %0.1f", ready_range[0], ready_range[1]);
+    $display("FIGURE measure_fab_idle_ns %0.2f %0.2f", closed_range[0][0], closed_range[0][1]);
+    $display("FIGURE measure_fab_queued_ns %0.2f %0.2f", closed_range[1][0], closed_range[1][1]);
+  endtask
+
   task automatic run_named(input string name);
     case (name)
       "workload": run_workload();
@@ -1913,6 +2279,7 @@ module dcc_tb;
       "ring_powerup": run_ring_powerup(0);
       "ring_powerup_refi": run_ring_powerup(600);
       "reset_fab_late": run_reset_fab_late();
+      "measure": run_measure();
       default: bench_fail($sformatf("unknown run %s", name));
     endcase
   endtask
@@ -1922,6 +2289,7 @@ module dcc_tb;
       "workload": return 60000.0;
       "rdlat": return 150000.0;
       "refresh_slow", "refresh_slow_rfc": return 250000.0;
+      "measure": return 4000000.0;
       default: return 100000.0;
     endcase
   endfunction
