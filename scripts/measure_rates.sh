@@ -72,8 +72,10 @@ for sweep in $sweeps; do
     case $sweep in
         rdlat)
             for rate in 850 425; do
-                for rdlat in 9 10 11 13 14 15 16 17 18 19 21 22 25 27 29 30 31; do
-                    echo "rdlat_${rate}_$rdlat +what=hits +rate=$rate +t_rdlat=$rdlat +order=turn +cycles=5000 +seed=1" >> "$list"
+                for rdlat in $(seq 1 31); do
+                    for seed in 1 2 3; do
+                        echo "rdlat_${rate}_${rdlat}_$seed +what=hits +rate=$rate +t_rdlat=$rdlat +order=turn +cycles=5000 +seed=$seed" >> "$list"
+                    done
                 done
             done
             ;;
@@ -133,10 +135,10 @@ for sweep in $sweeps; do
     case $sweep in
         rdlat)
             echo
-            echo "== read hits per 1000 ck_ctl cycles, banks in turn, 5,000 cycles"
-            printf "%-8s %-8s %-8s %-8s\n" T_RDLAT 850MHz 425MHz bound
-            for rdlat in 9 10 11 13 14 15 16 17 18 19 21 22 25 27 29 30 31; do
-                printf "%-8s %-8s %-8s %-8s\n" "$rdlat" "$(figure rdlat_850_$rdlat hits)" "$(figure rdlat_425_$rdlat hits)" \
+            echo "== read hits per 1000 ck_ctl cycles, banks in turn, 3 draws of 5,000 cycles; bound 16000 / (2 x T_RDLAT + 26), at most 250"
+            printf "%-8s %-16s %-16s %-8s\n" T_RDLAT "850 MHz" "425 MHz" bound
+            for rdlat in $(seq 1 31); do
+                printf "%-8s %-16s %-16s %-8s\n" "$rdlat" "$(spread rdlat_850_$rdlat hits 1 2 3)" "$(spread rdlat_425_$rdlat hits 1 2 3)" \
                     "$(awk -v t="$rdlat" 'BEGIN { b = 16000 / (2 * t + 26); printf "%.1f", b < 250 ? b : 250 }')"
             done
             ;;
