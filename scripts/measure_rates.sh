@@ -84,6 +84,7 @@ for sweep in $sweeps; do
                 for faw in 0 14 15 16 20; do
                     for seed in 1 2 3 4 5 6 7 8; do
                         echo "window_${rate}_${faw}_random_$seed +what=hits +rate=$rate +t_rdlat=10 +t_faw=$faw +order=random +cycles=5000 +seed=$seed" >> "$list"
+                        echo "window_${rate}_${faw}_independent_$seed +what=hits +rate=$rate +t_rdlat=10 +t_faw=$faw +order=independent +cycles=5000 +seed=$seed" >> "$list"
                     done
                     if [ "$faw" != 0 ]; then
                         echo "window_${rate}_${faw}_turn +what=hits +rate=$rate +t_rdlat=10 +t_faw=$faw +order=turn +cycles=20000 +seed=1" >> "$list"
@@ -99,9 +100,9 @@ for sweep in $sweeps; do
             done
             ;;
         reset)
-            echo "reset_850 +what=reset +rate=850 +phases=24 +seed=1" >> "$list"
-            echo "reset_425 +what=reset +rate=425 +phases=24 +seed=2" >> "$list"
-            echo "reset_850_rows512 +what=reset +rate=850 +phases=2 +clear_rows=512 +seed=3" >> "$list"
+            echo "reset_850 +what=reset +rate=850 +phases=300 +seed=1" >> "$list"
+            echo "reset_425 +what=reset +rate=425 +phases=300 +seed=2" >> "$list"
+            echo "reset_850_rows512 +what=reset +rate=850 +phases=3 +clear_rows=512 +seed=3" >> "$list"
             ;;
         *)
             echo "unknown sweep $sweep"
@@ -144,13 +145,15 @@ for sweep in $sweeps; do
             ;;
         window)
             echo
-            echo "== read hits per 1000 ck_ctl cycles, T_RDLAT 10: random banks over 8 draws of 5,000 cycles, banks in turn over 20,000"
-            printf "%-6s %-16s %-8s %-16s %-8s\n" T_FAW "850 random" "850 turn" "425 random" "425 turn"
-            for faw in 14 15 16 20 0; do
-                turn850=$(figure window_850_${faw}_turn hits)
-                turn425=$(figure window_425_${faw}_turn hits)
-                printf "%-6s %-16s %-8s %-16s %-8s\n" "$faw" "$(spread window_850_${faw}_random hits 1 2 3 4 5 6 7 8)" "${turn850:--}" \
-                    "$(spread window_425_${faw}_random hits 1 2 3 4 5 6 7 8)" "${turn425:--}"
+            echo "== read hits per 1000 ck_ctl cycles, T_RDLAT 10: banks in random order in each round of 16 (rounds) or drawn alone"
+            echo "   for each request (drawn), 8 draws of 5,000 cycles each; banks in turn over 20,000 cycles"
+            printf "%-6s %-6s %-16s %-16s %-8s\n" rate T_FAW rounds drawn turn
+            for rate in 850 425; do
+                for faw in 14 15 16 20 0; do
+                    turn=$(figure window_${rate}_${faw}_turn hits)
+                    printf "%-6s %-6s %-16s %-16s %-8s\n" "$rate" "$faw" "$(spread window_${rate}_${faw}_random hits 1 2 3 4 5 6 7 8)" \
+                        "$(spread window_${rate}_${faw}_independent hits 1 2 3 4 5 6 7 8)" "${turn:--}"
+                done
             done
             ;;
         refresh)

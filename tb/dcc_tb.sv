@@ -1951,20 +1951,54 @@ module dcc_tb;
     if (!$value$plusargs("order=%s", order)) begin
       order = "turn";
     end
-    if (order != "turn" && order != "random") begin
-      bench_fail($sformatf("measure: bank order %s, turn or random asked", order));
+    if (order != "turn" && order != "random" && order != "independent") begin
+      bench_fail($sformatf("measure: bank order %s, turn, random or independent asked", order));
     end
     bring_up_registers[REG_T_RDLAT] = 16'(read_latency);
     bring_up_registers[T_FAW_ADDRESS] = 16'(window);
     measure_bring_up(rate_lo);
     warm_lines(clear_rows, 2);
     $display("[%0.1f ns] measure hits: %s, T_RDLAT %0d, T_FAW %0d, banks %s, %0d cycles", now_ns(), rate_lo ? "425 MHz" : "850 MHz",
-             read_latency, window, order == "turn" ? "in turn" : "at random", cycles);
-    measure_hits(cycles, order == "turn", rate, hit_responses);
+             read_latency, window, order == "turn" ? "in turn" : order == "random" ? "in random order in each round of 16" : "drawn alone for each request",
+             cycles);
+    if (order == "independent") begin
+      measure_independent_hits(cycles, rate);
+    end else begin
+      measure_hits(cycles, order == "turn", rate, hit_responses);
+    end
     if (u_scoreboard.type_count[RSP_MISS] != 0) begin
       bench_fail("measure: a READ of a warmed line missed");
     end
     $display("FIGURE measure_hits %0.1f", rate);
+  endtask
+
+  // Read hits whose bank is drawn alone for each request, so that a bank can come up twice in a row.
+  // The rate is counted as in measure_hits.
+  task automatic measure_independent_hits(input int cycles, output real rate);
+    u_rsp.mode = READY_ALWAYS;
+    fork
+      begin : feed
+        forever begin
+          @(negedge ck_fab);
+          while (direct_queue.size() < 4) begin
+            send(OP_READ, line_address(random_below(16), random_below(clear_rows), random_below(2)));
+          end
+        end
+      end
+    join_none
+    #1000;
+    u_dram.window_start();
+    while (u_dram.window_cycles < cycles) begin
+      @(negedge ck_fab);
+    end
+    u_dram.window_stop();
+    disable feed;
+    direct_queue.delete();
+    direct_ids.delete();
+    wait_quiet(20000.0, "independent read stream");
+    rate = 1000.0 * real'(u_dram.window_data_reads) / real'(u_dram.window_cycles);
+    $display("[%0.1f ns] %0d data reads at the DFI in %0d cycles, %0.1f per 1000 cycles, T_RDLAT %0d", now_ns(), u_dram.window_data_reads,
+             u_dram.window_cycles, rate, u_dram.t_rdlat);
   endtask
 
   // Time from each due point to the REF of its bank, by the specification's schedule counted from the
@@ -2140,23 +2174,32 @@ module dcc_tb;
     u_scoreboard.on_ctl_ready();
   endtask
 
-  // Fabric reset with the block idle or with requests queued; returns the release to l3_req_ready.
-  task automatic fab_reset_closed(input bit queued, output real closed_ns, output int open_at_reset);
+  // Fabric reset with the block idle (0), with hits and writes queued (1), or with writes that evict
+  // dirty lines queued (2); returns the release to l3_req_ready.
+  int evict_key = 29;
+
+  task automatic fab_reset_closed(input int queued, output real closed_ns, output int open_at_reset);
     real released_ns;
     real limit;
-    if (queued) begin
+    if (queued != 0) begin
       u_rsp.mode = READY_STALL;
       for (int index = 0; index < 24; index++) begin
-        send((index % 3 == 0) ? OP_WRITE : OP_READ, line_address(index % 16, index % 2, index % 2));
+        if (queued == 2 && index % 2 == 0) begin
+          send(OP_WRITE, line_address((index % 4 == 0) ? 2 : 7, (index % 4 == 0) ? 1 : 3, evict_key));
+          evict_key++;
+        end else begin
+          send((index % 3 == 0) ? OP_WRITE : OP_READ, line_address(index % 16, index % 2, index % 2));
+        end
       end
-      limit = now_ns() + 20000.0;
-      while (u_scoreboard.open_count() < 20) begin
+      while (direct_queue.size() != 0) begin
         @(negedge ck_fab);
-        if (now_ns() > limit) bench_fail("measure: the queue did not fill before the fabric reset");
       end
-      repeat (random_below(200)) @(negedge ck_fab);
+      repeat (random_below(300)) @(negedge ck_fab);
     end
     open_at_reset = u_scoreboard.open_count();
+    if (queued != 0 && open_at_reset == 0) begin
+      bench_fail("measure: no request open at the fabric reset");
+    end
     @(negedge ck_fab);
     random_phase();
     u_scoreboard.on_fab_reset(now_ns(), ctl_period_ns());
@@ -2191,7 +2234,8 @@ module dcc_tb;
     real fall_range [2];
     real ready_range [2];
     real closed_ns;
-    real closed_range [2][2];
+    real closed_range [3][2];
+    int kept_before;
     int open_at_reset;
     logic [15:0] status;
     real limit;
@@ -2203,6 +2247,13 @@ module dcc_tb;
     void'($value$plusargs("clear_rows=%d", clear_rows));
     measure_bring_up(rate_lo);
     warm_lines(2, 2);
+
+    // fill two sets with dirty lines, so that later writes there evict
+    for (int key = 0; key < 29; key++) begin
+      send(OP_WRITE, line_address(2, 1, key));
+      send(OP_WRITE, line_address(7, 3, key));
+    end
+    wait_quiet(50000.0, "dirty sets");
     $display("[%0.1f ns] measure resets: %s, CLEAR_ROWS %0d, %0d phases", now_ns(), rate_lo ? "425 MHz" : "850 MHz", clear_rows, phases);
     foreach (least[index]) begin
       least[index] = 1 << 30;
@@ -2238,12 +2289,14 @@ module dcc_tb;
     end
 
     // fabric resets, idle and with requests queued
-    closed_range = '{'{1.0e9, -1.0}, '{1.0e9, -1.0}};
+    closed_range = '{'{1.0e9, -1.0}, '{1.0e9, -1.0}, '{1.0e9, -1.0}};
     for (int phase = 0; phase < phases; phase++) begin
-      fab_reset_closed(phase % 2, closed_ns, open_at_reset);
-      $display("[%0.1f ns] fabric reset %0d: %0d requests open, l3_req_ready %0.2f ns after release", now_ns(), phase, open_at_reset, closed_ns);
-      if (closed_ns < closed_range[phase % 2][0]) closed_range[phase % 2][0] = closed_ns;
-      if (closed_ns > closed_range[phase % 2][1]) closed_range[phase % 2][1] = closed_ns;
+      kept_before = u_scoreboard.kept_evicts_received;
+      fab_reset_closed(phase % 3, closed_ns, open_at_reset);
+      $display("[%0.1f ns] fabric reset %0d: %0d requests open, %0d kept EVICTs, l3_req_ready %0.2f ns after release", now_ns(), phase,
+               open_at_reset, u_scoreboard.kept_evicts_received - kept_before, closed_ns);
+      if (closed_ns < closed_range[phase % 3][0]) closed_range[phase % 3][0] = closed_ns;
+      if (closed_ns > closed_range[phase % 3][1]) closed_range[phase % 3][1] = closed_ns;
     end
 
     $display("FIGURE measure_ctl_ready_fall_ns %0.2f %0.2f", fall_range[0], fall_range[1]);
@@ -2254,6 +2307,7 @@ module dcc_tb;
     $display("FIGURE measure_ctl_ready_ns %0.1f %0.1f", ready_range[0], ready_range[1]);
     $display("FIGURE measure_fab_idle_ns %0.2f %0.2f", closed_range[0][0], closed_range[0][1]);
     $display("FIGURE measure_fab_queued_ns %0.2f %0.2f", closed_range[1][0], closed_range[1][1]);
+    $display("FIGURE measure_fab_evicting_ns %0.2f %0.2f", closed_range[2][0], closed_range[2][1]);
   endtask
 
   task automatic run_named(input string name);
