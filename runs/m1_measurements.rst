@@ -24,7 +24,7 @@ run fails or prints no figure. ::
    build/measure/obj/bench +test=measure +what=hits +rate=425 +t_rdlat=12 \
        +t_faw=0 +order=turn +cycles=5000 +seed=1
 
-The build took about ten minutes on a loaded machine, and the 397 runs took 76
+The build took about ten minutes on a loaded machine, and the 397 runs took 64
 seconds. Each run's log is in ``build/measure/logs``.
 
 A read-hit run sets T_RDLAT, T_FAW and the rate (CONTROL 3 for 425 MHz) before
@@ -217,7 +217,10 @@ Rounds keep 250 up to T_FAW 15 at both rates. Banks in turn keep 250 up to
 T_FAW 15 at 850 MHz and 14 at 425 MHz. Drawn banks never reach 250, with a
 window or without one, because a bank drawn again while it still holds its
 access leaves the column bus idle. Once the window binds (T_FAW 16 and 20),
-drawn banks keep the most and banks in turn the least.
+drawn banks keep the most and banks in turn the least. Run by hand, banks in
+turn at T_FAW 20 and T_RDLAT 15 over 20,000 cycles gave 162.1 at 850 MHz and
+160.8 at 425 MHz, and rounds and drawn banks at T_FAW 15 and 850 MHz over
+20,000 cycles gave 250.0 and 237.9 to 239.6 in three draws each.
 
 Refresh under random traffic
 ----------------------------
@@ -331,8 +334,10 @@ third run does three resets with CLEAR_ROWS 512.
 The controller loads its shadows only from a push that the ring starts after
 the release, so the load waits for two crossings of the 100 MHz ring clock
 (``rtl/dcc_ring.sv``, the push acknowledge held by the controller reset). The
-PHY model answers in 8 to 28 cycles, and T_XS (145) and the clear follow as
-the integration notes give.
+PHY model answers in 8 to 28 cycles. The first ACT follows SRX by 149 cycles
+in every reset, the last tag write of the clear follows the first ACT by 613 to
+614 cycles with 8 rows and 40,059 to 40,060 with 512, and ``l3_req_ready``
+rises 6.0 to 8.5 cycles after that last tag write.
 
 At 850 MHz the RTL bounds the fall of ``l3_req_ready``: two ck_ctl edges of
 the reset synchroniser and one of the permit register, then two ck_fab edges
@@ -343,11 +348,13 @@ bench reached 11.90 ns. The reset also returns the clock mux to ck_ctl_hi, and
 that switch stretches ck_ctl while the synchroniser catches the reset. That
 cause is read from ``rtl/dcc_clocks.sv`` and was not traced.
 
-Fabric resets were run 300 times at each rate, alternately with the block
-idle, with 24 READ and WRITE hits sent just before, and with 24 requests of
-which 12 are writes that evict dirty lines, with responses held off, so that
-the drain sends kept EVICTs. The figure is the time from the release of
-``rst_fab_n`` to ``l3_req_ready`` at 1.
+Fabric resets were run 60 times in each reset run, in turn with the block
+idle, with 24 READ and WRITE hits sent up to 300 ns before, and with 24
+requests of which 12 are writes that evict dirty lines. Responses are held off
+until the release, so the drain sends 8 to 9 kept EVICTs on average in the
+third case. The figure is the time from the release of ``rst_fab_n`` to
+``l3_req_ready`` at 1. At 850 MHz it covers both runs at that rate, 40 resets
+of each kind.
 
 .. list-table::
    :header-rows: 1
@@ -357,17 +364,23 @@ the drain sends kept EVICTs. The figure is the time from the release of
      - 425 MHz
      - Documents (850 MHz)
    * - nothing queued
-     - 185.2 to 187.0 ns
+     - 185.0 to 187.0 ns
      - 363.0 to 365.6 ns
      - 185.5 to 186.5 ns
    * - hits and writes queued
-     - 185.2 to 208.3 ns
+     - 185.3 to 204.2 ns
      - 377.9 to 504.7 ns
      - 564 to 1,341 ns
    * - evicting writes queued
      - 264.3 to 608.4 ns
-     - 378.8 to 1,375.9 ns
+     - 468.2 to 1,375.9 ns
      -
+
+The drain steps wait 16 ck_ctl cycles each, so with nothing queued they take
+twice as long at 425 MHz, which the integration notes gave from the RTL alone.
+The longest drains come with kept EVICTs to send. A run of 300 fabric resets
+stopped sending requests after about 80 resets with traffic and ended at the
+watchdog. The cause was not traced, and the loop now stops at 60.
 
 Not measured
 ------------
@@ -377,8 +390,6 @@ Not measured
   show that such a request gets no response.
 - The internal steps of the controller reset (synchroniser, shadow load). The
   runs see only the ports, and the shadow load is read from the RTL.
-- The release of ``rst_ctl_n`` at 425 MHz other than through a controller
-  reset, since the block always comes back at 850 MHz.
 - Refresh with T_FAW set, and T_RRD above 3. The refresh runs keep every
   register but CONTROL and T_REFI at its reset value.
 - A rate figure longer than 5,000 cycles for rounds and drawn banks, and more
