@@ -1,10 +1,6 @@
 #!/usr/bin/env bash
 # Read-hit rate, refresh delay and reset timing sweeps
-#
 # Usage: scripts/measure_rates.sh [rdlat] [window] [refresh] [reset]
-# Builds the testbench once with Verilator and runs the testbench's measure run over the
-# sweeps named (all four by default), at most three simulations at a time. Logs go to
-# build/measure/logs; the script fails on any run that fails or prints no figure.
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
