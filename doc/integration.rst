@@ -311,12 +311,12 @@ on its domain's clock, for assertion and release alike, and the port itself
 forces the handshake outputs of its domain at once.
 
 The table gives what each reset does when it is asserted alone and how long
-the ports behind it stay closed. The bench figures come from the testbench's
-``reset_fab``, ``reset_ctl`` and ``reset_ring`` runs at 850 MHz with ck_fab
-at 1 GHz and the default timing registers. A monitor bound to the block's
-internal signals timed the events for this measurement. The 512-row figure
-comes from the ``reset_ring`` run with the bench's CLEAR_ROWS raised from 8 to
-512.
+the ports behind it stay closed. The bench figures come from run M1, the
+testbench's ``measure`` run (``scripts/measure_rates.sh reset``), which asserts
+each reset at random phases, 300 controller resets and 60 fabric resets at
+each rate, with ck_fab at 1 GHz and the default timing registers, and times
+what the ports show. The 512-row figures come from the same run with
+CLEAR_ROWS 512.
 
 .. list-table::
    :header-rows: 1
@@ -331,15 +331,19 @@ comes from the ``reset_ring`` run with the bench's CLEAR_ROWS raised from 8 to
      - the drain ends. Queued requests finish in DRAM, the L3 takes every kept
        EVICT, and the header FIFO, the descriptor FIFO and the write-buffer
        lines are reset by handshake.
-     - 185.5 to 186.5 ns after the release with nothing queued, and 564 to
-       1,341 ns with requests still queued (bench)
+     - 185 to 187 ns after the release at 850 MHz and 363 to 366 ns at
+       425 MHz with nothing queued, 185 to 204 ns and 378 to 505 ns with
+       requests queued, and 264 to 608 ns and 468 to 1,376 ns with kept
+       EVICTs to send (bench)
    * - ``rst_ctl_n``
      - DFI enables 0, ``dfi_init_start`` 0, cke 0, ``dfi_cs_n_p0/p1`` 1.
-       ``l3_req_ready`` follows 6.5 to 9.5 ns later (bench), or after the
-       second beat of a request that has started.
+       ``l3_req_ready`` follows 5.4 to 7.5 ns later at 850 MHz and 8.7 to
+       11.9 ns later at 425 MHz (bench), or after the second beat of a
+       request that has started.
      - the tag clear ends
-     - 790 to 808 ck_ctl cycles after the release with CLEAR_ROWS of 8, and
-       40,078 with 512 rows (bench). The default range of 16,384 rows takes
+     - 799 to 832 ck_ctl cycles from the release to the last tag write of the
+       clear with CLEAR_ROWS of 8, and 40,246 to 40,264 with 512 rows (bench),
+       then ``l3_req_ready`` 6 to 9 cycles later. The default range of 16,384 rows takes
        about 1.28 million cycles, 1.5 ms at 850 MHz (extrapolated).
    * - ``rst_ring_n``
      - ``ring_out_valid`` 0
@@ -352,8 +356,8 @@ handshake steps the controller through a request, reset and release of the
 response half, the drain, and a request and reset of the request half. Each
 step that waits for an answer from the ck_fab side is held for at least 16
 ck_ctl cycles, so that a flag synchronised before the reset never passes for
-an answer. At 425 MHz these steps take twice as long, which is read from the
-RTL and was not run. A ring reset alone leaves the L3 ports and the DFI running.
+an answer. At 425 MHz these steps take about twice as long, 363 to 366 ns with
+nothing queued (bench). A ring reset alone leaves the L3 ports and the DFI running.
 The node then sends its whole register file to the controller's shadows
 again, so reads return the values in use.
 
@@ -369,30 +373,31 @@ A controller reset always brings the channel up at 850 MHz. The steps after
      - Source
    * - reset synchroniser
      - 2 edges
-     - RTL, bench 1.2 to 1.9 after the release
+     - RTL
    * - shadows loaded from the ring
-     - 3
-     - RTL (two-flop synchroniser and the load), bench 4.2 to 4.9 after the
-       release
+     - a few ck_ring cycles
+     - RTL: the acknowledge that the reset held at 1 falls, and the ring
+       sends a new push through a two-flop synchroniser each way
    * - ``dfi_init_start`` raised
-     - 2
-     - RTL, bench 6.2 to 6.9 after the release
+     - 2 after the load
+     - RTL, bench 27 to 35 edges after the release
    * - DFI initialisation handshake
      - the PHY's own
      - bench PHY model 8 to 28 cycles
    * - SRX after ``dfi_init_complete`` falls
      - 3
-     - RTL, bench 2.5 to 3.0
+     - RTL, bench SRX 36 to 70 edges after the release
    * - T_XS before the tag clear
      - T_XS + 1 (146)
-     - RTL, bench 146.0
+     - RTL, bench first ACT 149 cycles after SRX
    * - tag clear
-     - about 78 per row of 16 banks
-     - bench, 619 for 8 rows and 39,907 for 512 rows
+     - about 77 per row of 16 banks
+     - bench, 613 to 614 for 8 rows and 40,059 to 40,060 for 512 rows, from
+       the first ACT to the last tag write
    * - controller accepting to ``l3_req_ready``
      - 1, then about 4 ck_fab
      - RTL (permit register, two-flop synchroniser, ready register), bench
-       5.0 ns
+       6.0 to 8.5 cycles after the last tag write
 
 In a command trace of the bench the clear mostly issues the 16 ACTs of a row
 T_RRD apart and opens the next row only after the last bank of the previous

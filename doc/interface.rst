@@ -484,7 +484,10 @@ idle cycles between the two beats of a request.
 - while ``rst_fab_n`` is 0, falling as soon as the reset asserts
 - while the controller is not accepting requests, which is during a controller
   reset, the DFI initialisation, the tag clear and the drain that follows a
-  fabric reset
+  fabric reset. After ``rst_ctl_n`` asserts, ``l3_req_ready`` falls within
+  7.6 ns at 850 MHz and 12 ns at 425 MHz (run M1), through the controller's
+  reset synchroniser and the crossing to ck_fab, and a request taken in that
+  time gets no response.
 - for the first beat of a WRITE or FILL while no write-buffer line is free
 - while the header FIFO into the controller is full
 
@@ -747,10 +750,39 @@ the last tag read by T_RDLAT + 4 cycles, which fixes the offsets:
      -
 
 When T_RDLAT is a multiple of 4, the data read lands on the same value modulo
-4 as the last tag read, whatever the offsets. Successive accesses can then not
-start every four cycles, and a steady stream reaches at most one hit every five
-cycles, 200 per 1000 cycles (10.9 GB/s at 850 MHz). Program T_RDLAT to a
-multiple of 4 only if the PHY leaves no choice.
+4 as the last tag read, whatever the offsets. Accesses can then start only
+every eight cycles, and a steady stream reaches 125 read hits per 1000 cycles
+(6.8 GB/s at 850 MHz) at both rates. Program T_RDLAT to a multiple of 4 only if
+the PHY leaves no choice.
+
+A hit holds its bank from grant until its access has ended, about
+2 x T_RDLAT + 28 cycles, so 16 banks keep one hit every four cycles only up to
+a T_RDLAT of about 17. With read hits over the banks in turn, the block keeps
+250 at every T_RDLAT up to 15 that is not a multiple of 4, and 249.6 or more at
+17. Above that the rate falls as the table gives (run M1, three draws of 5,000
+cycles agreeing within 0.2). The block also tracks up to 32 column reads whose
+data has not yet returned, and at T_RDLAT 31 a new access waits until the
+tracker has room for its four reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - T_RDLAT
+     - 850 MHz
+     - 425 MHz
+   * - 18, 19
+     - 245.2, 245.0
+     - 239.8, 240.0
+   * - 21, 22, 23
+     - 230.6, 217.8, 217.8
+     - 226.2, 214.4, 213.6
+   * - 25, 26, 27
+     - 208.0, 197.8, 197.8
+     - 206.0, 195.0, 193.4
+   * - 29, 30, 31
+     - 187.6, 179.8, 166.4
+     - 185.6, 177.4, 166.8
 
 A four-activate window limits the rate, because each hit needs one ACT and
 each bank's refresh needs one REF. At the default T_REFI one bank falls due
@@ -762,11 +794,17 @@ T_FAW less 1000 / 414 at 850 MHz or 1000 / 207 at 425 MHz.
 The block stays below that bound once the window binds. A place that opens
 while no granted access waits for its ACT is lost, and accesses wait for their
 ACTs in bursts, because starts keep to the four-cycle frame and a bank holds
-its access from grant until its access has ended. The full rate therefore needs some places to
-spare: 266.7 commands per 1000 cycles at T_FAW 15 serve 252.4 at 850 MHz but
-not 254.8 at 425 MHz. The table gives the bound and the figures that the block
-keeps with the default timing registers, T_RDLAT 10 and read hits to banks
-chosen at random, measured over 5,000 cycles once the queue is full.
+its access from grant until its access has ended. The full rate therefore
+needs some places to spare: 266.7 commands per 1000 cycles at T_FAW 15 serve
+252.4 at 850 MHz but, with banks in turn, not 254.8 at 425 MHz.
+
+The figures that the block keeps depend on the traffic once the window binds.
+The table gives them with the default timing registers and T_RDLAT 10 for
+three kinds of read-hit traffic: banks in turn, rounds in which every 16
+requests take each bank once in random order, and drawn banks, where each
+request's bank is drawn alone. Rounds and drawn banks were measured over eight
+draws of 5,000 cycles once the queue is full, banks in turn over 20,000 cycles
+(run M1).
 
 .. list-table::
    :header-rows: 1
@@ -781,25 +819,29 @@ chosen at random, measured over 5,000 cycles once the queue is full.
    * - largest T_FAW at the full rate, by the bound
      - 15
      - 15
-   * - largest T_FAW at which the block keeps 250
-     - 15
-     - 14
    * - hit rate at T_FAW 20, by the bound
      - 197.6
      - 195.2
-   * - hit rate that the block keeps at T_FAW 20
-     - 178
-     - 178
+   * - largest T_FAW at which the block keeps 250, rounds
+     - 15
+     - 15
+   * - largest T_FAW at which the block keeps 250, banks in turn
+     - 15
+     - 14
+   * - hit rate at T_FAW 16, rounds, drawn banks, banks in turn
+     - 224.2 to 232.8, 231.8 to 238.2, 197.4
+     - 217.8 to 227.0, 226.6 to 235.4, 198.4
+   * - hit rate at T_FAW 20, rounds, drawn banks, banks in turn
+     - 182.6 to 186.4, 186.0 to 193.6, 173.1
+     - 179.8 to 186.6, 186.6 to 189.4, 171.4
+   * - hit rate with drawn banks at T_FAW 0 to 15
+     - 230.4 to 245.6
+     - 229.2 to 243.6
 
-The block's figures depend on the traffic once the window binds. A stream that
-takes the banks in turn keeps less, 172.8 at T_FAW 20 and T_RDLAT 10 and 161.6
-at T_RDLAT 15, and over 20,000 cycles at T_FAW 15 and T_RDLAT 10 the rate was
-246.2 with random banks and 227.6 with banks in turn. At a T_RDLAT that is a
-multiple of 4 the rate is at most the smaller of the window's figure and 200.
-
-The block tracks up to 32 column reads whose data has not yet returned. This
-is enough for the full rate at a T_RDLAT of up to 30. At 31, a new access
-waits until the tracker has room for its four reads.
+Drawn banks never keep 250, with a window or without one, because a request to
+a bank that still holds its access leaves the column bus idle. Once the window
+binds, drawn banks keep the most and banks in turn the least. At a T_RDLAT that
+is a multiple of 4 the rate is at most 125.
 
 Writes share the column bus with the booked reads. A write, of data or of a
 tag burst, issues only if its write-to-read window of T_WRLAT + 1 + T_WTR
@@ -924,6 +966,22 @@ refresh of every bank. With REFRESH_EN at 0 the block issues no REF, the
 interval count stops and no bank is due, and the DRAM keeps its contents
 only as long as its retention allows. When REFRESH_EN returns to 1 the count
 resumes where it stopped, and the refresh window starts again.
+
+The window holds when each bank's REF is on the pins within
+16 x T_REFI / r - 2 ck_ctl cycles after the bank falls due, where r is 1 at
+850 MHz and 2 at 425 MHz. REFs of different banks need T_RRD, and with T_FAW
+not 0 the window, between them, and a bank takes no REF within T_RFC of its
+last. Sixteen REFs therefore keep pace with the interval only if T_REFI / r is
+at least T_RRD and at least T_FAW / 4, and 16 x T_REFI / r exceeds T_RFC.
+Below these limits no traffic meets the window. At the largest register values
+(T_RRD 15, T_FAW 63, T_RFC 255) they ask a T_REFI of at least 16 at 850 MHz
+and 32 at 425 MHz. Above them the delay from falling due to REF is that of the
+access in flight on the bank and of those ahead of it, and no bound holds for
+every traffic. With random READ, WRITE and FILL requests over every bank and
+up to 200 outstanding it was at most 223 cycles at 425 MHz and 212 at 850 MHz
+(run M1, T_REFI 20 to 414). Program T_REFI to at least 16 at 850 MHz and 32 at
+425 MHz, which leaves 250 cycles for that delay. Traffic that holds banks
+longer, such as a T_RDLAT near 31, can need more.
 
 Initialisation and tag clear
 ----------------------------
