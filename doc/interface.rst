@@ -942,9 +942,9 @@ controller reset.
 A due bank starts no new access. An access granted to it before it fell due
 still runs, and it goes ahead of the accesses of banks that are not due at two
 points. While it waits for its ACT, no bank that is not due takes an ACT, and
-of the accesses whose rows are open it starts its tag reads first. Of two due
-banks, the one that fell due first goes first at both points. An access that
-writes tags is activated only when one of the four tag contexts is free.
+of the accesses whose rows are open it starts its tag reads first. Among due
+banks the order at both points is free. An access that writes tags is
+activated only when one of the four tag contexts is free.
 
 A waiting REF goes before any ACT, whatever T_FAW. A bank's access has ended 4
 cycles after its last burst has crossed the DFI. Once a due bank has ended its

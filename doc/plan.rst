@@ -158,8 +158,9 @@ Three rules keep a due bank's access short. An access that may write tags
 takes one of the four tag contexts with its ACT, so ``dcc_access_table`` asks
 for the ACT only while a context is free and never in the cycle after an
 ACT, since the tag unit marks the context busy a cycle later. While a due
-bank's access waits for its ACT, only due banks ask for one, those due longest
-first, by a mask registered from the rising due flags. The start pick takes a
+bank's access waits for its ACT, only due banks ask for one, and those that
+fell due before the latest one go first, by a mask registered from the rising
+due flags. The start pick takes a
 due bank's access ahead of the round robin, whose pointer then stays. Each
 access counts the cycles since its last tag burst while it waits to write, a
 registered flag rises at 62, and the command unit's hold on new starts stands

@@ -614,6 +614,13 @@ Records
   passes checked on the merged database, and sign-off S13, where LVS passes
   and corner spacing, the rerouted-net count and the record row remain.
   `e13_layout.png` draws the ECO's cells in red.
+* `b14_repairs.rst`: release 1.5, the window laid out from its RTL with the
+  repairs of refresh under scarce ACTs, the power-up register load, the
+  64-cycle write rule, accesses held open and the fabric reset race, each with
+  the test that failed before it, and run B14 with its sign-off S14.
+* `m1_measurements.rst`: the read-hit rate against T_RDLAT, the window's
+  rates for three kinds of traffic, the refresh delay and the reset times of
+  release 1.5, measured by ``scripts/measure_rates.sh``.
 
 X1 tried whether the 64 tied write-mask pins of each macro, each on its own
 tie cell, crowd the pin channels. Tying the mask to the macro's write enable

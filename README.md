@@ -59,7 +59,23 @@ What is left is margin and known limits, not misses:
 - Three mutants survive, each with its reason in runs/mutants.rst.
 - Each chain starts at its own flop nearest its `scan_in` port, but a chain keeps the flops that placement gave it, so chain 6 still starts 136.5 um from its port and chain 5 ends 177.8 um from its `scan_out` (build/backend/reports/scan_order.txt). The keep-out is a placement blockage only, and the LEF declares no symmetry (doc/integration.rst).
 
-### Since release 1.2
+### Since release 1.3
+
+Each change below went through run B14 and its sign-off S14 (runs/b14_repairs.rst). Each repair has a bench test that fails on commit cda9b13, where the window is folded into `rtl/` before the repairs, and passes after it.
+
+| change | commit | evidence |
+|---|---|---|
+| release 1.4's four-activate window (T_FAW at 0x13) folded into `rtl/` and `tb/`, and laid out from its RTL; the ECO's files moved to eco/release_1_4 | cda9b13 | the twelve bench runs and the three window faults pass on the folded RTL |
+| a ready due bank's REF goes before any ACT at every T_FAW, so T_RRD above 3 no longer starves it | 62a1729 | `refresh_rrd` failed with bank 13 6,436.2 ns without a REF against 6,435.1 ns |
+| a due bank's access takes the ACT and the tag-read start ahead of banks that are not due, banks that fell due before the latest one first | 62a1729, 780aa17, 4650fe6 | `refresh_faw` and `refresh_faw_spread` failed on the REF order and bound |
+| an access that writes tags takes its tag context with its ACT and is not activated before one is free | 62a1729 | `refresh_slow` failed with bank 6 1,131.3 ns without a REF against 1,129.0 ns at 425 MHz and T_REFI 30 |
+| every waiting write counts from its access's last tag burst, and the hold on new starts drains every started access | 18014c6 | `write_wait` failed with a first tag read 13 cycles after a write had waited 64 |
+| the controller loads the register file as it stands when `rst_ctl_n` is released | 4408a42 | `ring_powerup` failed with 149 cycles from SRX to the first ACT against a T_XS of 192 |
+| one more stage in the response line release and the request staging, so a fabric reset that its synchroniser catches one edge late still masks a hidden beat | 62dc9d8, f5d6275 | `reset_fab_late` failed with a kept EVICT lost and a refused WRITE run in DRAM |
+| the bench's checks follow the repaired rules: REF order among idle due banks, the REF bound at T_FAW 0, the due banks' precedence at the pins, the write wait in every run, a kept EVICT sent twice | c048d17, 2657f2d, cb7ab3c | each check failed on a planted fault or the earlier RTL (runs/b14_repairs.rst) |
+| `scripts/measure_rates.sh` measures the read-hit rate, the window's rates, the refresh delay and the reset times | 860402e | run M1 (runs/m1_measurements.rst) |
+
+### Release 1.3, changes since 1.2
 
 Each change below went through run B13 (runs/b13_area_recovery.rst).
 
