@@ -295,8 +295,9 @@ by a testbench run, an assertion or a flow check.
        waits are lost.
      - serious
      - The specification gives the bound and, separately, the figures that
-       the block keeps: the full rate up to T_FAW 15 at 850 MHz and 14 at
-       425 MHz, and at least 178 at T_FAW 20 at both rates.
+       the block keeps for each kind of traffic (run M1). The bench holds the
+       full rate at T_FAW 15 at 850 MHz and 14 at 425 MHz, and at least 178 at
+       T_FAW 20 at both rates.
      - the bench's rate figures at T_FAW 15, 14 and 20
    * - R4-2
      - The testbench patch was empty, so the ``ring`` run failed on the
