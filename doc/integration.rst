@@ -9,11 +9,12 @@ its channel. The ports, protocols and registers are specified in
 
 Figures marked B10 come from the final database of run B10, the closing run
 of release 1.2, and those marked S8 from its sign-off. Figures marked B13 and
-S11 come from release 1.3's closing run and its sign-off. Release 1.3 changed
-the hold delay cells and the order of flops within each scan chain, and left
-the trees, ports and grid as they were, so the clock, port and supply figures
-below are still B10's and S8's (B13's are in the README). Figures that rest on
-the register file's typical-only timing and power view are estimates.
+S11 come from release 1.3's closing run and its sign-off. Release 1.5 is laid
+out again from its RTL by the same scripts, in run B14 with its sign-off S14,
+whose clock, port, supply and scan figures are in the README. The layout
+figures below were not measured again on B14. Figures marked M1 come from the
+measurement run of release 1.5's RTL. Figures that rest on the register file's
+typical-only timing and power view are estimates.
 
 Placement in the chip
 ---------------------
