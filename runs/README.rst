@@ -519,6 +519,33 @@ mode and corner, and the final cell area.
      - 667 corner spacing and 3 end-of-line keep-out (routing); 138 in the
        KLayout deck's windows
      - 11,353.2
+   * - B14
+     - 27be9f7, release 1.5, ``make signoff`` from a clean clone in one
+       invocation on an empty build folder, stopped at its bench step once
+       the GDS was written
+     - GDS; the timing ECO's route leaves setup missed
+     - +0.030 after the global route's repair; -0.040 at SS after the ECO's
+       route, extracted
+     - not split by clock
+     - -0.335 after the ECO's route
+     - +0.001 after the global route's repair; +0.005 at FF after the ECO's
+       route
+     - 0 at global route, 25% reserved
+     - 0 after iteration 4 (58.1 minutes); 0 after the ECO's route (65.9
+       minutes)
+     - 10,792.7 placed; 11,365.6 final
+   * - S14
+     - B14's final database at a2f09a5, signoff 1.6d, unfinished when
+       recorded
+     - placement, size, structure, design, grid, LVS, macros, equiv, bench
+       and crossings pass; the rest had not finished
+     - not finished (the flow reads -0.040)
+     - not split by clock
+     - not finished
+     - not finished
+     - not applicable
+     - not finished
+     - 11,365.6
 
 Records
 -------

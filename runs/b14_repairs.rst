@@ -93,6 +93,60 @@ returned to their power-up state, and each new test follows the existing run
 nearest to it. The whole bench passed on the repaired RTL (19 of 19 items)
 before B14 began.
 
+Run B14
+-------
+
+``make signoff THREADS=8 BACKEND_THREADS=14 SIGNOFF_ARGS=--record`` ran in a
+clean clone of commit 27be9f7 on an empty build folder and was stopped at its
+bench step, once the GDS was written, so that sign-off, the project's own
+checks and the views could run side by side. The clone was first brought to
+commit bfc082e and then a2f09a5 by fast-forward, which change the testbench,
+documents and the clock budget check but no stage script, constraint or RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Stage
+     - Result
+   * - synthesis
+     - 72,423 cells, 11,474.0 um2
+   * - placement
+     - 72,013 cells, 10,792.7 um2; setup +0.133 ns at placement in a trial
+       of the same RTL
+   * - global route and repair
+     - no overflow; setup +29.8 ps, hold +1.3 ps in the flow's timing
+   * - detailed route
+     - 0 violations after iteration 4, 58.1 minutes, 32.7 GB
+   * - timing ECO
+     - FUNC_HI +42.0 ps setup at SS before it; 13 hold cells in FUNC_HI,
+       10 in SHIFT; FUNC_LO then read -45.6 ps at SS and needed no hold
+       repair; 46 nets changed, the block routed again in 65.9 minutes to
+       0 violations
+   * - after the ECO's route
+     - setup -39.9 ps at SS in FUNC_HI and FUNC_LO (TNS -0.335 ns), +204.6
+       ps at FF; hold +27.3 ps at SS and +4.9 ps at FF; SHIFT hold +4.9 ps
+   * - final
+     - 75,689 cells, 11,365.6 um2, 588,501 um of wire
+
+The miss comes from the ECO's order. It repairs setup and hold in FUNC_HI
+first, then hold alone in SHIFT and FUNC_LO, and its SHIFT hold cells landed
+on FUNC paths. The FUNC_LO session saw the miss and, by design, repaired only
+hold. The next run must repair setup in the functional modes after the other
+modes' hold cells are in, with the fast corner's hold held.
+
+The project's own checks on B14's final database pass: clock budgets (ck_ctl
+323.8 ps insertion and 71.5 ps skew, ck_fab 242.1 ps and 67.5 ps in FUNC_HI),
+SLVT share 8.99%, four-state reset, rate switch, scan shift through 8 chains
+of 14,586 flops, and latency 4 cycles at both rates. The clock budget check
+first stopped with "no modes in signoff/dcc.toml", because the modes had moved
+into an included file, and passed once it read the included files (a2f09a5).
+The latency check was run once the bench step had been run by hand.
+
+Sign-off S14 had passed placement, size, structure, design, grid, LVS,
+macros, equivalence, the bench and crossings when this record was written,
+and the rest was still running.
+
 Bench checks
 ------------
 

@@ -2,13 +2,13 @@
 
 Amami-DCC is the compound-access controller for one 128-bit channel of a server processor's stacked-DRAM cache. It takes READ, WRITE and FILL requests for 64-byte lines from the L3 on the fabric clock, keeps each 29-way set's tags in the same 2 KB DRAM row as its data, reads the three tag bursts and the hit way as one compound access, and answers with the line, a miss, a completion or a dirty victim. It drives the PHY over a 1:2 DFI at 850 or 425 MHz and is programmed over an 8-bit register ring. The block is `dcc`, one flat level in ASAP7 with eight `fakeregfile_64x64` two-clock macros: four for write data west of the TSV keep-out, under the L3 request pins, and four for response data under the L3 response pins.
 
-![Final layout of run B13 by unit](runs/b13_layout.png)
+![Final layout of run B14 by unit](runs/b14_layout.png)
 
-The picture is the final database of run B13, drawn by `scripts/layout_picture.py` (`make picture`): cells coloured by unit, the write buffer's register files (W0 to W3) west of the TSV keep-out, the response buffer's (R0 to R3) under the response pins, DFI along the south edge and the L3 ports along the north (runs/b13_area_recovery.rst).
+The picture is the final database of run B14, drawn by `scripts/layout_picture.py` (`make picture`): cells coloured by unit, the write buffer's register files (W0 to W3) west of the TSV keep-out, the response buffer's (R0 to R3) under the response pins, DFI along the south edge and the L3 ports along the north (runs/b14_repairs.rst).
 
-`dcc` is **signed off**, as release 1.3. Run B13, one `make signoff THREADS=8 BACKEND_THREADS=14 SIGNOFF_ARGS=--record` from a clean clone of commit 7650ccd on a machine whose build folder began empty, gives `SIGNOFF PASS dcc: 27 passed` in sign-off S11 (signoff 1.6d), in FUNC_HI, FUNC_LO and SHIFT at SS, TT and FF, and `tests/run_all --strict` passes all six of the project's own checks on its final database. Both detailed routes converge on their own, and signoff/pending is empty. Release 1.3 holds 74,577 cells where release 1.2 held 89,882, at the same outline: the scan chains now follow the clock trees, the hold delay cells are RVT, and the scan inputs take the general hold margin (runs/b13_area_recovery.rst). In the clean clone the lock check had no copy of the locked limits to compare and was not applicable; in this checkout it passes (`signoff run signoff/dcc.toml --only lock`). Figures that rest on the register files' typical-only view are estimates.
+Release 1.5 is **not signed off**. It is release 1.4's RTL, with the programmable four-activate window (T_FAW at 0x13) in `rtl/` instead of an ECO patch, and five repairs: refresh starved when T_RRD or the window made ACTs scarce, registers written before the controller's release reaching it only after initialisation, the 64-cycle write rule counting only the current write, accesses activated before they could start, and a fabric reset that reaches the port before its synchroniser. Each repair has a bench test that fails before it (runs/b14_repairs.rst). Run B14 laid the block out again with `make signoff THREADS=8 BACKEND_THREADS=14 SIGNOFF_ARGS=--record` in a clean clone of commit 27be9f7, on a machine whose build folder began empty. It reached the GDS with both detailed routes at 0 violations, but the timing ECO's hold buffers in SHIFT cost FUNC_HI its setup margin: the flow's own timing after the ECO's route reads setup -39.9 ps at SS in FUNC_HI and FUNC_LO (TNS -0.335 ns), where it read +42.0 ps before the ECO. The ECO repairs setup only in FUNC_HI, before the SHIFT repair, so nothing repaired it. Sign-off S14 (signoff 1.6d) then ran on B14's final database at commit a2f09a5, whose stage scripts, constraints and RTL equal 27be9f7's; it had not finished when this commit landed, and placement, size, structure, design, grid, LVS, macros, equivalence, the bench and the crossings had passed. The project's own checks on B14's database pass: clock budgets, SLVT share, rate switch, four-state reset, scan shift and latency. Release 1.3 (below) remains the last signed-off release.
 
-Release 1.4, which adds a programmable four-activate window (T_FAW at 0x13) as a functional ECO on release 1.3's database, is **not signed off**. Its RTL and testbench changes are the patches in eco/, which make applies to a copy in build/faw, and its bench, mutants and coverage pass in CI beside release 1.3's. Run E13 made the ECO on B13's final database (runs/e13_faw_route.rst): 1,424 cells added, 246 removed, no start cell moved, every mode met at both corners. Its sign-off S13 passes 23 checks, LVS, parasitics, equivalence, frozen, bench, gate simulation, slack and power among them, and fails three (signoff/pending): 667 corner-spacing markers between the ECO's wires and kept ones (routing and drc), which the router does not check against wires it holds fixed, and 3,032 rerouted start nets against this job's goal of 2,000.
+Release 1.4 was an ECO on release 1.3's database and was never signed off. Its patches, scripts and sign-off files are in eco/release_1_4/, outside the build and CI, and run at commit 21b648c.
 
 ## RTL freeze
 
@@ -20,7 +20,31 @@ The RTL is frozen at commit d40f8da. The core is fixed at 204.714 um x 120.420 u
 
 With that change synthesis gives 70,882 cells (14,505 flops) and the same 54.1% starting utilisation (run B6).
 
+Release 1.5 changes the RTL to fold in release 1.4's window and to mend five rules of the specification that releases 1.3 and 1.4 broke, each shown by a failing bench test (runs/b14_repairs.rst): commits cda9b13, 62a1729, 780aa17, 4650fe6, 18014c6, 4408a42, 62dc9d8 and f5d6275. With them synthesis gives 72,423 cells in the same outline (run B14).
+
 ## Targets and results
+
+### Release 1.5
+
+Every figure of this table comes from run B14, `make signoff THREADS=8 BACKEND_THREADS=14 SIGNOFF_ARGS=--record` in a clean clone of commit 27be9f7 up to the GDS, and from the project's own checks and sign-off S14 run on its final database at commit a2f09a5, whose stage scripts, constraints and RTL equal 27be9f7's. S14 had not finished when this commit landed. Figures on the register files rest on their typical-only view and are estimates.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| read-hit rate over banks, refresh running | at least 250 per 1000 ck_ctl cycles | 250 | S14 (bench `workload`) |
+| last tag beat to data column read at the DFI | at most 4 cycles, both rates | 4 at 850 MHz and at 425 MHz (tests/latency) | B14 |
+| cells | at most 100,000 | 72,423 from synthesis, 72,013 placed in 10,792.7 um2, 75,689 final in 11,365.6 um2 | B14 |
+| SLVT share of cells | at most 35% | 8.99% (6,801 of 75,689, tests/slvt_share) | B14 |
+| rate switch, mux from library cells | 50 switches each way, no ck_ctl pulse under 588 ps, traffic matches the model | passes (tests/rate_switch) | B14 |
+| scan chains | eight chains, every flop but synchronisers | 8 chains, 14,586 scan flops, shifted through their reported lengths (tests/scan_shift on the final netlist) | B14 |
+| clock skew per domain | at most 80 ps | met: ck_ctl 71.5 ps, ck_fab 67.5 ps, ck_ring 15.6 ps in FUNC_HI; ck_scan_ctl 69.9 ps, ck_scan_fab 72.0 ps, ck_scan_ring 24.8 ps in SHIFT (tests/clock_budget) | B14 |
+| insertion on ck_ctl and ck_fab | at most 350 ps | met: ck_ctl 323.8 ps, ck_fab 242.1 ps in FUNC_HI (tests/clock_budget) | B14 |
+| setup and hold, every mode, SS and FF | no negative slack | **not met** in the flow's timing after the ECO's route: setup -39.9 ps at SS in FUNC_HI and FUNC_LO (TNS -0.335 ns), hold +4.9 ps at FF; S14's slack check had not finished | B14 |
+| detailed route | no violation | 0 after iteration 4 (58.1 minutes), and 0 after the ECO's route (65.9 minutes); 588,501 um of wire; global route with no overflow | B14 |
+| LVS, equivalence, crossings, structure, grid, placement, bench | signoff's bars | pass | S14 |
+| DRC, routing, parasitics, IR drop, power, gate simulation, mutants, coverage | signoff's bars | not finished in S14 when this commit landed; on the RTL, mutants 27 of 30 and 20 of 20 and coverage 100% of 1,508 lines and 628 branches passed (`signoff run --only lock,design,bench,mutants,coverage` on 27be9f7's RTL with the bench of e9b0732) | S14 |
+| SIGNOFF PASS in every mode | | **not met**: setup misses in FUNC_HI and FUNC_LO at SS | B14 |
+
+### Release 1.3
 
 Every figure of this table comes from run B13 and its sign-off S11, `make signoff THREADS=8 BACKEND_THREADS=14 SIGNOFF_ARGS=--record` in a clean clone of commit 7650ccd (runs/b13_area_recovery.rst), unless the row names another run. Figures on the register files rest on their typical-only timing and power view and are estimates.
 
@@ -48,7 +72,7 @@ Every figure of this table comes from run B13 and its sign-off S11, `make signof
 
 Size: synthesis gives 70,882 cells (14,505 flops) with every register kept; the final database of B13 holds 74,577 cells in 11,232.0 um2 besides the 1,872.6 um2 of register files, 5% more cells than placement (release 1.2: 89,882 cells, 27% more). That is well above the 50,000 instances of the first estimate; the queue depth is 28, where every bench run passes, while 24 loses the full read-hit rate at T_RDLAT 15 (runs/p4_queue_depth.rst).
 
-### Where the design stands
+### Where release 1.3 stands
 
 Closed in S11, on run B13: the function against the specification (twelve bench runs on the RTL and on the final netlist, the protocol models, mutants, coverage), equivalence, the comparison with the RTL, the crossings, the structure, the grid and static IR drop, routing with no short, setup and hold in every mode and corner, slew and capacitance, the port budgets and port skew, placement, DRC, LVS and parasitics. The project's clock check passes (ck_ctl skew 64.8 ps, ck_fab 47.5 ps, ck_ctl insertion 321.7 ps), and no pin is over the slew limit at any corner.
 
@@ -112,6 +136,14 @@ Each change below went through run B9 or E8.
 
 ## Release notes
 
+### 1.5, not released
+
+Release 1.5 folds the window into `rtl/` and mends five rules of the specification (table above and runs/b14_repairs.rst). It is not tagged and not signed off.
+
+- Pending, with the reason in signoff/pending: slack, setup -39.9 ps at SS in FUNC_HI and FUNC_LO after the timing ECO's route in run B14. Sign-off S14 had not finished when this commit landed.
+- The specification gives the new rules and figures measured on its RTL in run M1 (runs/m1_measurements.rst, `scripts/measure_rates.sh`).
+- To rebuild: `make signoff THREADS=8 BACKEND_THREADS=14` in a clone of this commit, about three and a half hours on 15 cores and 47 GB (each detailed route peaks at 33 GB).
+
 ### 1.4, not released
 
 Release 1.4 added T_FAW, RW at 0x13, reset 0 (no window), to release 1.3 as a functional ECO on release 1.3's final database. It was never signed off: run E13 and its sign-off S13 (runs/e13_faw_route.rst) left 667 corner-spacing markers between the ECO's wires and held ones, and 3,032 rerouted start nets against the ECO's goal of 2,000. Release 1.5 lays the window out from its RTL instead, so the ECO's patches, scripts and sign-off files now stand in eco/release_1_4/, outside the build and CI. They run at commit 21b648c, where `make faw-final` builds the ECO once release 1.3's final database exists (it needs python-sat); eco/release_1_4/README.rst gives the ECO's stages and where each file stood.
@@ -171,6 +203,7 @@ The tools are the machine's OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosy
 |---|---|
 | `make ci` | the test command that CI runs: the bench, mutants and coverage under `signoff`, then synthesis, floorplan, power grid, placement with scan stitching, the placed timing in every mode, `signoff run --early` on the placed database and the floorplan check |
 | `make bench` | the twelve testbench runs under `signoff` |
+| `scripts/measure_rates.sh [rdlat] [window] [refresh] [reset]` | the read-hit rate against T_RDLAT, the window's rates, the refresh delay and the reset times that the specification gives, from the testbench's `measure` run (outside CI, run M1) |
 | `make model` | the two Murphi protocol models, the cycle model also with the four-activate window (outside CI) |
 | `make synth`, `make floorplan`, `make place` | the flow up to the placed database in build/dcc |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
