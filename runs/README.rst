@@ -537,12 +537,14 @@ mode and corner, and the final cell area.
    * - S14
      - B14's final database at a2f09a5, signoff 1.6d, unfinished when
        recorded
-     - placement, size, structure, design, grid, LVS, macros, equiv, bench
-       and crossings pass; the rest had not finished
-     - not finished (the flow reads -0.040)
+     - slack fails; placement, size, structure, design, grid, LVS, macros,
+       equiv, bench, crossings, rtl, parasitics, electrical, corners,
+       coverage and power pass; the rest had not finished
+     - -0.040 at SS in FUNC_HI and FUNC_LO (``l3_req_valid`` to
+       ``u_intake.line_free[26]``)
      - not split by clock
-     - not finished
-     - not finished
+     - 24 endpoints, -0.337 in all
+     - met (slack)
      - not applicable
      - not finished
      - 11,365.6

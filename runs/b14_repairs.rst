@@ -143,9 +143,18 @@ first stopped with "no modes in signoff/dcc.toml", because the modes had moved
 into an included file, and passed once it read the included files (a2f09a5).
 The latency check was run once the bench step had been run by hand.
 
-Sign-off S14 had passed placement, size, structure, design, grid, LVS,
-macros, equivalence, the bench and crossings when this record was written,
-and the rest was still running.
+Sign-off S14 fails slack, as the flow read::
+
+    FAIL  slack        52 of 54 items passed, 2785 s
+        fail setup/FUNC_HI/SS: -0.040044 ns (at least 0), l3_req_valid to u_intake.line_free[26]$_SDFF_PP1_/D; 24 of 29961 endpoints miss, by 0.3371 ns in all
+
+The path enters at ``l3_req_valid`` with its 0.52 ns budget and passes two
+hold cells on the input (``hold12324``, an ``HB4xp67`` of 116 ps, and
+``hold11952``) before the intake's ready and line logic. When this record was
+written S14 had also passed placement, size, structure, design, grid, LVS,
+macros, equivalence, the bench, crossings, the RTL comparison, parasitics,
+electrical, corners, coverage and power, and gate simulation, mutants, DRC,
+routing and IR drop were still running.
 
 Bench checks
 ------------
