@@ -539,7 +539,7 @@ mode and corner, and the final cell area.
        recorded
      - slack fails; placement, size, structure, design, grid, LVS, macros,
        equiv, bench, crossings, rtl, parasitics, electrical, corners,
-       coverage and power pass; the rest had not finished
+       coverage, power, routing and ir pass; the rest had not finished
      - -0.040 at SS in FUNC_HI and FUNC_LO (``l3_req_valid`` to
        ``u_intake.line_free[26]``)
      - not split by clock

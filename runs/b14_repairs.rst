@@ -153,8 +153,9 @@ hold cells on the input (``hold12324``, an ``HB4xp67`` of 116 ps, and
 ``hold11952``) before the intake's ready and line logic. When this record was
 written S14 had also passed placement, size, structure, design, grid, LVS,
 macros, equivalence, the bench, crossings, the RTL comparison, parasitics,
-electrical, corners, coverage and power, and gate simulation, mutants, DRC,
-routing and IR drop were still running.
+electrical, corners, coverage, power, routing and IR drop (an estimate on the
+register files' typical-only view), and gate simulation, mutants and DRC were
+still running.
 
 Bench checks
 ------------

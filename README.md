@@ -6,7 +6,7 @@ Amami-DCC is the compound-access controller for one 128-bit channel of a server 
 
 The picture is the final database of run B14, drawn by `scripts/layout_picture.py` (`make picture`): cells coloured by unit, the write buffer's register files (W0 to W3) west of the TSV keep-out, the response buffer's (R0 to R3) under the response pins, DFI along the south edge and the L3 ports along the north (runs/b14_repairs.rst).
 
-Release 1.5 is **not signed off**. It is release 1.4's RTL, with the programmable four-activate window (T_FAW at 0x13) in `rtl/` instead of an ECO patch, and five repairs: refresh starved when T_RRD or the window made ACTs scarce, registers written before the controller's release reaching it only after initialisation, the 64-cycle write rule counting only the current write, accesses activated before they could start, and a fabric reset that reaches the port before its synchroniser. Each repair has a bench test that fails before it (runs/b14_repairs.rst). Run B14 laid the block out again with `make signoff THREADS=8 BACKEND_THREADS=14 SIGNOFF_ARGS=--record` in a clean clone of commit 27be9f7, on a machine whose build folder began empty. It reached the GDS with both detailed routes at 0 violations, but the timing ECO's hold buffers in SHIFT cost FUNC_HI its setup margin: the flow's own timing after the ECO's route reads setup -39.9 ps at SS in FUNC_HI and FUNC_LO (TNS -0.335 ns), where it read +42.0 ps before the ECO. The ECO repairs setup only in FUNC_HI, before the SHIFT repair, so nothing repaired it. Sign-off S14 (signoff 1.6d) then ran on B14's final database at commit a2f09a5, whose stage scripts, constraints and RTL equal 27be9f7's. When this commit landed it had failed slack, with setup -40.0 ps at SS in FUNC_HI and FUNC_LO from `l3_req_valid` through two hold cells to `u_intake.line_free[26]`, and passed 16 checks (placement, size, structure, design, grid, LVS, macros, equivalence, the bench, crossings, RTL comparison, parasitics, electrical, corners, coverage and power); gate simulation, mutants, DRC, routing, IR drop and the rest were still running. The project's own checks on B14's database pass: clock budgets, SLVT share, rate switch, four-state reset, scan shift and latency. Release 1.3 (below) remains the last signed-off release.
+Release 1.5 is **not signed off**. It is release 1.4's RTL, with the programmable four-activate window (T_FAW at 0x13) in `rtl/` instead of an ECO patch, and five repairs: refresh starved when T_RRD or the window made ACTs scarce, registers written before the controller's release reaching it only after initialisation, the 64-cycle write rule counting only the current write, accesses activated before they could start, and a fabric reset that reaches the port before its synchroniser. Each repair has a bench test that fails before it (runs/b14_repairs.rst). Run B14 laid the block out again with `make signoff THREADS=8 BACKEND_THREADS=14 SIGNOFF_ARGS=--record` in a clean clone of commit 27be9f7, on a machine whose build folder began empty. It reached the GDS with both detailed routes at 0 violations, but the timing ECO's hold buffers in SHIFT cost FUNC_HI its setup margin: the flow's own timing after the ECO's route reads setup -39.9 ps at SS in FUNC_HI and FUNC_LO (TNS -0.335 ns), where it read +42.0 ps before the ECO. The ECO repairs setup only in FUNC_HI, before the SHIFT repair, so nothing repaired it. Sign-off S14 (signoff 1.6d) then ran on B14's final database at commit a2f09a5, whose stage scripts, constraints and RTL equal 27be9f7's. When this commit landed it had failed slack, with setup -40.0 ps at SS in FUNC_HI and FUNC_LO from `l3_req_valid` through two hold cells to `u_intake.line_free[26]`, and passed 18 checks (placement, size, structure, design, grid, LVS, macros, equivalence, the bench, crossings, RTL comparison, parasitics, electrical, corners, coverage, power, routing and IR drop); gate simulation, mutants, DRC and the rest were still running. The project's own checks on B14's database pass: clock budgets, SLVT share, rate switch, four-state reset, scan shift and latency. Release 1.3 (below) remains the last signed-off release.
 
 Release 1.4 was an ECO on release 1.3's database and was never signed off. Its patches, scripts and sign-off files are in eco/release_1_4/, outside the build and CI, and run at commit 21b648c.
 
@@ -40,8 +40,8 @@ Every figure of this table comes from run B14, `make signoff THREADS=8 BACKEND_T
 | insertion on ck_ctl and ck_fab | at most 350 ps | met: ck_ctl 323.8 ps, ck_fab 242.1 ps in FUNC_HI (tests/clock_budget) | B14 |
 | setup and hold, every mode, SS and FF | no negative slack | **not met**: setup -40.0 ps at SS in FUNC_HI and FUNC_LO, 24 endpoints, from `l3_req_valid` through two hold cells to `u_intake.line_free[26]`; 52 of 54 slack items pass, hold among them (the flow read hold +4.9 ps at FF) | S14 |
 | detailed route | no violation | 0 after iteration 4 (58.1 minutes), and 0 after the ECO's route (65.9 minutes); 588,501 um of wire; global route with no overflow | B14 |
-| LVS, equivalence, crossings, structure, grid, placement, bench, RTL comparison, parasitics, electrical, corners, coverage, power | signoff's bars | pass | S14 |
-| DRC, routing, IR drop, gate simulation, mutants | signoff's bars | not finished in S14 when this commit landed; on the RTL, mutants 27 of 30 and 20 of 20 and coverage 100% of 1,508 lines and 628 branches passed (`signoff run --only lock,design,bench,mutants,coverage` on 27be9f7's RTL with the bench of e9b0732) | S14 |
+| LVS, equivalence, crossings, structure, grid, placement, bench, RTL comparison, parasitics, electrical, corners, coverage, power, routing, IR drop (estimate) | signoff's bars | pass | S14 |
+| DRC, gate simulation, mutants | signoff's bars | not finished in S14 when this commit landed; on the RTL, mutants 27 of 30 and 20 of 20 and coverage 100% of 1,508 lines and 628 branches passed (`signoff run --only lock,design,bench,mutants,coverage` on 27be9f7's RTL with the bench of e9b0732) | S14 |
 | SIGNOFF PASS in every mode | | **not met**: setup misses in FUNC_HI and FUNC_LO at SS | B14 |
 
 ### Release 1.3
