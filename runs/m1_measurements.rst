@@ -380,7 +380,17 @@ The drain steps wait 16 ck_ctl cycles each, so with nothing queued they take
 twice as long at 425 MHz, which the integration notes gave from the RTL alone.
 The longest drains come with kept EVICTs to send. A run of 300 fabric resets
 stopped sending requests after about 80 resets with traffic and ended at the
-watchdog. The cause was not traced, and the loop now stops at 60.
+watchdog, so the loop now stops at 60. The cause lies in the testbench, not the
+block. At a fabric reset the scoreboard moves each open request to a set whose
+content it no longer knows into a wait for a possible EVICT, READs included,
+and such an entry keeps its request id until a controller reset. The block
+rightly discards those responses, the set of unknown sets only grows, and each
+reset with traffic leaks ids until all 256 are busy and the request generator
+waits for a free one. A copy of the bench that frees those ids when
+``l3_req_ready`` rises ran 300 resets at each rate to BENCH PASS, with drains
+close to the figures above (seed 2 at 425 MHz, seed 1 at 850 MHz). The regular
+bench runs hold at most 81 ids at once. The leak is not mended in ``tb/``, and
+late in a long loop most traffic goes to unknown sets and is not checked.
 
 Not measured
 ------------

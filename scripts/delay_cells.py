@@ -1,11 +1,6 @@
 #!/usr/bin/env python3
-"""Print the fast- and slow-corner delay of each HB delay cell as a Tcl dict, ordered by slow-corner delay.
+# Delay cell table for the timing ECO
 
-Reads the kit's FF and SS buffer Liberty for RVT and SLVT, interpolates cell_rise and cell_fall at one input slew and one
-load, and gives the smaller of rise and fall at FF (what a hold check gains) and the larger at SS (what a setup check
-loses), in ps. Usage: delay_cells.py SLEW_PS LOAD_FF. flow/eco.tcl's guard_cells comes from 'delay_cells.py 10 0.6',
-a flop's scan or data input.
-"""
 import gzip
 import os
 import re
@@ -50,18 +45,21 @@ def interpolate(slews, loads, rows, slew, load):
 
 
 def main():
+    # Take the input slew in ps and the load in fF
     if len(sys.argv) != 3:
-        sys.exit(__doc__)
+        sys.exit("usage: delay_cells.py SLEW_PS LOAD_FF")
     slew, load = float(sys.argv[1]), float(sys.argv[2])
     home = os.environ.get("FLOW_HOME")
     if not home:
         sys.exit("delay_cells: FLOW_HOME is not set")
+    # Take the smaller of rise and fall at FF, which a hold check gains, and the larger at SS, which setup loses
     delays = {}
     for cell in CELLS:
         vt = "RVT" if cell.endswith("_R") else "SLVT"
         fast = min(interpolate(*t, slew, load) for t in tables(LIBRARY.format(home=home, vt=vt, corner="FF"), cell))
         slow = max(interpolate(*t, slew, load) for t in tables(LIBRARY.format(home=home, vt=vt, corner="SS"), cell))
         delays[cell] = (fast, slow)
+    # Print a Tcl dict ordered by slow-corner delay
     print(" ".join(f"{cell} {{{fast:.0f} {slow:.0f}}}" for cell, (fast, slow) in sorted(delays.items(), key=lambda x: x[1][1])))
 
 
