@@ -18,10 +18,14 @@ counterexample traces are written to ``build/model/``. The runs are not part of 
    ===================================  =========  ======  =========
    run                                  states     time    verdict
    ===================================  =========  ======  =========
-   messages                             1,509,801  48 s    no error
-   pipeline, T_RDLAT 1                  37,703     36 s    no error
-   pipeline, T_RDLAT 2                  39,142     40 s    no error
+   messages                             1,509,801  54 s    no error
+   pipeline, T_RDLAT 1                  41,253     59 s    no error
+   pipeline, T_RDLAT 2                  42,549     63 s    no error
+   pipeline, refresh at T_FAW 6         290,787    210 s   no error
+   pipeline, refresh at T_FAW 0         78,016     48 s    no error
    ===================================  =========  ======  =========
+
+These figures were taken on 2 threads (``MODEL_THREADS=2``).
 
 Message model
 -------------
@@ -141,14 +145,19 @@ Pipeline model
 --------------
 
 ``model/dcc_pipeline.m`` advances the whole unit by one ck_ctl cycle per step. Each step takes a nondeterministic
-arrival (nothing, a READ or a WRITE to any bank), the tag compare's outcome, and whether the L3 frees a response
-line. It holds the scheduler's queue with its age matrix and dependency bits, the per-bank reservation, the grant
-register, one access context per bank, the column-slot booking map, the bus turnaround counters, the tag contexts
-and the response-line pool.
+arrival (nothing, a READ or a WRITE to any bank), the tag compare's outcome, whether the L3 frees a response line,
+and which bank a REF names when several are ready. Between two steps one more bank can fall due for refresh. The
+model holds the scheduler's queue with its age matrix and dependency bits, the per-bank reservation, the grant
+register, one access context per bank, the column-slot booking map, the bus turnaround counters, the hold for an
+overdue write, the tag contexts, the response-line pool, the four-activate window, and the due banks in the order
+in which they fell due.
 
 An access runs ACT, three tag reads, the data read in its booked slot when it is needed (READ hit or dirty
 victim), the writes of a WRITE, PRE and done. The last tag burst returns T_RDLAT cycles after the last tag read,
-and the data read issues exactly 4 cycles later.
+and the data read issues exactly 4 cycles later. A due bank takes no new grant, and once it has no access its REF
+goes before any ACT. While a due bank's access waits for its ACT, only banks that fell due before it may activate,
+and of the open rows that can start their tag reads, the bank that fell due first starts. A WRITE takes a tag
+context with its ACT and frees it with its last write. Its ACT waits until a context is free.
 
 .. table:: Size and timing of the pipeline model
 
@@ -156,20 +165,24 @@ and the data read issues exactly 4 cycles later.
    item                             value
    ===============================  ==============================================================
    banks                            3, one row each
-   queue entries                    3
-   response lines                   3
-   tag contexts                     2
+   queue entries                    3, and 2 in the refresh runs
+   response lines                   3, and 2 in the refresh runs
+   tag contexts                     2, and 1 in the refresh runs
    T_RDLAT                          1 (tag reads at 0, 1, 2 and data at 7) and 2 (0, 2, 3 and 9)
    T_WRLAT + 1 + T_WTR              8
    T_RTW                            4
    T_RCD                            1
    writes of a WRITE                2
-   anti-starvation threshold        4
+   anti-starvation threshold        8 cycles from the access's last tag burst
+   refresh                          none, or a bank falling due at most every 4 cycles
+   T_FAW                            0, or 6 with three commands per window
    ===============================  ==============================================================
 
 A T_RDLAT of 1 keeps the default's residue (9 mod 4), and 2 keeps that of 10, so the slot patterns are those of
 the design. T_WRLAT + 1 + T_WTR and T_RTW keep their default values. The anti-starvation threshold is scaled from
-64 to 4.
+64 to 8, and like the design's it counts from the cycle in which the access's last tag burst returns. The window
+counts three commands instead of four, because with three banks one REF and two ACTs already fill a window of
+three.
 
 It checks the following.
 
@@ -181,22 +194,40 @@ It checks the following.
   read.
 * At most one access per bank is in flight, grants follow arrival order within a set, and response lines are
   conserved and never taken when none is free.
-* A waiting write issues within the threshold plus the data slot's offset plus T_RTW (15 cycles here), however
-  the reads arrive.
-* Nothing deadlocks, and from every state the queue can drain.
+* Every write of an access is on the pins within the threshold, the data slot's offset, T_RTW and the two writes
+  of one older access, counted from its last tag burst (21 cycles at T_RDLAT 1, 23 at T_RDLAT 2), however the
+  reads arrive.
+* A WRITE holds a tag context from its ACT to its last write, so no open row waits for one, and a READ holds none.
+  An ACT of a WRITE while no context is free is an error.
+* No ACT goes while the access of a bank that fell due earlier waits for its ACT, and no tag reads start while an
+  open row of a bank that fell due earlier could start.
+* No ACT goes while a REF has waited since the cycle before, with or without a window, and a waiting REF issues
+  within T_FAW + T_RRD + 4 cycles, with T_RRD taken as 1. No more than three ACT or REF commands fall within
+  T_FAW cycles.
+* Nothing deadlocks, from every state the queue can drain, and every due bank is refreshed.
+* Each run reaches every case named as a cover in the model, or it fails. Among them are a WRITE waiting at its
+  ACT for a context, a due bank's access holding back another bank's ACT, a due bank's row starting ahead of
+  another, and the overdue-write hold standing after the overdue write has issued.
 
 The writer had to decide the following.
 
 * An access books all four column slots (three tag reads and the data read) when it issues its first tag read.
-  It starts only when all four are free, T_WRLAT + 1 + T_WTR has passed since the last write, a tag context is
-  free and no write has reached the threshold. Booking the data slot only at the last tag read would let an
-  earlier access's booking take a later tag read's fixed offset.
+  It starts only when all four are free, T_WRLAT + 1 + T_WTR has passed since the last write and no hold for an
+  overdue write stands. Booking the data slot only at the last tag read would let an earlier access's booking
+  take a later tag read's fixed offset.
 * When the compare finds the data read unneeded (READ miss, or no dirty victim), its slot is freed one cycle
   after the last tag burst.
 * A write issues only when no read is booked in the next T_WRLAT + 1 + T_WTR slots and T_RTW has passed since the
   last read. When a write and a new tag-read pattern could both go, the write goes.
-* Writes, pattern starts, row commands and done each go oldest first, one per cycle.
-* A tag context is held from the first tag read until the data slot of a READ, or until the last write of a WRITE.
+* Writes, row commands and done each go oldest first, one per cycle. Pattern starts go oldest first among banks
+  that are not due.
+* The hold starts in the cycle in which a waiting write's count reaches the threshold and lasts until no access
+  reads tags or waits to write.
+* The specification leaves the order among due banks free. The model serves the bank that fell due first at the
+  ACT and at the tag-read start, which is the order that the RTL approximates with its mask of banks above the
+  last one to fall due.
+* Only a WRITE takes a tag context, as only accesses that write tags take one in the RTL. The model takes it in
+  the ACT's own cycle. The RTL marks it busy a cycle later and so asks for no such ACT in the cycle after any ACT.
 * A set is a whole bank, so the dependency bits coincide with the bank reservation, and per-set order follows
   from grants in age order.
 * The model has 3 banks and 3 response lines. With 2 of either, the waiting write's own access takes one, and no
@@ -205,20 +236,59 @@ The writer had to decide the following.
 Findings of the pipeline model
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The pipeline model found no fault in the booking, window and anti-starvation rules. The longest write wait that
-it reaches is 15 cycles with the threshold at 4, and 18 with the threshold at 8. With the rule disabled (a
-threshold above the bound), the bound fails after 40 cycles while two banks stream reads. At the default
-registers the same reasoning gives about 64 + 15 + 4 = 83 cycles, plus the writes of other accesses waiting
-ahead.
+The pipeline model found no fault in the booking, window, refresh, tag-context and anti-starvation rules. The
+longest time from an access's last tag burst to its last write is 21 cycles at T_RDLAT 1 and 23 at T_RDLAT 2,
+with the threshold at 8. At the default registers the same terms give 64 + 15 + 4 = 83 cycles, plus the writes of
+the accesses waiting ahead.
+
+The refresh, tag-context and write-wait properties were each checked against a fault made in a copy of the model. The table gives the checker's verdict
+and the length of its trace, in clock steps and steps in which a bank falls due.
+
+.. list-table:: Faults made in the pipeline model
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Fault
+     - Run
+     - Verdict and trace
+   * - a due bank's waiting access no longer holds back the ACTs of other banks
+     - refresh at T_FAW 0
+     - "ACT ahead of a due bank's waiting access", 18 + 3 steps
+   * - tag reads start oldest first, due banks included
+     - refresh at T_FAW 0
+     - "tag reads started ahead of a due bank's open row", 22 + 1 steps
+   * - a waiting REF holds ACTs only with a window set
+     - refresh at T_FAW 0
+     - "ACT issued while a REF waits", 5 + 1 steps
+   * - a WRITE is activated without a free context and takes one at its first tag read
+     - T_RDLAT 1
+     - the tag-context invariant, 6 steps
+   * - the hold counts only the writes of the oldest waiting access
+     - T_RDLAT 1
+     - the write bound, 40 steps
+   * - the hold lasts only while a write is overdue
+     - T_RDLAT 1
+     - cover "the hold outlasts the overdue write" not hit, no other error
+
+The last fault shows that in this model the write bound holds without the hold's drain of the started accesses.
+The drain is kept because the specification states it.
 
 What the model leaves out
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The model leaves out refresh (``bank_block``), ``grant_halt``, CLEAR accesses, the per-bank DRAM timing other than
-T_RCD, and the data paths. A WRITE has 2 writes, where a miss has 4. The response port is reduced to the L3
-freeing a posted line at any time. The model frees a queue entry when its access is done, while the RTL frees it at
-the grant and relies on the bank reservation for same-set order, so the model does not cover the release at the
+The model leaves out ``grant_halt``, CLEAR accesses, FILL, self-refresh and the rate switch, the four-cycle start
+frame, the read tracker, and the data paths. Of the per-bank DRAM timing it keeps only T_RCD, so it has no T_RRD,
+T_RFC or T_RP timers and no settling delay for a due bank. A WRITE has 2 writes, where a miss has 4. The response
+port is reduced to the L3 freeing a posted line at any time. Banks that are not due take the ACT in age order,
+where the RTL takes the lowest bank. The model frees a queue entry when its access is done, while the RTL frees it
+at the grant and relies on the bank reservation for same-set order, so the model does not cover the release at the
 grant.
+
+The refresh runs would not finish within five minutes at full size. At T_FAW 0 with three queue entries the
+checker passed 810,000 states in 188 s without finishing. They therefore leave out a third access in flight while
+the window, a waiting REF or a due bank holds ACTs, and two WRITEs open at once. No bound from a bank falling due
+to its REF is checked, because a counter for it made the run at T_FAW 0 pass 450,000 states without finishing,
+where it has 78,016 without one.
 
 Checking the checker
 --------------------

@@ -734,16 +734,19 @@ runs longer than five minutes is cut down, and this section then says what it
 leaves out. Each counterexample becomes a case of ``collide``.
 
 The cycle model also keeps the four-activate window and lets a waiting REF go
-before any ACT. It counts three commands per window instead of four, because
-with three banks one REF and two ACTs already fill a window of three. Its
-window run (T_FAW 6, a bank falling due at most every 4 cycles) would not
-finish within five minutes at full size, so it has two queue entries and two
-response lines, and it leaves out a third access in flight while the window or
-a waiting REF holds ACTs. It has no T_RRD, T_RFC or T_RP timers and no settling
-delay for a due bank, and no run checks refresh with T_FAW at 0. It holds the
-REF's precedence only with a window set, and has neither the due banks'
-precedence at the ACT and the tag-read start nor the tag context taken at the
-ACT.
+before any ACT, with T_FAW at 6 and at 0. A due bank's access takes the ACT and
+the tag-read start ahead of banks that are not due, the bank that fell due
+first ahead of the others, and a WRITE takes its tag context with its ACT. A
+write's wait counts from its access's last tag burst, with the 64-cycle rule
+scaled to 8. The model counts three commands per window instead of four,
+because with three banks one REF and two ACTs already fill a window of three.
+Its refresh runs (a bank falling due at most every 4 cycles) would not finish
+within five minutes at full size, so they have two queue entries, two response
+lines and one tag context. They leave out a third access in flight while the
+window, a waiting REF or a due bank holds ACTs, and two WRITEs open at once. The
+model has no T_RRD, T_RFC or T_RP timers and no settling delay for a due bank,
+gives banks that are not due the ACT in age order rather than by bank number,
+and checks no bound from a bank falling due to its REF.
 
 Own checks
 ~~~~~~~~~~
@@ -839,7 +842,7 @@ command unit's row-command paths, and both window comparisons end in that
 register.
 
 The cycle model of the scheduler (`Protocol models`_) has the window's stall
-and the REF's precedence with the window set.
+and the REF's precedence, with the window set and at T_FAW 0.
 
 Estimates
 ---------

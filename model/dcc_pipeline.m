@@ -1,9 +1,9 @@
 -- Amami-DCC scheduler and access path, cycle by cycle
 
--- The window run (FAW 6, REFI 4) does not finish within five minutes at full size, so it has
--- two queue entries and two response lines. It leaves out a third access in flight, and a third
--- queued request, while the window or a waiting REF holds ACTs. The runs without the window
--- keep the full size.
+-- The refresh runs (REFI 4, with FAW 6 or 0) do not finish within five minutes at full size, so
+-- they have two queue entries, two response lines and one tag context. They leave out a third
+-- access in flight, and a third queued request, while the window, a waiting REF or a due bank
+-- holds ACTs, and two tag writes open at once. The runs without refresh keep the full size.
 
 const
   BANKS: 3;
@@ -23,9 +23,13 @@ const
   READ_TO_WRITE: 4;
   WRITES_PER_ACCESS: 2;
 
-  -- anti-starvation threshold, scaled from 64
-  STARVE: 4;
-  WAIT_BOUND: STARVE + DATA_SLOT + READ_TO_WRITE;
+  -- anti-starvation threshold in cycles from the last tag burst, scaled from 64
+  BURST_TO_WRITES: DATA_SLOT - TAG_2 - RDLAT;
+  STARVE: 8;
+
+  -- After the hold the booked reads drain, then the read-to-write turn, then the writes of one
+  -- older access can go first.
+  WAIT_BOUND: STARVE + DATA_SLOT + READ_TO_WRITE + WRITES_PER_ACCESS;
 
   -- T_FAW, 0 for no window
   FAW: 0;
@@ -88,6 +92,7 @@ var
   since_write: 0..WRITE_TO_READ;
   since_read: 0..READ_TO_WRITE;
   tag_contexts_used: 0..TAG_CONTEXTS;
+  starve_hold: boolean;
 
   -- response lines
   rl_free: 0..RLINES;
@@ -100,6 +105,7 @@ var
 
   -- refresh
   refresh_due: array[Bank] of boolean;
+  due_rank: array[Bank] of 1..BANKS;
   refresh_gap: 0..REFI;
   refresh_first: boolean;
   ref_valid: boolean;
@@ -115,13 +121,17 @@ end;
 
 function starving(): boolean;
 begin
-  return exists b: Bank do ctx[b].phase = P_WRITES & ctx[b].wait >= STARVE end;
+  return starve_hold | exists b: Bank do ctx[b].phase = P_WRITES & ctx[b].wait >= STARVE end;
+end;
+
+function columns_busy(): boolean;
+begin
+  return exists b: Bank do ctx[b].phase = P_PATTERN | ctx[b].phase = P_WRITES end;
 end;
 
 function can_start(b: Bank): boolean;
 begin
   return ctx[b].phase = P_TAGWAIT
-    & tag_contexts_used < TAG_CONTEXTS
     & !starving()
     & since_write >= WRITE_TO_READ
     & slot_map[0].kind = S_FREE
@@ -140,6 +150,43 @@ end;
 function wants_row(b: Bank): boolean;
 begin
   return ctx[b].phase = P_ACT | ctx[b].phase = P_PRE;
+end;
+
+-- b fell due before c, or b is due and c is not
+function due_before(b: Bank; c: Bank): boolean;
+begin
+  return refresh_due[b] & (!refresh_due[c] | due_rank[b] < due_rank[c]);
+end;
+
+-- A due bank's access waiting for its ACT holds back the ACTs of every bank that fell due later
+-- or is not due
+function act_turn(b: Bank): boolean;
+begin
+  return !exists c: Bank do c != b & ctx[c].phase = P_ACT & due_before(c, b) end;
+end;
+
+function act_ready(b: Bank): boolean;
+begin
+  return ctx[b].phase = P_ACT & act_turn(b) & (ctx[b].op = READ | tag_contexts_used < TAG_CONTEXTS);
+end;
+
+-- Due banks start their tag reads first, the one due longest ahead, then the oldest access
+function starts_before(b: Bank; c: Bank): boolean;
+begin
+  return due_before(b, c) | (!refresh_due[b] & !refresh_due[c] & is_older(ctx[b].entry, ctx[c].entry));
+end;
+
+function due_count(): 0..BANKS;
+var
+  count: 0..BANKS;
+begin
+  count := 0;
+  for b: Bank do
+    if refresh_due[b] then
+      count := count + 1;
+    end;
+  end;
+  return count;
 end;
 
 function eligible(e: Entry): boolean;
@@ -210,6 +257,7 @@ begin
   since_write := WRITE_TO_READ;
   since_read := READ_TO_WRITE;
   tag_contexts_used := 0;
+  starve_hold := false;
   rl_free := RLINES;
   rl_taken := 0;
   rl_posted := 0;
@@ -223,6 +271,7 @@ begin
   window_open := true;
   for b: Bank do
     refresh_due[b] := false;
+    undefine due_rank[b];
   end;
   if REFI = 0 then
     undefine refresh_gap;
@@ -232,7 +281,7 @@ begin
   refresh_first := false;
   ref_valid := false;
   undefine ref_bank;
-  if FAW = 0 | REFI = 0 then
+  if REFI = 0 then
     undefine ref_wait;
   else
     ref_wait := 0;
@@ -245,6 +294,7 @@ ruleset due_bank: Bank do
     REFI != 0 & !refresh_due[due_bank] & refresh_gap = REFI
   ==>
   begin
+    due_rank[due_bank] := due_count() + 1;
     refresh_due[due_bank] := true;
     refresh_gap := 0;
   end;
@@ -324,25 +374,39 @@ ruleset arrival: Arrival; arrival_bank: Bank; arrival_entry: Entry; hit: boolean
           if !start_found then
             start_bank := b;
             start_found := true;
-          elsif is_older(ctx[b].entry, ctx[start_bank].entry) then
+          elsif starts_before(b, start_bank) then
             start_bank := b;
           end;
         end;
       end;
     end;
+    if start_found then
+      assert !exists c: Bank do
+          c != start_bank & can_start(c) & refresh_due[c] & (!refresh_due[start_bank] | due_rank[c] < due_rank[start_bank])
+        end "tag reads started ahead of a due bank's open row";
+    end;
 
     -- Pick the oldest row command unless a REF holds the slot
-    -- An ACT held by the window or by a waiting REF lets a younger PRE take the slot.
+    -- An ACT held by the window, a waiting REF, a due bank's turn or the tag contexts lets a
+    -- younger PRE take the slot.
     row_found := false;
     undefine row_bank;
     for b: Bank do
-      if !ref_valid & wants_row(b) & (ctx[b].phase = P_PRE | window_ok) then
+      if !ref_valid & wants_row(b) & (ctx[b].phase = P_PRE | (window_ok & act_ready(b))) then
         if !row_found then
           row_bank := b;
           row_found := true;
         elsif is_older(ctx[b].entry, ctx[row_bank].entry) then
           row_bank := b;
         end;
+      end;
+    end;
+    if row_found & !ref_valid then
+      if ctx[row_bank].phase = P_ACT then
+        assert !exists c: Bank do
+            c != row_bank & ctx[c].phase = P_ACT & refresh_due[c] & (!refresh_due[row_bank] | due_rank[c] < due_rank[row_bank])
+          end "ACT ahead of a due bank's waiting access";
+        assert ctx[row_bank].op = READ | tag_contexts_used < TAG_CONTEXTS "ACT of a tag write without a free tag context";
       end;
     end;
 
@@ -385,12 +449,10 @@ ruleset arrival: Arrival; arrival_bank: Bank; arrival_entry: Entry; hit: boolean
         end;
         if ctx[b].timer = DATA_SLOT then
           if ctx[b].op = READ then
-            ctx[b].tag_context := false;
-            tag_contexts_used := tag_contexts_used - 1;
             ctx[b].phase := P_PRE;
           else
             ctx[b].writes_left := WRITES_PER_ACCESS;
-            ctx[b].wait := 0;
+            ctx[b].wait := BURST_TO_WRITES;
             ctx[b].phase := P_WRITES;
           end;
           undefine ctx[b].timer;
@@ -411,7 +473,8 @@ ruleset arrival: Arrival; arrival_bank: Bank; arrival_entry: Entry; hit: boolean
             undefine ctx[b].wait;
             ctx[b].phase := P_PRE;
           end;
-        elsif ctx[b].wait <= WAIT_BOUND then
+        end;
+        if ctx[b].phase = P_WRITES & ctx[b].wait <= WAIT_BOUND then
           ctx[b].wait := ctx[b].wait + 1;
         end;
       else
@@ -454,9 +517,10 @@ ruleset arrival: Arrival; arrival_bank: Bank; arrival_entry: Entry; hit: boolean
       end;
       ctx[start_bank].phase := P_PATTERN;
       ctx[start_bank].timer := 1;
-      ctx[start_bank].tag_context := true;
-      tag_contexts_used := tag_contexts_used + 1;
     end;
+
+    -- Hold new tag reads from an overdue write until every started access has issued its reads and writes
+    starve_hold := (starve_hold | starving()) & columns_busy();
 
     -- Update the bus turnaround counters
     if write_found then
@@ -473,16 +537,28 @@ ruleset arrival: Arrival; arrival_bank: Bank; arrival_entry: Entry; hit: boolean
     -- Issue the registered REF or the row command
     if ref_valid then
       assert refresh_due[ref_bank] & !bank_busy[ref_bank] & ctx[ref_bank].phase = P_IDLE "REF to a bank that is busy or not due";
+      for c: Bank do
+        if refresh_due[c] then
+          if due_rank[c] > due_rank[ref_bank] then
+            due_rank[c] := due_rank[c] - 1;
+          end;
+        end;
+      end;
       refresh_due[ref_bank] := false;
+      undefine due_rank[ref_bank];
       refreshed := true;
       counted := true;
     elsif row_found then
       if ctx[row_bank].phase = P_ACT then
-        if FAW != 0 & REFI != 0 then
+        if REFI != 0 then
           assert ref_wait = 0 "ACT issued while a REF waits";
         end;
         counted := true;
         ctx[row_bank].phase := P_TAGWAIT;
+        if ctx[row_bank].op = WRITE then
+          ctx[row_bank].tag_context := true;
+          tag_contexts_used := tag_contexts_used + 1;
+        end;
       else
         ctx[row_bank].phase := P_DONE;
       end;
@@ -515,11 +591,11 @@ ruleset arrival: Arrival; arrival_bank: Bank; arrival_entry: Entry; hit: boolean
       undefine ref_bank;
     end;
 
-    -- Let a REF waiting since the last cycle go before any ACT
-    refresh_first := FAW != 0 & refresh_still_waiting;
+    -- Let a REF waiting since the last cycle go before any ACT, whatever the window
+    refresh_first := refresh_still_waiting;
 
     -- Count the cycles that a REF has waited since the wait began or since the previous REF
-    if FAW != 0 & REFI != 0 then
+    if REFI != 0 then
       if !refresh_still_waiting then
         ref_wait := 0;
       elsif refreshed then
@@ -637,6 +713,13 @@ invariant "at most one access per bank"
 invariant "tag contexts counted"
   tag_contexts_used = contexts_held();
 
+invariant "an access that writes tags holds a tag context from its ACT to its last write"
+  forall b: Bank do
+    ctx[b].phase = P_IDLE
+    | (ctx[b].tag_context
+       = (ctx[b].op = WRITE & (ctx[b].phase = P_TAGWAIT | ctx[b].phase = P_PATTERN | ctx[b].phase = P_WRITES)))
+  end;
+
 invariant "response lines conserved"
   rl_free + rl_taken + rl_posted = RLINES;
 
@@ -646,7 +729,7 @@ invariant "a waiting write issues within the bound"
 -- Window and refresh
 
 invariant "a waiting REF issues within the bound"
-  FAW = 0 | REFI = 0 | ref_wait <= REF_BOUND;
+  REFI = 0 | ref_wait <= REF_BOUND;
 
 invariant "a REF is requested only for a due bank without an access"
   !ref_valid | (refresh_due[ref_bank] & !bank_busy[ref_bank]);
@@ -676,3 +759,26 @@ cover "a REF waits for the window"
 
 cover "two REFs wait at once"
   REFI = 0 | exists b: Bank do exists c: Bank do b != c & refresh_waiting(b) & refresh_waiting(c) end end;
+
+cover "a due bank's access holds back an ACT"
+  REFI = 0
+  | exists b: Bank do exists c: Bank do
+      ctx[b].phase = P_ACT & ctx[c].phase = P_ACT & due_before(b, c) & window_open & !refresh_first
+    end end;
+
+cover "a due bank's open row starts first"
+  REFI = 0
+  | exists b: Bank do exists c: Bank do
+      ctx[b].phase = P_TAGWAIT & ctx[c].phase = P_TAGWAIT & due_before(b, c) & can_start(b)
+    end end;
+
+-- Cases of the tag contexts and the write hold
+
+cover "a tag write waits at its ACT for a tag context"
+  exists b: Bank do ctx[b].phase = P_ACT & ctx[b].op = WRITE & tag_contexts_used = TAG_CONTEXTS end;
+
+-- Only the writes of a second started access can keep the hold past the overdue write, and the
+-- runs with one tag context never start two.
+cover "the hold outlasts the overdue write"
+  TAG_CONTEXTS = 1
+  | (starve_hold & !exists b: Bank do ctx[b].phase = P_WRITES & ctx[b].wait >= STARVE end);

@@ -14,7 +14,8 @@ runs=(
   "messages"
   "pipeline"
   "pipeline:RDLAT=2,TAG_1=2,TAG_2=3"
-  "pipeline:FAW=6,REFI=4,ENTRIES=2,RLINES=2"
+  "pipeline:FAW=6,REFI=4,ENTRIES=2,RLINES=2,TAG_CONTEXTS=1"
+  "pipeline:REFI=4,ENTRIES=2,RLINES=2,TAG_CONTEXTS=1"
 )
 
 fail() {
