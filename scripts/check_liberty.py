@@ -175,8 +175,15 @@ def main():
         fail_input(f"{options.sdc} could not be read: {error!r}")
     if not sdc[2]:
         fail_input(f"{options.sdc} budgets no port")
-    with open(options.configuration, "rb") as configuration:
-        allowed = tomllib.load(configuration).get("allow", [])
+    # Take the allowances of the configuration and of each file that it includes
+    allowed = []
+    pending = [options.configuration]
+    while pending:
+        with open(pending.pop(), "rb") as configuration:
+            config = tomllib.load(configuration)
+        allowed += config.get("allow", [])
+        included = config.get("include", [])
+        pending += [included] if isinstance(included, str) else included
     constants = {name for entry in allowed if entry.get("what") == "constant_output" for name in entry["names"]}
     print(f"Leaving out {len(constants)} tied outputs that {options.configuration} allows")
     failed = False
