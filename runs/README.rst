@@ -548,6 +548,28 @@ mode and corner, and the final cell area.
      - not applicable
      - not finished
      - 11,365.6
+   * - B15
+     - cab6fdd, release 1.5, ``make signoff`` in B14's clone, restarted at
+       the timing ECO on B14's routed database, stopped at its bench step
+       once the GDS was written
+     - GDS; the ECO's hold repairs kept off functional setup paths
+     - +0.020 at SS after the ECO's route, extracted
+     - not split by clock
+     - 0.000
+     - +0.005 at FF after the ECO's route
+     - B14's
+     - 0 after the ECO's route, iteration 7 (55.4 minutes)
+     - 11,365.7 final
+   * - S16
+     - B15's final database at dd65c86, signoff 1.6d
+     - SIGNOFF PASS, 28 checks, nothing pending
+     - +0.0203 at SS in FUNC_HI and FUNC_LO
+     - not split by clock
+     - 0.000
+     - +0.0048 (SHIFT at FF)
+     - not applicable
+     - 0 (drc and routing pass)
+     - 11,365.7
 
 Records
 -------
@@ -647,6 +669,10 @@ Records
   repairs of refresh under scarce ACTs, the power-up register load, the
   64-cycle write rule, accesses held open and the fabric reset race, each with
   the test that failed before it, and run B14 with its sign-off S14.
+* `b15_eco_guard.rst`: the timing ECO's hold repairs kept off the
+  functional modes' setup-critical nets, run B15 from B14's routed database,
+  and sign-off S16, SIGNOFF PASS for release 1.5. `b15_layout.png` is its
+  final layout.
 * `m1_measurements.rst`: the read-hit rate against T_RDLAT, the window's
   rates for three kinds of traffic, the refresh delay and the reset times of
   release 1.5, measured by ``scripts/measure_rates.sh``.

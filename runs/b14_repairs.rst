@@ -133,7 +133,8 @@ The miss comes from the ECO's order. It repairs setup and hold in FUNC_HI
 first, then hold alone in SHIFT and FUNC_LO, and its SHIFT hold cells landed
 on FUNC paths. The FUNC_LO session saw the miss and, by design, repaired only
 hold. The next run must repair setup in the functional modes after the other
-modes' hold cells are in, with the fast corner's hold held.
+modes' hold cells are in, with the fast corner's hold held. Run B15 (b15_eco_guard.rst) keeps the later hold repairs off the
+functional setup paths instead.
 
 The project's own checks on B14's final database pass: clock budgets (ck_ctl
 323.8 ps insertion and 71.5 ps skew, ck_fab 242.1 ps and 67.5 ps in FUNC_HI),

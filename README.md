@@ -2,11 +2,11 @@
 
 Amami-DCC is the compound-access controller for one 128-bit channel of a server processor's stacked-DRAM cache. It takes READ, WRITE and FILL requests for 64-byte lines from the L3 on the fabric clock, keeps each 29-way set's tags in the same 2 KB DRAM row as its data, reads the three tag bursts and the hit way as one compound access, and answers with the line, a miss, a completion or a dirty victim. It drives the PHY over a 1:2 DFI at 850 or 425 MHz and is programmed over an 8-bit register ring. The block is `dcc`, one flat level in ASAP7 with eight `fakeregfile_64x64` two-clock macros: four for write data west of the TSV keep-out, under the L3 request pins, and four for response data under the L3 response pins.
 
-![Final layout of run B14 by unit](runs/b14_layout.png)
+![Final layout of run B15 by unit](runs/b15_layout.png)
 
-The picture is the final database of run B14, drawn by `scripts/layout_picture.py` (`make picture`): cells coloured by unit, the write buffer's register files (W0 to W3) west of the TSV keep-out, the response buffer's (R0 to R3) under the response pins, DFI along the south edge and the L3 ports along the north (runs/b14_repairs.rst).
+The picture is the final database of run B15, drawn by `scripts/layout_picture.py` (`make picture`): cells coloured by unit, the write buffer's register files (W0 to W3) west of the TSV keep-out, the response buffer's (R0 to R3) under the response pins, DFI along the south edge and the L3 ports along the north (runs/b15_eco_guard.rst).
 
-Release 1.5 is **not signed off**. It is release 1.4's RTL, with the programmable four-activate window (T_FAW at 0x13) in `rtl/` instead of an ECO patch, and five repairs: refresh starved when T_RRD or the window made ACTs scarce, registers written before the controller's release reaching it only after initialisation, the 64-cycle write rule counting only the current write, accesses activated before they could start, and a fabric reset that reaches the port before its synchroniser. Each repair has a bench test that fails before it (runs/b14_repairs.rst). Run B14 laid the block out again with `make signoff THREADS=8 BACKEND_THREADS=14 SIGNOFF_ARGS=--record` in a clean clone of commit 27be9f7, on a machine whose build folder began empty. It reached the GDS with both detailed routes at 0 violations, but the timing ECO's hold buffers in SHIFT cost FUNC_HI its setup margin: the flow's own timing after the ECO's route reads setup -39.9 ps at SS in FUNC_HI and FUNC_LO (TNS -0.335 ns), where it read +42.0 ps before the ECO. The ECO repairs setup only in FUNC_HI, before the SHIFT repair, so nothing repaired it. Sign-off S14 (signoff 1.6d) then ran on B14's final database at commit a2f09a5, whose stage scripts, constraints and RTL equal 27be9f7's. When this commit landed it had failed slack, with setup -40.0 ps at SS in FUNC_HI and FUNC_LO from `l3_req_valid` through two hold cells to `u_intake.line_free[26]`, and passed 18 checks (placement, size, structure, design, grid, LVS, macros, equivalence, the bench, crossings, RTL comparison, parasitics, electrical, corners, coverage, power, routing and IR drop); gate simulation, mutants, DRC and the rest were still running. The project's own checks on B14's database pass: clock budgets, SLVT share, rate switch, four-state reset, scan shift and latency. Release 1.3 (below) remains the last signed-off release.
+Release 1.5 is **signed off**: `SIGNOFF PASS dcc: 28 passed` in sign-off S16 (signoff 1.6d, nothing pending), and `tests/run_all --strict` passes 6 of 6. It is release 1.4's RTL, with the programmable four-activate window (T_FAW at 0x13) in `rtl/` instead of an ECO patch, and five repairs: refresh starved when T_RRD or the window made ACTs scarce, registers written before the controller's release reaching it only after initialisation, the 64-cycle write rule counting only the current write, accesses activated before they could start, and a fabric reset that reaches the port before its synchroniser. Each repair has a bench test that fails before it (runs/b14_repairs.rst). Run B14 laid the block out with `make signoff THREADS=8 BACKEND_THREADS=14 SIGNOFF_ARGS=--record` in a clean clone of commit 27be9f7 on an empty build folder, but its timing ECO put a SHIFT hold cell on the `l3_req_valid` net and missed setup by 40.0 ps at SS in FUNC_HI and FUNC_LO. Commit cab6fdd keeps each later ECO session's hold repair off the functional modes' setup-critical nets. Run B15 is the same `make signoff` in B14's clone brought to cab6fdd: the stages hash their inputs, so it restarted at the ECO on B14's routed database, and routed the block again to 0 violations. S16 ran on B15's final database at commit dd65c86, which changes no stage script, constraint or RTL (runs/b15_eco_guard.rst).
 
 Release 1.4 was an ECO on release 1.3's database and was never signed off. Its patches, scripts and sign-off files are in eco/release_1_4/, outside the build and CI, and run at commit 21b648c.
 
@@ -26,23 +26,24 @@ Release 1.5 changes the RTL to fold in release 1.4's window and to mend five rul
 
 ### Release 1.5
 
-Every figure of this table comes from run B14, `make signoff THREADS=8 BACKEND_THREADS=14 SIGNOFF_ARGS=--record` in a clean clone of commit 27be9f7 up to the GDS, and from the project's own checks and sign-off S14 run on its final database at commit a2f09a5, whose stage scripts, constraints and RTL equal 27be9f7's. S14 had not finished when this commit landed. Figures on the register files rest on their typical-only view and are estimates.
+Every figure of this table comes from run B15 (runs/b15_eco_guard.rst), whose stages up to detailed route are run B14's, `make signoff THREADS=8 BACKEND_THREADS=14 SIGNOFF_ARGS=--record` in a clean clone of commit 27be9f7, and whose timing ECO, fill and GDS ran at commit cab6fdd. Sign-off S16 and the project's own checks ran on its final database at commit dd65c86, and the views at a15936e; neither changes a stage script, constraint or RTL. Figures on the register files rest on their typical-only view and are estimates.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| read-hit rate over banks, refresh running | at least 250 per 1000 ck_ctl cycles | 250 | S14 (bench `workload`) |
-| last tag beat to data column read at the DFI | at most 4 cycles, both rates | 4 at 850 MHz and at 425 MHz (tests/latency) | B14 |
-| cells | at most 100,000 | 72,423 from synthesis, 72,013 placed in 10,792.7 um2, 75,689 final in 11,365.6 um2 | B14 |
-| SLVT share of cells | at most 35% | 8.99% (6,801 of 75,689, tests/slvt_share) | B14 |
-| rate switch, mux from library cells | 50 switches each way, no ck_ctl pulse under 588 ps, traffic matches the model | passes (tests/rate_switch) | B14 |
-| scan chains | eight chains, every flop but synchronisers | 8 chains, 14,586 scan flops, shifted through their reported lengths (tests/scan_shift on the final netlist) | B14 |
-| clock skew per domain | at most 80 ps | met: ck_ctl 71.5 ps, ck_fab 67.5 ps, ck_ring 15.6 ps in FUNC_HI; ck_scan_ctl 69.9 ps, ck_scan_fab 72.0 ps, ck_scan_ring 24.8 ps in SHIFT (tests/clock_budget) | B14 |
-| insertion on ck_ctl and ck_fab | at most 350 ps | met: ck_ctl 323.8 ps, ck_fab 242.1 ps in FUNC_HI (tests/clock_budget) | B14 |
-| setup and hold, every mode, SS and FF | no negative slack | **not met**: setup -40.0 ps at SS in FUNC_HI and FUNC_LO, 24 endpoints, from `l3_req_valid` through two hold cells to `u_intake.line_free[26]`; 52 of 54 slack items pass, hold among them (the flow read hold +4.9 ps at FF) | S14 |
-| detailed route | no violation | 0 after iteration 4 (58.1 minutes), and 0 after the ECO's route (65.9 minutes); 588,501 um of wire; global route with no overflow | B14 |
-| LVS, equivalence, crossings, structure, grid, placement, bench, RTL comparison, parasitics, electrical, corners, coverage, power, routing, IR drop (estimate) | signoff's bars | pass | S14 |
-| DRC, gate simulation, mutants | signoff's bars | not finished in S14 when this commit landed; on the RTL, mutants 27 of 30 and 20 of 20 and coverage 100% of 1,508 lines and 628 branches passed (`signoff run --only lock,design,bench,mutants,coverage` on 27be9f7's RTL with the bench of e9b0732) | S14 |
-| SIGNOFF PASS in every mode | | **not met**: setup misses in FUNC_HI and FUNC_LO at SS | B14 |
+| target | limit | measured | run | commit |
+|---|---|---|---|---|
+| read-hit rate over banks, refresh running | at least 250 per 1000 ck_ctl cycles | 250; with T_FAW 20, 184.8 at 850 MHz and 183.4 at 425 MHz | S16 (bench `workload`, `rdlat`) | dd65c86 |
+| last tag beat to data column read at the DFI | at most 4 cycles, both rates | 4 at 850 MHz and at 425 MHz (tests/latency) | B15 | dd65c86 |
+| cells | at most 100,000 | 72,415 from synthesis (14,703 registers), 72,013 placed in 10,792.7 um2, 75,691 final in 11,365.7 um2 | B14, B15 | 27be9f7, cab6fdd |
+| SLVT share of cells | at most 35% | 8.99% (6,802 of 75,691, tests/slvt_share) | B15 | dd65c86 |
+| rate switch, mux from library cells | 50 switches each way, no ck_ctl pulse under 588 ps, traffic matches the model | passes (tests/rate_switch) | B15 | dd65c86 |
+| scan chains | eight chains, every flop but synchronisers | 8 chains, 14,586 scan flops, shifted through their reported lengths (tests/scan_shift on the final netlist) | B15 | dd65c86 |
+| clock skew per domain | at most 80 ps | met: ck_ctl 70.8 ps, ck_fab 61.0 ps, ck_ring 15.0 ps in FUNC_HI; ck_scan_ctl 70.0 ps, ck_scan_fab 65.4 ps, ck_scan_ring 24.0 ps in SHIFT (tests/clock_budget) | B15 | dd65c86 |
+| insertion on ck_ctl and ck_fab | at most 350 ps | met: ck_ctl 323.0 ps, ck_fab 236.5 ps in FUNC_HI (tests/clock_budget) | B15 | dd65c86 |
+| setup and hold, every mode, SS and FF | no negative slack | met: setup +0.020 ns at SS in FUNC_HI and FUNC_LO, +0.933 ns in SHIFT; hold +0.0048 ns at the worst (SHIFT at FF), +0.0054 ns in FUNC_HI at FF | S16 | dd65c86 |
+| detailed route | no violation | 0 after iteration 4 (58.1 minutes), and 0 after the ECO's route, iteration 7 (55.4 minutes); 588,625 um of wire; global route with no overflow | B14, B15 | 27be9f7, cab6fdd |
+| static IR drop per rail | at most 2% | 1.22% (8.6 mV) at 92.9 mW (estimate, typical-only macro view) | S16 | dd65c86 |
+| DRC, LVS, equivalence, crossings, structure, grid, placement, bench, gate simulation, RTL comparison, parasitics, electrical, corners, coverage, mutants, power, routing, clocks, SDC, exceptions, goals, faults | signoff's bars | pass; coverage 100% of lines and branches; mutants 27 of 30 and 20 of 20, survivors 9, 16 and 20 (runs/mutants.rst) | S16 | dd65c86 |
+| hand-off views read back | LEF, Liberty, netlist and SDC checks | see the release notes | views | a15936e |
+| SIGNOFF PASS in FUNC_HI, FUNC_LO and SHIFT | | **SIGNOFF PASS**: 28 checks pass, nothing pending | S16 | dd65c86 |
 
 ### Release 1.3
 
@@ -85,7 +86,7 @@ What is left is margin and known limits, not misses:
 
 ### Since release 1.3
 
-Each change below went through run B14 and its sign-off S14 (runs/b14_repairs.rst). Each repair has a bench test that fails on commit cda9b13, where the window is folded into `rtl/` before the repairs, and passes after it.
+Each change below went through run B14 (runs/b14_repairs.rst) and, from cab6fdd, run B15 with its sign-off S16 (runs/b15_eco_guard.rst). Each repair has a bench test that fails on commit cda9b13, where the window is folded into `rtl/` before the repairs, and passes after it.
 
 | change | commit | evidence |
 |---|---|---|
@@ -98,6 +99,8 @@ Each change below went through run B14 and its sign-off S14 (runs/b14_repairs.rs
 | one more stage in the response line release and the request staging, so a fabric reset that its synchroniser catches one edge late still masks a hidden beat | 62dc9d8, f5d6275 | `reset_fab_late` failed with a kept EVICT lost and a refused WRITE run in DRAM |
 | the bench's checks follow the repaired rules: REF order among idle due banks, the REF bound at T_FAW 0, the due banks' precedence at the pins, the write wait in every run, a kept EVICT sent twice | c048d17, 2657f2d, cb7ab3c | each check failed on a planted fault or the earlier RTL (runs/b14_repairs.rst) |
 | `scripts/measure_rates.sh` measures the read-hit rate, the window's rates, the refresh delay and the reset times | 860402e | run M1 (runs/m1_measurements.rst) |
+| the timing ECO's SHIFT and FUNC_LO sessions repair hold off the nets that a functional session found under 150 ps of setup slack, with a delay cell at the pin of an endpoint that only those nets reach; FUNC_LO repairs setup too | cab6fdd | B14's ECO put a 116 ps hold cell on `l3_req_valid`'s net and read -39.9 ps at SS after its route; B15 reads +19.6 ps, S16 +20.3 ps |
+| the cycle model has the due banks' precedence, the REF's precedence at T_FAW 0, the tag context taken at the ACT and the write wait from the last tag burst | 9e1c3ac | `make model`: five runs pass, five planted faults fail (doc/models.rst) |
 
 ### Release 1.3, changes since 1.2
 
@@ -136,11 +139,14 @@ Each change below went through run B9 or E8.
 
 ## Release notes
 
-### 1.5, not released
+### 1.5
 
-Release 1.5 folds the window into `rtl/` and mends five rules of the specification (table above and runs/b14_repairs.rst). It is not tagged and not signed off.
+Release 1.5 folds the window into `rtl/` and mends five rules of the specification (table above, runs/b14_repairs.rst). It is signed off by S16 on run B15's final database at commit dd65c86 and is not tagged in this checkout.
 
-- Pending, with the reason in signoff/pending: slack, setup -40.0 ps at SS in FUNC_HI and FUNC_LO in S14. S14 had not finished its other checks when this commit landed.
+- Signed off: `dcc`, with SIGNOFF PASS in sign-off S16 (28 checks pass; lock, frozen, antenna, rebuilt, levels and record not applicable in the clone), and `tests/run_all --strict` passes 6 of 6.
+- Pending: nothing. signoff/pending is empty.
+- B15 is not one clean invocation from an empty build folder: make restarted at the timing ECO on B14's routed database in B14's clone, because only the ECO's inputs had changed, and was stopped at its bench step once the GDS was written, so that sign-off, the bench, the own checks and the views ran by hand in the same clone.
+- The views were written at a15936e, whose Liberty check first failed on ten tied DFI outputs because it read the allowances from signoff/dcc.toml alone.
 - The specification gives the new rules and figures measured on its RTL in run M1 (runs/m1_measurements.rst, `scripts/measure_rates.sh`).
 - To rebuild: `make signoff THREADS=8 BACKEND_THREADS=14` in a clone of this commit, about three and a half hours on 15 cores and 47 GB (each detailed route peaks at 33 GB).
 
