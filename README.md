@@ -42,7 +42,7 @@ Every figure of this table comes from run B15 (runs/b15_eco_guard.rst), whose st
 | detailed route | no violation | 0 after iteration 4 (58.1 minutes), and 0 after the ECO's route, iteration 7 (55.4 minutes); 588,625 um of wire; global route with no overflow | B14, B15 | 27be9f7, cab6fdd |
 | static IR drop per rail | at most 2% | 1.22% (8.6 mV) at 92.9 mW (estimate, typical-only macro view) | S16 | dd65c86 |
 | DRC, LVS, equivalence, crossings, structure, grid, placement, bench, gate simulation, RTL comparison, parasitics, electrical, corners, coverage, mutants, power, routing, clocks, SDC, exceptions, goals, faults | signoff's bars | pass; coverage 100% of lines and branches; mutants 27 of 30 and 20 of 20, survivors 9, 16 and 20 (runs/mutants.rst) | S16 | dd65c86 |
-| hand-off views read back | LEF, Liberty, netlist and SDC checks | see the release notes | views | a15936e |
+| hand-off views read back | LEF, Liberty, netlist and SDC checks | pass: LEF with 0 misses, both Liberty corners within every port budget, every SDC object found and every endpoint timed in each mode (`make views`) | views | a15936e |
 | SIGNOFF PASS in FUNC_HI, FUNC_LO and SHIFT | | **SIGNOFF PASS**: 28 checks pass, nothing pending | S16 | dd65c86 |
 
 ### Release 1.3
