@@ -121,8 +121,6 @@ module dcc_bank
   logic [REFI_W:0] refi_gap_q;
   logic [BANK_W-1:0] refresh_next_q;
   logic [BANKS-1:0] due_q;
-  logic [BANKS-1:0] armed_q;
-  logic [BANKS-1:0] settled_q;
   logic refresh_live;
   logic refi_tick;
   logic [REFI_W-1:0] refi_ones;
@@ -438,24 +436,12 @@ module dcc_bank
     end
   end
 
-  // The scheduler registers the block and then its eligibility, so a grant decided
-  // before the block took effect shows in bank_busy up to two cycles later.
-  // A due bank waits those two cycles before it may be refreshed.
-  always_ff @(posedge ck_ctl) begin
-    if (rst_ctl) begin
-      armed_q <= '0;
-      settled_q <= '0;
-    end else begin
-      armed_q <= due_q & ~refresh_done;
-      settled_q <= armed_q & due_q & ~refresh_done;
-    end
-  end
-
-  // Pick a due bank that is idle and precharged. No REF starts once a rate switch
-  // drains, because a REF every T_REFI could keep a bank inside T_RFC and hold off
-  // the self-refresh entry that refreshes every bank anyway.
+  // Pick a due bank that is precharged and past its ACT spacing, even with an access granted to it.
+  // That access's ACT then waits for the REF and T_RFC, so that a wait for its ACT never holds the REF.
+  // No REF starts once a rate switch drains, because a REF every T_REFI could keep a bank inside T_RFC
+  // and hold off the self-refresh entry that refreshes every bank anyway.
   // A REF request formed now is dropped if any command is loaded now, so its window check takes the idle case.
-  assign refresh_waiting = (run_ok && (state_q != STATE_DRAIN)) ? (due_q & settled_q & ~bank_busy & ~open_q & act_ready) : '0;
+  assign refresh_waiting = (run_ok && (state_q != STATE_DRAIN)) ? (due_q & ~open_q & act_ready) : '0;
   assign refresh_candidate = (rrd_ready && window_room_idle) ? refresh_waiting : '0;
   assign refresh_request = |refresh_candidate;
 
