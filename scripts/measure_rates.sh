@@ -6,7 +6,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 out=build/measure
 logs=$out/logs
-jobs=3
+jobs=${MEASURE_JOBS:-3}
 
 # run one simulation and keep its figures
 if [ "${1:-}" = "--one" ]; then
@@ -25,6 +25,28 @@ if [ "${1:-}" = "--one" ]; then
 fi
 
 sweeps=${*:-rdlat window refresh reset}
+
+# draws of the window sweep, more where the rate spreads most
+draws() {
+    case $1 in
+        16|20) seq 1 24 ;;
+        *) seq 1 8 ;;
+    esac
+}
+
+# refresh points: name, rate, registers
+refresh_points=(
+    "425_30 425 +t_refi=30"
+    "425_45 425 +t_refi=45"
+    "850_20 850 +t_refi=20"
+    "850_30 850 +t_refi=30"
+    "850_414 850 +t_refi=414"
+    "425_32_rfc200 425 +t_refi=32 +t_rfc=200 +t_rrd=8 +t_rdlat=31"
+    "850_16_rfc200 850 +t_refi=16 +t_rfc=200 +t_rrd=8 +t_rdlat=31"
+    "850_16_rfc200_rdlat9 850 +t_refi=16 +t_rfc=200 +t_rrd=8 +t_rdlat=9"
+    "425_32_largest 425 +t_refi=32 +t_rfc=255 +t_rrd=15 +t_faw=63 +t_rdlat=31"
+    "850_16_largest 850 +t_refi=16 +t_rfc=255 +t_rrd=15 +t_faw=63 +t_rdlat=31"
+)
 rm -rf "$logs"
 mkdir -p "$logs"
 
@@ -78,20 +100,23 @@ for sweep in $sweeps; do
         window)
             for rate in 850 425; do
                 for faw in 0 14 15 16 20; do
-                    for seed in 1 2 3 4 5 6 7 8; do
+                    for seed in $(draws "$faw"); do
                         echo "window_${rate}_${faw}_random_$seed +what=hits +rate=$rate +t_rdlat=10 +t_faw=$faw +order=random +cycles=5000 +seed=$seed" >> "$list"
                         echo "window_${rate}_${faw}_independent_$seed +what=hits +rate=$rate +t_rdlat=10 +t_faw=$faw +order=independent +cycles=5000 +seed=$seed" >> "$list"
                     done
                     if [ "$faw" != 0 ]; then
-                        echo "window_${rate}_${faw}_turn +what=hits +rate=$rate +t_rdlat=10 +t_faw=$faw +order=turn +cycles=20000 +seed=1" >> "$list"
+                        for seed in 1 2 3 4 5 6 7 8; do
+                            echo "window_${rate}_${faw}_turn_$seed +what=hits +rate=$rate +t_rdlat=10 +t_faw=$faw +order=turn +cycles=20000 +seed=$seed" >> "$list"
+                        done
                     fi
                 done
             done
             ;;
         refresh)
-            for point in 425:30 425:45 850:20 850:30 850:414; do
+            for point in "${refresh_points[@]}"; do
+                read -r tag rate plusargs <<< "$point"
                 for seed in 1 2 3 4 5 6 7 8; do
-                    echo "refresh_${point/:/_}_$seed +what=refresh +rate=${point%:*} +t_refi=${point#*:} +count=4000 +seed=$seed" >> "$list"
+                    echo "refresh_${tag}_$seed +what=refresh +rate=$rate $plusargs +count=4000 +seed=$seed" >> "$list"
                 done
             done
             ;;
@@ -142,23 +167,25 @@ for sweep in $sweeps; do
         window)
             echo
             echo "== read hits per 1000 ck_ctl cycles, T_RDLAT 10: banks in random order in each round of 16 (rounds) or drawn alone"
-            echo "   for each request (drawn), 8 draws of 5,000 cycles each; banks in turn over 20,000 cycles"
-            printf "%-6s %-6s %-16s %-16s %-8s\n" rate T_FAW rounds drawn turn
+            echo "   for each request (drawn), 24 draws of 5,000 cycles at T_FAW 16 and 20 and 8 elsewhere; banks in turn, 8 draws of 20,000 cycles"
+            printf "%-6s %-6s %-16s %-16s %-16s\n" rate T_FAW rounds drawn turn
             for rate in 850 425; do
                 for faw in 14 15 16 20 0; do
-                    turn=$(figure window_${rate}_${faw}_turn hits)
-                    printf "%-6s %-6s %-16s %-16s %-8s\n" "$rate" "$faw" "$(spread window_${rate}_${faw}_random hits 1 2 3 4 5 6 7 8)" \
-                        "$(spread window_${rate}_${faw}_independent hits 1 2 3 4 5 6 7 8)" "${turn:--}"
+                    turn=-
+                    [ "$faw" != 0 ] && turn=$(spread window_${rate}_${faw}_turn hits 1 2 3 4 5 6 7 8)
+                    printf "%-6s %-6s %-16s %-16s %-16s\n" "$rate" "$faw" "$(spread window_${rate}_${faw}_random hits $(draws "$faw"))" \
+                        "$(spread window_${rate}_${faw}_independent hits $(draws "$faw"))" "$turn"
                 done
             done
             ;;
         refresh)
             echo
             echo "== refresh under random traffic, 8 seeds: due to REF (850 MHz cycles and ns), longest REF gap against the window"
-            printf "%-6s %-7s %-14s %-18s %-20s %-10s\n" rate T_REFI "due to REF" "due to REF ns" "longest gap ns" "window ns"
-            for point in 425:30 425:45 850:20 850:30 850:414; do
-                tag=refresh_${point/:/_}
-                printf "%-6s %-7s %-14s %-18s %-20s %-10s\n" "${point%:*}" "${point#*:}" "$(spread $tag due_wait_cycles 1 2 3 4 5 6 7 8)" \
+            printf "%-22s %-14s %-18s %-20s %-10s\n" point "due to REF" "due to REF ns" "longest gap ns" "window ns"
+            for point in "${refresh_points[@]}"; do
+                read -r name rate plusargs <<< "$point"
+                tag=refresh_$name
+                printf "%-22s %-14s %-18s %-20s %-10s\n" "$name" "$(spread $tag due_wait_cycles 1 2 3 4 5 6 7 8)" \
                     "$(spread $tag due_wait_ns 1 2 3 4 5 6 7 8)" "$(spread $tag ref_gap_ns 1 2 3 4 5 6 7 8)" "$(figure ${tag}_1 ref_window_ns)"
             done
             ;;

@@ -2043,6 +2043,7 @@ module dcc_tb;
   task automatic measure_refresh_delay(input bit rate_lo);
     int interval;
     int count;
+    int setting;
     int step_size;
     int first;
     int now_since;
@@ -2059,9 +2060,15 @@ module dcc_tb;
       count = 4000;
     end
     bring_up_registers[REG_T_REFI] = 16'(interval);
+
+    // take other timing registers from the command line
+    if ($value$plusargs("t_rfc=%d", setting)) bring_up_registers[REG_T_RFC] = 16'(setting);
+    if ($value$plusargs("t_rrd=%d", setting)) bring_up_registers[REG_T_RRD] = 16'(setting);
+    if ($value$plusargs("t_rdlat=%d", setting)) bring_up_registers[REG_T_RDLAT] = 16'(setting);
+    if ($value$plusargs("t_faw=%d", setting)) bring_up_registers[T_FAW_ADDRESS] = 16'(setting);
     measure_bring_up(rate_lo);
-    $display("[%0.1f ns] measure refresh: %s, T_REFI %0d, T_RFC %0d, %0d random requests, up to 200 open", now_ns(),
-             rate_lo ? "425 MHz" : "850 MHz", interval, u_dram.t_rfc, count);
+    $display("[%0.1f ns] measure refresh: %s, T_REFI %0d, T_RFC %0d, T_RRD %0d, T_RDLAT %0d, T_FAW %0d, %0d random requests, up to 200 open",
+             now_ns(), rate_lo ? "425 MHz" : "850 MHz", interval, u_dram.t_rfc, u_dram.t_rrd, u_dram.t_rdlat, u_dram.t_faw, count);
     spread_traffic(count, 200);
     wait_quiet(100000.0, "refresh traffic");
 
