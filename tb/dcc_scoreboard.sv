@@ -71,6 +71,8 @@ module dcc_scoreboard;
   int discarded_by_fab_reset = 0;
   int kept_evicts_received = 0;
   int evicts_repeated = 0;
+  real longest_wait_ns = 0.0;
+  int longest_wait_id = -1;
 
   // +trace prints every request and response
   bit trace = 0;
@@ -241,6 +243,10 @@ module dcc_scoreboard;
           bench_fail($sformatf("scoreboard: response to id %0d overtook an earlier request to set %h", id, set));
         end
         void'(order_of_set[set].pop_front());
+        if (first_ns - entry.last_ns > longest_wait_ns) begin
+          longest_wait_ns = first_ns - entry.last_ns;
+          longest_wait_id = int'(id);
+        end
         if (entry.serial >= fab_reset_boundary && !kept_evicts_closed) begin
           kept_evicts_closed = 1;
           foreach (outstanding[other]) begin
@@ -470,6 +476,8 @@ module dcc_scoreboard;
     dropped_by_ctl_reset = 0;
     discarded_by_fab_reset = 0;
     kept_evicts_received = 0;
+    longest_wait_ns = 0.0;
+    longest_wait_id = -1;
   endfunction
 
   // every request answered, or dropped as a reset allows

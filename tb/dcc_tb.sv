@@ -1727,6 +1727,76 @@ module dcc_tb;
     report_refresh();
   endtask
 
+  // Longest time without a REF, the banks still waiting included. The run fails unless the
+  // DRAM model judged the window with the programmed T_REFI and, with every_bank, saw each bank
+  // refreshed since the last SRX.
+  task automatic check_refresh_window(input int interval, input bit every_bank);
+    real window_ns;
+    real longest_ns;
+    int longest_bank;
+    int refreshed [16];
+    window_ns = 2.0 * 16.0 * real'(interval) * 1.176;
+    if (u_dram.t_refi != interval || !u_dram.refresh_en) begin
+      bench_fail($sformatf("refresh window: the DRAM model judges T_REFI %0d with REFRESH_EN %0d, T_REFI %0d written", u_dram.t_refi,
+                           u_dram.refresh_en, interval));
+    end
+    for (int index = u_dram.exit_refresh_index; index < u_dram.refresh_banks.size(); index++) begin
+      refreshed[u_dram.refresh_banks[index]]++;
+    end
+    for (int bank = 0; bank < 16; bank++) begin
+      if (every_bank && refreshed[bank] == 0) begin
+        bench_fail($sformatf("refresh window: no REF of bank %0d since the last SRX", bank));
+      end
+    end
+    longest_ns = u_dram.longest_refresh_gap_ns;
+    longest_bank = u_dram.longest_refresh_gap_bank;
+
+    // Count waiting banks to one ck_ctl period ago, because the DRAM model takes a REF at the
+    // falling edge after its command.
+    for (int bank = 0; bank < 16; bank++) begin
+      if (now_ns() - ctl_period_ns() - u_dram.last_refresh_ns[bank] > longest_ns) begin
+        longest_ns = now_ns() - ctl_period_ns() - u_dram.last_refresh_ns[bank];
+        longest_bank = bank;
+      end
+    end
+    $display("[%0.1f ns] refresh window: %0d REF, longest gap %0.1f ns (bank %0d), window %0.1f ns", now_ns(), u_dram.refresh_count,
+             longest_ns, longest_bank, window_ns);
+    if (longest_ns > window_ns) begin
+      bench_fail($sformatf("refresh window: bank %0d went %0.1f ns without a REF, window %0.1f ns", longest_bank, longest_ns, window_ns));
+    end
+  endtask
+
+  // Refresh window while long accesses hold the banks. Registers are written while rst_ctl_n is 0,
+  // so the window is judged from SRX on, the tag clear included.
+  task automatic run_refresh_held(input bit rate_lo, input int interval, input int recovery, input int spacing, input int read_latency,
+                                  input int window, input int count);
+    void'($value$plusargs("t_refi=%d", interval));
+    void'($value$plusargs("count=%d", count));
+    if ($value$plusargs("clear_rows=%d", clear_rows)) begin
+      spread_rows = clear_rows;
+    end
+    bring_up_registers[REG_CONTROL] = {14'd0, 1'b1, rate_lo};
+    bring_up_registers[REG_T_REFI] = 16'(interval);
+    bring_up_registers[REG_T_RFC] = 16'(recovery);
+    bring_up_registers[REG_T_RRD] = 16'(spacing);
+    bring_up_registers[REG_T_RDLAT] = 16'(read_latency);
+    if (window != 0) begin
+      bring_up_registers[T_FAW_ADDRESS] = 16'(window);
+    end
+    u_rsp.mode = READY_ALWAYS;
+    bring_up();
+    $display("[%0.1f ns] %s, T_REFI %0d, T_RFC %0d, T_RRD %0d, T_FAW %0d, T_RDLAT %0d, %0d random requests, up to 200 open", now_ns(),
+             rate_lo ? "425 MHz" : "850 MHz", interval, recovery, spacing, window, read_latency, count);
+    check_refresh_window(interval, 0);
+    spread_traffic(count, 200);
+    wait_quiet(900000.0, "held refresh traffic");
+    $display("[%0.1f ns] %0d requests answered, longest request to response %0.1f ns (id %0d)", now_ns(), u_scoreboard.responses,
+             u_scoreboard.longest_wait_ns, u_scoreboard.longest_wait_id);
+    $display("FIGURE refresh_held_responses %0d", u_scoreboard.responses);
+    $display("FIGURE refresh_held_longest_wait_ns %0.1f", u_scoreboard.longest_wait_ns);
+    check_refresh_window(interval, 1);
+  endtask
+
   // Registers written between the ring's release and the controller's, then bring-up. The first
   // REF on the idle block must follow SRX by the programmed T_REFI.
   task automatic run_ring_powerup(input int interval);
@@ -2368,6 +2438,12 @@ module dcc_tb;
       "write_wait": run_write_wait();
       "refresh_slow": run_refresh_slow(30, 0);
       "refresh_slow_rfc": run_refresh_slow(45, 78);
+      "refresh_held_lo": run_refresh_held(1, 32, 200, 8, 31, 0, 6000);
+      "refresh_held_hi": run_refresh_held(0, 16, 200, 8, 31, 0, 6000);
+      "refresh_held_rdlat9": run_refresh_held(0, 16, 200, 8, 9, 0, 6000);
+      "refresh_clear_edge": run_refresh_held(0, 16, 240, 15, 31, 0, 2000);
+      "refresh_edge_hi": run_refresh_held(0, 16, 255, 15, 31, 63, 300);
+      "refresh_edge_lo": run_refresh_held(1, 32, 255, 15, 31, 63, 300);
       "ring_powerup": run_ring_powerup(0);
       "ring_powerup_refi": run_ring_powerup(600);
       "reset_fab_late": run_reset_fab_late();
@@ -2381,6 +2457,8 @@ module dcc_tb;
       "workload": return 60000.0;
       "rdlat": return 150000.0;
       "refresh_slow", "refresh_slow_rfc": return 250000.0;
+      "refresh_held_lo", "refresh_held_hi", "refresh_held_rdlat9", "refresh_clear_edge": return 1500000.0;
+      "refresh_edge_hi", "refresh_edge_lo": return 3000000.0;
       "measure": return 4000000.0;
       default: return 100000.0;
     endcase
@@ -2394,6 +2472,7 @@ module dcc_tb;
     clear_first = 16 + random_below(16000);
     tag_base = 24'(random32());
     open_limit = 0;
+    spread_rows = 8;
     job_kind = JOB_NONE;
     test_mode = 1'b0;
     u_rsp.mode = READY_ALWAYS;
