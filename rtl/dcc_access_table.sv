@@ -147,9 +147,10 @@ module dcc_access_table
   assign due_older = due_older_q;
 
   // Decide a cycle ahead which banks may ask for an ACT, so that the ACT pick sees one flop
-  // per bank. While a due bank waits for its ACT, only due banks may activate, so that the
-  // lowest-bank-first pick cannot starve the access that its REF waits for. Of those, the banks
-  // that fell due before the pointer wrapped go first, so the pick serves the oldest. An access that
+  // per bank. While a due bank waits for its ACT, only due banks may activate. A due bank takes no
+  // ACT before its REF outside a rate switch's drain, so this keeps other banks' ACTs from taking the
+  // T_RRD and window places that the REF needs, and in the drain it serves the due banks first. Of
+  // those, the banks that fell due before the pointer wrapped go first, so the pick serves the oldest. An access that
   // needs a context waits for a free one, and not in the cycle after any ACT, because a context
   // taken then is not yet marked busy.
   logic [BANKS-1:0] granted_now;

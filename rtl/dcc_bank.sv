@@ -121,6 +121,7 @@ module dcc_bank
   logic [REFI_W:0] refi_gap_q;
   logic [BANK_W-1:0] refresh_next_q;
   logic [BANKS-1:0] due_q;
+  logic [BANKS-1:0] due_held;
   logic refresh_live;
   logic refi_tick;
   logic [REFI_W-1:0] refi_ones;
@@ -371,8 +372,11 @@ module dcc_bank
   end
 
   // allow commands per bank
+  // A due bank takes no ACT until its REF, so that the REF waits only for a row opened before the bank fell due.
+  // A rate switch's drain issues no REF, so there the due banks' accesses activate as usual.
   assign run_ok = cke_q && xs_ready;
-  assign act_ok = run_ok ? (~open_q & act_ready & {BANKS{rrd_ready}}) : '0;
+  assign due_held = (state_q != STATE_DRAIN) ? due_q : '0;
+  assign act_ok = run_ok ? (~open_q & act_ready & ~due_held & {BANKS{rrd_ready}}) : '0;
 
   // Allow an ACT while the window has a place and no REF waits for it
   assign window_ok = window_ok_q;
@@ -437,7 +441,7 @@ module dcc_bank
   end
 
   // Pick a due bank that is precharged and past its ACT spacing, even with an access granted to it.
-  // That access's ACT then waits for the REF and T_RFC, so that a wait for its ACT never holds the REF.
+  // That access's ACT then follows the REF by T_RFC, so that a wait for its ACT never holds the REF.
   // No REF starts once a rate switch drains, because a REF every T_REFI could keep a bank inside T_RFC
   // and hold off the self-refresh entry that refreshes every bank anyway.
   // A REF request formed now is dropped if any command is loaded now, so its window check takes the idle case.
