@@ -7,22 +7,26 @@ model steps the scheduler and the access path cycle by cycle, with the column-sl
 tag-to-data latency at 4 cycles. Both are small, at the smallest size at which requests collide, so every
 reachable state is explored.
 
-You run both with ``make model``, which calls ``model/run.sh``. It needs Debian's ``rumur`` package and gcc. The
-script translates each model with rumur, compiles the verifier with ``gcc -O2 -mcx16``, and runs it on 4 threads
-with a limit of 300 s. It fails on a missing tool, a model that does not compile, a violated invariant or
-assertion, a deadlock, a liveness failure, a run that reaches the limit, and a log without a verdict. Logs and
-counterexample traces are written to ``build/model/``. The runs are not part of CI.
+You run both with ``make model``, which calls ``model/run.sh``. It needs Debian's ``rumur`` package, gcc and
+patch. The script translates each model with rumur, compiles the verifier with ``gcc -O2 -mcx16``, and runs it on
+``MODEL_THREADS`` threads (4 by default) with a limit of 300 s. It fails on a missing tool, a model that does not
+compile, a violated invariant or assertion, a deadlock, a liveness failure, a cover that is not reached, a run
+that reaches the limit, and a log without a verdict. Logs and counterexample traces are written to
+``build/model/``. The runs are not part of CI.
+
+``bash model/run.sh faults`` checks the checker. It plants each fault of ``model/faults/`` in a copy of its model
+and fails unless that run stops with the fault's own error (`Planted faults`_).
 
 .. table:: Results of ``make model``
 
    ===================================  =========  ======  =========
    run                                  states     time    verdict
    ===================================  =========  ======  =========
-   messages                             1,509,801  54 s    no error
-   pipeline, T_RDLAT 1                  41,253     59 s    no error
-   pipeline, T_RDLAT 2                  42,549     63 s    no error
-   pipeline, refresh at T_FAW 6         290,787    210 s   no error
-   pipeline, refresh at T_FAW 0         78,016     48 s    no error
+   messages                             1,509,801  57 s    no error
+   pipeline, T_RDLAT 1                  41,253     64 s    no error
+   pipeline, T_RDLAT 2                  42,549     77 s    no error
+   pipeline, refresh at T_FAW 6         220,814    196 s   no error
+   pipeline, refresh at T_FAW 0         55,775     43 s    no error
    ===================================  =========  ======  =========
 
 These figures were taken on 2 threads (``MODEL_THREADS=2``).
@@ -154,9 +158,11 @@ in which they fell due.
 
 An access runs ACT, three tag reads, the data read in its booked slot when it is needed (READ hit or dirty
 victim), the writes of a WRITE, PRE and done. The last tag burst returns T_RDLAT cycles after the last tag read,
-and the data read issues exactly 4 cycles later. A due bank takes no new grant, and once it has no access its REF
-goes before any ACT. While a due bank's access waits for its ACT, only banks that fell due before it may activate,
-and of the open rows that can start their tag reads, the bank that fell due first starts. A WRITE takes a tag
+and the data read issues exactly 4 cycles later. A due bank takes no new grant. Its REF may go whenever its row is
+closed, that is before the ACT of its access or after the PRE, whether or not an access is granted to it, and a
+waiting REF goes before any ACT. An access granted before its bank fell due therefore waits at its ACT for the
+REF. While a due bank's access waits for its ACT, only banks that fell due before it may activate, and of the open
+rows that can start their tag reads, the bank that fell due first starts. A WRITE takes a tag
 context with its ACT and frees it with its last write. Its ACT waits until a context is free.
 
 .. table:: Size and timing of the pipeline model
@@ -201,13 +207,18 @@ It checks the following.
   An ACT of a WRITE while no context is free is an error.
 * No ACT goes while the access of a bank that fell due earlier waits for its ACT, and no tag reads start while an
   open row of a bank that fell due earlier could start.
-* No ACT goes while a REF has waited since the cycle before, with or without a window, and a waiting REF issues
-  within T_FAW + T_RRD + 4 cycles, with T_RRD taken as 1. No more than three ACT or REF commands fall within
-  T_FAW cycles.
+* No ACT goes while a due bank with a closed row has waited since the cycle before, with or without a window, and
+  such a bank's REF issues within T_FAW + T_RRD + 4 cycles, with T_RRD taken as 1. No more than three ACT or REF
+  commands fall within T_FAW cycles.
+* A REF goes only to a due bank whose row is closed. The ACT of a due bank's access goes only in the cycle in
+  which the bank falls due, because the REF's precedence is registered. After that cycle the REF goes first, so a
+  due bank's REF never waits for an access that has not activated, and it waits for at most the rest of one open
+  row.
 * Nothing deadlocks, from every state the queue can drain, and every due bank is refreshed.
 * Each run reaches every case named as a cover in the model, or it fails. Among them are a WRITE waiting at its
   ACT for a context, a due bank's access holding back another bank's ACT, a due bank's row starting ahead of
-  another, and the overdue-write hold standing after the overdue write has issued.
+  another, a REF going ahead of its own bank's ACT, an ACT to a bank in the cycle in which it falls due, and the
+  overdue-write hold standing after the overdue write has issued.
 
 The writer had to decide the following.
 
@@ -223,6 +234,9 @@ The writer had to decide the following.
   that are not due.
 * The hold starts in the cycle in which a waiting write's count reaches the threshold and lasts until no access
   reads tags or waits to write.
+* A bank's row counts as closed while its access waits for its ACT and from its PRE until the access is done, as
+  in the RTL, which looks only at the open row and the bank's ACT timer. The REF bound therefore starts for a due
+  bank whose access has not activated just as for an idle one.
 * The specification leaves the order among due banks free. The model serves the bank that fell due first at the
   ACT and at the tag-read start, which is the order that the RTL approximates with its mask of banks above the
   last one to fall due.
@@ -241,34 +255,49 @@ longest time from an access's last tag burst to its last write is 21 cycles at T
 with the threshold at 8. At the default registers the same terms give 64 + 15 + 4 = 83 cycles, plus the writes of
 the accesses waiting ahead.
 
-The refresh, tag-context and write-wait properties were each checked against a fault made in a copy of the model. The table gives the checker's verdict
-and the length of its trace, in clock steps and steps in which a bank falls due.
+Planted faults
+^^^^^^^^^^^^^^
 
-.. list-table:: Faults made in the pipeline model
+Each property that guards a rule was checked against a fault planted in a copy of the model, and
+``bash model/run.sh faults`` repeats every one of them. The table gives the error that the checker stopped with and
+the length of its trace, in clock steps and steps in which a bank falls due. The checker runs on several threads,
+so a trace can come out a few steps longer or shorter from one run to the next.
+
+.. list-table:: Faults planted in the models
    :header-rows: 1
-   :widths: 46 18 36
+   :widths: 40 18 42
 
    * - Fault
      - Run
      - Verdict and trace
-   * - a due bank's waiting access no longer holds back the ACTs of other banks
+   * - ``grant_any_order``: the message model's grant ignores the dependency bits
+     - messages
+     - "same-set requests executed out of arrival order", 6 steps
+   * - ``ref_after_access``: a due bank's REF waits until no access is granted to it
      - refresh at T_FAW 0
-     - "ACT ahead of a due bank's waiting access", 18 + 3 steps
-   * - tag reads start oldest first, due banks included
+     - "ACT of a due bank's access ahead of its REF", 6 + 2 steps
+   * - ``act_turn_ignored``: a due bank's waiting access no longer holds back the ACTs of other banks
      - refresh at T_FAW 0
-     - "tag reads started ahead of a due bank's open row", 22 + 1 steps
-   * - a waiting REF holds ACTs only with a window set
+     - "ACT ahead of a due bank's waiting access", 20 + 4 steps
+   * - ``start_oldest_first``: tag reads start oldest first, due banks included
      - refresh at T_FAW 0
-     - "ACT issued while a REF waits", 5 + 1 steps
-   * - a WRITE is activated without a free context and takes one at its first tag read
+     - "tag reads started ahead of a due bank's open row", 24 + 2 steps
+   * - ``ref_first_with_window``: a waiting REF holds ACTs only with a window set
+     - refresh at T_FAW 0
+     - "ACT of a due bank's access ahead of its REF", 6 + 2 steps
+   * - ``context_at_start``: a WRITE is activated without a free context and takes one at its first tag read
      - T_RDLAT 1
-     - the tag-context invariant, 6 steps
-   * - the hold counts only the writes of the oldest waiting access
+     - the tag-context invariant, 4 steps
+   * - ``hold_oldest_writes``: the hold counts only the writes of the oldest waiting access
      - T_RDLAT 1
      - the write bound, 40 steps
-   * - the hold lasts only while a write is overdue
+   * - ``hold_while_overdue``: the hold lasts only while a write is overdue
      - T_RDLAT 1
      - cover "the hold outlasts the overdue write" not hit, no other error
+
+In ``ref_after_access`` a READ is granted to a bank just before the bank falls due, and its ACT goes two
+cycles later with the REF still owed. With the two assertions on ACT order taken out of that
+copy, the same fault breaks the REF bound instead, after 10 + 2 steps at T_FAW 0 and 16 + 2 steps at T_FAW 6.
 
 The last fault shows that in this model the write bound holds without the hold's drain of the started accesses.
 The drain is kept because the specification states it.
@@ -278,20 +307,22 @@ What the model leaves out
 
 The model leaves out ``grant_halt``, CLEAR accesses, FILL, self-refresh and the rate switch, the four-cycle start
 frame, the read tracker, and the data paths. Of the per-bank DRAM timing it keeps only T_RCD, so it has no T_RRD,
-T_RFC or T_RP timers and no settling delay for a due bank. A WRITE has 2 writes, where a miss has 4. The response
-port is reduced to the L3 freeing a posted line at any time. Banks that are not due take the ACT in age order,
-where the RTL takes the lowest bank. The model frees a queue entry when its access is done, while the RTL frees it
-at the grant and relies on the bank reservation for same-set order, so the model does not cover the release at the
-grant.
+T_RFC or T_RP timers. A REF can therefore go in the cycle after a PRE, and the ACT of an access held behind its
+bank's REF can go in the cycle after the REF, where the RTL waits T_RP and T_RFC. A WRITE has 2 writes, where a
+miss has 4. The response port is reduced to the L3 freeing a posted line at any time. Banks that are not due take
+the ACT in age order, where the RTL takes the lowest bank. The model frees a queue entry when its access is done,
+while the RTL frees it at the grant and relies on the bank reservation for same-set order, so the model does not
+cover the release at the grant.
 
 The refresh runs would not finish within five minutes at full size. At T_FAW 0 with three queue entries the
-checker passed 810,000 states in 188 s without finishing. They therefore leave out a third access in flight while
-the window, a waiting REF or a due bank holds ACTs, and two WRITEs open at once. No bound from a bank falling due
-to its REF is checked, because a counter for it made the run at T_FAW 0 pass 450,000 states without finishing,
-where it has 78,016 without one.
+checker explored about 590,000 states in 190 s and had not finished proving liveness at 300 s. They therefore leave out a third access in flight
+while the window, a waiting REF or a due bank holds ACTs, and two WRITEs open at once.
 
-Checking the checker
---------------------
-
-With the dependency check removed from the message model's grant rule, the checker reported "same-set requests
-executed out of arrival order" after six steps (two READs to one set, the younger granted first).
+No bound from a bank falling due to its REF is checked, and no refresh window. A counter of the cycles since each
+bank fell due made the run at T_FAW 0 grow from 55,775 states to about 620,000, and it had not finished after
+200 s. The model shows instead that a due bank's REF waits for at most the rest of the one row that is open when
+the bank falls due, or that opens in that cycle, and then for at most the REF bound. How long that row stays open
+is bounded here only for its writes. A rule that holds the REF for a whole access fails the properties above, but
+the model cannot show it missing the window, because that takes T_RFC and an ACT queued behind other banks' REFs.
+Banks fall due at most every 4 cycles and in any order, not in turn every T_REFI, which covers the RTL's order but
+gives no fixed interval to measure a window against.

@@ -734,7 +734,9 @@ runs longer than five minutes is cut down, and this section then says what it
 leaves out. Each counterexample becomes a case of ``collide``.
 
 The cycle model also keeps the four-activate window and lets a waiting REF go
-before any ACT, with T_FAW at 6 and at 0. A due bank's access takes the ACT and
+before any ACT, with T_FAW at 6 and at 0. A due bank's REF goes once its row is
+closed, ahead of an access granted to it that has not activated. A due bank's
+access takes the ACT and
 the tag-read start ahead of banks that are not due, the bank that fell due
 first ahead of the others, and a WRITE takes its tag context with its ACT. A
 write's wait counts from its access's last tag burst, with the 64-cycle rule
@@ -744,8 +746,7 @@ Its refresh runs (a bank falling due at most every 4 cycles) would not finish
 within five minutes at full size, so they have two queue entries, two response
 lines and one tag context. They leave out a third access in flight while the
 window, a waiting REF or a due bank holds ACTs, and two WRITEs open at once. The
-model has no T_RRD, T_RFC or T_RP timers and no settling delay for a due bank,
-gives banks that are not due the ACT in age order rather than by bank number,
+model has no T_RRD, T_RFC or T_RP timers, gives banks that are not due the ACT in age order rather than by bank number,
 and checks no bound from a bank falling due to its REF.
 
 Own checks
@@ -824,8 +825,8 @@ cycle, so it needs only the comparison for a cycle without a command.
 
 The REF's precedence is computed again in every cycle, whatever T_FAW. It holds
 off ACTs in the cycle after one in which a due bank, other than one whose REF
-is loaded then, is settled, idle, precharged and past its bank
-timers, while cke is 1 and no rate switch drains. A change of REFRESH_EN or the
+is loaded then, is precharged and past its bank timers, whether or not an
+access is granted to it, while cke is 1 and no rate switch drains. A change of REFRESH_EN or the
 start of a rate switch therefore ends it at once.
 
 The window's next place and the REF's precedence are registered together as

@@ -152,6 +152,12 @@ begin
   return ctx[b].phase = P_ACT | ctx[b].phase = P_PRE;
 end;
 
+-- The row is closed before the ACT and after the PRE
+function row_closed(b: Bank): boolean;
+begin
+  return ctx[b].phase = P_IDLE | ctx[b].phase = P_ACT | ctx[b].phase = P_DONE;
+end;
+
 -- b fell due before c, or b is due and c is not
 function due_before(b: Bank; c: Bank): boolean;
 begin
@@ -213,9 +219,10 @@ begin
   return count;
 end;
 
+-- A due bank may be refreshed while its row is closed, whether or not an access is granted to it
 function refresh_waiting(b: Bank): boolean;
 begin
-  return refresh_due[b] & !bank_busy[b];
+  return refresh_due[b] & row_closed(b);
 end;
 
 function window_room(k: 0..WINDOW-1): boolean;
@@ -325,6 +332,7 @@ ruleset arrival: Arrival; arrival_bank: Bank; arrival_entry: Entry; hit: boolean
     room_after: boolean;
     refresh_request: boolean;
     refresh_still_waiting: boolean;
+    refresh_owed: boolean;
     counted: boolean;
     refreshed: boolean;
   begin
@@ -339,6 +347,8 @@ ruleset arrival: Arrival; arrival_bank: Bank; arrival_entry: Entry; hit: boolean
     room_after := window_room(WINDOW - 2);
     refresh_request := refresh_candidate(ref_pick);
     refresh_still_waiting := exists c: Bank do refresh_waiting(c) & !(ref_valid & ref_bank = c) end;
+    -- Judge the REF bound by the row alone, apart from the REF rule
+    refresh_owed := exists c: Bank do refresh_due[c] & row_closed(c) & !(ref_valid & ref_bank = c) end;
 
     -- Issue the booked read of this cycle
     if slot_map[0].kind != S_FREE then
@@ -407,6 +417,13 @@ ruleset arrival: Arrival; arrival_bank: Bank; arrival_entry: Entry; hit: boolean
             c != row_bank & ctx[c].phase = P_ACT & refresh_due[c] & (!refresh_due[row_bank] | due_rank[c] < due_rank[row_bank])
           end "ACT ahead of a due bank's waiting access";
         assert ctx[row_bank].op = READ | tag_contexts_used < TAG_CONTEXTS "ACT of a tag write without a free tag context";
+        -- The REF's precedence is registered, so a bank's own ACT can still go in the cycle in which
+        -- it falls due. Later its REF must go first.
+        if REFI != 0 then
+          if refresh_due[row_bank] then
+            assert refresh_gap = 0 & due_rank[row_bank] = due_count() "ACT of a due bank's access ahead of its REF";
+          end;
+        end;
       end;
     end;
 
@@ -536,7 +553,7 @@ ruleset arrival: Arrival; arrival_bank: Bank; arrival_entry: Entry; hit: boolean
 
     -- Issue the registered REF or the row command
     if ref_valid then
-      assert refresh_due[ref_bank] & !bank_busy[ref_bank] & ctx[ref_bank].phase = P_IDLE "REF to a bank that is busy or not due";
+      assert refresh_due[ref_bank] & row_closed(ref_bank) "REF to a bank that is open or not due";
       for c: Bank do
         if refresh_due[c] then
           if due_rank[c] > due_rank[ref_bank] then
@@ -594,9 +611,10 @@ ruleset arrival: Arrival; arrival_bank: Bank; arrival_entry: Entry; hit: boolean
     -- Let a REF waiting since the last cycle go before any ACT, whatever the window
     refresh_first := refresh_still_waiting;
 
-    -- Count the cycles that a REF has waited since the wait began or since the previous REF
+    -- Count the cycles that a due bank with a closed row has waited since the wait began or since
+    -- the previous REF
     if REFI != 0 then
-      if !refresh_still_waiting then
+      if !refresh_owed then
         ref_wait := 0;
       elsif refreshed then
         ref_wait := 1;
@@ -731,8 +749,8 @@ invariant "a waiting write issues within the bound"
 invariant "a waiting REF issues within the bound"
   REFI = 0 | ref_wait <= REF_BOUND;
 
-invariant "a REF is requested only for a due bank without an access"
-  !ref_valid | (refresh_due[ref_bank] & !bank_busy[ref_bank]);
+invariant "a REF is requested only for a due bank with a closed row"
+  !ref_valid | (refresh_due[ref_bank] & row_closed(ref_bank));
 
 liveness "the queue drains"
   forall e: Entry do !queue[e].valid end;
@@ -759,6 +777,15 @@ cover "a REF waits for the window"
 
 cover "two REFs wait at once"
   REFI = 0 | exists b: Bank do exists c: Bank do b != c & refresh_waiting(b) & refresh_waiting(c) end end;
+
+cover "a REF goes ahead of its bank's ACT"
+  REFI = 0 | (ref_valid & ctx[ref_bank].phase = P_ACT);
+
+cover "a bank's own ACT can go in the cycle it falls due"
+  REFI = 0
+  | exists b: Bank do
+      ctx[b].phase = P_ACT & refresh_due[b] & refresh_gap = 0 & due_rank[b] = due_count() & window_open & !refresh_first
+    end;
 
 cover "a due bank's access holds back an ACT"
   REFI = 0

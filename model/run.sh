@@ -18,33 +18,53 @@ runs=(
   "pipeline:REFI=4,ENTRIES=2,RLINES=2,TAG_CONTEXTS=1"
 )
 
+# Each fault is a patch in model/faults, the run it is checked in, and the error it must raise
+faults=(
+  "grant_any_order messages same-set requests executed out of arrival order"
+  "act_turn_ignored pipeline:REFI=4,ENTRIES=2,RLINES=2,TAG_CONTEXTS=1 ACT ahead of a due bank's waiting access"
+  "start_oldest_first pipeline:REFI=4,ENTRIES=2,RLINES=2,TAG_CONTEXTS=1 tag reads started ahead of a due bank's open row"
+  "ref_first_with_window pipeline:REFI=4,ENTRIES=2,RLINES=2,TAG_CONTEXTS=1 ACT of a due bank's access ahead of its REF"
+  "context_at_start pipeline an access that writes tags holds a tag context from its ACT to its last write"
+  "hold_oldest_writes pipeline a waiting write issues within the bound"
+  "hold_while_overdue pipeline cover \"the hold outlasts the overdue write\" not hit"
+  "ref_after_access pipeline:REFI=4,ENTRIES=2,RLINES=2,TAG_CONTEXTS=1 ACT of a due bank's access ahead of its REF"
+)
+
+mode=models
+if [[ ${1:-} == faults ]]; then
+  mode=faults
+fi
+
 fail() {
   echo "model: FAIL: $*" >&2
   exit 1
 }
 
 # Check the tools
-for tool in rumur gcc timeout stdbuf; do
+for tool in rumur gcc timeout stdbuf patch; do
   command -v "$tool" >/dev/null || fail "$tool not found (rumur is Debian's package rumur)"
 done
 mkdir -p "$work"
 echo "model: $(rumur --version 2>&1 | head -n 1), limit ${limit} s per run, $threads threads"
 
-summary=()
-for run in "${runs[@]}"; do
-  name=${run%%:*}
-  overrides=""
+# Build and run one verifier: run spec, fault name or empty; sets label, log and status
+check() {
+  local run=$1
+  local fault=$2
+  local name=${run%%:*}
+  local overrides=""
   if [[ $run == *:* ]]; then
     overrides=${run#*:}
   fi
   label=$name
-  source_file=$model_dir/dcc_$name.m
+  local source_file=$model_dir/dcc_$name.m
   [[ -f $source_file ]] || fail "missing model $source_file"
 
   # Apply the constant overrides to a copy
-  model_file=$work/dcc_$name.m
+  local model_file=$work/dcc_$name.m
   cp "$source_file" "$model_file"
   if [[ -n $overrides ]]; then
+    local pairs pair const value
     IFS=, read -ra pairs <<< "$overrides"
     for pair in "${pairs[@]}"; do
       const=${pair%%=*}
@@ -53,8 +73,17 @@ for run in "${runs[@]}"; do
       sed -i -E "s/^  $const: [^;]+;/  $const: $value;/" "$model_file"
       label=$label.$const$value
     done
+  fi
+
+  # Plant the fault
+  if [[ -n $fault ]]; then
+    patch --quiet --no-backup-if-mismatch "$model_file" "$model_dir/faults/$fault.diff" \
+      || fail "$fault: the patch does not apply to $source_file"
+    label=$label.$fault
+  fi
+  if [[ $label != "$name" ]]; then
+    mv "$model_file" "$work/dcc_$label.m"
     model_file=$work/dcc_$label.m
-    mv "$work/dcc_$name.m" "$model_file"
   fi
 
   # Generate and compile the verifier
@@ -90,20 +119,41 @@ for run in "${runs[@]}"; do
     }'
   status=${PIPESTATUS[0]}
   set -e
-  if [[ $status -eq 124 ]]; then
-    fail "$label: no result within $limit s (log $log)"
-  fi
-  if grep -q "error(s) found" "$log" || [[ $status -ne 0 ]]; then
-    grep -A 3 "error trace for" "$log" >&2 || true
-    fail "$label: the checker found an error, exit status $status (trace in $log)"
-  fi
-  grep -q "No error found" "$log" || fail "$label: no verdict in $log"
+  [[ $status -ne 124 ]] || fail "$label: no result within $limit s (log $log)"
+}
+
+# Read the final state count and time of a log
+result() {
+  local line
   line=$(grep -E "^[[:space:]]*[0-9]+ states, [0-9]+ rules fired in [0-9.]+s" "$log" | tail -n 1) \
     || fail "$label: no state count in $log"
-  states=$(echo "$line" | awk '{print $1}')
-  seconds=$(echo "$line" | sed -E 's/.* in ([0-9.]+)s.*/\1/')
-  summary+=("model: $label: PASS $states states in $seconds s")
-done
+  echo "$(echo "$line" | awk '{print $1}') states in $(echo "$line" | sed -E 's/.* in ([0-9.]+)s.*/\1/') s"
+}
 
+summary=()
+if [[ $mode == models ]]; then
+  for run in "${runs[@]}"; do
+    check "$run" ""
+    if grep -q "error(s) found" "$log" || [[ $status -ne 0 ]]; then
+      grep -A 3 "error trace for" "$log" >&2 || true
+      fail "$label: the checker found an error, exit status $status (trace in $log)"
+    fi
+    grep -q "No error found" "$log" || fail "$label: no verdict in $log"
+    summary+=("model: $label: PASS $(result)")
+  done
+  printf '%s\n' "${summary[@]}"
+  echo "model: ${#summary[@]} passed, 0 failed"
+  exit 0
+fi
+
+# Each planted fault must make its run fail with its own error
+for entry in "${faults[@]}"; do
+  read -r fault run expect <<< "$entry"
+  check "$run" "$fault"
+  [[ $status -ne 0 ]] || fail "$label: the fault was not found (log $log)"
+  grep -qF "$expect" "$log" || fail "$label: failed without \"$expect\" (log $log)"
+  steps=$(grep -c "^Rule " "$log" || true)
+  summary+=("model: $label: caught, \"$expect\", trace of $steps rules, $(result)")
+done
 printf '%s\n' "${summary[@]}"
-echo "model: ${#summary[@]} passed, 0 failed"
+echo "model: ${#summary[@]} faults caught, 0 missed"
