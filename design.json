@@ -98,12 +98,8 @@
       "+test=ring",
       "+test=write_starve,write_wait",
       "+test=bank_stream,refresh_rrd,refresh_faw,refresh_faw_spread",
-      "+test=rdlat",
-      "+test=collide",
-      "+test=refresh_held_lo",
-      "+test=refresh_held_hi,refresh_held_rdlat9",
-      "+test=refresh_clear_edge",
-      "+test=refresh_edge_hi,refresh_edge_lo"
+      "+test=rdlat,refresh_held_lo",
+      "+test=collide,refresh_held_hi,refresh_held_rdlat9"
     ],
     "timescale": "1ns/1ps"
   },

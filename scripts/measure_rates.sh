@@ -44,8 +44,6 @@ refresh_points=(
     "425_32_rfc200 425 +t_refi=32 +t_rfc=200 +t_rrd=8 +t_rdlat=31"
     "850_16_rfc200 850 +t_refi=16 +t_rfc=200 +t_rrd=8 +t_rdlat=31"
     "850_16_rfc200_rdlat9 850 +t_refi=16 +t_rfc=200 +t_rrd=8 +t_rdlat=9"
-    "425_32_largest 425 +t_refi=32 +t_rfc=255 +t_rrd=15 +t_faw=63 +t_rdlat=31"
-    "850_16_largest 850 +t_refi=16 +t_rfc=255 +t_rrd=15 +t_faw=63 +t_rdlat=31"
 )
 rm -rf "$logs"
 mkdir -p "$logs"

@@ -25,3 +25,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/faw_ref_loses_place.patch"
 fails = "bench"
+
+# Fault of the refresh logic
+[[fault]]
+patch = "tests/faults/ref_waits_for_grant.patch"
+fails = "bench"
