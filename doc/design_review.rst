@@ -295,7 +295,7 @@ by a testbench run, an assertion or a flow check.
        waits are lost.
      - serious
      - The specification gives the bound and, separately, the figures that
-       the block keeps for each kind of traffic (run M1). The bench holds the
+       the block keeps for each kind of traffic (run M2). The bench holds the
        full rate at T_FAW 15 at 850 MHz and 14 at 425 MHz, and at least 178 at
        T_FAW 20 at both rates.
      - the bench's rate figures at T_FAW 15, 14 and 20

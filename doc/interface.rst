@@ -755,12 +755,18 @@ every eight cycles, and a steady stream reaches 125 read hits per 1000 cycles
 (6.8 GB/s at 850 MHz) at both rates. Program T_RDLAT to a multiple of 4 only if
 the PHY leaves no choice.
 
+An access has ended once its response is posted, its PRE has issued and its
+write line, if it has one, is free again. The block ends one access in each
+cycle, the lowest-numbered bank first, so an access that is ready to end waits
+one cycle for each access of a lower-numbered bank that is ready before it has
+ended, at most 15 cycles. Its bank can then take a new grant.
+
 A hit holds its bank from grant until its access has ended, about
 2 x T_RDLAT + 28 cycles, so 16 banks keep one hit every four cycles only up to
 a T_RDLAT of about 17. With read hits over the banks in turn, the block keeps
-250 at every T_RDLAT up to 15 that is not a multiple of 4, and 249.6 or more at
-17. Above that the rate falls as the table gives (run M1, three draws of 5,000
-cycles agreeing within 0.2). The block also tracks up to 32 column reads whose
+250 at every T_RDLAT up to 17 that is not a multiple of 4. Above that the rate
+falls as the table gives, the least of three draws of 5,000 cycles, which agree
+within 0.4 (run M2). The block also tracks up to 32 column reads whose
 data has not yet returned, and at T_RDLAT 31 a new access waits until the
 tracker has room for its four reads.
 
@@ -772,17 +778,17 @@ tracker has room for its four reads.
      - 850 MHz
      - 425 MHz
    * - 18, 19
-     - 245.2, 245.0
-     - 239.8, 240.0
+     - 245.2, 245.2
+     - 240.4, 240.4
    * - 21, 22, 23
-     - 230.6, 217.8, 217.8
-     - 226.2, 214.4, 213.6
+     - 230.6, 219.2, 218.8
+     - 227.0, 215.4, 215.0
    * - 25, 26, 27
-     - 208.0, 197.8, 197.8
-     - 206.0, 195.0, 193.4
+     - 208.4, 198.0, 198.0
+     - 206.0, 196.0, 195.8
    * - 29, 30, 31
-     - 187.6, 179.8, 166.4
-     - 185.6, 177.4, 166.8
+     - 188.4, 180.0, 166.6
+     - 186.6, 178.4, 166.8
 
 A four-activate window limits the rate, because each hit needs one ACT and
 each bank's refresh needs one REF. At the default T_REFI one bank falls due
@@ -799,12 +805,15 @@ needs some places to spare: 266.7 commands per 1000 cycles at T_FAW 15 serve
 252.4 at 850 MHz but, with banks in turn, not 254.8 at 425 MHz.
 
 The figures that the block keeps depend on the traffic once the window binds.
-The table gives them with the default timing registers and T_RDLAT 10 for
-three kinds of read-hit traffic: banks in turn, rounds in which every 16
-requests take each bank once in random order, and drawn banks, where each
-request's bank is drawn alone. Rounds and drawn banks were measured over eight
-draws of 5,000 cycles once the queue is full, banks in turn over 20,000 cycles
-(run M1).
+The table gives them for read hits kept waiting in two lines of each of the 8
+cleared rows of every bank, with responses taken at once, the default timing
+registers and T_RDLAT 10. It covers three orders of banks: banks in turn,
+rounds in which every 16 requests take each bank once in random order, and
+drawn banks, where each request's bank is drawn alone. Rounds and drawn banks
+were measured over 5,000 cycles once the queue is full, 24 draws at T_FAW 16
+and 20 and 8 draws at each other T_FAW, and banks in turn over 20,000 cycles in
+8 draws (run M2). A figure given as at least a value is one that every draw
+kept, with 1 to 8 hits to spare.
 
 .. list-table::
    :header-rows: 1
@@ -829,14 +838,14 @@ draws of 5,000 cycles once the queue is full, banks in turn over 20,000 cycles
      - 15
      - 14
    * - hit rate at T_FAW 16, rounds, drawn banks, banks in turn
-     - 224.2 to 232.8, 231.8 to 238.2, 197.4
-     - 217.8 to 227.0, 226.6 to 235.4, 198.4
+     - at least 216, 222, 195
+     - at least 214, 212, 195
    * - hit rate at T_FAW 20, rounds, drawn banks, banks in turn
-     - 182.6 to 186.4, 186.0 to 193.6, 173.1
-     - 179.8 to 186.6, 186.6 to 189.4, 171.4
+     - at least 178, 182, 168
+     - at least 178, 176, 166
    * - hit rate with drawn banks at T_FAW 0 to 15
-     - 230.4 to 245.6
-     - 229.2 to 243.6
+     - at least 234
+     - at least 226
 
 Drawn banks never keep 250, with a window or without one, because a request to
 a bank that still holds its access leaves the column bus idle. Once the window
@@ -939,25 +948,28 @@ rates. A bank falls due within two cycles of each multiple of T_REFI 850 MHz
 cycles after SRX, counting the cycles as above. Bank 0 falls due first after a
 controller reset.
 
-A due bank starts no new access. An access granted to it before it fell due
-still runs, and it goes ahead of the accesses of banks that are not due at two
-points. While it waits for its ACT, no bank that is not due takes an ACT, and
-of the accesses whose rows are open it starts its tag reads first. Among due
-banks the order at both points is free. An access that writes tags is
-activated only when one of the four tag contexts is free.
+A due bank starts no new access and takes no ACT until its REF. An access
+granted to it whose ACT has not issued when it falls due waits for the REF, and
+its ACT follows the REF by T_RFC or more. An access whose row is already open
+runs on, and of the accesses whose rows are open it starts its tag reads first.
+While a due bank's access waits for its ACT, no bank that is not due takes an
+ACT. During the drain of a rate switch, which issues no REF, due banks take
+their ACTs as other banks do, ahead of the banks that are not due. An access
+that writes tags is activated only when one of the four tag contexts is free.
 
-A waiting REF goes before any ACT, whatever T_FAW. A bank's access has ended 4
-cycles after its last burst has crossed the DFI. Once a due bank has ended its
-access and is past T_RP since its PRE, T_RC since its last ACT and T_RFC since
-its last REF, the block issues no ACT of another bank more than 4 cycles later
-until that REF is on the pins. With T_FAW at 0 the REF is on the pins within
-T_RRD + 4 cycles after that cycle. With T_FAW not 0 it takes the window's next
-place, or the cycle after it where T_RRD ends in that place, and is on the pins
-within T_FAW + T_RRD + 4 cycles after that cycle. Both bounds hold provided
-that cke stays 1, T_XS has passed since SRX, no rate switch is draining the
-banks and no other bank's REF goes first. Of the due banks that are idle and
-precharged, the lowest-numbered goes first, and each REF that goes first adds
-T_FAW + T_RRD + 4 cycles to the bound of the next.
+A waiting REF goes before any ACT, whatever T_FAW. A due bank's REF waits for
+the PRE of the access whose row is open, not for the access's response. Once a
+due bank's row is closed and the bank is past T_RP since its PRE, T_RC since
+its last ACT and T_RFC since its last REF, the block issues no ACT of another
+bank more than 4 cycles later until that REF is on the pins. With T_FAW at 0
+the REF is on the pins within T_RRD + 4 cycles after that cycle. With T_FAW not
+0 it takes the window's next place, or the cycle after it where T_RRD ends in
+that place, and is on the pins within T_FAW + T_RRD + 4 cycles after that
+cycle. Both bounds hold provided that cke stays 1, T_XS has passed since SRX,
+no rate switch is draining the banks and no other bank's REF goes first. Of the
+due banks that have reached that cycle, the lowest-numbered goes first, and
+each REF that goes first adds T_FAW + T_RRD + 4 cycles to the bound of the
+next.
 
 While cke is 1 and CONTROL.REFRESH_EN is 1, every bank is refreshed at least
 once in any window of 2 x 16 x T_REFI x 1.176 ns. The window starts again at
@@ -975,13 +987,27 @@ last. Sixteen REFs therefore keep pace with the interval only if T_REFI / r is
 at least T_RRD and at least T_FAW / 4, and 16 x T_REFI / r exceeds T_RFC.
 Below these limits no traffic meets the window. At the largest register values
 (T_RRD 15, T_FAW 63, T_RFC 255) they ask a T_REFI of at least 16 at 850 MHz
-and 32 at 425 MHz. Above them the delay from falling due to REF is that of the
-access in flight on the bank and of those ahead of it, and no bound holds for
-every traffic. With random READ, WRITE and FILL requests over every bank and
-up to 200 outstanding it was at most 223 cycles at 425 MHz and 212 at 850 MHz
-(run M1, T_REFI 20 to 414). Program T_REFI to at least 16 at 850 MHz and 32 at
-425 MHz, which leaves 250 cycles for that delay. Traffic that holds banks
-longer, such as a T_RDLAT near 31, can need more.
+and 32 at 425 MHz.
+
+Above these limits the delay from falling due to REF is that of the access
+whose row is open when the bank falls due, up to its PRE and T_RP, and of the
+REFs that go first, as bounded above. An access that has not activated adds
+nothing, because it waits for the REF. With random READ, WRITE and FILL requests
+over every bank and up to 200 outstanding, the delay was at most 207 ck_ctl
+cycles at 425 MHz and 203 at 850 MHz, and every bank was refreshed at least
+88 ns inside its window (run M2, T_REFI 16 to 414, T_RFC up to 200, T_RDLAT 9
+to 31).
+
+An access is activated only while its bank is past T_RFC and not yet due, and
+only in a T_RRD and window place that the REFs leave. Near the limits above no
+such place may remain, and requests then wait without bound and the tag clear
+does not end, although every bank is still refreshed in its window. This was so
+at T_REFI 16 at 850 MHz with T_RFC 240 and T_RRD 15, and at the largest
+register values with T_REFI 16 at 850 MHz and 32 at 425 MHz (run M2). To leave
+each bank a place in every interval, keep 15 x T_REFI / r above T_RFC,
+T_REFI / r at least T_RRD + 4 and 4 x T_REFI / r at least T_FAW + 4. At
+T_REFI 16 (850 MHz) and 32 (425 MHz) with T_RFC 200 and T_RRD 8, 6,000 random
+requests were served with the window kept (run M2).
 
 Initialisation and tag clear
 ----------------------------
@@ -1576,9 +1602,11 @@ discard such a packet.
 Timing the testbench may rely on
 --------------------------------
 
-When the queue has a free entry, a request's header reaches the queue within
-16 cycles after its last beat is taken. A WRITE taken that long before
-``rst_fab_n`` asserts, with a free queue entry, is therefore written to the
-DRAM, and one taken later may or may not be. Beyond this bound and the exact
+The controller moves at most one header into the queue every other ck_ctl
+cycle. When the queue has free entries for a request and for the k headers
+taken before it that have not yet reached the queue, the request's header
+reaches the queue within 16 + 2 x k ck_ctl cycles after its last beat is
+taken. A WRITE taken that long before ``rst_fab_n`` asserts is therefore
+written to the DRAM, and one taken later may or may not be. Beyond this bound and the exact
 latencies stated above, the cycle at which a request is served is not
 specified.

@@ -211,9 +211,10 @@ It checks the following.
   such a bank's REF issues within T_FAW + T_RRD + 4 cycles, with T_RRD taken as 1. No more than three ACT or REF
   commands fall within T_FAW cycles.
 * A REF goes only to a due bank whose row is closed. The ACT of a due bank's access goes only in the cycle in
-  which the bank falls due, because the REF's precedence is registered. After that cycle the REF goes first, so a
-  due bank's REF never waits for an access that has not activated, and it waits for at most the rest of one open
-  row.
+  which the bank falls due, because the REF's precedence is registered. The RTL holds that ACT back too, since
+  it leaves due banks out of act_ok, so the model allows more than the RTL does here. After that cycle the REF
+  goes first, so a due bank's REF never waits for an access that has not activated, and it waits for at most the
+  rest of one open row.
 * Nothing deadlocks, from every state the queue can drain, and every due bank is refreshed.
 * Each run reaches every case named as a cover in the model, or it fails. Among them are a WRITE waiting at its
   ACT for a context, a due bank's access holding back another bank's ACT, a due bank's row starting ahead of

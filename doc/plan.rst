@@ -736,8 +736,7 @@ leaves out. Each counterexample becomes a case of ``collide``.
 The cycle model also keeps the four-activate window and lets a waiting REF go
 before any ACT, with T_FAW at 6 and at 0. A due bank's REF goes once its row is
 closed, ahead of an access granted to it that has not activated. A due bank's
-access takes the ACT and
-the tag-read start ahead of banks that are not due, the bank that fell due
+access holds back the ACTs and the tag-read starts of banks that are not due, the bank that fell due
 first ahead of the others, and a WRITE takes its tag context with its ACT. A
 write's wait counts from its access's last tag burst, with the 64-cycle rule
 scaled to 8. The model counts three commands per window instead of four,
@@ -746,8 +745,10 @@ Its refresh runs (a bank falling due at most every 4 cycles) would not finish
 within five minutes at full size, so they have two queue entries, two response
 lines and one tag context. They leave out a third access in flight while the
 window, a waiting REF or a due bank holds ACTs, and two WRITEs open at once. The
-model has no T_RRD, T_RFC or T_RP timers, gives banks that are not due the ACT in age order rather than by bank number,
-and checks no bound from a bank falling due to its REF.
+model has no T_RRD, T_RFC or T_RP timers, gives banks that are not due the ACT
+in age order rather than by bank number, lets a due bank's access take its ACT
+in the cycle in which the bank falls due, which the RTL does not, and checks no
+bound from a bank falling due to its REF.
 
 Own checks
 ~~~~~~~~~~
@@ -827,7 +828,9 @@ The REF's precedence is computed again in every cycle, whatever T_FAW. It holds
 off ACTs in the cycle after one in which a due bank, other than one whose REF
 is loaded then, is precharged and past its bank timers, whether or not an
 access is granted to it, while cke is 1 and no rate switch drains. A change of REFRESH_EN or the
-start of a rate switch therefore ends it at once.
+start of a rate switch therefore ends it at once. A due bank itself takes no ACT
+outside a rate switch's drain, because act_ok leaves it out from the cycle in
+which it falls due.
 
 The window's next place and the REF's precedence are registered together as
 ``window_ok_q``, which the bank engine sends to the command unit as
