@@ -676,6 +676,9 @@ Records
 * `m1_measurements.rst`: the read-hit rate against T_RDLAT, the window's
   rates for three kinds of traffic, the refresh delay and the reset times of
   release 1.5, measured by ``scripts/measure_rates.sh``.
+* `m2_measurements.rst`: the refresh delay and window after the REF mend,
+  the held tests at 6,000 requests, the settings near the window's limits
+  where no access is activated, and the read-hit rates again.
 
 X1 tried whether the 64 tied write-mask pins of each macro, each on its own
 tie cell, crowd the pin channels. Tying the mask to the macro's write enable
