@@ -712,12 +712,21 @@ power-up with the models and the scoreboard returned to their power-up state.
        deadline holding; then read hits kept off the due banks at T_RRD 11
        with T_REFI 171, at T_FAW 42 with T_RRD 3, and at a T_FAW of 16 to 63,
        against the refresh window and the REF bound
-   * - ``rdlat``
+   * - ``rdlat``, ``refresh_held_lo``
      - T_RDLAT of 15 and of 10, with the read-hit rate still at 250 or more
-       per 1000 cycles
-   * - ``collide``
+       per 1000 cycles; then 1,500 random requests at 425 MHz with T_REFI 32,
+       T_RFC 200, T_RRD 8 and T_RDLAT 31, against the refresh window from the
+       tag clear on
+   * - ``collide``, ``refresh_held_hi``, ``refresh_held_rdlat9``
      - directed same-set and same-line cases, including the counterexamples
-       of the protocol models
+       of the protocol models; then the same random traffic at 850 MHz with
+       T_REFI 16, T_RFC 200, T_RRD 8 and T_RDLAT 31 and 9
+
+The tests ``refresh_clear_edge``, ``refresh_edge_hi`` and ``refresh_edge_lo``
+run the same traffic at T_REFI 16 (850 MHz) with T_RFC 240 and T_RRD 15, and at
+the largest timing registers with T_REFI 16 at 850 MHz and 32 at 425 MHz. They
+are outside the twelve runs, because at those settings no access is activated
+and the tag clear does not end, so they fail.
 
 Protocol models
 ~~~~~~~~~~~~~~~
