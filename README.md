@@ -8,6 +8,8 @@ The picture is the final database of run B15, drawn by `scripts/layout_picture.p
 
 Release 1.5 is **signed off**: `SIGNOFF PASS dcc: 28 passed` in sign-off S16 (signoff 1.6d, nothing pending), and `tests/run_all --strict` passes 6 of 6. It is release 1.4's RTL, with the programmable four-activate window (T_FAW at 0x13) in `rtl/` instead of an ECO patch, and five repairs: refresh starved when T_RRD or the window made ACTs scarce, registers written before the controller's release reaching it only after initialisation, the 64-cycle write rule counting only the current write, accesses activated before they could start, and a fabric reset that reaches the port before its synchroniser. Each repair has a bench test that fails before it (runs/b14_repairs.rst). Run B14 laid the block out with `make signoff THREADS=8 BACKEND_THREADS=14 SIGNOFF_ARGS=--record` in a clean clone of commit 27be9f7 on an empty build folder, but its timing ECO put a SHIFT hold cell on the `l3_req_valid` net and missed setup by 40.0 ps at SS in FUNC_HI and FUNC_LO. Commit cab6fdd keeps each later ECO session's hold repair off the functional modes' setup-critical nets. Run B15 is the same `make signoff` in B14's clone brought to cab6fdd: the stages hash their inputs, so it restarted at the ECO on B14's routed database, and routed the block again to 0 violations. S16 ran on B15's final database at commit dd65c86, which changes no stage script, constraint or RTL (runs/b15_eco_guard.rst).
 
+Release 1.6 is **not signed off**. It mends the refresh window, which release 1.5 missed at settings that the specification allows: a due bank now takes its REF once its row is closed, even with an access granted to it, and takes no ACT until that REF (commits 4ef5239 and 18e383f, runs/m2_measurements.rst). Run B16, one `make signoff THREADS=8 BACKEND_THREADS=12 SIGNOFF_ARGS=--record` in a clean clone of commit 521804e on an empty build folder, wrote its GDS after 3 hours 38 minutes: detailed route and the ECO's route with 0 violations, setup +29.0 ps at SS and hold +4.2 ps at FF by the ECO's own timing after its route, 75,299 final cells in 11,328.1 um2 (runs/b16_refresh_mend.rst, picture runs/b16_layout.png). The session ended in its bench step, so sign-off, the project's own checks and the views did not run on it, and nothing in release 1.6 is signed off. The figures of the table below are release 1.5's.
+
 Release 1.4 was an ECO on release 1.3's database and was never signed off. Its patches, scripts and sign-off files are in eco/release_1_4/, outside the build and CI, and run at commit 21b648c.
 
 ## RTL freeze
@@ -84,6 +86,18 @@ What is left is margin and known limits, not misses:
 - Three mutants survive, each with its reason in runs/mutants.rst.
 - Each chain starts at its own flop nearest its `scan_in` port, but a chain keeps the flops that placement gave it, so chain 6 still starts 136.5 um from its port and chain 5 ends 177.8 um from its `scan_out` (build/backend/reports/scan_order.txt). The keep-out is a placement blockage only, and the LEF declares no symmetry (doc/integration.rst).
 
+### Since release 1.5
+
+These changes make release 1.6. Run B16 lays them out (runs/b16_refresh_mend.rst); the figures of the table above are release 1.5's.
+
+| change | commit | evidence |
+|---|---|---|
+| a due bank's REF goes once its row is closed and its ACT spacing has passed, whether or not an access is granted to it; an access granted inside T_RFC no longer holds the REF while it waits for its ACT | 4ef5239 | at 425 MHz, T_REFI 32, T_RFC 200, T_RRD 8 and T_RDLAT 31 the longest gap is 929.0 ns against the 1,204.2 ns window; at 850 MHz, T_REFI 16, 488.0 ns and 443.4 ns against 602.1 ns (`refresh_held_lo`, `refresh_held_hi`, `refresh_held_rdlat9`, 6,000 requests) |
+| a due bank takes no ACT until its REF, outside a rate switch's drain, so its REF waits only for a row opened before it fell due | 18e383f | `make bench` passes, 19 of 19 items; with the old rule planted (`tests/faults/ref_waits_for_grant.patch`, a sign-off fault) the three held tests fail within 5 us |
+| the bench runs the three held tests in its twelve runs at 1,500 requests; `refresh_clear_edge`, `refresh_edge_hi` and `refresh_edge_lo` stay in the testbench outside the bench list and fail, because near the window's limits no access is activated and the tag clear does not end | 8974828, d4b9cf2 | runs/m2_measurements.rst |
+| the specification gives the mended rule, the delay from falling due to REF with run M2's figures in place of "no bound holds for every traffic", settings that leave each bank an ACT place, the throughput floors that every draw kept, when an access ends, and the header bound with the headers ahead of it | 521804e | run M2 (runs/m2_measurements.rst) |
+| the cycle model takes the mended REF rule, with its faults as patches that `bash model/run.sh faults` plants | 4ed4b28 | `make model`: five runs pass; eight planted faults fail, the old REF rule among them (doc/models.rst) |
+
 ### Since release 1.3
 
 Each change below went through run B14 (runs/b14_repairs.rst) and, from cab6fdd, run B15 with its sign-off S16 (runs/b15_eco_guard.rst). Each repair has a bench test that fails on commit cda9b13, where the window is folded into `rtl/` before the repairs, and passes after it.
@@ -138,6 +152,16 @@ Each change below went through run B9 or E8.
 | the ECO routes from the stored global routes instead of a new global route | 36c9f8d | hold in SHIFT -15.1 ps in S6 (B9), +6.2 ps in S7 (E8) (runs/e8_eco_stored_routes.rst) |
 
 ## Release notes
+
+### 1.6, not signed off
+
+Release 1.6 is release 1.5 with the refresh mend (table "Since release 1.5" above).
+
+- Signed off: nothing. Run B16 wrote the GDS at commit 521804e, but its sign-off step did not run (runs/b16_refresh_mend.rst). Release 1.5 stays the signed-off release.
+- Pending: signoff/pending is empty; the sign-off of B16 or of a rerun is what remains.
+- Known misses: `refresh_clear_edge`, `refresh_edge_hi` and `refresh_edge_lo` fail, because at T_REFI 16 (850 MHz) with T_RFC 240 and T_RRD 15, and at the largest timing registers at T_REFI 16 and 32, no access is activated and the tag clear does not end, although every bank is refreshed in its window. The specification states this and the settings that leave each bank an ACT place.
+- Open: no closed-form bound on how long a row opened before its bank fell due stays open under traffic that holds its writes back; the specification gives run M2's figures instead. The RTL keeps one due bit a bank, so a bank whose REF is more than an interval late would owe one REF for two due points; no run reached that.
+- To rebuild: `make signoff THREADS=8 BACKEND_THREADS=12` in a clone of this commit, about five hours on 15 cores and 47 GB (B16 took 3 hours 38 minutes to the GDS; each detailed route peaks at 31 GB).
 
 ### 1.5
 
@@ -209,7 +233,7 @@ The tools are the machine's OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosy
 |---|---|
 | `make ci` | the test command that CI runs: the bench, mutants and coverage under `signoff`, then synthesis, floorplan, power grid, placement with scan stitching, the placed timing in every mode, `signoff run --early` on the placed database and the floorplan check |
 | `make bench` | the twelve testbench runs under `signoff` |
-| `scripts/measure_rates.sh [rdlat] [window] [refresh] [reset]` | the read-hit rate against T_RDLAT, the window's rates, the refresh delay and the reset times that the specification gives, from the testbench's `measure` run (outside CI, run M1) |
+| `scripts/measure_rates.sh [rdlat] [window] [refresh] [reset]` | the read-hit rate against T_RDLAT, the window's rates, the refresh delay and the reset times that the specification gives, from the testbench's `measure` run (outside CI, runs M1 and M2) |
 | `make model` | the two Murphi protocol models, the cycle model also with the four-activate window (outside CI) |
 | `make synth`, `make floorplan`, `make place` | the flow up to the placed database in build/dcc |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
