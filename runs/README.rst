@@ -572,8 +572,8 @@ mode and corner, and the final cell area.
      - 11,365.7
    * - B16
      - 521804e, release 1.6, one ``make signoff`` in a clean clone; the
-       session ended in its bench step, after the GDS
-     - GDS; sign-off not run
+       session ended in its sign-off step S17
+     - GDS; S17 not ended, 15 of its items passed
      - +0.029 at SS after the ECO's route, the ECO's extraction
      - not split by clock
      - 0.000
@@ -688,8 +688,8 @@ Records
 * `m1_measurements.rst`: the read-hit rate against T_RDLAT, the window's
   rates for three kinds of traffic, the refresh delay and the reset times of
   release 1.5, measured by ``scripts/measure_rates.sh``.
-* `b16_refresh_mend.rst`: release 1.6's run B16, which reached its GDS but
-  not its sign-off step. `b16_layout.png` is its final layout.
+* `b16_refresh_mend.rst`: release 1.6's run B16, which reached its GDS and
+  the first 15 items of its sign-off S17. `b16_layout.png` is its final layout.
 * `m2_measurements.rst`: the refresh delay and window after the REF mend,
   the held tests at 6,000 requests, the settings near the window's limits
   where no access is activated, and the read-hit rates again.

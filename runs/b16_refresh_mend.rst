@@ -7,9 +7,18 @@ granted to it, and takes no ACT until that REF (commits 4ef5239 and 18e383f,
 runs/m2_measurements.rst). Run B16 is one
 ``make signoff THREADS=8 BACKEND_THREADS=12 SIGNOFF_ARGS=--record`` in a
 clean clone of commit 521804e on an empty build folder, started at 16:59. It
-wrote the GDS at 20:37, 3 hours 38 minutes in, and was in its bench step when
-the session ended, so its sign-off step (S17), the project's own checks and
-the views did not run. Release 1.6 is therefore not signed off.
+wrote the GDS at 20:37, 3 hours 38 minutes in, passed its bench step (19 of
+19 items) and was in its sign-off step (S17) when the session ended. The
+sign-off did not end, and the project's own checks and the views did not run,
+so release 1.6 is not signed off.
+
+At 21:28, the last reading, these items of S17 had ended, each a pass: design,
+size, structure, placement, grid, crossings, lvs, parasitics, electrical,
+slack (54 of 54), corners, equiv, rtl, macros and coverage. Its timing reads
+setup +43.8 ps at SS in FUNC_HI and FUNC_LO and +1,011.6 ps in SHIFT, and hold
++7.0 ps at FF in every mode (+7.9 ps in SHIFT at SS). Gatesim, mutants, drc,
+routing, power, ir, clocks, sdc, constrained, exceptions, levels, goals,
+faults and record had not ended.
 
 Stages
 ------
@@ -46,8 +55,7 @@ Stages
        B15 had 75,691 in 11,365.7 um2
 
 The ECO's setup figure after its route, +29.0 ps, is 9 ps above B15's
-+19.6 ps. The ECO's own timing came within 1 ps of sign-off's in B15 (+19.6
-against +20.3 ps), but for B16 no sign-off figure exists yet.
++19.6 ps, and S17's slack item reads +43.8 ps on sign-off's extraction.
 
 ``b16_layout.png`` is B16's final database by unit, drawn by
 ``scripts/layout_picture.py``.
@@ -55,7 +63,7 @@ against +20.3 ps), but for B16 no sign-off figure exists yet.
 Not run
 -------
 
-- Sign-off S17, ``tests/run_all --strict`` and ``make views`` on B16's final
-  database: the session ended while ``make signoff`` ran its bench step.
+- The rest of sign-off S17, ``tests/run_all --strict`` and ``make views`` on
+  B16's final database: the session ended while ``make signoff`` ran S17.
 - Release 1.6 needs ``make signoff`` again from a clean clone in one
   invocation, long enough for its sign-off step to end.

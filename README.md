@@ -8,7 +8,7 @@ The picture is the final database of run B15, drawn by `scripts/layout_picture.p
 
 Release 1.5 is **signed off**: `SIGNOFF PASS dcc: 28 passed` in sign-off S16 (signoff 1.6d, nothing pending), and `tests/run_all --strict` passes 6 of 6. It is release 1.4's RTL, with the programmable four-activate window (T_FAW at 0x13) in `rtl/` instead of an ECO patch, and five repairs: refresh starved when T_RRD or the window made ACTs scarce, registers written before the controller's release reaching it only after initialisation, the 64-cycle write rule counting only the current write, accesses activated before they could start, and a fabric reset that reaches the port before its synchroniser. Each repair has a bench test that fails before it (runs/b14_repairs.rst). Run B14 laid the block out with `make signoff THREADS=8 BACKEND_THREADS=14 SIGNOFF_ARGS=--record` in a clean clone of commit 27be9f7 on an empty build folder, but its timing ECO put a SHIFT hold cell on the `l3_req_valid` net and missed setup by 40.0 ps at SS in FUNC_HI and FUNC_LO. Commit cab6fdd keeps each later ECO session's hold repair off the functional modes' setup-critical nets. Run B15 is the same `make signoff` in B14's clone brought to cab6fdd: the stages hash their inputs, so it restarted at the ECO on B14's routed database, and routed the block again to 0 violations. S16 ran on B15's final database at commit dd65c86, which changes no stage script, constraint or RTL (runs/b15_eco_guard.rst).
 
-Release 1.6 is **not signed off**. It mends the refresh window, which release 1.5 missed at settings that the specification allows: a due bank now takes its REF once its row is closed, even with an access granted to it, and takes no ACT until that REF (commits 4ef5239 and 18e383f, runs/m2_measurements.rst). Run B16, one `make signoff THREADS=8 BACKEND_THREADS=12 SIGNOFF_ARGS=--record` in a clean clone of commit 521804e on an empty build folder, wrote its GDS after 3 hours 38 minutes: detailed route and the ECO's route with 0 violations, setup +29.0 ps at SS and hold +4.2 ps at FF by the ECO's own timing after its route, 75,299 final cells in 11,328.1 um2 (runs/b16_refresh_mend.rst, picture runs/b16_layout.png). The session ended in its bench step, so sign-off, the project's own checks and the views did not run on it, and nothing in release 1.6 is signed off. The figures of the table below are release 1.5's.
+Release 1.6 is **not signed off**. It mends the refresh window, which release 1.5 missed at settings that the specification allows: a due bank now takes its REF once its row is closed, even with an access granted to it, and takes no ACT until that REF (commits 4ef5239 and 18e383f, runs/m2_measurements.rst). Run B16, one `make signoff THREADS=8 BACKEND_THREADS=12 SIGNOFF_ARGS=--record` in a clean clone of commit 521804e on an empty build folder, wrote its GDS after 3 hours 38 minutes: detailed route and the ECO's route with 0 violations, setup +29.0 ps at SS and hold +4.2 ps at FF by the ECO's own timing after its route, 75,299 final cells in 11,328.1 um2 (runs/b16_refresh_mend.rst, picture runs/b16_layout.png). It passed its bench step, and the session ended during its sign-off S17, after 15 of its items had passed (slack 54 of 54: setup +43.8 ps at SS, hold +7.0 ps at FF; lvs, equiv, coverage among them) and before gatesim, mutants, drc and the rest had ended. The project's own checks and the views did not run, and nothing in release 1.6 is signed off. The figures of the table below are release 1.5's.
 
 Release 1.4 was an ECO on release 1.3's database and was never signed off. Its patches, scripts and sign-off files are in eco/release_1_4/, outside the build and CI, and run at commit 21b648c.
 
@@ -157,7 +157,7 @@ Each change below went through run B9 or E8.
 
 Release 1.6 is release 1.5 with the refresh mend (table "Since release 1.5" above).
 
-- Signed off: nothing. Run B16 wrote the GDS at commit 521804e, but its sign-off step did not run (runs/b16_refresh_mend.rst). Release 1.5 stays the signed-off release.
+- Signed off: nothing. Run B16 wrote the GDS at commit 521804e, but its sign-off step S17 did not end (runs/b16_refresh_mend.rst). Release 1.5 stays the signed-off release.
 - Pending: signoff/pending is empty; the sign-off of B16 or of a rerun is what remains.
 - Known misses: `refresh_clear_edge`, `refresh_edge_hi` and `refresh_edge_lo` fail, because at T_REFI 16 (850 MHz) with T_RFC 240 and T_RRD 15, and at the largest timing registers at T_REFI 16 and 32, no access is activated and the tag clear does not end, although every bank is refreshed in its window. The specification states this and the settings that leave each bank an ACT place.
 - Open: no closed-form bound on how long a row opened before its bank fell due stays open under traffic that holds its writes back; the specification gives run M2's figures instead. The RTL keeps one due bit a bank, so a bank whose REF is more than an interval late would owe one REF for two due points; no run reached that.
