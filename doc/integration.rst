@@ -9,11 +9,12 @@ its channel. The ports, protocols and registers are specified in
 
 Figures marked B10 come from the final database of run B10, the closing run
 of release 1.2, and those marked S8 from its sign-off. Figures marked B13 and
-S11 come from release 1.3's closing run and its sign-off. Release 1.5 is laid
-out again from its RTL by the same scripts, in run B14 with its sign-off S14,
-whose clock, port, supply and scan figures are in the README. The layout
-figures below were not measured again on B14. Figures marked M1 come from the
-measurement run of release 1.5's RTL. Figures that rest on the register file's
+S11 come from release 1.3's closing run and its sign-off. Releases 1.5 and
+1.6 are laid out again from their RTL by the same scripts, in runs B14 and
+B17 with their sign-offs S14 and S18, whose clock, port, supply and scan
+figures are in the README. The layout figures below were not measured again
+on B14 or B17. Figures marked M1 come from the measurement run of release
+1.5's RTL. Figures that rest on the register file's
 typical-only timing and power view are estimates.
 
 Placement in the chip

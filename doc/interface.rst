@@ -9,7 +9,7 @@ It drives the channel's PHY over a DFI at a 1:2 clock ratio and is programmed
 over an 8-bit register ring.
 
 This document specifies everything you can see at the ports and registers of
-the block ``dcc`` in release 1.5. Cycle counts are ck_ctl cycles unless
+the block ``dcc`` in release 1.6. Cycle counts are ck_ctl cycles unless
 another clock is named.
 
 Ports

@@ -582,6 +582,28 @@ mode and corner, and the final cell area.
      - 0 after iteration 5 (70.8 minutes); 0 after the ECO's route,
        iteration 7 (78.7 minutes)
      - 11,328.1 final
+   * - B17
+     - fc66ecf, release 1.6 (B16's stages), one ``make signoff`` in a clean
+       clone
+     - SIGNOFF PASS (S18), ``tests/run_all --strict`` 6 of 6, views read back
+     - +0.029 at SS after the ECO's route, the ECO's extraction
+     - not split by clock
+     - 0.000
+     - +0.004 at FF (SHIFT) after the ECO's route
+     - none
+     - 0 after iteration 5 (67.8 minutes); 0 after the ECO's route,
+       iteration 7 (80.8 minutes)
+     - 11,328.1 final
+   * - S18
+     - B17's final database at fc66ecf, signoff 1.6d
+     - SIGNOFF PASS, 28 checks, nothing pending
+     - +0.0438 at SS in FUNC_HI and FUNC_LO
+     - not split by clock
+     - 0.000
+     - +0.0070 (FF, every mode)
+     - not applicable
+     - 0 (drc and routing pass)
+     - 11,328.1
 
 Records
 -------
@@ -690,6 +712,9 @@ Records
   release 1.5, measured by ``scripts/measure_rates.sh``.
 * `b16_refresh_mend.rst`: release 1.6's run B16, which reached its GDS and
   the first 15 items of its sign-off S17. `b16_layout.png` is its final layout.
+* `b17_clean_signoff.rst`: release 1.6's run B17, one clean ``make signoff``
+  that repeated B16's final database, with sign-off S18 (SIGNOFF PASS), the
+  project's own checks and the views.
 * `m2_measurements.rst`: the refresh delay and window after the REF mend,
   the held tests at 6,000 requests, the settings near the window's limits
   where no access is activated, and the read-hit rates again.

@@ -2,13 +2,13 @@
 
 Amami-DCC is the compound-access controller for one 128-bit channel of a server processor's stacked-DRAM cache. It takes READ, WRITE and FILL requests for 64-byte lines from the L3 on the fabric clock, keeps each 29-way set's tags in the same 2 KB DRAM row as its data, reads the three tag bursts and the hit way as one compound access, and answers with the line, a miss, a completion or a dirty victim. It drives the PHY over a 1:2 DFI at 850 or 425 MHz and is programmed over an 8-bit register ring. The block is `dcc`, one flat level in ASAP7 with eight `fakeregfile_64x64` two-clock macros: four for write data west of the TSV keep-out, under the L3 request pins, and four for response data under the L3 response pins.
 
-![Final layout of run B15 by unit](runs/b15_layout.png)
+![Final layout of run B17 by unit](runs/b16_layout.png)
 
-The picture is the final database of run B15, drawn by `scripts/layout_picture.py` (`make picture`): cells coloured by unit, the write buffer's register files (W0 to W3) west of the TSV keep-out, the response buffer's (R0 to R3) under the response pins, DFI along the south edge and the L3 ports along the north (runs/b15_eco_guard.rst).
+The picture is the final database of run B17, drawn by `scripts/layout_picture.py` (`make picture`): cells coloured by unit, the write buffer's register files (W0 to W3) west of the TSV keep-out, the response buffer's (R0 to R3) under the response pins, DFI along the south edge and the L3 ports along the north. B17 repeated run B16's final database cell for cell, and its picture is byte for byte the one that B16's database gave, kept as runs/b16_layout.png (runs/b17_clean_signoff.rst).
 
-Release 1.5 is **signed off**: `SIGNOFF PASS dcc: 28 passed` in sign-off S16 (signoff 1.6d, nothing pending), and `tests/run_all --strict` passes 6 of 6. It is release 1.4's RTL, with the programmable four-activate window (T_FAW at 0x13) in `rtl/` instead of an ECO patch, and five repairs: refresh starved when T_RRD or the window made ACTs scarce, registers written before the controller's release reaching it only after initialisation, the 64-cycle write rule counting only the current write, accesses activated before they could start, and a fabric reset that reaches the port before its synchroniser. Each repair has a bench test that fails before it (runs/b14_repairs.rst). Run B14 laid the block out with `make signoff THREADS=8 BACKEND_THREADS=14 SIGNOFF_ARGS=--record` in a clean clone of commit 27be9f7 on an empty build folder, but its timing ECO put a SHIFT hold cell on the `l3_req_valid` net and missed setup by 40.0 ps at SS in FUNC_HI and FUNC_LO. Commit cab6fdd keeps each later ECO session's hold repair off the functional modes' setup-critical nets. Run B15 is the same `make signoff` in B14's clone brought to cab6fdd: the stages hash their inputs, so it restarted at the ECO on B14's routed database, and routed the block again to 0 violations. S16 ran on B15's final database at commit dd65c86, which changes no stage script, constraint or RTL (runs/b15_eco_guard.rst).
+Release 1.6 is **signed off**: `SIGNOFF PASS dcc: 28 passed` in sign-off S18 (signoff 1.6d, nothing pending), and `tests/run_all --strict` passes 6 of 6. Both ran in run B17, one `make signoff THREADS=8 BACKEND_THREADS=12 SIGNOFF_ARGS=--record` in a clean clone of commit fc66ecf on an empty build folder, which wrote the GDS after 3 hours 32 minutes and ended with `make views` (runs/b17_clean_signoff.rst). Release 1.6 mends the refresh window, which release 1.5 missed at settings that the specification allows: a due bank now takes its REF once its row is closed, even with an access granted to it, and takes no ACT until that REF (commits 4ef5239 and 18e383f, runs/m2_measurements.rst). Run B16, the same command at commit 521804e, whose stages equal fc66ecf's, reached the same final database, but the session ended during its sign-off (runs/b16_refresh_mend.rst).
 
-Release 1.6 is **not signed off**. It mends the refresh window, which release 1.5 missed at settings that the specification allows: a due bank now takes its REF once its row is closed, even with an access granted to it, and takes no ACT until that REF (commits 4ef5239 and 18e383f, runs/m2_measurements.rst). Run B16, one `make signoff THREADS=8 BACKEND_THREADS=12 SIGNOFF_ARGS=--record` in a clean clone of commit 521804e on an empty build folder, wrote its GDS after 3 hours 38 minutes: detailed route and the ECO's route with 0 violations, setup +29.0 ps at SS and hold +4.2 ps at FF by the ECO's own timing after its route, 75,299 final cells in 11,328.1 um2 (runs/b16_refresh_mend.rst, picture runs/b16_layout.png). It passed its bench step, and the session ended during its sign-off S17, after 15 of its items had passed (slack 54 of 54: setup +43.8 ps at SS, hold +7.0 ps at FF; lvs, equiv, coverage among them) and before gatesim, mutants, drc and the rest had ended. The project's own checks and the views did not run, and nothing in release 1.6 is signed off. The figures of the table below are release 1.5's.
+Release 1.5 was signed off by sign-off S16 on run B15's final database at commit dd65c86 (runs/b15_eco_guard.rst). B15 was not one clean invocation: it restarted at the timing ECO on run B14's routed database in B14's clone.
 
 Release 1.4 was an ECO on release 1.3's database and was never signed off. Its patches, scripts and sign-off files are in eco/release_1_4/, outside the build and CI, and run at commit 21b648c.
 
@@ -25,6 +25,28 @@ With that change synthesis gives 70,882 cells (14,505 flops) and the same 54.1% 
 Release 1.5 changes the RTL to fold in release 1.4's window and to mend five rules of the specification that releases 1.3 and 1.4 broke, each shown by a failing bench test (runs/b14_repairs.rst): commits cda9b13, 62a1729, 780aa17, 4650fe6, 18014c6, 4408a42, 62dc9d8 and f5d6275. With them synthesis gives 72,423 cells in the same outline (run B14).
 
 ## Targets and results
+
+### Release 1.6
+
+Every figure of this table comes from run B17 and its sign-off S18, one `make signoff THREADS=8 BACKEND_THREADS=12 SIGNOFF_ARGS=--record` in a clean clone of commit fc66ecf (runs/b17_clean_signoff.rst), unless the row names another run. Figures on the register files rest on their typical-only view and are estimates.
+
+| target | limit | measured | run | commit |
+|---|---|---|---|---|
+| read-hit rate over banks, refresh running | at least 250 per 1000 ck_ctl cycles | 250; with T_FAW 20, 183.2 at 850 MHz and 182.6 at 425 MHz | S18 (bench `workload`, `rdlat`) | fc66ecf |
+| refresh window, every bank | 2 x 16 x T_REFI x 1.176 ns | kept in every bench run; the three held tests at 6,000 requests: 929.0 ns of 1,204.2 ns at 425 MHz, 488.0 ns and 443.4 ns of 602.1 ns at 850 MHz | S18 (bench), M2 | fc66ecf, 521804e |
+| last tag beat to data column read at the DFI | at most 4 cycles, both rates | 4 at 850 MHz (3,263 reads) and at 425 MHz (220 reads) (tests/latency) | B17 | fc66ecf |
+| cells | at most 100,000 | 71,917 from synthesis, 71,705 placed in 10,763.7 um2, 75,299 final in 11,328.1 um2 | B17 | fc66ecf |
+| SLVT share of cells | at most 35% | 9.89% (7,447 of 75,299, tests/slvt_share) | B17 | fc66ecf |
+| rate switch, mux from library cells | 50 switches each way, no ck_ctl pulse under 588 ps, traffic matches the model | passes (tests/rate_switch) | B17 | fc66ecf |
+| scan chains | eight chains, every flop but synchronisers | 8 chains of 1,819 or 1,820 flops, 14,554 scan flops, two lockup latches, shifted through their reported lengths (tests/scan_shift on the final netlist) | B17 | fc66ecf |
+| clock skew per domain | at most 80 ps | met: ck_ctl 76.6 ps, ck_fab 54.2 ps, ck_ring 15.7 ps in FUNC_HI; ck_scan_ctl 64.3 ps, ck_scan_fab 58.9 ps, ck_scan_ring 24.9 ps in SHIFT (tests/clock_budget) | B17 | fc66ecf |
+| insertion on ck_ctl and ck_fab | at most 350 ps | met: ck_ctl 330.4 ps, ck_fab 231.6 ps in FUNC_HI (tests/clock_budget) | B17 | fc66ecf |
+| setup and hold, every mode, SS and FF | no negative slack | met: setup +0.0438 ns at SS in FUNC_HI and FUNC_LO, +1.012 ns in SHIFT; hold +0.0070 ns at the worst (FF, every mode) | S18 | fc66ecf |
+| detailed route | no violation | 0 after iteration 5 (67.8 minutes), and 0 after the ECO's route, iteration 7 (80.8 minutes); 589,842 um of wire; global route with no overflow | B17 | fc66ecf |
+| static IR drop per rail | at most 2% | VDD 1.12% (7.9 mV), VSS 1.22% (8.6 mV) at 92.6 mW (estimate, typical-only macro view) | S18 | fc66ecf |
+| DRC, LVS, equivalence, crossings, structure, grid, placement, bench, gate simulation, RTL comparison, parasitics, electrical, corners, coverage, mutants, power, routing, clocks, SDC, exceptions, goals, faults | signoff's bars | pass; coverage 100% of lines and branches; mutants 27 of 30 (one more equivalent) and 20 of 20, survivors 9, 16 and 20 (runs/mutants.rst); 4 of 4 faults caught, the old REF rule among them | S18 | fc66ecf |
+| hand-off views read back | LEF, Liberty, netlist and SDC checks | pass: LEF with 0 misses, both Liberty corners within every port budget, every SDC object found and every endpoint timed in each mode (`make views`) | B17 | fc66ecf |
+| SIGNOFF PASS in FUNC_HI, FUNC_LO and SHIFT, from one `make signoff` of a clean checkout | | **SIGNOFF PASS**: 28 checks pass, nothing pending | B17, S18 | fc66ecf |
 
 ### Release 1.5
 
@@ -86,9 +108,9 @@ What is left is margin and known limits, not misses:
 - Three mutants survive, each with its reason in runs/mutants.rst.
 - Each chain starts at its own flop nearest its `scan_in` port, but a chain keeps the flops that placement gave it, so chain 6 still starts 136.5 um from its port and chain 5 ends 177.8 um from its `scan_out` (build/backend/reports/scan_order.txt). The keep-out is a placement blockage only, and the LEF declares no symmetry (doc/integration.rst).
 
-### Since release 1.5
+### Release 1.6, changes since 1.5
 
-These changes make release 1.6. Run B16 lays them out (runs/b16_refresh_mend.rst); the figures of the table above are release 1.5's.
+Each change below went through run B17 and its sign-off S18 (runs/b17_clean_signoff.rst), and before it through run B16 (runs/b16_refresh_mend.rst).
 
 | change | commit | evidence |
 |---|---|---|
@@ -153,19 +175,20 @@ Each change below went through run B9 or E8.
 
 ## Release notes
 
-### 1.6, not signed off
+### 1.6
 
-Release 1.6 is release 1.5 with the refresh mend (table "Since release 1.5" above).
+Release 1.6 is release 1.5 with the refresh mend (table "Release 1.6, changes since 1.5" above). Its figures are those of the release 1.6 table, from run B17 and its sign-off S18 at commit fc66ecf. It is not tagged in this checkout.
 
-- Signed off: nothing. Run B16 wrote the GDS at commit 521804e, but its sign-off step S17 did not end (runs/b16_refresh_mend.rst). Release 1.5 stays the signed-off release.
-- Pending: signoff/pending is empty; the sign-off of B16 or of a rerun is what remains.
-- Known misses: `refresh_clear_edge`, `refresh_edge_hi` and `refresh_edge_lo` fail, because at T_REFI 16 (850 MHz) with T_RFC 240 and T_RRD 15, and at the largest timing registers at T_REFI 16 and 32, no access is activated and the tag clear does not end, although every bank is refreshed in its window. The specification states this and the settings that leave each bank an ACT place.
-- Open: no closed-form bound on how long a row opened before its bank fell due stays open under traffic that holds its writes back; the specification gives run M2's figures instead. The RTL keeps one due bit a bank, so a bank whose REF is more than an interval late would owe one REF for two due points; no run reached that.
-- To rebuild: `make signoff THREADS=8 BACKEND_THREADS=12` in a clone of this commit, about five hours on 15 cores and 47 GB (B16 took 3 hours 38 minutes to the GDS; each detailed route peaks at 31 GB).
+- Signed off: `dcc`, with SIGNOFF PASS in sign-off S18 (28 checks pass; lock, frozen, antenna, rebuilt, levels and record not applicable in the clone), `tests/run_all --strict` passes 6 of 6, and `make views` reads every view back, all in the one invocation of run B17.
+- Pending: nothing. signoff/pending is empty.
+- Known misses: `refresh_clear_edge`, `refresh_edge_hi` and `refresh_edge_lo` fail, because at T_REFI 16 (850 MHz) with T_RFC 240 and T_RRD 15, and at the largest timing registers at T_REFI 16 and 32, no access is activated and the tag clear does not end, although every bank is refreshed in its window. The specification states this and the settings that leave each bank an ACT place; those settings are reasoned, not tested at their edges. They stay in the testbench, outside the bench list.
+- Open: no closed-form bound on how long a row opened before its bank fell due stays open under traffic that holds its writes back; the specification gives run M2's figures instead. The RTL keeps one due bit a bank, so a bank whose REF is more than an interval late would owe one REF for two due points; no run reached that. The cycle model lets a due bank's ACT go in its due cycle, which the RTL does not (doc/models.rst).
+- Margins: ck_ctl skew is 76.6 ps against the 80 ps limit and ck_scan_ctl insertion 348.1 ps against 350 ps; hold is +7.0 ps at FF, which a top's flat timing can read a few ps worse.
+- To rebuild: `make signoff THREADS=8 BACKEND_THREADS=12` in a clone of commit fc66ecf, or of this commit, about five hours and fifty minutes on 15 cores and 47 GB (B17 took 5 hours 48 minutes: 3 hours 32 minutes to the GDS, 18.5 minutes of bench, 1 hour 45 minutes of sign-off, then the own checks and the views; each detailed route peaks at 30 GB).
 
 ### 1.5
 
-Release 1.5 folds the window into `rtl/` and mends five rules of the specification (table above, runs/b14_repairs.rst). It is signed off by S16 on run B15's final database at commit dd65c86 and is not tagged in this checkout.
+Release 1.5 folds the window into `rtl/` and mends five rules of the specification (table "Since release 1.3" above, runs/b14_repairs.rst). It is signed off by S16 on run B15's final database at commit dd65c86 and is not tagged in this checkout.
 
 - Signed off: `dcc`, with SIGNOFF PASS in sign-off S16 (28 checks pass; lock, frozen, antenna, rebuilt, levels and record not applicable in the clone), and `tests/run_all --strict` passes 6 of 6.
 - Pending: nothing. signoff/pending is empty.
