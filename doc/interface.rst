@@ -9,7 +9,7 @@ It drives the channel's PHY over a DFI at a 1:2 clock ratio and is programmed
 over an 8-bit register ring.
 
 This document specifies everything you can see at the ports and registers of
-the block ``dcc`` in release 1.6. Cycle counts are ck_ctl cycles unless
+the block ``dcc`` in release 1.7. Cycle counts are ck_ctl cycles unless
 another clock is named.
 
 Ports
@@ -766,7 +766,7 @@ A hit holds its bank from grant until its access has ended, about
 a T_RDLAT of about 17. With read hits over the banks in turn, the block keeps
 250 at every T_RDLAT up to 17 that is not a multiple of 4. Above that the rate
 falls as the table gives, the least of three draws of 5,000 cycles, which agree
-within 0.4 (run M2). The block also tracks up to 32 column reads whose
+within 0.4 (run M3). The block also tracks up to 32 column reads whose
 data has not yet returned, and at T_RDLAT 31 a new access waits until the
 tracker has room for its four reads.
 
@@ -779,23 +779,24 @@ tracker has room for its four reads.
      - 425 MHz
    * - 18, 19
      - 245.2, 245.2
-     - 240.4, 240.4
+     - 240.4, 240.2
    * - 21, 22, 23
      - 230.6, 219.2, 218.8
-     - 227.0, 215.4, 215.0
+     - 226.6, 215.4, 214.8
    * - 25, 26, 27
      - 208.4, 198.0, 198.0
-     - 206.0, 196.0, 195.8
+     - 206.2, 196.0, 195.8
    * - 29, 30, 31
      - 188.4, 180.0, 166.6
-     - 186.6, 178.4, 166.8
+     - 186.8, 178.6, 166.8
 
 A four-activate window limits the rate, because each hit needs one ACT and
-each bank's refresh needs one REF. At the default T_REFI one bank falls due
-every 414 cycles at 850 MHz and every 207 cycles at 425 MHz, since T_REFI
-counts 850 MHz cycles. The window allows 4000 / T_FAW commands per 1000
-cycles, so the hit rate can be no more than the smaller of 250 and 4000 /
-T_FAW less 1000 / 414 at 850 MHz or 1000 / 207 at 425 MHz.
+each bank's refresh needs one REF. Each bank takes its REF within 24 ticks of
+the last and, while places are spare, at 16. At the default T_REFI a tick is
+414 cycles at 850 MHz and 207 cycles at 425 MHz, since T_REFI counts 850 MHz
+cycles. The window allows 4000 / T_FAW commands per 1000 cycles, so the hit
+rate can be no more than the smaller of 250 and 4000 / T_FAW less
+16000 / (24 x 414) at 850 MHz or 16000 / (24 x 207) at 425 MHz.
 
 The block stays below that bound once the window binds. A place that opens
 while no granted access waits for its ACT is lost, and accesses wait for their
@@ -812,8 +813,8 @@ rounds in which every 16 requests take each bank once in random order, and
 drawn banks, where each request's bank is drawn alone. Rounds and drawn banks
 were measured over 5,000 cycles once the queue is full, 24 draws at T_FAW 16
 and 20 and 8 draws at each other T_FAW, and banks in turn over 20,000 cycles in
-8 draws (run M2). A figure given as at least a value is one that every draw
-kept, with 1 to 8 hits to spare.
+8 draws (run M3). A figure given as at least a value is the least that any
+draw kept.
 
 .. list-table::
    :header-rows: 1
@@ -829,23 +830,23 @@ kept, with 1 to 8 hits to spare.
      - 15
      - 15
    * - hit rate at T_FAW 20, by the bound
-     - 197.6
-     - 195.2
+     - 198.4
+     - 196.8
    * - largest T_FAW at which the block keeps 250, rounds
      - 15
      - 15
    * - largest T_FAW at which the block keeps 250, banks in turn
      - 15
-     - 14
+     - none measured; at least 249.9 at T_FAW 14
    * - hit rate at T_FAW 16, rounds, drawn banks, banks in turn
-     - at least 216, 222, 195
-     - at least 214, 212, 195
+     - at least 225.4, 225.2, 198.8
+     - at least 224.6, 223.8, 203.3
    * - hit rate at T_FAW 20, rounds, drawn banks, banks in turn
-     - at least 178, 182, 168
-     - at least 178, 176, 166
-   * - hit rate with drawn banks at T_FAW 0 to 15
-     - at least 234
-     - at least 226
+     - at least 180.0, 185.8, 171.0
+     - at least 183.4, 186.8, 170.0
+   * - hit rate with drawn banks at T_FAW 0, 14 and 15
+     - at least 235.0
+     - at least 234.0
 
 Drawn banks never keep 250, with a window or without one, because a request to
 a bank that still holds its access leaves the column bus idle. Once the window
@@ -925,8 +926,8 @@ T_FAW consecutive cycles. Each ACT or REF is at least T_FAW cycles after the
 fourth ACT or REF before it, with T_FAW the value in use. A new value applies
 from the second cycle after the shadows load it. With a T_FAW of 4 x T_RRD or
 less the window itself never delays a command, because T_RRD already spaces
-four commands that far apart, but a waiting REF still goes before any ACT (see
-`Refresh`_).
+four commands that far apart, but a late bank's waiting REF still goes before
+any ACT (see `Refresh`_).
 
 The window applies to every ACT, those of the tag clear's CLEAR accesses
 included, and to every REF. Its history is kept through self-refresh and the
@@ -940,74 +941,130 @@ no earlier command can count against it.
 Refresh
 -------
 
-Refresh is per bank. Every T_REFI 850 MHz cycles one more bank becomes due,
-in round-robin order over the 16 banks, so each bank is due once in every
-16 x T_REFI of those cycles. The count advances by 1 in each ck_ctl cycle at
-850 MHz and by 2 at 425 MHz, so the interval keeps its length in time at both
-rates. A bank falls due within two cycles of each multiple of T_REFI 850 MHz
-cycles after SRX, counting the cycles as above. Bank 0 falls due first after a
-controller reset.
+Refresh is per bank. The block counts refresh ticks, one every T_REFI 850 MHz
+cycles. The count advances by 1 in each ck_ctl cycle at 850 MHz and by 2 at
+425 MHz, so a tick keeps its length in time at both rates. A tick falls within
+two cycles of each multiple of T_REFI 850 MHz cycles after SRX or after the
+rise of cke in initialisation, counting the cycles as above. In the formulas below r is 1 at 850 MHz and 2 at 425 MHz, so
+that a tick lasts T_REFI / r ck_ctl cycles.
 
-A due bank starts no new access and takes no ACT until its REF. An access
-granted to it whose ACT has not issued when it falls due waits for the REF, and
-its ACT follows the REF by T_RFC or more. An access whose row is already open
-runs on, and of the accesses whose rows are open it starts its tag reads first.
-While a due bank's access waits for its ACT, no bank that is not due takes an
-ACT. During the drain of a rate switch, which issues no REF, due banks take
-their ACTs as other banks do, ahead of the banks that are not due. An access
-that writes tags is activated only when one of the four tag contexts is free.
+Each bank has a refresh age: the number of ticks since its last REF, which
+stops at 31. A REF sets its bank's age to 0, and each tick adds 1 to the age of
+every other bank. At each SRX and at the rise of cke in initialisation, and
+whenever CONTROL.REFRESH_EN returns to 1, the ages start again: bank b starts
+at 15 - b, as though the banks had been refreshed in turn one tick apart,
+bank 0 first and bank 15 at the restart. Bank b is then ready at the
+(b + 1)-th tick, as every bank is 16 ticks after its REF. A bank's age sets
+what it may do.
 
-A waiting REF goes before any ACT, whatever T_FAW. A due bank's REF waits for
-the PRE of the access whose row is open, not for the access's response. Once a
-due bank's row is closed and the bank is past T_RP since its PRE, T_RC since
-its last ACT and T_RFC since its last REF, the block issues no ACT of another
-bank more than 4 cycles later until that REF is on the pins. With T_FAW at 0
-the REF is on the pins within T_RRD + 4 cycles after that cycle. With T_FAW not
-0 it takes the window's next place, or the cycle after it where T_RRD ends in
-that place, and is on the pins within T_FAW + T_RRD + 4 cycles after that
-cycle. Both bounds hold provided that cke stays 1, T_XS has passed since SRX,
-no rate switch is draining the banks and no other bank's REF goes first. Of the
-due banks that have reached that cycle, the lowest-numbered goes first, and
-each REF that goes first adds T_FAW + T_RRD + 4 cycles to the bound of the
-next.
+- From age 16 the bank is ready. Its REF may go once its row is closed and the
+  bank is past T_RP since its PRE, T_RC since its last ACT and T_RFC since its
+  last REF, but only in a cycle after one in which T_RRD, the four-activate
+  window and that spacing already allowed it and no ACT was on the pins. A
+  ready bank's REF therefore never takes a place from an ACT that can go at
+  once. A ready bank still takes new accesses and ACTs. The REF of a due bank
+  follows the same rule until the bank is late.
+- The bank is due once it is ready and 4 ticks have passed since T_RFC ended
+  after its last REF. After a restart of the ages every bank counts as past
+  T_RFC, so it is due from age 16, and where T_RFC ends within 12 ticks of the
+  REF a bank is ready and due at once. Outside a rate switch's drain a due bank
+  takes no ACT until its REF.
+  It is granted no queued request from the second cycle after it becomes due,
+  and the tag clear starts no CLEAR access for it from the cycle after. An
+  access granted to it whose ACT has not issued waits for the REF, and its ACT
+  follows the REF by T_RFC or more. An access whose row is already open runs
+  on, and of the accesses whose rows are open it starts its tag reads first.
+  While a due bank's access waits for its ACT, no bank that is not due takes
+  an ACT, from the cycle after the bank becomes due.
+- The bank is late once it has been due for 4 ticks, that is from the later of
+  age 20 and the eighth tick after T_RFC ended. Its REF goes before any ACT,
+  whatever T_FAW, within the bounds given below.
+
+Of the banks whose REF can go in a cycle, the one refreshed longest ago goes
+first. Since the ages restart, bank 0 counts as refreshed longest ago, then
+bank 1, and so on. REFs therefore go in the order in which the banks became
+ready, and a late bank's REF goes before that of any bank that is not late.
+
+During the drain of a rate switch the block refreshes every bank once, the one
+refreshed longest ago first. Each of these REFs goes before any ACT once its
+bank's row is closed, as a late bank's does, and SRE follows once every bank
+has had its REF and is past T_RFC. Due banks take their ACTs in the drain as
+other banks do, ahead of the banks that are not due. An
+access that writes tags is activated only when one of the four tag contexts is
+free.
+
+A late bank's REF waits for the PRE of the access whose row is open, not for
+the access's response. Once a late bank's row is closed and the bank is past
+T_RP since its PRE, T_RC since its last ACT and T_RFC since its last REF, the
+block issues no ACT of another bank more than 4 cycles later until that REF is
+on the pins. With T_FAW at 0 the REF is on the pins within T_RRD + 4 cycles
+after that cycle. With T_FAW not 0 it takes the window's next place, or the
+cycle after it where T_RRD ends in that place, and is on the pins within
+T_FAW + T_RRD + 4 cycles after that cycle. Both bounds hold provided that cke
+stays 1, T_XS has passed since SRX, no rate switch is draining the banks and no
+other bank's REF goes first. Each REF that goes first adds T_FAW + T_RRD + 4
+cycles to the bound of the next.
 
 While cke is 1 and CONTROL.REFRESH_EN is 1, every bank is refreshed at least
-once in any window of 2 x 16 x T_REFI x 1.176 ns. The window starts again at
-each SRX and at the end of initialisation, and self-refresh counts as a
-refresh of every bank. With REFRESH_EN at 0 the block issues no REF, the
-interval count stops and no bank is due, and the DRAM keeps its contents
-only as long as its retention allows. When REFRESH_EN returns to 1 the count
-resumes where it stopped, and the refresh window starts again.
+once in any window of 2 x 16 x T_REFI x 1.176 ns, that is 32 x T_REFI / r
+ck_ctl cycles. The window starts again at each SRX and at the rise of cke in
+initialisation, and self-refresh counts as a refresh of every bank. With REFRESH_EN at 0 the block issues no REF, the
+tick count stops and no bank is ready, due or late, and the DRAM keeps its
+contents only as long as its retention allows. When REFRESH_EN returns to 1
+the tick count resumes where it stopped, the ages start again and the refresh
+window starts again.
 
-The window holds when each bank's REF is on the pins within
-16 x T_REFI / r - 2 ck_ctl cycles after the bank falls due, where r is 1 at
-850 MHz and 2 at 425 MHz. REFs of different banks need T_RRD, and with T_FAW
-not 0 the window, between them, and a bank takes no REF within T_RFC of its
-last. Sixteen REFs therefore keep pace with the interval only if T_REFI / r is
-at least T_RRD and at least T_FAW / 4, and 16 x T_REFI / r exceeds T_RFC.
-Below these limits no traffic meets the window. At the largest register values
-(T_RRD 15, T_FAW 63, T_RFC 255) they ask a T_REFI of at least 16 at 850 MHz
-and 32 at 425 MHz.
+Within the allowed settings below, T_RFC ends within 16 ticks of the REF, so a
+bank becomes late at most 24 ticks after its last REF, or after the restart of
+the ages for its first REF. The window therefore holds when each late bank's
+REF is on the pins within 8 x T_REFI / r - 3 cycles after the bank becomes
+late.
 
-Above these limits the delay from falling due to REF is that of the access
-whose row is open when the bank falls due, up to its PRE and T_RP, and of the
-REFs that go first, as bounded above. An access that has not activated adds
-nothing, because it waits for the REF. With random READ, WRITE and FILL requests
-over every bank and up to 200 outstanding, the delay was at most 207 ck_ctl
-cycles at 425 MHz and 203 at 850 MHz, and every bank was refreshed at least
-88 ns inside its window (run M2, T_REFI 16 to 414, T_RFC up to 200, T_RDLAT 9
-to 31).
+Allowed settings
+~~~~~~~~~~~~~~~~
 
-An access is activated only while its bank is past T_RFC and not yet due, and
-only in a T_RRD and window place that the REFs leave. Near the limits above no
-such place may remain, and requests then wait without bound and the tag clear
-does not end, although every bank is still refreshed in its window. This was so
-at T_REFI 16 at 850 MHz with T_RFC 240 and T_RRD 15, and at the largest
-register values with T_REFI 16 at 850 MHz and 32 at 425 MHz (run M2). To leave
-each bank a place in every interval, keep 15 x T_REFI / r above T_RFC,
-T_REFI / r at least T_RRD + 4 and 4 x T_REFI / r at least T_FAW + 4. At
-T_REFI 16 (850 MHz) and 32 (425 MHz) with T_RFC 200 and T_RRD 8, 6,000 random
-requests were served with the window kept (run M2).
+The refresh registers must meet the limits below. The register table marks
+the settings outside them as not allowed, and at those settings the block does
+not keep the refresh window. In the limits T_RRD counts as at least 1, because
+two ACT or REF commands never share a cycle.
+
+1. After SRX no command may issue for T_XS cycles. Sixteen REFs then need
+   T_RRD between any two and, with T_FAW not 0, T_FAW between each and the
+   fourth after it, so the sixteenth is on the pins no earlier than
+   T_XS + 15 x T_RRD cycles after SRX, and no earlier than
+   T_XS + 3 x T_FAW + 3 x T_RRD. No schedule refreshes every bank in the
+   window that starts at SRX unless the larger of the two is less than
+   32 x T_REFI / r. At power-up and after every rate switch the block needs
+   this limit at the rate in use after the SRX.
+2. T_REFI / r at least T_RRD and at least T_FAW / 4, and 16 x T_REFI / r
+   above T_RFC. With every place wanted by ACTs, the block refreshes each bank
+   once it is late, 20 to 24 ticks after its last REF. These limits keep the
+   sixteen REFs of that time to no more than 16 of the at least 19 places that
+   T_RRD and the window give in it, and each bank is past T_RFC for at least
+   3 x T_REFI / r cycles before it is due, in which it can take an ACT.
+
+Within these limits the block meets the limit of the first item exactly. Every
+bank is closed at SRX, so the late banks hold off every ACT from the end of
+T_XS, and each of their REFs goes in the first cycle that T_RRD and the window
+allow, in the order above.
+
+The delay from a bank becoming late to its REF is that of the access whose row
+is open, up to its PRE and T_RP, and of the REFs that go first, as bounded
+above. An access activated before the bank became due keeps its row open for
+at most the length of one access, and an access that has not activated adds
+nothing, because it waits for the REF. The window therefore also needs the
+longest access, with T_RP and the REFs that go first, to fit between the due
+point and the end of the window. That is 16 x T_REFI / r - 2 cycles where
+T_RFC ends within 12 ticks of the REF, and no less than 12 x T_REFI / r - 2
+cycles at the longest T_RFC.
+
+With random READ, WRITE and FILL requests over every bank, up to 200
+outstanding and 4,000 requests in each of eight draws, the longest time between
+two REFs of one bank was 495.1 ns of the 602.1 ns window at 850 MHz with
+T_REFI 16, T_RFC 200, T_RRD 8 and T_RDLAT 31, and 561.0 ns at T_REFI 16 with the
+largest timing registers (T_RFC 255, T_RRD 15, T_FAW 63, T_RDLAT 31). At
+425 MHz with T_REFI 32 it was 997.2 ns and 1,051.3 ns of 1,204.2 ns at the same
+two settings (run M3).
 
 Initialisation and tag clear
 ----------------------------
@@ -1056,8 +1113,9 @@ Self-refresh and rate switch
 Writing CONTROL.RATE_LO with a value other than the rate in use starts a rate
 switch, once the controller accepts requests. The switch runs as follows.
 
-1. The block starts no new access and waits until every access has ended,
-   every bank is precharged and T_RP has passed.
+1. The block starts no new access, refreshes every bank once as `Refresh`_
+   says, and waits until every access has ended, every bank is precharged and
+   T_RP and T_RFC have passed.
 2. It issues SRE, and STATUS.SELF_REFRESH becomes 1.
 3. It moves the ck_ctl mux to the other PHY clock and waits until the mux
    reports the new input. No ck_ctl pulse is then shorter than half the
@@ -1243,7 +1301,9 @@ When the registers return to their reset values is given under `Resets`_.
      - 11:0
      - RW
      - 414
-     - 850 MHz cycles between one bank falling due for refresh and the next
+     - 850 MHz cycles in one refresh tick. The settings of T_REFI, T_RFC,
+       T_RRD, T_FAW and T_XS outside the limits of `Allowed settings`_ are
+       not allowed.
    * - 0x0e
      - T_XS
      - 7:0

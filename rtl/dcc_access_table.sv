@@ -122,8 +122,9 @@ module dcc_access_table
   assign context_take = context_take_q;
   assign context_take_index = context_take_index_q;
 
-  // Banks fall due in rising order, so those above the bank that fell due last have waited longest.
-  // Their mask is rebuilt at each new due bank, and it is empty when bank 15 fell due last.
+  // Banks that stay unrefreshed fall due in the order of their last REFs, which is mostly rising, so those
+  // above the bank that fell due last are taken to have waited longest. Their mask is rebuilt at each new
+  // due bank, and it is empty when bank 15 fell due last.
   logic [BANKS-1:0] due_last_q;
   logic [BANKS-1:0] due_rise;
   logic [BANKS-1:0] due_older_q;

@@ -57,6 +57,7 @@ module dcc_bank
 );
 
   localparam int REFI_W = 13;
+  localparam int REF_AGE_W = 5;
 
   typedef enum logic [3:0] {
     STATE_WAIT_CLOCK,
@@ -101,11 +102,15 @@ module dcc_bank
   // bank state
   logic [BANKS-1:0] open_q;
   logic [BANKS-1:0] act_ready;
+  logic [BANKS-1:0] act_ready_next;
   logic [BANKS-1:0] rcd_ready;
   logic [BANKS-1:0] pre_ready;
   logic rrd_ready;
+  logic rrd_ready_next;
   logic xs_ready;
+  logic xs_ready_next;
   logic run_ok;
+  logic run_ok_next;
 
   // four-activate window
   logic [3:0][5:0] window_age_q;
@@ -119,15 +124,29 @@ module dcc_bank
 
   // refresh
   logic [REFI_W:0] refi_gap_q;
-  logic [BANK_W-1:0] refresh_next_q;
-  logic [BANKS-1:0] due_q;
+  logic [BANKS-1:0][REF_AGE_W-1:0] age_q;
+  logic [BANKS-1:0] recovering_q;
+  logic [BANKS-1:0][3:0] recovered_q;
+  logic [BANKS-1:0][BANKS-1:0] older_q;
+  logic refresh_restart;
+  logic [BANKS-1:0] bank_ready;
+  logic [BANKS-1:0] bank_due;
+  logic [BANKS-1:0] bank_late;
+  logic draining;
+  logic [BANKS-1:0] drain_refreshed_q;
+  logic [BANKS-1:0] refresh_urgent;
   logic [BANKS-1:0] due_held;
   logic refresh_live;
   logic refi_tick;
   logic [REFI_W-1:0] refi_ones;
   logic [REFI_W:0] refi_step;
-  logic [BANKS-1:0] refresh_waiting;
+  logic refresh_open;
+  logic refresh_open_next;
+  logic [BANKS-1:0] late_waiting;
+  logic [BANKS-1:0] late_candidate;
+  logic [BANKS-1:0] spare_candidate;
   logic [BANKS-1:0] refresh_candidate;
+  logic [BANKS-1:0] refresh_pick;
   logic refresh_request;
   logic [BANK_W-1:0] refresh_bank;
   logic [BANKS-1:0] refresh_done;
@@ -280,7 +299,8 @@ module dcc_bank
       .load (act_hit || pre_hit || ref_hit),
       .span (act_span),
       .long_wait (act_long),
-      .ready (act_ready[b])
+      .ready (act_ready[b]),
+      .ready_next (act_ready_next[b])
     );
 
     // space column commands after ACT
@@ -292,7 +312,8 @@ module dcc_bank
       .load (act_hit),
       .span (rcd_span_q),
       .long_wait (rcd_long_q),
-      .ready (rcd_ready[b])
+      .ready (rcd_ready[b]),
+      .ready_next ()
     );
 
     // space PRE after ACT, RD and WR
@@ -317,7 +338,8 @@ module dcc_bank
       .load (act_hit || rd_hit || wr_hit),
       .span (pre_span),
       .long_wait (pre_long),
-      .ready (pre_ready[b])
+      .ready (pre_ready[b]),
+      .ready_next ()
     );
   end
 
@@ -330,7 +352,8 @@ module dcc_bank
     .load (act_event_q || ref_event_q),
     .span (rrd_span_q),
     .long_wait (rrd_long_q),
-    .ready (rrd_ready)
+    .ready (rrd_ready),
+    .ready_next (rrd_ready_next)
   );
 
   // wait T_XS after leaving self-refresh
@@ -342,7 +365,8 @@ module dcc_bank
     .load (srx_event_q),
     .span (xs_span_q),
     .long_wait (xs_long_q),
-    .ready (xs_ready)
+    .ready (xs_ready),
+    .ready_next (xs_ready_next)
   );
 
   // Keep the age of the last four ACT or REF commands, the oldest first
@@ -373,9 +397,10 @@ module dcc_bank
 
   // allow commands per bank
   // A due bank takes no ACT until its REF, so that the REF waits only for a row opened before the bank fell due.
-  // A rate switch's drain issues no REF, so there the due banks' accesses activate as usual.
+  // A rate switch's drain refreshes every bank anyway, so there the due banks' accesses activate as usual.
   assign run_ok = cke_q && xs_ready;
-  assign due_held = (state_q != STATE_DRAIN) ? due_q : '0;
+  assign run_ok_next = cke_q && xs_ready_next;
+  assign due_held = (state_q != STATE_DRAIN) ? bank_due : '0;
   assign act_ok = run_ok ? (~open_q & act_ready & ~due_held & {BANKS{rrd_ready}}) : '0;
 
   // Allow an ACT while the window has a place and no REF waits for it
@@ -408,14 +433,10 @@ module dcc_bank
     end
   end
 
-  // step the round-robin bank pointer
-  always_ff @(posedge ck_ctl) begin
-    if (rst_ctl) begin
-      refresh_next_q <= '0;
-    end else if (refi_tick) begin
-      refresh_next_q <= refresh_next_q + 1'b1;
-    end
-  end
+  // Each bank's age counts the ticks since its REF and stops at 31. At SRX, and while refresh is off,
+  // bank b restarts at 15 - b, as though the banks had been refreshed in turn one tick apart up to SRX,
+  // so that bank b is ready at the (b + 1)-th tick.
+  assign refresh_restart = rst_ctl || srx_fire || !cfg.refresh_en;
 
   // find the bank refreshed now
   always_comb begin
@@ -425,34 +446,91 @@ module dcc_bank
     end
   end
 
-  // mark the next bank due
   always_ff @(posedge ck_ctl) begin
-    if (rst_ctl || srx_fire || !cfg.refresh_en) begin
-      due_q <= '0;
-    end else begin
-      for (int b = 0; b < BANKS; b++) begin
-        if (refi_tick && (refresh_next_q == BANK_W'(b))) begin
-          due_q[b] <= 1'b1;
-        end else if (refresh_done[b]) begin
-          due_q[b] <= 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (refresh_restart) begin
+        age_q[b] <= REF_AGE_W'(15 - b);
+      end else if (refresh_done[b]) begin
+        age_q[b] <= '0;
+      end else if (refi_tick && (age_q[b] != '1)) begin
+        age_q[b] <= age_q[b] + 1'b1;
+      end
+    end
+  end
+
+  // Count the ticks since each bank's T_RFC ended, up to 8. A bank's ACT timer after its REF is set by
+  // T_RFC alone, because no ACT can follow the REF before it ends.
+  always_ff @(posedge ck_ctl) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (refresh_restart) begin
+        recovering_q[b] <= 1'b0;
+        recovered_q[b] <= 4'd8;
+      end else if (refresh_done[b]) begin
+        recovering_q[b] <= 1'b1;
+        recovered_q[b] <= '0;
+      end else if (recovering_q[b]) begin
+        recovering_q[b] <= !act_ready[b];
+      end else if (refi_tick && !recovered_q[b][3]) begin
+        recovered_q[b] <= recovered_q[b] + 1'b1;
+      end
+    end
+  end
+
+  // Keep the order of the last REFs: older_q[i][j] is 1 when bank i was refreshed before bank j.
+  // A REF makes its bank the newest. The restart order matches the restart ages.
+  always_ff @(posedge ck_ctl) begin
+    for (int i = 0; i < BANKS; i++) begin
+      for (int j = 0; j < BANKS; j++) begin
+        if (refresh_restart) begin
+          older_q[i][j] <= (i < j);
+        end else if (refresh_done[i]) begin
+          older_q[i][j] <= 1'b0;
+        end else if (refresh_done[j]) begin
+          older_q[i][j] <= 1'b1;
         end
       end
     end
   end
 
-  // Pick a due bank that is precharged and past its ACT spacing, even with an access granted to it.
-  // That access's ACT then follows the REF by T_RFC, so that a wait for its ACT never holds the REF.
-  // No REF starts once a rate switch drains, because a REF every T_REFI could keep a bank inside T_RFC
-  // and hold off the self-refresh entry that refreshes every bank anyway.
-  // A REF request formed now is dropped if any command is loaded now, so its window check takes the idle case.
-  assign refresh_waiting = (run_ok && (state_q != STATE_DRAIN)) ? (due_q & ~open_q & act_ready) : '0;
-  assign refresh_candidate = (rrd_ready && window_room_idle) ? refresh_waiting : '0;
+  // Ready from age 16. Due from then once 4 ticks have passed since T_RFC ended, so that a long T_RFC
+  // still leaves the bank some ticks for ACTs. Late once due for 4 ticks.
+  for (genvar b = 0; b < BANKS; b++) begin : g_age
+    assign bank_ready[b] = cfg.refresh_en && age_q[b][4];
+    assign bank_due[b] = bank_ready[b] && (recovered_q[b][3] || recovered_q[b][2]);
+    assign bank_late[b] = bank_ready[b] && (age_q[b][3] || age_q[b][2]) && recovered_q[b][3];
+  end
+
+  // The drain of a rate switch refreshes every bank once, oldest first, before SRE. Refreshing only the
+  // late banks there could keep some bank inside T_RFC at every cycle and hold off SRE for ever.
+  assign draining = (state_q == STATE_DRAIN);
+
+  always_ff @(posedge ck_ctl) begin
+    if (rst_ctl || !draining) begin
+      drain_refreshed_q <= '0;
+    end else begin
+      drain_refreshed_q <= drain_refreshed_q | refresh_done;
+    end
+  end
+
+  assign refresh_urgent = draining ? (~drain_refreshed_q & {BANKS{cfg.refresh_en}}) : bank_late;
+
+  // A REF is loaded in the cycle after its request, so a late bank's request looks at the next cycle's
+  // spacing and goes in the first cycle that T_RRD, the bank's own spacing and T_XS allow. A request is
+  // dropped if any command is loaded now, so the window check takes the idle case.
+  // A REF for a bank that is ready but not late takes only a place that T_RRD and the window already
+  // gave in the cycle of its request and that no ACT took then, so it never goes ahead of an ACT.
+  assign refresh_open_next = run_ok_next && rrd_ready_next && window_room_idle;
+  assign refresh_open = run_ok && rrd_ready && window_ok_q && !draining;
+  assign late_waiting = run_ok_next ? (refresh_urgent & ~open_q & act_ready_next) : '0;
+  assign late_candidate = refresh_open_next ? late_waiting : '0;
+  assign spare_candidate = refresh_open ? (bank_ready & ~open_q & act_ready) : '0;
+  assign refresh_candidate = late_candidate | spare_candidate;
   assign refresh_request = |refresh_candidate;
 
-  // Let a waiting REF go before any ACT. Without this an ACT would take every slot that T_RRD
+  // Let a waiting late REF go before any ACT. Without this an ACT would take every slot that T_RRD
   // opens once ACTs are scarce. The window's place and the REF's precedence for the next cycle are
   // registered together, so that the command unit reads one flop.
-  assign refresh_first = |(refresh_waiting & ~refresh_done);
+  assign refresh_first = |(late_waiting & ~refresh_done);
 
   always_ff @(posedge ck_ctl) begin
     if (rst_ctl) begin
@@ -462,11 +540,24 @@ module dcc_bank
     end
   end
 
+  // The bank refreshed longest ago goes first. A late bank is always older than one that is not.
+  for (genvar i = 0; i < BANKS; i++) begin : g_refresh_pick
+    logic [BANKS-1:0] beaten;
+    for (genvar j = 0; j < BANKS; j++) begin : g_against
+      if (i == j) begin : g_self
+        assign beaten[j] = 1'b0;
+      end else begin : g_other
+        assign beaten[j] = refresh_candidate[j] && !older_q[i][j];
+      end
+    end
+    assign refresh_pick[i] = refresh_candidate[i] && !(|beaten);
+  end
+
   always_comb begin
     refresh_bank = '0;
-    for (int b = BANKS - 1; b >= 0; b--) begin
-      if (refresh_candidate[b]) begin
-        refresh_bank = BANK_W'(b);
+    for (int b = 0; b < BANKS; b++) begin
+      if (refresh_pick[b]) begin
+        refresh_bank = refresh_bank | BANK_W'(b);
       end
     end
   end
@@ -477,7 +568,8 @@ module dcc_bank
   // Maintenance requests are registered, so each is computed a cycle ahead and
   // dropped after any row command or maintenance command in that cycle.
   assign srx_next = ((state_q == STATE_INIT_END) && !init_complete_q) || ((state_q == STATE_EXIT_SR) && !srx_fire);
-  assign sre_next = (state_q == STATE_DRAIN) && idle_all && !maint_fire && !cmd_act_valid && !cmd_pre_valid;
+  assign sre_next = draining && idle_all && ((&drain_refreshed_q) || !cfg.refresh_en) && !maint_fire && !cmd_act_valid
+                    && !cmd_pre_valid;
 
   always_ff @(posedge ck_ctl) begin
     if (rst_ctl) begin
@@ -615,7 +707,7 @@ module dcc_bank
   end
 
   // drive the outputs from registers
-  assign bank_block = due_q;
+  assign bank_block = bank_due;
   assign grant_halt = grant_halt_q;
   assign clear_start = clear_start_q;
   assign ctl_accepting = accepting_q;
