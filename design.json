@@ -92,14 +92,14 @@
       "+test=mixed",
       "+test=mixed_lo",
       "+test=reset_fab,reset_fab_late",
-      "+test=reset_ctl",
-      "+test=reset_ring,ring_powerup,ring_powerup_refi",
-      "+test=rate_switch,refresh_slow,refresh_slow_rfc",
+      "+test=reset_ctl,refresh_limit_rfc,refresh_spacing_hi,refresh_largest_hi,refresh_largest_lo",
+      "+test=reset_ring,ring_powerup,ring_powerup_refi,refresh_exit_hi,refresh_exit_switch",
+      "+test=rate_switch,refresh_slow,refresh_slow_rfc,refresh_drain_wait",
       "+test=ring",
-      "+test=write_starve,write_wait",
-      "+test=bank_stream,refresh_rrd,refresh_faw,refresh_faw_spread",
-      "+test=rdlat,refresh_held_lo",
-      "+test=collide,refresh_held_hi,refresh_held_rdlat9"
+      "+test=write_starve,write_wait,refresh_limit_all,refresh_limit_all_switch",
+      "+test=bank_stream,refresh_rrd,refresh_faw,refresh_faw_spread,refresh_faw_steady",
+      "+test=rdlat,refresh_held_lo,refresh_faw_lo",
+      "+test=collide,refresh_held_hi,refresh_held_rdlat9,refresh_clear_edge,refresh_edge_hi,refresh_edge_lo,refresh_faw_hi"
     ],
     "timescale": "1ns/1ps"
   },

@@ -26,7 +26,19 @@ fails = "bench"
 patch = "tests/faults/faw_ref_loses_place.patch"
 fails = "bench"
 
-# Fault of the refresh logic
+# Faults of the refresh logic
 [[fault]]
 patch = "tests/faults/ref_waits_for_grant.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ref_lowest_first.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ref_late_at_ready.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ref_spare_takes_window.patch"
 fails = "bench"

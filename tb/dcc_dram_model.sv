@@ -228,6 +228,8 @@ module dcc_dram_model (
       tag_read_mask[bank] = 0;
     end
     last_row_activate = NEVER;
+    earlier_row_activate = NEVER;
+    last_act_any = NEVER;
     last_rd = NEVER;
     last_wr = NEVER;
   endfunction
@@ -276,19 +278,25 @@ module dcc_dram_model (
     end
   endfunction
 
-  // Refresh due model. A bank falls due within DUE_SLACK cycles of each multiple of T_REFI 850 MHz
-  // cycles after a cke rise, in turn, bank 0 first after a controller reset.
-  localparam int DUE_SLACK = 2;
+  // Refresh ages. A tick falls within TICK_SLACK cycles of each multiple of T_REFI 850 MHz cycles
+  // after a cke rise, so the model keeps the least and the most age that each bank can have, and
+  // the least and the most ticks since T_RFC ended after the bank's last REF. A tick that may fall
+  // in the cycle in which T_RFC ends counts only in the most.
+  localparam int TICK_SLACK = 2;
+  localparam int AGE_READY = 16;
+  localparam int AGE_LATE = 20;
+  localparam int RFC_TICKS_DUE = 4;
+  localparam int RFC_TICKS_LATE = 8;
+  localparam int AGE_STOP = 31;
 
-  // Refresh and write-wait check parameters, each also a plusarg of the same name. An access has
-  // ended landing_to_pins cycles after its last burst crossed the DFI. A command chosen before a
-  // bank fell due or became ready reaches the pins up to act_grace cycles later. Each REF's bound is
-  // T_FAW + T_RRD + 4 cycles, plus that much for each REF that goes first, plus ref_bound_slack.
+  // Refresh and write-wait check parameters, each also a plusarg of the same name. A command chosen
+  // before a bank fell due reaches the pins up to act_grace cycles later. Each late REF's bound is
+  // T_RRD + 4 cycles, or T_FAW + T_RRD + 4 with a window, plus T_FAW + T_RRD + 4 for each REF that
+  // goes first, plus ref_bound_slack.
   // A write waits from the cycle n in which its access's last tag burst landed. If one is not on
   // the pins by n + write_wait_limit, no access may read its first tag after cycle n +
   // write_wait_limit + write_wait_slack until write_wait_gap cycles after the last command of
   // every access started by then.
-  int landing_to_pins = 4;
   int act_grace = 4;
   int ref_bound_slack = 0;
   bit write_wait_check = 1;
@@ -312,28 +320,83 @@ module dcc_dram_model (
   int write_wait_checks = 0;
   int write_wait_longest = 0;
 
-  bit due_counting = 0;
-  bit due_after_reset = 1;
-  bit turn_guessed = 0;
-  int due_clock = 0;
-  int due_multiples = 0;
-  int last_due_late = NEVER;
-  int next_due_bank = -1;
-  int due_bank [$];
-  int due_early [$];
-  int due_late [$];
+  // tick count since the last cke rise, and the ticks whose cycle is not yet sure
+  bit ages_known = 0;
+  int tick_clock = 0;
+  int tick_multiples = 0;
+  int tick_early [$];
+  int tick_late [$];
+  bit tick_seen [$];
+
+  // each bank's age range, the cycle its age starts from, its range of ticks since T_RFC ended and
+  // that cycle, and the cycles it became surely due or late and maybe late
+  int age_least [16];
+  int age_most [16];
+  int age_from [16];
+  int rfc_least [16];
+  int rfc_most [16];
+  int rfc_end [16];
+  bit due_sure [16];
+  bit late_sure [16];
+  bit late_maybe [16];
+  int due_from [16];
+  int late_from [16];
+  int late_maybe_from [16];
+  longint refresh_order [16];
+  longint refresh_serial = 0;
+
+  // refresh window, from each bank's last REF or the restart before it
+  int window_from [16];
+  real window_restart_ns = 0.0;
+
+  // ACT and REF history for the ready REF rule and the REF order
+  int earlier_row_activate = NEVER;
+  int last_act_any = NEVER;
   int act_log_cycle [$];
   int act_log_bank [$];
   bit act_log_due [$];
   int ref_log_cycle [$];
-  int ref_log_bank [$];
+
+  // A rate switch's drain may start once a new rate is asked and the tag clear has ended. It has
+  // surely started 200 ns later, when the ring's handshake has settled.
+  int clear_since_reset = 0;
+  bit clear_ended = 0;
+  real clear_end_ns = 0.0;
+  real rate_asked_ns = 0.0;
+  bit drain_maybe = 0;
+  bit drain_sure = 0;
   int drain_cycle = NEVER;
 
-  // figures of the REF and ACT precedence checks
-  int precedence_checks = 0;
+  // Banks refreshed since the drain may have started, those refreshed since it surely had, and
+  // whether REFRESH_EN was 0 at some time in it. A REF before the drain surely started may belong
+  // to it or come just before it, so only a second REF after that point is sure to repeat one.
+  int drain_from = NEVER;
+  int drain_sure_from = NEVER;
+  bit drain_refreshed [16];
+  bit drain_refreshed_sure [16];
+  int drain_ref_cycle [16];
+  bit drain_refresh_off = 0;
+
+  // After a cke rise, until the first ACT, each late bank's REF must go in the first cycle that
+  // T_XS, T_RRD and the window allow.
+  bit exit_run = 0;
+
+  // figures of the refresh checks
+  int ready_ref_checks = 0;
+  int late_ref_checks = 0;
+  int order_checks = 0;
+  int drain_ref_checks = 0;
+  int drain_act_checks = 0;
+  int drain_entry_checks = 0;
+  int exit_run_checks = 0;
+  int longest_late_ref = 0;
   int due_act_checks = 0;
   int due_start_checks = 0;
-  int longest_ref_wait = 0;
+  int late_act_checks = 0;
+  int longest_late_wait = 0;
+  int least_ref_age = 100;
+  int longest_due_wait = 0;
+  int most_ref_age = 0;
 
   // register values and settings at power-up, for the next test of a list
   function automatic void load_defaults();
@@ -356,6 +419,8 @@ module dcc_dram_model (
     t_faw_settled_ns = 0.0;
     refresh_en = 1;
     rate_lo_asked = 0;
+    rate_asked_ns = 0.0;
+    window_restart_ns = 0.0;
     init_hold_cycles = 0;
     complete_least = 4;
     complete_spread = 24;
@@ -379,10 +444,21 @@ module dcc_dram_model (
     refresh_cycles.delete();
     exit_refresh_index = 0;
     window_checks = 0;
-    precedence_checks = 0;
+    ready_ref_checks = 0;
+    late_ref_checks = 0;
+    order_checks = 0;
+    drain_ref_checks = 0;
+    drain_act_checks = 0;
+    drain_entry_checks = 0;
+    exit_run_checks = 0;
+    longest_late_ref = 0;
     due_act_checks = 0;
     due_start_checks = 0;
-    longest_ref_wait = 0;
+    late_act_checks = 0;
+    longest_late_wait = 0;
+    longest_due_wait = 0;
+    least_ref_age = 100;
+    most_ref_age = 0;
     write_wait_checks = 0;
     write_wait_longest = 0;
     for (int rule = 0; rule < RULES; rule++) begin
@@ -497,206 +573,471 @@ module dcc_dram_model (
     end
   endfunction
 
-  function automatic void forget_due(input bit turn_too);
-    due_bank.delete();
-    due_early.delete();
-    due_late.delete();
+  function automatic void forget_ages();
+    ages_known = 0;
+    tick_early.delete();
+    tick_late.delete();
+    tick_seen.delete();
     act_log_cycle.delete();
     act_log_bank.delete();
     act_log_due.delete();
     ref_log_cycle.delete();
-    ref_log_bank.delete();
-    if (turn_too) begin
-      next_due_bank = -1;
+  endfunction
+
+  // Restart the ages and the window at a cke rise. Bank b starts at 15 - b, and bank 0 counts as
+  // refreshed longest ago.
+  function automatic void restart_ages();
+    forget_ages();
+    ages_known = refresh_en;
+    tick_clock = 0;
+    tick_multiples = 0;
+    for (int bank = 0; bank < 16; bank++) begin
+      age_least[bank] = 15 - bank;
+      age_most[bank] = 15 - bank;
+      age_from[bank] = cycle;
+      rfc_least[bank] = AGE_STOP;
+      rfc_most[bank] = AGE_STOP;
+      rfc_end[bank] = NEVER;
+      clear_refresh_state(bank);
+      refresh_order[bank] = refresh_serial + bank;
+      window_from[bank] = cycle - 1;
+      drain_refreshed[bank] = 0;
+      drain_refreshed_sure[bank] = 0;
+    end
+    refresh_serial += 16;
+    exit_run = ages_known;
+  endfunction
+
+  function automatic void clear_refresh_state(input int bank);
+    due_sure[bank] = 0;
+    late_sure[bank] = 0;
+    late_maybe[bank] = 0;
+  endfunction
+
+  // Due once ready and RFC_TICKS_DUE ticks after T_RFC ended, late from age AGE_LATE and
+  // RFC_TICKS_LATE ticks after it.
+  function automatic bit maybe_due(input int bank);
+    return age_most[bank] >= AGE_READY && rfc_most[bank] >= RFC_TICKS_DUE;
+  endfunction
+
+  function automatic bit maybe_late(input int bank);
+    return age_most[bank] >= AGE_LATE && rfc_most[bank] >= RFC_TICKS_LATE;
+  endfunction
+
+  // note the cycles from which each bank is surely due, surely late and maybe late
+  function automatic void follow_refresh_state();
+    for (int bank = 0; bank < 16; bank++) begin
+      if (!due_sure[bank] && age_least[bank] >= AGE_READY && rfc_least[bank] >= RFC_TICKS_DUE) begin
+        due_sure[bank] = 1;
+        due_from[bank] = cycle;
+      end
+      if (!late_sure[bank] && age_least[bank] >= AGE_LATE && rfc_least[bank] >= RFC_TICKS_LATE) begin
+        late_sure[bank] = 1;
+        late_from[bank] = cycle;
+      end
+      if (!late_maybe[bank] && maybe_late(bank)) begin
+        late_maybe[bank] = 1;
+        late_maybe_from[bank] = cycle;
+      end
     end
   endfunction
 
-  function automatic void start_due_count();
-    due_counting = refresh_en;
-    if (due_after_reset) begin
-      next_due_bank = 0;
-    end
-    due_after_reset = 0;
-    turn_guessed = 0;
-    due_clock = 0;
-    due_multiples = 0;
+  // REFRESH_EN back at 1 restarts the ages at a cycle that the ring's handshake leaves unsure, so
+  // the age rules wait for the next cke rise and the window starts once the write has settled.
+  function automatic void refresh_enabled_again();
+    restart_refresh_windows();
+    forget_ages();
+    window_restart_ns = now_ns() + 200.0;
   endfunction
 
-  // Self-refresh counts as a refresh of every due bank. A bank that fell due just before SRE may not
-  // have moved the turn on, so the next REF shows the turn again.
-  function automatic void stop_due_count();
-    if (last_due_late + 16 >= cycle) begin
-      next_due_bank = -1;
-    end
-    due_counting = 0;
-    forget_due(0);
-  endfunction
-
-  // count one ck_ctl cycle and open the next due bank DUE_SLACK cycles ahead of its multiple
-  function automatic void advance_due(input bit frequency);
+  // count one ck_ctl cycle and move the age ranges
+  function automatic void advance_ticks(input bit frequency);
     int step_size;
     int remaining;
+    int middle;
     if (!refresh_en) begin
-      due_counting = 0;
-      forget_due(1);
+      forget_ages();
     end
-    if (!due_counting) begin
+    if (!ages_known || t_refi <= 0) begin
       return;
     end
     step_size = frequency ? 2 : 1;
-    due_clock += step_size;
-    remaining = (due_multiples + 1) * t_refi - due_clock;
-    if (remaining <= DUE_SLACK * step_size) begin
-      due_multiples++;
-      last_due_late = cycle + ((remaining > 0) ? (remaining + step_size - 1) / step_size : 0) + DUE_SLACK;
-      due_bank.push_back(next_due_bank);
-      due_early.push_back(last_due_late - 2 * DUE_SLACK);
-      due_late.push_back(last_due_late);
-      if (next_due_bank >= 0) begin
-        next_due_bank = (next_due_bank + 1) % 16;
-      end
+    tick_clock += step_size;
+    remaining = (tick_multiples + 1) * t_refi - tick_clock;
+    while (remaining <= TICK_SLACK * step_size) begin
+      tick_multiples++;
+      middle = cycle + ((remaining > 0) ? (remaining + step_size - 1) / step_size : 0);
+      tick_early.push_back(middle - TICK_SLACK);
+      tick_late.push_back(middle + TICK_SLACK);
+      tick_seen.push_back(0);
+      remaining = (tick_multiples + 1) * t_refi - tick_clock;
     end
-  endfunction
-
-  function automatic int due_index_of(input int bank);
-    for (int index = 0; index < due_bank.size(); index++) begin
-      if (due_bank[index] == bank) begin
-        return index;
-      end
-    end
-    return -1;
-  endfunction
-
-  // An ACT of a due bank belongs to an access granted before the bank fell due, which has waited for
-  // its ACT since then. No bank that is not due may take an ACT meanwhile.
-  function automatic void activate_due_check(input int bank);
-    int found;
-    bit due;
-    found = turn_guessed ? -1 : due_index_of(bank);
-    if (found >= 0) begin
-      due_act_checks++;
-      for (int index = 0; index < act_log_cycle.size(); index++) begin
-        if (act_log_cycle[index] > due_late[found] + act_grace && !act_log_due[index]) begin
-          violation($sformatf("ACT of bank %0d in cycle %0d, a bank not due, went ahead of the waiting ACT of bank %0d, due from cycle %0d",
-                              act_log_bank[index], act_log_cycle[index], bank, due_late[found]));
+    foreach (tick_early[index]) begin
+      if (!tick_seen[index] && tick_early[index] <= cycle) begin
+        tick_seen[index] = 1;
+        for (int bank = 0; bank < 16; bank++) begin
+          if (age_most[bank] < AGE_STOP) age_most[bank]++;
+          if (rfc_most[bank] < AGE_STOP && tick_late[index] >= rfc_end[bank]) rfc_most[bank]++;
         end
       end
     end
-    due = turn_guessed || due_index_of(bank) >= 0;
+    while (tick_late.size() != 0 && tick_late[0] <= cycle) begin
+      for (int bank = 0; bank < 16; bank++) begin
+        if (tick_early[0] > age_from[bank] && age_least[bank] < AGE_STOP) age_least[bank]++;
+        if (tick_early[0] > rfc_end[bank] && rfc_least[bank] < AGE_STOP) rfc_least[bank]++;
+      end
+      void'(tick_early.pop_front());
+      void'(tick_late.pop_front());
+      void'(tick_seen.pop_front());
+    end
+    follow_refresh_state();
+  endfunction
+
+  function automatic int rrd_least();
+    return (t_rrd < 1) ? 1 : t_rrd;
+  endfunction
+
+  // the bank's row is closed and T_RP, T_RC and T_RFC allow its REF in cycle at
+  function automatic bit spacing_allows(input int bank, input int at);
+    return !bank_open[bank] && at >= last_pre[bank] + t_rp && at >= last_act[bank] + t_rc && at >= last_ref[bank] + t_rfc;
+  endfunction
+
+  // first cycle in which a late bank is closed and past its spacing and T_XS
+  function automatic int late_start(input int bank, input int late_cycle);
+    int start;
+    start = late_cycle;
+    if (last_pre[bank] + t_rp > start) start = last_pre[bank] + t_rp;
+    if (last_act[bank] + t_rc > start) start = last_act[bank] + t_rc;
+    if (last_ref[bank] + t_rfc > start) start = last_ref[bank] + t_rfc;
+    if (exit_cycle + t_xs > start) start = exit_cycle + t_xs;
+    return start;
+  endfunction
+
+  // first cycle after a drain surely started in which the bank is closed and past its spacing and T_XS
+  function automatic int drain_start(input int bank);
+    return late_start(bank, drain_sure_from);
+  endfunction
+
+  // Reason why a REF of a bank that is not late may not go in this cycle, or empty if it may. It
+  // needs a cycle before in which T_RRD, the window and its own spacing already allowed it and no
+  // ACT was on the pins. The window history holds the four ACT or REF before this cycle.
+  function automatic string ready_rule_broken(input int bank);
+    int prior;
+    int previous;
+    int least;
+    prior = cycle - 1;
+    previous = (last_row_activate == prior) ? earlier_row_activate : last_row_activate;
+    least = window_least();
+    if (last_act_any == prior) begin
+      return $sformatf("an ACT was on the pins in cycle %0d", prior);
+    end
+    if (prior - previous < rrd_least()) begin
+      return $sformatf("T_RRD did not allow it in cycle %0d after the ACT or REF of cycle %0d", prior, previous);
+    end
+    if (least != 0 && window_history.size() == 4 && prior - window_history[0] < least) begin
+      return $sformatf("the window did not allow it in cycle %0d, %0d cycles after the fourth ACT or REF before it, T_FAW %0d", prior,
+                       prior - window_history[0], least);
+    end
+    if (!spacing_allows(bank, prior)) begin
+      return $sformatf("its spacing did not allow it in cycle %0d (PRE %0d, ACT %0d, REF %0d)", prior, last_pre[bank], last_act[bank], last_ref[bank]);
+    end
+    return "";
+  endfunction
+
+  // A bank whose REF can go in this cycle, given that T_RRD, the window and T_XS allow a REF. In a
+  // drain that is every bank not yet refreshed in it. Before the drain has surely started, the bank
+  // must be able to go both in and out of a drain.
+  function automatic bit refresh_can_go(input int bank);
+    bit out_of_drain;
+    bit in_drain;
+    if (!spacing_allows(bank, cycle)) begin
+      return 0;
+    end
+    out_of_drain = age_least[bank] >= AGE_READY && (late_sure[bank] || ready_rule_broken(bank) == "");
+    in_drain = !drain_refreshed[bank];
+    if (drain_sure) begin
+      return in_drain;
+    end
+    if (drain_maybe) begin
+      return out_of_drain && in_drain;
+    end
+    return out_of_drain;
+  endfunction
+
+  // check an ACT against the due and late banks
+  function automatic void check_activate(input int bank);
+    int start;
+    int oldest;
+
+    // In a drain each bank's REF goes ahead of any ACT, its own included, once the bank is closed and
+    // past its spacing. The ACT's own bank was closed until now.
+    if (drain_sure && refresh_en && !drain_refresh_off) begin
+      drain_act_checks++;
+      for (int other = 0; other < 16; other++) begin
+        if (!drain_refreshed[other] && (other == bank || !bank_open[other])) begin
+          start = drain_start(other);
+          if (cycle > start + 4) begin
+            violation($sformatf("ACT of bank %0d in a rate switch's drain went ahead of the drain's REF of bank %0d, closed and past its spacing from cycle %0d (drain sure from cycle %0d)",
+                                bank, other, start, drain_sure_from));
+          end
+        end
+      end
+    end
+
+    if (!ages_known) begin
+      return;
+    end
+    exit_run = 0;
+    if (due_sure[bank]) begin
+      if (!drain_maybe) begin
+        violation($sformatf("ACT of bank %0d, due from cycle %0d (age %0d to %0d), before its REF and outside a rate switch's drain",
+                            bank, due_from[bank], age_least[bank], age_most[bank]));
+      end
+      due_act_checks++;
+      foreach (act_log_cycle[index]) begin
+        if (act_log_cycle[index] > due_from[bank] + act_grace && !act_log_due[index]) begin
+          violation($sformatf("ACT of bank %0d in cycle %0d, a bank not due, went ahead of the waiting ACT of bank %0d, due from cycle %0d",
+                              act_log_bank[index], act_log_cycle[index], bank, due_from[bank]));
+        end
+      end
+    end
+
+    // A bank refreshed in a drain gets no second REF there, even once it is late again.
+    for (int other = 0; other < 16; other++) begin
+      if (other != bank && late_sure[other] && !bank_open[other] && !(drain_maybe && drain_refreshed[other])) begin
+        start = late_start(other, late_from[other]);
+        late_act_checks++;
+        if (cycle > start + 4) begin
+          violation($sformatf("ACT of bank %0d went ahead of the REF of bank %0d, late from cycle %0d and closed and past its spacing and T_XS from cycle %0d",
+                              bank, other, late_from[other], start));
+        end
+      end
+    end
+
+    // keep the ACTs that a surely due bank's later ACT is judged against
     act_log_cycle.push_back(cycle);
     act_log_bank.push_back(bank);
-    act_log_due.push_back(due);
-  endfunction
-
-  // A due bank's open row starts its tag reads ahead of those of banks not due, once T_RCD has
-  // passed since its ACT. A CLEAR access reads no tags, so a row that has written tags is skipped.
-  function automatic void start_due_check(input int bank);
-    int found;
-    if (turn_guessed || due_index_of(bank) >= 0) begin
-      return;
-    end
+    act_log_due.push_back(maybe_due(bank));
+    oldest = cycle;
     for (int other = 0; other < 16; other++) begin
-      found = due_index_of(other);
-      if (found >= 0 && bank_open[other] && tag_read_mask[other] == 0 && tag_writes[other][0] + tag_writes[other][1] + tag_writes[other][2] == 0
-          && cycle > last_act[other] + t_rcd + act_grace && cycle > due_late[found] + act_grace) begin
-        violation($sformatf("first tag read of bank %0d, a bank not due, went ahead of the tag reads of bank %0d, due from cycle %0d and activated in cycle %0d",
-                            bank, other, due_late[found], last_act[other]));
-      end
+      if (due_sure[other] && due_from[other] < oldest) oldest = due_from[other];
     end
-    due_start_checks++;
-  endfunction
-
-  // REF of a due bank: no ACT ahead of it once the bank was ready, no higher bank's REF ahead of it,
-  // and its time to the pins
-  function automatic void refresh_due_bank(input int bank, input int previous_ref);
-    int ready;
-    int ready_early;
-    int ready_late;
-    int bound;
-    int found;
-    int refs_first;
-
-    // find the bank's turn; after an unsure turn at SRE the first REF names it
-    found = due_index_of(bank);
-    if (found < 0 && due_bank.size() != 0 && due_bank[0] < 0) begin
-      for (int index = 0; index < due_bank.size(); index++) begin
-        due_bank[index] = (bank + index) % 16;
-      end
-      next_due_bank = (bank + due_bank.size()) % 16;
-      turn_guessed = 1;
-      found = 0;
-      $display("[%0.3f ns] DRAM: a bank fell due within 16 cycles of SRE, so the turn is taken from the REF of bank %0d and the REF and ACT precedence checks stop until the next SRX",
-               now_ns(), bank);
-    end
-    if (found < 0) begin
-      if (due_counting) begin
-        violation($sformatf("REF of bank %0d while that bank is not due", bank));
-      end
-      return;
-    end
-
-    // ready once the access has ended and T_RP, T_RC and T_RFC have passed
-    ready = last_pre[bank] + t_rp;
-    if (last_act[bank] + t_rc > ready) ready = last_act[bank] + t_rc;
-    if (previous_ref + t_rfc > ready) ready = previous_ref + t_rfc;
-    if (last_rd_bank[bank] > last_act[bank] && last_rd_bank[bank] + t_rdlat + landing_to_pins > ready) begin
-      ready = last_rd_bank[bank] + t_rdlat + landing_to_pins;
-    end
-    if (last_wr_bank[bank] > last_act[bank] && last_wr_bank[bank] + t_wrlat + landing_to_pins > ready) begin
-      ready = last_wr_bank[bank] + t_wrlat + landing_to_pins;
-    end
-    ready_early = (due_early[found] > ready) ? due_early[found] : ready;
-    ready_late = (due_late[found] > ready) ? due_late[found] : ready;
-    if (!turn_guessed) begin
-      precedence_checks++;
-      for (int index = 0; index < act_log_cycle.size(); index++) begin
-        if (act_log_cycle[index] > ready_late + act_grace && act_log_bank[index] != bank) begin
-          violation($sformatf("ACT of bank %0d in cycle %0d went ahead of the REF of bank %0d, due and ready from cycle %0d",
-                              act_log_bank[index], act_log_cycle[index], bank, ready_late));
-        end
-      end
-
-      // the lowest-numbered bank that is due, idle and precharged goes first
-      refs_first = 0;
-      for (int index = 0; index < ref_log_cycle.size(); index++) begin
-        if (ref_log_cycle[index] > ready_early) begin
-          refs_first++;
-        end
-        if (ref_log_cycle[index] > ready_late + act_grace && ref_log_bank[index] > bank) begin
-          violation($sformatf("REF of bank %0d in cycle %0d went ahead of the REF of bank %0d, due, idle and precharged from cycle %0d",
-                              ref_log_bank[index], ref_log_cycle[index], bank, ready_late));
-        end
-      end
-
-      // bound, once T_XS has passed since SRX, with no rate switch draining and T_FAW settled
-      if (window_off_cycle < ready_early && drain_cycle < ready_early && ready_early >= exit_cycle + t_xs) begin
-        bound = (t_faw + t_rrd + 4) * (1 + refs_first) + ref_bound_slack;
-        if (cycle - ready_late > longest_ref_wait) longest_ref_wait = cycle - ready_late;
-        if (cycle - ready_late > bound) begin
-          violation($sformatf("REF of bank %0d %0d cycles after the bank was due and ready, at most %0d (T_FAW %0d, T_RRD %0d, %0d REF first)",
-                              bank, cycle - ready_late, bound, t_faw, t_rrd, refs_first));
-        end
-      end
-    end
-    due_bank.delete(found);
-    due_early.delete(found);
-    due_late.delete(found);
-    ref_log_cycle.push_back(cycle);
-    ref_log_bank.push_back(bank);
-  endfunction
-
-  // keep the ACTs and REFs that a waiting REF or ACT may have to be judged against
-  function automatic void prune_act_log();
-    int oldest;
-    oldest = (due_early.size() != 0) ? due_early[0] : cycle;
     while (act_log_cycle.size() != 0 && act_log_cycle[0] < oldest) begin
       void'(act_log_cycle.pop_front());
       void'(act_log_bank.pop_front());
       void'(act_log_due.pop_front());
     end
-    while (ref_log_cycle.size() != 0 && ref_log_cycle[0] < oldest) begin
+  endfunction
+
+  // A due bank's open row starts its tag reads ahead of those of banks not due, once T_RCD has
+  // passed since its ACT. A CLEAR access reads no tags, so a row that has written tags is skipped.
+  function automatic void start_due_check(input int bank);
+    if (!ages_known || maybe_due(bank)) begin
+      return;
+    end
+    for (int other = 0; other < 16; other++) begin
+      if (other != bank && due_sure[other] && bank_open[other] && tag_read_mask[other] == 0 && tag_writes[other][0] + tag_writes[other][1] + tag_writes[other][2] == 0
+          && cycle > last_act[other] + t_rcd + act_grace && cycle > due_from[other] + act_grace) begin
+        violation($sformatf("first tag read of bank %0d, a bank not due, went ahead of the tag reads of bank %0d, due from cycle %0d and activated in cycle %0d",
+                            bank, other, due_from[other], last_act[other]));
+      end
+    end
+    due_start_checks++;
+  endfunction
+
+  // check a REF against its age, the drain, the order and the late bound
+  function automatic void check_refresh(input int bank);
+    string broken;
+    int sure;
+    int maybe;
+    int refs_first;
+    int bound;
+    // one REF of each bank in a drain
+    if (drain_maybe) begin
+      drain_ref_checks++;
+      if (drain_sure && drain_refreshed_sure[bank]) begin
+        violation($sformatf("REF of bank %0d, already refreshed in cycle %0d of this rate switch's drain", bank, drain_ref_cycle[bank]));
+      end
+      drain_refreshed[bank] = 1;
+      drain_refreshed_sure[bank] = drain_sure;
+      drain_ref_cycle[bank] = cycle;
+    end
+
+    if (!ages_known) begin
+      return;
+    end
+    if (age_most[bank] < AGE_READY && !drain_maybe) begin
+      violation($sformatf("REF of bank %0d at an age of %0d to %0d ticks, before it is ready at %0d", bank, age_least[bank], age_most[bank], AGE_READY));
+    end
+    if (age_most[bank] < least_ref_age) least_ref_age = age_most[bank];
+    if (age_least[bank] > most_ref_age) most_ref_age = age_least[bank];
+    if (due_sure[bank] && (cycle - due_from[bank]) * (dfi_frequency === 1'b1 ? 2 : 1) > longest_due_wait) begin
+      longest_due_wait = (cycle - due_from[bank]) * (dfi_frequency === 1'b1 ? 2 : 1);
+    end
+    if (late_maybe[bank] && !exit_run && cycle - late_maybe_from[bank] > longest_late_ref) begin
+      longest_late_ref = cycle - late_maybe_from[bank];
+    end
+
+    // the ready REF rule for a bank surely not late, outside a drain
+    if (!maybe_late(bank) && !drain_maybe) begin
+      ready_ref_checks++;
+      broken = ready_rule_broken(bank);
+      if (broken != "") begin
+        violation($sformatf("REF of bank %0d, ready and not late (age %0d to %0d, %0d to %0d ticks after T_RFC), but %s", bank, age_least[bank],
+                            age_most[bank], rfc_least[bank], rfc_most[bank], broken));
+      end
+    end
+
+    // refreshed longest ago first
+    order_checks++;
+    for (int other = 0; other < 16; other++) begin
+      if (other != bank && refresh_order[other] < refresh_order[bank] && refresh_can_go(other)) begin
+        violation($sformatf("REF of bank %0d went ahead of the REF of bank %0d, refreshed longer ago and able to go (age %0d to %0d)",
+                            bank, other, age_least[other], age_most[other]));
+      end
+    end
+
+    // Bound of a surely late bank, from the cycle it was late, closed and past its spacing and T_XS,
+    // with no drain and a settled T_FAW since it may have been. Each REF that went since then counts.
+    if (late_sure[bank]) begin
+      sure = late_start(bank, late_from[bank]);
+      maybe = late_start(bank, late_maybe_from[bank]);
+      if (window_off_cycle < maybe && drain_cycle < maybe) begin
+        refs_first = 0;
+        foreach (ref_log_cycle[index]) begin
+          if (ref_log_cycle[index] >= maybe) refs_first++;
+        end
+        bound = t_faw + rrd_least() + 4 + refs_first * (t_faw + rrd_least() + 4) + ref_bound_slack;
+        late_ref_checks++;
+        if (cycle - sure > longest_late_wait) longest_late_wait = cycle - sure;
+        if (cycle - sure > bound) begin
+          violation($sformatf("REF of late bank %0d %0d cycles after cycle %0d, from which it was late, closed and past its spacing and T_XS, at most %0d (T_FAW %0d, T_RRD %0d, %0d REF first)",
+                              bank, cycle - sure, sure, bound, t_faw, t_rrd, refs_first));
+        end
+      end
+    end
+  endfunction
+
+  // A REF sets the bank's age to 0. A tick that may fall after it still counts in the most age.
+  function automatic void note_refresh(input int bank);
+    int open_ticks;
+    int open_after_rfc;
+    open_ticks = 0;
+    open_after_rfc = 0;
+    foreach (tick_seen[index]) begin
+      if (tick_seen[index]) open_ticks++;
+      if (tick_seen[index] && tick_late[index] >= cycle + t_rfc) open_after_rfc++;
+    end
+    age_least[bank] = 0;
+    age_most[bank] = open_ticks;
+    age_from[bank] = cycle;
+    rfc_least[bank] = 0;
+    rfc_most[bank] = open_after_rfc;
+    rfc_end[bank] = cycle + t_rfc;
+    clear_refresh_state(bank);
+    refresh_order[bank] = refresh_serial;
+    refresh_serial++;
+    window_from[bank] = cycle;
+    ref_log_cycle.push_back(cycle);
+    while (ref_log_cycle.size() > 40) begin
       void'(ref_log_cycle.pop_front());
-      void'(ref_log_bank.pop_front());
+    end
+  endfunction
+
+  // a bank that may be due now or after the next tick
+  function automatic bit due_within_tick(input int bank);
+    return ages_known && age_most[bank] >= AGE_READY - 1 && rfc_most[bank] >= RFC_TICKS_DUE - 1;
+  endfunction
+
+  // follow the rate asked and the drain
+  function automatic void ask_rate(input bit rate_lo);
+    if (rate_lo != rate_lo_asked) begin
+      rate_asked_ns = now_ns();
+    end
+    rate_lo_asked = rate_lo;
+  endfunction
+
+  function automatic void follow_drain(input bit cke, input bit frequency);
+    bit was_maybe;
+    bit was_sure;
+    was_maybe = drain_maybe;
+    was_sure = drain_sure;
+    drain_maybe = cke && clear_ended && frequency != rate_lo_asked;
+    drain_sure = drain_maybe && now_ns() >= rate_asked_ns + 200.0 && now_ns() >= clear_end_ns + 200.0;
+    if (drain_maybe) begin
+      drain_cycle = cycle;
+    end
+
+    // start the drain's record of REFs
+    if (drain_maybe && !was_maybe) begin
+      drain_from = cycle;
+      drain_refresh_off = 0;
+      for (int bank = 0; bank < 16; bank++) begin
+        drain_refreshed[bank] = 0;
+        drain_refreshed_sure[bank] = 0;
+      end
+    end
+    if (drain_sure && !was_sure) begin
+      drain_sure_from = cycle;
+    end
+    if (trace && drain_maybe != was_maybe) begin
+      $display("[%0.3f ns] dfi: cycle %0d drain %s", now_ns(), cycle, drain_maybe ? "may have started" : "ended");
+    end
+    if (trace && drain_sure && !was_sure) begin
+      $display("[%0.3f ns] dfi: cycle %0d drain surely started", now_ns(), cycle);
+    end
+    if (drain_maybe && !refresh_en) begin
+      drain_refresh_off = 1;
+    end
+  endfunction
+
+  // SRE needs a REF of every bank in the drain, each past T_RFC
+  function automatic void check_drain_end();
+    if (!refresh_en || drain_refresh_off) begin
+      return;
+    end
+    drain_entry_checks++;
+    for (int bank = 0; bank < 16; bank++) begin
+      if (!drain_refreshed[bank]) begin
+        violation($sformatf("SRE before the REF of bank %0d in the rate switch's drain, which may have started in cycle %0d", bank, drain_from));
+      end
+      require_gap(RULE_RFC, cycle - last_ref[bank], t_rfc, $sformatf("REF of bank %0d to SRE", bank));
+    end
+  endfunction
+
+  // After a cke rise and until the first ACT, a late bank waits only for T_XS, T_RRD and the window.
+  // A bank late for act_grace cycles or less may still be on its way to the pins.
+  function automatic void check_exit_run(input bit command_now);
+    int waiting;
+    int least;
+    int previous;
+    if (!exit_run || !refresh_en || now_ns() < t_faw_settled_ns) begin
+      return;
+    end
+
+    // judge the cycle as it stood before any command in it
+    previous = (command_now && last_row_activate == cycle) ? earlier_row_activate : last_row_activate;
+    if (cycle - exit_cycle < t_xs || cycle - previous < rrd_least()) begin
+      return;
+    end
+    least = t_faw;
+    if (least != 0 && window_history.size() == 4 && !command_now && cycle - window_history[0] < least) begin
+      return;
+    end
+    exit_run_checks++;
+    if (command_now) begin
+      return;
+    end
+    waiting = -1;
+    for (int bank = 0; bank < 16; bank++) begin
+      if (late_sure[bank] && cycle > late_from[bank] + act_grace && spacing_allows(bank, cycle)) begin
+        waiting = bank;
+      end
+    end
+    exit_run_checks++;
+    if (waiting >= 0) begin
+      violation($sformatf("no REF in cycle %0d, %0d cycles after SRX with no ACT yet, though bank %0d is late from cycle %0d and T_XS, T_RRD and the window allow one",
+                          cycle, cycle - exit_cycle, waiting, late_from[waiting]));
     end
   endfunction
 
@@ -866,6 +1207,11 @@ module dcc_dram_model (
       end
       cleared_rows_of_bank[open_row[bank]][bank] = 1'b1;
       clear_accesses++;
+      clear_since_reset++;
+      if (clear_since_reset == 16 * clear_row_count) begin
+        clear_ended = 1;
+        clear_end_ns = now_ns();
+      end
       return;
     end
     if (tag_read_mask[bank] != 7) begin
@@ -1126,10 +1472,12 @@ module dcc_dram_model (
         bank_open[bank] = 1;
         open_row[bank] = dfi_address_p1;
         count_in_window($sformatf("ACT of bank %0d", bank));
-        activate_due_check(bank);
+        check_activate(bank);
         bank_access[bank] = -1;
         last_act[bank] = cycle;
+        earlier_row_activate = last_row_activate;
         last_row_activate = cycle;
+        last_act_any = cycle;
         tag_read_mask[bank] = 0;
         data_reads[bank] = 0;
         data_writes[bank] = 0;
@@ -1163,9 +1511,11 @@ module dcc_dram_model (
           require_gap(RULE_RP, cycle - last_pre[bank], t_rp, $sformatf("PRE to REF of bank %0d", bank));
           require_gap(RULE_RRD, cycle - last_row_activate, t_rrd, "ACT or REF to REF");
           require_gap(RULE_XS, cycle - exit_cycle, t_xs, "cke rise to REF");
+          check_refresh(bank);
           count_in_window($sformatf("REF of bank %0d", bank));
-          refresh_due_bank(bank, last_ref[bank]);
+          note_refresh(bank);
           last_ref[bank] = cycle;
+          earlier_row_activate = last_row_activate;
           last_row_activate = cycle;
           if (now_ns() - last_refresh_ns[bank] > longest_refresh_gap_ns) begin
             longest_refresh_gap_ns = now_ns() - last_refresh_ns[bank];
@@ -1183,8 +1533,9 @@ module dcc_dram_model (
             require_gap(RULE_RP, cycle - last_pre[other], t_rp, $sformatf("PRE of bank %0d to SRE", other));
           end
           if (write_due.size() != 0 || read_due.size() != 0) violation("SRE with data in flight");
+          check_drain_end();
           handshake_done = 0;
-          stop_due_count();
+          forget_ages();
           in_self_refresh = 1;
           self_refresh_entries++;
         end else begin
@@ -1230,9 +1581,10 @@ module dcc_dram_model (
       cleared_rows_of_bank.delete();
       row_slot_taken.delete();
       window_history.delete();
-      due_counting = 0;
-      due_after_reset = 1;
-      forget_due(1);
+      forget_ages();
+      clear_since_reset = 0;
+      clear_ended = clear_row_count == 0;
+      clear_end_ns = now_ns();
       forget_writes();
       return;
     end
@@ -1279,22 +1631,19 @@ module dcc_dram_model (
       exit_cycle = cycle;
       exit_refresh_index = refresh_count;
       restart_refresh_windows();
-      start_due_count();
+      restart_ages();
       if (in_self_refresh) self_refresh_exits++;
       in_self_refresh = 0;
     end
 
     // refresh count, and the cycles in which the window or the REF bound does not apply
     if (cke && cke_prev) begin
-      advance_due(frequency);
+      advance_ticks(frequency);
     end
     if (now_ns() < t_faw_settled_ns) begin
       window_off_cycle = cycle;
     end
-    if (frequency != rate_lo_asked) begin
-      drain_cycle = cycle;
-    end
-    prune_act_log();
+    follow_drain(cke, frequency);
 
     // print the commands with +dfitrace
     if (trace && (!dfi_cs_n_p0 || !dfi_cs_n_p1 || cke != cke_prev)) begin
@@ -1342,6 +1691,9 @@ module dcc_dram_model (
       row_command(cke);
       row_slot_taken[cycle] = 1;
     end
+    if (cke && cke_prev && ages_known) begin
+      check_exit_run(!dfi_cs_n_p1);
+    end
     if (row_slot_taken.exists(cycle - 128)) begin
       row_slot_taken.delete(cycle - 128);
     end
@@ -1349,15 +1701,19 @@ module dcc_dram_model (
       violation("cke fell without SRE");
     end
 
-    // every bank refreshed in time
+    // every bank refreshed in each window of 32 x T_REFI / r cycles
     if (cke && refresh_en) begin
-      real now;
-      real deadline;
-      now = now_ns();
-      deadline = 2.0 * 16.0 * real'(t_refi) * 1.176;
+      int window;
+      window = (frequency ? 16 : 32) * t_refi;
+      if (now_ns() < window_restart_ns) begin
+        for (int bank = 0; bank < 16; bank++) begin
+          window_from[bank] = cycle;
+        end
+      end
       for (int bank = 0; bank < 16; bank++) begin
-        if (now - last_refresh_ns[bank] > deadline) begin
-          violation($sformatf("bank %0d not refreshed for %0.1f ns, limit %0.1f ns", bank, now - last_refresh_ns[bank], deadline));
+        if (cycle - window_from[bank] >= window) begin
+          violation($sformatf("bank %0d not refreshed in the %0d cycles from cycle %0d, window %0d cycles (32 x T_REFI / r)", bank,
+                              cycle - window_from[bank], window_from[bank] + 1, window));
         end
       end
     end
@@ -1365,7 +1721,6 @@ module dcc_dram_model (
   endfunction
 
   initial begin
-    void'($value$plusargs("landing_to_pins=%d", landing_to_pins));
     void'($value$plusargs("act_grace=%d", act_grace));
     void'($value$plusargs("ref_bound_slack=%d", ref_bound_slack));
     void'($value$plusargs("write_wait_check=%d", write_wait_check));

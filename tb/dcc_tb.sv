@@ -340,10 +340,10 @@ module dcc_tb;
       T_FAW_ADDRESS: u_dram.set_window(int'(value[5:0]), 200.0);
       REG_CONTROL: begin
         if (value[1] && !u_dram.refresh_en) begin
-          u_dram.restart_refresh_windows();
+          u_dram.refresh_enabled_again();
         end
         u_dram.refresh_en = value[1];
-        u_dram.rate_lo_asked = value[0];
+        u_dram.ask_rate(value[0]);
       end
       default: ;
     endcase
@@ -579,13 +579,19 @@ module dcc_tb;
              now_ns(), u_dram.margins(), u_dram.closed_bank_precharges, u_dram.read_hit_precharges);
     $display("[%0.1f ns] L3: %0d cycles with a request beat offered and not taken, %0d with a response beat offered and not taken",
              now_ns(), u_req.blocked_cycles, u_rsp.stalled_cycles);
-    if (u_dram.window_checks > 0 || u_dram.precedence_checks > 0) begin
-      $display("[%0.1f ns] DRAM: %0d ACT or REF held to T_FAW, %0d REF checked to go before any ACT and higher bank's REF, the latest %0d cycles after its bank was ready, %0d ACT of a due bank checked for ACTs of banks not due, %0d first tag reads of banks not due checked against due banks' open rows",
-               now_ns(), u_dram.window_checks, u_dram.precedence_checks, u_dram.longest_ref_wait, u_dram.due_act_checks, u_dram.due_start_checks);
+    if (u_dram.window_checks > 0) begin
+      $display("[%0.1f ns] DRAM: %0d ACT or REF held to T_FAW", now_ns(), u_dram.window_checks);
     end
-    if (u_dram.precedence_checks > 0) begin
-      $display("[%0.1f ns] DRAM: REF bound counted from the later of the due cycle and the end of the bank's last access (last landing + %0d), slack %0d, ACT grace %0d",
-               now_ns(), u_dram.landing_to_pins, u_dram.ref_bound_slack, u_dram.act_grace);
+    if (u_dram.order_checks > 0) begin
+      $display("[%0.1f ns] DRAM: %0d REF checked for age and order, ages %0d to %0d at REF, %0d to the ready REF rule, %0d in a drain, %0d late REF held to the bound, the latest %0d cycles after its start, slack %0d",
+               now_ns(), u_dram.order_checks, u_dram.least_ref_age, u_dram.most_ref_age, u_dram.ready_ref_checks, u_dram.drain_ref_checks,
+               u_dram.late_ref_checks, u_dram.longest_late_wait, u_dram.ref_bound_slack);
+      $display("[%0.1f ns] DRAM: %0d ACT checked against waiting late REFs, %0d ACT of a due bank in a drain checked for ACTs of banks not due, %0d first tag reads of banks not due checked against due banks' open rows, ACT grace %0d",
+               now_ns(), u_dram.late_act_checks, u_dram.due_act_checks, u_dram.due_start_checks, u_dram.act_grace);
+      $display("[%0.1f ns] DRAM: %0d ACT in a drain checked against its waiting REFs, %0d SRE checked for one REF of every bank past T_RFC, %0d cycles after SRX and before the first ACT in which T_XS, T_RRD and the window allowed a REF checked for a waiting late bank",
+               now_ns(), u_dram.drain_act_checks, u_dram.drain_entry_checks, u_dram.exit_run_checks);
+      $display("[%0.1f ns] DRAM: late REF at most %0d cycles after its bank may have become late, from the first ACT after SRX on, budget %0d at 850 MHz and %0d at 425 MHz (8 x T_REFI / r - 3)",
+               now_ns(), u_dram.longest_late_ref, 8 * u_dram.t_refi - 3, 4 * u_dram.t_refi - 3);
     end
     if (u_dram.write_wait_check) begin
       $display("[%0.1f ns] DRAM: %0d late writes held to the %0d-cycle wait rule counted from the last tag landing, slack %0d, gap %0d, longest wait %0d cycles",
@@ -617,38 +623,53 @@ module dcc_tb;
     $display("[%0.1f ns] rate now %s (STATUS %h)", now_ns(), rate_lo ? "425 MHz" : "850 MHz", status);
   endtask
 
-  // Check the refresh pace on an idle block: one more bank due every T_REFI 850 MHz cycles, in turn.
-  // The first REF seen is skipped, because traffic may have held its bank.
-  task automatic check_refresh_pace(input int intervals);
+  // Check the refresh pace on an idle block. Every ready bank's REF can go there, and the bank
+  // refreshed longest ago goes first, so the banks come round in the order of their last REFs, 16
+  // different banks and then the first again. A bank's next REF needs 16 ticks, the first of which
+  // can fall just after its REF, and comes by the late bound once the bank is late, at age 20 or 8
+  // ticks after T_RFC ends, whichever is later. The span from one REF of a bank to its next is
+  // therefore 15 ticks to that point, give or take the tick slack, plus the bound. The first REF seen
+  // is skipped, because traffic may have held its bank.
+  task automatic check_refresh_pace();
     int first;
+    int span;
+    real tick;
+    real least;
+    real most;
     real limit;
-    real span_ns;
-    real expected_ns;
-    real slack_ns;
-    first = u_dram.refresh_times.size() + 1;
-    limit = now_ns() + real'((intervals + 3) * u_dram.t_refi) * period_hi_ns;
-    while (u_dram.refresh_times.size() <= first + intervals) begin
+    bit [15:0] seen;
+    first = u_dram.refresh_cycles.size() + 1;
+    tick = real'(u_dram.t_refi) / ((dfi_frequency === 1'b1) ? 2.0 : 1.0);
+    least = 15.0 * tick - 4.0;
+    most = 20.0 * tick;
+    if (real'(u_dram.t_rfc) + 8.0 * tick > most) most = real'(u_dram.t_rfc) + 8.0 * tick;
+    most += 4.0 + real'(u_dram.t_faw + u_dram.rrd_least() + 4) + 1.0;
+    limit = now_ns() + (2.0 * 19.0 + 25.0) * tick * ctl_period_ns();
+    while (u_dram.refresh_cycles.size() <= first + 16) begin
       @(negedge ck_fab);
       if (now_ns() > limit) begin
-        bench_fail($sformatf("refresh: %0d REF in %0.0f ns on an idle block, T_REFI %0d", u_dram.refresh_times.size() - first + 1,
-                             real'((intervals + 3) * u_dram.t_refi) * period_hi_ns, u_dram.t_refi));
+        bench_fail($sformatf("refresh: %0d REF in %0.0f ns on an idle block, T_REFI %0d", u_dram.refresh_cycles.size() - first + 1,
+                             (2.0 * 19.0 + 25.0) * tick * ctl_period_ns(), u_dram.t_refi));
       end
     end
-    for (int index = first + 1; index <= first + intervals; index++) begin
-      if (u_dram.refresh_banks[index] != (u_dram.refresh_banks[index - 1] + 1) % 16) begin
-        bench_fail($sformatf("refresh: REF of bank %0d follows bank %0d, not in round-robin order", u_dram.refresh_banks[index],
-                             u_dram.refresh_banks[index - 1]));
+    seen = '0;
+    for (int index = first; index < first + 16; index++) begin
+      if (seen[u_dram.refresh_banks[index]]) begin
+        bench_fail($sformatf("refresh: bank %0d refreshed twice in 16 REF on an idle block", u_dram.refresh_banks[index]));
       end
+      seen[u_dram.refresh_banks[index]] = 1'b1;
     end
-    span_ns = u_dram.refresh_times[first + intervals] - u_dram.refresh_times[first];
-    expected_ns = real'(intervals * u_dram.t_refi) * period_hi_ns;
-    slack_ns = 2.0 * ctl_period_ns();
-    if (span_ns > expected_ns + slack_ns || span_ns < expected_ns - slack_ns) begin
-      bench_fail($sformatf("refresh: %0d intervals took %0.3f ns at %s, T_REFI %0d asks %0.3f ns", intervals, span_ns,
-                           dfi_frequency === 1'b1 ? "425 MHz" : "850 MHz", u_dram.t_refi, expected_ns));
+    if (u_dram.refresh_banks[first + 16] != u_dram.refresh_banks[first]) begin
+      bench_fail($sformatf("refresh: REF of bank %0d after 16 REF on an idle block, bank %0d was refreshed longest ago",
+                           u_dram.refresh_banks[first + 16], u_dram.refresh_banks[first]));
     end
-    $display("[%0.1f ns] refresh: %0d intervals in %0.3f ns at %s, %0.3f ns asked", now_ns(), intervals, span_ns,
-             dfi_frequency === 1'b1 ? "425 MHz" : "850 MHz", expected_ns);
+    span = u_dram.refresh_cycles[first + 16] - u_dram.refresh_cycles[first];
+    if (real'(span) < least || real'(span) > most) begin
+      bench_fail($sformatf("refresh: bank %0d refreshed again %0d cycles after its REF at %s, T_REFI %0d asks %0.1f to %0.1f",
+                           u_dram.refresh_banks[first], span, dfi_frequency === 1'b1 ? "425 MHz" : "850 MHz", u_dram.t_refi, least, most));
+    end
+    $display("[%0.1f ns] refresh: 17 REF on the idle block in the order of the last REFs, bank %0d again after %0d cycles at %s, %0.1f ticks, %0.1f to %0.1f allowed",
+             now_ns(), u_dram.refresh_banks[first], span, dfi_frequency === 1'b1 ? "425 MHz" : "850 MHz", real'(span) / tick, least, most);
   endtask
 
   // controller reset; the serial waits for l3_req_ready unless told not to
@@ -779,31 +800,13 @@ module dcc_tb;
     wait_quiet(100000.0, "warming lines");
   endtask
 
-  // Banks that are due for refresh, or fall due next, by the schedule since the last SRX. Bank 0 falls
-  // due first after a controller reset. The first interval may be the reset value of T_REFI or the
-  // programmed one, so both schedules are avoided. Counted at 850 MHz only.
+  // Banks that may be due for refresh, or may be due within the next tick, by the DRAM model's
+  // ages. Nothing is avoided while the ages are not known.
   function automatic logic [15:0] refresh_avoided();
-    int since;
-    int multiples;
-    int refreshed [16];
-    int fell;
-    int firsts [2];
     logic [15:0] avoid;
     avoid = '0;
-    since = u_dram.cycle - u_dram.exit_cycle + 2;
-    for (int index = u_dram.exit_refresh_index; index < u_dram.refresh_banks.size(); index++) begin
-      refreshed[u_dram.refresh_banks[index]]++;
-    end
-    firsts = '{u_dram.t_refi, 414};
-    foreach (firsts[schedule]) begin
-      multiples = (since >= firsts[schedule]) ? 1 + (since - firsts[schedule]) / u_dram.t_refi : 0;
-      for (int bank = 0; bank < 16; bank++) begin
-        fell = multiples / 16 + ((bank < multiples % 16) ? 1 : 0);
-        if (fell > refreshed[bank]) begin
-          avoid[bank] = 1'b1;
-        end
-      end
-      avoid[multiples % 16] = 1'b1;
+    for (int bank = 0; bank < 16; bank++) begin
+      avoid[bank] = u_dram.due_within_tick(bank);
     end
     return avoid;
   endfunction
@@ -850,8 +853,8 @@ module dcc_tb;
   endtask
 
   function automatic void report_ref_bound();
-    $display("[%0.1f ns] REF bound T_FAW + T_RRD + 4 + %0d cycles from the later of the due cycle and the end of the bank's last access (last landing + %0d), ACT grace %0d",
-             now_ns(), u_dram.ref_bound_slack, u_dram.landing_to_pins, u_dram.act_grace);
+    $display("[%0.1f ns] late REF bound T_FAW + T_RRD + 4 + %0d cycles from the cycle the bank is late, closed and past its spacing and T_XS, ACT grace %0d",
+             now_ns(), u_dram.ref_bound_slack, u_dram.act_grace);
   endfunction
 
   // longest time without a REF against the window
@@ -1351,13 +1354,13 @@ module dcc_tb;
       mixed_traffic(60, banks, rows, 34, 0);
       wait_quiet(40000.0, "traffic at 425 MHz");
       if (round == 0) begin
-        check_refresh_pace(16);
+        check_refresh_pace();
       end
       mixed_traffic(20, banks, rows, 34, 0);
       switch_rate(0);
     end
     wait_quiet(40000.0, "traffic at 850 MHz");
-    check_refresh_pace(16);
+    check_refresh_pace();
     if (u_dram.self_refresh_entries != 6 || u_dram.self_refresh_exits != 6) begin
       bench_fail($sformatf("rate_switch: %0d self-refresh entries and %0d exits for 6 switches", u_dram.self_refresh_entries, u_dram.self_refresh_exits));
     end
@@ -1797,15 +1800,94 @@ module dcc_tb;
     check_refresh_window(interval, 1);
   endtask
 
+  // Refresh at one setting of the refresh registers, written while rst_ctl_n is 0. Random READ, WRITE
+  // and FILL go to two lines in each of the two cleared rows of every bank, up to 48 open, with
+  // responses taken at once. With switches above 0 the rate changes each time switch_every more
+  // requests have been issued, under traffic. A register given as 0 keeps its reset value. The run
+  // fails when no response arrives for 50 us while requests are open.
+  task automatic run_refresh_rule(input bit rate_lo, input int interval, input int recovery, input int spacing, input int window,
+                                  input int exit_span, input int read_latency, input int count, input int switch_every, input int switches);
+    bit switched;
+    bit rate_now;
+    int issued;
+    void'($value$plusargs("count=%d", count));
+    clear_rows = 2;
+    spread_rows = 2;
+    spread_keys = 2;
+    bring_up_registers[REG_CONTROL] = {14'd0, 1'b1, rate_lo};
+    bring_up_registers[REG_T_REFI] = 16'(interval);
+    if (recovery != 0) bring_up_registers[REG_T_RFC] = 16'(recovery);
+    if (spacing != 0) bring_up_registers[REG_T_RRD] = 16'(spacing);
+    if (window != 0) bring_up_registers[T_FAW_ADDRESS] = 16'(window);
+    if (exit_span != 0) bring_up_registers[REG_T_XS] = 16'(exit_span);
+    if (read_latency != 0) bring_up_registers[REG_T_RDLAT] = 16'(read_latency);
+    u_rsp.mode = READY_ALWAYS;
+    bring_up();
+    $display("[%0.1f ns] %s, T_REFI %0d, T_RFC %0d, T_RRD %0d, T_FAW %0d, T_XS %0d, T_RDLAT %0d, %0d random requests over rows %0d and %0d, up to 48 open, %0d rate switches",
+             now_ns(), rate_lo ? "425 MHz after the tag clear" : "850 MHz", interval, u_dram.t_rfc, u_dram.t_rrd, u_dram.t_faw, u_dram.t_xs,
+             u_dram.t_rdlat, count, clear_first, (clear_first + 1) % 16384, switches);
+    report_ref_bound();
+
+    // no response for 50 us with requests open ends the run
+    fork
+      begin : stall_watch
+        int answered;
+        real since;
+        answered = u_scoreboard.responses;
+        since = now_ns();
+        forever begin
+          #1000;
+          if (u_scoreboard.responses != answered || u_scoreboard.open_count() == 0) begin
+            answered = u_scoreboard.responses;
+            since = now_ns();
+          end else if (now_ns() - since > 50000.0) begin
+            bench_fail($sformatf("refresh rule: no response for 50 us with %0d requests open, %0d answered, %0d REF", u_scoreboard.open_count(),
+                                 u_scoreboard.responses, u_dram.refresh_count));
+          end
+        end
+      end
+    join_none
+
+    // traffic, with a rate switch after every switch_every requests
+    issued = 0;
+    switched = 1;
+    rate_now = rate_lo;
+    for (int index = 0; index < switches; index++) begin
+      spread_traffic(switch_every, 48);
+      issued += switch_every;
+      while (!switched) begin
+        @(negedge ck_fab);
+      end
+      rate_now = !rate_now;
+      switched = 0;
+      fork
+        begin
+          switch_rate(rate_now);
+          switched = 1;
+        end
+      join_none
+    end
+    spread_traffic(count - issued, 48);
+    while (!switched) begin
+      @(negedge ck_fab);
+    end
+    wait_quiet(200000.0, "refresh rule traffic");
+    disable stall_watch;
+    $display("[%0.1f ns] %0d requests answered, longest request to response %0.1f ns (id %0d)", now_ns(), u_scoreboard.responses,
+             u_scoreboard.longest_wait_ns, u_scoreboard.longest_wait_id);
+    check_refresh_window(interval, 1);
+  endtask
+
   // Registers written between the ring's release and the controller's, then bring-up. The first
-  // REF on the idle block must follow SRX by the programmed T_REFI.
+  // REF goes to bank 0, which is ready at the first tick of the programmed T_REFI after SRX and late
+  // at the fifth, and must be on the pins within the late bound after that.
   task automatic run_ring_powerup(input int interval);
     logic [15:0] value;
     int exit_span;
-    int first_ref_slack;
+    int least;
+    int most;
     int since;
     real limit;
-    first_ref_slack = 8;
     void'($value$plusargs("t_refi=%d", interval));
     if (!$value$plusargs("t_xs=%d", exit_span)) begin
       exit_span = 192;
@@ -1839,8 +1921,10 @@ module dcc_tb;
       bench_fail($sformatf("ring_powerup: %0d tag clear accesses, 2 rows of 16 banks asked", u_dram.clear_accesses));
     end
 
-    // first REF after SRX on the idle block
-    limit = now_ns() + 2.0 * real'(u_dram.t_refi) * period_hi_ns + 1000.0;
+    // first REF after SRX
+    least = u_dram.t_refi - 2;
+    most = 5 * u_dram.t_refi + 2 + u_dram.rrd_least() + 4;
+    limit = now_ns() + real'(most) * period_hi_ns + 1000.0;
     while (u_dram.refresh_cycles.size() <= u_dram.exit_refresh_index) begin
       @(negedge ck_fab);
       if (now_ns() > limit) bench_fail("ring_powerup: no REF after bring-up");
@@ -1848,9 +1932,11 @@ module dcc_tb;
     since = u_dram.refresh_cycles[u_dram.exit_refresh_index] - u_dram.exit_cycle;
     $display("[%0.1f ns] first REF to bank %0d, %0d cycles after SRX, T_REFI %0d", now_ns(), u_dram.refresh_banks[u_dram.exit_refresh_index],
              since, u_dram.t_refi);
-    if (since < u_dram.t_refi - 2 || since > u_dram.t_refi + 2 + first_ref_slack) begin
-      bench_fail($sformatf("ring_powerup: first REF %0d cycles after SRX on an idle block, T_REFI %0d asks %0d to %0d", since, u_dram.t_refi,
-                           u_dram.t_refi - 2, u_dram.t_refi + 2 + first_ref_slack));
+    if (u_dram.refresh_banks[u_dram.exit_refresh_index] != 0) begin
+      bench_fail($sformatf("ring_powerup: first REF after SRX to bank %0d, bank 0 is ready first", u_dram.refresh_banks[u_dram.exit_refresh_index]));
+    end
+    if (since < least || since > most) begin
+      bench_fail($sformatf("ring_powerup: first REF %0d cycles after SRX, T_REFI %0d asks %0d to %0d", since, u_dram.t_refi, least, most));
     end
     send(OP_FILL, line_address(3, 1, 0));
     send(OP_READ, line_address(3, 1, 0));
@@ -2107,20 +2193,14 @@ module dcc_tb;
              u_dram.window_cycles, rate, u_dram.t_rdlat);
   endtask
 
-  // Time from each due point to the REF of its bank, by the specification's schedule counted from the
-  // last SRX. The first due bank is 0 after a controller reset; after the SRX of a rate switch it is
-  // taken as the turn that leaves no REF ahead of its due point.
+  // Time from a bank becoming due to its REF and from becoming late to its REF, by the DRAM model's
+  // ages, and the longest REF gap against the window.
   task automatic measure_refresh_delay(input bit rate_lo);
     int interval;
     int count;
     int setting;
     int step_size;
-    int first;
-    int now_since;
-    int best_turn;
-    int best_wait;
-    int best_bank;
-    int least_wait;
+    int due_wait;
     real longest_gap_ns;
     int longest_gap_bank;
     if (!$value$plusargs("t_refi=%d", interval)) begin
@@ -2136,67 +2216,20 @@ module dcc_tb;
     if ($value$plusargs("t_rrd=%d", setting)) bring_up_registers[REG_T_RRD] = 16'(setting);
     if ($value$plusargs("t_rdlat=%d", setting)) bring_up_registers[REG_T_RDLAT] = 16'(setting);
     if ($value$plusargs("t_faw=%d", setting)) bring_up_registers[T_FAW_ADDRESS] = 16'(setting);
+    if ($value$plusargs("t_xs=%d", setting)) bring_up_registers[REG_T_XS] = 16'(setting);
     measure_bring_up(rate_lo);
     $display("[%0.1f ns] measure refresh: %s, T_REFI %0d, T_RFC %0d, T_RRD %0d, T_RDLAT %0d, T_FAW %0d, %0d random requests, up to 200 open",
              now_ns(), rate_lo ? "425 MHz" : "850 MHz", interval, u_dram.t_rfc, u_dram.t_rrd, u_dram.t_rdlat, u_dram.t_faw, count);
     spread_traffic(count, 200);
     wait_quiet(100000.0, "refresh traffic");
 
-    // match the n-th REF of each bank after SRX with its n-th due point
+    // banks still due at the end count to now
     step_size = rate_lo ? 2 : 1;
-    first = u_dram.exit_refresh_index;
-    now_since = (u_dram.cycle - u_dram.exit_cycle) * step_size;
-    best_turn = -1;
-    best_wait = 0;
-    best_bank = -1;
-    least_wait = 0;
-    for (int turn = 0; turn < 16; turn++) begin
-      int seen [16];
-      int longest;
-      int longest_bank;
-      int least;
-      bit early;
-      longest = 0;
-      longest_bank = -1;
-      least = 1 << 30;
-      early = 0;
-      for (int index = first; index < u_dram.refresh_banks.size(); index++) begin
-        int bank;
-        int due;
-        int wait_cycles;
-        bank = u_dram.refresh_banks[index];
-        due = (16 * seen[bank] + (bank - turn + 16) % 16 + 1) * interval;
-        wait_cycles = (u_dram.refresh_cycles[index] - u_dram.exit_cycle) * step_size - due;
-        seen[bank]++;
-        if (wait_cycles < -2 * step_size) early = 1;
-        if (wait_cycles < least) least = wait_cycles;
-        if (wait_cycles > longest) begin
-          longest = wait_cycles;
-          longest_bank = bank;
-        end
+    due_wait = u_dram.longest_due_wait;
+    for (int bank = 0; bank < 16; bank++) begin
+      if (u_dram.ages_known && u_dram.due_sure[bank] && (u_dram.cycle - u_dram.due_from[bank]) * step_size > due_wait) begin
+        due_wait = (u_dram.cycle - u_dram.due_from[bank]) * step_size;
       end
-
-      // banks still waiting at the end of the run
-      for (int bank = 0; bank < 16; bank++) begin
-        int due;
-        due = (16 * seen[bank] + (bank - turn + 16) % 16 + 1) * interval;
-        if (now_since - due > longest) begin
-          longest = now_since - due;
-          longest_bank = bank;
-        end
-      end
-      if (!early && (best_turn < 0 || turn == 0 && !rate_lo)) begin
-        best_turn = turn;
-        best_wait = longest;
-        best_bank = longest_bank;
-        least_wait = least;
-      end
-    end
-    if (best_turn < 0) begin
-      bench_fail("measure: no turn of the due schedule leaves every REF at or after its due point");
-    end
-    if (!rate_lo && best_turn != 0) begin
-      bench_fail($sformatf("measure: first due bank %0d after the controller reset, bank 0 asked", best_turn));
     end
 
     // longest gap, with the banks still waiting counted to now
@@ -2208,12 +2241,14 @@ module dcc_tb;
         longest_gap_bank = bank;
       end
     end
-    $display("[%0.1f ns] %0d REF after the last SRX, first due bank %0d, due to REF %0d to %0d cycles of 850 MHz (bank %0d)", now_ns(),
-             u_dram.refresh_banks.size() - first, best_turn, least_wait, best_wait, best_bank);
+    $display("[%0.1f ns] %0d REF after the last SRX, due to REF at most %0d cycles of 850 MHz, late start to REF at most %0d ck_ctl cycles, ages %0d to %0d at REF",
+             now_ns(), u_dram.refresh_banks.size() - u_dram.exit_refresh_index, due_wait, u_dram.longest_late_wait, u_dram.least_ref_age,
+             u_dram.most_ref_age);
     $display("[%0.1f ns] longest REF gap %0.1f ns (bank %0d), window %0.1f ns", now_ns(), longest_gap_ns, longest_gap_bank,
              2.0 * 16.0 * real'(interval) * 1.176);
-    $display("FIGURE measure_due_wait_cycles %0d", best_wait);
-    $display("FIGURE measure_due_wait_ns %0.1f", real'(best_wait) * 1.176);
+    $display("FIGURE measure_due_wait_cycles %0d", due_wait);
+    $display("FIGURE measure_due_wait_ns %0.1f", real'(due_wait) * 1.176);
+    $display("FIGURE measure_late_wait_cycles %0d", u_dram.longest_late_wait);
     $display("FIGURE measure_ref_gap_ns %0.1f", longest_gap_ns);
     $display("FIGURE measure_ref_window_ns %0.1f", 2.0 * 16.0 * real'(interval) * 1.176);
   endtask
@@ -2451,6 +2486,23 @@ module dcc_tb;
       "refresh_clear_edge": run_refresh_held(0, 16, 240, 15, 31, 0, 2000);
       "refresh_edge_hi": run_refresh_held(0, 16, 255, 15, 31, 63, 300);
       "refresh_edge_lo": run_refresh_held(1, 32, 255, 15, 31, 63, 300);
+      "refresh_faw_lo": run_refresh_rule(1, 32, 200, 8, 60, 0, 0, 600, 0, 0);
+      "refresh_faw_hi": run_refresh_rule(0, 16, 200, 8, 60, 0, 0, 600, 0, 0);
+      "refresh_faw_steady": run_refresh_rule(0, 16, 239, 12, 60, 0, 0, 2000, 0, 0);
+      "refresh_exit_switch": run_refresh_rule(0, 32, 0, 12, 0, 255, 0, 600, 200, 1);
+      "refresh_exit_hi": run_refresh_rule(0, 16, 0, 12, 0, 255, 0, 600, 0, 0);
+      "refresh_spacing_hi": run_refresh_rule(0, 16, 240, 15, 0, 0, 0, 400, 0, 0);
+      "refresh_largest_hi": run_refresh_rule(0, 16, 255, 15, 63, 0, 0, 400, 0, 0);
+      "refresh_largest_lo": run_refresh_rule(1, 32, 255, 15, 63, 0, 0, 400, 0, 0);
+      "refresh_limit_rrd": run_refresh_rule(0, 15, 0, 15, 0, 254, 0, 400, 0, 0);
+      "refresh_limit_faw": run_refresh_rule(0, 12, 0, 4, 48, 227, 0, 400, 0, 0);
+      "refresh_limit_rfc": run_refresh_rule(0, 16, 255, 0, 0, 0, 0, 400, 0, 0);
+      "refresh_limit_all": run_refresh_rule(0, 15, 239, 15, 60, 254, 0, 400, 0, 0);
+      "refresh_limit_rrd_switch": run_refresh_rule(0, 30, 0, 15, 0, 254, 0, 400, 150, 1);
+      "refresh_limit_faw_switch": run_refresh_rule(0, 24, 0, 4, 48, 227, 0, 400, 150, 1);
+      "refresh_limit_all_switch": run_refresh_rule(0, 30, 239, 15, 60, 254, 0, 400, 150, 1);
+      "refresh_drain": run_refresh_rule(0, 32, 255, 8, 0, 0, 31, 800, 100, 6);
+      "refresh_drain_wait": run_refresh_rule(0, 64, 30, 15, 60, 0, 31, 800, 100, 6);
       "ring_powerup": run_ring_powerup(0);
       "ring_powerup_refi": run_ring_powerup(600);
       "reset_fab_late": run_reset_fab_late();
@@ -2466,6 +2518,9 @@ module dcc_tb;
       "refresh_slow", "refresh_slow_rfc": return 250000.0;
       "refresh_held_lo", "refresh_held_hi", "refresh_held_rdlat9", "refresh_clear_edge": return 1500000.0;
       "refresh_edge_hi", "refresh_edge_lo": return 3000000.0;
+      "refresh_faw_lo", "refresh_faw_hi", "refresh_faw_steady", "refresh_exit_switch", "refresh_exit_hi", "refresh_spacing_hi",
+      "refresh_largest_hi", "refresh_largest_lo", "refresh_limit_rrd", "refresh_limit_faw", "refresh_limit_rfc", "refresh_limit_all",
+      "refresh_limit_rrd_switch", "refresh_limit_faw_switch", "refresh_limit_all_switch", "refresh_drain", "refresh_drain_wait": return 2000000.0;
       "measure": return 4000000.0;
       default: return 100000.0;
     endcase
@@ -2480,6 +2535,7 @@ module dcc_tb;
     tag_base = 24'(random32());
     open_limit = 0;
     spread_rows = 8;
+    spread_keys = 3;
     job_kind = JOB_NONE;
     test_mode = 1'b0;
     u_rsp.mode = READY_ALWAYS;
