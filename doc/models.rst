@@ -22,14 +22,17 @@ and fails unless that run stops with the fault's own error (`Planted faults`_).
    ===================================  =========  ======  =========
    run                                  states     time    verdict
    ===================================  =========  ======  =========
-   messages                             1,509,801  57 s    no error
-   pipeline, T_RDLAT 1                  41,253     64 s    no error
-   pipeline, T_RDLAT 2                  42,549     77 s    no error
-   pipeline, refresh at T_FAW 6         220,814    196 s   no error
-   pipeline, refresh at T_FAW 0         55,775     43 s    no error
+   messages                             1,509,801  39 s    no error
+   pipeline, T_RDLAT 1                  41,697     35 s    no error
+   pipeline, T_RDLAT 2                  43,015     40 s    no error
+   pipeline, refresh at T_FAW 6         483,139    166 s   no error
+   pipeline, refresh at T_FAW 0         267,632    80 s    no error
    ===================================  =========  ======  =========
 
-These figures were taken on 2 threads (``MODEL_THREADS=2``).
+These figures were measured on the 15-core build machine with 4 threads (``MODEL_THREADS=4``, the default), while
+other jobs shared the machine. Most of a pipeline run's time goes to the liveness proof, which rumur runs on one
+thread, so more threads shorten it little. The run at T_FAW 6 has no ready stage before due (`What the model
+leaves out`_).
 
 Message model
 -------------
@@ -150,27 +153,37 @@ Pipeline model
 
 ``model/dcc_pipeline.m`` advances the whole unit by one ck_ctl cycle per step. Each step takes a nondeterministic
 arrival (nothing, a READ or a WRITE to any bank), the tag compare's outcome, whether the L3 frees a response line,
-and which bank a REF names when several are ready. Between two steps one more bank can fall due for refresh. The
+and which bank a REF names when several can go. Between two steps one bank can move on by one refresh stage, or
+from not ready straight to due. The
 model holds the scheduler's queue with its age matrix and dependency bits, the per-bank reservation, the grant
 register, one access context per bank, the column-slot booking map, the bus turnaround counters, the hold for an
-overdue write, the tag contexts, the response-line pool, the four-activate window, and the due banks in the order
-in which they fell due.
+overdue write, the tag contexts, the response-line pool, the four-activate window, and each bank's refresh stage.
 
 An access runs ACT, three tag reads, the data read in its booked slot when it is needed (READ hit or dirty
 victim), the writes of a WRITE, PRE and done. The last tag burst returns T_RDLAT cycles after the last tag read,
-and the data read issues exactly 4 cycles later. A due bank takes no new grant. Its REF may go whenever its row is
-closed, that is before the ACT of its access or after the PRE, whether or not an access is granted to it, and a
-waiting REF goes before any ACT. An access granted before its bank fell due therefore waits at its ACT for the
-REF. While a due bank's access waits for its ACT, only banks that fell due before it may activate, and of the open
-rows that can start their tag reads, the bank that fell due first starts. A WRITE takes a tag
-context with its ACT and frees it with its last write. Its ACT waits until a context is free.
+and the data read issues exactly 4 cycles later. A WRITE takes a tag context with its ACT and frees it with its
+last write. Its ACT waits until a context is free.
+
+A bank is not ready, ready, due or late. The banks move on in any order and at most once in REFI cycles between
+them, and a REF makes its bank not ready. A bank can step from not ready straight to due, as every bank does after
+a restart of the ages and whenever its T_RFC ended at least 4 ticks before age 16, which is the case at the
+defaults. With ``READY_STAGE`` true it can also be ready for a while first, as with a T_RFC that ends after age 12.
+
+A ready bank's REF may go while its row is closed, that is before the ACT of its access or after the PRE. It is
+requested only in a cycle in which the window has a place, no late REF waits and no ACT goes, and not in the cycle
+after the bank's PRE, and it goes in the next cycle. A due bank takes no ACT. From the cycle after it became due it
+also takes no new grant, and while its access waits at its ACT no bank that is not due takes an ACT. In the first
+due cycle both can still happen. An access granted before its bank became due therefore waits at its ACT for the
+REF. Of the open rows that can start their tag reads, a due bank's starts first. A late bank's REF is requested on
+the window of the next cycle, also in the cycle after the PRE, and once it has waited a cycle it goes before any
+ACT.
 
 .. table:: Size and timing of the pipeline model
 
    ===============================  ==============================================================
    item                             value
    ===============================  ==============================================================
-   banks                            3, one row each
+   banks                            3, one row each, and 2 in the runs of the liveness faults
    queue entries                    3, and 2 in the refresh runs
    response lines                   3, and 2 in the refresh runs
    tag contexts                     2, and 1 in the refresh runs
@@ -180,8 +193,10 @@ context with its ACT and frees it with its last write. Its ACT waits until a con
    T_RCD                            1
    writes of a WRITE                2
    anti-starvation threshold        8 cycles from the access's last tag burst
-   refresh                          none, or a bank falling due at most every 4 cycles
+   refresh                          none, or one bank moving on a stage at most every 4 cycles
+   ready stage before due           at T_FAW 0 only
    T_FAW                            0, or 6 with three commands per window
+   T_RRD and T_RP                   1 and 2
    ===============================  ==============================================================
 
 A T_RDLAT of 1 keeps the default's residue (9 mod 4), and 2 keeps that of 10, so the slot patterns are those of
@@ -205,21 +220,23 @@ It checks the following.
   reads arrive.
 * A WRITE holds a tag context from its ACT to its last write, so no open row waits for one, and a READ holds none.
   An ACT of a WRITE while no context is free is an error.
-* No ACT goes while the access of a bank that fell due earlier waits for its ACT, and no tag reads start while an
-  open row of a bank that fell due earlier could start.
-* No ACT goes while a due bank with a closed row has waited since the cycle before, with or without a window, and
-  such a bank's REF issues within T_FAW + T_RRD + 4 cycles, with T_RRD taken as 1. No more than three ACT or REF
-  commands fall within T_FAW cycles.
-* A REF goes only to a due bank whose row is closed. The ACT of a due bank's access goes only in the cycle in
-  which the bank falls due, because the REF's precedence is registered. The RTL holds that ACT back too, since
-  it leaves due banks out of act_ok, so the model allows more than the RTL does here. After that cycle the REF
-  goes first, so a due bank's REF never waits for an access that has not activated, and it waits for at most the
-  rest of one open row.
-* Nothing deadlocks, from every state the queue can drain, and every due bank is refreshed.
+* A due bank takes no ACT, and from the cycle after it became due it takes no new access. From that cycle no ACT
+  goes while a due bank's access waits for its ACT. No tag reads of a bank that is not due start while a due bank's
+  open row could start.
+* A REF goes only to a ready bank whose row is closed. The REF of a bank that is not late is requested only in a
+  cycle in which no ACT could go, so it takes no place that an ACT wanted then, and it takes no window place that
+  an ACT waits for. Only a late bank's REF holds back ACTs.
+* No ACT goes while a late bank with a closed row has waited since the cycle before, with or without a window, and
+  such a bank's REF issues within T_FAW + T_RRD + 4 cycles of the cycle in which its row was closed, or of the REF
+  before it. No more than three ACT or REF commands fall within T_FAW cycles. A due bank's REF therefore never
+  waits for an access that has not activated, and a late bank's REF waits for at most the rest of one open row.
+* Nothing deadlocks, and from every state the queue can drain and every ready bank can be refreshed.
 * Each run reaches every case named as a cover in the model, or it fails. Among them are a WRITE waiting at its
-  ACT for a context, a due bank's access holding back another bank's ACT, a due bank's row starting ahead of
-  another, a REF going ahead of its own bank's ACT, an ACT to a bank in the cycle in which it falls due, and the
-  overdue-write hold standing after the overdue write has issued.
+  ACT for a context, a due bank's access holding back an ACT that could otherwise go, a due bank's row starting
+  ahead of another, a ready REF going ahead of an ACT that its own bank may take, a due bank refreshed before it
+  is late, an ACT in the first cycle of a late bank's wait, a grant to a bank in its first due cycle, an ACT of
+  another bank in that cycle while the due bank's access waits, and the overdue-write hold standing after the
+  overdue write has issued.
 
 The writer had to decide the following.
 
@@ -231,22 +248,36 @@ The writer had to decide the following.
   after the last tag burst.
 * A write issues only when no read is booked in the next T_WRLAT + 1 + T_WTR slots and T_RTW has passed since the
   last read. When a write and a new tag-read pattern could both go, the write goes.
-* Writes, row commands and done each go oldest first, one per cycle. Pattern starts go oldest first among banks
-  that are not due.
+* Writes and done each go oldest first, one per cycle. Row commands go one per cycle, an ACT before a PRE as in
+  the command unit, and each oldest first. Pattern starts go to due banks first, and oldest first among them and
+  among the rest.
 * The hold starts in the cycle in which a waiting write's count reaches the threshold and lasts until no access
   reads tags or waits to write.
 * A bank's row counts as closed while its access waits for its ACT and from its PRE until the access is done, as
-  in the RTL, which looks only at the open row and the bank's ACT timer. The REF bound therefore starts for a due
+  in the RTL, which looks only at the open row and the bank's ACT timer. The REF bound therefore starts for a late
   bank whose access has not activated just as for an idle one.
-* The specification leaves the order among due banks free. The model serves the bank that fell due first at the
-  ACT and at the tag-read start, which is the order that the RTL approximates with its mask of banks above the
-  last one to fall due.
+* The RTL requests a ready bank's REF on the spacing and the window of the request's own cycle, and a late bank's
+  on those of the next cycle. The model has no bank timers, so for the spacing the two differ only in the cycle
+  after the PRE, where a late REF may be requested and a ready REF may not, as in the RTL with T_RP of 2 or more.
+  Without this a due bank's waiting access could never hold back an ACT in these runs, because its ready REF always
+  took the next place first.
+* The first due cycle is a stage of its own, which the next clock step ends. The RTL registers the grant block and
+  the ACT turn, so they hold from the next cycle, while the bank's own ACT is held from the first.
+* The REF pick is free among the banks whose REF can go, so the model covers every order. The order of the
+  specification (the bank refreshed longest ago first, so a late bank ahead of one that is not late) is left to
+  the testbench, whose DRAM model checks it at every REF.
+* The specification leaves free the order among due banks at the tag-read start. The model takes the oldest
+  access, where the RTL takes first the banks that became due before its mask of the last one was rebuilt. No due
+  bank takes an ACT outside a rate switch, so their order at the ACT does not arise.
 * Only a WRITE takes a tag context, as only accesses that write tags take one in the RTL. The model takes it in
   the ACT's own cycle. The RTL marks it busy a cycle later and so asks for no such ACT in the cycle after any ACT.
 * A set is a whole bank, so the dependency bits coincide with the bank reservation, and per-set order follows
   from grants in age order.
 * The model has 3 banks and 3 response lines. With 2 of either, the waiting write's own access takes one, and no
   read stream can keep the map full past it.
+* The clock step leaves out choices that give the same step as another: the arrival bank without an arrival, a
+  miss without a tag compare, and a release without a line to release. Every state is still reached, and the
+  runs fire 28 to 41% of the rules that they fired with every choice, which shortens the liveness proof.
 
 Findings of the pipeline model
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -256,13 +287,22 @@ longest time from an access's last tag burst to its last write is 21 cycles at T
 with the threshold at 8. At the default registers the same terms give 64 + 15 + 4 = 83 cycles, plus the writes of
 the accesses waiting ahead.
 
+Under the earlier refresh rule it found one case that the specification's wording left open. A ready bank's REF
+was requested once T_RRD and the bank's own spacing allowed it in the cycle of the request, but the window was
+checked for the REF's own cycle. When an ACT waited for a full window, a ready REF requested in the cycle before the
+window's next place opened took that place, and the ACT waited up to T_FAW cycles more. In the trace three REFs fill
+the window while a READ waits at its ACT, and a fourth REF, of a bank that is not late, takes the window's next
+place. The specification now asks for the window's place in the request's own cycle, as ``refresh_open`` in the
+RTL does with ``window_ok_q``. The model follows it, and the invariant "a ready REF takes no window place that an
+ACT waits for" holds. The fault ``ready_ref_next_place`` restores the earlier rule and breaks it.
+
 Planted faults
 ^^^^^^^^^^^^^^
 
 Each property that guards a rule was checked against a fault planted in a copy of the model, and
 ``bash model/run.sh faults`` repeats every one of them. The table gives the error that the checker stopped with and
-the length of its trace, in clock steps and steps in which a bank falls due. The checker runs on several threads,
-so a trace can come out a few steps longer or shorter from one run to the next.
+the length of its trace, in clock steps and steps in which a bank moves on a refresh stage. The checker runs on
+several threads, so a trace can come out a few steps longer or shorter from one run to the next.
 
 .. list-table:: Faults planted in the models
    :header-rows: 1
@@ -274,56 +314,106 @@ so a trace can come out a few steps longer or shorter from one run to the next.
    * - ``grant_any_order``: the message model's grant ignores the dependency bits
      - messages
      - "same-set requests executed out of arrival order", 6 steps
-   * - ``ref_after_access``: a due bank's REF waits until no access is granted to it
-     - refresh at T_FAW 0
-     - "ACT of a due bank's access ahead of its REF", 6 + 2 steps
-   * - ``act_turn_ignored``: a due bank's waiting access no longer holds back the ACTs of other banks
-     - refresh at T_FAW 0
-     - "ACT ahead of a due bank's waiting access", 20 + 4 steps
-   * - ``start_oldest_first``: tag reads start oldest first, due banks included
-     - refresh at T_FAW 0
-     - "tag reads started ahead of a due bank's open row", 24 + 2 steps
-   * - ``ref_first_with_window``: a waiting REF holds ACTs only with a window set
-     - refresh at T_FAW 0
-     - "ACT of a due bank's access ahead of its REF", 6 + 2 steps
    * - ``context_at_start``: a WRITE is activated without a free context and takes one at its first tag read
      - T_RDLAT 1
      - the tag-context invariant, 4 steps
    * - ``hold_oldest_writes``: the hold counts only the writes of the oldest waiting access
      - T_RDLAT 1
-     - the write bound, 40 steps
+     - the write bound, 50 steps
    * - ``hold_while_overdue``: the hold lasts only while a write is overdue
      - T_RDLAT 1
      - cover "the hold outlasts the overdue write" not hit, no other error
+   * - ``due_bank_granted``: a due bank takes new grants
+     - refresh at T_FAW 0
+     - "new access to a due bank", 6 + 2 steps
+   * - ``due_act_allowed``: a due bank's access takes its ACT before the REF
+     - refresh at T_FAW 0
+     - "ACT of a due bank's access ahead of its REF", 5 + 2 steps
+   * - ``act_turn_ignored``: a due bank's waiting access no longer holds back the ACTs of other banks
+     - refresh at T_FAW 0
+     - "ACT ahead of a due bank's waiting access", 23 + 6 steps
+   * - ``start_oldest_first``: tag reads start oldest first, due banks included
+     - refresh at T_FAW 0
+     - "tag reads started ahead of a due bank's open row", 36 + 4 steps
+   * - ``ref_open_row``: a REF is requested whatever the state of the bank's row
+     - refresh at T_FAW 0
+     - the invariant on the REF request, 5 + 2 steps
+   * - ``ref_after_act``: a REF request is dropped only after a REF, not after an ACT
+     - refresh at T_FAW 0
+     - "a ready REF takes a place that an ACT could take", 5 + 2 steps
+   * - ``ready_ref_first``: a ready bank's waiting REF holds back ACTs as a late bank's does
+     - refresh at T_FAW 0
+     - "only a late bank's REF holds back ACTs", 1 + 1 steps
+   * - ``ref_first_with_window``: a late bank's waiting REF holds back ACTs only with a window set
+     - refresh at T_FAW 0
+     - "ACT ahead of a late bank's waiting REF", 19 + 5 steps
+   * - ``ref_after_access``: a REF waits until no access is granted to its bank
+     - refresh at T_FAW 0
+     - the REF bound, 14 + 3 steps
+   * - ``ref_ignores_window``: a REF is requested without a place in the window
+     - refresh at T_FAW 6
+     - "more than WINDOW ACT or REF commands within FAW cycles", 7 + 2 steps
+   * - ``ready_ref_next_place``: a ready REF is requested on the window's place in the next cycle, as a late REF is
+     - refresh at T_FAW 6
+     - "a ready REF takes no window place that an ACT waits for", 19 + 4 steps
+   * - ``dependency_kept``: a finished access leaves its dependency bit set in the entries behind it
+     - refresh at T_FAW 0, two banks
+     - liveness "the queue drains", 23 + 4 steps
+   * - ``ref_keeps_ready``: a REF leaves its bank ready
+     - refresh at T_FAW 0, two banks
+     - liveness "every ready bank is refreshed", 24 + 4 steps
 
-In ``ref_after_access`` a READ is granted to a bank just before the bank falls due, and its ACT goes two
-cycles later with the REF still owed. With the two assertions on ACT order taken out of that
-copy, the same fault breaks the REF bound instead, after 10 + 2 steps at T_FAW 0 and 16 + 2 steps at T_FAW 6.
+In ``ref_after_access`` a READ is granted to a bank in its first due cycle, so it waits at its ACT for the REF,
+and the bank becomes late. The REF then waits for the access and the access for the REF, until the bound runs
+out.
 
-The last fault shows that in this model the write bound holds without the hold's drain of the started accesses.
-The drain is kept because the specification states it.
+``hold_while_overdue`` shows that in this model the write bound holds without the hold's drain of the started
+accesses. The drain is kept because the specification states it.
+
+Each liveness property has its own fault, checked at T_FAW 0 with two banks, because a liveness verdict needs the
+whole proof. On the model before the straight step to due, with three banks, the refresh fault's proof still had
+928,000 constraints left after 370 s. In ``dependency_kept`` a finished access leaves its dependency bit set in the
+entries behind it, which keeps the next access to that bank in the queue for ever. Refresh goes on, so the checker
+finds no deadlock but a state from which the queue cannot drain. In ``ref_keeps_ready`` a REF leaves its bank
+ready, so no state is reached in which every bank is not ready, while the queue still drains. A fault that keeps a
+late bank's REF from going breaks the REF bound first.
 
 What the model leaves out
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The model leaves out ``grant_halt``, CLEAR accesses, FILL, self-refresh and the rate switch, the four-cycle start
-frame, the read tracker, and the data paths. Of the per-bank DRAM timing it keeps only T_RCD, so it has no T_RRD,
-T_RFC or T_RP timers. A REF can therefore go in the cycle after a PRE, and the ACT of an access held behind its
-bank's REF can go in the cycle after the REF, where the RTL waits T_RP and T_RFC. A WRITE has 2 writes, where a
-miss has 4. The response port is reduced to the L3 freeing a posted line at any time. Banks that are not due take
-the ACT in age order, where the RTL takes the lowest bank. The model frees a queue entry when its access is done,
-while the RTL frees it at the grant and relies on the bank reservation for same-set order, so the model does not
-cover the release at the grant.
+The model leaves out ``grant_halt``, CLEAR accesses, FILL, self-refresh and the rate switch with its drain, which
+refreshes every bank once before SRE, the four-cycle start frame, the read tracker, and the data paths. Of the DRAM
+timing it keeps T_RCD, and T_RP at 2 cycles through the order of its phases, so that an ACT or a late REF goes 2
+cycles after its bank's PRE at the earliest and a ready REF 3. It has no T_RRD, T_RC, T_RFC or T_XS timers. The ACT
+of an access held behind its bank's REF can therefore go in the cycle after the REF, where the RTL waits T_RFC. A
+WRITE has 2 writes, where a miss has 4. The response port is reduced to the L3 freeing a posted line at any time.
+Banks that are not due take the ACT in age order, where the RTL takes the lowest bank. The model frees a queue
+entry when its access is done, while the RTL frees it at the grant and relies on the bank reservation for same-set
+order, so the model does not cover the release at the grant.
+
+In the RTL the queue's grant reads the block of a due bank through two registers (``bank_block_q`` and then
+``eligible_q`` in ``rtl/dcc_sched.sv``), so it can still grant an access to the bank in its second due cycle. The
+model allows such a grant in the first due cycle only, so it does not cover the second. A CLEAR access and the ACT
+turn read the block through one register, as the model does.
 
 The refresh runs would not finish within five minutes at full size. At T_FAW 0 with three queue entries the
-checker explored about 590,000 states in 190 s and had not finished proving liveness at 300 s. They therefore leave out a third access in flight
-while the window, a waiting REF or a due bank holds ACTs, and two WRITEs open at once.
+checker explored about 2.2 million states in 155 s, and 4.4 million liveness constraints were still to be proved
+when the limit ended the run at 300 s. The refresh runs therefore leave out a third access in flight while the
+window, a late REF or a due bank holds ACTs, and two WRITEs open at once.
 
-No bound from a bank falling due to its REF is checked, and no refresh window. A counter of the cycles since each
-bank fell due made the run at T_FAW 0 grow from 55,775 states to about 620,000, and it had not finished after
-200 s. The model shows instead that a due bank's REF waits for at most the rest of the one row that is open when
-the bank falls due, or that opens in that cycle, and then for at most the REF bound. How long that row stays open
-is bounded here only for its writes. A rule that holds the REF for a whole access fails the properties above, but
-the model cannot show it missing the window, because that takes T_RFC and an ACT queued behind other banks' REFs.
-Banks fall due at most every 4 cycles and in any order, not in turn every T_REFI, which covers the RTL's order but
-gives no fixed interval to measure a window against.
+At T_FAW 6 the run with the ready stage explored about 1.1 million states, and 1.3 million liveness constraints
+were still to be proved when the limit ended it at 300 s. That run therefore sets ``READY_STAGE`` false, and every
+bank steps from not ready straight to due. Under the window it leaves out a bank that is ready but not due, with
+the accesses and ACTs that such a bank still takes and its REF ahead of its own bank's ACT. These are checked only
+at T_FAW 0.
+
+No bound from a bank becoming due or late to its REF is checked, and no refresh window. On the earlier model with a
+single refresh stage, a counter of the cycles since each bank fell due made the run at T_FAW 0 grow from 55,775
+states to about 620,000, and it had not finished after 200 s. The model shows instead that a late bank's REF waits
+for at most the rest of the one row that was open when the bank became due, and then for at most the REF bound,
+and that an access that has not activated adds nothing. How long that row stays open is bounded here only for its
+writes. A rule that holds the REF for a whole access breaks the REF bound (``ref_after_access``), but the model
+cannot show it missing the window, because that takes T_RFC and an ACT queued behind other banks' REFs. Banks move
+on a stage at most every 4 cycles and in any order, which gives no fixed interval to measure a window against. The
+RTL can move several banks at one tick, and the model then moves them at least 4 cycles apart, so it does not
+cover two banks becoming ready, due or late in the same cycle.

@@ -2,8 +2,10 @@
 
 -- The refresh runs (REFI 4, with FAW 6 or 0) do not finish within five minutes at full size, so
 -- they have two queue entries, two response lines and one tag context. They leave out a third
--- access in flight, and a third queued request, while the window, a waiting REF or a due bank
--- holds ACTs, and two tag writes open at once. The runs without refresh keep the full size.
+-- access in flight, and a third queued request, while the window, a late REF or a due bank holds
+-- ACTs, and two tag writes open at once. The run at FAW 6 also sets READY_STAGE false, so there a
+-- bank's REF meets the window only once the bank is due. The runs without refresh keep the full
+-- size.
 
 const
   BANKS: 3;
@@ -39,8 +41,12 @@ const
   -- fills a window of three.
   WINDOW: 3;
 
-  -- least cycles between two banks falling due, 0 for no refresh
+  -- least cycles between two steps of refresh age, 0 for no refresh
   REFI: 0;
+
+  -- Let a bank be ready for a while before it is due, as when its T_RFC ends after age 12. With false
+  -- every bank turns ready and due at once.
+  READY_STAGE: true;
 
   -- T_FAW + T_RRD + 4 with T_RRD at one cycle
   REF_BOUND: FAW + 5;
@@ -52,6 +58,7 @@ type
   Phase: enum {P_IDLE, P_ACT, P_TAGWAIT, P_PATTERN, P_WRITES, P_PRE, P_DONE};
   SlotKind: enum {S_FREE, S_TAG, S_DATA};
   Arrival: enum {A_NONE, A_READ, A_WRITE};
+  Stage: enum {R_NOT_READY, R_READY, R_DUE_FIRST, R_DUE, R_LATE};
 
   QueueEntry: record
     valid: boolean;
@@ -104,13 +111,13 @@ var
   window_open: boolean;
 
   -- refresh
-  refresh_due: array[Bank] of boolean;
-  due_rank: array[Bank] of 1..BANKS;
+  refresh_stage: array[Bank] of Stage;
   refresh_gap: 0..REFI;
   refresh_first: boolean;
   ref_valid: boolean;
   ref_bank: Bank;
   ref_wait: 0..REF_BOUND + 1;
+  ref_over_act: boolean;
 
 -- Utility functions
 
@@ -147,59 +154,58 @@ begin
     & forall k: 0..WRITE_TO_READ-1 do slot_map[k].kind = S_FREE end;
 end;
 
-function wants_row(b: Bank): boolean;
-begin
-  return ctx[b].phase = P_ACT | ctx[b].phase = P_PRE;
-end;
-
 -- The row is closed before the ACT and after the PRE
 function row_closed(b: Bank): boolean;
 begin
   return ctx[b].phase = P_IDLE | ctx[b].phase = P_ACT | ctx[b].phase = P_DONE;
 end;
 
--- b fell due before c, or b is due and c is not
-function due_before(b: Bank; c: Bank): boolean;
+-- Refresh stages, each one including the later ones
+function bank_ready(b: Bank): boolean;
 begin
-  return refresh_due[b] & (!refresh_due[c] | due_rank[b] < due_rank[c]);
+  return refresh_stage[b] != R_NOT_READY;
 end;
 
--- A due bank's access waiting for its ACT holds back the ACTs of every bank that fell due later
--- or is not due
+function bank_due(b: Bank): boolean;
+begin
+  return refresh_stage[b] = R_DUE_FIRST | refresh_stage[b] = R_DUE | refresh_stage[b] = R_LATE;
+end;
+
+-- The grant block and the ACT turn are registered, so they hold a due bank from the cycle after it
+-- became due
+function due_held(b: Bank): boolean;
+begin
+  return refresh_stage[b] = R_DUE | refresh_stage[b] = R_LATE;
+end;
+
+function bank_late(b: Bank): boolean;
+begin
+  return refresh_stage[b] = R_LATE;
+end;
+
+-- A due bank's access waiting for its ACT holds back the ACTs of every bank that is not due
 function act_turn(b: Bank): boolean;
 begin
-  return !exists c: Bank do c != b & ctx[c].phase = P_ACT & due_before(c, b) end;
+  return !exists c: Bank do c != b & ctx[c].phase = P_ACT & due_held(c) end;
 end;
 
+-- A due bank takes no ACT until its REF. The model has no rate switch, whose drain lets it.
 function act_ready(b: Bank): boolean;
 begin
-  return ctx[b].phase = P_ACT & act_turn(b) & (ctx[b].op = READ | tag_contexts_used < TAG_CONTEXTS);
+  return ctx[b].phase = P_ACT & !bank_due(b) & act_turn(b) & (ctx[b].op = READ | tag_contexts_used < TAG_CONTEXTS);
 end;
 
--- Due banks start their tag reads first, the one due longest ahead, then the oldest access
+-- Due banks start their tag reads first, then the oldest access
 function starts_before(b: Bank; c: Bank): boolean;
 begin
-  return due_before(b, c) | (!refresh_due[b] & !refresh_due[c] & is_older(ctx[b].entry, ctx[c].entry));
-end;
-
-function due_count(): 0..BANKS;
-var
-  count: 0..BANKS;
-begin
-  count := 0;
-  for b: Bank do
-    if refresh_due[b] then
-      count := count + 1;
-    end;
-  end;
-  return count;
+  return (bank_due(b) & !bank_due(c)) | (bank_due(b) = bank_due(c) & is_older(ctx[b].entry, ctx[c].entry));
 end;
 
 function eligible(e: Entry): boolean;
 begin
   return queue[e].valid & !queue[e].granted
     & !bank_busy[queue[e].bank]
-    & !refresh_due[queue[e].bank]
+    & !due_held(queue[e].bank)
     & (forall f: Entry do !queue[e].dep[f] end)
     & rl_free > 0;
 end;
@@ -219,10 +225,21 @@ begin
   return count;
 end;
 
--- A due bank may be refreshed while its row is closed, whether or not an access is granted to it
+-- A late bank's REF goes before any ACT, in the first cycle that its spacing allows
+function late_waiting(b: Bank): boolean;
+begin
+  return bank_late(b) & row_closed(b);
+end;
+
+-- A ready bank may be refreshed while its row is closed, whether or not an access is granted to it
+function ready_waiting(b: Bank): boolean;
+begin
+  return bank_ready(b) & (ctx[b].phase = P_IDLE | ctx[b].phase = P_ACT);
+end;
+
 function refresh_waiting(b: Bank): boolean;
 begin
-  return refresh_due[b] & row_closed(b);
+  return ready_waiting(b) | late_waiting(b);
 end;
 
 function window_room(k: 0..WINDOW-1): boolean;
@@ -233,10 +250,20 @@ begin
   return window_age[k] + 1 >= FAW;
 end;
 
--- A REF is requested a cycle ahead, so the bank being refreshed now is no candidate
+-- A late bank's REF is requested on the window of the next cycle. A ready bank's REF needs the
+-- window's place and its spacing already in the request's own cycle, with no late REF first, so it
+-- takes only a place that no ACT took. Its spacing leaves out the cycle after the PRE, as in the RTL
+-- at T_RP of 2 or more.
+-- A REF is requested a cycle ahead, so the bank being refreshed now is no candidate.
 function refresh_candidate(b: Bank): boolean;
 begin
-  return refresh_waiting(b) & window_room(WINDOW - 1) & !(ref_valid & ref_bank = b);
+  if ref_valid & ref_bank = b then
+    return false;
+  end;
+  if late_waiting(b) then
+    return window_room(WINDOW - 1);
+  end;
+  return ready_waiting(b) & window_open & !refresh_first;
 end;
 
 procedure idle_context(b: Bank);
@@ -277,8 +304,7 @@ begin
   end;
   window_open := true;
   for b: Bank do
-    refresh_due[b] := false;
-    undefine due_rank[b];
+    refresh_stage[b] := R_NOT_READY;
   end;
   if REFI = 0 then
     undefine refresh_gap;
@@ -293,25 +319,49 @@ begin
   else
     ref_wait := 0;
   end;
+  undefine ref_over_act;
 end;
 
--- Raise a bank's refresh between two cycles, at most once per REFI cycles
-ruleset due_bank: Bank do
-  rule "fall due"
-    REFI != 0 & !refresh_due[due_bank] & refresh_gap = REFI
+-- Advance one bank's refresh stage between two cycles, at most once per REFI cycles
+ruleset age_bank: Bank do
+  rule "age"
+    REFI != 0 & refresh_stage[age_bank] != R_LATE & refresh_gap = REFI
+    & (READY_STAGE | refresh_stage[age_bank] != R_NOT_READY)
   ==>
   begin
-    due_rank[due_bank] := due_count() + 1;
-    refresh_due[due_bank] := true;
+    switch refresh_stage[age_bank]
+    case R_NOT_READY:
+      refresh_stage[age_bank] := R_READY;
+    case R_READY:
+      refresh_stage[age_bank] := R_DUE_FIRST;
+    else
+      refresh_stage[age_bank] := R_LATE;
+    end;
+    refresh_gap := 0;
+  end;
+
+  -- A bank whose T_RFC ended 4 ticks or more before it turns ready is due at once, as every bank is
+  -- after a restart of the ages
+  rule "ready and due at once"
+    REFI != 0 & refresh_stage[age_bank] = R_NOT_READY & refresh_gap = REFI
+  ==>
+  begin
+    refresh_stage[age_bank] := R_DUE_FIRST;
     refresh_gap := 0;
   end;
 end;
 
 -- ref_pick chooses among several REF candidates, and follows arrival_bank when there is none
+-- The last three terms leave out choices that give the same step as another, to keep the liveness
+-- proof short: the arrival bank without an arrival, a miss without a tag compare, and a release
+-- without a line to release.
 ruleset arrival: Arrival; arrival_bank: Bank; arrival_entry: Entry; hit: boolean; release: boolean; ref_pick: Bank do
   rule "clock"
     (arrival = A_NONE | !queue[arrival_entry].valid)
     & (refresh_candidate(ref_pick) | (ref_pick = arrival_bank & !exists c: Bank do refresh_candidate(c) end))
+    & (arrival != A_NONE | arrival_bank = ref_pick)
+    & (hit | exists b: Bank do ctx[b].phase = P_PATTERN & ctx[b].timer = TAG_2 + RDLAT + 1 end)
+    & (!release | rl_posted > 0 | exists b: Bank do ctx[b].phase = P_DONE end)
   ==>
   var
     column_used: boolean;
@@ -331,8 +381,10 @@ ruleset arrival: Arrival; arrival_bank: Bank; arrival_entry: Entry; hit: boolean
     room_idle: boolean;
     room_after: boolean;
     refresh_request: boolean;
-    refresh_still_waiting: boolean;
+    late_still_waiting: boolean;
     refresh_owed: boolean;
+    act_wanted: boolean;
+    act_held: boolean;
     counted: boolean;
     refreshed: boolean;
   begin
@@ -346,9 +398,11 @@ ruleset arrival: Arrival; arrival_bank: Bank; arrival_entry: Entry; hit: boolean
     room_idle := window_room(WINDOW - 1);
     room_after := window_room(WINDOW - 2);
     refresh_request := refresh_candidate(ref_pick);
-    refresh_still_waiting := exists c: Bank do refresh_waiting(c) & !(ref_valid & ref_bank = c) end;
+    late_still_waiting := exists c: Bank do late_waiting(c) & !(ref_valid & ref_bank = c) end;
     -- Judge the REF bound by the row alone, apart from the REF rule
-    refresh_owed := exists c: Bank do refresh_due[c] & row_closed(c) & !(ref_valid & ref_bank = c) end;
+    refresh_owed := exists c: Bank do bank_late(c) & row_closed(c) & !(ref_valid & ref_bank = c) end;
+    act_wanted := !ref_valid & window_ok & exists b: Bank do act_ready(b) end;
+    act_held := !window_open & exists b: Bank do act_ready(b) end;
 
     -- Issue the booked read of this cycle
     if slot_map[0].kind != S_FREE then
@@ -392,17 +446,15 @@ ruleset arrival: Arrival; arrival_bank: Bank; arrival_entry: Entry; hit: boolean
     end;
     if start_found then
       assert !exists c: Bank do
-          c != start_bank & can_start(c) & refresh_due[c] & (!refresh_due[start_bank] | due_rank[c] < due_rank[start_bank])
+          c != start_bank & can_start(c) & bank_due(c) & !bank_due(start_bank)
         end "tag reads started ahead of a due bank's open row";
     end;
 
-    -- Pick the oldest row command unless a REF holds the slot
-    -- An ACT held by the window, a waiting REF, a due bank's turn or the tag contexts lets a
-    -- younger PRE take the slot.
+    -- Pick the oldest ACT unless a REF holds the slot
     row_found := false;
     undefine row_bank;
     for b: Bank do
-      if !ref_valid & wants_row(b) & (ctx[b].phase = P_PRE | (window_ok & act_ready(b))) then
+      if !ref_valid & window_ok & act_ready(b) then
         if !row_found then
           row_bank := b;
           row_found := true;
@@ -411,19 +463,31 @@ ruleset arrival: Arrival; arrival_bank: Bank; arrival_entry: Entry; hit: boolean
         end;
       end;
     end;
-    if row_found & !ref_valid then
-      if ctx[row_bank].phase = P_ACT then
-        assert !exists c: Bank do
-            c != row_bank & ctx[c].phase = P_ACT & refresh_due[c] & (!refresh_due[row_bank] | due_rank[c] < due_rank[row_bank])
-          end "ACT ahead of a due bank's waiting access";
-        assert ctx[row_bank].op = READ | tag_contexts_used < TAG_CONTEXTS "ACT of a tag write without a free tag context";
-        -- The REF's precedence is registered, so a bank's own ACT can still go in the cycle in which
-        -- it falls due. Later its REF must go first.
-        if REFI != 0 then
-          if refresh_due[row_bank] then
-            assert refresh_gap = 0 & due_rank[row_bank] = due_count() "ACT of a due bank's access ahead of its REF";
+
+    -- Otherwise pick the oldest PRE
+    -- An ACT held by the window, a late REF, a due bank's turn or the tag contexts lets a PRE
+    -- take the slot.
+    if !row_found then
+      for b: Bank do
+        if !ref_valid & ctx[b].phase = P_PRE then
+          if !row_found then
+            row_bank := b;
+            row_found := true;
+          elsif is_older(ctx[b].entry, ctx[row_bank].entry) then
+            row_bank := b;
           end;
         end;
+      end;
+    end;
+    if row_found & !ref_valid then
+      if ctx[row_bank].phase = P_ACT then
+        assert !bank_due(row_bank) "ACT of a due bank's access ahead of its REF";
+        assert !exists c: Bank do
+            c != row_bank & ctx[c].phase = P_ACT & due_held(c)
+          end "ACT ahead of a due bank's waiting access";
+        cover "an ACT goes in a due bank's first cycle while its access waits"
+          REFI = 0 | exists c: Bank do c != row_bank & ctx[c].phase = P_ACT & refresh_stage[c] = R_DUE_FIRST end;
+        assert ctx[row_bank].op = READ | tag_contexts_used < TAG_CONTEXTS "ACT of a tag write without a free tag context";
       end;
     end;
 
@@ -553,22 +617,13 @@ ruleset arrival: Arrival; arrival_bank: Bank; arrival_entry: Entry; hit: boolean
 
     -- Issue the registered REF or the row command
     if ref_valid then
-      assert refresh_due[ref_bank] & row_closed(ref_bank) "REF to a bank that is open or not due";
-      for c: Bank do
-        if refresh_due[c] then
-          if due_rank[c] > due_rank[ref_bank] then
-            due_rank[c] := due_rank[c] - 1;
-          end;
-        end;
-      end;
-      refresh_due[ref_bank] := false;
-      undefine due_rank[ref_bank];
+      refresh_stage[ref_bank] := R_NOT_READY;
       refreshed := true;
       counted := true;
     elsif row_found then
       if ctx[row_bank].phase = P_ACT then
         if REFI != 0 then
-          assert ref_wait = 0 "ACT issued while a REF waits";
+          assert ref_wait = 0 "ACT ahead of a late bank's waiting REF";
         end;
         counted := true;
         ctx[row_bank].phase := P_TAGWAIT;
@@ -603,15 +658,18 @@ ruleset arrival: Arrival; arrival_bank: Bank; arrival_entry: Entry; hit: boolean
     -- Register the REF request, dropped after any counted command
     ref_valid := refresh_request & !counted;
     if ref_valid then
+      assert bank_late(ref_pick) | !act_wanted "a ready REF takes a place that an ACT could take";
       ref_bank := ref_pick;
+      ref_over_act := !bank_late(ref_pick) & act_held;
     else
       undefine ref_bank;
+      undefine ref_over_act;
     end;
 
-    -- Let a REF waiting since the last cycle go before any ACT, whatever the window
-    refresh_first := refresh_still_waiting;
+    -- Let a late bank's REF waiting since the last cycle go before any ACT, whatever the window
+    refresh_first := late_still_waiting;
 
-    -- Count the cycles that a due bank with a closed row has waited since the wait began or since
+    -- Count the cycles that a late bank with a closed row has waited since the wait began or since
     -- the previous REF
     if REFI != 0 then
       if !refresh_owed then
@@ -660,6 +718,9 @@ ruleset arrival: Arrival; arrival_bank: Bank; arrival_entry: Entry; hit: boolean
     -- Load the grant and take its response line
     if grant_found then
       assert forall f: Entry do !queue[grant_entry].before[f] end "same-set requests granted out of arrival order";
+      assert !due_held(queue[grant_entry].bank) "new access to a due bank";
+      cover "a bank takes a grant in its first due cycle"
+        REFI = 0 | refresh_stage[queue[grant_entry].bank] = R_DUE_FIRST;
       assert rl_free > 0 "response line overbooked";
       queue[grant_entry].granted := true;
       bank_busy[queue[grant_entry].bank] := true;
@@ -697,6 +758,13 @@ ruleset arrival: Arrival; arrival_bank: Bank; arrival_entry: Entry; hit: boolean
         queue[arrival_entry].op := READ;
       else
         queue[arrival_entry].op := WRITE;
+      end;
+    end;
+
+    -- End the first due cycle
+    for b: Bank do
+      if refresh_stage[b] = R_DUE_FIRST then
+        refresh_stage[b] := R_DUE;
       end;
     end;
   end;
@@ -746,24 +814,30 @@ invariant "a waiting write issues within the bound"
 
 -- Window and refresh
 
-invariant "a waiting REF issues within the bound"
+invariant "a late bank's REF issues within the bound"
   REFI = 0 | ref_wait <= REF_BOUND;
 
-invariant "a REF is requested only for a due bank with a closed row"
-  !ref_valid | (refresh_due[ref_bank] & row_closed(ref_bank));
+invariant "a REF is requested only for a ready bank with a closed row"
+  !ref_valid | (bank_ready(ref_bank) & row_closed(ref_bank));
+
+invariant "only a late bank's REF holds back ACTs"
+  !refresh_first | exists b: Bank do late_waiting(b) end;
+
+invariant "a ready REF takes no window place that an ACT waits for"
+  !ref_valid | !ref_over_act;
 
 liveness "the queue drains"
   forall e: Entry do !queue[e].valid end;
 
-liveness "every due bank is refreshed"
-  forall b: Bank do !refresh_due[b] end;
+liveness "every ready bank is refreshed"
+  forall b: Bank do refresh_stage[b] = R_NOT_READY end;
 
 -- Cases that the window's runs must reach
 
 cover "a full window holds an ACT"
   FAW = 0 | exists b: Bank do ctx[b].phase = P_ACT & !window_open end;
 
-cover "a waiting REF holds an ACT"
+cover "a late bank's REF holds an ACT"
   FAW = 0 | REFI = 0 | exists b: Bank do ctx[b].phase = P_ACT & window_open & refresh_first end;
 
 cover "a PRE goes while an ACT is held"
@@ -781,22 +855,32 @@ cover "two REFs wait at once"
 cover "a REF goes ahead of its bank's ACT"
   REFI = 0 | (ref_valid & ctx[ref_bank].phase = P_ACT);
 
-cover "a bank's own ACT can go in the cycle it falls due"
+cover "a ready REF goes ahead of an ACT that its bank may take"
+  REFI = 0 | !READY_STAGE | (ref_valid & ctx[ref_bank].phase = P_ACT & !bank_due(ref_bank));
+
+cover "a due bank is refreshed before it is late"
+  REFI = 0 | (ref_valid & bank_due(ref_bank) & !bank_late(ref_bank));
+
+cover "an ACT goes in the first cycle of a late bank's wait"
   REFI = 0
-  | exists b: Bank do
-      ctx[b].phase = P_ACT & refresh_due[b] & refresh_gap = 0 & due_rank[b] = due_count() & window_open & !refresh_first
-    end;
+  | (window_open & !refresh_first & ref_wait = 0
+     & (exists b: Bank do act_ready(b) end)
+     & exists c: Bank do late_waiting(c) & !(ref_valid & ref_bank = c) end);
+
+cover "a late bank's REF waits for an open row"
+  REFI = 0 | exists b: Bank do bank_late(b) & !row_closed(b) end;
 
 cover "a due bank's access holds back an ACT"
   REFI = 0
   | exists b: Bank do exists c: Bank do
-      ctx[b].phase = P_ACT & ctx[c].phase = P_ACT & due_before(b, c) & window_open & !refresh_first
+      ctx[b].phase = P_ACT & ctx[c].phase = P_ACT & due_held(b) & !bank_due(c) & window_open & !refresh_first
+      & !ref_valid & (ctx[c].op = READ | tag_contexts_used < TAG_CONTEXTS)
     end end;
 
 cover "a due bank's open row starts first"
   REFI = 0
   | exists b: Bank do exists c: Bank do
-      ctx[b].phase = P_TAGWAIT & ctx[c].phase = P_TAGWAIT & due_before(b, c) & can_start(b)
+      ctx[b].phase = P_TAGWAIT & ctx[c].phase = P_TAGWAIT & bank_due(b) & !bank_due(c) & can_start(b)
     end end;
 
 -- Cases of the tag contexts and the write hold

@@ -14,20 +14,30 @@ runs=(
   "messages"
   "pipeline"
   "pipeline:RDLAT=2,TAG_1=2,TAG_2=3"
-  "pipeline:FAW=6,REFI=4,ENTRIES=2,RLINES=2,TAG_CONTEXTS=1"
+  "pipeline:FAW=6,REFI=4,ENTRIES=2,RLINES=2,TAG_CONTEXTS=1,READY_STAGE=false"
   "pipeline:REFI=4,ENTRIES=2,RLINES=2,TAG_CONTEXTS=1"
 )
 
 # Each fault is a patch in model/faults, the run it is checked in, and the error it must raise
+# The liveness faults run with two banks, because a liveness verdict needs the whole proof.
 faults=(
   "grant_any_order messages same-set requests executed out of arrival order"
   "act_turn_ignored pipeline:REFI=4,ENTRIES=2,RLINES=2,TAG_CONTEXTS=1 ACT ahead of a due bank's waiting access"
   "start_oldest_first pipeline:REFI=4,ENTRIES=2,RLINES=2,TAG_CONTEXTS=1 tag reads started ahead of a due bank's open row"
-  "ref_first_with_window pipeline:REFI=4,ENTRIES=2,RLINES=2,TAG_CONTEXTS=1 ACT of a due bank's access ahead of its REF"
+  "ref_first_with_window pipeline:REFI=4,ENTRIES=2,RLINES=2,TAG_CONTEXTS=1 ACT ahead of a late bank's waiting REF"
   "context_at_start pipeline an access that writes tags holds a tag context from its ACT to its last write"
   "hold_oldest_writes pipeline a waiting write issues within the bound"
   "hold_while_overdue pipeline cover \"the hold outlasts the overdue write\" not hit"
-  "ref_after_access pipeline:REFI=4,ENTRIES=2,RLINES=2,TAG_CONTEXTS=1 ACT of a due bank's access ahead of its REF"
+  "ref_after_access pipeline:REFI=4,ENTRIES=2,RLINES=2,TAG_CONTEXTS=1 a late bank's REF issues within the bound"
+  "due_act_allowed pipeline:REFI=4,ENTRIES=2,RLINES=2,TAG_CONTEXTS=1 ACT of a due bank's access ahead of its REF"
+  "due_bank_granted pipeline:REFI=4,ENTRIES=2,RLINES=2,TAG_CONTEXTS=1 new access to a due bank"
+  "ready_ref_first pipeline:REFI=4,ENTRIES=2,RLINES=2,TAG_CONTEXTS=1 only a late bank's REF holds back ACTs"
+  "ref_after_act pipeline:REFI=4,ENTRIES=2,RLINES=2,TAG_CONTEXTS=1 a ready REF takes a place that an ACT could take"
+  "ref_open_row pipeline:REFI=4,ENTRIES=2,RLINES=2,TAG_CONTEXTS=1 a REF is requested only for a ready bank with a closed row"
+  "ref_ignores_window pipeline:FAW=6,REFI=4,ENTRIES=2,RLINES=2,TAG_CONTEXTS=1,READY_STAGE=false more than WINDOW ACT or REF commands within FAW cycles"
+  "ready_ref_next_place pipeline:FAW=6,REFI=4,ENTRIES=2,RLINES=2,TAG_CONTEXTS=1,READY_STAGE=false a ready REF takes no window place that an ACT waits for"
+  "dependency_kept pipeline:BANKS=2,REFI=4,ENTRIES=2,RLINES=2,TAG_CONTEXTS=1 liveness property \"the queue drains\" violated"
+  "ref_keeps_ready pipeline:BANKS=2,REFI=4,ENTRIES=2,RLINES=2,TAG_CONTEXTS=1 liveness property \"every ready bank is refreshed\" violated"
 )
 
 mode=models
