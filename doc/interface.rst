@@ -974,8 +974,7 @@ what it may do.
   access granted to it whose ACT has not issued waits for the REF, and its ACT
   follows the REF by T_RFC or more. An access whose row is already open runs
   on, and of the accesses whose rows are open it starts its tag reads first.
-  While a due bank's access waits for its ACT, no bank that is not due takes
-  an ACT, from the cycle after the bank becomes due.
+  Other banks take their ACTs as usual meanwhile.
 - The bank is late once it has been due for 4 ticks, that is from the later of
   age 20 and the eighth tick after T_RFC ended. Its REF goes before any ACT,
   whatever T_FAW, within the bounds given below.
@@ -985,13 +984,21 @@ first. Since the ages restart, bank 0 counts as refreshed longest ago, then
 bank 1, and so on. REFs therefore go in the order in which the banks became
 ready, and a late bank's REF goes before that of any bank that is not late.
 
-During the drain of a rate switch the block refreshes every bank once, the one
-refreshed longest ago first. Each of these REFs goes before any ACT once its
-bank's row is closed, as a late bank's does, and SRE follows once every bank
-has had its REF and is past T_RFC. Due banks take their ACTs in the drain as
-other banks do, ahead of the banks that are not due. An
-access that writes tags is activated only when one of the four tag contexts is
-free.
+During the drain of a rate switch, until every access has ended, the banks
+are refreshed by the rules above, except that no REF goes for a bank that is
+ready or due but not late, and a due bank is not held from its ACT. While a due
+bank's access waits for its ACT in the drain, no bank that is not due takes an
+ACT, and of the due banks, those that became due first take their ACTs first.
+Once every access has ended, the block refreshes every bank once more, the one
+refreshed longest ago first, each REF in the first cycle that T_RRD, the
+four-activate window and the bank's own spacing allow. SRE follows once every
+bank has had one of these REFs and is past T_RFC. REFs made in the drain before
+every access has ended do not count, because with a long access they could lie
+a whole window before SRE. At the allowed settings below, the sixteen REFs take
+no more than 15 x T_REFI / r cycles, or T_RFC where a bank was refreshed just
+before, and SRE follows the last by T_RFC and a few cycles, so SRE comes within
+the window of the first of them. An access that writes tags is activated only
+when one of the four tag contexts is free.
 
 A late bank's REF waits for the PRE of the access whose row is open, not for
 the access's response. Once a late bank's row is closed and the bank is past
@@ -1113,9 +1120,9 @@ Self-refresh and rate switch
 Writing CONTROL.RATE_LO with a value other than the rate in use starts a rate
 switch, once the controller accepts requests. The switch runs as follows.
 
-1. The block starts no new access, refreshes every bank once as `Refresh`_
-   says, and waits until every access has ended, every bank is precharged and
-   T_RP and T_RFC have passed.
+1. The block starts no new access and waits until every access has ended. It
+   then refreshes every bank once as `Refresh`_ says, and waits until every
+   bank is past T_RP and T_RFC.
 2. It issues SRE, and STATUS.SELF_REFRESH becomes 1.
 3. It moves the ck_ctl mux to the other PHY clock and waits until the mux
    reports the new input. No ck_ctl pulse is then shorter than half the

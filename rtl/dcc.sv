@@ -265,6 +265,7 @@ module dcc
   logic done_valid;
   logic [BANK_W-1:0] done_bank;
   logic [BANKS-1:0] bank_block;
+  logic [BANKS-1:0] drain_due;
   logic [BANKS-1:0] bank_busy;
   logic grant_halt;
   logic clear_start;
@@ -341,6 +342,7 @@ module dcc
     .cke (cke),
     .bank_busy (bank_busy),
     .bank_block (bank_block),
+    .drain_due (drain_due),
     .grant_halt (grant_halt),
     .clear_start (clear_start),
     .clear_done (clear_done),
@@ -377,6 +379,7 @@ module dcc
     .pre_ok (pre_ok),
     .window_ok (window_ok),
     .bank_due (bank_block),
+    .drain_due (drain_due),
     .cmd_act_valid (cmd_act_valid),
     .cmd_act_bank (cmd_act_bank),
     .cmd_pre_valid (cmd_pre_valid),

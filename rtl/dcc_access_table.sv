@@ -21,6 +21,7 @@ module dcc_access_table
   output logic [BANKS-1:0] start_request,
   output logic [BANKS-1:0] job_request,
   input  logic [BANKS-1:0] bank_due,
+  input  logic [BANKS-1:0] drain_due,
   output logic [BANKS-1:0] due_older,
   input  logic context_available_next,
   input  logic [CONTEXT_W-1:0] context_next,
@@ -148,12 +149,11 @@ module dcc_access_table
   assign due_older = due_older_q;
 
   // Decide a cycle ahead which banks may ask for an ACT, so that the ACT pick sees one flop
-  // per bank. While a due bank waits for its ACT, only due banks may activate. A due bank takes no
-  // ACT before its REF outside a rate switch's drain, so this keeps other banks' ACTs from taking the
-  // T_RRD and window places that the REF needs, and in the drain it serves the due banks first. Of
-  // those, the banks that fell due before the pointer wrapped go first, so the pick serves the oldest. An access that
-  // needs a context waits for a free one, and not in the cycle after any ACT, because a context
-  // taken then is not yet marked busy.
+  // per bank. In a rate switch's drain, while a due bank waits for its ACT, only due banks may
+  // activate, so the drain serves the due banks first; of those, the banks that fell due before the
+  // pointer wrapped go first, so the pick serves the oldest. Outside the drain a due bank takes no ACT
+  // before its REF, and other banks activate as usual. An access that needs a context waits for a free
+  // one, and not in the cycle after any ACT, because a context taken then is not yet marked busy.
   logic [BANKS-1:0] granted_now;
   logic [BANKS-1:0] act_next;
   logic [BANKS-1:0] context_next_needed;
@@ -169,10 +169,10 @@ module dcc_access_table
   end
 
   always_comb begin
-    if (|(act_waiting & bank_due & due_older_q)) begin
-      act_turn = bank_due & due_older_q;
-    end else if (|(act_waiting & bank_due)) begin
-      act_turn = bank_due;
+    if (|(act_waiting & drain_due & due_older_q)) begin
+      act_turn = drain_due & due_older_q;
+    end else if (|(act_waiting & drain_due)) begin
+      act_turn = drain_due;
     end else begin
       act_turn = '1;
     end

@@ -34,6 +34,7 @@ module dcc_bank
   // scheduler
   input  logic [BANKS-1:0] bank_busy,
   output logic [BANKS-1:0] bank_block,
+  output logic [BANKS-1:0] drain_due,
   output logic grant_halt,
   output logic clear_start,
   input  logic clear_done,
@@ -133,6 +134,7 @@ module dcc_bank
   logic [BANKS-1:0] bank_due;
   logic [BANKS-1:0] bank_late;
   logic draining;
+  logic drain_sweep_q;
   logic [BANKS-1:0] drain_refreshed_q;
   logic [BANKS-1:0] refresh_urgent;
   logic [BANKS-1:0] due_held;
@@ -397,7 +399,8 @@ module dcc_bank
 
   // allow commands per bank
   // A due bank takes no ACT until its REF, so that the REF waits only for a row opened before the bank fell due.
-  // A rate switch's drain refreshes every bank anyway, so there the due banks' accesses activate as usual.
+  // A rate switch's drain refreshes every bank once its accesses have ended, so there the due banks'
+  // accesses activate as usual.
   assign run_ok = cke_q && xs_ready;
   assign run_ok_next = cke_q && xs_ready_next;
   assign due_held = (state_q != STATE_DRAIN) ? bank_due : '0;
@@ -500,19 +503,25 @@ module dcc_bank
     assign bank_late[b] = bank_ready[b] && (age_q[b][3] || age_q[b][2]) && recovered_q[b][3];
   end
 
-  // The drain of a rate switch refreshes every bank once, oldest first, before SRE. Refreshing only the
-  // late banks there could keep some bank inside T_RFC at every cycle and hold off SRE for ever.
+  // In the drain of a rate switch the banks are refreshed as at other times until every access has ended.
+  // The sweep then refreshes every bank once more, oldest first, before SRE, so that SRE follows the first
+  // of those REFs by no more than the sweep and one T_RFC, whatever the length of the last access. A REF
+  // made before the sweep does not count: with a long access it could lie a whole window before SRE.
+  // Refreshing only the late banks could instead keep some bank inside T_RFC at every cycle and hold off
+  // SRE for ever.
   assign draining = (state_q == STATE_DRAIN);
 
   always_ff @(posedge ck_ctl) begin
     if (rst_ctl || !draining) begin
+      drain_sweep_q <= 1'b0;
       drain_refreshed_q <= '0;
     end else begin
-      drain_refreshed_q <= drain_refreshed_q | refresh_done;
+      drain_sweep_q <= drain_sweep_q || !(|bank_busy);
+      drain_refreshed_q <= drain_refreshed_q | (drain_sweep_q ? refresh_done : '0);
     end
   end
 
-  assign refresh_urgent = draining ? (~drain_refreshed_q & {BANKS{cfg.refresh_en}}) : bank_late;
+  assign refresh_urgent = bank_late | ((drain_sweep_q && cfg.refresh_en) ? ~drain_refreshed_q : '0);
 
   // A REF is loaded in the cycle after its request, so a late bank's request looks at the next cycle's
   // spacing and goes in the first cycle that T_RRD, the bank's own spacing and T_XS allow. A request is
@@ -568,7 +577,7 @@ module dcc_bank
   // Maintenance requests are registered, so each is computed a cycle ahead and
   // dropped after any row command or maintenance command in that cycle.
   assign srx_next = ((state_q == STATE_INIT_END) && !init_complete_q) || ((state_q == STATE_EXIT_SR) && !srx_fire);
-  assign sre_next = draining && idle_all && ((&drain_refreshed_q) || !cfg.refresh_en) && !maint_fire && !cmd_act_valid
+  assign sre_next = draining && drain_sweep_q && idle_all && ((&drain_refreshed_q) || !cfg.refresh_en) && !maint_fire && !cmd_act_valid
                     && !cmd_pre_valid;
 
   always_ff @(posedge ck_ctl) begin
@@ -708,6 +717,7 @@ module dcc_bank
 
   // drive the outputs from registers
   assign bank_block = bank_due;
+  assign drain_due = draining ? bank_due : '0;
   assign grant_halt = grant_halt_q;
   assign clear_start = clear_start_q;
   assign ctl_accepting = accepting_q;
