@@ -1551,12 +1551,12 @@ check must accept each of them.
        issued their reads and writes, as `Throughput`_ states.
    * - Refresh and traffic
      - A due bank takes no new access until its REF has issued. Requests for
-       it wait in the queue. Requests for other banks go on, but while a due
-       bank's access waits for its ACT, accesses of banks that are not due
-       wait for theirs.
+       it wait in the queue, and an access granted to it waits for the REF
+       before its ACT. Requests for other banks go on.
    * - Self-refresh and rate switch
-     - Requests are taken and queue up. Accesses already started finish
-       before SRE. No access starts until T_XS after SRX.
+     - Requests are taken and queue up. Accesses already started finish, and
+       every bank is refreshed once more, before SRE. No access starts until
+       T_XS after SRX.
    * - Register write and traffic
      - CONTROL takes effect without disturbing accesses. Other registers are
        written while idle, as `Register ring`_ says.
