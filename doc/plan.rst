@@ -154,13 +154,32 @@ average 77 / 414 of a bank, which the five spare banks absorb.
 Refresh and write precedence
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+``dcc_bank`` keeps a 5-bit refresh age for each bank, which the tick of the
+interval count advances and the bank's REF clears, and a 4-bit count of the
+ticks since the bank's T_RFC ended, which its ACT timer tells. The ready, due
+and late states of the specification are decoded from these two counts. The
+order of the last REFs is a 16 x 16 matrix of "refreshed before" bits, in which
+a REF makes its bank the newest, so the REF pick takes the candidate that every
+other candidate follows, with no comparison of ages. A late bank's REF request
+uses the next cycle's readiness of the T_RRD, T_XS and bank timers, so that the
+REF reaches the pins in the first cycle those allow although the request is
+registered. A ready bank's request uses this cycle's readiness and is dropped
+if an ACT is loaded, so it takes only a place that no ACT took. In a rate
+switch's drain a flag sets once no bank is busy with an access, and from then
+a 16-bit mask of the banks refreshed makes every other bank urgent, so the
+sweep's REFs go as a late bank's do. SRE waits until the mask is full. Only in
+the drain does a due bank's waiting access hold back the ACTs of other banks
+(``drain_due`` into ``dcc_access_table``). Outside it the due bank's ACT waits
+for its REF, but other banks' ACTs go on, because at T_REFI / r equal to T_RRD
+or to T_FAW / 4 the hold let the due banks' REFs take every place.
+
 Three rules keep a due bank's access short. An access that may write tags
 takes one of the four tag contexts with its ACT, so ``dcc_access_table`` asks
 for the ACT only while a context is free and never in the cycle after an
-ACT, since the tag unit marks the context busy a cycle later. While a due
-bank's access waits for its ACT, only due banks ask for one, and those that
-fell due before the latest one go first, by a mask registered from the rising
-due flags. The start pick takes a
+ACT, since the tag unit marks the context busy a cycle later. In the drain,
+while a due bank's access waits for its ACT, only due banks ask for one, and
+those that fell due before the latest one go first, by a mask registered from
+the rising due flags. The start pick takes a
 due bank's access ahead of the round robin, whose pointer then stays. Each
 access counts the cycles since its last tag burst while it waits to write, a
 registered flag rises at 62, and the command unit's hold on new starts stands
@@ -686,47 +705,60 @@ power-up with the models and the scoreboard returned to their power-up state.
        then a reset that the synchroniser catches one edge late, emulated by
        a 20 ps pulse at the port across the edge, on an EVICT's last beat and
        on a refused last request beat
-   * - ``reset_ctl``
+   * - ``reset_ctl``, ``refresh_limit_rfc``, ``refresh_spacing_hi``,
+       ``refresh_largest_hi``, ``refresh_largest_lo``
      - ``rst_ctl_n`` in mid-traffic at both rates, during a rate switch and
-       between beats, and a request in the first cycle after
-   * - ``reset_ring``, ``ring_powerup``, ``ring_powerup_refi``
+       between beats, and a request in the first cycle after; then random
+       traffic at T_REFI 16 with T_RFC 255, with T_RFC 240 and T_RRD 15, and
+       at the largest timing registers at both rates, every request served
+   * - ``reset_ring``, ``ring_powerup``, ``ring_powerup_refi``,
+       ``refresh_exit_hi``, ``refresh_exit_switch``
      - ``rst_ring_n`` in mid-traffic, register reads afterwards returning the
        values in use; then T_XS, CLEAR_ROWS and T_REFI written after the ring's
        release and before the controller's, with SRX to the first command, the
-       rows cleared and the first REF checked against the written values
-   * - ``rate_switch``, ``refresh_slow``, ``refresh_slow_rfc``
+       rows cleared and the first REF checked against the written values;
+       then T_XS 255 with T_RRD 12 at power-up and after a switch
+   * - ``rate_switch``, ``refresh_slow``, ``refresh_slow_rfc``,
+       ``refresh_drain_wait``
      - several switches each way through self-refresh with traffic between
        them, mux status and the DFI handshake; then random traffic at 425 MHz
        with T_REFI 30, and with T_REFI 45 and T_RFC 78, against the refresh
-       window
+       window; then six switches under traffic against the drain's REFs
    * - ``ring``
      - register writes and reads, defaults, packets for other nodes and
        responses passing unchanged, and last a step in test mode that runs the
        ring node on ck_scan
-   * - ``write_starve``, ``write_wait``
+   * - ``write_starve``, ``write_wait``, ``refresh_limit_all``,
+       ``refresh_limit_all_switch``
      - a write hit in bank 0 while read hits stream over banks 1 to 15, with
        the write and bank 0's refresh finishing; then 3,000 random requests
-       against the 64-cycle write rule
-   * - ``bank_stream``, ``refresh_rrd``, ``refresh_faw``, ``refresh_faw_spread``
+       against the 64-cycle write rule; then every allowed-settings limit at
+       its edge at once, at power-up and after a switch
+   * - ``bank_stream``, ``refresh_rrd``, ``refresh_faw``, ``refresh_faw_spread``,
+       ``refresh_faw_steady``
      - a stride-16 stream that keeps bank 0 busy, with bank 0's refresh
        deadline holding; then read hits kept off the due banks at T_RRD 11
        with T_REFI 171, at T_FAW 42 with T_RRD 3, and at a T_FAW of 16 to 63,
        against the refresh window and the REF bound
-   * - ``rdlat``, ``refresh_held_lo``
+   * - ``rdlat``, ``refresh_held_lo``, ``refresh_faw_lo``
      - T_RDLAT of 15 and of 10, with the read-hit rate still at 250 or more
        per 1000 cycles; then 1,500 random requests at 425 MHz with T_REFI 32,
        T_RFC 200, T_RRD 8 and T_RDLAT 31, against the refresh window from the
        tag clear on
-   * - ``collide``, ``refresh_held_hi``, ``refresh_held_rdlat9``
+   * - ``collide``, ``refresh_held_hi``, ``refresh_held_rdlat9``,
+       ``refresh_clear_edge``, ``refresh_edge_hi``, ``refresh_edge_lo``,
+       ``refresh_faw_hi``
      - directed same-set and same-line cases, including the counterexamples
        of the protocol models; then the same random traffic at 850 MHz with
-       T_REFI 16, T_RFC 200, T_RRD 8 and T_RDLAT 31 and 9
+       T_REFI 16, T_RFC 200, T_RRD 8 and T_RDLAT 31 and 9, at T_REFI 16 with
+       T_RFC 240 and T_RRD 15, and at the largest timing registers at both
+       rates, every request served
 
-The tests ``refresh_clear_edge``, ``refresh_edge_hi`` and ``refresh_edge_lo``
-run the same traffic at T_REFI 16 (850 MHz) with T_RFC 240 and T_RRD 15, and at
-the largest timing registers with T_REFI 16 at 850 MHz and 32 at 425 MHz. They
-are outside the twelve runs, because at those settings no access is activated
-and the tag clear does not end, so they fail.
+The ``refresh_faw`` tests run T_FAW 60 with T_RFC 200 or 239 at T_REFI 16 and
+32. The tests ``refresh_limit_rrd``, ``refresh_limit_faw``,
+``refresh_limit_faw_switch``, ``refresh_limit_rrd_switch`` and
+``refresh_drain`` are outside the twelve runs, because they fail
+(runs/m3_measurements.rst).
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -742,22 +774,26 @@ data, order and deadlock. ``make model`` runs them outside CI. A model that
 runs longer than five minutes is cut down, and this section then says what it
 leaves out. Each counterexample becomes a case of ``collide``.
 
-The cycle model also keeps the four-activate window and lets a waiting REF go
-before any ACT, with T_FAW at 6 and at 0. A due bank's REF goes once its row is
-closed, ahead of an access granted to it that has not activated. A due bank's
-access holds back the ACTs and the tag-read starts of banks that are not due, the bank that fell due
-first ahead of the others, and a WRITE takes its tag context with its ACT. A
-write's wait counts from its access's last tag burst, with the 64-cycle rule
-scaled to 8. The model counts three commands per window instead of four,
-because with three banks one REF and two ACTs already fill a window of three.
-Its refresh runs (a bank falling due at most every 4 cycles) would not finish
-within five minutes at full size, so they have two queue entries, two response
-lines and one tag context. They leave out a third access in flight while the
-window, a waiting REF or a due bank holds ACTs, and two WRITEs open at once. The
-model has no T_RRD, T_RFC or T_RP timers, gives banks that are not due the ACT
-in age order rather than by bank number, lets a due bank's access take its ACT
-in the cycle in which the bank falls due, which the RTL does not, and checks no
-bound from a bank falling due to its REF.
+The cycle model also keeps the four-activate window and lets a waiting late REF
+go before any ACT, with T_FAW at 6 and at 0. Its banks turn ready, due and late
+at most every 4 cycles, or ready and due at once, as after a restart of the
+ages. A REF of a bank that is not late takes only a window place that was open
+in the cycle of its request and that no ACT took, and it goes once the row is
+closed, ahead of an access granted to the bank that has not activated. From the
+cycle after a bank became due it takes no new grant, and its access waits for
+the REF while other banks take their ACTs. A due bank's open row starts its
+tag reads first, and a WRITE takes its tag context with its ACT. A write's wait
+counts from its access's last tag burst, with the 64-cycle rule scaled to 8. The
+model counts three commands per window instead of four, because with three banks
+one REF and two ACTs already fill a window of three. Its refresh runs would not
+finish within five minutes at full size, so they have two queue entries, two
+response lines and one tag context, and at T_FAW 6 no bank is ready before it is
+due. They leave out a third access in flight while the window, a waiting REF or
+a due bank holds ACTs, two WRITEs open at once, and a bank that is ready but not
+due under the window. The model has no T_RRD, T_RFC or T_RP timers and no rate
+switch, so the drain's REF of every bank is not covered. It gives banks that are
+not due the ACT in age order rather than by bank number, and checks no bound
+from a bank falling due to its REF.
 
 Own checks
 ~~~~~~~~~~
@@ -834,12 +870,12 @@ maintenance request, and is dropped if any row command is loaded in that
 cycle, so it needs only the comparison for a cycle without a command.
 
 The REF's precedence is computed again in every cycle, whatever T_FAW. It holds
-off ACTs in the cycle after one in which a due bank, other than one whose REF
-is loaded then, is precharged and past its bank timers, whether or not an
-access is granted to it, while cke is 1 and no rate switch drains. A change of REFRESH_EN or the
-start of a rate switch therefore ends it at once. A due bank itself takes no ACT
-outside a rate switch's drain, because act_ok leaves it out from the cycle in
-which it falls due.
+off ACTs in the cycle after one in which a late bank, or in a rate switch's
+drain a bank not yet refreshed there, other than one whose REF is loaded then,
+is precharged and will be past its bank timers, whether or not an access is
+granted to it, while cke is 1. A change of REFRESH_EN therefore ends it at
+once. A due bank itself takes no ACT outside a rate switch's drain, because
+act_ok leaves it out from the cycle in which it falls due.
 
 The window's next place and the REF's precedence are registered together as
 ``window_ok_q``, which the bank engine sends to the command unit as

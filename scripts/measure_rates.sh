@@ -44,6 +44,11 @@ refresh_points=(
     "425_32_rfc200 425 +t_refi=32 +t_rfc=200 +t_rrd=8 +t_rdlat=31"
     "850_16_rfc200 850 +t_refi=16 +t_rfc=200 +t_rrd=8 +t_rdlat=31"
     "850_16_rfc200_rdlat9 850 +t_refi=16 +t_rfc=200 +t_rrd=8 +t_rdlat=9"
+    "850_16_rfc240_rrd15 850 +t_refi=16 +t_rfc=240 +t_rrd=15 +t_rdlat=31"
+    "850_16_faw60 850 +t_refi=16 +t_rfc=239 +t_rrd=12 +t_faw=60"
+    "425_32_faw60 425 +t_refi=32 +t_rfc=200 +t_rrd=8 +t_faw=60"
+    "850_16_largest 850 +t_refi=16 +t_rfc=255 +t_rrd=15 +t_faw=63 +t_rdlat=31"
+    "425_32_largest 425 +t_refi=32 +t_rfc=255 +t_rrd=15 +t_faw=63 +t_rdlat=31"
 )
 rm -rf "$logs"
 mkdir -p "$logs"
