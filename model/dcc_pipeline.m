@@ -2,10 +2,10 @@
 
 -- The refresh runs (REFI 4, with FAW 6 or 0) do not finish within five minutes at full size, so
 -- they have two queue entries, two response lines and one tag context. They leave out a third
--- access in flight, and a third queued request, while the window, a late REF or a due bank holds
--- ACTs, and two tag writes open at once. The run at FAW 6 also sets READY_STAGE false, so there a
--- bank's REF meets the window only once the bank is due. The runs without refresh keep the full
--- size.
+-- access in flight, and a third queued request, while the window or a late REF holds ACTs or a due
+-- bank's access waits for its REF, and two tag writes open at once. The run at FAW 6 also sets
+-- READY_STAGE false, so there a bank's REF meets the window only once the bank is due. The runs
+-- without refresh keep the full size.
 
 const
   BANKS: 3;
@@ -171,8 +171,7 @@ begin
   return refresh_stage[b] = R_DUE_FIRST | refresh_stage[b] = R_DUE | refresh_stage[b] = R_LATE;
 end;
 
--- The grant block and the ACT turn are registered, so they hold a due bank from the cycle after it
--- became due
+-- The grant block is registered, so it holds a due bank from the cycle after it became due
 function due_held(b: Bank): boolean;
 begin
   return refresh_stage[b] = R_DUE | refresh_stage[b] = R_LATE;
@@ -183,16 +182,10 @@ begin
   return refresh_stage[b] = R_LATE;
 end;
 
--- A due bank's access waiting for its ACT holds back the ACTs of every bank that is not due
-function act_turn(b: Bank): boolean;
-begin
-  return !exists c: Bank do c != b & ctx[c].phase = P_ACT & due_held(c) end;
-end;
-
 -- A due bank takes no ACT until its REF. The model has no rate switch, whose drain lets it.
 function act_ready(b: Bank): boolean;
 begin
-  return ctx[b].phase = P_ACT & !bank_due(b) & act_turn(b) & (ctx[b].op = READ | tag_contexts_used < TAG_CONTEXTS);
+  return ctx[b].phase = P_ACT & !bank_due(b) & (ctx[b].op = READ | tag_contexts_used < TAG_CONTEXTS);
 end;
 
 -- Due banks start their tag reads first, then the oldest access
@@ -465,7 +458,7 @@ ruleset arrival: Arrival; arrival_bank: Bank; arrival_entry: Entry; hit: boolean
     end;
 
     -- Otherwise pick the oldest PRE
-    -- An ACT held by the window, a late REF, a due bank's turn or the tag contexts lets a PRE
+    -- An ACT held by the window, a late REF, its own bank's refresh or the tag contexts lets a PRE
     -- take the slot.
     if !row_found then
       for b: Bank do
@@ -482,11 +475,8 @@ ruleset arrival: Arrival; arrival_bank: Bank; arrival_entry: Entry; hit: boolean
     if row_found & !ref_valid then
       if ctx[row_bank].phase = P_ACT then
         assert !bank_due(row_bank) "ACT of a due bank's access ahead of its REF";
-        assert !exists c: Bank do
-            c != row_bank & ctx[c].phase = P_ACT & due_held(c)
-          end "ACT ahead of a due bank's waiting access";
-        cover "an ACT goes in a due bank's first cycle while its access waits"
-          REFI = 0 | exists c: Bank do c != row_bank & ctx[c].phase = P_ACT & refresh_stage[c] = R_DUE_FIRST end;
+        cover "an ACT goes while a due bank's access waits"
+          REFI = 0 | exists c: Bank do c != row_bank & ctx[c].phase = P_ACT & due_held(c) end;
         assert ctx[row_bank].op = READ | tag_contexts_used < TAG_CONTEXTS "ACT of a tag write without a free tag context";
       end;
     end;
@@ -869,13 +859,6 @@ cover "an ACT goes in the first cycle of a late bank's wait"
 
 cover "a late bank's REF waits for an open row"
   REFI = 0 | exists b: Bank do bank_late(b) & !row_closed(b) end;
-
-cover "a due bank's access holds back an ACT"
-  REFI = 0
-  | exists b: Bank do exists c: Bank do
-      ctx[b].phase = P_ACT & ctx[c].phase = P_ACT & due_held(b) & !bank_due(c) & window_open & !refresh_first
-      & !ref_valid & (ctx[c].op = READ | tag_contexts_used < TAG_CONTEXTS)
-    end end;
 
 cover "a due bank's open row starts first"
   REFI = 0

@@ -22,7 +22,6 @@ runs=(
 # The liveness faults run with two banks, because a liveness verdict needs the whole proof.
 faults=(
   "grant_any_order messages same-set requests executed out of arrival order"
-  "act_turn_ignored pipeline:REFI=4,ENTRIES=2,RLINES=2,TAG_CONTEXTS=1 ACT ahead of a due bank's waiting access"
   "start_oldest_first pipeline:REFI=4,ENTRIES=2,RLINES=2,TAG_CONTEXTS=1 tag reads started ahead of a due bank's open row"
   "ref_first_with_window pipeline:REFI=4,ENTRIES=2,RLINES=2,TAG_CONTEXTS=1 ACT ahead of a late bank's waiting REF"
   "context_at_start pipeline an access that writes tags holds a tag context from its ACT to its last write"
