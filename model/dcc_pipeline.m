@@ -472,6 +472,12 @@ ruleset arrival: Arrival; arrival_bank: Bank; arrival_entry: Entry; hit: boolean
         end;
       end;
     end;
+
+    -- Check that an ACT takes a free row slot
+    assert (row_found & ctx[row_bank].phase = P_ACT) | ref_valid | !window_ok
+      | !exists b: Bank do
+          ctx[b].phase = P_ACT & !bank_due(b) & (ctx[b].op = READ | tag_contexts_used < TAG_CONTEXTS)
+        end "ACT held back from a free row slot";
     if row_found & !ref_valid then
       if ctx[row_bank].phase = P_ACT then
         assert !bank_due(row_bank) "ACT of a due bank's access ahead of its REF";

@@ -30,6 +30,7 @@ faults=(
   "ref_after_access pipeline:REFI=4,ENTRIES=2,RLINES=2,TAG_CONTEXTS=1 a late bank's REF issues within the bound"
   "due_act_allowed pipeline:REFI=4,ENTRIES=2,RLINES=2,TAG_CONTEXTS=1 ACT of a due bank's access ahead of its REF"
   "due_bank_granted pipeline:REFI=4,ENTRIES=2,RLINES=2,TAG_CONTEXTS=1 new access to a due bank"
+  "due_access_holds_acts pipeline:REFI=4,ENTRIES=2,RLINES=2,TAG_CONTEXTS=1 ACT held back from a free row slot"
   "ready_ref_first pipeline:REFI=4,ENTRIES=2,RLINES=2,TAG_CONTEXTS=1 only a late bank's REF holds back ACTs"
   "ref_after_act pipeline:REFI=4,ENTRIES=2,RLINES=2,TAG_CONTEXTS=1 a ready REF takes a place that an ACT could take"
   "ref_open_row pipeline:REFI=4,ENTRIES=2,RLINES=2,TAG_CONTEXTS=1 a REF is requested only for a ready bank with a closed row"
