@@ -22,11 +22,11 @@ and fails unless that run stops with the fault's own error (`Planted faults`_).
    ===================================  =========  ======  =========
    run                                  states     time    verdict
    ===================================  =========  ======  =========
-   messages                             1,509,801  39 s    no error
-   pipeline, T_RDLAT 1                  41,697     35 s    no error
-   pipeline, T_RDLAT 2                  43,015     40 s    no error
-   pipeline, refresh at T_FAW 6         483,139    166 s   no error
-   pipeline, refresh at T_FAW 0         267,632    80 s    no error
+   messages                             1,509,801  35 s    no error
+   pipeline, T_RDLAT 1                  41,697     32 s    no error
+   pipeline, T_RDLAT 2                  43,015     36 s    no error
+   pipeline, refresh at T_FAW 6         486,412    145 s   no error
+   pipeline, refresh at T_FAW 0         268,247    69 s    no error
    ===================================  =========  ======  =========
 
 These figures were measured on the 15-core build machine with 4 threads (``MODEL_THREADS=4``, the default), while
@@ -172,11 +172,10 @@ defaults. With ``READY_STAGE`` true it can also be ready for a while first, as w
 A ready bank's REF may go while its row is closed, that is before the ACT of its access or after the PRE. It is
 requested only in a cycle in which the window has a place, no late REF waits and no ACT goes, and not in the cycle
 after the bank's PRE, and it goes in the next cycle. A due bank takes no ACT. From the cycle after it became due it
-also takes no new grant, and while its access waits at its ACT no bank that is not due takes an ACT. In the first
-due cycle both can still happen. An access granted before its bank became due therefore waits at its ACT for the
-REF. Of the open rows that can start their tag reads, a due bank's starts first. A late bank's REF is requested on
-the window of the next cycle, also in the cycle after the PRE, and once it has waited a cycle it goes before any
-ACT.
+also takes no new grant, although it can still take one in its first due cycle. An access granted before its bank
+became due therefore waits at its ACT for the REF, while the other banks take their ACTs as usual. Of the open
+rows that can start their tag reads, a due bank's starts first. A late bank's REF is requested on the window of the
+next cycle, also in the cycle after the PRE, and once it has waited a cycle it goes before any ACT.
 
 .. table:: Size and timing of the pipeline model
 
@@ -220,9 +219,11 @@ It checks the following.
   reads arrive.
 * A WRITE holds a tag context from its ACT to its last write, so no open row waits for one, and a READ holds none.
   An ACT of a WRITE while no context is free is an error.
-* A due bank takes no ACT, and from the cycle after it became due it takes no new access. From that cycle no ACT
-  goes while a due bank's access waits for its ACT. No tag reads of a bank that is not due start while a due bank's
-  open row could start.
+* A due bank takes no ACT, and from the cycle after it became due it takes no new access. No tag reads of a bank
+  that is not due start while a due bank's open row could start.
+* An ACT of a bank that is not due takes the row slot whenever no REF holds the slot, the window and the late REFs
+  allow an ACT, and a tag context is free for a WRITE. A due bank's waiting access therefore holds back no ACT of
+  another bank.
 * A REF goes only to a ready bank whose row is closed. The REF of a bank that is not late is requested only in a
   cycle in which no ACT could go, so it takes no place that an ACT wanted then, and it takes no window place that
   an ACT waits for. Only a late bank's REF holds back ACTs.
@@ -232,11 +233,10 @@ It checks the following.
   waits for an access that has not activated, and a late bank's REF waits for at most the rest of one open row.
 * Nothing deadlocks, and from every state the queue can drain and every ready bank can be refreshed.
 * Each run reaches every case named as a cover in the model, or it fails. Among them are a WRITE waiting at its
-  ACT for a context, a due bank's access holding back an ACT that could otherwise go, a due bank's row starting
+  ACT for a context, an ACT of another bank while a due bank's access waits at its ACT, a due bank's row starting
   ahead of another, a ready REF going ahead of an ACT that its own bank may take, a due bank refreshed before it
-  is late, an ACT in the first cycle of a late bank's wait, a grant to a bank in its first due cycle, an ACT of
-  another bank in that cycle while the due bank's access waits, and the overdue-write hold standing after the
-  overdue write has issued.
+  is late, an ACT in the first cycle of a late bank's wait, a grant to a bank in its first due cycle, and the
+  overdue-write hold standing after the overdue write has issued.
 
 The writer had to decide the following.
 
@@ -259,10 +259,8 @@ The writer had to decide the following.
 * The RTL requests a ready bank's REF on the spacing and the window of the request's own cycle, and a late bank's
   on those of the next cycle. The model has no bank timers, so for the spacing the two differ only in the cycle
   after the PRE, where a late REF may be requested and a ready REF may not, as in the RTL with T_RP of 2 or more.
-  Without this a due bank's waiting access could never hold back an ACT in these runs, because its ready REF always
-  took the next place first.
-* The first due cycle is a stage of its own, which the next clock step ends. The RTL registers the grant block and
-  the ACT turn, so they hold from the next cycle, while the bank's own ACT is held from the first.
+* The first due cycle is a stage of its own, which the next clock step ends. The RTL registers the grant block, so
+  it holds from the next cycle, while the bank's own ACT is held from the first.
 * The REF pick is free among the banks whose REF can go, so the model covers every order. The order of the
   specification (the bank refreshed longest ago first, so a late bank ahead of one that is not late) is left to
   the testbench, whose DRAM model checks it at every REF.
@@ -329,9 +327,9 @@ several threads, so a trace can come out a few steps longer or shorter from one 
    * - ``due_act_allowed``: a due bank's access takes its ACT before the REF
      - refresh at T_FAW 0
      - "ACT of a due bank's access ahead of its REF", 5 + 2 steps
-   * - ``act_turn_ignored``: a due bank's waiting access no longer holds back the ACTs of other banks
+   * - ``due_access_holds_acts``: a due bank's waiting access holds back the ACTs of the banks that are not due
      - refresh at T_FAW 0
-     - "ACT ahead of a due bank's waiting access", 23 + 6 steps
+     - "ACT held back from a free row slot", 35 + 7 steps
    * - ``start_oldest_first``: tag reads start oldest first, due banks included
      - refresh at T_FAW 0
      - "tag reads started ahead of a due bank's open row", 36 + 4 steps
@@ -367,6 +365,11 @@ In ``ref_after_access`` a READ is granted to a bank in its first due cycle, so i
 and the bank becomes late. The REF then waits for the access and the access for the REF, until the bound runs
 out.
 
+``due_access_holds_acts`` breaks the check of the row slot, and it would also leave the cover of an ACT going while
+a due bank's access waits unreached. It breaks neither liveness property. rumur proves a liveness property by
+showing that a state in which it holds can be reached from every state, and a path on which no further bank becomes
+due always lets the held ACT go. With the check and the cover taken out, the faulty model passes at two banks.
+
 ``hold_while_overdue`` shows that in this model the write bound holds without the hold's drain of the started
 accesses. The drain is kept because the specification states it.
 
@@ -382,30 +385,31 @@ What the model leaves out
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The model leaves out ``grant_halt``, CLEAR accesses, FILL, self-refresh and the rate switch with its drain, which
-refreshes every bank once before SRE, the four-cycle start frame, the read tracker, and the data paths. Of the DRAM
-timing it keeps T_RCD, and T_RP at 2 cycles through the order of its phases, so that an ACT or a late REF goes 2
-cycles after its bank's PRE at the earliest and a ready REF 3. It has no T_RRD, T_RC, T_RFC or T_XS timers. The ACT
-of an access held behind its bank's REF can therefore go in the cycle after the REF, where the RTL waits T_RFC. A
-WRITE has 2 writes, where a miss has 4. The response port is reduced to the L3 freeing a posted line at any time.
-Banks that are not due take the ACT in age order, where the RTL takes the lowest bank. The model frees a queue
-entry when its access is done, while the RTL frees it at the grant and relies on the bank reservation for same-set
-order, so the model does not cover the release at the grant.
+refreshes every bank once before SRE, the four-cycle start frame, the read tracker, and the data paths. The drain's
+own ACT rule, under which a due bank's waiting access holds back the ACTs of the banks that are not due, is
+therefore not checked. Of the DRAM timing it keeps T_RCD, and T_RP at 2 cycles through the order of its phases, so
+that an ACT or a late REF goes 2 cycles after its bank's PRE at the earliest and a ready REF 3. It has no T_RRD,
+T_RC, T_RFC or T_XS timers. The ACT of an access held behind its bank's REF can therefore go in the cycle after the
+REF, where the RTL waits T_RFC. A WRITE has 2 writes, where a miss has 4. The response port is reduced to the L3
+freeing a posted line at any time. Banks that are not due take the ACT in age order, where the RTL takes the lowest
+bank. The model frees a queue entry when its access is done, while the RTL frees it at the grant and relies on the
+bank reservation for same-set order, so the model does not cover the release at the grant.
 
 In the RTL the queue's grant reads the block of a due bank through two registers (``bank_block_q`` and then
 ``eligible_q`` in ``rtl/dcc_sched.sv``), so it can still grant an access to the bank in its second due cycle. The
-model allows such a grant in the first due cycle only, so it does not cover the second. A CLEAR access and the ACT
-turn read the block through one register, as the model does.
+model allows such a grant in the first due cycle only, so it does not cover the second. A CLEAR access reads the
+block through one register, as the model does.
 
-The refresh runs would not finish within five minutes at full size. At T_FAW 0 with three queue entries the
-checker explored about 2.2 million states in 155 s, and 4.4 million liveness constraints were still to be proved
-when the limit ended the run at 300 s. The refresh runs therefore leave out a third access in flight while the
-window, a late REF or a due bank holds ACTs, and two WRITEs open at once.
+The refresh runs would not finish within five minutes at full size. At T_FAW 0 with three queue entries the checker
+had explored about 5.0 million states, with 116,000 more still queued, when the limit ended the run at 300 s, so the
+liveness proof had not begun. The refresh runs therefore leave out a third access in flight while the window or a
+late REF holds ACTs or a due bank's access waits for its REF, and two WRITEs open at once.
 
-At T_FAW 6 the run with the ready stage explored about 1.1 million states, and 1.3 million liveness constraints
+At T_FAW 6 the run with the ready stage explored about 1.1 million states, and about 690,000 liveness constraints
 were still to be proved when the limit ended it at 300 s. That run therefore sets ``READY_STAGE`` false, and every
-bank steps from not ready straight to due. Under the window it leaves out a bank that is ready but not due, with
-the accesses and ACTs that such a bank still takes and its REF ahead of its own bank's ACT. These are checked only
-at T_FAW 0.
+bank steps from not ready straight to due. Under the window it leaves out a bank that is ready but not due, with the
+accesses and ACTs that such a bank still takes and its REF ahead of its own bank's ACT. These are checked only at
+T_FAW 0.
 
 No bound from a bank becoming due or late to its REF is checked, and no refresh window. On the earlier model with a
 single refresh stage, a counter of the cycles since each bank fell due made the run at T_FAW 0 grow from 55,775
