@@ -744,20 +744,20 @@ leaves out. Each counterexample becomes a case of ``collide``.
 
 The cycle model also keeps the four-activate window and lets a waiting REF go
 before any ACT, with T_FAW at 6 and at 0. A due bank's REF goes once its row is
-closed, ahead of an access granted to it that has not activated. A due bank's
-access holds back the ACTs and the tag-read starts of banks that are not due, the bank that fell due
-first ahead of the others, and a WRITE takes its tag context with its ACT. A
-write's wait counts from its access's last tag burst, with the 64-cycle rule
-scaled to 8. The model counts three commands per window instead of four,
-because with three banks one REF and two ACTs already fill a window of three.
-Its refresh runs (a bank falling due at most every 4 cycles) would not finish
-within five minutes at full size, so they have two queue entries, two response
-lines and one tag context. They leave out a third access in flight while the
-window, a waiting REF or a due bank holds ACTs, and two WRITEs open at once. The
-model has no T_RRD, T_RFC or T_RP timers, gives banks that are not due the ACT
-in age order rather than by bank number, lets a due bank's access take its ACT
-in the cycle in which the bank falls due, which the RTL does not, and checks no
-bound from a bank falling due to its REF.
+closed, ahead of an access granted to it that has not activated. That access
+waits at its ACT for the REF while other banks take their ACTs, a due bank's
+open row starts its tag reads ahead of those of banks that are not due, and a
+WRITE takes its tag context with its ACT. A write's wait counts from its
+access's last tag burst, with the 64-cycle rule scaled to 8. The model counts
+three commands per window instead of four, because with three banks one REF and
+two ACTs already fill a window of three. Its refresh runs (a bank falling due
+at most every 4 cycles) would not finish within five minutes at full size, so
+they have two queue entries, two response lines and one tag context. They leave
+out a third access in flight while the window or a waiting REF holds ACTs or a
+due bank's access waits for its REF, and two WRITEs open at once. The model has
+no T_RRD, T_RFC or T_RP timers and no rate switch, gives banks that are not due
+the ACT in age order rather than by bank number, and checks no bound from a
+bank falling due to its REF.
 
 Own checks
 ~~~~~~~~~~
