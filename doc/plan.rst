@@ -788,8 +788,8 @@ model counts three commands per window instead of four, because with three banks
 one REF and two ACTs already fill a window of three. Its refresh runs would not
 finish within five minutes at full size, so they have two queue entries, two
 response lines and one tag context, and at T_FAW 6 no bank is ready before it is
-due. They leave out a third access in flight while the window, a waiting REF or
-a due bank holds ACTs, two WRITEs open at once, and a bank that is ready but not
+due. They leave out a third access in flight while the window or a waiting REF
+holds ACTs or a due bank's access waits for its REF, two WRITEs open at once, and a bank that is ready but not
 due under the window. The model has no T_RRD, T_RFC or T_RP timers and no rate
 switch, so the drain's REF of every bank is not covered. It gives banks that are
 not due the ACT in age order rather than by bank number, and checks no bound
