@@ -992,7 +992,9 @@ ACT, and of the due banks, those that became due first take their ACTs first.
 Once every access has ended, the block refreshes every bank once more, the one
 refreshed longest ago first, each REF in the first cycle that T_RRD, the
 four-activate window and the bank's own spacing allow. SRE follows once every
-bank has had one of these REFs and is past T_RFC. REFs made in the drain before
+bank has had one of these REFs and is past T_RFC. A bank that has had its REF
+there takes no other before SRE, even once it is late, because SRE follows
+within its window. REFs made in the drain before
 every access has ended do not count, because with a long access they could lie
 a whole window before SRE. At the allowed settings below, the sixteen REFs take
 no more than 15 x T_REFI / r cycles, or T_RFC where a bank was refreshed just

@@ -521,7 +521,9 @@ module dcc_bank
     end
   end
 
-  assign refresh_urgent = bank_late | ((drain_sweep_q && cfg.refresh_en) ? ~drain_refreshed_q : '0);
+  // A bank swept once takes no second REF, even when late, because SRE follows within its window and
+  // another T_RFC could hold SRE off again.
+  assign refresh_urgent = drain_sweep_q ? (~drain_refreshed_q & {BANKS{cfg.refresh_en}}) : bank_late;
 
   // A REF is loaded in the cycle after its request, so a late bank's request looks at the next cycle's
   // spacing and goes in the first cycle that T_RRD, the bank's own spacing and T_XS allow. A request is
