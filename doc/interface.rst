@@ -983,15 +983,18 @@ Of the banks whose REF can go in a cycle, the one refreshed longest ago goes
 first. Since the ages restart, bank 0 counts as refreshed longest ago, then
 bank 1, and so on. REFs therefore go in the order in which the banks became
 ready, and a late bank's REF goes before that of any bank that is not late.
+A REF never goes in the cycle right after an ACT or another REF, so two REFs
+are at least 2 cycles apart whatever T_RRD.
 
 During the drain of a rate switch, until every access has ended, the banks
 are refreshed by the rules above, except that no REF goes for a bank that is
 ready or due but not late, and a due bank is not held from its ACT. While a due
 bank's access waits for its ACT in the drain, no bank that is not due takes an
 ACT, and of the due banks, those that became due first take their ACTs first.
-Once every access has ended, the block refreshes every bank once more, the one
-refreshed longest ago first, each REF in the first cycle that T_RRD, the
-four-activate window and the bank's own spacing allow. SRE follows once every
+Once every access has ended, the block refreshes every bank once more. Each
+REF goes in the first cycle that T_RRD, the four-activate window and the
+spacing of a bank still to be refreshed allow, and of the banks whose REF can
+go, the one refreshed longest ago goes first. SRE follows once every
 bank has had one of these REFs and is past T_RFC. A bank that has had its REF
 there takes no other before SRE, even once it is late, because SRE follows
 within its window. REFs made in the drain before
@@ -1034,8 +1037,8 @@ Allowed settings
 
 The refresh registers must meet the limits below. The register table marks
 the settings outside them as not allowed, and at those settings the block does
-not keep the refresh window. In the limits T_RRD counts as at least 1, because
-two ACT or REF commands never share a cycle.
+not keep the refresh window. In the limits T_RRD counts as at least 2, because
+a REF never goes in the cycle right after an ACT or another REF.
 
 1. After SRX no command may issue for T_XS cycles. Sixteen REFs then need
    T_RRD between any two and, with T_FAW not 0, T_FAW between each and the
