@@ -337,9 +337,11 @@ module dcc_dram_model (
   int rfc_most [16];
   int rfc_end [16];
   bit due_sure [16];
+  bit due_maybe [16];
   bit late_sure [16];
   bit late_maybe [16];
   int due_from [16];
+  int due_maybe_from [16];
   int late_from [16];
   int late_maybe_from [16];
   longint refresh_order [16];
@@ -355,6 +357,8 @@ module dcc_dram_model (
   int act_log_cycle [$];
   int act_log_bank [$];
   bit act_log_due [$];
+  int act_log_due_from [$];
+  bit act_log_in_drain [$];
   int ref_log_cycle [$];
 
   // A rate switch's drain may start once a new rate is asked and the tag clear has ended. It has
@@ -367,15 +371,47 @@ module dcc_dram_model (
   bit drain_sure = 0;
   int drain_cycle = NEVER;
 
-  // Banks refreshed since the drain may have started, those refreshed since it surely had, and
-  // whether REFRESH_EN was 0 at some time in it. A REF before the drain surely started may belong
-  // to it or come just before it, so only a second REF after that point is sure to repeat one.
+  // Outside the drain a due bank takes no ACT, so the drain has begun by the first ACT of a due
+  // bank once it may have started. ACTs after drain_seen_from were chosen in the drain, and the
+  // drain's sure start counts from act_grace cycles on.
+  bit drain_seen = 0;
+  int drain_seen_from = NEVER;
+
+  // REFs since the drain may have started, judged at SRE, and whether REFRESH_EN was 0 at some
+  // time in it. Each keeps its bank's order key, the first cycle that T_RRD and the window allowed
+  // with the smaller and the larger T_FAW that may apply, the first cycle that the bank's own
+  // spacing allowed, and whether it may go before every access has ended: the bank may be late, or
+  // the drain may not have started yet.
   int drain_from = NEVER;
   int drain_sure_from = NEVER;
-  bit drain_refreshed [16];
-  bit drain_refreshed_sure [16];
-  int drain_ref_cycle [16];
+  int drain_ref_cycle [$];
+  int drain_ref_bank [$];
+  longint drain_ref_order [$];
+  bit drain_ref_early_ok [$];
+  int drain_ref_shared_least [$];
+  int drain_ref_shared_most [$];
+  int drain_ref_own [$];
+  int drain_ref_age [$];
+  int drain_ref_previous [$];
+  bit drain_ref_quiet [$];
   bit drain_refresh_off = 0;
+
+  // Every access has ended no earlier than the last PRE, read burst or write burst on the pins.
+  // The sweep's first REF goes within drain_end_slack cycles of that, unless T_RRD, the window or
+  // the bank's spacing holds it, and SRE within sre_slack cycles of every bank being past T_RFC
+  // and T_RP.
+  int access_pins_last = NEVER;
+  int drain_end_slack = 24;
+  int sre_slack = 4;
+
+  // figures of the drain checks
+  int sweeps = 0;
+  int sweep_late_refs = 0;
+  int sweep_rfc_waits = 0;
+  int sweep_longest_start = 0;
+  int sweep_longest_sre = 0;
+  int sweep_closest_late = 1000000;
+  int sweep_longest_span = 0;
 
   // After a cke rise, until the first ACT, each late bank's REF must go in the first cycle that
   // T_XS, T_RRD and the window allow.
@@ -386,7 +422,7 @@ module dcc_dram_model (
   int late_ref_checks = 0;
   int order_checks = 0;
   int drain_ref_checks = 0;
-  int drain_act_checks = 0;
+  int drain_order_checks = 0;
   int drain_entry_checks = 0;
   int exit_run_checks = 0;
   int longest_late_ref = 0;
@@ -448,8 +484,15 @@ module dcc_dram_model (
     late_ref_checks = 0;
     order_checks = 0;
     drain_ref_checks = 0;
-    drain_act_checks = 0;
+    drain_order_checks = 0;
     drain_entry_checks = 0;
+    sweeps = 0;
+    sweep_late_refs = 0;
+    sweep_rfc_waits = 0;
+    sweep_longest_start = 0;
+    sweep_longest_sre = 0;
+    sweep_closest_late = 1000000;
+    sweep_longest_span = 0;
     exit_run_checks = 0;
     longest_late_ref = 0;
     due_act_checks = 0;
@@ -581,6 +624,8 @@ module dcc_dram_model (
     act_log_cycle.delete();
     act_log_bank.delete();
     act_log_due.delete();
+    act_log_due_from.delete();
+    act_log_in_drain.delete();
     ref_log_cycle.delete();
   endfunction
 
@@ -601,8 +646,6 @@ module dcc_dram_model (
       clear_refresh_state(bank);
       refresh_order[bank] = refresh_serial + bank;
       window_from[bank] = cycle - 1;
-      drain_refreshed[bank] = 0;
-      drain_refreshed_sure[bank] = 0;
     end
     refresh_serial += 16;
     exit_run = ages_known;
@@ -610,6 +653,7 @@ module dcc_dram_model (
 
   function automatic void clear_refresh_state(input int bank);
     due_sure[bank] = 0;
+    due_maybe[bank] = 0;
     late_sure[bank] = 0;
     late_maybe[bank] = 0;
   endfunction
@@ -624,12 +668,16 @@ module dcc_dram_model (
     return age_most[bank] >= AGE_LATE && rfc_most[bank] >= RFC_TICKS_LATE;
   endfunction
 
-  // note the cycles from which each bank is surely due, surely late and maybe late
+  // note the cycles from which each bank is surely due, maybe due, surely late and maybe late
   function automatic void follow_refresh_state();
     for (int bank = 0; bank < 16; bank++) begin
       if (!due_sure[bank] && age_least[bank] >= AGE_READY && rfc_least[bank] >= RFC_TICKS_DUE) begin
         due_sure[bank] = 1;
         due_from[bank] = cycle;
+      end
+      if (!due_maybe[bank] && maybe_due(bank)) begin
+        due_maybe[bank] = 1;
+        due_maybe_from[bank] = cycle;
       end
       if (!late_sure[bank] && age_least[bank] >= AGE_LATE && rfc_least[bank] >= RFC_TICKS_LATE) begin
         late_sure[bank] = 1;
@@ -713,9 +761,30 @@ module dcc_dram_model (
     return start;
   endfunction
 
-  // first cycle after a drain surely started in which the bank is closed and past its spacing and T_XS
-  function automatic int drain_start(input int bank);
-    return late_start(bank, drain_sure_from);
+  // first cycle from which T_RRD and a window of the given T_FAW allow an ACT or REF, judged before
+  // the command is counted
+  function automatic int shared_allowed_from(input int window);
+    int start;
+    start = last_row_activate + rrd_least();
+    if (window != 0 && window_history.size() == 4 && window_history[0] + window > start) start = window_history[0] + window;
+    return start;
+  endfunction
+
+  // first cycle from which the bank's own T_RP, T_RC and T_RFC allow its REF
+  function automatic int own_allowed_from(input int bank);
+    int start;
+    start = last_pre[bank] + t_rp;
+    if (last_act[bank] + t_rc > start) start = last_act[bank] + t_rc;
+    if (last_ref[bank] + t_rfc > start) start = last_ref[bank] + t_rfc;
+    return start;
+  endfunction
+
+  // larger T_FAW that a command may still keep while a new value settles
+  function automatic int window_most();
+    if (now_ns() < t_faw_settled_ns && t_faw_before > t_faw) begin
+      return t_faw_before;
+    end
+    return t_faw;
   endfunction
 
   // Reason why a REF of a bank that is not late may not go in this cycle, or empty if it may. It
@@ -745,66 +814,53 @@ module dcc_dram_model (
   endfunction
 
   // A bank whose REF can go in this cycle, given that T_RRD, the window and T_XS allow a REF. In a
-  // drain that is every bank not yet refreshed in it. Before the drain has surely started, the bank
-  // must be able to go both in and out of a drain.
+  // drain only a late bank surely can, until the sweep, whose order SRE judges.
   function automatic bit refresh_can_go(input int bank);
-    bit out_of_drain;
-    bit in_drain;
     if (!spacing_allows(bank, cycle)) begin
       return 0;
     end
-    out_of_drain = age_least[bank] >= AGE_READY && (late_sure[bank] || ready_rule_broken(bank) == "");
-    in_drain = !drain_refreshed[bank];
-    if (drain_sure) begin
-      return in_drain;
-    end
     if (drain_maybe) begin
-      return out_of_drain && in_drain;
+      return late_sure[bank];
     end
-    return out_of_drain;
+    return age_least[bank] >= AGE_READY && (late_sure[bank] || ready_rule_broken(bank) == "");
   endfunction
 
   // check an ACT against the due and late banks
   function automatic void check_activate(input int bank);
     int start;
     int oldest;
-
-    // In a drain each bank's REF goes ahead of any ACT, its own included, once the bank is closed and
-    // past its spacing. The ACT's own bank was closed until now.
-    if (drain_sure && refresh_en && !drain_refresh_off) begin
-      drain_act_checks++;
-      for (int other = 0; other < 16; other++) begin
-        if (!drain_refreshed[other] && (other == bank || !bank_open[other])) begin
-          start = drain_start(other);
-          if (cycle > start + 4) begin
-            violation($sformatf("ACT of bank %0d in a rate switch's drain went ahead of the drain's REF of bank %0d, closed and past its spacing from cycle %0d (drain sure from cycle %0d)",
-                                bank, other, start, drain_sure_from));
-          end
-        end
-      end
-    end
-
     if (!ages_known) begin
       return;
     end
     exit_run = 0;
+
+    // A due bank's access waits from its due point at the latest, since it is granted nothing
+    // later. In the drain no bank that is not due, nor one that became due later, may activate
+    // meanwhile. Outside the drain the due bank takes no ACT at all.
     if (due_sure[bank]) begin
       if (!drain_maybe) begin
         violation($sformatf("ACT of bank %0d, due from cycle %0d (age %0d to %0d), before its REF and outside a rate switch's drain",
                             bank, due_from[bank], age_least[bank], age_most[bank]));
       end
-      due_act_checks++;
-      foreach (act_log_cycle[index]) begin
-        if (act_log_cycle[index] > due_from[bank] + act_grace && !act_log_due[index]) begin
-          violation($sformatf("ACT of bank %0d in cycle %0d, a bank not due, went ahead of the waiting ACT of bank %0d, due from cycle %0d",
-                              act_log_bank[index], act_log_cycle[index], bank, due_from[bank]));
+      if (drain_seen && cycle > drain_seen_from) begin
+        due_act_checks++;
+        foreach (act_log_cycle[index]) begin
+          if (act_log_in_drain[index] && act_log_cycle[index] > due_from[bank] + act_grace) begin
+            if (!act_log_due[index]) begin
+              violation($sformatf("ACT of bank %0d in cycle %0d of a rate switch's drain, a bank not due, went ahead of the waiting ACT of bank %0d, due from cycle %0d",
+                                  act_log_bank[index], act_log_cycle[index], bank, due_from[bank]));
+            end else if (act_log_due_from[index] > due_from[bank]) begin
+              violation($sformatf("ACT of bank %0d in cycle %0d of a rate switch's drain, due from cycle %0d at the earliest, went ahead of the waiting ACT of bank %0d, due from cycle %0d",
+                                  act_log_bank[index], act_log_cycle[index], act_log_due_from[index], bank, due_from[bank]));
+            end
+          end
         end
       end
     end
 
-    // A bank refreshed in a drain gets no second REF there, even once it is late again.
+    // late banks' REFs go ahead of any ACT
     for (int other = 0; other < 16; other++) begin
-      if (other != bank && late_sure[other] && !bank_open[other] && !(drain_maybe && drain_refreshed[other])) begin
+      if (other != bank && late_sure[other] && !bank_open[other]) begin
         start = late_start(other, late_from[other]);
         late_act_checks++;
         if (cycle > start + 4) begin
@@ -818,6 +874,12 @@ module dcc_dram_model (
     act_log_cycle.push_back(cycle);
     act_log_bank.push_back(bank);
     act_log_due.push_back(maybe_due(bank));
+    act_log_due_from.push_back(maybe_due(bank) ? due_maybe_from[bank] : cycle);
+    if (due_sure[bank] && drain_maybe && !drain_seen) begin
+      drain_seen = 1;
+      drain_seen_from = cycle - 1;
+    end
+    act_log_in_drain.push_back(drain_seen && cycle > drain_seen_from);
     oldest = cycle;
     for (int other = 0; other < 16; other++) begin
       if (due_sure[other] && due_from[other] < oldest) oldest = due_from[other];
@@ -826,6 +888,8 @@ module dcc_dram_model (
       void'(act_log_cycle.pop_front());
       void'(act_log_bank.pop_front());
       void'(act_log_due.pop_front());
+      void'(act_log_due_from.pop_front());
+      void'(act_log_in_drain.pop_front());
     end
   endfunction
 
@@ -848,19 +912,41 @@ module dcc_dram_model (
   // check a REF against its age, the drain, the order and the late bound
   function automatic void check_refresh(input int bank);
     string broken;
+    bit quiet;
     int sure;
     int maybe;
     int refs_first;
     int bound;
-    // one REF of each bank in a drain
+    // log the drain's REFs for SRE
     if (drain_maybe) begin
       drain_ref_checks++;
-      if (drain_sure && drain_refreshed_sure[bank]) begin
-        violation($sformatf("REF of bank %0d, already refreshed in cycle %0d of this rate switch's drain", bank, drain_ref_cycle[bank]));
+      quiet = all_banks_closed() && read_due.size() == 0 && write_due.size() == 0;
+
+      // a bank not late waits while an access is still on the pins
+      if (drain_sure && ages_known && !maybe_late(bank) && !quiet) begin
+        violation($sformatf("REF of bank %0d in a rate switch's drain, at age %0d to %0d not late, while an access still has its row open or data in flight",
+                            bank, age_least[bank], age_most[bank]));
       end
-      drain_refreshed[bank] = 1;
-      drain_refreshed_sure[bank] = drain_sure;
-      drain_ref_cycle[bank] = cycle;
+
+      // A REF more than drain_end_slack cycles after the last access on the pins, with every row
+      // closed, comes after every access has ended. An access that waits unseen for its ACT cannot
+      // wait until a bank is late again.
+      foreach (drain_ref_cycle[index]) begin
+        if (drain_sure && drain_ref_bank[index] == bank && drain_ref_quiet[index] && drain_ref_cycle[index] > drain_quiet_from() + drain_end_slack) begin
+          violation($sformatf("REF of bank %0d in a rate switch's drain, its second after every access has ended, the first in cycle %0d and the last access on the pins in cycle %0d",
+                              bank, drain_ref_cycle[index], access_pins_last));
+        end
+      end
+      drain_ref_cycle.push_back(cycle);
+      drain_ref_bank.push_back(bank);
+      drain_ref_order.push_back(refresh_order[bank]);
+      drain_ref_early_ok.push_back(!drain_sure || !ages_known || maybe_late(bank));
+      drain_ref_shared_least.push_back(shared_allowed_from(window_least()));
+      drain_ref_shared_most.push_back(shared_allowed_from(window_most()));
+      drain_ref_own.push_back(own_allowed_from(bank));
+      drain_ref_age.push_back(ages_known ? age_least[bank] : -1);
+      drain_ref_previous.push_back(last_ref[bank]);
+      drain_ref_quiet.push_back(quiet);
     end
 
     if (!ages_known) begin
@@ -972,13 +1058,28 @@ module dcc_dram_model (
     if (drain_maybe && !was_maybe) begin
       drain_from = cycle;
       drain_refresh_off = 0;
-      for (int bank = 0; bank < 16; bank++) begin
-        drain_refreshed[bank] = 0;
-        drain_refreshed_sure[bank] = 0;
-      end
+      drain_ref_cycle.delete();
+      drain_ref_bank.delete();
+      drain_ref_order.delete();
+      drain_ref_early_ok.delete();
+      drain_ref_shared_least.delete();
+      drain_ref_shared_most.delete();
+      drain_ref_own.delete();
+      drain_ref_age.delete();
+      drain_ref_previous.delete();
+      drain_ref_quiet.delete();
+      drain_sure_from = NEVER;
+      drain_seen = 0;
     end
     if (drain_sure && !was_sure) begin
       drain_sure_from = cycle;
+    end
+    if (drain_sure && !drain_seen) begin
+      drain_seen = 1;
+      drain_seen_from = cycle + act_grace;
+    end
+    if (!drain_maybe) begin
+      drain_seen = 0;
     end
     if (trace && drain_maybe != was_maybe) begin
       $display("[%0.3f ns] dfi: cycle %0d drain %s", now_ns(), cycle, drain_maybe ? "may have started" : "ended");
@@ -991,17 +1092,132 @@ module dcc_dram_model (
     end
   endfunction
 
-  // SRE needs a REF of every bank in the drain, each past T_RFC
+  // The drain surely runs and no access is on the pins from this cycle. Before the drain has
+  // surely started that is not yet known.
+  function automatic int drain_quiet_from();
+    if (!drain_sure) begin
+      return cycle;
+    end
+    return (access_pins_last > drain_sure_from) ? access_pins_last : drain_sure_from;
+  endfunction
+
+  // At SRE, judge the drain's REFs. Its last 16 must be the sweep: every bank once, after every
+  // access has ended, each in the first cycle that T_RRD, the window and its own spacing allow, the
+  // bank refreshed longest ago first of those whose spacing allows. Any REF before the sweep, once
+  // the drain has surely started, is of a bank that may be late. SRE follows once every bank is
+  // past T_RFC and T_RP.
   function automatic void check_drain_end();
+    int count;
+    int first;
+    int bank;
+    int limit;
+    int settled;
+    int last_late;
+    int quiet_from;
+    int earliest;
+    int allowed;
+    int latest [int];
+    bit [15:0] swept;
     if (!refresh_en || drain_refresh_off) begin
       return;
     end
     drain_entry_checks++;
-    for (int bank = 0; bank < 16; bank++) begin
-      if (!drain_refreshed[bank]) begin
-        violation($sformatf("SRE before the REF of bank %0d in the rate switch's drain, which may have started in cycle %0d", bank, drain_from));
+    for (int other = 0; other < 16; other++) begin
+      require_gap(RULE_RFC, cycle - last_ref[other], t_rfc, $sformatf("REF of bank %0d to SRE", other));
+    end
+    count = drain_ref_cycle.size();
+    if (count < 16) begin
+      violation($sformatf("SRE after %0d REF in the rate switch's drain, which may have started in cycle %0d, so no sweep of all 16 banks",
+                          count, drain_from));
+      return;
+    end
+    first = count - 16;
+
+    // REFs before the sweep
+    last_late = NEVER;
+    for (int index = 0; index < first; index++) begin
+      if (!drain_ref_early_ok[index]) begin
+        violation($sformatf("REF of bank %0d in cycle %0d of a rate switch's drain, at age %0d not late, before the sweep that ends the drain in cycle %0d",
+                            drain_ref_bank[index], drain_ref_cycle[index], drain_ref_age[index], drain_ref_cycle[first]));
       end
-      require_gap(RULE_RFC, cycle - last_ref[bank], t_rfc, $sformatf("REF of bank %0d to SRE", bank));
+      last_late = drain_ref_cycle[index];
+    end
+    sweep_late_refs += first;
+
+    // Sweep order and timing. A bank's own spacing does not change between the sweep's REFs, so each
+    // REF goes in the first cycle that T_RRD and the window allow and that some bank still to be
+    // swept may take, and no bank refreshed longer ago may take it.
+    swept = 0;
+    for (int index = first; index < count; index++) begin
+      bank = drain_ref_bank[index];
+      drain_order_checks++;
+      if (swept[bank]) begin
+        violation($sformatf("sweep of a rate switch's drain: bank %0d has two of the last 16 REF before SRE, the second in cycle %0d",
+                            bank, drain_ref_cycle[index]));
+      end
+      swept[bank] = 1;
+      earliest = drain_ref_shared_least[index];
+      if (drain_ref_own[index] > earliest) earliest = drain_ref_own[index];
+      if (drain_ref_cycle[index] < earliest) begin
+        violation($sformatf("sweep of a rate switch's drain: REF of bank %0d in cycle %0d, before T_RRD, the window and its own spacing allowed it in cycle %0d",
+                            bank, drain_ref_cycle[index], earliest));
+      end
+      latest[index] = 1000000000;
+      for (int later = index; later < count; later++) begin
+        allowed = drain_ref_shared_most[index];
+        if (drain_ref_own[later] > allowed) allowed = drain_ref_own[later];
+        if (allowed < latest[index]) latest[index] = allowed;
+        if (later > index && drain_ref_order[later] < drain_ref_order[index] && drain_ref_own[later] <= drain_ref_cycle[index]) begin
+          violation($sformatf("sweep of a rate switch's drain: REF of bank %0d in cycle %0d went ahead of that of bank %0d, refreshed longer ago and past its own spacing from cycle %0d",
+                              bank, drain_ref_cycle[index], drain_ref_bank[later], drain_ref_own[later]));
+        end
+      end
+      if (index > first && drain_ref_cycle[index] > latest[index]) begin
+        violation($sformatf("sweep of a rate switch's drain: REF of bank %0d in cycle %0d, though T_RRD, the window and the spacing of a bank still to be swept allowed a REF from cycle %0d",
+                            bank, drain_ref_cycle[index], latest[index]));
+      end
+      if (index > first && drain_ref_previous[index] >= drain_from && drain_ref_cycle[index] == drain_ref_previous[index] + t_rfc
+          && drain_ref_cycle[index] > drain_ref_cycle[index - 1] + rrd_least()) begin
+        sweep_rfc_waits++;
+      end
+    end
+
+    // sweep start against the end of every access
+    if (drain_ref_cycle[first] <= access_pins_last) begin
+      violation($sformatf("sweep of a rate switch's drain: first REF (bank %0d) in cycle %0d, not after the last PRE or data burst of an access in cycle %0d",
+                          drain_ref_bank[first], drain_ref_cycle[first], access_pins_last));
+    end
+    quiet_from = (drain_sure_from == NEVER) ? cycle : (access_pins_last > drain_sure_from) ? access_pins_last : drain_sure_from;
+    limit = quiet_from + drain_end_slack;
+    if (latest[first] > limit) limit = latest[first];
+    if (drain_ref_cycle[first] > limit) begin
+      violation($sformatf("sweep of a rate switch's drain: first REF (bank %0d) in cycle %0d, %0d cycles after the last PRE or data burst of an access or the drain's sure start, at most %0d (drain_end_slack) or until T_RRD, the window and its spacing allow it in cycle %0d",
+                          drain_ref_bank[first], drain_ref_cycle[first], drain_ref_cycle[first] - quiet_from, drain_end_slack,
+                          latest[first]));
+    end
+    if (drain_ref_cycle[first] - quiet_from > sweep_longest_start && latest[first] <= quiet_from) begin
+      sweep_longest_start = drain_ref_cycle[first] - quiet_from;
+    end
+    if (last_late != NEVER && drain_ref_cycle[first] - last_late < sweep_closest_late) begin
+      sweep_closest_late = drain_ref_cycle[first] - last_late;
+    end
+
+    // SRE once every bank is past T_RFC and T_RP
+    settled = NEVER;
+    for (int other = 0; other < 16; other++) begin
+      if (last_ref[other] + t_rfc > settled) settled = last_ref[other] + t_rfc;
+      if (last_pre[other] + t_rp > settled) settled = last_pre[other] + t_rp;
+    end
+    if (cycle > settled + sre_slack) begin
+      violation($sformatf("SRE in cycle %0d, %0d cycles after every bank was past T_RFC and T_RP in cycle %0d, at most %0d (sre_slack)",
+                          cycle, cycle - settled, settled, sre_slack));
+    end
+    if (cycle - settled > sweep_longest_sre) sweep_longest_sre = cycle - settled;
+    if (cycle - drain_ref_cycle[first] > sweep_longest_span) sweep_longest_span = cycle - drain_ref_cycle[first];
+    sweeps++;
+    if (trace) begin
+      $display("[%0.3f ns] dfi: cycle %0d SRE, %0d late REF before the sweep, last in cycle %0d, last access on the pins in cycle %0d, sweep cycles %0d to %0d",
+               now_ns(), cycle, first, last_late, access_pins_last, drain_ref_cycle[first], drain_ref_cycle[count - 1]);
     end
   endfunction
 
@@ -1495,6 +1711,7 @@ module dcc_dram_model (
           require_gap(RULE_RTP, cycle - last_rd_bank[bank], t_rtp, $sformatf("RD to PRE of bank %0d", bank));
           require_gap(RULE_WR, cycle - last_wr_bank[bank], t_wrlat + 1 + t_wr, $sformatf("WR to PRE of bank %0d", bank));
           check_read_hit_precharge(bank);
+          access_pins_last = cycle;
           close_access(bank);
           close_for_write_wait(bank);
           bank_open[bank] = 0;
@@ -1563,6 +1780,7 @@ module dcc_dram_model (
       dfi_rddata = read_burst_queue.pop_front();
       void'(read_due.pop_front());
       dfi_rddata_valid = 2'b11;
+      access_pins_last = cycle;
     end
 
     // hold everything while the controller is in reset
@@ -1680,6 +1898,7 @@ module dcc_dram_model (
     end
     if (write_now) begin
       land_write();
+      access_pins_last = cycle;
     end
 
     // phase 1
@@ -1701,8 +1920,9 @@ module dcc_dram_model (
       violation("cke fell without SRE");
     end
 
-    // every bank refreshed in each window of 32 x T_REFI / r cycles
-    if (cke && refresh_en) begin
+    // Every bank is refreshed in each window of 32 x T_REFI / r cycles. The SRE cycle, in which cke
+    // falls, is judged too.
+    if ((cke || cke_prev) && refresh_en) begin
       int window;
       window = (frequency ? 16 : 32) * t_refi;
       if (now_ns() < window_restart_ns) begin
@@ -1723,6 +1943,8 @@ module dcc_dram_model (
   initial begin
     void'($value$plusargs("act_grace=%d", act_grace));
     void'($value$plusargs("ref_bound_slack=%d", ref_bound_slack));
+    void'($value$plusargs("drain_end_slack=%d", drain_end_slack));
+    void'($value$plusargs("sre_slack=%d", sre_slack));
     void'($value$plusargs("write_wait_check=%d", write_wait_check));
     void'($value$plusargs("write_wait_limit=%d", write_wait_limit));
     void'($value$plusargs("write_wait_slack=%d", write_wait_slack));

@@ -586,10 +586,17 @@ module dcc_tb;
       $display("[%0.1f ns] DRAM: %0d REF checked for age and order, ages %0d to %0d at REF, %0d to the ready REF rule, %0d in a drain, %0d late REF held to the bound, the latest %0d cycles after its start, slack %0d",
                now_ns(), u_dram.order_checks, u_dram.least_ref_age, u_dram.most_ref_age, u_dram.ready_ref_checks, u_dram.drain_ref_checks,
                u_dram.late_ref_checks, u_dram.longest_late_wait, u_dram.ref_bound_slack);
-      $display("[%0.1f ns] DRAM: %0d ACT checked against waiting late REFs, %0d ACT of a due bank in a drain checked for ACTs of banks not due, %0d first tag reads of banks not due checked against due banks' open rows, ACT grace %0d",
+      $display("[%0.1f ns] DRAM: %0d ACT checked against waiting late REFs, %0d ACT of a due bank in a drain checked for earlier ACTs of banks not due or due later, %0d first tag reads of banks not due checked against due banks' open rows, ACT grace %0d",
                now_ns(), u_dram.late_act_checks, u_dram.due_act_checks, u_dram.due_start_checks, u_dram.act_grace);
-      $display("[%0.1f ns] DRAM: %0d ACT in a drain checked against its waiting REFs, %0d SRE checked for one REF of every bank past T_RFC, %0d cycles after SRX and before the first ACT in which T_XS, T_RRD and the window allowed a REF checked for a waiting late bank",
-               now_ns(), u_dram.drain_act_checks, u_dram.drain_entry_checks, u_dram.exit_run_checks);
+      $display("[%0.1f ns] DRAM: %0d SRE checked for a sweep of every bank after the last access, %0d sweep REF checked for order and first allowed cycle, %0d late REF before a sweep, %0d sweep REF held by T_RFC of a late REF, %0d cycles after SRX and before the first ACT in which T_XS, T_RRD and the window allowed a REF checked for a waiting late bank",
+               now_ns(), u_dram.drain_entry_checks, u_dram.drain_order_checks, u_dram.sweep_late_refs, u_dram.sweep_rfc_waits, u_dram.exit_run_checks);
+      if (u_dram.sweeps > 0) begin
+        $display("[%0.1f ns] DRAM: sweep at most %0d cycles after the last access or the drain's start (slack %0d), SRE at most %0d after every bank was past T_RFC and T_RP (slack %0d), at most %0d cycles from the first sweep REF to SRE",
+                 now_ns(), u_dram.sweep_longest_start, u_dram.drain_end_slack, u_dram.sweep_longest_sre, u_dram.sre_slack, u_dram.sweep_longest_span);
+      end
+      if (u_dram.sweep_late_refs > 0) begin
+        $display("[%0.1f ns] DRAM: the closest late REF %0d cycles before a sweep", now_ns(), u_dram.sweep_closest_late);
+      end
       $display("[%0.1f ns] DRAM: late REF at most %0d cycles after its bank may have become late, from the first ACT after SRX on, budget %0d at 850 MHz and %0d at 425 MHz (8 x T_REFI / r - 3)",
                now_ns(), u_dram.longest_late_ref, 8 * u_dram.t_refi - 3, 4 * u_dram.t_refi - 3);
     end
