@@ -1885,6 +1885,20 @@ module dcc_tb;
     check_refresh_window(interval, 1);
   endtask
 
+  // Drains at T_RFC = 16 x T_REFI / r - 1 at 425 MHz, T_RRD 2 and T_RDLAT 31, switching between the
+  // rates under traffic. Long accesses let banks become late in the drain, and a late REF just
+  // before the last access ends holds the sweep for that bank's T_RFC. The run fails unless some
+  // sweep waited so.
+  task automatic run_refresh_drain_edge();
+    run_refresh_rule(0, 32, 255, 2, 0, 0, 31, 900, 100, 8);
+    $display("[%0.1f ns] %0d sweeps, %0d late REF before them, %0d sweep REF held by the T_RFC of a late REF", now_ns(), u_dram.sweeps,
+             u_dram.sweep_late_refs, u_dram.sweep_rfc_waits);
+    $display("FIGURE refresh_drain_edge_rfc_waits %0d", u_dram.sweep_rfc_waits);
+    if (u_dram.sweep_rfc_waits == 0) begin
+      bench_fail("refresh drain edge: no sweep waited for the T_RFC of a late REF made in its drain");
+    end
+  endtask
+
   // Registers written between the ring's release and the controller's, then bring-up. The first
   // REF goes to bank 0, which is ready at the first tick of the programmed T_REFI after SRX and late
   // at the fifth, and must be on the pins within the late bound after that.
@@ -2510,6 +2524,7 @@ module dcc_tb;
       "refresh_limit_all_switch": run_refresh_rule(0, 30, 239, 15, 60, 254, 0, 400, 150, 1);
       "refresh_drain": run_refresh_rule(0, 32, 255, 8, 0, 0, 31, 800, 100, 6);
       "refresh_drain_wait": run_refresh_rule(0, 64, 30, 15, 60, 0, 31, 800, 100, 6);
+      "refresh_drain_edge": run_refresh_drain_edge();
       "ring_powerup": run_ring_powerup(0);
       "ring_powerup_refi": run_ring_powerup(600);
       "reset_fab_late": run_reset_fab_late();
@@ -2527,7 +2542,8 @@ module dcc_tb;
       "refresh_edge_hi", "refresh_edge_lo": return 3000000.0;
       "refresh_faw_lo", "refresh_faw_hi", "refresh_faw_steady", "refresh_exit_switch", "refresh_exit_hi", "refresh_spacing_hi",
       "refresh_largest_hi", "refresh_largest_lo", "refresh_limit_rrd", "refresh_limit_faw", "refresh_limit_rfc", "refresh_limit_all",
-      "refresh_limit_rrd_switch", "refresh_limit_faw_switch", "refresh_limit_all_switch", "refresh_drain", "refresh_drain_wait": return 2000000.0;
+      "refresh_limit_rrd_switch", "refresh_limit_faw_switch", "refresh_limit_all_switch", "refresh_drain", "refresh_drain_wait",
+      "refresh_drain_edge": return 2000000.0;
       "measure": return 4000000.0;
       default: return 100000.0;
     endcase
