@@ -586,10 +586,17 @@ module dcc_tb;
       $display("[%0.1f ns] DRAM: %0d REF checked for age and order, ages %0d to %0d at REF, %0d to the ready REF rule, %0d in a drain, %0d late REF held to the bound, the latest %0d cycles after its start, slack %0d",
                now_ns(), u_dram.order_checks, u_dram.least_ref_age, u_dram.most_ref_age, u_dram.ready_ref_checks, u_dram.drain_ref_checks,
                u_dram.late_ref_checks, u_dram.longest_late_wait, u_dram.ref_bound_slack);
-      $display("[%0.1f ns] DRAM: %0d ACT checked against waiting late REFs, %0d ACT of a due bank in a drain checked for ACTs of banks not due, %0d first tag reads of banks not due checked against due banks' open rows, ACT grace %0d",
+      $display("[%0.1f ns] DRAM: %0d ACT checked against waiting late REFs, %0d ACT of a due bank in a drain checked for earlier ACTs of banks not due or due later, %0d first tag reads of banks not due checked against due banks' open rows, ACT grace %0d",
                now_ns(), u_dram.late_act_checks, u_dram.due_act_checks, u_dram.due_start_checks, u_dram.act_grace);
-      $display("[%0.1f ns] DRAM: %0d ACT in a drain checked against its waiting REFs, %0d SRE checked for one REF of every bank past T_RFC, %0d cycles after SRX and before the first ACT in which T_XS, T_RRD and the window allowed a REF checked for a waiting late bank",
-               now_ns(), u_dram.drain_act_checks, u_dram.drain_entry_checks, u_dram.exit_run_checks);
+      $display("[%0.1f ns] DRAM: %0d SRE checked for a sweep of every bank after the last access, %0d sweep REF checked for order and first allowed cycle, %0d late REF before a sweep, %0d sweep REF held by T_RFC of a late REF, %0d cycles after SRX and before the first ACT in which T_XS, T_RRD and the window allowed a REF checked for a waiting late bank",
+               now_ns(), u_dram.drain_entry_checks, u_dram.drain_order_checks, u_dram.sweep_late_refs, u_dram.sweep_rfc_waits, u_dram.exit_run_checks);
+      if (u_dram.sweeps > 0) begin
+        $display("[%0.1f ns] DRAM: sweep at most %0d cycles after the last access or the drain's start (slack %0d), SRE at most %0d after every bank was past T_RFC and T_RP (slack %0d), at most %0d cycles from the first sweep REF to SRE",
+                 now_ns(), u_dram.sweep_longest_start, u_dram.drain_end_slack, u_dram.sweep_longest_sre, u_dram.sre_slack, u_dram.sweep_longest_span);
+      end
+      if (u_dram.sweep_late_refs > 0) begin
+        $display("[%0.1f ns] DRAM: the closest late REF %0d cycles before a sweep", now_ns(), u_dram.sweep_closest_late);
+      end
       $display("[%0.1f ns] DRAM: late REF at most %0d cycles after its bank may have become late, from the first ACT after SRX on, budget %0d at 850 MHz and %0d at 425 MHz (8 x T_REFI / r - 3)",
                now_ns(), u_dram.longest_late_ref, 8 * u_dram.t_refi - 3, 4 * u_dram.t_refi - 3);
     end
@@ -1878,6 +1885,20 @@ module dcc_tb;
     check_refresh_window(interval, 1);
   endtask
 
+  // Drains at T_RFC = 16 x T_REFI / r - 1 at 425 MHz, T_RRD 2 and T_RDLAT 31, switching between the
+  // rates under traffic. Long accesses let banks become late in the drain, and a late REF just
+  // before the last access ends holds the sweep for that bank's T_RFC. The run fails unless some
+  // sweep waited so.
+  task automatic run_refresh_drain_edge();
+    run_refresh_rule(0, 32, 255, 2, 0, 0, 31, 900, 100, 8);
+    $display("[%0.1f ns] %0d sweeps, %0d late REF before them, %0d sweep REF held by the T_RFC of a late REF", now_ns(), u_dram.sweeps,
+             u_dram.sweep_late_refs, u_dram.sweep_rfc_waits);
+    $display("FIGURE refresh_drain_edge_rfc_waits %0d", u_dram.sweep_rfc_waits);
+    if (u_dram.sweep_rfc_waits == 0) begin
+      bench_fail("refresh drain edge: no sweep waited for the T_RFC of a late REF made in its drain");
+    end
+  endtask
+
   // Registers written between the ring's release and the controller's, then bring-up. The first
   // REF goes to bank 0, which is ready at the first tick of the programmed T_REFI after SRX and late
   // at the fifth, and must be on the pins within the late bound after that.
@@ -2503,6 +2524,7 @@ module dcc_tb;
       "refresh_limit_all_switch": run_refresh_rule(0, 30, 239, 15, 60, 254, 0, 400, 150, 1);
       "refresh_drain": run_refresh_rule(0, 32, 255, 8, 0, 0, 31, 800, 100, 6);
       "refresh_drain_wait": run_refresh_rule(0, 64, 30, 15, 60, 0, 31, 800, 100, 6);
+      "refresh_drain_edge": run_refresh_drain_edge();
       "ring_powerup": run_ring_powerup(0);
       "ring_powerup_refi": run_ring_powerup(600);
       "reset_fab_late": run_reset_fab_late();
@@ -2520,7 +2542,8 @@ module dcc_tb;
       "refresh_edge_hi", "refresh_edge_lo": return 3000000.0;
       "refresh_faw_lo", "refresh_faw_hi", "refresh_faw_steady", "refresh_exit_switch", "refresh_exit_hi", "refresh_spacing_hi",
       "refresh_largest_hi", "refresh_largest_lo", "refresh_limit_rrd", "refresh_limit_faw", "refresh_limit_rfc", "refresh_limit_all",
-      "refresh_limit_rrd_switch", "refresh_limit_faw_switch", "refresh_limit_all_switch", "refresh_drain", "refresh_drain_wait": return 2000000.0;
+      "refresh_limit_rrd_switch", "refresh_limit_faw_switch", "refresh_limit_all_switch", "refresh_drain", "refresh_drain_wait",
+      "refresh_drain_edge": return 2000000.0;
       "measure": return 4000000.0;
       default: return 100000.0;
     endcase
