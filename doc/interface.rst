@@ -766,7 +766,7 @@ A hit holds its bank from grant until its access has ended, about
 a T_RDLAT of about 17. With read hits over the banks in turn, the block keeps
 250 at every T_RDLAT up to 17 that is not a multiple of 4. Above that the rate
 falls as the table gives, the least of three draws of 5,000 cycles, which agree
-within 0.4 (run M3). The block also tracks up to 32 column reads whose
+within 0.4 (run M4). The block also tracks up to 32 column reads whose
 data has not yet returned, and at T_RDLAT 31 a new access waits until the
 tracker has room for its four reads.
 
@@ -782,10 +782,10 @@ tracker has room for its four reads.
      - 240.4, 240.2
    * - 21, 22, 23
      - 230.6, 219.2, 218.8
-     - 226.6, 215.4, 214.8
+     - 226.6, 215.4, 214.6
    * - 25, 26, 27
      - 208.4, 198.0, 198.0
-     - 206.2, 196.0, 195.8
+     - 206.2, 196.0, 195.6
    * - 29, 30, 31
      - 188.4, 180.0, 166.6
      - 186.8, 178.6, 166.8
@@ -813,7 +813,7 @@ rounds in which every 16 requests take each bank once in random order, and
 drawn banks, where each request's bank is drawn alone. Rounds and drawn banks
 were measured over 5,000 cycles once the queue is full, 24 draws at T_FAW 16
 and 20 and 8 draws at each other T_FAW, and banks in turn over 20,000 cycles in
-8 draws (run M3). A figure given as at least a value is the least that any
+8 draws (run M4). A figure given as at least a value is the least that any
 draw kept.
 
 .. list-table::
@@ -839,18 +839,18 @@ draw kept.
      - 15
      - none measured; at least 249.9 at T_FAW 14
    * - hit rate at T_FAW 16, rounds, drawn banks, banks in turn
-     - at least 225.4, 225.2, 198.8
-     - at least 224.6, 223.8, 203.3
+     - at least 224.6, 224.6, 199.8
+     - at least 225.8, 220.8, 207.1
    * - hit rate at T_FAW 20, rounds, drawn banks, banks in turn
-     - at least 180.0, 185.8, 171.0
-     - at least 183.4, 186.8, 170.0
+     - at least 183.8, 185.4, 171.1
+     - at least 183.0, 185.8, 169.2
    * - hit rate with drawn banks at T_FAW 0, 14 and 15
      - at least 235.0
-     - at least 234.0
+     - at least 229.0
 
 Drawn banks never keep 250, with a window or without one, because a request to
 a bank that still holds its access leaves the column bus idle. Once the window
-binds, drawn banks keep the most and banks in turn the least. At a T_RDLAT that
+binds, banks in turn keep the least. At a T_RDLAT that
 is a multiple of 4 the rate is at most 125.
 
 Writes share the column bus with the booked reads. A write, of data or of a
@@ -990,7 +990,8 @@ During the drain of a rate switch, until every access has ended, the banks
 are refreshed by the rules above, except that no REF goes for a bank that is
 ready or due but not late, and a due bank is not held from its ACT. While a due
 bank's access waits for its ACT in the drain, no bank that is not due takes an
-ACT, and of the due banks, those that became due first take their ACTs first.
+ACT, from the second cycle after the bank becomes due or the drain begins. The
+order among due banks is not specified.
 Once every access has ended, the block refreshes every bank once more. Each
 REF goes in the first cycle that T_RRD, the four-activate window and the
 spacing of a bank still to be refreshed allow, and of the banks whose REF can
@@ -1012,7 +1013,7 @@ block issues no ACT of another bank more than 4 cycles later until that REF is
 on the pins. With T_FAW at 0 the REF is on the pins within T_RRD + 4 cycles
 after that cycle. With T_FAW not 0 it takes the window's next place, or the
 cycle after it where T_RRD ends in that place, and is on the pins within
-T_FAW + T_RRD + 4 cycles after that cycle. Both bounds hold provided that cke
+T_FAW + T_RRD + 4 cycles after that cycle. In both bounds T_RRD counts as at least 2. Both bounds hold provided that cke
 stays 1, T_XS has passed since SRX, no rate switch is draining the banks and no
 other bank's REF goes first. Each REF that goes first adds T_FAW + T_RRD + 4
 cycles to the bound of the next.
@@ -1072,11 +1073,11 @@ cycles at the longest T_RFC.
 
 With random READ, WRITE and FILL requests over every bank, up to 200
 outstanding and 4,000 requests in each of eight draws, the longest time between
-two REFs of one bank was 495.1 ns of the 602.1 ns window at 850 MHz with
-T_REFI 16, T_RFC 200, T_RRD 8 and T_RDLAT 31, and 561.0 ns at T_REFI 16 with the
+two REFs of one bank was 486.9 ns of the 602.1 ns window at 850 MHz with
+T_REFI 16, T_RFC 200, T_RRD 8 and T_RDLAT 31, and 519.8 ns at T_REFI 16 with the
 largest timing registers (T_RFC 255, T_RRD 15, T_FAW 63, T_RDLAT 31). At
-425 MHz with T_REFI 32 it was 997.2 ns and 1,051.3 ns of 1,204.2 ns at the same
-two settings (run M3).
+425 MHz with T_REFI 32 it was 950.2 ns and 1,044.3 ns of 1,204.2 ns at the same
+two settings (run M4).
 
 Initialisation and tag clear
 ----------------------------
