@@ -414,7 +414,7 @@ module dcc_dram_model (
   int sweep_longest_span = 0;
 
   // After a cke rise, until the first ACT, each late bank's REF must go in the first cycle that
-  // T_XS, T_RRD and the window allow.
+  // T_XS, T_RRD, the REF gap and the window allow.
   bit exit_run = 0;
 
   // figures of the refresh checks
@@ -427,6 +427,7 @@ module dcc_dram_model (
   int exit_run_checks = 0;
   int longest_late_ref = 0;
   int due_act_checks = 0;
+  int ref_gap_checks = 0;
   int due_start_checks = 0;
   int late_act_checks = 0;
   int longest_late_wait = 0;
@@ -496,6 +497,7 @@ module dcc_dram_model (
     exit_run_checks = 0;
     longest_late_ref = 0;
     due_act_checks = 0;
+    ref_gap_checks = 0;
     due_start_checks = 0;
     late_act_checks = 0;
     longest_late_wait = 0;
@@ -745,6 +747,12 @@ module dcc_dram_model (
     return (t_rrd < 1) ? 1 : t_rrd;
   endfunction
 
+  // A REF never goes in the cycle right after an ACT or REF, so a REF is spaced from the command
+  // before it by T_RRD but by no less than 2.
+  function automatic int ref_gap_least();
+    return (t_rrd < 2) ? 2 : t_rrd;
+  endfunction
+
   // the bank's row is closed and T_RP, T_RC and T_RFC allow its REF in cycle at
   function automatic bit spacing_allows(input int bank, input int at);
     return !bank_open[bank] && at >= last_pre[bank] + t_rp && at >= last_act[bank] + t_rc && at >= last_ref[bank] + t_rfc;
@@ -761,11 +769,11 @@ module dcc_dram_model (
     return start;
   endfunction
 
-  // first cycle from which T_RRD and a window of the given T_FAW allow an ACT or REF, judged before
-  // the command is counted
+  // first cycle from which T_RRD, the REF gap and a window of the given T_FAW allow a REF, judged
+  // before the command is counted
   function automatic int shared_allowed_from(input int window);
     int start;
-    start = last_row_activate + rrd_least();
+    start = last_row_activate + ref_gap_least();
     if (window != 0 && window_history.size() == 4 && window_history[0] + window > start) start = window_history[0] + window;
     return start;
   endfunction
@@ -1102,10 +1110,10 @@ module dcc_dram_model (
   endfunction
 
   // At SRE, judge the drain's REFs. Its last 16 must be the sweep: every bank once, after every
-  // access has ended, each in the first cycle that T_RRD, the window and its own spacing allow, the
-  // bank refreshed longest ago first of those whose spacing allows. Any REF before the sweep, once
-  // the drain has surely started, is of a bank that may be late. SRE follows once every bank is
-  // past T_RFC and T_RP.
+  // access has ended, each in the first cycle that T_RRD, the REF gap, the window and the spacing of
+  // a bank still to be swept allow, the bank refreshed longest ago first of those whose spacing
+  // allows. Any REF before the sweep, once the drain has surely started, is of a bank that may be
+  // late. SRE follows once every bank is past T_RFC and T_RP.
   function automatic void check_drain_end();
     int count;
     int first;
@@ -1145,8 +1153,9 @@ module dcc_dram_model (
     sweep_late_refs += first;
 
     // Sweep order and timing. A bank's own spacing does not change between the sweep's REFs, so each
-    // REF goes in the first cycle that T_RRD and the window allow and that some bank still to be
-    // swept may take, and no bank refreshed longer ago may take it.
+    // REF goes in the first cycle that T_RRD, the REF gap and the window allow and that some bank
+    // still to be swept may take, and no bank refreshed longer ago may take it. The REF gap keeps
+    // two REFs 2 cycles apart at T_RRD 1.
     swept = 0;
     for (int index = first; index < count; index++) begin
       bank = drain_ref_bank[index];
@@ -1159,7 +1168,7 @@ module dcc_dram_model (
       earliest = drain_ref_shared_least[index];
       if (drain_ref_own[index] > earliest) earliest = drain_ref_own[index];
       if (drain_ref_cycle[index] < earliest) begin
-        violation($sformatf("sweep of a rate switch's drain: REF of bank %0d in cycle %0d, before T_RRD, the window and its own spacing allowed it in cycle %0d",
+        violation($sformatf("sweep of a rate switch's drain: REF of bank %0d in cycle %0d, before T_RRD, the REF gap, the window and its own spacing allowed it in cycle %0d",
                             bank, drain_ref_cycle[index], earliest));
       end
       latest[index] = 1000000000;
@@ -1173,11 +1182,11 @@ module dcc_dram_model (
         end
       end
       if (index > first && drain_ref_cycle[index] > latest[index]) begin
-        violation($sformatf("sweep of a rate switch's drain: REF of bank %0d in cycle %0d, though T_RRD, the window and the spacing of a bank still to be swept allowed a REF from cycle %0d",
+        violation($sformatf("sweep of a rate switch's drain: REF of bank %0d in cycle %0d, though T_RRD, the REF gap, the window and the spacing of a bank still to be swept allowed a REF from cycle %0d",
                             bank, drain_ref_cycle[index], latest[index]));
       end
       if (index > first && drain_ref_previous[index] >= drain_from && drain_ref_cycle[index] == drain_ref_previous[index] + t_rfc
-          && drain_ref_cycle[index] > drain_ref_cycle[index - 1] + rrd_least()) begin
+          && drain_ref_cycle[index] > drain_ref_cycle[index - 1] + ref_gap_least()) begin
         sweep_rfc_waits++;
       end
     end
@@ -1221,8 +1230,8 @@ module dcc_dram_model (
     end
   endfunction
 
-  // After a cke rise and until the first ACT, a late bank waits only for T_XS, T_RRD and the window.
-  // A bank late for act_grace cycles or less may still be on its way to the pins.
+  // After a cke rise and until the first ACT, a late bank waits only for T_XS, T_RRD, the REF gap
+  // and the window. A bank late for act_grace cycles or less may still be on its way to the pins.
   function automatic void check_exit_run(input bit command_now);
     int waiting;
     int least;
@@ -1233,7 +1242,7 @@ module dcc_dram_model (
 
     // judge the cycle as it stood before any command in it
     previous = (command_now && last_row_activate == cycle) ? earlier_row_activate : last_row_activate;
-    if (cycle - exit_cycle < t_xs || cycle - previous < rrd_least()) begin
+    if (cycle - exit_cycle < t_xs || cycle - previous < ref_gap_least()) begin
       return;
     end
     least = t_faw;
@@ -1252,7 +1261,7 @@ module dcc_dram_model (
     end
     exit_run_checks++;
     if (waiting >= 0) begin
-      violation($sformatf("no REF in cycle %0d, %0d cycles after SRX with no ACT yet, though bank %0d is late from cycle %0d and T_XS, T_RRD and the window allow one",
+      violation($sformatf("no REF in cycle %0d, %0d cycles after SRX with no ACT yet, though bank %0d is late from cycle %0d and T_XS, T_RRD, the REF gap and the window allow one",
                           cycle, cycle - exit_cycle, waiting, late_from[waiting]));
     end
   endfunction
@@ -1727,6 +1736,10 @@ module dcc_dram_model (
           if (!refresh_en) violation("REF while CONTROL.REFRESH_EN is 0");
           require_gap(RULE_RP, cycle - last_pre[bank], t_rp, $sformatf("PRE to REF of bank %0d", bank));
           require_gap(RULE_RRD, cycle - last_row_activate, t_rrd, "ACT or REF to REF");
+          if (cycle - last_row_activate < 2) begin
+            violation($sformatf("REF of bank %0d in the cycle right after the ACT or REF of cycle %0d (T_RRD %0d)", bank, last_row_activate, t_rrd));
+          end
+          ref_gap_checks++;
           require_gap(RULE_XS, cycle - exit_cycle, t_xs, "cke rise to REF");
           check_refresh(bank);
           count_in_window($sformatf("REF of bank %0d", bank));

@@ -588,7 +588,8 @@ module dcc_tb;
                u_dram.late_ref_checks, u_dram.longest_late_wait, u_dram.ref_bound_slack);
       $display("[%0.1f ns] DRAM: %0d ACT checked against waiting late REFs, %0d ACT of a due bank in a drain checked for earlier ACTs of banks not due or due later, %0d first tag reads of banks not due checked against due banks' open rows, ACT grace %0d",
                now_ns(), u_dram.late_act_checks, u_dram.due_act_checks, u_dram.due_start_checks, u_dram.act_grace);
-      $display("[%0.1f ns] DRAM: %0d SRE checked for a sweep of every bank after the last access, %0d sweep REF checked for order and first allowed cycle, %0d late REF before a sweep, %0d sweep REF held by T_RFC of a late REF, %0d cycles after SRX and before the first ACT in which T_XS, T_RRD and the window allowed a REF checked for a waiting late bank",
+      $display("[%0.1f ns] DRAM: %0d REF checked for no ACT or REF in the cycle before, T_RRD %0d", now_ns(), u_dram.ref_gap_checks, u_dram.t_rrd);
+      $display("[%0.1f ns] DRAM: %0d SRE checked for a sweep of every bank after the last access, %0d sweep REF checked for order and first allowed cycle, %0d late REF before a sweep, %0d sweep REF held by T_RFC of a late REF, %0d cycles after SRX and before the first ACT in which T_XS, T_RRD, the REF gap and the window allowed a REF checked for a waiting late bank",
                now_ns(), u_dram.drain_entry_checks, u_dram.drain_order_checks, u_dram.sweep_late_refs, u_dram.sweep_rfc_waits, u_dram.exit_run_checks);
       if (u_dram.sweeps > 0) begin
         $display("[%0.1f ns] DRAM: sweep at most %0d cycles after the last access or the drain's start (slack %0d), SRE at most %0d after every bank was past T_RFC and T_RP (slack %0d), at most %0d cycles from the first sweep REF to SRE",
