@@ -1900,6 +1900,38 @@ module dcc_tb;
     end
   endtask
 
+  // Sixteen late REFs after SRX at T_RRD 1 go 2 cycles apart, so at T_XS 225 the last lands in
+  // cycle 255 after SRX, the last cycle of the window of 32 x T_REFI. The window leaves 126 cycles
+  // from a bank's due point, so traffic is kept to a few open requests to avoid accesses that hold
+  // a row longer than that.
+  task automatic run_refresh_limit_rrd1();
+    int open;
+    int count;
+    open = 4;
+    count = 300;
+    void'($value$plusargs("open=%d", open));
+    void'($value$plusargs("count=%d", count));
+    clear_rows = 2;
+    spread_rows = 2;
+    spread_keys = 2;
+    bring_up_registers[REG_CONTROL] = {14'd0, 1'b1, 1'b0};
+    bring_up_registers[REG_T_REFI] = 16'd8;
+    bring_up_registers[REG_T_RRD] = 16'd1;
+    bring_up_registers[REG_T_XS] = 16'd225;
+    u_rsp.mode = READY_ALWAYS;
+    bring_up();
+    $display("[%0.1f ns] 850 MHz, T_REFI 8, T_RRD 1, T_XS 225, last of 16 REFs due by cycle %0d after SRX, window %0d cycles",
+             now_ns(), u_dram.t_xs + 15 * u_dram.ref_gap_least(), 32 * u_dram.t_refi);
+    $display("[%0.1f ns] %0d cycles after SRX checked for a waiting late REF before the first ACT, %0d REF checked for the 2-cycle gap",
+             now_ns(), u_dram.exit_run_checks, u_dram.ref_gap_checks);
+    report_ref_bound();
+    spread_traffic(count, open);
+    wait_quiet(200000.0, "refresh limit traffic");
+    $display("[%0.1f ns] %0d requests answered, up to %0d open, longest request to response %0.1f ns (id %0d)", now_ns(),
+             u_scoreboard.responses, open, u_scoreboard.longest_wait_ns, u_scoreboard.longest_wait_id);
+    check_refresh_window(8, 1);
+  endtask
+
   // Registers written between the ring's release and the controller's, then bring-up. The first
   // REF goes to bank 0, which is ready at the first tick of the programmed T_REFI after SRX and late
   // at the fifth, and must be on the pins within the late bound after that.
@@ -2526,6 +2558,7 @@ module dcc_tb;
       "refresh_drain": run_refresh_rule(0, 32, 255, 8, 0, 0, 31, 800, 100, 6);
       "refresh_drain_wait": run_refresh_rule(0, 64, 30, 15, 60, 0, 31, 800, 100, 6);
       "refresh_drain_edge": run_refresh_drain_edge();
+      "refresh_limit_rrd1": run_refresh_limit_rrd1();
       "ring_powerup": run_ring_powerup(0);
       "ring_powerup_refi": run_ring_powerup(600);
       "reset_fab_late": run_reset_fab_late();
@@ -2544,7 +2577,7 @@ module dcc_tb;
       "refresh_faw_lo", "refresh_faw_hi", "refresh_faw_steady", "refresh_exit_switch", "refresh_exit_hi", "refresh_spacing_hi",
       "refresh_largest_hi", "refresh_largest_lo", "refresh_limit_rrd", "refresh_limit_faw", "refresh_limit_rfc", "refresh_limit_all",
       "refresh_limit_rrd_switch", "refresh_limit_faw_switch", "refresh_limit_all_switch", "refresh_drain", "refresh_drain_wait",
-      "refresh_drain_edge": return 2000000.0;
+      "refresh_drain_edge", "refresh_limit_rrd1": return 2000000.0;
       "measure": return 4000000.0;
       default: return 100000.0;
     endcase
