@@ -2559,6 +2559,7 @@ module dcc_tb;
       "refresh_drain_wait": run_refresh_rule(0, 64, 30, 15, 60, 0, 31, 800, 100, 6);
       "refresh_drain_edge": run_refresh_drain_edge();
       "refresh_limit_rrd1": run_refresh_limit_rrd1();
+      "refresh_window_long_lo": run_refresh_held(1, 16, 127, 3, 31, 0, 1500);
       "ring_powerup": run_ring_powerup(0);
       "ring_powerup_refi": run_ring_powerup(600);
       "reset_fab_late": run_reset_fab_late();
@@ -2572,7 +2573,7 @@ module dcc_tb;
       "workload": return 60000.0;
       "rdlat": return 150000.0;
       "refresh_slow", "refresh_slow_rfc": return 250000.0;
-      "refresh_held_lo", "refresh_held_hi", "refresh_held_rdlat9", "refresh_clear_edge": return 1500000.0;
+      "refresh_held_lo", "refresh_held_hi", "refresh_held_rdlat9", "refresh_clear_edge", "refresh_window_long_lo": return 1500000.0;
       "refresh_edge_hi", "refresh_edge_lo": return 3000000.0;
       "refresh_faw_lo", "refresh_faw_hi", "refresh_faw_steady", "refresh_exit_switch", "refresh_exit_hi", "refresh_spacing_hi",
       "refresh_largest_hi", "refresh_largest_lo", "refresh_limit_rrd", "refresh_limit_faw", "refresh_limit_rfc", "refresh_limit_all",
