@@ -427,6 +427,7 @@ module dcc_dram_model (
   int exit_run_checks = 0;
   int longest_late_ref = 0;
   int due_act_checks = 0;
+  int due_hold_judged = 0;
   int ref_gap_checks = 0;
   int due_start_checks = 0;
   int late_act_checks = 0;
@@ -497,6 +498,7 @@ module dcc_dram_model (
     exit_run_checks = 0;
     longest_late_ref = 0;
     due_act_checks = 0;
+    due_hold_judged = 0;
     ref_gap_checks = 0;
     due_start_checks = 0;
     late_act_checks = 0;
@@ -854,6 +856,7 @@ module dcc_dram_model (
         due_act_checks++;
         foreach (act_log_cycle[index]) begin
           if (act_log_in_drain[index] && act_log_cycle[index] > due_from[bank] + act_grace) begin
+            due_hold_judged++;
             if (!act_log_due[index]) begin
               violation($sformatf("ACT of bank %0d in cycle %0d of a rate switch's drain, a bank not due, went ahead of the waiting ACT of bank %0d, due from cycle %0d",
                                   act_log_bank[index], act_log_cycle[index], bank, due_from[bank]));

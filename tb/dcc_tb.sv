@@ -586,8 +586,8 @@ module dcc_tb;
       $display("[%0.1f ns] DRAM: %0d REF checked for age and order, ages %0d to %0d at REF, %0d to the ready REF rule, %0d in a drain, %0d late REF held to the bound, the latest %0d cycles after its start, slack %0d",
                now_ns(), u_dram.order_checks, u_dram.least_ref_age, u_dram.most_ref_age, u_dram.ready_ref_checks, u_dram.drain_ref_checks,
                u_dram.late_ref_checks, u_dram.longest_late_wait, u_dram.ref_bound_slack);
-      $display("[%0.1f ns] DRAM: %0d ACT checked against waiting late REFs, %0d ACT of a due bank in a drain checked for earlier ACTs of banks not due or due later, %0d first tag reads of banks not due checked against due banks' open rows, ACT grace %0d",
-               now_ns(), u_dram.late_act_checks, u_dram.due_act_checks, u_dram.due_start_checks, u_dram.act_grace);
+      $display("[%0.1f ns] DRAM: %0d ACT checked against waiting late REFs, %0d ACT of a due bank in a drain checked for earlier ACTs of banks not due or due later, %0d such earlier ACTs judged, %0d first tag reads of banks not due checked against due banks' open rows, ACT grace %0d",
+               now_ns(), u_dram.late_act_checks, u_dram.due_act_checks, u_dram.due_hold_judged, u_dram.due_start_checks, u_dram.act_grace);
       $display("[%0.1f ns] DRAM: %0d REF checked for no ACT or REF in the cycle before, T_RRD %0d", now_ns(), u_dram.ref_gap_checks, u_dram.t_rrd);
       $display("[%0.1f ns] DRAM: %0d SRE checked for a sweep of every bank after the last access, %0d sweep REF checked for order and first allowed cycle, %0d late REF before a sweep, %0d sweep REF held by T_RFC of a late REF, %0d cycles after SRX and before the first ACT in which T_XS, T_RRD, the REF gap and the window allowed a REF checked for a waiting late bank",
                now_ns(), u_dram.drain_entry_checks, u_dram.drain_order_checks, u_dram.sweep_late_refs, u_dram.sweep_rfc_waits, u_dram.exit_run_checks);
@@ -1932,6 +1932,41 @@ module dcc_tb;
     check_refresh_window(8, 1);
   endtask
 
+  // Rate switches under traffic while granted accesses wait for their ACTs behind the window, so
+  // that banks become due with an access waiting. In the drain the due banks activate in the order
+  // they became due and no other bank activates meanwhile. The run fails unless that hold judged
+  // some ACT.
+  task automatic run_refresh_drain_hold();
+    int interval;
+    int recovery;
+    int spacing;
+    int window;
+    int read_latency;
+    int switch_every;
+    int switches;
+    interval = 32;
+    recovery = 0;
+    spacing = 3;
+    window = 60;
+    read_latency = 31;
+    switch_every = 60;
+    switches = 8;
+    void'($value$plusargs("t_refi=%d", interval));
+    void'($value$plusargs("t_rfc=%d", recovery));
+    void'($value$plusargs("t_rrd=%d", spacing));
+    void'($value$plusargs("t_faw=%d", window));
+    void'($value$plusargs("t_rdlat=%d", read_latency));
+    void'($value$plusargs("switch_every=%d", switch_every));
+    void'($value$plusargs("switches=%d", switches));
+    run_refresh_rule(0, interval, recovery, spacing, window, 0, read_latency, switch_every * switches + 200, switch_every, switches);
+    $display("[%0.1f ns] %0d sweeps, %0d ACT of a due bank in a drain, %0d earlier ACTs judged by the due bank's hold", now_ns(), u_dram.sweeps,
+             u_dram.due_act_checks, u_dram.due_hold_judged);
+    $display("FIGURE refresh_drain_hold_judged %0d", u_dram.due_hold_judged);
+    if (u_dram.due_hold_judged == 0) begin
+      bench_fail("refresh drain hold: no ACT went while a due bank's access waited for its ACT in a drain");
+    end
+  endtask
+
   // Registers written between the ring's release and the controller's, then bring-up. The first
   // REF goes to bank 0, which is ready at the first tick of the programmed T_REFI after SRX and late
   // at the fifth, and must be on the pins within the late bound after that.
@@ -2558,6 +2593,7 @@ module dcc_tb;
       "refresh_drain": run_refresh_rule(0, 32, 255, 8, 0, 0, 31, 800, 100, 6);
       "refresh_drain_wait": run_refresh_rule(0, 64, 30, 15, 60, 0, 31, 800, 100, 6);
       "refresh_drain_edge": run_refresh_drain_edge();
+      "refresh_drain_hold": run_refresh_drain_hold();
       "refresh_limit_rrd1": run_refresh_limit_rrd1();
       "refresh_window_long_lo": run_refresh_held(1, 16, 127, 3, 31, 0, 1500);
       "ring_powerup": run_ring_powerup(0);
@@ -2578,7 +2614,7 @@ module dcc_tb;
       "refresh_faw_lo", "refresh_faw_hi", "refresh_faw_steady", "refresh_exit_switch", "refresh_exit_hi", "refresh_spacing_hi",
       "refresh_largest_hi", "refresh_largest_lo", "refresh_limit_rrd", "refresh_limit_faw", "refresh_limit_rfc", "refresh_limit_all",
       "refresh_limit_rrd_switch", "refresh_limit_faw_switch", "refresh_limit_all_switch", "refresh_drain", "refresh_drain_wait",
-      "refresh_drain_edge", "refresh_limit_rrd1": return 2000000.0;
+      "refresh_drain_edge", "refresh_drain_hold", "refresh_limit_rrd1": return 2000000.0;
       "measure": return 4000000.0;
       default: return 100000.0;
     endcase
