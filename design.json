@@ -93,7 +93,7 @@
       "+test=mixed_lo,refresh_limit_faw,refresh_drain_edge",
       "+test=reset_fab,reset_fab_late,refresh_limit_faw_switch",
       "+test=reset_ctl,refresh_limit_rfc,refresh_spacing_hi,refresh_largest_hi,refresh_largest_lo",
-      "+test=reset_ring,ring_powerup,ring_powerup_refi,refresh_exit_hi,refresh_exit_switch",
+      "+test=reset_ring,ring_powerup,ring_powerup_refi,refresh_exit_hi,refresh_exit_switch,refresh_limit_rrd1",
       "+test=rate_switch,refresh_slow,refresh_slow_rfc,refresh_drain_wait",
       "+test=ring,refresh_limit_rrd_switch",
       "+test=write_starve,write_wait,refresh_limit_all,refresh_limit_all_switch",
