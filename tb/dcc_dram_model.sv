@@ -337,11 +337,9 @@ module dcc_dram_model (
   int rfc_most [16];
   int rfc_end [16];
   bit due_sure [16];
-  bit due_maybe [16];
   bit late_sure [16];
   bit late_maybe [16];
   int due_from [16];
-  int due_maybe_from [16];
   int late_from [16];
   int late_maybe_from [16];
   longint refresh_order [16];
@@ -357,7 +355,6 @@ module dcc_dram_model (
   int act_log_cycle [$];
   int act_log_bank [$];
   bit act_log_due [$];
-  int act_log_due_from [$];
   bit act_log_in_drain [$];
   int ref_log_cycle [$];
 
@@ -372,8 +369,8 @@ module dcc_dram_model (
   int drain_cycle = NEVER;
 
   // Outside the drain a due bank takes no ACT, so the drain has begun by the first ACT of a due
-  // bank once it may have started. ACTs after drain_seen_from were chosen in the drain, and the
-  // drain's sure start counts from act_grace cycles on.
+  // bank once it may have started, or else by its sure start. The ACT hold counts from the second
+  // cycle after drain_seen_from.
   bit drain_seen = 0;
   int drain_seen_from = NEVER;
 
@@ -628,7 +625,6 @@ module dcc_dram_model (
     act_log_cycle.delete();
     act_log_bank.delete();
     act_log_due.delete();
-    act_log_due_from.delete();
     act_log_in_drain.delete();
     ref_log_cycle.delete();
   endfunction
@@ -657,7 +653,6 @@ module dcc_dram_model (
 
   function automatic void clear_refresh_state(input int bank);
     due_sure[bank] = 0;
-    due_maybe[bank] = 0;
     late_sure[bank] = 0;
     late_maybe[bank] = 0;
   endfunction
@@ -672,16 +667,12 @@ module dcc_dram_model (
     return age_most[bank] >= AGE_LATE && rfc_most[bank] >= RFC_TICKS_LATE;
   endfunction
 
-  // note the cycles from which each bank is surely due, maybe due, surely late and maybe late
+  // note the cycles from which each bank is surely due, surely late and maybe late
   function automatic void follow_refresh_state();
     for (int bank = 0; bank < 16; bank++) begin
       if (!due_sure[bank] && age_least[bank] >= AGE_READY && rfc_least[bank] >= RFC_TICKS_DUE) begin
         due_sure[bank] = 1;
         due_from[bank] = cycle;
-      end
-      if (!due_maybe[bank] && maybe_due(bank)) begin
-        due_maybe[bank] = 1;
-        due_maybe_from[bank] = cycle;
       end
       if (!late_sure[bank] && age_least[bank] >= AGE_LATE && rfc_least[bank] >= RFC_TICKS_LATE) begin
         late_sure[bank] = 1;
@@ -845,24 +836,22 @@ module dcc_dram_model (
     exit_run = 0;
 
     // A due bank's access waits from its due point at the latest, since it is granted nothing
-    // later. In the drain no bank that is not due, nor one that became due later, may activate
-    // meanwhile. Outside the drain the due bank takes no ACT at all.
+    // later. In the drain no bank that is not due may activate meanwhile, from the second cycle
+    // after the due point and the drain's start. The order among due banks is free. Outside the
+    // drain the due bank takes no ACT at all.
     if (due_sure[bank]) begin
       if (!drain_maybe) begin
         violation($sformatf("ACT of bank %0d, due from cycle %0d (age %0d to %0d), before its REF and outside a rate switch's drain",
                             bank, due_from[bank], age_least[bank], age_most[bank]));
       end
-      if (drain_seen && cycle > drain_seen_from) begin
+      if (drain_seen) begin
         due_act_checks++;
         foreach (act_log_cycle[index]) begin
-          if (act_log_in_drain[index] && act_log_cycle[index] > due_from[bank] + act_grace) begin
+          if (act_log_in_drain[index] && act_log_cycle[index] >= due_from[bank] + 2) begin
             due_hold_judged++;
             if (!act_log_due[index]) begin
-              violation($sformatf("ACT of bank %0d in cycle %0d of a rate switch's drain, a bank not due, went ahead of the waiting ACT of bank %0d, due from cycle %0d",
-                                  act_log_bank[index], act_log_cycle[index], bank, due_from[bank]));
-            end else if (act_log_due_from[index] > due_from[bank]) begin
-              violation($sformatf("ACT of bank %0d in cycle %0d of a rate switch's drain, due from cycle %0d at the earliest, went ahead of the waiting ACT of bank %0d, due from cycle %0d",
-                                  act_log_bank[index], act_log_cycle[index], act_log_due_from[index], bank, due_from[bank]));
+              violation($sformatf("ACT of bank %0d in cycle %0d of a rate switch's drain, a bank not due, went ahead of the waiting ACT of bank %0d, due from cycle %0d, in a drain begun by cycle %0d",
+                                  act_log_bank[index], act_log_cycle[index], bank, due_from[bank], drain_seen_from));
             end
           end
         end
@@ -885,12 +874,11 @@ module dcc_dram_model (
     act_log_cycle.push_back(cycle);
     act_log_bank.push_back(bank);
     act_log_due.push_back(maybe_due(bank));
-    act_log_due_from.push_back(maybe_due(bank) ? due_maybe_from[bank] : cycle);
     if (due_sure[bank] && drain_maybe && !drain_seen) begin
       drain_seen = 1;
-      drain_seen_from = cycle - 1;
+      drain_seen_from = cycle;
     end
-    act_log_in_drain.push_back(drain_seen && cycle > drain_seen_from);
+    act_log_in_drain.push_back(drain_seen && cycle >= drain_seen_from + 2);
     oldest = cycle;
     for (int other = 0; other < 16; other++) begin
       if (due_sure[other] && due_from[other] < oldest) oldest = due_from[other];
@@ -899,7 +887,6 @@ module dcc_dram_model (
       void'(act_log_cycle.pop_front());
       void'(act_log_bank.pop_front());
       void'(act_log_due.pop_front());
-      void'(act_log_due_from.pop_front());
       void'(act_log_in_drain.pop_front());
     end
   endfunction
@@ -1087,7 +1074,7 @@ module dcc_dram_model (
     end
     if (drain_sure && !drain_seen) begin
       drain_seen = 1;
-      drain_seen_from = cycle + act_grace;
+      drain_seen_from = cycle;
     end
     if (!drain_maybe) begin
       drain_seen = 0;

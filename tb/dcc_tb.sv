@@ -586,7 +586,7 @@ module dcc_tb;
       $display("[%0.1f ns] DRAM: %0d REF checked for age and order, ages %0d to %0d at REF, %0d to the ready REF rule, %0d in a drain, %0d late REF held to the bound, the latest %0d cycles after its start, slack %0d",
                now_ns(), u_dram.order_checks, u_dram.least_ref_age, u_dram.most_ref_age, u_dram.ready_ref_checks, u_dram.drain_ref_checks,
                u_dram.late_ref_checks, u_dram.longest_late_wait, u_dram.ref_bound_slack);
-      $display("[%0.1f ns] DRAM: %0d ACT checked against waiting late REFs, %0d ACT of a due bank in a drain checked for earlier ACTs of banks not due or due later, %0d such earlier ACTs judged, %0d first tag reads of banks not due checked against due banks' open rows, ACT grace %0d",
+      $display("[%0.1f ns] DRAM: %0d ACT checked against waiting late REFs, %0d ACT of a due bank in a drain checked for earlier ACTs of banks not due, %0d such earlier ACTs judged, %0d first tag reads of banks not due checked against due banks' open rows, ACT grace %0d",
                now_ns(), u_dram.late_act_checks, u_dram.due_act_checks, u_dram.due_hold_judged, u_dram.due_start_checks, u_dram.act_grace);
       $display("[%0.1f ns] DRAM: %0d REF checked for no ACT or REF in the cycle before, T_RRD %0d", now_ns(), u_dram.ref_gap_checks, u_dram.t_rrd);
       $display("[%0.1f ns] DRAM: %0d SRE checked for a sweep of every bank after the last access, %0d sweep REF checked for order and first allowed cycle, %0d late REF before a sweep, %0d sweep REF held by T_RFC of a late REF, %0d cycles after SRX and before the first ACT in which T_XS, T_RRD, the REF gap and the window allowed a REF checked for a waiting late bank",
@@ -1933,9 +1933,8 @@ module dcc_tb;
   endtask
 
   // Rate switches under traffic while granted accesses wait for their ACTs behind the window, so
-  // that banks become due with an access waiting. In the drain the due banks activate in the order
-  // they became due and no other bank activates meanwhile. The run fails unless that hold judged
-  // some ACT.
+  // that banks become due with an access waiting. In the drain no bank that is not due activates
+  // meanwhile. The run fails unless that hold judged some ACT.
   task automatic run_refresh_drain_hold();
     int interval;
     int recovery;
@@ -1944,12 +1943,12 @@ module dcc_tb;
     int read_latency;
     int switch_every;
     int switches;
-    interval = 32;
+    interval = 40;
     recovery = 0;
     spacing = 3;
-    window = 60;
+    window = 63;
     read_latency = 31;
-    switch_every = 60;
+    switch_every = 25;
     switches = 8;
     void'($value$plusargs("t_refi=%d", interval));
     void'($value$plusargs("t_rfc=%d", recovery));
