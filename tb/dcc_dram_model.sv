@@ -292,7 +292,7 @@ module dcc_dram_model (
   // Refresh and write-wait check parameters, each also a plusarg of the same name. A command chosen
   // before a bank fell due reaches the pins up to act_grace cycles later. Each late REF's bound is
   // T_RRD + 4 cycles, or T_FAW + T_RRD + 4 with a window, plus T_FAW + T_RRD + 4 for each REF that
-  // goes first, plus ref_bound_slack.
+  // goes first, plus ref_bound_slack. T_RRD counts as at least 2 there.
   // A write waits from the cycle n in which its access's last tag burst landed. If one is not on
   // the pins by n + write_wait_limit, no access may read its first tag after cycle n +
   // write_wait_limit + write_wait_slack until write_wait_gap cycles after the last command of
@@ -991,7 +991,7 @@ module dcc_dram_model (
         foreach (ref_log_cycle[index]) begin
           if (ref_log_cycle[index] >= maybe) refs_first++;
         end
-        bound = t_faw + rrd_least() + 4 + refs_first * (t_faw + rrd_least() + 4) + ref_bound_slack;
+        bound = t_faw + ref_gap_least() + 4 + refs_first * (t_faw + ref_gap_least() + 4) + ref_bound_slack;
         late_ref_checks++;
         if (cycle - sure > longest_late_wait) longest_late_wait = cycle - sure;
         if (cycle - sure > bound) begin

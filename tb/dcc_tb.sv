@@ -651,7 +651,7 @@ module dcc_tb;
     least = 15.0 * tick - 4.0;
     most = 20.0 * tick;
     if (real'(u_dram.t_rfc) + 8.0 * tick > most) most = real'(u_dram.t_rfc) + 8.0 * tick;
-    most += 4.0 + real'(u_dram.t_faw + u_dram.rrd_least() + 4) + 1.0;
+    most += 4.0 + real'(u_dram.t_faw + u_dram.ref_gap_least() + 4) + 1.0;
     limit = now_ns() + (2.0 * 19.0 + 25.0) * tick * ctl_period_ns();
     while (u_dram.refresh_cycles.size() <= first + 16) begin
       @(negedge ck_fab);
@@ -2011,7 +2011,7 @@ module dcc_tb;
 
     // first REF after SRX
     least = u_dram.t_refi - 2;
-    most = 5 * u_dram.t_refi + 2 + u_dram.rrd_least() + 4;
+    most = 5 * u_dram.t_refi + 2 + u_dram.ref_gap_least() + 4;
     limit = now_ns() + real'(most) * period_hi_ns + 1000.0;
     while (u_dram.refresh_cycles.size() <= u_dram.exit_refresh_index) begin
       @(negedge ck_fab);
