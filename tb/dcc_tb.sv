@@ -1902,12 +1902,10 @@ module dcc_tb;
 
   // Sixteen late REFs after SRX at T_RRD 1 go 2 cycles apart, so at T_XS 225 the last lands in
   // cycle 255 after SRX, the last cycle of the window of 32 x T_REFI. The window leaves 126 cycles
-  // from a bank's due point, so traffic is kept to a few open requests to avoid accesses that hold
-  // a row longer than that.
-  task automatic run_refresh_limit_rrd1();
-    int open;
+  // from a bank's due point, so the bench run keeps traffic to a few open requests to avoid accesses
+  // that hold a row longer than that. With 48 open the window is missed.
+  task automatic run_refresh_limit_rrd1(input int open);
     int count;
-    open = 4;
     count = 300;
     void'($value$plusargs("open=%d", open));
     void'($value$plusargs("count=%d", count));
@@ -2593,7 +2591,8 @@ module dcc_tb;
       "refresh_drain_wait": run_refresh_rule(0, 64, 30, 15, 60, 0, 31, 800, 100, 6);
       "refresh_drain_edge": run_refresh_drain_edge();
       "refresh_drain_hold": run_refresh_drain_hold();
-      "refresh_limit_rrd1": run_refresh_limit_rrd1();
+      "refresh_limit_rrd1": run_refresh_limit_rrd1(4);
+      "refresh_limit_rrd1_busy": run_refresh_limit_rrd1(48);
       "refresh_window_long_lo": run_refresh_held(1, 16, 127, 3, 31, 0, 1500);
       "ring_powerup": run_ring_powerup(0);
       "ring_powerup_refi": run_ring_powerup(600);
@@ -2613,7 +2612,7 @@ module dcc_tb;
       "refresh_faw_lo", "refresh_faw_hi", "refresh_faw_steady", "refresh_exit_switch", "refresh_exit_hi", "refresh_spacing_hi",
       "refresh_largest_hi", "refresh_largest_lo", "refresh_limit_rrd", "refresh_limit_faw", "refresh_limit_rfc", "refresh_limit_all",
       "refresh_limit_rrd_switch", "refresh_limit_faw_switch", "refresh_limit_all_switch", "refresh_drain", "refresh_drain_wait",
-      "refresh_drain_edge", "refresh_drain_hold", "refresh_limit_rrd1": return 2000000.0;
+      "refresh_drain_edge", "refresh_drain_hold", "refresh_limit_rrd1", "refresh_limit_rrd1_busy": return 2000000.0;
       "measure": return 4000000.0;
       default: return 100000.0;
     endcase
