@@ -89,7 +89,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=mixed,refresh_limit_rrd,refresh_drain",
+      "+test=mixed,refresh_limit_rrd,refresh_drain,refresh_drain_hold",
       "+test=mixed_lo,refresh_limit_faw,refresh_drain_edge",
       "+test=reset_fab,reset_fab_late,refresh_limit_faw_switch",
       "+test=reset_ctl,refresh_limit_rfc,refresh_spacing_hi,refresh_largest_hi,refresh_largest_lo",
