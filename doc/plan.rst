@@ -693,18 +693,26 @@ power-up with the models and the scoreboard returned to their power-up state.
      - sustained read hits over banks with refresh running, printing
        ``FIGURE hits_per_kcycle`` and ``FIGURE tag_to_data_cycles``, and the
        activity for power
-   * - ``mixed``
+   * - ``mixed``, ``refresh_limit_rrd``, ``refresh_drain``,
+       ``refresh_drain_hold``
      - random READ, WRITE and FILL at 850 MHz with same-set and same-line
        collisions, dirty victims, full write and response buffers and
-       back-pressure
-   * - ``mixed_lo``
-     - the same traffic after a switch to 425 MHz, with the latency assertion
-   * - ``reset_fab``, ``reset_fab_late``
+       back-pressure; then T_REFI / r equal to T_RRD at the first limit,
+       rate switches at 425 MHz with T_REFI 32, T_RFC 255 and T_RDLAT 31
+       against the drain's sweep, and switches at T_FAW 63 in which a due
+       bank's access waits for its ACT in the drain
+   * - ``mixed_lo``, ``refresh_limit_faw``, ``refresh_drain_edge``
+     - the same traffic after a switch to 425 MHz, with the latency assertion;
+       then T_REFI / r equal to T_FAW / 4, and eight switches at T_RFC
+       16 x T_REFI / r - 1 in which a late REF just before the last access
+       holds the sweep for its T_RFC
+   * - ``reset_fab``, ``reset_fab_late``, ``refresh_limit_faw_switch``
      - ``rst_fab_n`` in mid-traffic and between the beats of a request and of
        a response, queued writes keeping their own data, EVICTs sent again;
        then a reset that the synchroniser catches one edge late, emulated by
        a 20 ps pulse at the port across the edge, on an EVICT's last beat and
-       on a refused last request beat
+       on a refused last request beat; then a switch to T_REFI / r equal to
+       T_FAW / 4 under traffic
    * - ``reset_ctl``, ``refresh_limit_rfc``, ``refresh_spacing_hi``,
        ``refresh_largest_hi``, ``refresh_largest_lo``
      - ``rst_ctl_n`` in mid-traffic at both rates, during a rate switch and
@@ -712,22 +720,24 @@ power-up with the models and the scoreboard returned to their power-up state.
        traffic at T_REFI 16 with T_RFC 255, with T_RFC 240 and T_RRD 15, and
        at the largest timing registers at both rates, every request served
    * - ``reset_ring``, ``ring_powerup``, ``ring_powerup_refi``,
-       ``refresh_exit_hi``, ``refresh_exit_switch``
+       ``refresh_exit_hi``, ``refresh_exit_switch``, ``refresh_limit_rrd1``
      - ``rst_ring_n`` in mid-traffic, register reads afterwards returning the
        values in use; then T_XS, CLEAR_ROWS and T_REFI written after the ring's
        release and before the controller's, with SRX to the first command, the
        rows cleared and the first REF checked against the written values;
-       then T_XS 255 with T_RRD 12 at power-up and after a switch
+       then T_XS 255 with T_RRD 12 at power-up and after a switch, and
+       T_RRD 1 at the first limit with up to 4 open requests
    * - ``rate_switch``, ``refresh_slow``, ``refresh_slow_rfc``,
        ``refresh_drain_wait``
      - several switches each way through self-refresh with traffic between
        them, mux status and the DFI handshake; then random traffic at 425 MHz
        with T_REFI 30, and with T_REFI 45 and T_RFC 78, against the refresh
        window; then six switches under traffic against the drain's REFs
-   * - ``ring``
+   * - ``ring``, ``refresh_limit_rrd_switch``
      - register writes and reads, defaults, packets for other nodes and
        responses passing unchanged, and last a step in test mode that runs the
-       ring node on ck_scan
+       ring node on ck_scan; then a switch to T_REFI / r equal to T_RRD under
+       traffic
    * - ``write_starve``, ``write_wait``, ``refresh_limit_all``,
        ``refresh_limit_all_switch``
      - a write hit in bank 0 while read hits stream over banks 1 to 15, with
@@ -755,10 +765,10 @@ power-up with the models and the scoreboard returned to their power-up state.
        rates, every request served
 
 The ``refresh_faw`` tests run T_FAW 60 with T_RFC 200 or 239 at T_REFI 16 and
-32. The tests ``refresh_limit_rrd``, ``refresh_limit_faw``,
-``refresh_limit_faw_switch``, ``refresh_limit_rrd_switch`` and
-``refresh_drain`` are outside the twelve runs, because they fail
-(runs/m3_measurements.rst).
+32. The tests ``refresh_window_long_lo`` (425 MHz, T_REFI 16, T_RFC 127,
+T_RDLAT 31) and ``refresh_limit_rrd1_busy`` (``refresh_limit_rrd1`` with 48
+open requests) are outside the twelve runs, because they miss the refresh
+window (README, release notes 1.7).
 
 Protocol models
 ~~~~~~~~~~~~~~~
