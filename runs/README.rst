@@ -604,6 +604,29 @@ mode and corner, and the final cell area.
      - not applicable
      - 0 (drc and routing pass)
      - 11,328.1
+   * - B18
+     - 22e8e98 (lost before it landed), release 1.7's refresh by age, a trial
+       ``make gds`` in a clean clone at 6 threads
+     - timing ECO's route (not ended in the session)
+     - +0.0377 at SS before the ECO's repair, the ECO's extraction
+     - not split by clock
+     - 0.000
+     - +0.0019 at FF before the repair, +0.0064 after
+     - none at global route
+     - 0 after iteration 7 (97.4 minutes for the stage)
+     - 11,208.3 placed
+   * - B19
+     - 6a3caf5, release 1.7's refresh RTL before its last drain change, a
+       trial ``make gds`` in a clean clone at B17's thread counts
+     - GDS; sign-off not run
+     - +0.0048 at SS after the ECO's route, the ECO's extraction
+     - not split by clock
+     - 0.000
+     - +0.0056 at FF (SHIFT) after the ECO's route
+     - none
+     - 0 after iteration 8 (62.7 minutes); 0 after the ECO's route,
+       iteration 4 (64.6 minutes)
+     - 11,704.7 final
 
 Records
 -------
@@ -718,6 +741,15 @@ Records
 * `m2_measurements.rst`: the refresh delay and window after the REF mend,
   the held tests at 6,000 requests, the settings near the window's limits
   where no access is activated, and the read-hit rates again.
+* `b18_refresh_trial.rst`: a trial layout of release 1.7's refresh by age,
+  to the timing ECO's route.
+* `m3_measurements.rst`: release 1.7's bench, coverage and mutants on the RTL
+  (run V1), the refresh gaps and the window's rates with refresh by age.
+* `b19_refresh_trial.rst`: a trial layout of release 1.7's refresh RTL to
+  the GDS, with its setup margin after the ECO's route.
+* `m4_measurements.rst`: release 1.7's bench, coverage and mutants (run V2) and
+  the refresh gaps and rates (run M4) after the drain's sweep and the due
+  bank's hold kept to the drain.
 
 X1 tried whether the 64 tied write-mask pins of each macro, each on its own
 tie cell, crowd the pin channels. Tying the mask to the macro's write enable
