@@ -172,3 +172,13 @@ V3: the bench at the final testbench
 The list holds twelve runs with 47 tests. The figures are V2's, and
 ``refresh_drain_hold`` judged 1 ACT while a due bank's access waited in a
 drain. Coverage and mutants were not run again on this commit.
+
+``signoff run signoff/dcc.toml --only lock,design,bench,faults -j 7`` in
+another clean clone of 626516a, 79.2 minutes::
+
+   PASS  bench        19 of 19 items passed, 2392 s
+   PASS  faults       7 of 7 items passed, 2361 s
+
+Each of the seven planted faults failed the bench: ``ref_late_at_ready`` and
+``ref_waits_for_grant`` in all twelve runs, ``faw_ref_loses_place`` and
+``ref_lowest_first`` in eleven, and the other three in nine.
