@@ -328,8 +328,10 @@ gives 70,921 cells, 14,505 flops and 10,536 um2, 54.1% in the same outline.
      - x from 43.092 to 84.024 um, y from 41.040 to 83.430 um (die coordinates)
 
 The figures above are those of the frozen RTL (run B3). The floorplan stage
-takes the core size from the flow settings since the freeze, and the
-floorplan check holds the starting utilisation within a point of 54%.
+takes the core size from the flow settings since the freeze. The floorplan
+check holds the outline to within a point of 54% for the freeze's 12,370 um2,
+and reports today's figure beside it, because later RTL changes raise it in
+the same outline (56.3% for release 1.7's refresh registers, run B19).
 
 Bands
 ~~~~~

@@ -2,6 +2,7 @@
 
 # Floorplan
 set start_utilisation 0.54
+set freeze_used_area 12370.0
 set core_aspect 1.7
 set core_size {204.714 120.420}
 set core_margin 2.16

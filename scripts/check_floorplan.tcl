@@ -120,12 +120,15 @@ foreach bterm [$block getBTerms] {
 }
 verdict keepout_pins [expr {![llength $pins]}] "[llength $pins] signal pins inside [lrange $pins 0 4]"
 
-# Check the starting utilisation over the core less the keep-out
+# Check the outline against the starting utilisation at RTL freeze
+# The outline is fixed at freeze, so later RTL changes move today's figure and only the freeze's is held.
 set free [expr {($width * $height) - [$box getDX] * double([$box getDY]) / ($dbu * $dbu)}]
 set used [expr {[lindex [dict get $facts cell_area_um2] 0] + [lindex [dict get $facts macro_area_um2] 0]}]
 set start [expr {$used / $free}]
-verdict start_utilisation [expr {abs($start - $start_utilisation) <= 0.01}] \
-  [format "%.1f%% (%.1f um2 of %.1f um2) against %.1f%%" [expr {100 * $start}] $used $free [expr {100 * $start_utilisation}]]
+set frozen_start [expr {$freeze_used_area / $free}]
+verdict start_utilisation [expr {abs($frozen_start - $start_utilisation) <= 0.01}] \
+  [format "%.1f%% at freeze (%.1f um2 of %.1f um2) against %.1f%%, %.1f%% now (%.1f um2)" [expr {100 * $frozen_start}] \
+     $freeze_used_area $free [expr {100 * $start_utilisation}] [expr {100 * $start}] $used]
 
 # Check the macros' masters, orientations and places
 set macros {}
