@@ -136,6 +136,7 @@ None of these changes has been through a sign-off run. Run B19 laid out commit 6
 | the drain refreshes every bank once after its last access, oldest first, and a bank swept once takes no second REF before SRE | 6a3caf5, 5b8f850 | `refresh_drain` missed a bank's window in a drain with REFs made while a long access ran (run V1); with the sweep but a second REF, `refresh_drain` and `refresh_drain_edge` never reached SRE at their first 425 MHz drain; both pass in the bench list (run V2) |
 | the specification gives the new rules, the allowed settings with T_XS (the sixteen REFs after SRX must fit in the window) and marks other settings as not allowed in the register table; a REF never follows another command in the next cycle | 48ce072 to 63f6c64 | doc/interface.rst, Refresh |
 | the testbench checks the new rules: ages from ticks and REFs, the spare REF's place, the due bank's ACT, the late REF's precedence and bound, the order, the drain's sweep and its ACT hold, the window up to SRE; twenty-two new refresh tests | 1bd5f95, cbb3f71 to a9aa01a, 6da80ad to 626516a | each check was seen to fail once on a planted wrong expectation (commit messages); signoff's faults check passes 7 of 7 at 626516a, each planted fault failing the bench (run V3) |
+| the floorplan check holds the outline to 54% of the freeze's cell and macro area and reports today's starting utilisation beside it, 56.3% with the refresh registers | 257d66c | B19's placed database passes it and fails with a wrong freeze area |
 | the cycle model has ready, due and late stages, no ACT hold for a due bank's access, and a fault for every property, the two liveness properties at a reduced size | 5b152d3, 4a04549 to 7025947 | `make model`: five runs pass within 300 s, seventeen planted faults fail (doc/models.rst) |
 
 ### Release 1.6, changes since 1.5
