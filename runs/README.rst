@@ -750,6 +750,9 @@ Records
 * `m4_measurements.rst`: release 1.7's bench, coverage and mutants (run V2) and
   the refresh gaps and rates (run M4) after the drain's sweep and the due
   bank's hold kept to the drain.
+* `m5_reset_sweep.rst`: the reset sweep on release 1.7's RTL, where the
+  scoreboard's fabric-reset rule failed the 425 MHz run, and the settings and
+  traffic around the two long-access misses with their traced causes.
 
 X1 tried whether the 64 tied write-mask pins of each macro, each on its own
 tie cell, crowd the pin channels. Tying the mask to the macro's write enable
