@@ -627,6 +627,19 @@ mode and corner, and the final cell area.
      - 0 after iteration 8 (62.7 minutes); 0 after the ECO's route,
        iteration 4 (64.6 minutes)
      - 11,704.7 final
+   * - B20
+     - 75b0389, release 1.7, one ``make signoff`` in a clean clone at B17's
+       thread counts
+     - GDS; sign-off S19 not ended, 24 of its items passed
+     - +0.0227 at SS after the ECO's route, the ECO's extraction; +0.0887
+       in S19's slack item
+     - not split by clock
+     - 0.000
+     - +0.0071 at FF (FUNC_HI and FUNC_LO) in S19's slack item
+     - none
+     - 0 after iteration 7 (60.8 minutes); 0 after the ECO's route,
+       iteration 8 (66.4 minutes)
+     - 11,643.6 final
 
 Records
 -------
@@ -750,6 +763,10 @@ Records
 * `m4_measurements.rst`: release 1.7's bench, coverage and mutants (run V2) and
   the refresh gaps and rates (run M4) after the drain's sweep and the due
   bank's hold kept to the drain.
+* `b20_clean_signoff.rst`: release 1.7's run B20, one clean ``make
+  signoff`` of commit 75b0389, and how far its sign-off S19 ran.
+  `b20_layout.png` is its final layout by unit, drawn by
+  ``scripts/layout_picture.py``.
 * `m5_reset_sweep.rst`: the reset sweep on release 1.7's RTL, where the
   scoreboard's fabric-reset rule failed the 425 MHz run, and the settings and
   traffic around the two long-access misses with their traced causes.

@@ -6,7 +6,7 @@ Amami-DCC is the compound-access controller for one 128-bit channel of a server 
 
 The picture is release 1.6's final database, from run B17, drawn by `scripts/layout_picture.py` (`make picture`): cells coloured by unit, the write buffer's register files (W0 to W3) west of the TSV keep-out, the response buffer's (R0 to R3) under the response pins, DFI along the south edge and the L3 ports along the north. B17 repeated run B16's final database cell for cell, and its picture is byte for byte the one that B16's database gave, kept as runs/b16_layout.png (runs/b17_clean_signoff.rst).
 
-Release 1.7 changes the refresh rules (table "Release 1.7, changes since 1.6") and is **not signed off**: no `make signoff` of its RTL has run. Each bank counts the ticks since its own REF and the banks are refreshed oldest first, a due bank's waiting access holds back other banks' ACTs only in a rate switch's drain, and the drain refreshes every bank once after its last access. The refresh window then holds and requests are served at the allowed settings that the specification now gives, T_XS among them, except where a long access outlasts what is left of a bank's window, a known miss (release notes "1.7"). Its RTL passes the sign-off bench, coverage and mutants (run V2, commit b3f80a9), the bench again with the final testbench (run V3, commit 626516a), and a trial layout of commit 6a3caf5, whose RTL differs from release 1.7's in one assignment of the drain, reached the GDS with no routing violation and +4.8 ps of setup after its ECO's route (runs/b19_refresh_trial.rst). Release 1.6 below is the last release signed off.
+Release 1.7 changes the refresh rules (table "Release 1.7, changes since 1.6") and is **not signed off**. Run B20, one `make signoff THREADS=8 BACKEND_THREADS=12 SIGNOFF_ARGS=--record` in a clean clone of its commit 75b0389 on an empty build folder, wrote the GDS after 3 hours 8 minutes with no routing violation, and its sign-off S19 had passed 24 of its items when the session's landing time came, with no item failed; the rest of S19, `tests/run_all --strict` and `make views` had not ended (runs/b20_clean_signoff.rst). Each bank counts the ticks since its own REF and the banks are refreshed oldest first, a due bank's waiting access holds back other banks' ACTs only in a rate switch's drain, and the drain refreshes every bank once after its last access. The refresh window then holds and requests are served at the allowed settings that the specification now gives, T_XS among them, except where long accesses outlast what is left of a bank's window, a known miss (release notes "1.7"). Release 1.6 below is the last release signed off.
 
 Release 1.6 is **signed off**: `SIGNOFF PASS dcc: 28 passed` in sign-off S18 (signoff 1.6d, nothing pending), and `tests/run_all --strict` passes 6 of 6. Both ran in run B17, one `make signoff THREADS=8 BACKEND_THREADS=12 SIGNOFF_ARGS=--record` in a clean clone of commit fc66ecf on an empty build folder, which wrote the GDS after 3 hours 32 minutes and ended with `make views` (runs/b17_clean_signoff.rst). Release 1.6 mends the refresh window, which release 1.5 missed at settings that the specification allows: a due bank now takes its REF once its row is closed, even with an access granted to it, and takes no ACT until that REF (commits 4ef5239 and 18e383f, runs/m2_measurements.rst). Run B16, the same command at commit 521804e, whose stages equal fc66ecf's, reached the same final database, but the session ended during its sign-off (runs/b16_refresh_mend.rst).
 
@@ -30,18 +30,18 @@ Release 1.5 changes the RTL to fold in release 1.4's window and to mend five rul
 
 ### Release 1.7, on the RTL only
 
-Release 1.7 has no sign-off figure. The rows below come from run V2 (`make verify THREADS=6` in a clean clone of commit b3f80a9), run M4 (`scripts/measure_rates.sh` on the same commit, runs/m4_measurements.rst) and the trial layout B19 of commit 6a3caf5 (runs/b19_refresh_trial.rst). Commits after b3f80a9 change the specification and the testbench, not the RTL, and run V3 passes the bench at 626516a with two more tests.
+Release 1.7 has no complete sign-off. The rows below come from run V2 (`make verify THREADS=6` in a clean clone of commit b3f80a9), run M4 (`scripts/measure_rates.sh` on the same commit, runs/m4_measurements.rst) and run B20, the clean `make signoff` of commit 75b0389, whose sign-off S19 had not ended (runs/b20_clean_signoff.rst). Commits after b3f80a9 change the specification and the testbench and, in 5b8f850, one assignment of the drain; run V3 passes the bench at 626516a with two more tests.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | read-hit rate over banks, refresh running | at least 250 per 1000 ck_ctl cycles | 250; with T_FAW 20, 190.2 at 850 MHz and 186.6 at 425 MHz | V2 (bench `workload`, `rdlat`) | b3f80a9 |
 | refresh window, every bank | 2 x 16 x T_REFI x 1.176 ns | kept in every bench run; in M4's 104 runs, at most 519.8 ns of 602.1 ns at T_REFI 16 and 1,044.3 ns of 1,204.2 ns at 425 MHz, both with the largest timing registers; missed at 425 MHz with T_REFI 16, T_RFC 127 and T_RDLAT 31 (release notes "1.7") | V2, M4 | b3f80a9 |
 | requests served at every allowed setting | every request answered | every bench run ends with every request answered, at T_REFI / r equal to T_RRD, to T_FAW / 4 and to (T_RFC + 1) / 16 among them | V2, V3 | b3f80a9, 626516a |
-| cells | at most 100,000 | 74,156 placed in 11,261.3 um2 (57.3%), 77,763 in the final database | B19 | 6a3caf5 |
-| setup and hold, every mode | no negative slack | after the ECO's route, on its own extraction: setup +4.8 ps at SS, hold +5.6 ps at FF; not a sign-off figure | B19 | 6a3caf5 |
-| detailed route | no violation | 0 after iteration 8, and 0 after the ECO's route | B19 | 6a3caf5 |
+| cells | at most 100,000 | 73,744 from synthesis, 73,459 placed in 11,193.6 um2 (57.0%), 77,117 in the final database in 11,643.6 um2 | B20 | 75b0389 |
+| setup and hold, every mode, SS and FF | no negative slack | met in S19's slack item (54 of 54): setup +0.0887 ns at SS in FUNC_HI and FUNC_LO, +1.070 ns in SHIFT; hold +0.0071 ns at the worst (FF, FUNC_HI and FUNC_LO) | B20, S19 | 75b0389 |
+| detailed route | no violation | 0 after iteration 7 (60.8 minutes), and 0 after the ECO's route, iteration 8 (66.4 minutes); global route with no overflow | B20 | 75b0389 |
 | coverage, mutants | signoff's bars | 1,527 of 1,527 lines and 641 of 641 branches; mutants 27 of 30 (two more equivalent) and 20 of 20, survivors 9, 16 and 20 | V2 | b3f80a9 |
-| SIGNOFF PASS in FUNC_HI, FUNC_LO and SHIFT | | not run | | |
+| SIGNOFF PASS in FUNC_HI, FUNC_LO and SHIFT | | not ended: 24 of its items passed in S19 when the session's landing time came | B20, S19 | 75b0389 |
 
 ### Release 1.6
 
@@ -127,7 +127,7 @@ What is left is margin and known limits, not misses:
 
 ### Release 1.7, changes since 1.6
 
-None of these changes has been through a sign-off run. Run B19 laid out commit 6a3caf5 as a trial (runs/b19_refresh_trial.rst).
+None of these changes has been through a complete sign-off run. Run B20 laid out commit 75b0389 to the GDS, and its sign-off S19 had not ended when the session landed (runs/b20_clean_signoff.rst). Run B19 laid out commit 6a3caf5 as a trial (runs/b19_refresh_trial.rst).
 
 | change | commit | evidence |
 |---|---|---|
@@ -208,13 +208,13 @@ Each change below went through run B9 or E8.
 
 ### 1.7, not signed off
 
-Release 1.7 is release 1.6 with refresh by age (table "Release 1.7, changes since 1.6" above). It is not signed off, and no layout of its final RTL has run.
+Release 1.7 is release 1.6 with refresh by age (table "Release 1.7, changes since 1.6" above). It is not signed off. Run B20 laid out its final RTL, commit 75b0389, to the GDS with no routing violation, and its sign-off S19 had passed 24 of its items and failed none when the session landed (runs/b20_clean_signoff.rst).
 
-- Run on the RTL: the sign-off bench (twelve runs, 19 of 19 items), coverage and mutants at commit b3f80a9 (run V2), and the bench at 626516a (run V3, 19 of 19). `make model` passes at 7025947, whose model files main keeps.
+- Run on the RTL: the sign-off bench (twelve runs, 19 of 19 items), coverage and mutants at commit b3f80a9 (run V2), and the bench at 626516a (run V3, 19 of 19). `make model` passes five of five at 75b0389, beside run B20.
 - Known misses:
-  - Long accesses can make a bank miss the refresh window at settings that the allowed settings admit: at 425 MHz with T_REFI 16, T_RFC 127 and T_RDLAT 31 (`refresh_window_long_lo`: "bank 1 not refreshed in the 256 cycles from cycle 1902"), and at 850 MHz with T_REFI 8 and T_RRD 1 with 48 open requests (`refresh_limit_rrd1_busy`: "bank 11 not refreshed in the 256 cycles from cycle 1287"). Both stay in the testbench outside the bench list, and the bench runs `refresh_limit_rrd1` with 4 open requests. A bank's ACTs stop when it becomes due, 4 ticks after T_RFC ends, and the access whose row is open then must end within the 12 to 16 x T_REFI / r - 2 cycles left of the window. The specification states that need but gives no register limit for it, because the longest access has no closed-form bound, so the window is not assured at small T_REFI / r with long accesses.
+  - Long accesses can make a bank miss the refresh window at settings that the allowed settings admit: at 425 MHz with T_REFI 16, T_RFC 127 and T_RDLAT 31 (`refresh_window_long_lo`: "bank 1 not refreshed in the 256 cycles from cycle 1902"), and at 850 MHz with T_REFI 8 and T_RRD 1 with 48 open requests (`refresh_limit_rrd1_busy`: "bank 11 not refreshed in the 256 cycles from cycle 1287"). Both stay in the testbench outside the bench list, and the bench runs `refresh_limit_rrd1` with 4 open requests. Run M5 found the first miss at T_REFI 16 to 18 in three seeds of three and at 20 in one, and the second with 16 or more open requests (runs/m5_reset_sweep.rst). A bank's ACTs stop when it becomes due, 4 ticks after T_RFC ends, and the access whose row is open then must end within the 12 to 16 x T_REFI / r - 2 cycles left of the window. Traces show two causes. A due bank's writes wait behind the reads that other banks' accesses have booked and behind their write jobs, and after SRX the sixteen banks end T_RFC together and all take ACTs, more compound accesses than the column bus can end inside the window at T_RDLAT 31. The first calls for a due bank's column commands to go first, the second for the block to admit no ACT whose access cannot end in its bank's window. The specification states the need but gives no register limit for it.
   - The drain's ACT hold (no ACT of a bank that is not due while a due bank's access waits) is met only by `refresh_drain_hold`, which judged 1 ACT in the bench (run V3) and 1 to 5 at other seeds run alone, so that check rests on few cases.
-- Open: the window after a late bank becomes due rests on the longest access, as above; the cycle model has no rate-switch drain and, at T_FAW 6, no separate ready stage (doc/models.rst); mutant survivors 9, 16 and 20; the reset sweep of `scripts/measure_rates.sh` was not run on this RTL; releases 1.5 to 1.7 are not tagged.
+- Open: the window after a late bank becomes due rests on the longest access, as above; the cycle model has no rate-switch drain and, at T_FAW 6, no separate ready stage (doc/models.rst); mutant survivors 9, 16 and 20; the reset sweep's 425 MHz run fails because the scoreboard takes a request as queued 16 cycles after its last beat, without the specification's 2 x k cycles for the headers ahead of it, a testbench miss (run M5); releases 1.5 to 1.7 are not tagged.
 - To rebuild: `make signoff THREADS=8 BACKEND_THREADS=12` in a clone of this commit, about six hours on 15 cores and 47 GB.
 
 ### 1.6
