@@ -28,7 +28,7 @@ Release 1.5 changes the RTL to fold in release 1.4's window and to mend five rul
 
 ## Targets and results
 
-### Release 1.7, on the RTL only
+### Release 1.7
 
 Release 1.7 has no complete sign-off. The rows below come from run V2 (`make verify THREADS=6` in a clean clone of commit b3f80a9), run M4 (`scripts/measure_rates.sh` on the same commit, runs/m4_measurements.rst) and run B20, the clean `make signoff` of commit 75b0389, whose sign-off S19 had not ended (runs/b20_clean_signoff.rst). Commits after b3f80a9 change the specification and the testbench and, in 5b8f850, one assignment of the drain; run V3 passes the bench at 626516a with two more tests.
 
